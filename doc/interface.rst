@@ -1,0 +1,406 @@
+Interface
+=========
+
+The tile staging and release scheduler has two levels. ``tss_top`` connects
+to the transport engine, the consumer side and the power controller.
+``tss_slice`` is hardened once and placed four times inside ``tss_top``, one
+for each 200G port. Every signal below is sampled on the rising edge of the
+core clock (port ``clk``), 937.5 MHz in operation, unless a row says
+otherwise. Bit 0 is the least significant bit. Byte ``i`` of a 256-bit word
+is bits ``8*i+7`` to ``8*i``.
+
+Sizes
+-----
+
+====================  =======  ============================================
+Name                  Value    Use
+====================  =======  ============================================
+``SLOTS``             128      scoreboard window, parameter of ``tss_top``,
+                               64 to 192
+slot field            8 bits   slot number, 0 to ``SLOTS``-1
+row                   10 bits  staging row of a slice (1024 rows of 32 bytes)
+byte address          15 bits  byte in a slice's 32 KiB of staging
+length                14 bits  tile or fragment length in bytes, 1 to 8192
+``CMD_CREDITS``       4        read-out commands a slice can hold
+====================  =======  ============================================
+
+A length field of 0, or above 8192, is illegal. Row ``r`` lies in bank
+``r mod 4`` at bank address ``r div 4``.
+
+Top-level ports
+---------------
+
+Ports ``fragN_*`` and ``rdoN_*`` exist for N = 0 to 3, one set for each slice.
+
+=====================  ====  =====  ==============================================
+Port                   Dir   Width  Function
+=====================  ====  =====  ==============================================
+``clk``                in    1      core clock
+``rst_n``              in    1      block reset, active low, asynchronous to the
+                                    core clock
+``sw_rst_n``           in    1      reset of slices 2 and 3, active low,
+                                    asynchronous
+``pwr_iso_en``         in    1      isolation of slices 2 and 3, synchronous
+``fragN_valid``        in    1      fragment beat valid
+``fragN_ready``        out   1      fragment beat ready
+``fragN_data``         in    256    fragment beat
+``fragN_last``         in    1      last beat of a packet
+``rdoN_valid``         out   1      read-out beat valid
+``rdoN_ready``         in    1      read-out beat ready
+``rdoN_data``          out   256    read-out beat
+``rdoN_last``          out   1      last beat of a tile
+``rdoN_slot``          out   8      slot of the tile
+``rdoN_bytes``         out   6      valid bytes in this beat, 1 to 32
+``rdoN_abort``         out   1      the tile was cut off by isolation or reset
+``db_valid``           out   1      doorbell valid
+``db_ready``           in    1      doorbell ready
+``db_data``            out   64     doorbell word
+``mbist_en``           in    1      run memory BIST
+``mbist_done``         out   1      BIST finished
+``mbist_fail``         out   5      BIST result, bits 0 to 3 for the slices, bit 4
+                                    for the descriptor memories
+``scan_clk``           in    1      scan shift clock, 100 MHz
+``test_mode``          in    1      selects ``scan_clk`` and enables scan outputs
+``scan_en``            in    1      scan shift enable
+``scan_in``            in    40     scan chain inputs
+``scan_out``           out   40     scan chain outputs
+=====================  ====  =====  ==============================================
+
+Scan chain ``8*s+c`` is chain ``c`` of slice ``s`` (s = 0 to 3). Chains 32 to 39
+are the top's own.
+
+Slice ports
+-----------
+
+=====================  ====  =====  ==============================================
+Port                   Dir   Width  Function
+=====================  ====  =====  ==============================================
+``clk``                in    1      core clock, or scan clock in test mode
+``rst_n``              in    1      synchronous reset, active low
+``frag_valid``         in    1      fragment beat valid
+``frag_ready``         out   1      ready, one cycle of latency (see below)
+``frag_data``          in    256    fragment beat
+``frag_last``          in    1      last beat of a packet
+``upd_valid``          out   1      arrival update
+``upd_slot``           out   8      slot of the update
+``upd_bytes``          out   14     bytes that arrived for the slot
+``cmd_valid``          in    1      read-out command
+``cmd_slot``           in    8      slot
+``cmd_row``            in    10     first row of the tile
+``cmd_bytes``          in    14     tile length in bytes
+``cmd_credit``         out   1      one command credit returned
+``done_valid``         out   1      read-out completion
+``done_slot``          out   8      slot of the completed read-out
+``rdo_valid``          out   1      read-out beat valid
+``rdo_ready``          in    1      read-out beat ready, from a top register
+``rdo_data``           out   256    read-out beat
+``rdo_last``           out   1      last beat of a tile
+``rdo_slot``           out   8      slot
+``rdo_bytes``          out   6      valid bytes, 1 to 32
+``scan_en``            in    1      scan shift enable
+``scan_in``            in    8      scan chain inputs
+``scan_out``           out   8      scan chain outputs
+=====================  ====  =====  ==============================================
+
+Every slice output leaves a register. ``upd``, ``done`` and ``cmd_credit``
+have no back-pressure: the top takes every update, completion and credit.
+
+Packets
+-------
+
+A packet on ``fragN`` is a header beat followed by its payload beats. The
+beat that ends a packet has ``fragN_last`` high. Byte 0 of the header holds
+the packet type.
+
+=======  ===================  ============================================
+Type     Name                 Beats
+=======  ===================  ============================================
+0x01     data fragment        header, then ceil(length/32) payload beats
+0x02     descriptor post      header only (``last`` high), ``frag0`` only
+0x03     register write       header only (``last`` high), ``frag0`` only
+other    reserved             discarded through ``last``
+=======  ===================  ============================================
+
+Data fragment header:
+
+=========  ==============================================================
+Bits       Field
+=========  ==============================================================
+7:0        type, 0x01
+15:8       slot
+30:16      byte address in the home slice's staging memory
+47:32      length in bytes (bits 47:46 are zero)
+255:48     zero
+=========  ==============================================================
+
+Payload byte ``k`` of the fragment is byte ``k mod 32`` of payload beat
+``k div 32``. The slice writes it to staging byte ``address + k``. A fragment
+never wraps past byte 32767. Bytes of the last payload beat beyond the length
+are ignored.
+
+If ``last`` comes before ``ceil(length/32)`` payload beats, the slice writes the
+bytes that came and ends the packet at ``last``. If ``last`` comes later, the
+extra beats are discarded. In both cases the update carries the header's
+length. Such a packet is a sender error.
+
+Descriptor post (``frag0`` only):
+
+=========  ==============================================================
+Bits       Field
+=========  ==============================================================
+7:0        type, 0x02
+15:8       slot
+17:16      consumer queue
+19:18      home slice
+29:20      base row
+47:32      tile length in bytes
+127:64     doorbell word (bit 127, doorbell bit 63, must be zero)
+255:128    zero
+=========  ==============================================================
+
+Register write (``frag0`` only):
+
+=========  ==============================================================
+Bits       Field
+=========  ==============================================================
+7:0        type, 0x03
+15:8       register address
+63:32      write data
+=========  ==============================================================
+
+Packets of type 0x02 and 0x03 on ``frag1`` to ``frag3`` are discarded. Every
+slice discards every packet that is not a data fragment, including those that
+``top_config`` takes from ``frag0``.
+
+Registers
+---------
+
+=======  ==================  =====  =====  ======================================
+Address  Name                Bits   Reset  Function
+=======  ==================  =====  =====  ======================================
+0x00     ``QUEUE_ENABLE``    3:0    0xF    bit q enables release from queue q
+=======  ==================  =====  =====  ======================================
+
+A write to another address has no effect. A write takes effect for release
+decisions two cycles after the header is accepted at ``frag0``. A disabled
+queue keeps its slots. Retired slots (error doorbells) of a disabled queue
+also wait.
+
+Handshakes
+----------
+
+Top ports
+^^^^^^^^^
+
+``fragN``, ``rdoN`` and ``db`` are valid/ready streams. A beat transfers in
+a cycle in which valid and ready are both high. Valid, once high, stays high
+with its data unchanged until the beat transfers. Ready may change in any
+cycle. All top outputs leave registers, so ``fragN_ready`` does not depend on
+``fragN_valid`` in the same cycle.
+
+Slice ingress
+^^^^^^^^^^^^^
+
+At the slice, ``frag_ready`` has a latency of one cycle. A beat transfers in
+a cycle in which ``frag_valid`` is high and ``frag_ready`` was high in the
+previous cycle. The top registers the slice's ``frag_ready`` onto
+``fragN_ready`` and passes valid, data and last through unregistered, so
+both sides see the same transfers. The slice holds one beat of skid for the
+cycle after it lowers ready.
+
+Read-out commands
+^^^^^^^^^^^^^^^^^
+
+The top holds ``CMD_CREDITS`` credits for each slice after reset. It sends a
+command (one cycle of ``cmd_valid``) only with a credit in hand, and spends it.
+The slice pulses ``cmd_credit`` when it removes a command from its queue to
+start it. A slice in reset, or isolated, has no credits at the top, and the
+top sets its credit count to ``CMD_CREDITS`` again when the slice's reset
+ends.
+
+Slice read-out
+^^^^^^^^^^^^^^
+
+``rdo_ready`` comes from a register in ``top_port``. A beat transfers in a
+cycle in which ``rdo_valid`` and ``rdo_ready`` are both high. The top's
+two-entry buffer raises ``rdo_ready`` only when it can take a beat in the
+next cycle whatever its output does.
+
+The slice streams a tile's rows in order, from ``cmd_row`` for
+``ceil(cmd_bytes/32)`` beats. Every beat carries 32 bytes except the last,
+which carries ``cmd_bytes - 32*(beats-1)``; ``rdo_bytes`` says how many.
+Bytes beyond them are unspecified. Read-outs leave in the order of their
+commands.
+
+The slice raises ``done_valid`` with the slot when it issues the bank read of
+a tile's last row, before the last beat leaves, so that the top frees the
+slot before a consumer can see ``rdoN_last``.
+
+Arrival updates
+^^^^^^^^^^^^^^^
+
+The slice sends one update for each data fragment, with the header's slot and
+length, when the fragment's last row enters its bank's write queue. This is at
+most four cycles after the last beat transfers. Updates of one slice leave in
+the order of their fragments.
+
+Doorbells
+^^^^^^^^^
+
+A doorbell is the posted doorbell word with bit 63 as the error flag. A
+normal doorbell has bit 63 low and bits 62:0 as posted. An error doorbell has
+bit 63 high, bits 62:0 as posted, and no read-out follows it.
+
+Slots
+-----
+
+States
+^^^^^^
+
+=============  ==============================================================
+State          Meaning
+=============  ==============================================================
+free           no post; the arrived count may be above zero
+posted         descriptor posted, in its queue, count below length
+ready          posted and count equal to length, or retired with an error
+released       doorbell issued, read-out not yet complete
+=============  ==============================================================
+
+The arrived count of a slot adds the bytes of every update that names it. A
+post may come before, among or after the fragments of its tile. The slot is
+ready in the cycle after the later of its post and its last update is taken
+by the scoreboard.
+
+The slot is retired (ready with the error flag) when:
+
+- an update names it from a slice other than the posted home slice;
+- its count passes the posted length;
+- it is posted after its first update came from a slice that was isolated or
+  reset since;
+- it is unreleased, posted, and homed on slice 2 or 3 when that slice is
+  isolated or reset.
+
+A post to a slot that is not free is dropped. A post or update naming a slot
+at or above ``SLOTS`` is dropped. A post whose length is 0 or above 8192 is
+dropped.
+
+A released slot is free again in the cycle after the scoreboard takes its
+completion, or at once if the release was an error doorbell. The transport
+engine may post a slot again, and send its fragments, once it has taken the
+slot's last read-out beat (or its error doorbell) at the top.
+
+Queues and release
+^^^^^^^^^^^^^^^^^^
+
+Each consumer queue is a list of slots in the order of their posts. Only the
+head of a queue can be released. In a cycle the top releases at most one
+head: of the queues whose head is ready, whose bit in ``QUEUE_ENABLE`` is set,
+and whose release can proceed, it picks by round robin, starting after the
+queue picked last. A normal release needs a free entry in the doorbell buffer
+and a command credit of the home slice. An error release needs only the
+doorbell buffer.
+
+A release issues the doorbell, sends the read-out command (slot, base row,
+length) to the home slice, and advances the queue's head in the same cycle.
+
+Requests that meet
+^^^^^^^^^^^^^^^^^^
+
+==============================================  ===============================
+Case                                            Outcome
+==============================================  ===============================
+two updates to one slot in one cycle            both counted (different slices
+                                                also retire the slot)
+post and last update of a slot in one cycle     ready in the next cycle
+post to an empty queue while its head is        the new slot becomes the next
+released                                        head; nothing is lost
+post behind a head that has no next slot        loaded as the next slot
+final update to a head or next slot             its ready flag is written at
+                                                once, in the same cycle
+head and next slot of one queue both complete   both released in order on
+in one cycle                                    consecutive cycles
+merge write and read-out of one row             the read-out returns the merged
+                                                row
+two fragments writing parts of one row          both parts are kept, in any
+                                                order
+post to the descriptor memory being read        written to the other memory
+==============================================  ===============================
+
+Latency
+^^^^^^^
+
+Without contention, the doorbell of a tile whose post came earlier is valid at
+``db_valid`` eight cycles after the edge that transfers the tile's last
+fragment beat.
+
+Resets
+------
+
+``rst_n`` and ``sw_rst_n`` are synchronized in ``top_reset`` and pipelined to
+every register that needs a reset.
+
+===========  =========  ======================================================
+Reset        Minimum    Effect
+===========  =========  ======================================================
+``rst_n``    16 cycles  whole block: every slot free, counts zero, queues
+                        empty, credits full, BIST idle, ``QUEUE_ENABLE`` 0xF
+``sw_rst_n`` 16 cycles  slices 2 and 3 and their ``top_port`` logic, except the
+                        packet and read-out records below
+===========  =========  ======================================================
+
+Each length counts core clock cycles, and covers the synchronizer (3
+cycles), the reset pipeline to the slices (2 cycles) and the slices' own
+pipeline.
+
+While a reset is in effect, and for the first cycle after it, the ports of the
+logic behind it transfer nothing: ``fragN_ready`` is low, ``rdoN_valid`` and
+``db_valid`` are low, and no command or update is taken. The first transfer
+can be in the second cycle after the reset ends at the port. After ``rst_n``
+the transport engine starts every stream with a header.
+
+Slices 2 and 3 are held in reset while ``pwr_iso_en`` is high, while
+``sw_rst_n`` is low, and for 16 cycles after both have ended.
+
+Isolation and the switched slices
+---------------------------------
+
+While ``pwr_iso_en`` is high or ``sw_rst_n`` is low, for slice 2 or 3:
+
+- every output of the slice is clamped low at the top;
+- ``fragN_ready`` is low and the slice's credits are zero;
+- every posted, unreleased slot homed on the slice is retired and released
+  with an error doorbell in its queue's order;
+- a free slot whose first update came from the slice is marked failed, so its
+  later post is retired and its count cleared;
+- every released tile of the slice whose read-out has not ended gets a last
+  beat on ``rdoN`` with ``rdoN_abort`` high, after any beat already held
+  in the top's read-out buffer, and its slot is freed.
+
+The top keeps, for each of ports 2 and 3, a record of whether a fragment
+packet is open (a beat without ``last`` has transferred) and the list of
+released tiles whose read-out has not ended. Neither is cleared by
+``sw_rst_n`` or isolation. After the slice's reset ends, the top accepts and
+discards beats of an open packet through its ``last`` before it passes any
+beat to the slice.
+
+The power controller raises ``pwr_iso_en`` at least 4 cycles before VDD_SW
+falls, and lowers it at least 4 cycles after VDD_SW is stable again. Slices 0
+and 1 keep staging and releasing throughout.
+
+Memory BIST
+-----------
+
+BIST runs from a reset with ``mbist_en`` high. While ``mbist_en`` is high the
+top's ports transfer nothing (``fragN_ready``, ``rdoN_valid`` and
+``db_valid`` low) and the scoreboard ignores updates and completions.
+``top_mbist`` drives each slice's fragments, commands and read-out ready, and
+checks the read-out data. It tests the descriptor memories through their own
+pins. A slice that is isolated when BIST starts is skipped and reports a
+pass. ``mbist_done`` rises when all have finished, and ``mbist_fail`` holds
+the result until ``rst_n``. A reset must follow every BIST run before
+functional traffic.
+
+For each slice the test writes every row, reads it back, writes the
+complement and reads it back in descending row order. The data of row ``r``
+alternates between 0x55 and 0xAA bytes with ``r``, so consecutive beats on the
+slice's buses toggle every pin against its neighbours.
