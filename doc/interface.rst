@@ -390,17 +390,30 @@ and 1 keep staging and releasing throughout.
 Memory BIST
 -----------
 
-BIST runs from a reset with ``mbist_en`` high. While ``mbist_en`` is high the
+BIST starts in the first cycle after ``rst_n`` ends in which ``mbist_en`` is
+high, and runs once. ``mbist_en`` must stay high until ``mbist_done``. While ``mbist_en`` is high the
 top's ports transfer nothing (``fragN_ready``, ``rdoN_valid`` and
 ``db_valid`` low) and the scoreboard ignores updates and completions.
 ``top_mbist`` drives each slice's fragments, commands and read-out ready, and
 checks the read-out data. It tests the descriptor memories through their own
-pins. A slice that is isolated when BIST starts is skipped and reports a
-pass. ``mbist_done`` rises when all have finished, and ``mbist_fail`` holds
+pins. A slice that is isolated, or held in reset by ``sw_rst_n``, in the cycle
+in which BIST starts is skipped and reports a pass. A slice that transfers
+nothing for 256 cycles while BIST waits on it is failed and is not driven
+again, so an isolation during the run cannot hang the test. ``mbist_done`` rises when all have finished, and ``mbist_fail`` holds
 the result until ``rst_n``. A reset must follow every BIST run before
 functional traffic.
 
 For each slice the test writes every row, reads it back, writes the
 complement and reads it back in descending row order. The data of row ``r``
 alternates between 0x55 and 0xAA bytes with ``r``, so consecutive beats on the
-slice's buses toggle every pin against its neighbours.
+slice's buses toggle every pin against its neighbours. The ascending
+reads are commands of 8192 bytes and the descending read is 1024 commands of
+32 bytes. A read element starts 65 cycles after the last fragment beat of
+the write before it. The descriptor memories run March C- with the same
+backgrounds, alternating with the word address.
+
+Because row ``r`` lies in bank ``r mod 4``, every word of one staging macro
+holds the same background. The slice test therefore covers stuck-at faults
+of every staging bit, one transition direction of every bit, and the faults
+of the slice-edge buses, but not address-decoder or coupling faults inside a
+staging macro.
