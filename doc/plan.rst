@@ -1,0 +1,715 @@
+Herkimer-TSS Specification
+==========================
+
+Herkimer-TSS is the tile staging and release scheduler of an 800G scale-out
+NIC, built in ASAP7 for a core clock of 937.5 MHz. It stages the
+out-of-order allgather fragments that the transport engine delivers on four
+200G ports, counts the bytes that arrive for each tile, and releases each
+complete tile to one of four consumer queues in compute order, with a
+64-bit doorbell and a read-out of the staged data.
+
+The design has two levels. ``tss_slice`` serves one port. It is hardened
+once and placed four times. ``tss_top`` holds the four slices and the spine
+logic that joins them to the transport engine, together with the slot
+scoreboard, the release arbiter, the descriptor memories and the memory BIST
+controller. Slices 2 and 3 are placed on a switched supply (VDD_SW), which
+the 400G product turns off at its board regulator.
+
+Ports, packet formats, handshakes, resets and isolation as seen from outside
+are specified in the Interface document.
+
+Data flow
+---------
+
+Each port carries a 256-bit valid/ready stream of packets. A packet is a
+header beat followed by payload beats. A data fragment header names the
+slot, the byte address in the home slice's 32 KiB of staging and the byte
+length. The addresses are chosen by the transport engine. A tile lies in
+one slice, starts on a row boundary, fills consecutive rows and does not
+overlap another live tile.
+
+The slice rotates each payload beat to its byte position, merges the partial
+first and last rows of a fragment with the stored row, and writes whole
+256-bit rows into four staging banks. Row ``r`` is placed in bank ``r mod 4``.
+When the last row of a fragment enters its bank write queue, the slice sends
+an arrival update (slot, bytes) to the top.
+
+The top adds each update to the slot's arrived count. A slot becomes ready
+when its descriptor has been posted and the count equals the posted length.
+Posts and fragments may come in either order. Descriptor posts and register
+writes arrive in-band on port 0. ``top_config`` takes them from the stream as
+it passes ``top_port`` 0, and the slices discard them. Posting keeps up with
+one tile per cycle because one post beat carries a whole descriptor (slot,
+queue, home slice, base row, length and doorbell word).
+
+Each consumer queue is a list of slots in the order of their posts. The
+release arbiter looks only at the four queue heads. In each cycle it picks
+one ready head, issues its doorbell, sends a read-out command (slot, base
+row, length) to the home slice and advances that queue. The slice streams
+the tile's rows on its read-out port and reports completion, and the top
+frees the slot.
+
+Slice units
+-----------
+
+=================  ======================  ==================================================
+Module             Instance                Function
+=================  ======================  ==================================================
+``slice_ingress``  ``u_ingress``           input register at the pins, one-beat skid for the
+                                           registered ready, header decode, discard of
+                                           packets other than data fragments
+``slice_rotate``   ``u_rotate``            two-stage byte rotator over 256 bits
+``slice_combine``  ``u_combine``           realignment carry, partial-row merge with the
+                                           register copy and the written bits, per-bank
+                                           write queues, arrival update register
+``slice_bank``     ``u_bank0`` to          one bank of two ``tss_sram_256x128`` wrappers
+                   ``u_bank3``             (``u_sram_lo`` bits 127:0, ``u_sram_hi`` bits
+                                           255:128), read capture register
+``slice_readout``  ``u_readout``           command queue of ``CMD_CREDITS`` entries, row
+                                           sequencer, bank read mux pipeline, read-out
+                                           output register, completion and credit return
+=================  ======================  ==================================================
+
+A slice holds 1024 rows of 32 bytes. The macros have no byte write mask.
+A partial row is therefore read, merged and written back, unless one of the
+two rules in `Staging banks`_ removes the read.
+
+Top units
+---------
+
+==================  ==========================  ===============================================
+Module              Instance                    Function
+==================  ==========================  ===============================================
+``top_port``        ``u_port0`` to ``u_port3``  spine logic of one slice: BIST muxes on the
+                                                fragment input, command and read-out ready,
+                                                clamps (``u_port2`` and ``u_port3``), registers
+                                                on all slice outputs, two-entry read-out
+                                                buffer, credits, packet-open flag
+``top_config``      ``u_config``                posts and register writes from port 0, control
+                                                registers
+``top_scoreboard``  ``u_scoreboard``            per-slot arrived count, length, home slice,
+                                                base row, state, source slice, final-count
+                                                detection
+``top_release``     ``u_release``               four queues as linked lists over the slots,
+                                                head and next prefetch, arbiter, head advance
+``top_doorbell``    ``u_doorbell``              doorbell words of the prefetched slots,
+                                                doorbell format, output buffer
+``top_desc``        ``u_desc``                  two ``tss_sram_256x64`` wrappers holding the
+                                                doorbell words, BIST access
+``top_mbist``       ``u_mbist``                 at-speed memory BIST of all 34 macros
+``top_reset``       ``u_reset``                 reset synchronizers and reset pipelines
+``tss_clock_mux``   ``u_clock_mux``             selects ``scan_clk`` in test mode
+``tss_slice``       ``u_slice0`` to             the four slices
+                    ``u_slice3``
+==================  ==========================  ===============================================
+
+Macros, clock gates, synchronizers, clamps and the clock mux stand behind the
+wrappers in ``rtl/common``. ``tss_clock_gate`` contains the kit's
+``ICGx2_ASAP7_75t_R``, ``tss_sync`` has three stages, and ``tss_iso_clamp``
+is built from kit AND and NOR cells that synthesis keeps.
+
+Size
+----
+
+``SLOTS`` (64 to 192, default 128) is the only sizing parameter. It sets the
+scoreboard window, and each slot costs about 60 flops of state with their
+update and select logic. It is set after the first synthesis to the value
+that brings the placed instance count nearest 103,000. Instances are counted
+as placed standard cells after resizing, without tap and filler cells, and
+the 34 macros are counted apart.
+
+==========  ==================  ================  ====================
+Level       Cells (estimate)    Instances         Measured
+==========  ==================  ================  ====================
+tss_slice   22,000              88,000 (x4)       not yet synthesized
+tss_top     15,000              15,000            not yet synthesized
+total                           103,000
+==========  ==================  ================  ====================
+
+The counts are estimates. This table takes the measured figures, and the
+chosen ``SLOTS``, once the first placed design exists. A count that still
+differs from the estimate corrects the planned size here, with its cause.
+
+Pipeline and latency
+--------------------
+
+The latency target is nine cycles from the edge that transfers a tile's last
+fragment beat to a valid doorbell, without contention and with the post
+already taken. The registers on that path are:
+
+=====  ===============================================  ==================
+Edge   Register                                         Unit
+=====  ===============================================  ==================
+E0     slice input register (takes the last beat)       ``u_ingress``
+E1     rotate, first stage                              ``u_rotate``
+E2     rotate, second stage                             ``u_rotate``
+E3     combine and write issue (last row queued)        ``u_combine``
+E4     update output register (``upd_*`` pins)          ``u_combine``
+E5     top port register                                ``u_portN``
+E6     scoreboard input register                        ``u_scoreboard``
+E7     release register (count, ready, pick, advance)   ``u_release``
+E8     doorbell output register (``db_valid``)          ``u_doorbell``
+=====  ===============================================  ==================
+
+``db_valid`` is high after E8, eight cycles after E0, which leaves one cycle
+of the target. The update carries the header's byte count and leaves when
+the last row is queued. Neither the merge read nor the bank write lies on
+this path, and no SRAM read lies on it either, because the doorbell is built
+from the head's prefetched word.
+
+The update is registered twice before the wakeup loop. E5 sits in
+``top_port`` under its slice and takes the update through the clamp for
+slices 2 and 3. E6 sits beside the scoreboard, after up to 190 um of spine
+wire from ``u_port0`` or ``u_port3``. Neither the clamp nor the long wire lies
+inside the loop.
+
+Wakeup loop
+-----------
+
+The loop closes in the cycle from E6 to E7. In that cycle the final count of
+a slot is detected, its ready bit is set, one ready head is picked among the
+four queues and that queue's head advances. Each queue keeps its head and
+next slot in registers, with their ready flags, remaining byte counts and
+doorbell words, and selects them one-hot. No ``SLOTS``-way mux lies in the
+loop. Because the remaining count of each head and next is held, final-count
+detection is a 14-bit equality between the update's bytes and the remaining
+count, and the arrived count itself is added outside the loop.
+
+Each event that can change a flag or a slot (four updates, a post, a head
+advance) is compared in the same cycle with the four heads, the four next
+slots and any slot being loaded into them, and writes through. A post to an
+empty queue loads its head, and a post behind a head that has no next slot
+loads the next. Doorbell and command back-pressure (a full doorbell buffer,
+no credit at the home slice) enter the loop only from registers.
+
+The gate budget is read from the kit's RVT Liberty at SS, 0.63 V, 100 C
+(NLDM, SEQ, SIMPLE and INVBUF libraries). The registers are scan flops
+(``SDFHx1_ASAP7_75t_R``), read at a 40 ps clock transition and 2.88 fF. A
+gate level is a ``NAND2xp5_ASAP7_75t_R`` driving 2.88 fF (about three NAND2
+inputs of 0.46 to 0.49 fF and 1.4 fF of local wire) from a 60 ps input
+transition, which is close to its own output transition at that load. The 5%
+OCV derates the data path and the launch clock late, and the capture clock
+early on an assumed 100 ps of clock branch that the two flops do not share.
+
+=======================================================  =======
+Item                                                     ps
+=======================================================  =======
+clock period                                             1066.67
+setup uncertainty                                        -32
+setup of ``SDFHx1`` (D, 40 ps transitions)               -33
+OCV on unshared clock branches (5% of 100 ps, twice)     -10
+left for the derated data path, after dividing by 1.05   944
+clock to QN of ``SDFHx1``                                -106
+left for logic and wire                                  838
+one NAND2 level (mean of rise and fall, both inputs)     52
+gate levels in the loop                                  16
+=======================================================  =======
+
+The NAND2 delays at that point are 55 to 56 ps rising and 46 to 50 ps
+falling, depending on the input. An INVx1 level at the same load is 41 ps, about 0.8 of a NAND2 level. The
+loop is planned at 14 levels, which leaves two levels (about 100 ps) for the
+wire inside the scoreboard and release block.
+
+==================================================================  ======
+Step                                                                Levels
+==================================================================  ======
+slot match (8 bits) in parallel with final-count compare (14 bits)  5
+qualify and merge into the ready flags (updates, post, load)        3
+round-robin pick with enable, credit and buffer terms               3
+one-hot head advance (select buffering and mux)                     3
+total                                                               14
+==================================================================  ======
+
+Staging banks
+-------------
+
+Each bank serves one access per cycle, read or write, to both of its macros
+together. A fragment at line rate writes one row per cycle over the four
+banks, and a read-out at full rate reads one row per cycle. Aligned traffic
+therefore costs each bank 0.25 writes and 0.25 reads per cycle. Partial rows
+add merge reads, and fragments whose boundaries all fall in one bank put
+them all on that bank. Two rules keep each bank within one access per cycle.
+
+Register copy of the last partial row
+   The combiner keeps the row number and merged data of the last partial row
+   that it wrote. A partial write to that row merges with the copy and needs
+   no bank read. Each partial-row write replaces the copy, and the copy is
+   dropped when its row is read out or the slice is reset.
+
+Written bit per row
+   One bit per row (256 per bank) is set when a write to the row is queued
+   and cleared when the read-out issues the row's bank read. A partial write
+   to a row whose bit is clear skips the merge read and writes its bytes
+   with the rest of the row undefined. This is safe because a tile starts on
+   a row boundary and no two live tiles overlap. A row then holds bytes of
+   one tile at most, and the bytes of a tile that has been read out are dead.
+   A reset clears all bits. A retired tile is not read out, and its rows keep
+   their bits and cost merge reads when they are reused, which is only
+   slower.
+
+A partial write to a row whose bit is set, and which misses the register
+copy, reads the bank row and merges it. A merge sees all earlier writes to
+its row, including writes still in the queue. A read-out read of a row waits
+while a write or merge to that row is queued or pending. Merge reads and
+queued writes are served before read-out reads, and ingress does not wait
+for the read-out.
+
+The first counted case is the pattern of DR-4 in the design review. A tile
+is sent as a 144-byte fragment and then 128-byte fragments from a base row in
+bank 0. Its boundary rows (4, 8, 12 and onwards) then all lie in bank 0. Each
+128-byte fragment takes five cycles at the port (a header and four payload
+beats). It writes the rest of one boundary row (bytes 16 to 31) and the
+start of the next (bytes 0 to 15) into bank 0, and three full rows into
+banks 1 to 3. A read-out drain at one row per cycle adds 1.25 reads to each
+bank in those five cycles.
+
+===========================  ==========  ==================  ==========
+Bank 0, per five cycles      no rule     register copy only  both rules
+===========================  ==========  ==================  ==========
+merge reads                  2           1                   0
+writes                       2           2                   2
+read-out reads               1.25        1.25                1.25
+total                        5.25        4.25                3.25
+accesses per cycle           1.05        0.85                0.65
+===========================  ==========  ==================  ==========
+
+The first row of each fragment is the last partial row of the one before,
+and it hits the register copy. The last row has not been written since its
+read-out, and its written bit is clear. Banks 1 to 3 see one write and 1.25
+reads in five cycles (0.45 per cycle).
+
+The second counted case is a stream of 144-byte tiles, each sent as one
+fragment of bytes 0 to 15 (two beats) and one of bytes 16 to 143 (five
+beats), with fragments of other tiles between the two. A tile takes seven
+cycles at the port. Its base row ``b`` and its last row ``b + 4`` lie in the
+same bank, and the worst case puts all bases in bank 0. Because other
+fragments come between the two parts, the register copy holds another
+tile's row when the second part starts. A read-out drain of such tiles at one
+row per cycle reads rows ``b`` and ``b + 4``, two rows in five, from bank 0,
+which is 0.4 reads per cycle or 2.8 per tile.
+
+===========================  ==========  ==================  ==========
+Bank 0, per tile (7 cycles)  no rule     register copy only  both rules
+===========================  ==========  ==================  ==========
+first part, row b            R + W       R + W               W
+second part, row b           R + W       R + W               R + W
+second part, row b + 4       R + W       R + W               W
+ingress accesses             6           6                   4
+read-out reads               2.8         2.8                 2.8
+total                        8.8         8.8                 6.8
+accesses per cycle           1.26        1.26                0.97
+===========================  ==========  ==================  ==========
+
+Banks 1 to 3 see one write and 1.4 reads per tile (0.34 per cycle). The
+first case fits with the register copy alone, and the second needs both
+rules. The write queues are sized by these two cases, and the sustained
+workload must include both.
+
+Descriptor memories
+-------------------
+
+The read-out fields of a descriptor (home slice, base row, length) are kept
+in the scoreboard's flops. Only the 64-bit doorbell word is kept in SRAM, in
+two single-port ``tss_sram_256x64`` macros addressed by slot. A word is read
+when its slot is loaded into a queue's next register after a head advance,
+and there is at most one head advance per cycle. A slot loaded straight from
+a post takes its word from the post beat. A post writes its word into
+whichever macro is not being read in that cycle, and a bit per slot records
+which macro holds it. The two macros therefore give one release and one post
+in each cycle.
+
+Memories
+--------
+
+=====================  =====  ==================================  ============
+Macro                  Count  Place                               LEF (um)
+=====================  =====  ==================================  ============
+``fakeram_256x128``    32     8 per slice, two per bank           16.72 x 84.0
+``fakeram_256x64``     2      top, doorbell words                 16.72 x 42.0
+=====================  =====  ==================================  ============
+
+All pins of both macros lie on their west edge on M4. Their Liberty is a
+single typical view with a clock to output of 218 ps, which sign-off derates
+by 10% (240 ps). Timing and power figures that rest on the macros are
+therefore estimates. The kit's behavioural model ORs writes into the array,
+and simulation uses the project's models behind the wrappers instead. The
+macros are placed in R0 or MY only, with their pins facing a logic channel.
+
+Clocks
+------
+
+============  ===================================  ==========  ============================
+Clock         Source                               Period      Modes
+============  ===================================  ==========  ============================
+``core_clk``  port ``clk``                         1066.67 ps  func, func_sw_off, mbist
+``scan_clk``  port ``scan_clk`` at the top, port   10 ns       shift
+              ``clk`` at the slice
+============  ===================================  ==========  ============================
+
+The core clock is six times the 156.25 MHz Ethernet reference.
+``u_clock_mux`` selects ``scan_clk`` when ``test_mode`` is high, and its
+output drives the registers at both levels, including the slices' ``clk``
+pins. Clock gates are ``tss_clock_gate`` instances with their test enable on
+``scan_en``. Uncertainty is 32 ps for setup and 8 ps for hold, with 5% OCV.
+Setup is timed at SS, 0.63 V, 100 C, and hold at SS and FF.
+
+Modes
+-----
+
+===============  ======  ==================================================
+Mode             Level   Case analysis
+===============  ======  ==================================================
+func             both    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0,
+                         ``pwr_iso_en`` timed
+func_sw_off      top     as func, with the clamp enable held at 1
+mbist            top     ``mbist_en`` 1, ``test_mode`` 0, ``scan_en`` 0
+shift            both    ``test_mode`` 1, ``scan_en`` 1
+===============  ======  ==================================================
+
+The slice has no mbist mode, because BIST traffic is ordinary functional
+traffic at the slice. A slice with VDD_SW off is not timed.
+
+Resets
+------
+
+All resets are synchronous, because the kit's scan flops have no
+asynchronous reset. ``rst_n`` and ``sw_rst_n`` are synchronized in
+``u_reset`` (``tss_sync``, three stages) and pipelined through two stages to
+each slice's ``rst_n`` pin. The design has one functional clock domain, and
+each reset acts within ``core_clk``. In shift mode ``scan_en`` selects the
+scan input ahead of the reset logic, and a reset has no effect on shifting.
+
+============================  =========  ==============================================
+Reset                         Minimum    Clears
+============================  =========  ==============================================
+``rst_n``                     16 cycles  the whole block: slots free, counts zero,
+                                         queues empty, credits full, BIST idle,
+                                         ``QUEUE_ENABLE`` 0xF
+``sw_rst_n``                  16 cycles  slices 2 and 3 and ``u_port2``, ``u_port3``,
+                                         except their packet-open flags, read-out
+                                         buffers and lists of outstanding read-outs
+isolation hold                while      slices 2 and 3 and their ports as for
+                              asserted   ``sw_rst_n``, while ``pwr_iso_en`` is high or
+                              + 16       ``sw_rst_n`` is low and for 16 cycles after
+============================  =========  ==============================================
+
+Each minimum counts core clock cycles. It covers the synchronizer (3), the
+pipeline to the slices (2) and the slice's reset stage, with room for the
+registers of the slice pipelines to take their reset values. While a reset
+is in effect, and in the first cycle after it, the ports behind it transfer
+nothing: ``fragN_ready``, ``rdoN_valid`` and ``db_valid`` are low, and no
+command or update is taken. The read-out buffers of ports 2 and 3 stay
+outside ``sw_rst_n`` and isolation. ``rdo2`` and ``rdo3`` can still deliver
+beats already buffered and the aborted last beats described below.
+
+Power intent
+------------
+
+========  ==================================================================
+Supply    Feeds
+========  ==================================================================
+VDD       ``tss_top``, ``u_slice0``, ``u_slice1``
+VDD_SW    ``u_slice2``, ``u_slice3``, switched off at the board regulator in
+          the 400G product
+VSS       all
+========  ==================================================================
+
+===========  =========  =============================================
+Domain       Supply     Contains
+===========  =========  =============================================
+``PD_TOP``   VDD        ``tss_top`` logic and macros, ``u_slice0``,
+                        ``u_slice1``
+``PD_SW``    VDD_SW     ``u_slice2``, ``u_slice3``
+===========  =========  =============================================
+
+Both supplies are at the same voltage, and no level shifter is needed. The
+isolation is the RTL clamps. Each output of slices 2 and 3, including the
+scan outputs, passes a ``tss_iso_clamp`` in ``u_port2`` or ``u_port3`` (AND
+with the inverted isolation enable) before it reaches any top register or
+port. The clamps are driven straight from ``pwr_iso_en``, unregistered, and
+each clamped signal lands in an always-on top register. No path therefore
+runs from ``pwr_iso_en`` to a top output port in functional modes. Scan outputs
+are gated by ``test_mode`` for the same reason.
+
+A top register samples a clamped signal one cycle after ``pwr_iso_en``
+changes. ``pwr_iso_en`` also puts slices 2 and 3 and their ports into reset.
+It passes one input register and the two-stage reset pipeline, and the
+register that it holds takes its reset value at the next edge, four cycles
+in all. The power controller must allow these four cycles on each side.
+
+=====================================  ============================================
+Step                                   Rule
+=====================================  ============================================
+power down: raise ``pwr_iso_en``       at least 4 cycles before VDD_SW falls
+power up: VDD_SW stable                ``pwr_iso_en`` still high, slices held in
+                                       reset
+power up: lower ``pwr_iso_en``         at least 4 cycles after VDD_SW is stable
+slices 2 and 3 leave reset             16 cycles after ``pwr_iso_en`` falls (and
+                                       ``sw_rst_n`` is high)
+first transfer on ``frag2``,           in the second cycle after that reset ends
+``frag3``
+=====================================  ============================================
+
+At power up the slice's ``rst_n`` pin is already low when VDD_SW returns,
+because it comes from the always-on top. The slice's registers must reach
+their reset values within the four cycles before the clamps open, which
+allows at most three reset stages inside the slice.
+
+Switched slices in mid-traffic
+------------------------------
+
+Isolation or ``sw_rst_n`` in mid-traffic must not stop slices 0 and 1. While
+either is asserted for slice 2 or 3 the top does the following:
+
+- ``u_port2`` or ``u_port3`` is held in reset, with ``fragN_ready`` low and no
+  credits.
+- Each posted, unreleased slot homed on the slice is retired and released
+  with an error doorbell in its queue's order, and the queues keep moving.
+- The scoreboard records the slice of each slot's first update. A free slot
+  whose first update came from the isolated or reset slice is marked failed,
+  so its later post gives an error doorbell and clears its count.
+- Each released tile of the slice whose read-out has not ended gets a last
+  beat with ``rdoN_abort`` high, after any beat already held in the read-out
+  buffer, and its slot is freed unless its completion has freed it already.
+  The buffer and the list of outstanding tiles are kept outside the reset for
+  this.
+- The port keeps a packet-open flag (a beat without ``last`` has
+  transferred), which neither ``sw_rst_n`` nor isolation clears. After the
+  slice's reset ends, the port accepts and discards the beats of an open
+  packet through its ``last`` before it passes any beat to the slice.
+
+Slices 2 and 3 are held in reset while isolated and for 16 cycles after, to
+avoid a slice coming back with stale state. After ``rst_n`` the transport
+engine starts each stream with a header.
+
+Memory BIST
+-----------
+
+``u_mbist`` runs March tests at speed after a reset with ``mbist_en`` high,
+following the memory-based interconnect test of "Memory-Based Interconnect
+Test for Approximate 3D Stacked ICs" (section V.B). The slice macros are
+reached through the functional buses, with fragments and read-out commands to
+the slice and read-out data back. The top's BIST muxes drive each slice's fragment input,
+commands and read-out ready, and the test depends on no outside handshake.
+While ``mbist_en`` is high, ``fragN_ready``, ``rdoN_valid`` and ``db_valid``
+are forced low and the scoreboard ignores updates and completions.
+
+The background of slice row ``r`` is 0x55 in each byte for even ``r`` and
+0xAA for odd ``r``.
+
+=======  ==========  ===================  ==========================================
+Element  Order       Operation            Carried by
+=======  ==========  ===================  ==========================================
+M0       ascending   write background     four 8192-byte data fragments (a header
+                                          and 256 payload beats each)
+M1       ascending   read background      four 8192-byte read-out commands
+M2       ascending   write complement     as M0
+M3       descending  read complement      one 32-byte command per row, from row
+                                          1023 to row 0
+=======  ==========  ===================  ==========================================
+
+The descriptor macros are tested through their own pins with March C- (six
+elements over addresses 0 to 255), with the same 0x55 and 0xAA backgrounds
+alternating by address. A slice that is isolated when BIST starts is skipped
+and reports a pass, and a slice that makes no transfer for 256 cycles during
+its test is failed to let BIST end. ``mbist_fail`` bits 0 to 3 give the
+slices and bit 4 the descriptor macros. ``rst_n`` must follow each BIST
+run, and BIST on the final netlist is run with VDD_SW on and off.
+
+Consecutive beats on ``frag_data`` and ``rdo_data`` carry complementary
+backgrounds. Each pin toggles in each beat against both neighbours, which
+take the opposite value. In the fault models of the same document (section
+III.C) this covers, for adjacent bits of one bus in the
+recorded pin order, stuck-at faults, stuck-open faults that settle to a
+value, wired-AND and wired-OR bridges, and path delay faults with crosstalk
+(a victim switching against both aggressors at speed). It does not excite
+glitch faults or a stuck-open victim with quiet neighbours, because the
+neighbours of a pin always switch with it. Bridges between pins two apart
+(which always carry the same value) and between pins of different buses are
+not covered either. The narrow pins (valid, ready, last, command, update and
+completion fields) are exercised by the BIST traffic, and a fault there
+shows as a compare failure or as the stall limit.
+
+Test
+----
+
+Scan flops replace all registers at both levels except the synchronizer
+stages. Shift runs at 100 MHz on ``scan_clk`` through ``u_clock_mux``.
+
+=========  ========  ==========================  ============================
+Level      Chains    Length                      Top ports
+=========  ========  ==========================  ============================
+tss_slice  8         about 750 flops             ``scan_in[8*s+c]``,
+                                                 ``scan_out[8*s+c]``
+tss_top    8         balanced over the top's     ``scan_in[39:32]``,
+                     flops                       ``scan_out[39:32]``
+=========  ========  ==========================  ============================
+
+Each slice's chains are brought to separate top ports, and a slice is
+tested with the same patterns in all four places. A shift of 750 flops takes
+7.5 us.
+
+Floorplan
+---------
+
+Slice outline
+^^^^^^^^^^^^^
+
+The slice is sized for 54% utilization, counting standard cells and macros
+over the core. The eight staging macros take 8 x 16.72 x 84.0 = 11,236 um2.
+The 22,000 cells are taken as 6,000 scan flops (8 chains of 750) at the area
+of ``SDFHx1`` (0.3645 um2) and 16,000 other cells at 0.10 um2. That mean
+lies between ``NAND2xp5`` (0.058 um2) and ``AO22x1`` (0.131 um2) and above
+the INVx1 and BUFx2 cells (0.044 and 0.073 um2), because the rotator and the
+read path are mostly AO22 and AO222 mux cells. The standard cells then take
+2,187 + 1,600 = 3,787 um2, 0.172 um2 a cell on average.
+
+The core needs (11,236 + 3,787) / 0.54 = 27,820 um2. At 1:2 the width is
+the square root of 27,820 / 2, which is 117.9 um. The slice is therefore
+118 x 236 um (27,848 um2, 53.9%). The standard-cell area is corrected from
+the first synthesis, and the outline is recomputed with the same rule.
+
+Slice pins
+^^^^^^^^^^
+
+All signal pins lie on the south edge, facing the spine, with the wide
+buses in the transport engine's byte order as recorded in the pin order.
+
+===============================================  =====
+Group                                            Pins
+===============================================  =====
+``frag`` (valid, ready, data, last)              259
+``rdo`` (valid, ready, data, last, slot, bytes)  273
+``cmd`` and ``cmd_credit``                       34
+``upd``                                          23
+``done``                                         9
+scan (``scan_en``, ``scan_in``, ``scan_out``)    17
+``clk``, ``rst_n``                               2
+total                                            617
+===============================================  =====
+
+The technology LEF gives vertical pitches of 0.036 um on M3 and 0.048 um on
+M5. The 118 um edge has 3,277 M3 tracks and 2,458 M5 tracks. The 617 pins
+average 0.191 um apart. Split between M3 and M5, each layer carries about
+309 pins, 0.38 um apart, which is one pin in about 11 M3 tracks or 8 M5
+tracks. The pins fit, but the edge is full. The logic that meets them
+(ingress, rotator, combiner and the read-out output register) takes the south
+60 um and pushes the macros north.
+
+Macro arrangement
+^^^^^^^^^^^^^^^^^
+
+The eight macros stand in two rows of four columns over the north 168 um
+(y from 68 to 236 um). The slice is split into a west half (banks 0 and 1)
+and an east half (banks 2 and 3). In each half the west column is mirrored
+(MY) to turn its pins east, and the east column is in R0 with its pins
+facing west. Both columns face a shared channel. With the macros at the side
+edges and back to back at the centre line, each channel is
+(118 - 4 x 16.72) / 2 = 25.6 um, about 25 um after the macro halos.
+
+=============  ============  ========================  ========================
+Bank           Macro row     ``u_sram_lo``             ``u_sram_hi``
+=============  ============  ========================  ========================
+``u_bank0``    south         west half, west (MY)      west half, east (R0)
+``u_bank1``    north         west half, west (MY)      west half, east (R0)
+``u_bank2``    south         east half, west (MY)      east half, east (R0)
+``u_bank3``    north         east half, west (MY)      east half, east (R0)
+=============  ============  ========================  ========================
+
+Each channel holds its two banks' write registers, read capture registers and
+the first read mux stage. The read path from the north row to the south edge
+is about 180 um. It has a register in the channel and another at the south
+edge before the read-out output register.
+
+Top outline
+^^^^^^^^^^^
+
+The four slices stand in a row with three channels of at most 10 um, which
+takes 4 x 118 + 3 x 10 = 502 um, and the top is 505 um wide. The spine below
+them holds the 42 um descriptor macros with 5 um above and below, which makes
+it 52 um tall. The top is 236 + 52 + 2 = 290 um tall (505 x 290 um, 1.74,
+about 7:4).
+
+Each slice's ``frag`` and ``rdo`` pins at the top lie directly below it, and
+the buses run straight north through ``top_port``, which sits under its
+slice. The scoreboard, release and doorbell logic sit in the middle of the
+spine between slices 1 and 2, with the two descriptor macros beside them and
+the doorbell pins in the middle of the south edge. The top has 2,292 signal
+pins, of which 533 bus pins lie under each slice (0.221 um apart on average).
+
+Routing and power grid
+^^^^^^^^^^^^^^^^^^^^^^
+
+=====  ==========  ========================================================
+Level  Signals     Power
+=====  ==========  ========================================================
+slice  M1 to M6    M1 and M2 rails, M5 and M6 straps, M7 straps as supply
+                   pins
+top    M1 to M7    M1 to M7 grid in the spine, M8 and M9 straps over the
+                   whole die, bumps at 50 um pitch for each rail
+=====  ==========  ========================================================
+
+Over slices 2 and 3 the M8 and M9 straps carry VDD_SW and VSS, with their own
+bumps. At 50 um pitch the die has about 58 bump places for each rail, and
+the 22 or so over slices 2 and 3 carry VDD_SW in place of VDD.
+
+Static IR drop must stay under 3% for each rail at 1.25 times peak power.
+The drop scales with current, which makes this 3 / 1.25 = 2.4% at peak.
+Because the drops of the two levels add, the budget is shared as 0.4% inside
+the slice (from its M7 supply pins to its cells) and 2.0% at the top (from
+the bumps to the slice pins and the top's cells). Peak power is all four slices at line rate
+with full read-out, from the activity of the sustained workload, plus 5 mW
+for each staging macro and 3 mW for each descriptor macro. The macros add
+86 mW on VDD (16 staging and 2 descriptor macros) and 80 mW on VDD_SW, and
+both macro figures are estimates.
+
+Port and boundary budgets
+-------------------------
+
+The top's port budgets are those of the locked limits. An input figure is the
+arrival after the core clock edge, and an output figure is the external delay
+before the next edge.
+
+==================================================  ========  ========
+Ports                                               Input     Output
+==================================================  ========  ========
+``fragN_valid``, ``fragN_data``, ``fragN_last``     480 ps
+``fragN_ready``                                               535 ps
+``rdoN_ready``                                      480 ps
+``rdoN_valid``, ``rdoN_data``, ``rdoN_last``, and             535 ps
+the other ``rdoN`` outputs
+``db_ready``                                        585 ps
+``db_valid``, ``db_data``                                     585 ps
+other inputs (``pwr_iso_en`` among them)            430 ps
+other outputs                                                 535 ps
+all ports in shift mode                             40%       40%
+==================================================  ========  ========
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF (10 fF on the
+doorbell). The slice's budgets are derived from this structure and given in
+the constraints.
+
+Targets
+-------
+
+=========================================  ==============================================
+Target                                     Limit
+=========================================  ==============================================
+setup                                      met at SS, 0.63 V, 100 C with 5% OCV, in
+                                           all modes
+hold                                       met at SS and FF, in all modes
+slice utilization                          54%
+channels between slices                    at most 10 um
+SLVT cells                                 at most 35% of cells
+static IR drop                             under 3% per rail at 1.25 times peak (0.4%
+                                           slice, 2.0% top at peak)
+switched-slice outputs                     none reaches always-on logic unclamped
+VDD_SW off                                 four-state simulation of the final netlist
+                                           leaves no top control output unknown while
+                                           slices 0 and 1 keep releasing tiles
+memory BIST                                passes in simulation of the final netlist,
+                                           VDD_SW on and off
+``bench_slice_ingress_min_per_kcycle``     at least 1000 (slowest slice)
+``bench_doorbells_per_kcycle``             at least 1000
+``bench_doorbell_latency_cycles``          at most 9
+=========================================  ==============================================
