@@ -1,0 +1,149 @@
+Design Review
+=============
+
+The plan and the requirements were reviewed before design work, in two
+rounds, by reviewers who took no part in the plan. Each row gives a case that
+fails on the plan as it stood, its severity, the fix now in the specification
+or the reason for none, and the run that covers it. DR-1 to DR-9 come from
+the first round and DR-10 to DR-15 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Both descriptor macros are single-port and see a read at release and a
+       write at post, which caps the doorbell rate at 564 per 1000 cycles with
+       128 slots (596 with 192).
+     - serious
+     - Home slice, base row and length move to scoreboard flops. Only the
+       doorbell word stays in SRAM. A post writes the macro that is not being
+       read, with a bit per slot, and one beat carries a whole post.
+     - burst run, with slots reused while posts continue
+   * - DR-2
+     - With the slice's ready registered at the top, a beat is dropped when
+       ready falls and taken twice when it rises. Commands are lost the same
+       way.
+     - serious
+     - One cycle of ready latency with a one-beat skid at the slice ingress,
+       credits on ``cmd``, and a two-entry read-out buffer with a registered
+       ready toward the slice.
+     - backpressure run, and the slice run stand-alone under the same rules
+   * - DR-3
+     - Prefetched head state goes stale. Head and next complete on one edge
+       and the queue stops, a post to an empty or one-entry queue is lost in
+       a release cycle, and a post after or with the final update never sets
+       ready.
+     - serious
+     - Each update, post and head advance is compared with the heads, the
+       next slots and any slot being loaded, and writes through. Posts load
+       the head or the next. Post and fragment order is free.
+     - ``model/murphi/wakeup.m``, collisions run, workload run with random
+       post order
+   * - DR-4
+     - A 144-byte fragment followed by 128-byte fragments puts every boundary
+       row in bank 0, which needs 1.05 accesses per cycle during a read-out
+       drain.
+     - serious
+     - The last partial row is kept in a register and merged there. The
+       budget is stated for each bank (0.65 per cycle for this case).
+     - workload run with this pattern
+   * - DR-5
+     - Isolation or ``sw_rst_n`` in mid-traffic stops slices 0 and 1. A head
+       homed on slice 2 never completes, released slots of slice 3 are never
+       freed, a read-out ends without ``last``, and a held command is taken
+       in the first cycle after the reset.
+     - serious
+     - Ports 2 and 3 are held in reset with no ready and no credits. Their
+       unreleased slots are retired with error doorbells, and a cut read-out
+       ends with an aborted last beat that frees its slot.
+     - isolation and resets runs, and the four-state run of the final
+       netlist with VDD_SW off
+   * - DR-6
+     - BIST hangs in the 400G product. A fragment to slice 2 waits for a
+       clamped ready, the read-out waits for an outside ready, and BIST
+       updates and completions free slots that were never released.
+     - serious
+     - BIST muxes drive the fragments, commands and read-out ready of each
+       slice. Isolated slices are skipped and results are given per slice.
+       The scoreboard ignores updates and completions, and ``rst_n`` follows
+       BIST.
+     - mbist run with an injected bit error, and BIST on the final netlist
+       with VDD_SW on and off
+   * - DR-7
+     - An update sent after the bank write of a partial last row (read,
+       merge, write) puts the doorbell at E10 or E11 against nine cycles.
+     - minor
+     - The update leaves when the last row enters its write queue (E4), and a
+       read-out waits for queued and pending merges to its rows.
+     - latency run with partial last rows, and a collisions case that
+       releases a tile right after a merge to the same row
+   * - DR-8
+     - An ingress figure summed over the slices passes with 250 beats per
+       slice in 1000 cycles.
+     - minor
+     - The goal is the slowest slice's rate.
+     - workload run
+   * - DR-9
+     - The locked cell ceilings are twice the estimates, so a slice of 66,000
+       cells passes the size bar at 1.5 times the ceiling.
+     - serious as raised
+     - Not adopted. The ceiling guards against a runaway netlist, and
+       synthesis settings alone move the count by half. The placed count is
+       measured against the estimate, ``SLOTS`` is set at the first synthesis
+       to come nearest 103,000, and a remaining difference corrects the
+       specification with its cause.
+     - size report in CI from the first synthesis
+   * - DR-10
+     - Legal traffic oversubscribes a bank. 144-byte tiles sent as bytes 0 to
+       15 and 16 to 143, with other tiles between the two parts, miss the
+       register copy and need 1.26 accesses per cycle in bank 0.
+     - serious
+     - A written bit per row lets the first partial write to a row since its
+       last read-out skip the merge read (0.97 per cycle).
+     - workload run with this pattern
+   * - DR-11
+     - Byte counts of unposted slots survive a slice reset. Fragments staged
+       in slice 3 before ``sw_rst_n`` stay counted after their data is lost,
+       and the later post finds the slot ready.
+     - serious
+     - The scoreboard records the source slice at the first update. Unposted
+       slots whose first update came from an isolated or reset slice are
+       marked failed, and their post gives an error doorbell and clears the
+       count.
+     - resets and isolation runs, ``model/murphi/slot_protocol.m``
+   * - DR-12
+     - After ``sw_rst_n`` in mid-packet the slice decodes the next payload
+       beat as a header.
+     - serious
+     - A packet-open flag for each port, in top logic that neither
+       ``sw_rst_n`` nor isolation clears, discards beats through ``last``.
+       Senders start with a header after ``rst_n``.
+     - resets run, with ``sw_rst_n`` in mid-packet
+   * - DR-13
+     - Isolation alone leaves the slice running with its old state, which it
+       resumes with when the clamps open.
+     - serious
+     - Slices 2 and 3 are held in reset while isolated and for 16 cycles
+       after.
+     - isolation run
+   * - DR-14
+     - Released tiles of a switched slice never complete when that slice is
+       reset, because their read-out state is cleared with it.
+     - serious
+     - The read-out buffer and the list of outstanding tiles stay outside
+       that reset. Each listed tile gets an aborted last beat and its slot is
+       freed.
+     - resets and isolation runs, ``model/murphi/slot_protocol.m``
+   * - DR-15
+     - During BIST the top's ports still transfer, and outside traffic meets
+       BIST traffic.
+     - serious
+     - ``fragN_ready``, ``rdoN_valid`` and ``db_valid`` are forced low while
+       ``mbist_en`` is high.
+     - mbist run
