@@ -508,13 +508,18 @@ M3       descending  read complement      one 32-byte command per row, from row
                                           1023 to row 0
 =======  ==========  ===================  ==========================================
 
-The descriptor macros are tested through their own pins with March C- (six
-elements over addresses 0 to 255), with the same 0x55 and 0xAA backgrounds
-alternating by address. A slice that is isolated when BIST starts is skipped
-and reports a pass, and a slice that makes no transfer for 256 cycles during
-its test is failed to let BIST end. ``mbist_fail`` bits 0 to 3 give the
-slices and bit 4 the descriptor macros. ``rst_n`` must follow each BIST
-run, and BIST on the final netlist is run with VDD_SW on and off.
+Each read element starts once the write queues have drained after the
+element before it. The descriptor macros are tested through their own pins
+with March C- (six elements over addresses 0 to 255), with the same 0x55 and
+0xAA backgrounds alternating by address. The start, skip and stall rules are
+given in the Interface document, section Memory BIST. ``mbist_fail`` bits 0
+to 3 give the slices and bit 4 the descriptor macros. ``rst_n`` must follow
+each BIST run, and BIST on the final netlist is run with VDD_SW on and off.
+
+Row ``r`` lies in bank ``r mod 4``, and all words of one staging macro
+therefore hold the same background. Inside the staging macros the test
+covers stuck-at faults of each bit and one transition direction of each bit,
+but not address-decoder or coupling faults.
 
 Consecutive beats on ``frag_data`` and ``rdo_data`` carry complementary
 backgrounds. Each pin toggles in each beat against both neighbours, which
@@ -686,8 +691,34 @@ all ports in shift mode                             40%       40%
 ==================================================  ========  ========
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF (10 fF on the
-doorbell). The slice's budgets are derived from this structure and given in
-the constraints.
+doorbell).
+
+The slice's budgets follow from the structure of ``top_port`` and are given
+in the slice constraints. Fragment inputs pass the top's input buffer, the
+BIST mux and the spine wiring. ``cmd``, ``rdo_ready`` and ``rst_n`` come from
+top registers. Each slice output is a register that feeds a top register,
+through a clamp for slices 2 and 3. The route from a slice pin to
+``top_port`` is about 60 um, which at the platform's signal wire figures
+(0.173 fF and 32 ohm per um) is 10 fF, driven by a ``BUFx4`` in about 80 ps
+with the wire delay. Cell delays are the kit's SS figures at a 60 ps input
+transition, and the 5% OCV is added on the top's share. Register-to-register
+paths across the boundary also allow 65 ps for the difference in clock
+arrival between the two levels. These allowances are estimates.
+
+=========================  ========  ==============================================
+Slice ports                Budget    Derivation
+=========================  ========  ==============================================
+``frag_valid``,            670 ps    480 at the top port, input buffer 40, BIST
+``frag_data``,                       mux (``AO22x1``) 63, route 80, derated 672
+``frag_last`` (in)
+``cmd_*``, ``rdo_ready``,  260 ps    clock to QN 106, route 80, derated 195,
+``rst_n`` (in)                       clock arrival 65
+``scan_in`` (in)           570 ps    430 at the top port, 140 for the longer
+                                     route from the top's scan pins
+all outputs                250 ps    route 80, clamp (``AND2x2``) 52, setup 33,
+                                     derated 172, clock arrival 65, rounded up
+all ports in shift mode    45%       40% at the top, 5% for the spine
+=========================  ========  ==============================================
 
 Targets
 -------
