@@ -141,7 +141,9 @@ are ignored.
 If ``last`` comes before ``ceil(length/32)`` payload beats, the slice writes the
 bytes that came and ends the packet at ``last``. If ``last`` comes later, the
 extra beats are discarded. In both cases the update carries the header's
-length. Such a packet is a sender error.
+length. Such a packet is a sender error. A data fragment whose length is 0 or
+above 8192, or whose last byte would lie beyond byte 32767, is discarded
+through ``last`` with no write and no update.
 
 Descriptor post (``frag0`` only):
 
@@ -352,13 +354,19 @@ Each length counts core clock cycles, and covers the synchronizer (3
 cycles), the reset pipeline to the slices (2 cycles) and the slices' own
 pipeline.
 
-While a reset is in effect, and for the first cycle after it, the ports of the
-logic behind it transfer nothing: ``fragN_ready`` is low, ``rdoN_valid`` and
-``db_valid`` are low, and no command or update is taken. The first transfer
+A reset takes effect at the ports at most 6 cycles after the pin falls (3
+synchronizer stages, 2 pipeline stages and the port register). While a reset
+is in effect, and for the first cycle after it, the ports of the logic behind
+it transfer nothing: ``fragN_ready`` is low, ``rdoN_valid`` and
+``db_valid`` are low, and no command or update is taken. The one exception
+is ``rdoN`` of slices 2 and 3 under ``sw_rst_n`` or isolation, whose
+read-out buffer lies outside that reset and delivers the aborted last beats
+described below. The first transfer
 can be in the second cycle after the reset ends at the port. After ``rst_n``
 the transport engine starts every stream with a header.
 
-Slices 2 and 3 are held in reset while ``pwr_iso_en`` is high, while
+Slices 2 and 3, and their ``top_port`` logic apart from the records and the
+read-out buffer below, are held in reset while ``pwr_iso_en`` is high, while
 ``sw_rst_n`` is low, and for 16 cycles after both have ended.
 
 Isolation and the switched slices
@@ -374,7 +382,8 @@ While ``pwr_iso_en`` is high or ``sw_rst_n`` is low, for slice 2 or 3:
   later post is retired and its count cleared;
 - every released tile of the slice whose read-out has not ended gets a last
   beat on ``rdoN`` with ``rdoN_abort`` high, after any beat already held
-  in the top's read-out buffer, and its slot is freed.
+  in the top's read-out buffer, and its slot is freed unless its completion
+  has freed it already.
 
 The top keeps, for each of ports 2 and 3, a record of whether a fragment
 packet is open (a beat without ``last`` has transferred) and the list of
@@ -404,8 +413,8 @@ the result until ``rst_n``. A reset must follow every BIST run before
 functional traffic.
 
 For each slice the test writes every row, reads it back, writes the
-complement and reads it back in descending row order. The data of row ``r``
-alternates between 0x55 and 0xAA bytes with ``r``, so consecutive beats on the
+complement and reads it back in descending row order. Row ``r`` holds 0x55 bytes when ``r`` is even and 0xAA
+bytes when it is odd, so consecutive beats on the
 slice's buses toggle every pin against its neighbours. The ascending
 reads are commands of 8192 bytes and the descending read is 1024 commands of
 32 bytes. A read element starts 65 cycles after the last fragment beat of
