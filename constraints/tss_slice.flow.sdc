@@ -1,0 +1,21 @@
+create_clock -name core_clk -period 1066.67 [get_ports clk]
+create_clock -name scan_clk -period 10000 -add [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks {core_clk scan_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk scan_clk}]
+
+# core_clk and scan_clk share the port clk and are never present together
+set_clock_groups -physically_exclusive -group core_clk -group scan_clk
+
+source constraints/tss_slice.derate.sdc
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+source constraints/tss_slice.ports.sdc
+
+# scan ports also at the shift budget, with scan_en free so that shift paths get hold repair
+set scan_reference [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_reference -max 4500 [get_ports scan_en]
+set_input_delay {*}$scan_reference -min 0 [get_ports scan_en]
+set_input_delay {*}$scan_reference -max 4500 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_reference -min 0 -add_delay [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_reference -max 4500 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_reference -min 0 -add_delay [get_ports {scan_out[*]}]
