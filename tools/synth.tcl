@@ -1,0 +1,58 @@
+set top $::env(DESIGN)
+set results $::env(RESULTS_DIR)
+
+set_thread_count $::env(NUM_CORES)
+
+# libraries
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# flops come from the first threshold only, so that every one of them has a
+# scan twin of the same threshold for the swap after the floorplan
+set_dont_use $::env(SYNTH_DONT_USE_FLOPS)
+
+# registers as written
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# hierarchy
+set_flatten_separator .
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
+}
+
+# sources
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  set blackboxes $::env(SYNTH_BLACKBOXES)
+}
+set rtl_options {}
+foreach box $blackboxes {
+  lappend rtl_options -blackbox $box
+}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+  lappend rtl_options -parameter $parameter
+}
+read_rtl -top $top {*}$rtl_options {*}$::env(RTL_FILES)
+
+# constraints
+read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SDC_FILE)
+
+# build
+file mkdir $results/synth_stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $results/synth_stages
+
+# reports
+file mkdir $results/reports
+report_results > $results/reports/synth_results.rpt
+report_cell_usage -flat > $results/reports/synth_cells.rpt
+report_design_area > $results/reports/synth_area.rpt
+report_checks -path_count 20 > $results/reports/synth_paths.rpt
+
+write_netlist $results/1_synth.v
