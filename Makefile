@@ -1,0 +1,119 @@
+LEVEL ?= tss_slice
+LEVELS := tss_slice tss_top
+BUILD := build
+PYTHON ?= python3
+STAGE := $(PYTHON) flow/stage.py
+
+include tools/tools.mk
+include flow/platform.mk
+include $(LEVELS:%=flow/config/%.mk)
+-include model/model.mk
+-include tb/tb.mk
+
+export PLATFORM_DIR TECH_LEF SC_LEFS DONT_USE_CELLS NUM_CORES FLOW_HOOKS_DIR SIGNOFF_HOME
+export PLACE_SITE TAP_CELL TAP_DISTANCE MIN_ROW_WIDTH SCAN_OUT_BUFFER
+export SCAN_ENABLE := scan_en
+export SCAN_IN := scan_in
+export SCAN_OUT := scan_out
+export SCAN_EXCLUDE := (^|\.)stage_q
+export SCAN_BAND_UM := 10
+export MIN_CLOCK_ROUTING_LAYER := M4
+
+level_dir = $(BUILD)/$(1)
+flow_inputs = flow/common.tcl flow/checks.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS_DIR)/*.tcl)
+
+level_env = DESIGN=$(1) RESULTS_DIR=$(call level_dir,$(1)) \
+  MACRO_LEFS='$($(1)_MACRO_LEFS)' LIB_FILES='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
+  MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
+  PLACE_DENSITY=$($(1)_PLACE_DENSITY) SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_FIRST_CHAIN=$($(1)_SCAN_FIRST_CHAIN)
+
+synth_env = $(call level_env,$(1)) SYNTH_LIBS='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
+  SYNTH_DONT_USE_FLOPS='$(FLOP_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' \
+  SYNTH_PARAMETERS='$($(1)_PARAMETERS)' RTL_FILES='$($(1)_RTL)' SDC_FILE=$(call level_dir,$(1))/1_synth.sdc
+
+# synthesis
+synth-%:
+	@mkdir -p $(call level_dir,$*)/logs $(call level_dir,$*)/stamps
+	@$(STAGE) $(call level_dir,$*)/stamps/1_synth \
+	  --inputs $($*_RTL) $($*_FLOW_SDC) tools/synth.tcl $(filter $(BUILD)/%,$($*_MACRO_LIBS)) \
+	  --outputs $(call level_dir,$*)/1_synth.v $(call level_dir,$*)/1_synth.sdc \
+	  --settings "$(call synth_env,$*)" -- \
+	  "cp $($*_FLOW_SDC) $(call level_dir,$*)/1_synth.sdc && $(call synth_env,$*) \
+	   $(call synth_command,$(call level_dir,$*)) > $(call level_dir,$*)/logs/1_synth.log 2>&1"
+
+synth-tss_top: abstract-tss_slice
+
+# floorplan: outline, rows, tracks, macros, taps, scan flops, pins and grid
+floorplan-%: synth-%
+	@$(STAGE) $(call level_dir,$*)/stamps/2_floorplan \
+	  --inputs $(call level_dir,$*)/1_synth.v $(call level_dir,$*)/1_synth.sdc flow/floorplan.tcl flow/floorplan.py \
+	    flow/pins.py flow/place_pins.tcl flow/pin_order/$*.csv $($*_PDN) $(flow_inputs) \
+	  --outputs $(call level_dir,$*)/2_floorplan.odb \
+	  --settings "$(call level_env,$*) $($*_FLOORPLAN_OPTIONS) $($*_PIN_OPTIONS)" -- \
+	  "$(call level_env,$*) FLOORPLAN_OPTIONS='$($*_FLOORPLAN_OPTIONS)' PIN_OPTIONS='$($*_PIN_OPTIONS)' \
+	   PDN_SCRIPT=$($*_PDN) $(call pnr_command,flow/floorplan.tcl) > $(call level_dir,$*)/logs/2_floorplan.log 2>&1"
+
+# placement: first placement, scan stitching, timing-driven placement, repair, legal rows
+place-%: floorplan-%
+	@$(STAGE) $(call level_dir,$*)/stamps/3_place \
+	  --inputs $(call level_dir,$*)/2_floorplan.odb $(call level_dir,$*)/1_synth.sdc flow/place.tcl $(flow_inputs) \
+	  --outputs $(call level_dir,$*)/3_place.odb $(call level_dir,$*)/3_place.def $(call level_dir,$*)/3_place.v \
+	  --settings "$(call level_env,$*)" -- \
+	  "$(call level_env,$*) $(call pnr_command,flow/place.tcl) > $(call level_dir,$*)/logs/3_place.log 2>&1"
+
+# reports at the slow corner, one session a mode
+mode_sdc = constraints/$(1).$(2).sdc
+reports-%: place-%
+	@$(STAGE) $(call level_dir,$*)/stamps/3_reports \
+	  --inputs $(call level_dir,$*)/3_place.odb flow/report.tcl flow/report_area.tcl \
+	    $(foreach mode,$($*_MODES),$(call mode_sdc,$*,$(mode))) \
+	  --outputs $(foreach mode,$($*_MODES),$(call level_dir,$*)/reports/3_place_$(mode).summary.txt) \
+	    $(call level_dir,$*)/reports/3_place.area.txt \
+	  --settings "$(call level_env,$*)" -- \
+	  "$(call level_env,$*) REPORT_STAGE=3_place $(call pnr_command,flow/report_area.tcl) \
+	     > $(call level_dir,$*)/logs/3_reports_area.log 2>&1 \
+	   $(foreach mode,$($*_MODES),&& $(call level_env,$*) REPORT_STAGE=3_place MODE=$(mode) \
+	     MODE_SDC=$(call mode_sdc,$*,$(mode)) $(call pnr_command,flow/report.tcl) \
+	     > $(call level_dir,$*)/logs/3_reports_$(mode).log 2>&1)"
+	@cat $(foreach mode,$($*_MODES),$(call level_dir,$*)/reports/3_place_$(mode).summary.txt)
+
+# layout picture of the placed level
+image-%: place-%
+	@mkdir -p runs
+	@$(STAGE) $(call level_dir,$*)/stamps/3_image \
+	  --inputs $(call level_dir,$*)/3_place.def flow/image.tcl --outputs runs/$*_place.png -- \
+	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/3_place.def IMAGE=runs/$*_place.png LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' \
+	   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(call level_dir,$*)/logs/3_image.log 2>&1"
+
+# floorplan and scan targets held to the placed layout
+check-floorplan-%: place-%
+	$(PYTHON) flow/check_floorplan.py $* $(call level_dir,$*)/3_place.def --order flow/pin_order/$*.csv \
+	  --plan $(call level_dir,$*)/floorplan_plan.json --chains $($*_SCAN_CHAINS) --first-chain $($*_SCAN_FIRST_CHAIN) \
+	  --max-layer $($*_MAX_ROUTING_LAYER) --flow-log $(call level_dir,$*)/logs/3_place.log
+
+check-floorplan-negative: place-tss_slice
+	$(PYTHON) tests/cases/check_floorplan_rotated_macro.py $(call level_dir,tss_slice)
+
+# constraints and taps before routing
+early-tss_slice: place-tss_slice
+	signoff run signoff/tss_slice.toml --early $(call level_dir,tss_slice)/3_place.def
+
+early-tss_top: synth-tss_top
+	signoff run signoff/tss_top.toml --early $(call level_dir,tss_top)/1_synth.v
+
+# every stage up to placement, with reports and pictures
+flow-%: reports-% image-% check-floorplan-%
+	@echo "$*: placed"
+
+ci:
+	signoff run signoff/tss_slice.toml --only lock,design,bench
+	signoff run signoff/tss_top.toml --only lock,design,bench
+	$(MAKE) place-tss_slice
+	$(MAKE) equiv-tss_slice
+	$(MAKE) early-tss_slice early-tss_top
+	$(MAKE) check-floorplan-tss_slice check-floorplan-negative
+
+clean-%:
+	rm -rf $(call level_dir,$*)
+
+.PHONY: ci check-floorplan-negative early-tss_slice early-tss_top

@@ -1,0 +1,19 @@
+tss_slice_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
+tss_slice_FLOW_SDC := constraints/tss_slice.flow.sdc
+tss_slice_MODES := func shift
+tss_slice_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef
+tss_slice_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+tss_slice_BLACKBOXES :=
+tss_slice_PARAMETERS :=
+
+# floorplan
+tss_slice_FLOORPLAN_OPTIONS := --utilization 54 --aspect 2.0 --repair-margin 0.06 --halo 2.0 --back-gap 4.32 --min-channel 18
+tss_slice_PIN_OPTIONS := --layers M5 M3 --edge-margin 1.0 --group-gap 1.0
+tss_slice_PDN := flow/pdn_slice.tcl
+tss_slice_MIN_ROUTING_LAYER := M2
+tss_slice_MAX_ROUTING_LAYER := M6
+
+# placement and scan
+tss_slice_PLACE_DENSITY := 0.62
+tss_slice_SCAN_CHAINS := 8
+tss_slice_SCAN_FIRST_CHAIN := 0

@@ -1,0 +1,19 @@
+tss_top_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
+tss_top_FLOW_SDC := constraints/tss_top.flow.sdc
+tss_top_MODES := func func_sw_off mbist shift
+tss_top_MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(BUILD)/tss_slice/views/tss_slice.lef
+tss_top_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/tss_slice/views/tss_slice_SS.lib
+tss_top_BLACKBOXES := tss_slice
+tss_top_PARAMETERS :=
+
+# floorplan
+tss_top_FLOORPLAN_OPTIONS := --utilization 54 --repair-margin 0.06 --halo 2.0 --slice-channel 8 --edge-margin 8 --spine 52
+tss_top_PIN_OPTIONS := --layers M5 M3 --edge-margin 2.0 --group-gap 1.0 --central-pitch 0.2
+tss_top_PDN := flow/pdn_top.tcl
+tss_top_MIN_ROUTING_LAYER := M2
+tss_top_MAX_ROUTING_LAYER := M7
+
+# placement and scan
+tss_top_PLACE_DENSITY := 0.62
+tss_top_SCAN_CHAINS := 8
+tss_top_SCAN_FIRST_CHAIN := 32

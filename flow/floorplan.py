@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Derive a level's outline, macro places and placement regions from its netlist figures."""
+
+import argparse
+import json
+import math
+import re
+import sys
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+# macro origins on a multiple of both the row height and the M4 pitch, so that
+# the macros' left-edge pins land on M4 tracks in either orientation
+MACRO_Y_GRID = 2.16
+MACRO_X_GRID = 0.432
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def standard_cell_area(figures, repair_margin, say):
+    logic = figures["std_area"]
+    scan = figures["scan_area_delta"]
+    taps = figures["tap_area_per_um2"]
+    grown = (logic + scan) * (1 + repair_margin)
+    say(f"standard cells after synthesis        {logic:10.1f} um2")
+    say(f"scan flops ({figures['scan_flops']} swapped)            {scan:10.1f} um2")
+    say(f"repair and buffering margin ({repair_margin:.0%})     {grown - logic - scan:10.1f} um2")
+    return grown, taps
+
+
+def slice_plan(figures, settings, say):
+    utilization = settings.utilization / 100
+    macros = figures["macros"]
+    if len(macros) != 8:
+        sys.exit(f"expected 8 staging macros, found {len(macros)}")
+    macro_width = macros[0]["width"]
+    macro_height = macros[0]["height"]
+    macro_area = sum(macro["width"] * macro["height"] for macro in macros)
+
+    cells, tap_density = standard_cell_area(figures, settings.repair_margin, say)
+    say(f"macros (8 x {macro_width} x {macro_height})           {macro_area:10.1f} um2")
+    # taps grow with the core itself: solve core = (cells + macros + taps * core) / utilization
+    core_area = (cells + macro_area) / (utilization - tap_density)
+    say(f"tap cells ({tap_density * 1e4:.1f} um2 per 100 um x 100 um)    {tap_density * core_area:10.1f} um2")
+    say(f"core area at {settings.utilization:.0f}% utilization        {core_area:10.1f} um2")
+
+    width = math.sqrt(core_area / settings.aspect)
+    width = snap_up(width, MACRO_X_GRID)
+    height = snap_up(core_area / width, MACRO_Y_GRID)
+    say(f"core {width:.3f} x {height:.3f} um (aspect {height / width:.2f}, short edge south)")
+
+    # two rows of four columns at the north edge; the west column of each half is
+    # mirrored so that both macros of a half face one channel
+    back_gap = settings.back_gap
+    channel = (width - 4 * macro_width - back_gap) / 2
+    if channel < settings.min_channel:
+        sys.exit(f"macro channel {channel:.2f} um is below {settings.min_channel} um: raise the core width")
+    say(f"macro channels {channel:.2f} um, macros back to back {back_gap:.2f} um apart")
+
+    column_x = [
+        0.0,
+        snap_down(macro_width + channel, MACRO_X_GRID),
+        snap_up(width - macro_width - channel - macro_width, MACRO_X_GRID),
+        width - macro_width,
+    ]
+    column_x[3] = snap_down(column_x[3], SITE_WIDTH)
+    north_y = snap_down(height - macro_height, MACRO_Y_GRID)
+    south_y = snap_down(north_y - macro_height, MACRO_Y_GRID)
+    if south_y + macro_height > north_y:
+        south_y -= MACRO_Y_GRID
+    say(f"macro rows at y = {south_y:.2f} and {north_y:.2f} um; logic below y = {south_y:.2f} um")
+
+    # the low halves of two banks face each other at the same height, so the
+    # first read mux stage in the channel sees both bits side by side
+    places = []
+    for bank in range(4):
+        west = bank in (0, 1)
+        column = (0 if bank % 2 == 0 else 1) if west else (2 if bank % 2 == 0 else 3)
+        orientation = "MY" if column in (0, 2) else "R0"
+        for half, y in (("lo", south_y), ("hi", north_y)):
+            places.append({
+                "pattern": f"u_bank{bank}.u_sram_{half}.u_macro",
+                "x": round(column_x[column], 4),
+                "y": round(y, 4),
+                "orientation": orientation,
+            })
+
+    halo = settings.halo
+    west_channel = [column_x[0] + macro_width + halo, south_y, column_x[1] - halo, height]
+    east_channel = [column_x[2] + macro_width + halo, south_y, column_x[3] - halo, height]
+    south = [0.0, 0.0, width, south_y - halo]
+    regions = [
+        {"name": "west_channel", "box": west_channel, "patterns": ["u_bank0.*", "u_bank1.*"]},
+        {"name": "east_channel", "box": east_channel, "patterns": ["u_bank2.*", "u_bank3.*"]},
+        {"name": "south", "box": south, "patterns": ["u_ingress.*", "u_rotate.*", "u_combine.*"]},
+    ]
+    return {"width": width, "height": height, "macros": places, "regions": regions,
+            "halo": halo, "channel": channel}
+
+
+def top_plan(figures, settings, say):
+    utilization = settings.utilization / 100
+    blocks = [macro for macro in figures["macros"] if macro["master"] == "tss_slice"]
+    memories = [macro for macro in figures["macros"] if macro["master"] != "tss_slice"]
+    if len(blocks) != 4 or len(memories) != 2:
+        sys.exit(f"expected 4 slices and 2 descriptor macros, found {len(blocks)} and {len(memories)}")
+    slice_width = blocks[0]["width"]
+    slice_height = blocks[0]["height"]
+    memory_width = memories[0]["width"]
+    memory_height = memories[0]["height"]
+
+    cells, tap_density = standard_cell_area(figures, settings.repair_margin, say)
+    spine_area = (cells + sum(m["width"] * m["height"] for m in memories)) / (utilization - tap_density)
+    say(f"spine logic and descriptor macros at {settings.utilization:.0f}%  {spine_area:10.1f} um2")
+
+    channel = settings.slice_channel
+    width = snap_up(4 * slice_width + 3 * channel + 2 * settings.edge_margin, MACRO_X_GRID)
+    spine = max(settings.spine, spine_area / width, memory_height + 2 * settings.halo)
+    spine = snap_up(spine, MACRO_Y_GRID)
+    height = snap_up(spine + slice_height, MACRO_Y_GRID)
+    say(f"slices {slice_width:.3f} x {slice_height:.3f} um, channels {channel:.2f} um")
+    say(f"spine {spine:.2f} um, core {width:.3f} x {height:.3f} um (aspect {width / height:.2f})")
+
+    places = []
+    slice_x = []
+    for index in range(4):
+        x = snap_down(settings.edge_margin + index * (slice_width + channel), MACRO_X_GRID)
+        slice_x.append(x)
+        places.append({"pattern": f"u_slice{index}", "x": x,
+                       "y": round(height - slice_height, 4), "orientation": "R0"})
+
+    # descriptor macros stand in the spine on both sides of the middle, pins
+    # toward the scoreboard, release and doorbell logic between them
+    middle = width / 2
+    memory_y = snap_up((spine - memory_height) / 2, MACRO_Y_GRID)
+    central_half = settings.central_width / 2
+    places.append({"pattern": "u_desc.u_sram0.u_macro",
+                   "x": snap_down(middle - central_half - memory_width, MACRO_X_GRID),
+                   "y": memory_y, "orientation": "MY"})
+    places.append({"pattern": "u_desc.u_sram1.u_macro",
+                   "x": snap_up(middle + central_half, MACRO_X_GRID),
+                   "y": memory_y, "orientation": "R0"})
+
+    regions = []
+    for index in range(4):
+        box = [slice_x[index], 0.0, slice_x[index] + slice_width, spine - settings.halo]
+        if index in (1, 2):
+            # the central logic takes the middle of the spine
+            if index == 1:
+                box[2] = middle - central_half - memory_width - settings.halo
+            else:
+                box[0] = middle + central_half + memory_width + settings.halo
+        regions.append({"name": f"port{index}", "box": box, "patterns": [f"u_port{index}.*"]})
+    regions.append({"name": "central", "box": [middle - central_half, 0.0, middle + central_half, spine - settings.halo],
+                    "patterns": ["u_scoreboard.*", "u_release.*", "u_doorbell.*"]})
+    return {"width": width, "height": height, "macros": places, "regions": regions,
+            "halo": settings.halo, "spine": spine, "slice_x": slice_x, "slice_width": slice_width}
+
+
+def tcl_list(values):
+    return "{" + " ".join(str(round(value, 4)) if isinstance(value, float) else str(value) for value in values) + "}"
+
+
+def write_tcl(plan, path):
+    with open(path, "w") as handle:
+        handle.write(f"set core_width {plan['width']:.4f}\n")
+        handle.write(f"set core_height {plan['height']:.4f}\n")
+        handle.write(f"set pin_inset {plan['pin_inset']:.4f}\n")
+        handle.write(f"set die_width {plan['width']:.4f}\n")
+        handle.write(f"set die_height {plan['height'] + plan['pin_inset']:.4f}\n")
+        handle.write(f"set macro_halo {plan['halo']}\n")
+        handle.write("set macro_places {\n")
+        for macro in plan["macros"]:
+            handle.write(f"  {{{macro['pattern']} {macro['x']:.4f} {macro['y']:.4f} {macro['orientation']}}}\n")
+        handle.write("}\n")
+        handle.write("set placement_regions {\n")
+        for region in plan["regions"]:
+            handle.write(f"  {{{region['name']} {tcl_list(region['box'])} {tcl_list(region['patterns'])}}}\n")
+        handle.write("}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=["tss_slice", "tss_top"])
+    parser.add_argument("figures")
+    parser.add_argument("tcl")
+    parser.add_argument("--json")
+    parser.add_argument("--utilization", type=float, default=54.0)
+    parser.add_argument("--aspect", type=float, default=2.0)
+    parser.add_argument("--repair-margin", type=float, default=0.06)
+    parser.add_argument("--halo", type=float, default=2.0)
+    parser.add_argument("--back-gap", type=float, default=4.32)
+    parser.add_argument("--min-channel", type=float, default=18.0)
+    parser.add_argument("--slice-channel", type=float, default=8.0)
+    parser.add_argument("--edge-margin", type=float, default=8.0)
+    parser.add_argument("--spine", type=float, default=52.0)
+    parser.add_argument("--central-width", type=float, default=60.0)
+    # rows start this far above the south edge, so that the grid's straps end
+    # short of the signal pins there
+    parser.add_argument("--pin-inset", type=float, default=2.16)
+    settings = parser.parse_args()
+
+    with open(settings.figures) as handle:
+        figures = json.load(handle)
+    lines = []
+
+    def say(text):
+        lines.append(text)
+        print(text)
+
+    plan = slice_plan(figures, settings, say) if settings.level == "tss_slice" else top_plan(figures, settings, say)
+    plan["pin_inset"] = settings.pin_inset
+    plan["derivation"] = lines
+    write_tcl(plan, settings.tcl)
+    if settings.json:
+        with open(settings.json, "w") as handle:
+            json.dump(plan, handle, indent=1)
+
+
+if __name__ == "__main__":
+    main()

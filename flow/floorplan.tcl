@@ -1,0 +1,134 @@
+source flow/common.tcl
+source flow/scan.tcl
+source flow/checks.tcl
+
+read_verilog $results/1_synth.v
+link_design $design
+read_sdc $results/1_synth.sdc
+flow_hook floorplan_start
+
+# netlist figures for the outline
+set block [ord::get_db_block]
+set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+set std_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] * $to_um}]
+  set height [expr {[$master getHeight] * $to_um}]
+  if {[$master isBlock]} {
+    lappend macros [format {{"name": "%s", "master": "%s", "width": %.4f, "height": %.4f}} \
+      [$inst getName] [$master getName] $width $height]
+  } else {
+    set std_area [expr {$std_area + $width * $height}]
+  }
+}
+
+set scan_delta 0.0
+set scan_flops 0
+dict for {flop scan} [scan_flop_masters] {
+  set flop_master [[ord::get_db] findMaster $flop]
+  set growth [expr {([$scan getWidth] - [$flop_master getWidth]) * [$scan getHeight] * $to_um * $to_um}]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $flop_master && ![is_synchronizer_stage [$inst getName]]} {
+      set scan_delta [expr {$scan_delta + $growth}]
+      incr scan_flops
+    }
+  }
+}
+
+set tap [[ord::get_db] findMaster $::env(TAP_CELL)]
+set tap_area [expr {[$tap getWidth] * [$tap getHeight] * $to_um * $to_um}]
+set site_height [expr {[$tap getHeight] * $to_um}]
+# one tap each tap distance in every row, and an end cap at both ends of
+# about one row in three, which are cut by macros or stop at the core edge
+set tap_density [expr {$tap_area * (1.0 / $::env(TAP_DISTANCE) + 0.02) / $site_height}]
+
+set figures [open $results/floorplan_figures.json w]
+puts $figures [format {{"std_area": %.3f, "scan_area_delta": %.3f, "scan_flops": %d, "tap_area_per_um2": %.6f, "macros": [%s]}} \
+  $std_area $scan_delta $scan_flops $tap_density [join $macros ", "]]
+close $figures
+
+exec python3 flow/floorplan.py $design $results/floorplan_figures.json $results/floorplan_plan.tcl \
+  --json $results/floorplan_plan.json {*}$::env(FLOORPLAN_OPTIONS) >@ stdout
+source $results/floorplan_plan.tcl
+
+# outline and rows
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $pin_inset $core_width [expr {$pin_inset + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+read_timing_setup
+
+# macros
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set match ""
+  foreach place $macro_places {
+    if {[string match [lindex $place 0] $name]} {
+      set match $place
+    }
+  }
+  if {$match eq ""} {
+    error "no place planned for macro $name"
+  }
+  lassign $match pattern x y orientation
+  place_macro -macro_name $name -location [list $x [expr {$y + $pin_inset}]] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  lappend placed $pattern
+}
+foreach place $macro_places {
+  if {[lindex $place 0] ni $placed} {
+    error "planned macro [lindex $place 0] is not in the netlist"
+  }
+}
+
+# taps, with the rows beside and between macros cut back to the halo
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $::env(MIN_ROW_WIDTH)
+
+# scan flops, before the regions take in their members
+scan_swap
+
+# placement regions
+foreach region_plan $placement_regions {
+  lassign $region_plan region_name box patterns
+  lassign $box x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType INCLUSIVE
+  set to_dbu [$block getDbUnitsPerMicron]
+  odb::dbBox_create $region [expr {round($x1 * $to_dbu)}] [expr {round(($y1 + $pin_inset) * $to_dbu)}] \
+    [expr {round($x2 * $to_dbu)}] [expr {round(($y2 + $pin_inset) * $to_dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && ![[$inst getMaster] isBlock]} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  utl::report "region $region_name: $members cells in $box"
+}
+
+# pins
+exec python3 flow/pins.py $design flow/pin_order/$design.csv $results/floorplan_plan.json $results/pin_places.csv \
+  {*}$::env(PIN_OPTIONS) >@ stdout
+source flow/place_pins.tcl
+
+# power grid
+source $::env(PDN_SCRIPT)
+pdngen
+
+flow_hook floorplan_end
+check_macros
+check_supplies
+
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def

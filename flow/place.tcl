@@ -1,0 +1,35 @@
+source flow/common.tcl
+source flow/scan.tcl
+source flow/checks.tcl
+
+read_db $results/2_floorplan.odb
+read_sdc $results/1_synth.sdc
+read_timing_setup
+flow_hook place_start
+
+# first placement, for the scan order
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+scan_stitch $::env(SCAN_CHAINS)
+check_constraints
+
+# timing-driven placement of the stitched netlist
+global_placement -skip_io -timing_driven -density $::env(PLACE_DENSITY)
+write_db $results/3_1_global_place.odb
+
+# electrical repair and legal rows
+estimate_parasitics -placement
+repair_design
+flow_hook place_repaired
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v
+write_sdc $results/3_place.sdc
