@@ -41,8 +41,12 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 }
 read_rtl -top $top {*}$rtl_options {*}$::env(RTL_FILES)
 
-# constraints
-read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SDC_FILE)
+# constraints; the helper goes first, so that its folder and the project's are both readable
+read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SIGNOFF_HOME)/sdc.tcl
+read_sdc -read_dir [pwd] $::env(SDC_FILE)
+
+# a late derate above the sign-off one leaves room for the wires of placement
+set_timing_derate -late -cell_delay -net_delay $::env(SYNTH_LATE_DERATE)
 
 # build
 file mkdir $results/synth_stages

@@ -5,6 +5,7 @@ EQUIV_TOOL := eqcheck
 
 NUM_CORES ?= 8
 SYNTH_EFFORT ?= medium
+SYNTH_LATE_DERATE ?= 1.10
 
 # signoff's SDC helper lies beside its program
 SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
