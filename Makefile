@@ -25,10 +25,10 @@ flow_inputs = flow/common.tcl flow/checks.tcl flow/scan.tcl $(wildcard $(FLOW_HO
 level_env = DESIGN=$(1) RESULTS_DIR=$(call level_dir,$(1)) \
   MACRO_LEFS='$($(1)_MACRO_LEFS)' LIB_FILES='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
   MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
-  PLACE_DENSITY=$($(1)_PLACE_DENSITY) SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_FIRST_CHAIN=$($(1)_SCAN_FIRST_CHAIN)
+  PLACE_DENSITY=$($(1)_PLACE_DENSITY) SETUP_MARGIN_PS=$($(1)_SETUP_MARGIN_PS) SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_FIRST_CHAIN=$($(1)_SCAN_FIRST_CHAIN)
 
 synth_env = $(call level_env,$(1)) SYNTH_LIBS='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
-  SYNTH_DONT_USE_FLOPS='$(FLOP_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' \
+  SYNTH_DONT_USE_FLOPS='$(FLOP_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' \
   SYNTH_PARAMETERS='$($(1)_PARAMETERS)' RTL_FILES='$($(1)_RTL)' SDC_FILE=$(call level_dir,$(1))/1_synth.sdc
 
 # synthesis
@@ -49,8 +49,9 @@ floorplan-%: synth-%
 	  --inputs $(call level_dir,$*)/1_synth.v $(call level_dir,$*)/1_synth.sdc flow/floorplan.tcl flow/floorplan.py \
 	    flow/pins.py flow/place_pins.tcl flow/pin_order/$*.csv $($*_PDN) $(flow_inputs) \
 	  --outputs $(call level_dir,$*)/2_floorplan.odb \
-	  --settings "$(call level_env,$*) $($*_FLOORPLAN_OPTIONS) $($*_PIN_OPTIONS)" -- \
+	  --settings "$(call level_env,$*) $($*_FLOORPLAN_OPTIONS) $($*_PIN_OPTIONS) $($*_REGION_PATTERNS)" -- \
 	  "$(call level_env,$*) FLOORPLAN_OPTIONS='$($*_FLOORPLAN_OPTIONS)' PIN_OPTIONS='$($*_PIN_OPTIONS)' \
+	   REGION_PATTERNS='$($*_REGION_PATTERNS)' \
 	   PDN_SCRIPT=$($*_PDN) $(call pnr_command,flow/floorplan.tcl) > $(call level_dir,$*)/logs/2_floorplan.log 2>&1"
 
 # placement: first placement, scan stitching, timing-driven placement, repair, legal rows
@@ -82,7 +83,7 @@ image-%: place-%
 	@mkdir -p runs
 	@$(STAGE) $(call level_dir,$*)/stamps/3_image \
 	  --inputs $(call level_dir,$*)/3_place.def flow/image.tcl --outputs runs/$*_place.png -- \
-	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/3_place.def IMAGE=runs/$*_place.png LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' \
+	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/3_place.def IMAGE=$(CURDIR)/runs/$*_place.png IMAGE_GROUPS='$($*_IMAGE_GROUPS)' LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' \
 	   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(call level_dir,$*)/logs/3_image.log 2>&1"
 
 # floorplan and scan targets held to the placed layout

@@ -91,14 +91,30 @@ def slice_plan(figures, settings, say):
                 "orientation": orientation,
             })
 
+    # the ingress, rotator and combiner keep to the south strip from the west
+    # end, where the fragment pins lie, and the read-out's south and output
+    # registers to its east end under the read-out pins; the channels stay
+    # open, since a region is closed to every cell outside it, repair buffers
+    # included
     halo = settings.halo
-    west_channel = [column_x[0] + macro_width + halo, south_y, column_x[1] - halo, height]
-    east_channel = [column_x[2] + macro_width + halo, south_y, column_x[3] - halo, height]
-    south = [0.0, 0.0, width, south_y - halo]
+    strip_height = south_y - halo
+    area = figures["module_area"]
+    front_patterns = ["u_ingress.*", "u_rotate.*", "u_combine.*"]
+    back_patterns = ["u_readout.south_*", "u_readout.out_*", "u_readout.u_south_gate.*", "u_readout.u_out_gate.*"]
+    for pattern in front_patterns + back_patterns:
+        if pattern not in area:
+            sys.exit(f"no area given for {pattern}: add it to the level's region patterns")
+    front_area = sum(area.get(pattern, 0.0) for pattern in front_patterns)
+    back_area = sum(area.get(pattern, 0.0) for pattern in back_patterns)
+    front_width = snap_up(front_area / (settings.region_density * strip_height), MACRO_X_GRID)
+    back_height = snap_up(back_area / (settings.region_density * (width - front_width)), MACRO_Y_GRID)
+    if front_width > 0.75 * width or back_height > strip_height:
+        sys.exit("the south strip cannot hold the ingress, rotator, combiner and read-out output stage")
+    say(f"ingress, rotator and combiner {front_area:.1f} um2 in {front_width:.2f} x {strip_height:.2f} um of the strip")
+    say(f"read-out output stage {back_area:.1f} um2 in {width - front_width:.2f} x {back_height:.2f} um of the strip")
     regions = [
-        {"name": "west_channel", "box": west_channel, "patterns": ["u_bank0.*", "u_bank1.*"]},
-        {"name": "east_channel", "box": east_channel, "patterns": ["u_bank2.*", "u_bank3.*"]},
-        {"name": "south", "box": south, "patterns": ["u_ingress.*", "u_rotate.*", "u_combine.*"]},
+        {"name": "front", "box": [0.0, 0.0, front_width, strip_height], "patterns": front_patterns},
+        {"name": "back", "box": [front_width, 0.0, width, back_height], "patterns": back_patterns},
     ]
     return {"width": width, "height": height, "macros": places, "regions": regions,
             "halo": halo, "channel": channel}
@@ -197,6 +213,7 @@ def main():
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--back-gap", type=float, default=4.32)
     parser.add_argument("--min-channel", type=float, default=18.0)
+    parser.add_argument("--region-density", type=float, default=0.4)
     parser.add_argument("--slice-channel", type=float, default=8.0)
     parser.add_argument("--edge-margin", type=float, default=8.0)
     parser.add_argument("--spine", type=float, default=52.0)

@@ -24,17 +24,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan flops grow by their second input; regions are sized by the area of the
+# cells that their patterns take, scan flops counted at their scan size
 set scan_delta 0.0
 set scan_flops 0
-dict for {flop scan} [scan_flop_masters] {
-  set flop_master [[ord::get_db] findMaster $flop]
-  set growth [expr {([$scan getWidth] - [$flop_master getWidth]) * [$scan getHeight] * $to_um * $to_um}]
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $flop_master && ![is_synchronizer_stage [$inst getName]]} {
-      set scan_delta [expr {$scan_delta + $growth}]
-      incr scan_flops
+set scan_masters [scan_flop_masters]
+set region_patterns [split $::env(REGION_PATTERNS)]
+set pattern_area [dict create]
+foreach pattern $region_patterns {
+  dict set pattern_area $pattern 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] * $to_um * $to_um}]
+  set name [$inst getName]
+  if {[dict exists $scan_masters [$master getName]] && ![is_synchronizer_stage $name]} {
+    set scan [dict get $scan_masters [$master getName]]
+    set growth [expr {([$scan getWidth] - [$master getWidth]) * [$scan getHeight] * $to_um * $to_um}]
+    set scan_delta [expr {$scan_delta + $growth}]
+    set area [expr {$area + $growth}]
+    incr scan_flops
+  }
+  foreach pattern $region_patterns {
+    if {[string match $pattern $name]} {
+      dict set pattern_area $pattern [expr {[dict get $pattern_area $pattern] + $area}]
+      break
     }
   }
+}
+set module_figures {}
+dict for {pattern area} $pattern_area {
+  lappend module_figures [format {"%s": %.3f} $pattern $area]
 }
 
 set tap [[ord::get_db] findMaster $::env(TAP_CELL)]
@@ -45,8 +68,8 @@ set site_height [expr {[$tap getHeight] * $to_um}]
 set tap_density [expr {$tap_area * (1.0 / $::env(TAP_DISTANCE) + 0.02) / $site_height}]
 
 set figures [open $results/floorplan_figures.json w]
-puts $figures [format {{"std_area": %.3f, "scan_area_delta": %.3f, "scan_flops": %d, "tap_area_per_um2": %.6f, "macros": [%s]}} \
-  $std_area $scan_delta $scan_flops $tap_density [join $macros ", "]]
+puts $figures [format {{"std_area": %.3f, "scan_area_delta": %.3f, "scan_flops": %d, "tap_area_per_um2": %.6f, "macros": [%s], "module_area": {%s}}} \
+  $std_area $scan_delta $scan_flops $tap_density [join $macros ", "] [join $module_figures ", "]]
 close $figures
 
 exec python3 flow/floorplan.py $design $results/floorplan_figures.json $results/floorplan_plan.tcl \
@@ -107,7 +130,7 @@ foreach region_plan $placement_regions {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     foreach pattern $patterns {
-      if {[string match $pattern $name] && ![[$inst getMaster] isBlock]} {
+      if {[string match $pattern $name] && ![[$inst getMaster] isBlock] && [$inst getRegion] eq "NULL"} {
         $region addInst $inst
         incr members
         break

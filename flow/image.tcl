@@ -2,4 +2,8 @@ foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -resolution 0.1 $::env(IMAGE)
+
+# cells, macros and pin marks, without the grid
+save_image -resolution 0.08 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} $::env(IMAGE)

@@ -16,10 +16,13 @@ check_constraints
 global_placement -skip_io -timing_driven -density $::env(PLACE_DENSITY)
 write_db $results/3_1_global_place.odb
 
-# electrical repair and legal rows
+# electrical repair, then sizing of the late paths, and legal rows
 estimate_parasitics -placement
 repair_design
 flow_hook place_repaired
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 detailed_placement
 check_placement -verbose
 check_macros

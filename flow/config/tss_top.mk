@@ -15,5 +15,9 @@ tss_top_MAX_ROUTING_LAYER := M7
 
 # placement and scan
 tss_top_PLACE_DENSITY := 0.62
+tss_top_SETUP_MARGIN_PS := 10
 tss_top_SCAN_CHAINS := 8
 tss_top_SCAN_FIRST_CHAIN := 32
+
+# picture
+tss_top_IMAGE_GROUPS := u_port0.* u_port1.* u_port2.* u_port3.* u_scoreboard.* u_release.* u_doorbell.* u_mbist.*
