@@ -478,12 +478,8 @@ ruleset i: slice_t do
     end;
   end;
 
-  -- A last beat enters the top buffer only after its completion has left
-  -- the resettable port register. Otherwise isolation could drop a
-  -- completion whose read-out has already ended, and the slot would leak.
   rule "beat to top buffer"
-    slice[i].output_valid & buffer[i].count < 2 & aborts[i].count = 0 &
-    !(slice[i].output.last & slice[i].done_valid)
+    slice[i].output_valid & buffer[i].count < 2 & aborts[i].count = 0
   ==>
   begin
     if slice[i].output.last then
@@ -564,8 +560,10 @@ begin
 end;
 
 ruleset i: slice_t do
+  -- the slot is free before the consumer can see its last beat
   rule "take read-out beat"
-    buffer[i].count > 0
+    buffer[i].count > 0 &
+    !(buffer[i].entry[0].last & !buffer[i].entry[0].abort & slice[i].done_valid)
   ==>
   var beat: beat_t;
   begin
@@ -701,9 +699,10 @@ invariant "queued slots are posted and not released"
     end
   end;
 
-invariant "released slots are in the read-out record"
+invariant "released slots are in the read-out record or completing"
   forall s: slot_t do
-    board[s].state = RELEASED -> holds(open[board[s].home], s)
+    board[s].state = RELEASED ->
+      (holds(open[board[s].home], s) | (slice[board[s].home].done_valid & slice[board[s].home].done = s))
   end;
 
 invariant "credits cover the commands"
