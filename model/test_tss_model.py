@@ -172,6 +172,17 @@ class ReleaseTest(unittest.TestCase):
         self.ready_tile(model, 0, 0, word=ERROR_FLAG | 0xABC)
         self.assertEqual(model.release().data, 0xABC)
 
+    def test_event_list(self):
+        data = pattern(4, 40)
+        results = TssModel().run([
+            {"op": "fragment", "slice_index": 3, "slot": 8, "address": 64, "data": data},
+            {"op": "post", "slot": 8, "queue": 2, "home": 3, "base_row": 2, "length": 40, "word": 99},
+            {"op": "release_all"},
+            {"op": "read_out", "slice_index": 3},
+        ])
+        self.assertEqual(results["doorbells"][2], [(8, 99)])
+        self.assertEqual(results["tiles"][3], [(8, list(data), False)])
+
     def test_reuse_after_last_beat(self):
         model = TssModel()
         self.ready_tile(model, 0, 0, word=1)
