@@ -118,7 +118,7 @@ var
   aborts: array[slice_t] of slot_list_t;
   buffer: array[slice_t] of beat_buffer_t;
 
--- list helpers
+-- list operations
 
 procedure push(var list: slot_list_t; slot: slot_t);
 begin
