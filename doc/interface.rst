@@ -277,13 +277,15 @@ The slot is retired (ready with the error flag) when:
 
 - an update names it from a slice other than the posted home slice;
 - its count passes the posted length;
-- it is posted after its first update came from a slice that was isolated or
-  reset since;
-- it is unreleased, posted, and homed on slice 2 or 3 when that slice is
-  isolated or reset.
+- it is posted after a data fragment header for it transferred at port 2 or
+  3 and that slice was isolated or reset since;
+- it is unreleased, posted, and homed on slice 2 or 3 while that slice is
+  held in reset (see `Isolation and the switched slices`_), including a post
+  that reaches the scoreboard in that time.
 
-A post to a slot that is not free is dropped. A post or update naming a slot
-at or above ``SLOTS`` is dropped. A post whose length is 0 or above 8192 is
+A post to a slot that is not free is dropped. An update naming a released
+slot is dropped. A post or update naming a slot at or above ``SLOTS`` is
+dropped. A post whose length is 0 or above 8192 is
 dropped.
 
 A released slot is free again in the cycle after the scoreboard takes its
@@ -372,18 +374,30 @@ read-out buffer below, are held in reset while ``pwr_iso_en`` is high, while
 Isolation and the switched slices
 ---------------------------------
 
-While ``pwr_iso_en`` is high or ``sw_rst_n`` is low, for slice 2 or 3:
+A switched slice is held in reset while ``pwr_iso_en`` is high or
+``sw_rst_n`` is low, and for 16 cycles after both have ended. While slice 2
+or 3 is held so:
 
-- every output of the slice is clamped low at the top;
+- every output of the slice is clamped low at the top while ``pwr_iso_en`` is
+  high, and the top drops the slice's updates and completions held in its
+  registers on the way to the scoreboard;
 - ``fragN_ready`` is low and the slice's credits are zero;
 - every posted, unreleased slot homed on the slice is retired and released
-  with an error doorbell in its queue's order;
-- a free slot whose first update came from the slice is marked failed, so its
-  later post is retired and its count cleared;
-- every released tile of the slice whose read-out has not ended gets a last
-  beat on ``rdoN`` with ``rdoN_abort`` high, after any beat already held
-  in the top's read-out buffer, and its slot is freed unless its completion
-  has freed it already.
+  with an error doorbell in its queue's order, and so is every post homed on
+  the slice that reaches the scoreboard in this time;
+- a free slot for which a data fragment header transferred at the slice's
+  port, since the slot was last freed, is marked failed, so its later post is
+  retired and its count cleared (the header is recorded at the top's port, so
+  a fragment whose update was still inside the slice is covered);
+- every released slot homed on the slice whose completion has not been taken
+  is freed;
+- every released tile of the slice whose read-out has not ended at the
+  top's port gets one last beat on ``rdoN`` with ``rdoN_abort`` high, after
+  the beats already held in the top's read-out buffer, in command order.
+
+The transport engine must not post a tile homed on slice 2 or 3, nor send it
+fragments, while that slice is held in reset, and after a loss it reuses a
+slot only after the slot's doorbell and its last or aborted read-out beat.
 
 The top keeps, for each of ports 2 and 3, a record of whether a fragment
 packet is open (a beat without ``last`` has transferred) and the list of
