@@ -1,0 +1,478 @@
+module slice_combine (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  output logic          hold,
+  output logic          hold_ahead,
+
+  input  logic          ahead_valid,
+  input  logic [9:0]    ahead_row,
+
+  input  logic [255:0]  in_data,
+  input  logic          in_payload,
+  input  logic          in_end,
+  input  logic          in_flush,
+  input  logic          in_spill,
+  input  logic [9:0]    in_row,
+  input  logic [31:0]   in_cover_high,
+  input  logic [31:0]   in_cover_low,
+  input  logic [7:0]    in_slot,
+  input  logic [13:0]   in_bytes,
+
+  output logic          upd_valid,
+  output logic [7:0]    upd_slot,
+  output logic [13:0]   upd_bytes,
+
+  input  logic          ro_valid,
+  input  logic [9:0]    ro_row,
+  input  logic          ro_start,
+  output logic          ro_grant,
+
+  output logic [3:0]    bank_ce,
+  output logic [3:0]    bank_we,
+  output logic [31:0]   bank_addr,
+  output logic [1023:0] bank_wdata,
+  output logic [127:0]  bank_keep
+);
+
+  // Each bank queue has three entries because the sustained workloads peak at two
+  // queued rows in the bank that takes every fragment boundary, and a full queue holds the pipeline.
+  localparam int DEPTH = 3;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    GAP,
+    WRITE
+  } phase_t;
+
+  logic          stall_q;
+
+  logic [255:0]  carry_data_q;
+  logic [31:0]   carry_mask_q;
+  logic [9:0]    carry_row_q;
+  logic          carry_valid_q;
+  logic [9:0]    carry_row_next;
+  logic          carry_hit_q;
+  logic          carry_hit;
+  logic [31:0]   carry_load;
+
+  logic [255:0]  row_data;
+  logic [31:0]   row_mask;
+  logic          row_merge;
+  logic          row_enqueue;
+  logic [1:0]    row_bank;
+
+  logic [31:0]   written_word [32];
+  logic [31:0]   lookup_word_q;
+  logic [31:0]   lookup_forward;
+  logic [31:0]   set_onehot;
+  logic [31:0]   clear_onehot;
+  logic          written_bit;
+
+  logic          end_valid_q;
+  logic [7:0]    end_slot_q;
+  logic [13:0]   end_bytes_q;
+  logic          upd_valid_q;
+  logic [7:0]    upd_slot_q;
+  logic [13:0]   upd_bytes_q;
+
+  logic [3:0]    full_next;
+  logic [3:0]    full_ahead;
+  logic [3:0]    grant;
+
+  // row merge
+  assign carry_row_next = (~stall_q & in_payload) ? (in_spill ? in_row + 10'd1 : in_row) : carry_row_q;
+
+  // the hit is compared one slot early, against the row that this slot leaves in the carry
+  always_ff @(posedge clk) begin
+    if (!stall_q) begin
+      carry_hit_q <= carry_row_next == ahead_row;
+    end
+  end
+
+  assign carry_hit = carry_valid_q & carry_hit_q;
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      row_data[8*c +: 8] = (in_payload & in_cover_high[c]) ? in_data[8*c +: 8] : carry_data_q[8*c +: 8];
+    end
+  end
+
+  assign row_mask    = (in_payload ? in_cover_high : 32'd0) | (carry_hit ? carry_mask_q : 32'd0);
+  assign row_merge   = ~(&row_mask) & written_bit;
+  assign row_enqueue = ~stall_q & (in_payload | in_flush);
+  assign row_bank    = in_row[1:0];
+
+  // realignment carry, which is also the copy of the last row written
+  for (genvar c = 0; c < 32; c++) begin : g_carry
+    logic       byte_clk;
+    logic [7:0] byte_q;
+
+    assign carry_load[c] = ~stall_q & in_payload & (in_spill | in_cover_high[c]);
+
+    tss_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (carry_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (byte_clk)
+    );
+
+    always_ff @(posedge byte_clk) begin
+      byte_q <= in_data[8*c +: 8];
+    end
+
+    assign carry_data_q[8*c +: 8] = byte_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_valid_q <= 1'b0;
+    end else if (~stall_q & in_payload) begin
+      carry_valid_q <= 1'b1;
+    end else if (ro_grant & (ro_row == carry_row_q)) begin
+      carry_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~stall_q & in_payload) begin
+      carry_row_q  <= carry_row_next;
+      carry_mask_q <= in_spill ? in_cover_low : row_mask;
+    end
+  end
+
+  // written bits
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      set_onehot[k]   = in_row[4:0] == 5'(k);
+      clear_onehot[k] = ro_row[4:0] == 5'(k);
+    end
+  end
+
+  for (genvar w = 0; w < 32; w++) begin : g_written
+    logic        set_here;
+    logic        clear_here;
+    logic        word_clk;
+    logic [31:0] word_q;
+
+    assign set_here   = row_enqueue & (in_row[9:5] == 5'(w));
+    assign clear_here = ro_grant & (ro_row[9:5] == 5'(w));
+
+    tss_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (set_here | clear_here | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n) begin
+        word_q <= 32'd0;
+      end else begin
+        word_q <= (word_q | (set_here ? set_onehot : 32'd0)) & ~(clear_here ? clear_onehot : 32'd0);
+      end
+    end
+
+    assign written_word[w] = word_q;
+  end
+
+  // a row set in this cycle is not yet in the array when the next beat looks it up
+  assign lookup_forward = (row_enqueue & (in_row[9:5] == ahead_row[9:5])) ? set_onehot : 32'd0;
+
+  always_ff @(posedge clk) begin
+    if (!stall_q) begin
+      lookup_word_q <= written_word[ahead_row[9:5]] | lookup_forward;
+    end
+  end
+
+  assign written_bit = lookup_word_q[in_row[4:0]];
+
+  // arrival update, one slot after the end so that a flush row goes with it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_valid_q <= 1'b0;
+      upd_valid_q <= 1'b0;
+    end else begin
+      upd_valid_q <= ~stall_q & end_valid_q;
+      if (!stall_q) begin
+        end_valid_q <= in_end;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~stall_q & in_end) begin
+      end_slot_q  <= in_slot;
+      end_bytes_q <= in_bytes;
+    end
+    if (~stall_q & end_valid_q) begin
+      upd_slot_q  <= end_slot_q;
+      upd_bytes_q <= end_bytes_q;
+    end
+  end
+
+  assign upd_valid = upd_valid_q;
+  assign upd_slot  = upd_slot_q;
+  assign upd_bytes = upd_bytes_q;
+
+  // bank write queues and access scheduling
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [2:0]              count_q;
+    logic [2:0]              count_next;
+    logic [2:0]              count_enqueued;
+    logic [2:0]              count_ahead;
+    logic                    enqueue_ahead;
+    logic [DEPTH-1:0]        head_q;
+    logic [DEPTH-1:0]        tail_q;
+    logic [DEPTH-1:0]        second;
+    logic [DEPTH-1:0]        third;
+    logic [1:0]              retire;
+    logic                    skip_q;
+    logic [2:0]              older_q;
+    phase_t                  phase_q;
+    logic                    ahead_q;
+    logic [DEPTH-1:0]        present_q;
+    logic                    present_merge_q;
+
+    logic [DEPTH-1:0][255:0] entry_data;
+    logic [DEPTH-1:0][31:0]  entry_mask;
+    logic [DEPTH-1:0][7:0]   entry_addr;
+    logic [DEPTH-1:0]        entry_merge;
+    logic [DEPTH-1:0]        entry_same;
+    logic [DEPTH-1:0]        previous;
+    logic [7:0]              previous_addr;
+    logic                    same_previous;
+    logic                    use_second;
+
+    logic                    enqueue;
+    logic                    have_head;
+    logic                    have_second;
+    logic                    head_merge;
+    logic                    second_merge;
+    logic                    same_row;
+    logic                    readout_ok;
+    logic                    do_write;
+    logic                    do_read_head;
+    logic                    do_read_second;
+    logic                    do_write_second;
+    logic                    do_readout;
+    logic                    second_plain;
+    logic [255:0]            present_data;
+    logic [31:0]             present_mask;
+    logic [7:0]              head_addr;
+    logic [7:0]              second_addr;
+
+    assign enqueue = row_enqueue & (row_bank == 2'(b));
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic         entry_clk;
+      logic [255:0] data_q;
+      logic [31:0]  mask_q;
+      logic [7:0]   addr_q;
+      logic         merge_q;
+      logic         same_q;
+
+      tss_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enqueue & tail_q[e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        data_q  <= row_data;
+        mask_q  <= row_mask;
+        addr_q  <= in_row[9:2];
+        merge_q <= row_merge;
+        same_q  <= same_previous;
+      end
+
+      assign entry_data[e]  = data_q;
+      assign entry_mask[e]  = mask_q;
+      assign entry_addr[e]  = addr_q;
+      assign entry_merge[e] = merge_q;
+      assign entry_same[e]  = same_q;
+    end
+
+    // Each entry records whether it writes the same row as the entry before it,
+    // so the scheduler needs no address compare.
+    assign previous = {tail_q[0], tail_q[DEPTH-1:1]};
+
+    always_comb begin
+      previous_addr = 8'd0;
+      for (int e = 0; e < DEPTH; e++) begin
+        previous_addr = previous_addr | (previous[e] ? entry_addr[e] : 8'd0);
+      end
+    end
+
+    assign same_previous = previous_addr == in_row[9:2];
+
+    // one-hot pointers
+    assign second = {head_q[DEPTH-2:0], head_q[DEPTH-1]};
+    assign third  = {second[DEPTH-2:0], second[DEPTH-1]};
+
+    always_comb begin
+      head_merge   = 1'b0;
+      second_merge = 1'b0;
+      same_row     = 1'b0;
+      head_addr    = 8'd0;
+      second_addr  = 8'd0;
+      present_data = 256'd0;
+      present_mask = 32'd0;
+      for (int e = 0; e < DEPTH; e++) begin
+        head_merge   = head_merge | (head_q[e] & entry_merge[e]);
+        second_merge = second_merge | (second[e] & entry_merge[e]);
+        same_row     = same_row | (second[e] & entry_same[e]);
+        head_addr    = head_addr | (head_q[e] ? entry_addr[e] : 8'd0);
+        second_addr  = second_addr | (second[e] ? entry_addr[e] : 8'd0);
+        present_data = present_data | (present_q[e] ? entry_data[e] : 256'd0);
+        present_mask = present_mask | (present_q[e] ? entry_mask[e] : 32'd0);
+      end
+    end
+
+    assign have_head    = count_q != 3'd0;
+    assign have_second  = count_q > 3'd1;
+    assign second_plain = have_second & ~second_merge & ~same_row;
+    assign readout_ok   = ro_valid & (ro_row[1:0] == 2'(b)) & (older_q == 3'd0);
+
+    // A merge reads in one slot and writes two slots later. The slot between
+    // carries the plain write ahead of it, a read-out read, or the plain write
+    // behind it, which then retires together with the merge.
+    always_comb begin
+      do_write        = 1'b0;
+      do_read_head    = 1'b0;
+      do_read_second  = 1'b0;
+      do_write_second = 1'b0;
+      do_readout      = 1'b0;
+      case (phase_q)
+        WRITE: begin
+          do_write = 1'b1;
+        end
+        GAP: begin
+          if (ahead_q) begin
+            do_write = 1'b1;
+          end else if (readout_ok) begin
+            do_readout = 1'b1;
+          end else begin
+            do_write_second = second_plain;
+          end
+        end
+        default: begin
+          if (readout_ok) begin
+            do_readout = 1'b1;
+          end else if (have_head & ~head_merge & have_second & second_merge & ~same_row) begin
+            do_read_second = 1'b1;
+          end else if (have_head & ~head_merge) begin
+            do_write = 1'b1;
+          end else if (have_head) begin
+            do_read_head = 1'b1;
+          end
+        end
+      endcase
+    end
+
+    assign retire = do_write ? ((phase_q == WRITE) & skip_q ? 2'd2 : 2'd1) : 2'd0;
+
+    // The next row for this bank is the slot in the first rotate stage, or the
+    // one held in the second. Retire arrives last, so it selects between compares.
+    assign enqueue_ahead  = stall_q ? ((in_payload | in_flush) & (row_bank == 2'(b))) : (ahead_valid & (ahead_row[1:0] == 2'(b)));
+    assign count_enqueued = count_q + {2'd0, enqueue};
+    assign count_ahead    = count_enqueued + {2'd0, enqueue_ahead};
+    assign count_next     = count_enqueued - {1'b0, retire};
+
+    always_comb begin
+      case (retire)
+        2'd2: begin
+          full_next[b]  = count_enqueued == 3'(DEPTH + 2);
+          full_ahead[b] = count_ahead >= 3'(DEPTH + 2);
+        end
+        2'd1: begin
+          full_next[b]  = count_enqueued == 3'(DEPTH + 1);
+          full_ahead[b] = count_ahead >= 3'(DEPTH + 1);
+        end
+        default: begin
+          full_next[b]  = count_enqueued == 3'(DEPTH);
+          full_ahead[b] = count_ahead >= 3'(DEPTH);
+        end
+      endcase
+    end
+
+    assign grant[b] = do_readout;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q <= 3'd0;
+        head_q  <= DEPTH'(1);
+        tail_q  <= DEPTH'(1);
+        older_q <= 3'd0;
+        phase_q <= IDLE;
+        ahead_q <= 1'b0;
+        skip_q  <= 1'b0;
+      end else begin
+        count_q <= count_next;
+        if (retire == 2'd2) begin
+          head_q <= third;
+        end else if (retire == 2'd1) begin
+          head_q <= second;
+        end
+        if (enqueue) begin
+          tail_q <= {tail_q[DEPTH-2:0], tail_q[DEPTH-1]};
+        end
+        if (ro_start) begin
+          older_q <= count_q - {1'b0, retire};
+        end else if (older_q > {1'b0, retire}) begin
+          older_q <= older_q - {1'b0, retire};
+        end else begin
+          older_q <= 3'd0;
+        end
+        case (phase_q)
+          WRITE: begin
+            phase_q <= IDLE;
+          end
+          GAP: begin
+            phase_q <= WRITE;
+            skip_q  <= do_write_second;
+          end
+          default: begin
+            if (do_read_head | do_read_second) begin
+              phase_q <= GAP;
+              ahead_q <= do_read_second;
+            end
+          end
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (do_write | do_write_second) begin
+        present_q       <= do_write_second ? second : head_q;
+        present_merge_q <= phase_q == WRITE;
+      end
+    end
+
+    // bank request
+    assign use_second = (phase_q == GAP) ? ~ahead_q : ((phase_q == IDLE) & have_head & ~head_merge & have_second & second_merge & ~same_row);
+
+    assign bank_ce[b]               = do_write | do_write_second | do_read_head | do_read_second | do_readout;
+    assign bank_we[b]               = do_write | do_write_second;
+    assign bank_addr[8*b +: 8]      = do_readout ? ro_row[9:2] : (use_second ? second_addr : head_addr);
+    assign bank_wdata[256*b +: 256] = present_data;
+    assign bank_keep[32*b +: 32]    = present_merge_q ? ~present_mask : 32'd0;
+  end
+
+  assign ro_grant = |grant;
+
+  // hold the pipeline while any bank queue is full
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= |full_next;
+    end
+  end
+
+  assign hold       = stall_q;
+  assign hold_ahead = |full_ahead;
+
+endmodule
