@@ -11,7 +11,7 @@ include $(LEVELS:%=flow/config/%.mk)
 -include tb/tb.mk
 
 export PLATFORM_DIR TECH_LEF SC_LEFS DONT_USE_CELLS NUM_CORES FLOW_HOOKS_DIR SIGNOFF_HOME
-export PLACE_SITE TAP_CELL TAP_DISTANCE MIN_ROW_WIDTH SCAN_OUT_BUFFER
+export PLACE_SITE TAP_CELL TAP_DISTANCE MIN_ROW_WIDTH SCAN_OUT_BUFFER SCAN_GATE_CELL
 export SCAN_ENABLE := scan_en
 export SCAN_IN := scan_in
 export SCAN_OUT := scan_out
@@ -25,7 +25,8 @@ flow_inputs = flow/common.tcl flow/checks.tcl flow/scan.tcl $(wildcard $(FLOW_HO
 level_env = DESIGN=$(1) RESULTS_DIR=$(call level_dir,$(1)) \
   MACRO_LEFS='$($(1)_MACRO_LEFS)' LIB_FILES='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
   MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
-  PLACE_DENSITY=$($(1)_PLACE_DENSITY) SETUP_MARGIN_PS=$($(1)_SETUP_MARGIN_PS) SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_FIRST_CHAIN=$($(1)_SCAN_FIRST_CHAIN)
+  PLACE_DENSITY=$($(1)_PLACE_DENSITY) SETUP_MARGIN_PS=$($(1)_SETUP_MARGIN_PS) SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_FIRST_CHAIN=$($(1)_SCAN_FIRST_CHAIN) \
+  SCAN_OUT_GATE='$($(1)_SCAN_OUT_GATE)' 
 
 synth_env = $(call level_env,$(1)) SYNTH_LIBS='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
   SYNTH_DONT_USE_FLOPS='$(FLOP_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' \
@@ -62,6 +63,23 @@ place-%: floorplan-%
 	  --settings "$(call level_env,$*)" -- \
 	  "$(call level_env,$*) $(call pnr_command,flow/place.tcl) > $(call level_dir,$*)/logs/3_place.log 2>&1"
 
+# views of the hardened slice for the top: an abstract, and a timing model
+# for each corner written in a session of its own
+VIEW_CORNERS := SS TT FF
+view_env = DESIGN=tss_slice RESULTS_DIR=$(call level_dir,tss_slice) ABSTRACT_STAGE=3_place \
+  MACRO_LEFS='$(tss_slice_MACRO_LEFS)' VIEW_SDC=constraints/tss_slice.views.sdc
+abstract-tss_slice: place-tss_slice
+	@$(STAGE) $(call level_dir,tss_slice)/stamps/3_views \
+	  --inputs $(call level_dir,tss_slice)/3_place.odb flow/abstract.tcl constraints/tss_slice.views.sdc \
+	    $(wildcard constraints/tss_slice.*.sdc) \
+	  --outputs $(call level_dir,tss_slice)/views/tss_slice.lef \
+	    $(VIEW_CORNERS:%=$(call level_dir,tss_slice)/views/tss_slice_%.lib) -- \
+	  "$(view_env) VIEW=lef LIB_FILES='$(SLOW_LIBS) $(tss_slice_MACRO_LIBS)' \
+	     $(call pnr_command,flow/abstract.tcl) > $(call level_dir,tss_slice)/logs/3_views_lef.log 2>&1 \
+	   $(foreach corner,$(VIEW_CORNERS),&& $(view_env) VIEW=$(corner) \
+	     LIB_FILES='$(call corner_libs,$(corner)) $(tss_slice_MACRO_LIBS)' \
+	     $(call pnr_command,flow/abstract.tcl) > $(call level_dir,tss_slice)/logs/3_views_$(corner).log 2>&1)"
+
 # reports at the slow corner, one session a mode
 mode_sdc = constraints/$(1).$(2).sdc
 reports-%: place-%
@@ -87,13 +105,18 @@ image-%: place-%
 	   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(call level_dir,$*)/logs/3_image.log 2>&1"
 
 # floorplan and scan targets held to the placed layout
-check-floorplan-%: place-%
-	$(PYTHON) flow/check_floorplan.py $* $(call level_dir,$*)/3_place.def --order flow/pin_order/$*.csv \
-	  --plan $(call level_dir,$*)/floorplan_plan.json --chains $($*_SCAN_CHAINS) --first-chain $($*_SCAN_FIRST_CHAIN) \
-	  --max-layer $($*_MAX_ROUTING_LAYER) --flow-log $(call level_dir,$*)/logs/3_place.log
+check_floorplan = $(PYTHON) flow/check_floorplan.py $(1) $(call level_dir,$(1))/3_place.def \
+  --lef $(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS) --order flow/pin_order/$(1).csv \
+  --plan $(call level_dir,$(1))/floorplan_plan.json --limits signoff/$(1).limits.toml \
+  --chains $($(1)_SCAN_CHAINS) --first-chain $($(1)_SCAN_FIRST_CHAIN) $($(1)_CHECK_OPTIONS) \
+  --max-layer $($(1)_MAX_ROUTING_LAYER) --flow-log $(call level_dir,$(1))/logs/3_place.log
 
+check-floorplan-%: place-%
+	$(call check_floorplan,$*)
+
+# the check must refuse a copy of the slice with one macro turned
 check-floorplan-negative: place-tss_slice
-	$(PYTHON) tests/cases/check_floorplan_rotated_macro.py $(call level_dir,tss_slice)
+	$(call check_floorplan,tss_slice) --case tests/cases/check_floorplan_rotated_macro.json
 
 # constraints and taps before routing
 early-tss_slice: place-tss_slice
@@ -117,4 +140,4 @@ ci:
 clean-%:
 	rm -rf $(call level_dir,$*)
 
-.PHONY: ci check-floorplan-negative early-tss_slice early-tss_top
+.PHONY: ci check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Derive a level's outline, macro places and placement regions from its netlist figures."""
 
 import argparse
 import json
@@ -130,53 +129,71 @@ def top_plan(figures, settings, say):
     slice_height = blocks[0]["height"]
     memory_width = memories[0]["width"]
     memory_height = memories[0]["height"]
+    halo = settings.halo
 
     cells, tap_density = standard_cell_area(figures, settings.repair_margin, say)
-    spine_area = (cells + sum(m["width"] * m["height"] for m in memories)) / (utilization - tap_density)
-    say(f"spine logic and descriptor macros at {settings.utilization:.0f}%  {spine_area:10.1f} um2")
+    memory_area = sum(memory["width"] * memory["height"] for memory in memories)
+    spine_area = (cells + memory_area) / (utilization - tap_density)
+    say(f"descriptor macros (2 x {memory_width} x {memory_height})   {memory_area:10.1f} um2")
+    say(f"spine area for logic and macros at {settings.utilization:.0f}%  {spine_area:10.1f} um2")
 
     channel = settings.slice_channel
     width = snap_up(4 * slice_width + 3 * channel + 2 * settings.edge_margin, MACRO_X_GRID)
-    spine = max(settings.spine, spine_area / width, memory_height + 2 * settings.halo)
+    spine = max(settings.spine, spine_area / width, memory_height + 2 * halo)
     spine = snap_up(spine, MACRO_Y_GRID)
-    height = snap_up(spine + slice_height, MACRO_Y_GRID)
-    say(f"slices {slice_width:.3f} x {slice_height:.3f} um, channels {channel:.2f} um")
-    say(f"spine {spine:.2f} um, core {width:.3f} x {height:.3f} um (aspect {width / height:.2f})")
+    height = snap_up(spine + slice_height + settings.top_margin, MACRO_Y_GRID)
+    slice_y = snap_down(height - settings.top_margin - slice_height, MACRO_Y_GRID)
+    spine = slice_y
+    say(f"slices {slice_width:.3f} x {slice_height:.3f} um in a row, channels {channel:.2f} um")
+    say(f"spine {spine:.2f} um; core {width:.3f} x {height:.3f} um (aspect {width / height:.2f})")
 
     places = []
     slice_x = []
     for index in range(4):
         x = snap_down(settings.edge_margin + index * (slice_width + channel), MACRO_X_GRID)
         slice_x.append(x)
-        places.append({"pattern": f"u_slice{index}", "x": x,
-                       "y": round(height - slice_height, 4), "orientation": "R0"})
+        places.append({"pattern": f"u_slice{index}", "x": x, "y": slice_y, "orientation": "R0"})
 
-    # descriptor macros stand in the spine on both sides of the middle, pins
-    # toward the scoreboard, release and doorbell logic between them
+    # scoreboard, release and doorbell logic in the middle of the spine, between
+    # slices 1 and 2, with a descriptor macro on each side, pins toward them
+    area = figures["module_area"]
+    central_patterns = ["u_scoreboard.*", "u_release.*", "u_doorbell.*"]
+    for pattern in central_patterns + [f"u_port{index}.*" for index in range(4)]:
+        if pattern not in area:
+            sys.exit(f"no area given for {pattern}: add it to the level's region patterns")
+    strip_height = spine - halo
+    central_area = sum(area[pattern] for pattern in central_patterns)
+    central_width = snap_up(max(settings.central_width, central_area / (settings.region_density * strip_height)),
+                            MACRO_X_GRID)
     middle = width / 2
+    central = [snap_down(middle - central_width / 2, MACRO_X_GRID), 0.0,
+               snap_up(middle + central_width / 2, MACRO_X_GRID), strip_height]
     memory_y = snap_up((spine - memory_height) / 2, MACRO_Y_GRID)
-    central_half = settings.central_width / 2
-    places.append({"pattern": "u_desc.u_sram0.u_macro",
-                   "x": snap_down(middle - central_half - memory_width, MACRO_X_GRID),
-                   "y": memory_y, "orientation": "MY"})
-    places.append({"pattern": "u_desc.u_sram1.u_macro",
-                   "x": snap_up(middle + central_half, MACRO_X_GRID),
-                   "y": memory_y, "orientation": "R0"})
+    west_memory = snap_down(central[0] - halo - memory_width, MACRO_X_GRID)
+    east_memory = snap_up(central[2] + halo, MACRO_X_GRID)
+    places.append({"pattern": "u_desc.g_macro[0].u_sram.u_macro", "x": west_memory, "y": memory_y, "orientation": "MY"})
+    places.append({"pattern": "u_desc.g_macro[1].u_sram.u_macro", "x": east_memory, "y": memory_y, "orientation": "R0"})
+    say(f"central logic {central_area:.1f} um2 in {central[2] - central[0]:.2f} x {strip_height:.2f} um, "
+        f"descriptor macros at x = {west_memory:.2f} and {east_memory:.2f} um")
 
-    regions = []
+    # each slice's port logic below it, from the south edge up, clear of the
+    # central logic and the descriptor macros
+    regions = [{"name": "central", "box": central, "patterns": central_patterns}]
     for index in range(4):
-        box = [slice_x[index], 0.0, slice_x[index] + slice_width, spine - settings.halo]
-        if index in (1, 2):
-            # the central logic takes the middle of the spine
-            if index == 1:
-                box[2] = middle - central_half - memory_width - settings.halo
-            else:
-                box[0] = middle + central_half + memory_width + settings.halo
-        regions.append({"name": f"port{index}", "box": box, "patterns": [f"u_port{index}.*"]})
-    regions.append({"name": "central", "box": [middle - central_half, 0.0, middle + central_half, spine - settings.halo],
-                    "patterns": ["u_scoreboard.*", "u_release.*", "u_doorbell.*"]})
-    return {"width": width, "height": height, "macros": places, "regions": regions,
-            "halo": settings.halo, "spine": spine, "slice_x": slice_x, "slice_width": slice_width}
+        left, right = slice_x[index], slice_x[index] + slice_width
+        if index == 1:
+            right = min(right, west_memory - halo)
+        if index == 2:
+            left = max(left, east_memory + memory_width + halo)
+        port_area = area[f"u_port{index}.*"]
+        port_height = snap_up(port_area / (settings.region_density * (right - left)), MACRO_Y_GRID)
+        if port_height > strip_height:
+            sys.exit(f"port {index} logic does not fit below its slice")
+        regions.append({"name": f"port{index}", "box": [left, 0.0, right, port_height],
+                        "patterns": [f"u_port{index}.*"]})
+        say(f"port {index} logic {port_area:.1f} um2 in {right - left:.2f} x {port_height:.2f} um below its slice")
+    return {"width": width, "height": height, "macros": places, "regions": regions, "halo": halo,
+            "spine": spine, "slice_x": slice_x, "slice_width": slice_width, "slice_y": slice_y}
 
 
 def tcl_list(values):
@@ -217,7 +234,8 @@ def main():
     parser.add_argument("--slice-channel", type=float, default=8.0)
     parser.add_argument("--edge-margin", type=float, default=8.0)
     parser.add_argument("--spine", type=float, default=52.0)
-    parser.add_argument("--central-width", type=float, default=60.0)
+    parser.add_argument("--top-margin", type=float, default=1.08)
+    parser.add_argument("--central-width", type=float, default=40.0)
     # rows start this far above the south edge, so that the grid's straps end
     # short of the signal pins there
     parser.add_argument("--pin-inset", type=float, default=2.16)

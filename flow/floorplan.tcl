@@ -92,7 +92,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set match ""
   foreach place $macro_places {
-    if {[string match [lindex $place 0] $name]} {
+    if {[lindex $place 0] eq [string map {\\ {}} $name]} {
       set match $place
     }
   }

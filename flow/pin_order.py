@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the edge pin order of each level from the port tables of the interface."""
 
 import argparse
 import os

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Give every signal pin of a level its place on the south edge, in the recorded order."""
 
 import argparse
 import csv

@@ -26,6 +26,7 @@ TAP_CELL := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25
 MIN_ROW_WIDTH := 14
 SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_L
+SCAN_GATE_CELL := AND2x2_ASAP7_75t_L
 
 # small drives crowd the pins, as on the stock platform; plain flops without a
 # scan twin, asynchronous flops and latches are kept out of the netlist

@@ -142,8 +142,9 @@ proc scan_stitch {chain_count} {
       set upward [expr {!$upward}]
     }
 
-    set scan_in [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
-    set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+    set port [expr {$::env(SCAN_FIRST_CHAIN) + $chain}]
+    set scan_in [$block findBTerm "$::env(SCAN_IN)\[$port\]"]
+    set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$port\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       error "scan ports for chain $chain not found"
     }
@@ -161,16 +162,24 @@ proc scan_stitch {chain_count} {
     set tied [$scan_out getNet]
     $scan_out disconnect
     drop_constant_driver $tied
-    if {[llength [$previous getBTerms]] > 0} {
+    if {$::env(SCAN_OUT_GATE) ne ""} {
+      # the chain reaches its pin only in test mode, as the slices' chains do
+      set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_GATE_CELL)] "scan_out_gate_$port"]
+      set output [odb::dbNet_create $block "scan_chain_out_$port"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect [$block findNet $::env(SCAN_OUT_GATE)]
+      [$gate findITerm Y] connect $output
+      set previous $output
+    } elseif {[llength [$previous getBTerms]] > 0} {
       # the last flop already drives a port: the chain ends on a buffer of its own
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
-      set output [odb::dbNet_create $block "scan_chain_out_$chain"]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$port"]
+      set output [odb::dbNet_create $block "scan_chain_out_$port"]
       [$buffer findITerm A] connect $previous
       [$buffer findITerm Y] connect $output
       set previous $output
     }
     $scan_out connect $previous
-    lappend report "chain $chain: [llength $ordered] flops"
+    lappend report "chain $port: [llength $ordered] flops"
   }
   utl::report "scan: [join $report {, }]"
 }

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Run a flow stage unless the content of its inputs is unchanged.
-
-A checkout can bring build/ back with new file dates, so make's date
-comparison is not trusted. Each stage keeps a stamp with the hash of its
-inputs, settings and command, and the hashes of the outputs it wrote.
-"""
 
 import argparse
 import hashlib
@@ -23,6 +17,8 @@ def file_hash(path):
     return digest.hexdigest()
 
 
+# a checkout can bring build/ back with new dates, so stages are keyed on the
+# content of their inputs and outputs, never on file times
 def input_key(inputs, settings, command):
     digest = hashlib.sha256()
     for path in inputs:

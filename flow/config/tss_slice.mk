@@ -18,7 +18,12 @@ tss_slice_MAX_ROUTING_LAYER := M6
 tss_slice_PLACE_DENSITY := 0.62
 tss_slice_SETUP_MARGIN_PS := 10
 tss_slice_SCAN_CHAINS := 8
+tss_slice_SCAN_OUT_GATE := 
 tss_slice_SCAN_FIRST_CHAIN := 0
+tss_slice_EQUIV_CLOCKS := clk
+tss_slice_EQUIV_CONSTANTS := 
+tss_slice_EQUIV_RESET := rst_n: 0
+tss_slice_CHECK_OPTIONS := --utilization 54 --utilization-tolerance 3
 
 # picture
 tss_slice_IMAGE_GROUPS := u_ingress.* u_rotate.* u_combine.* u_bank0.* u_bank1.* u_bank2.* u_bank3.* u_readout.*

@@ -7,8 +7,10 @@ tss_top_BLACKBOXES := tss_slice
 tss_top_PARAMETERS :=
 
 # floorplan
-tss_top_FLOORPLAN_OPTIONS := --utilization 54 --repair-margin 0.06 --halo 2.0 --slice-channel 8 --edge-margin 8 --spine 52
+tss_top_FLOORPLAN_OPTIONS := --utilization 54 --repair-margin 0.06 --halo 2.0 --slice-channel 8 --edge-margin 2 \
+  --spine 52 --top-margin 1.08 --central-width 40 --region-density 0.4
 tss_top_PIN_OPTIONS := --layers M5 M3 --edge-margin 2.0 --group-gap 1.0 --central-pitch 0.2
+tss_top_REGION_PATTERNS := u_port0.* u_port1.* u_port2.* u_port3.* u_scoreboard.* u_release.* u_doorbell.*
 tss_top_PDN := flow/pdn_top.tcl
 tss_top_MIN_ROUTING_LAYER := M2
 tss_top_MAX_ROUTING_LAYER := M7
@@ -17,7 +19,12 @@ tss_top_MAX_ROUTING_LAYER := M7
 tss_top_PLACE_DENSITY := 0.62
 tss_top_SETUP_MARGIN_PS := 10
 tss_top_SCAN_CHAINS := 8
+tss_top_SCAN_OUT_GATE := test_mode
 tss_top_SCAN_FIRST_CHAIN := 32
+tss_top_EQUIV_CLOCKS := clk, scan_clk
+tss_top_EQUIV_CONSTANTS := , test_mode: 0
+tss_top_EQUIV_RESET := rst_n: 0, sw_rst_n: 0
+tss_top_CHECK_OPTIONS :=
 
 # picture
 tss_top_IMAGE_GROUPS := u_port0.* u_port1.* u_port2.* u_port3.* u_scoreboard.* u_release.* u_doorbell.* u_mbist.*

@@ -1,0 +1,16 @@
+source flow/common.tcl
+
+read_db $results/$::env(ABSTRACT_STAGE).odb
+set views $results/views
+file mkdir $views
+
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+} else {
+  # one corner in each session, and constraints without driving cells, so
+  # that every arc carries this corner's own delays
+  read_sdc $::env(VIEW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design $views/${design}_$::env(VIEW).lib
+}
