@@ -18,7 +18,7 @@ corners = ["SS", "FF"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/tss_tb_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
 # port budgets derived from the top
 [[timing.port]]

@@ -28,11 +28,11 @@ corners = ["SS", "FF"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/tss_tb_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/tss_tb_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "tss_slice"
