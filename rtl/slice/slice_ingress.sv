@@ -41,6 +41,9 @@ module slice_ingress (
   logic         skid_valid_next;
   logic [255:0] skid_data_q;
   logic         skid_last_q;
+  logic         skid_fragment_q;
+  logic [9:0]   skid_beats_q;
+  logic [5:0]   skid_tail_q;
   logic         skid_load;
   logic         skid_clk;
 
@@ -59,7 +62,12 @@ module slice_ingress (
   logic [5:0]   tail_q;
   logic         flush_due_q;
 
-  logic         header_is_data;
+  logic [13:0]  pin_length;
+  logic [15:0]  pin_end;
+  logic         pin_fragment;
+  logic [9:0]   pin_beats;
+  logic [5:0]   pin_tail;
+  logic         header_fragment;
   logic [13:0]  header_length;
   logic [9:0]   header_beats;
   logic [5:0]   header_tail;
@@ -103,8 +111,8 @@ module slice_ingress (
   assign skid_load       = pin_valid_q & (skid_valid_q ? pop : ~pop);
   assign skid_valid_next = skid_valid_q ? (~pop | pin_valid_q) : (pin_valid_q & ~pop);
 
-  // A beat can still arrive two cycles after ready falls, so ready follows the
-  // hold predicted two cycles ahead and the one skid entry.
+  // a beat can still arrive two cycles after ready is decided, so ready follows
+  // the hold predicted two cycles ahead and the state of the one skid entry
   assign ready_next = ~hold_ahead & ~skid_valid_next;
 
   always_ff @(posedge clk) begin
@@ -123,15 +131,25 @@ module slice_ingress (
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data_q <= pin_data_q;
-    skid_last_q <= pin_last_q;
+    skid_data_q     <= pin_data_q;
+    skid_last_q     <= pin_last_q;
+    skid_fragment_q <= pin_fragment;
+    skid_beats_q    <= pin_beats;
+    skid_tail_q     <= pin_tail;
   end
 
-  // header decode
-  assign header_is_data = head_data[7:0] == 8'h01;
-  assign header_length  = head_data[45:32];
-  assign header_beats   = 10'((15'(header_length) + 15'd31) >> 5);
-  assign header_tail    = (header_length[4:0] == 5'd0) ? 6'd32 : {1'b0, header_length[4:0]};
+  // header decode, from the pin register and kept with the skid entry, so the
+  // head select comes after it
+  assign pin_length   = pin_data_q[45:32];
+  assign pin_end      = {1'b0, pin_data_q[30:16]} + {2'b00, pin_length};
+  assign pin_fragment = (pin_data_q[7:0] == 8'h01) & (pin_data_q[47:32] != 16'd0) & (pin_data_q[47:32] <= 16'd8192) & (pin_end <= 16'd32768);
+  assign pin_beats    = 10'((15'(pin_length) + 15'd31) >> 5);
+  assign pin_tail     = (pin_length[4:0] == 5'd0) ? 6'd32 : {1'b0, pin_length[4:0]};
+
+  assign header_length   = head_data[45:32];
+  assign header_fragment = skid_valid_q ? skid_fragment_q : pin_fragment;
+  assign header_beats    = skid_valid_q ? skid_beats_q : pin_beats;
+  assign header_tail     = skid_valid_q ? skid_tail_q : pin_tail;
 
   assign final_beat = beats_left_q == 10'd1;
   assign data_end   = head_last | final_beat;
@@ -152,10 +170,10 @@ module slice_ingress (
     mode_next = mode_q;
     case (mode_q)
       WAIT_HEADER: begin
-        beat_end = header_is_data & (head_last | (header_beats == 10'd0));
+        beat_end = header_fragment & head_last;
         if (head_last) begin
           mode_next = WAIT_HEADER;
-        end else if (header_is_data & (header_beats != 10'd0)) begin
+        end else if (header_fragment) begin
           mode_next = IN_DATA;
         end else begin
           mode_next = DISCARD;
@@ -192,7 +210,7 @@ module slice_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (pop & (mode_q == WAIT_HEADER) & header_is_data) begin
+    if (pop & (mode_q == WAIT_HEADER) & header_fragment) begin
       slot_q       <= head_data[15:8];
       bytes_q      <= header_length;
       offset_q     <= head_data[20:16];
