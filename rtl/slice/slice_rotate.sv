@@ -31,14 +31,13 @@ module slice_rotate (
 
   logic [255:0] word_rotated;
   logic [255:0] byte_rotated;
-  logic [5:0]   end_column;
 
   logic         first_payload_q;
   logic         first_end_q;
   logic         first_flush_q;
   logic [9:0]   first_row_q;
   logic [4:0]   first_offset_q;
-  logic [5:0]   first_count_q;
+  logic [5:0]   first_column_q;
   logic [7:0]   first_slot_q;
   logic [13:0]  first_bytes_q;
   logic [255:0] first_data_q;
@@ -80,7 +79,7 @@ module slice_rotate (
     if (!hold) begin
       first_row_q    <= in_row;
       first_offset_q <= in_offset;
-      first_count_q  <= in_count;
+      first_column_q <= {1'b0, in_offset} + in_count;
       first_slot_q   <= in_slot;
       first_bytes_q  <= in_bytes;
     end
@@ -97,8 +96,6 @@ module slice_rotate (
   end
 
   // byte lanes of this row and of the next
-  assign end_column = {1'b0, first_offset_q} + first_count_q;
-
   tss_clock_gate u_second_gate (
     .clk         (clk),
     .enable      (first_payload_q & ~hold),
@@ -109,10 +106,10 @@ module slice_rotate (
   always_ff @(posedge second_clk) begin
     out_data <= byte_rotated;
     for (int c = 0; c < 32; c++) begin
-      out_cover_high[c] <= (6'(c) >= {1'b0, first_offset_q}) & (6'(c) < end_column);
-      out_cover_low[c]  <= 6'(c + 32) < end_column;
+      out_cover_high[c] <= (6'(c) >= {1'b0, first_offset_q}) & (6'(c) < first_column_q);
+      out_cover_low[c]  <= 6'(c + 32) < first_column_q;
     end
-    out_spill <= end_column > 6'd32;
+    out_spill <= first_column_q > 6'd32;
   end
 
   always_ff @(posedge clk) begin
