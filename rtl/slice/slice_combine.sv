@@ -36,8 +36,8 @@ module slice_combine (
   output logic [127:0]  bank_keep
 );
 
-  // Each bank queue has three entries because the sustained workloads peak at two
-  // queued rows in the bank that takes every fragment boundary, and a full queue holds the pipeline.
+  // three entries per bank, because the sustained workloads peak at two queued rows
+  // in the bank that takes every fragment boundary and a full queue holds the pipeline
   localparam int DEPTH = 3;
 
   typedef enum logic [1:0] {
@@ -63,10 +63,12 @@ module slice_combine (
   logic          row_enqueue;
   logic [1:0]    row_bank;
 
+  logic          clear_valid_q;
+  logic [9:0]    clear_row_q;
   logic [31:0]   written_word [32];
   logic [31:0]   lookup_word_q;
   logic [31:0]   lookup_forward;
-  logic [31:0]   set_onehot;
+  logic [31:0]   set_onehot_q;
   logic [31:0]   clear_onehot;
   logic          written_bit;
 
@@ -130,7 +132,7 @@ module slice_combine (
       carry_valid_q <= 1'b0;
     end else if (~stall_q & in_payload) begin
       carry_valid_q <= 1'b1;
-    end else if (ro_grant & (ro_row == carry_row_q)) begin
+    end else if (clear_valid_q & (clear_row_q == carry_row_q)) begin
       carry_valid_q <= 1'b0;
     end
   end
@@ -142,11 +144,34 @@ module slice_combine (
     end
   end
 
-  // written bits
+  // read-out clears a row one cycle after its read is granted, to keep the clear
+  // off the grant path. a late clear can only cost an extra merge read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid_q <= 1'b0;
+    end else begin
+      clear_valid_q <= ro_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ro_grant) begin
+      clear_row_q <= ro_row;
+    end
+  end
+
+  // written bits, with the bit of the next row decoded one slot early
+  always_ff @(posedge clk) begin
+    if (!stall_q) begin
+      for (int k = 0; k < 32; k++) begin
+        set_onehot_q[k] <= ahead_row[4:0] == 5'(k);
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      set_onehot[k]   = in_row[4:0] == 5'(k);
-      clear_onehot[k] = ro_row[4:0] == 5'(k);
+      clear_onehot[k] = clear_row_q[4:0] == 5'(k);
     end
   end
 
@@ -157,7 +182,7 @@ module slice_combine (
     logic [31:0] word_q;
 
     assign set_here   = row_enqueue & (in_row[9:5] == 5'(w));
-    assign clear_here = ro_grant & (ro_row[9:5] == 5'(w));
+    assign clear_here = clear_valid_q & (clear_row_q[9:5] == 5'(w));
 
     tss_clock_gate u_gate (
       .clk         (clk),
@@ -170,7 +195,7 @@ module slice_combine (
       if (!rst_n) begin
         word_q <= 32'd0;
       end else begin
-        word_q <= (word_q | (set_here ? set_onehot : 32'd0)) & ~(clear_here ? clear_onehot : 32'd0);
+        word_q <= (word_q | (set_here ? set_onehot_q : 32'd0)) & ~(clear_here ? clear_onehot : 32'd0);
       end
     end
 
@@ -178,7 +203,7 @@ module slice_combine (
   end
 
   // a row set in this cycle is not yet in the array when the next beat looks it up
-  assign lookup_forward = (row_enqueue & (in_row[9:5] == ahead_row[9:5])) ? set_onehot : 32'd0;
+  assign lookup_forward = (row_enqueue & (in_row[9:5] == ahead_row[9:5])) ? set_onehot_q : 32'd0;
 
   always_ff @(posedge clk) begin
     if (!stall_q) begin
@@ -295,8 +320,8 @@ module slice_combine (
       assign entry_same[e]  = same_q;
     end
 
-    // Each entry records whether it writes the same row as the entry before it,
-    // so the scheduler needs no address compare.
+    // each entry records whether it writes the same row as the entry before it,
+    // so the scheduler needs no address compare
     assign previous = {tail_q[0], tail_q[DEPTH-1:1]};
 
     always_comb begin
@@ -336,7 +361,7 @@ module slice_combine (
     assign second_plain = have_second & ~second_merge & ~same_row;
     assign readout_ok   = ro_valid & (ro_row[1:0] == 2'(b)) & (older_q == 3'd0);
 
-    // A merge reads in one slot and writes two slots later. The slot between
+    // a merge reads in one slot and writes two slots later. the slot between
     // carries the plain write ahead of it, a read-out read, or the plain write
     // behind it, which then retires together with the merge.
     always_comb begin
@@ -374,8 +399,8 @@ module slice_combine (
 
     assign retire = do_write ? ((phase_q == WRITE) & skip_q ? 2'd2 : 2'd1) : 2'd0;
 
-    // The next row for this bank is the slot in the first rotate stage, or the
-    // one held in the second. Retire arrives last, so it selects between compares.
+    // the next row for this bank is the slot in the first rotate stage, or the
+    // one held in the second. retire arrives last, so it selects between compares.
     assign enqueue_ahead  = stall_q ? ((in_payload | in_flush) & (row_bank == 2'(b))) : (ahead_valid & (ahead_row[1:0] == 2'(b)));
     assign count_enqueued = count_q + {2'd0, enqueue};
     assign count_ahead    = count_enqueued + {2'd0, enqueue_ahead};
