@@ -32,7 +32,8 @@ module slice_readout (
 
   logic [7:0]   queue_slot_q [4];
   logic [9:0]   queue_row_q [4];
-  logic [13:0]  queue_bytes_q [4];
+  logic [9:0]   queue_beats_q [4];
+  logic [5:0]   queue_tail_q [4];
   logic [2:0]   queue_count_q;
   logic [1:0]   queue_read_q;
   logic [1:0]   queue_write_q;
@@ -55,6 +56,8 @@ module slice_readout (
   logic [9:0]   issue_row_q;
   logic [9:0]   issue_left_q;
   logic [9:0]   issue_left_next;
+  logic         issue_active_next;
+  logic         issue_last_next;
   logic         issue_active_q;
   logic         issue_last_q;
   logic [2:0]   issue_tag_q;
@@ -69,7 +72,7 @@ module slice_readout (
   logic         rewind;
   logic         rewind_q;
   logic         last_waiting;
-  logic         south_match;
+  logic         arrive_match;
   logic         out_free;
 
   logic [FLIGHT-1:0]      flight_valid_q;
@@ -80,7 +83,11 @@ module slice_readout (
   logic [255:0] east_q;
   logic [255:0] south_q;
   logic         south_valid_q;
-  logic [2:0]   south_tag_q;
+  logic         south_last_q;
+  logic [7:0]   south_slot_q;
+  logic [5:0]   south_bytes_q;
+  logic         south_move;
+  logic         south_space;
   logic         west_clk;
   logic         east_clk;
   logic         south_clk;
@@ -119,25 +126,28 @@ module slice_readout (
     if (queue_push) begin
       queue_slot_q[queue_write_q]  <= cmd_slot;
       queue_row_q[queue_write_q]   <= cmd_row;
-      queue_bytes_q[queue_write_q] <= cmd_bytes;
+      queue_beats_q[queue_write_q] <= 10'((15'(cmd_bytes) + 15'd31) >> 5);
+      queue_tail_q[queue_write_q]  <= (cmd_bytes[4:0] == 5'd0) ? 6'd32 : {1'b0, cmd_bytes[4:0]};
     end
   end
 
-  assign start_beats = 10'((15'(queue_bytes_q[queue_read_q]) + 15'd31) >> 5);
-  assign start_tail  = (queue_bytes_q[queue_read_q][4:0] == 5'd0) ? 6'd32 : {1'b0, queue_bytes_q[queue_read_q][4:0]};
+  assign start_beats = queue_beats_q[queue_read_q];
+  assign start_tail  = queue_tail_q[queue_read_q];
 
-  // output stage
-  assign south_match = south_valid_q & tile_valid_q[0] & (south_tag_q == deliver_tag_q);
-  assign out_free    = ~out_valid_q | rdo_ready;
-  assign accept      = south_match & out_free;
-  assign rewind      = south_match & ~out_free;
-  assign last_waiting = south_match & (deliver_left_q == 10'd1);
-  assign promote      = last_waiting & out_free;
+  // output stage, where the south register and the output register form a two-beat buffer
+  assign out_free     = ~out_valid_q | rdo_ready;
+  assign south_move   = south_valid_q & out_free;
+  assign south_space  = ~south_valid_q | out_free;
+  assign arrive_match = flight_valid_q[FLIGHT-1] & tile_valid_q[0] & (flight_tag_q[FLIGHT-1] == deliver_tag_q);
+  assign accept       = arrive_match & south_space;
+  assign rewind       = arrive_match & ~south_space;
+  assign last_waiting = arrive_match & (deliver_left_q == 10'd1);
+  assign promote      = last_waiting & south_space;
 
-  // The window holds the tile being delivered and at most one tile behind it.
-  // A beat that reaches a full output is dropped, and one cycle later issue
-  // starts again from the oldest beat not delivered. Issue moves on to another
-  // tile only while no promotion can happen, so rdo_ready stays off this path.
+  // the window holds the tile being delivered and at most one tile behind it.
+  // a beat that finds both output registers held is dropped, and one cycle later issue
+  // starts again from the oldest beat not delivered. issue moves on to another
+  // tile only while no promotion can happen, which keeps rdo_ready off this path.
   assign finish_issue = ~issue_active_q;
   assign resume       = finish_issue & ~issue_second_q & tile_valid_q[1] & ~last_waiting;
   assign start        = (queue_count_q != 3'd0) & finish_issue & ~tile_valid_q[1] & ~last_waiting;
@@ -161,7 +171,7 @@ module slice_readout (
       pause_q        <= 1'b0;
       rewind_q       <= 1'b0;
     end else begin
-      pause_q  <= out_valid_q & ~rdo_ready;
+      pause_q  <= south_valid_q & ~out_free;
       rewind_q <= rewind;
 
       if (fire_done) begin
@@ -181,8 +191,8 @@ module slice_readout (
       end
 
       issue_left_q   <= issue_left_next;
-      issue_active_q <= issue_left_next != 10'd0;
-      issue_last_q   <= issue_left_next == 10'd1;
+      issue_active_q <= issue_active_next;
+      issue_last_q   <= issue_last_next;
       if (rewind_q) begin
         issue_second_q <= 1'b0;
         issue_tag_q    <= deliver_tag_q;
@@ -207,17 +217,28 @@ module slice_readout (
     end
   end
 
+  // the grant arrives last, so the flags for each case are formed ahead of it
   always_comb begin
     if (rewind_q) begin
-      issue_left_next = deliver_left_q;
+      issue_left_next   = deliver_left_q;
+      issue_active_next = deliver_left_q != 10'd0;
+      issue_last_next   = deliver_left_q == 10'd1;
     end else if (ro_grant) begin
-      issue_left_next = issue_left_q - 10'd1;
+      issue_left_next   = issue_left_q - 10'd1;
+      issue_active_next = ~issue_last_q;
+      issue_last_next   = issue_left_q == 10'd2;
     end else if (resume) begin
-      issue_left_next = tile_beats_q[1];
+      issue_left_next   = tile_beats_q[1];
+      issue_active_next = 1'b1;
+      issue_last_next   = tile_beats_q[1] == 10'd1;
     end else if (start) begin
-      issue_left_next = start_beats;
+      issue_left_next   = start_beats;
+      issue_active_next = 1'b1;
+      issue_last_next   = start_beats == 10'd1;
     end else begin
-      issue_left_next = issue_left_q;
+      issue_left_next   = issue_left_q;
+      issue_active_next = issue_active_q;
+      issue_last_next   = issue_last_q;
     end
   end
 
@@ -282,17 +303,14 @@ module slice_readout (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_valid_q <= '0;
-      south_valid_q  <= 1'b0;
     end else begin
       flight_valid_q <= {flight_valid_q[FLIGHT-2:0], ro_grant};
-      south_valid_q  <= flight_valid_q[FLIGHT-1];
     end
   end
 
   always_ff @(posedge clk) begin
     flight_bank_q <= {flight_bank_q[FLIGHT-2:0], issue_row_q[1:0]};
     flight_tag_q  <= {flight_tag_q[FLIGHT-2:0], issue_tag_q};
-    south_tag_q   <= flight_tag_q[FLIGHT-1];
   end
 
   // channel registers, west for banks 0 and 1, east for banks 2 and 3
@@ -319,38 +337,43 @@ module slice_readout (
   end
 
   // south edge register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      south_valid_q <= 1'b0;
+      out_valid_q   <= 1'b0;
+    end else begin
+      south_valid_q <= accept | (south_valid_q & ~out_free);
+      out_valid_q   <= south_move | (out_valid_q & ~rdo_ready);
+    end
+  end
+
   tss_clock_gate u_south_gate (
     .clk         (clk),
-    .enable      (flight_valid_q[FLIGHT-1]),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (south_clk)
   );
 
   always_ff @(posedge south_clk) begin
-    south_q <= flight_bank_q[FLIGHT-1][1] ? east_q : west_q;
+    south_q       <= flight_bank_q[FLIGHT-1][1] ? east_q : west_q;
+    south_last_q  <= deliver_left_q == 10'd1;
+    south_slot_q  <= tile_slot_q[0];
+    south_bytes_q <= (deliver_left_q == 10'd1) ? tile_tail_q[0] : 6'd32;
   end
 
   // output register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid_q <= 1'b0;
-    end else begin
-      out_valid_q <= accept | (out_valid_q & ~rdo_ready);
-    end
-  end
-
   tss_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (south_move),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
     out_data_q  <= south_q;
-    out_last_q  <= deliver_left_q == 10'd1;
-    out_slot_q  <= tile_slot_q[0];
-    out_bytes_q <= (deliver_left_q == 10'd1) ? tile_tail_q[0] : 6'd32;
+    out_last_q  <= south_last_q;
+    out_slot_q  <= south_slot_q;
+    out_bytes_q <= south_bytes_q;
   end
 
   assign rdo_valid = out_valid_q;
