@@ -61,10 +61,15 @@ equiv-%: place-%
 	cd $(call equiv_dir,$*) && $(EQUIV_TOOL) --config job.yaml > ../logs/equiv.log 2>&1; \
 	  status=$$?; tail -5 ../logs/equiv.log; exit $$status
 
+# the tools come with the machine and are not installed by the project
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
 tool_versions:
 	@$(SYNTH_TOOL) --version
 	@$(PNR_TOOL) -version
 	@$(SIM_TOOL) --version
 	@$(EQUIV_TOOL) --version
 
-.PHONY: tool_versions
+.PHONY: tool_versions check-tools
