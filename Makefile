@@ -129,15 +129,29 @@ early-tss_top: synth-tss_top
 flow-%: reports-% image-% check-floorplan-%
 	@echo "$*: placed"
 
+# sign-off's lock, design and bench checks on the sources
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+check-open-tools:
+	@for tool in openroad signoff verilator; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# every check runs, and the summary counts them
+CI_CHECKS := check-tools check-open-tools bench-tss_slice bench-tss_top place-tss_slice equiv-tss_slice early-tss_slice early-tss_top \
+  check-floorplan-tss_slice check-floorplan-negative
 ci:
-	signoff run signoff/tss_slice.toml --only lock,design,bench
-	signoff run signoff/tss_top.toml --only lock,design,bench
-	$(MAKE) place-tss_slice
-	$(MAKE) equiv-tss_slice
-	$(MAKE) early-tss_slice early-tss_top
-	$(MAKE) check-floorplan-tss_slice check-floorplan-negative
+	@passed=0; failed=0; failures=""; \
+	for check in $(CI_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean-%:
 	rm -rf $(call level_dir,$*)
 
-.PHONY: ci check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice
+.PHONY: ci check-open-tools check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice

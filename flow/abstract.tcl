@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/checks.tcl
 
 read_db $results/$::env(ABSTRACT_STAGE).odb
 set views $results/views
@@ -9,7 +10,7 @@ if {$::env(VIEW) eq "lef"} {
 } else {
   # one corner in each session, and constraints without driving cells, so
   # that every arc carries this corner's own delays
-  read_sdc $::env(VIEW_SDC)
+  read_constraints $::env(VIEW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design $views/${design}_$::env(VIEW).lib

@@ -65,10 +65,19 @@ proc check_supplies {} {
   utl::report "supplies: every supply pin connected"
 }
 
+proc read_constraints {file} {
+  # the log of the read is kept, so that a constraint that matches nothing stops the flow
+  uplevel #0 [list tee -variable ::sdc_log -quiet [list read_sdc $file]]
+  set unmatched [regexp -all -inline -line {STA-(?:036[3-7]|0473)\].*$} $::sdc_log]
+  if {[llength $unmatched] > 0} {
+    error "constraints in $file match nothing: [join $unmatched {; }]"
+  }
+}
+
 proc check_constraints {} {
-  set unconstrained [with_output_to_variable report {
+  with_output_to_variable report {
     check_setup -unconstrained_endpoints -verbose
-  }]
+  }
   set lines {}
   foreach line [split $report \n] {
     if {[string trim $line] ne ""} {

@@ -157,13 +157,13 @@ def top_plan(figures, settings, say):
     # scoreboard, release and doorbell logic in the middle of the spine, between
     # slices 1 and 2, with a descriptor macro on each side, pins toward them
     area = figures["module_area"]
-    central_patterns = ["u_scoreboard.*", "u_release.*", "u_doorbell.*"]
+    central_patterns = ["u_scoreboard.*", "u_release.*", "u_doorbell.*", "u_desc.*"]
     for pattern in central_patterns + [f"u_port{index}.*" for index in range(4)]:
         if pattern not in area:
             sys.exit(f"no area given for {pattern}: add it to the level's region patterns")
     strip_height = spine - halo
     central_area = sum(area[pattern] for pattern in central_patterns)
-    central_width = snap_up(max(settings.central_width, central_area / (settings.region_density * strip_height)),
+    central_width = snap_up(max(settings.central_width, central_area / (settings.central_density * strip_height)),
                             MACRO_X_GRID)
     middle = width / 2
     central = [snap_down(middle - central_width / 2, MACRO_X_GRID), 0.0,
@@ -231,6 +231,8 @@ def main():
     parser.add_argument("--back-gap", type=float, default=4.32)
     parser.add_argument("--min-channel", type=float, default=18.0)
     parser.add_argument("--region-density", type=float, default=0.4)
+    # the wakeup loop runs across the central logic, so it is packed closer
+    parser.add_argument("--central-density", type=float, default=0.6)
     parser.add_argument("--slice-channel", type=float, default=8.0)
     parser.add_argument("--edge-margin", type=float, default=8.0)
     parser.add_argument("--spine", type=float, default=52.0)

@@ -4,7 +4,7 @@ source flow/checks.tcl
 
 read_verilog $results/1_synth.v
 link_design $design
-read_sdc $results/1_synth.sdc
+read_constraints $results/1_synth.sdc
 flow_hook floorplan_start
 
 # netlist figures for the outline
@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   set height [expr {[$master getHeight] * $to_um}]
   if {[$master isBlock]} {
     lappend macros [format {{"name": "%s", "master": "%s", "width": %.4f, "height": %.4f}} \
-      [$inst getName] [$master getName] $width $height]
+      [string map {\\ {}} [$inst getName]] [$master getName] $width $height]
   } else {
     set std_area [expr {$std_area + $width * $height}]
   }
@@ -147,7 +147,6 @@ source flow/place_pins.tcl
 
 # power grid
 source $::env(PDN_SCRIPT)
-pdngen
 
 flow_hook floorplan_end
 check_macros

@@ -20,3 +20,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name macros -macro -cells fakeram_256x128 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# rails and straps that touch the block edge come out as pins too; only the
+# M7 straps stand as the block's supply pins
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M7"} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}

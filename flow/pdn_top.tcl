@@ -5,19 +5,21 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # the switched domain covers slices 2 and 3 and nothing of the spine
-set switched_slices [list [$block findInst u_slice2] [$block findInst u_slice3]]
-set box_x1 [tcl::mathfunc::min {*}[lmap inst $switched_slices {[[$inst getBBox] xMin]}]]
-set box_y1 [tcl::mathfunc::min {*}[lmap inst $switched_slices {[[$inst getBBox] yMin]}]]
-set box_x2 [tcl::mathfunc::max {*}[lmap inst $switched_slices {[[$inst getBBox] xMax]}]]
-set box_y2 [tcl::mathfunc::max {*}[lmap inst $switched_slices {[[$inst getBBox] yMax]}]]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
-create_voltage_domain PD_SW -area [list [expr {$box_x1 * $to_um}] [expr {$box_y1 * $to_um}] \
-  [expr {$box_x2 * $to_um}] [expr {$box_y2 * $to_um}]]
+set switched_box {}
+foreach name {u_slice2 u_slice3} {
+  set box [[$block findInst $name] getBBox]
+  lappend switched_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lassign [lindex $switched_box 0] x1 y1
+lassign [lindex $switched_box 1] - - x2 y2
+create_voltage_domain PD_SW -area [list [expr {$x1 * $to_um}] [expr {$y1 * $to_um}] \
+  [expr {$x2 * $to_um}] [expr {$y2 * $to_um}]]
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name PD_SW -region PD_SW -power VDD_SW -ground VSS
 
 # spine grid: rails, M5 to M7 straps under the slices' row, and M8 and M9 over all
-define_pdn_grid -name spine -voltage_domains CORE
+define_pdn_grid -name spine -voltage_domains CORE -pins M9
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
@@ -33,16 +35,55 @@ add_pdn_connect -grid spine -layers {M7 M8}
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # the switched slices' own M8 and M9 straps
-define_pdn_grid -name switched -voltage_domains PD_SW
-add_pdn_stripe -grid switched -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid switched -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+# its offsets count from the domain's corner, so they are shifted to keep
+# both grids' straps on the same tracks
+proc track_offset {offset origin pitch} {
+  set shifted [expr {fmod($offset - $origin, $pitch)}]
+  return [expr {$shifted < 0 ? $shifted + $pitch : $shifted}]
+}
+define_pdn_grid -name switched -voltage_domains PD_SW -pins M9
+add_pdn_stripe -grid switched -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 \
+  -offset [track_offset 2.7 [expr {$y1 * $to_um}] 10.8]
+add_pdn_stripe -grid switched -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 \
+  -offset [track_offset 2.7 [expr {$x1 * $to_um}] 10.8]
 add_pdn_connect -grid switched -layers {M8 M9} -cut_pitch 0.114
 
 # slices join the M8 straps from their M7 supply pins
-define_pdn_grid -name slices -macro -cells tss_slice -voltage_domains {CORE PD_SW}
+define_pdn_grid -name slices -macro -instances {u_slice0 u_slice1} -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M7 M8}
+define_pdn_grid -name switched_slices -macro -instances {u_slice2 u_slice3} -voltage_domains PD_SW
+add_pdn_connect -grid switched_slices -layers {M7 M8}
 
 # descriptor macros take their M4 rails from the M5 straps that cross them
 define_pdn_grid -name memories -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# pdngen keeps the two domains' grounds apart; the M9 ground straps, which
+# share their tracks, are joined across the domain's edge
+set ground [$block findNet VSS]
+set straps {}
+foreach swire [$ground getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
+      dict lappend straps [$box xMin] [list [$box yMin] [$box yMax] [$box xMax] $swire]
+    }
+  }
+}
+set joints 0
+dict for {x pieces} $straps {
+  set pieces [lsort -integer -index 0 $pieces]
+  foreach lower [lrange $pieces 0 end-1] upper [lrange $pieces 1 end] {
+    lassign $lower - lower_top x_max swire
+    lassign $upper upper_bottom
+    if {$upper_bottom >= $lower_top} {
+      set overlap [expr {$x_max - $x}]
+      odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer M9] $x [expr {$lower_top - $overlap}] \
+        $x_max [expr {$upper_bottom + $overlap}] STRIPE
+      incr joints
+    }
+  }
+}
+utl::report "grid: $joints ground straps joined across the switched domain's edge"

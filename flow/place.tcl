@@ -3,13 +3,14 @@ source flow/scan.tcl
 source flow/checks.tcl
 
 read_db $results/2_floorplan.odb
-read_sdc $results/1_synth.sdc
+read_constraints $results/1_synth.sdc
 read_timing_setup
 flow_hook place_start
 
 # first placement, for the scan order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 scan_stitch $::env(SCAN_CHAINS)
+global_connect
 check_constraints
 
 # timing-driven placement of the stitched netlist

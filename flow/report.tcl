@@ -1,9 +1,10 @@
 source flow/common.tcl
+source flow/checks.tcl
 
 set mode $::env(MODE)
 set stage $::env(REPORT_STAGE)
 read_db $results/$stage.odb
-read_sdc $::env(MODE_SDC)
+read_constraints $::env(MODE_SDC)
 read_timing_setup
 estimate_parasitics -placement
 
