@@ -3,9 +3,10 @@ module slice_combine (
   input  logic          rst_n,
   input  logic          scan_en,
 
-  output logic          hold,
-  output logic          hold_ahead,
+  output logic          admit,
 
+  input  logic          ingress_valid,
+  input  logic [1:0]    ingress_bank,
   input  logic          ahead_valid,
   input  logic [9:0]    ahead_row,
 
@@ -36,8 +37,8 @@ module slice_combine (
   output logic [127:0]  bank_keep
 );
 
-  // three entries per bank, because the sustained workloads peak at two queued rows
-  // in the bank that takes every fragment boundary and a full queue holds the pipeline
+  // three entries per bank. the admission rule below needs one more entry than the
+  // two rows, queued or on their way, that the sustained workloads put in one bank.
   localparam int DEPTH = 3;
 
   typedef enum logic [1:0] {
@@ -45,8 +46,6 @@ module slice_combine (
     GAP,
     WRITE
   } phase_t;
-
-  logic          stall_q;
 
   logic [255:0]  carry_data_q;
   logic [31:0]   carry_mask_q;
@@ -79,18 +78,15 @@ module slice_combine (
   logic [7:0]    upd_slot_q;
   logic [13:0]   upd_bytes_q;
 
-  logic [3:0]    full_next;
-  logic [3:0]    full_ahead;
+  logic [3:0]    bank_admit;
   logic [3:0]    grant;
 
   // row merge
-  assign carry_row_next = (~stall_q & in_payload) ? (in_spill ? in_row + 10'd1 : in_row) : carry_row_q;
+  assign carry_row_next = in_payload ? (in_spill ? in_row + 10'd1 : in_row) : carry_row_q;
 
   // the hit is compared one slot early, against the row that this slot leaves in the carry
   always_ff @(posedge clk) begin
-    if (!stall_q) begin
-      carry_hit_q <= carry_row_next == ahead_row;
-    end
+    carry_hit_q <= carry_row_next == ahead_row;
   end
 
   assign carry_hit = carry_valid_q & carry_hit_q;
@@ -103,7 +99,7 @@ module slice_combine (
 
   assign row_mask    = (in_payload ? in_cover_high : 32'd0) | (carry_hit ? carry_mask_q : 32'd0);
   assign row_merge   = ~(&row_mask) & written_bit;
-  assign row_enqueue = ~stall_q & (in_payload | in_flush);
+  assign row_enqueue = in_payload | in_flush;
   assign row_bank    = in_row[1:0];
 
   // realignment carry, which is also the copy of the last row written
@@ -111,7 +107,7 @@ module slice_combine (
     logic       byte_clk;
     logic [7:0] byte_q;
 
-    assign carry_load[c] = ~stall_q & in_payload & (in_spill | in_cover_high[c]);
+    assign carry_load[c] = in_payload & (in_spill | in_cover_high[c]);
 
     tss_clock_gate u_gate (
       .clk         (clk),
@@ -130,7 +126,7 @@ module slice_combine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carry_valid_q <= 1'b0;
-    end else if (~stall_q & in_payload) begin
+    end else if (in_payload) begin
       carry_valid_q <= 1'b1;
     end else if (clear_valid_q & (clear_row_q == carry_row_q)) begin
       carry_valid_q <= 1'b0;
@@ -138,7 +134,7 @@ module slice_combine (
   end
 
   always_ff @(posedge clk) begin
-    if (~stall_q & in_payload) begin
+    if (in_payload) begin
       carry_row_q  <= carry_row_next;
       carry_mask_q <= in_spill ? in_cover_low : row_mask;
     end
@@ -162,10 +158,8 @@ module slice_combine (
 
   // written bits, with the bit of the next row decoded one slot early
   always_ff @(posedge clk) begin
-    if (!stall_q) begin
-      for (int k = 0; k < 32; k++) begin
-        set_onehot_q[k] <= ahead_row[4:0] == 5'(k);
-      end
+    for (int k = 0; k < 32; k++) begin
+      set_onehot_q[k] <= ahead_row[4:0] == 5'(k);
     end
   end
 
@@ -206,9 +200,7 @@ module slice_combine (
   assign lookup_forward = (row_enqueue & (in_row[9:5] == ahead_row[9:5])) ? set_onehot_q : 32'd0;
 
   always_ff @(posedge clk) begin
-    if (!stall_q) begin
-      lookup_word_q <= written_word[ahead_row[9:5]] | lookup_forward;
-    end
+    lookup_word_q <= written_word[ahead_row[9:5]] | lookup_forward;
   end
 
   assign written_bit = lookup_word_q[in_row[4:0]];
@@ -219,19 +211,17 @@ module slice_combine (
       end_valid_q <= 1'b0;
       upd_valid_q <= 1'b0;
     end else begin
-      upd_valid_q <= ~stall_q & end_valid_q;
-      if (!stall_q) begin
-        end_valid_q <= in_end;
-      end
+      upd_valid_q <= end_valid_q;
+      end_valid_q <= in_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~stall_q & in_end) begin
+    if (in_end) begin
       end_slot_q  <= in_slot;
       end_bytes_q <= in_bytes;
     end
-    if (~stall_q & end_valid_q) begin
+    if (end_valid_q) begin
       upd_slot_q  <= end_slot_q;
       upd_bytes_q <= end_bytes_q;
     end
@@ -246,8 +236,10 @@ module slice_combine (
     logic [2:0]              count_q;
     logic [2:0]              count_next;
     logic [2:0]              count_enqueued;
-    logic [2:0]              count_ahead;
-    logic                    enqueue_ahead;
+    logic [2:0]              count_coming;
+    logic                    tight;
+    logic                    over;
+    logic [2:0]              pressed_q;
     logic [DEPTH-1:0]        head_q;
     logic [DEPTH-1:0]        tail_q;
     logic [DEPTH-1:0]        second;
@@ -277,6 +269,7 @@ module slice_combine (
     logic                    second_merge;
     logic                    same_row;
     logic                    readout_ok;
+    logic                    readout_idle;
     logic                    do_write;
     logic                    do_read_head;
     logic                    do_read_second;
@@ -360,6 +353,7 @@ module slice_combine (
     assign have_second  = count_q > 3'd1;
     assign second_plain = have_second & ~second_merge & ~same_row;
     assign readout_ok   = ro_valid & (ro_row[1:0] == 2'(b)) & (older_q == 3'd0);
+    assign readout_idle = readout_ok & ((pressed_q == 3'd0) | ~have_head);
 
     // a merge reads in one slot and writes two slots later. the slot between
     // carries the plain write ahead of it, a read-out read, or the plain write
@@ -384,7 +378,7 @@ module slice_combine (
           end
         end
         default: begin
-          if (readout_ok) begin
+          if (readout_idle) begin
             do_readout = 1'b1;
           end else if (have_head & ~head_merge & have_second & second_merge & ~same_row) begin
             do_read_second = 1'b1;
@@ -399,29 +393,32 @@ module slice_combine (
 
     assign retire = do_write ? ((phase_q == WRITE) & skip_q ? 2'd2 : 2'd1) : 2'd0;
 
-    // the next row for this bank is the slot in the first rotate stage, or the
-    // one held in the second. retire arrives last, so it selects between compares.
-    assign enqueue_ahead  = stall_q ? ((in_payload | in_flush) & (row_bank == 2'(b))) : (ahead_valid & (ahead_row[1:0] == 2'(b)));
+    // a beat admitted now enqueues five cycles later, behind the rows in the first
+    // rotate stage and the ingress and at most two rows from beats already on their
+    // way. a tight bank puts its writes ahead of read-out reads for four cycles, so
+    // one queued row retires in time. retire arrives last and selects between compares.
     assign count_enqueued = count_q + {2'd0, enqueue};
-    assign count_ahead    = count_enqueued + {2'd0, enqueue_ahead};
+    assign count_coming   = count_enqueued + {2'd0, ahead_valid & (ahead_row[1:0] == 2'(b))} + {2'd0, ingress_valid & (ingress_bank == 2'(b))};
     assign count_next     = count_enqueued - {1'b0, retire};
 
     always_comb begin
       case (retire)
         2'd2: begin
-          full_next[b]  = count_enqueued == 3'(DEPTH + 2);
-          full_ahead[b] = count_ahead >= 3'(DEPTH + 2);
+          tight = count_coming >= 3'(DEPTH + 1);
+          over  = count_coming >= 3'(DEPTH + 2);
         end
         2'd1: begin
-          full_next[b]  = count_enqueued == 3'(DEPTH + 1);
-          full_ahead[b] = count_ahead >= 3'(DEPTH + 1);
+          tight = count_coming >= 3'(DEPTH);
+          over  = count_coming >= 3'(DEPTH + 1);
         end
         default: begin
-          full_next[b]  = count_enqueued == 3'(DEPTH);
-          full_ahead[b] = count_ahead >= 3'(DEPTH);
+          tight = count_coming >= 3'(DEPTH - 1);
+          over  = count_coming >= 3'(DEPTH);
         end
       endcase
     end
+
+    assign bank_admit[b] = ~over;
 
     assign grant[b] = do_readout;
 
@@ -431,10 +428,16 @@ module slice_combine (
         head_q  <= DEPTH'(1);
         tail_q  <= DEPTH'(1);
         older_q <= 3'd0;
-        phase_q <= IDLE;
-        ahead_q <= 1'b0;
-        skip_q  <= 1'b0;
+        phase_q   <= IDLE;
+        ahead_q   <= 1'b0;
+        skip_q    <= 1'b0;
+        pressed_q <= 3'd0;
       end else begin
+        if (tight) begin
+          pressed_q <= 3'd4;
+        end else if (pressed_q != 3'd0) begin
+          pressed_q <= pressed_q - 3'd1;
+        end
         count_q <= count_next;
         if (retire == 2'd2) begin
           head_q <= third;
@@ -488,16 +491,6 @@ module slice_combine (
 
   assign ro_grant = |grant;
 
-  // hold the pipeline while any bank queue is full
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stall_q <= 1'b0;
-    end else begin
-      stall_q <= |full_next;
-    end
-  end
-
-  assign hold       = stall_q;
-  assign hold_ahead = |full_ahead;
+  assign admit = &bank_admit;
 
 endmodule

@@ -2,7 +2,6 @@ module slice_rotate (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         hold,
 
   input  logic [255:0] in_data,
   input  logic         in_payload,
@@ -68,7 +67,7 @@ module slice_rotate (
       first_payload_q <= 1'b0;
       first_end_q     <= 1'b0;
       first_flush_q   <= 1'b0;
-    end else if (!hold) begin
+    end else begin
       first_payload_q <= in_payload;
       first_end_q     <= in_end;
       first_flush_q   <= in_flush;
@@ -76,13 +75,11 @@ module slice_rotate (
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      first_row_q    <= in_row;
-      first_offset_q <= in_offset;
-      first_column_q <= {1'b0, in_offset} + in_count;
-      first_slot_q   <= in_slot;
-      first_bytes_q  <= in_bytes;
-    end
+    first_row_q    <= in_row;
+    first_offset_q <= in_offset;
+    first_column_q <= {1'b0, in_offset} + in_count;
+    first_slot_q   <= in_slot;
+    first_bytes_q  <= in_bytes;
   end
 
   assign ahead_valid = first_payload_q | first_flush_q;
@@ -98,7 +95,7 @@ module slice_rotate (
   // byte lanes of this row and of the next
   tss_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (first_payload_q & ~hold),
+    .enable      (first_payload_q),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
@@ -117,7 +114,7 @@ module slice_rotate (
       out_payload <= 1'b0;
       out_end     <= 1'b0;
       out_flush   <= 1'b0;
-    end else if (!hold) begin
+    end else begin
       out_payload <= first_payload_q;
       out_end     <= first_end_q;
       out_flush   <= first_flush_q;
@@ -125,11 +122,9 @@ module slice_rotate (
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      out_row   <= first_row_q;
-      out_slot  <= first_slot_q;
-      out_bytes <= first_bytes_q;
-    end
+    out_row   <= first_row_q;
+    out_slot  <= first_slot_q;
+    out_bytes <= first_bytes_q;
   end
 
 endmodule

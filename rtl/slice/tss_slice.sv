@@ -32,8 +32,7 @@ module tss_slice (
   output logic [7:0]   scan_out
 );
 
-  logic          hold;
-  logic          hold_ahead;
+  logic          admit;
   logic          ahead_valid;
   logic [9:0]    ahead_row;
 
@@ -84,8 +83,7 @@ module tss_slice (
     .frag_ready   (frag_ready),
     .frag_data    (frag_data),
     .frag_last    (frag_last),
-    .hold         (hold),
-    .hold_ahead   (hold_ahead),
+    .admit        (admit),
     .beat_data    (beat_data),
     .beat_payload (beat_payload),
     .beat_end     (beat_end),
@@ -101,7 +99,6 @@ module tss_slice (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .hold           (hold),
     .in_data        (beat_data),
     .in_payload     (beat_payload),
     .in_end         (beat_end),
@@ -129,8 +126,9 @@ module tss_slice (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .hold          (hold),
-    .hold_ahead    (hold_ahead),
+    .admit         (admit),
+    .ingress_valid (beat_payload | beat_flush),
+    .ingress_bank  (beat_row[1:0]),
     .ahead_valid   (ahead_valid),
     .ahead_row     (ahead_row),
     .in_data       (rotated_data),
