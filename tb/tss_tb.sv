@@ -1,0 +1,1114 @@
+module tss_tb;
+  import tss_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  real  period_ns = 1.06667;
+  logic clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  logic         rst_n = 1'b0;
+  logic         sw_rst_n = 1'b0;
+  logic         pwr_iso_en = 1'b0;
+  logic         mbist_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [39:0]  scan_in = '0;
+  logic [3:0]   frag_valid = '0;
+  logic [3:0]   frag_last = '0;
+  logic [255:0] frag_data [4] = '{default: '0};
+  logic [3:0]   rdo_ready = '0;
+  logic         db_ready = 1'b0;
+
+  wire  [3:0]   frag_ready;
+  wire  [3:0]   rdo_valid;
+  wire  [255:0] rdo_data [4];
+  wire  [3:0]   rdo_last;
+  wire  [7:0]   rdo_slot [4];
+  wire  [5:0]   rdo_bytes [4];
+  wire  [3:0]   rdo_abort;
+  wire          db_valid;
+  wire  [63:0]  db_data;
+  wire          mbist_done;
+  wire  [4:0]   mbist_fail;
+  wire  [39:0]  scan_out;
+
+  tss_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .sw_rst_n    (sw_rst_n),
+    .pwr_iso_en  (pwr_iso_en),
+    .frag0_valid (frag_valid[0]),
+    .frag0_ready (frag_ready[0]),
+    .frag0_data  (frag_data[0]),
+    .frag0_last  (frag_last[0]),
+    .frag1_valid (frag_valid[1]),
+    .frag1_ready (frag_ready[1]),
+    .frag1_data  (frag_data[1]),
+    .frag1_last  (frag_last[1]),
+    .frag2_valid (frag_valid[2]),
+    .frag2_ready (frag_ready[2]),
+    .frag2_data  (frag_data[2]),
+    .frag2_last  (frag_last[2]),
+    .frag3_valid (frag_valid[3]),
+    .frag3_ready (frag_ready[3]),
+    .frag3_data  (frag_data[3]),
+    .frag3_last  (frag_last[3]),
+    .rdo0_valid  (rdo_valid[0]),
+    .rdo0_ready  (rdo_ready[0]),
+    .rdo0_data   (rdo_data[0]),
+    .rdo0_last   (rdo_last[0]),
+    .rdo0_slot   (rdo_slot[0]),
+    .rdo0_bytes  (rdo_bytes[0]),
+    .rdo0_abort  (rdo_abort[0]),
+    .rdo1_valid  (rdo_valid[1]),
+    .rdo1_ready  (rdo_ready[1]),
+    .rdo1_data   (rdo_data[1]),
+    .rdo1_last   (rdo_last[1]),
+    .rdo1_slot   (rdo_slot[1]),
+    .rdo1_bytes  (rdo_bytes[1]),
+    .rdo1_abort  (rdo_abort[1]),
+    .rdo2_valid  (rdo_valid[2]),
+    .rdo2_ready  (rdo_ready[2]),
+    .rdo2_data   (rdo_data[2]),
+    .rdo2_last   (rdo_last[2]),
+    .rdo2_slot   (rdo_slot[2]),
+    .rdo2_bytes  (rdo_bytes[2]),
+    .rdo2_abort  (rdo_abort[2]),
+    .rdo3_valid  (rdo_valid[3]),
+    .rdo3_ready  (rdo_ready[3]),
+    .rdo3_data   (rdo_data[3]),
+    .rdo3_last   (rdo_last[3]),
+    .rdo3_slot   (rdo_slot[3]),
+    .rdo3_bytes  (rdo_bytes[3]),
+    .rdo3_abort  (rdo_abort[3]),
+    .db_valid    (db_valid),
+    .db_ready    (db_ready),
+    .db_data     (db_data),
+    .mbist_en    (mbist_en),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail),
+    .scan_clk    (scan_clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always #5 scan_clk = ~scan_clk;
+
+  Bench b;
+  event stepped;
+
+  // four-state checks on the real outputs, once the first reset has acted
+  function automatic void check_unknown();
+    if ($isunknown({frag_ready, rdo_valid, db_valid, mbist_done}))
+      b.fail("a valid or ready output is unknown");
+    if (mbist_done === 1'b1 && $isunknown(mbist_fail))
+      b.fail("mbist_fail is unknown while mbist_done is high");
+    for (int n = 0; n < 4; n++)
+      if (rdo_valid[n] === 1'b1 && $isunknown({rdo_last[n], rdo_slot[n], rdo_bytes[n], rdo_abort[n]}))
+        b.fail($sformatf("rdo%0d: last, slot, bytes or abort unknown while valid", n));
+    if (db_valid === 1'b1 && $isunknown(db_data))
+      b.fail("db_data unknown while db_valid is high");
+    if (scan_out !== '0)
+      b.fail($sformatf("scan_out is %h while test_mode is low", scan_out));
+  endfunction
+
+  always @(negedge clk) begin
+    if (b != null) begin
+      if (b.outputs_judged)
+        check_unknown();
+      b.seen_frag_ready = frag_ready;
+      b.seen_rdo_valid = rdo_valid;
+      b.seen_rdo_last = rdo_last;
+      b.seen_rdo_abort = rdo_abort;
+      b.seen_db_valid = db_valid;
+      b.seen_db_data = db_data;
+      for (int n = 0; n < 4; n++) begin
+        b.seen_rdo_data[n] = rdo_data[n];
+        b.seen_rdo_slot[n] = rdo_slot[n];
+        b.seen_rdo_bytes[n] = rdo_bytes[n];
+      end
+      b.step();
+      rst_n = b.rst_n;
+      sw_rst_n = b.sw_rst_n;
+      pwr_iso_en = b.pwr_iso_en;
+      mbist_en = b.mbist_en;
+      frag_valid = b.frag_valid;
+      frag_last = b.frag_last;
+      for (int n = 0; n < 4; n++)
+        frag_data[n] = b.frag_data[n];
+      rdo_ready = b.rdo_ready;
+      db_ready = b.db_ready;
+      scan_in = b.scan_in;
+      -> stepped;
+    end
+  end
+
+  // scenario helpers
+  task automatic tick(int count = 1);
+    repeat (count) begin
+      @(stepped);
+      b.generator();
+      if (b.cycle > b.cycle_limit) begin
+        b.fail($sformatf("test %s ran past its limit of %0d cycles", b.test_name, b.cycle_limit));
+        finish();
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    longint start = b.cycle;
+    while (b.live.size() != 0 || b.postq.size() != 0 || b.busy_ports()) begin
+      tick();
+      if (b.cycle - start > limit || b.cycle - b.last_progress > 3000) begin
+        b.fail($sformatf("no progress: %0d tiles outstanding after %0d cycles", b.live.size(), b.cycle - start));
+        b.report_outstanding();
+        finish();
+      end
+    end
+  endtask
+
+  task automatic drain();
+    b.generator_off();
+    for (int n = 0; n < 4; n++)
+      b.hold_headers[n] = 0;
+    b.set_ports(0, 100, 0, 100);
+    wait_idle();
+  endtask
+
+  // the reset requests take effect at the next falling edge, so a pulse of length cycles
+  // is sampled low by exactly that many rising edges
+  task automatic pulse_rst(int length);
+    b.req_rst_n = 0;
+    tick(length);
+    b.req_rst_n = 1;
+  endtask
+
+  task automatic pulse_sw_rst(int length);
+    b.req_sw_rst_n = 0;
+    tick(length);
+    b.req_sw_rst_n = 1;
+  endtask
+
+  task automatic power_up();
+    while (b.cycle < RESET_CYCLES - 1)
+      @(stepped);
+    b.req_rst_n = 1;
+    b.req_sw_rst_n = 1;
+    tick(4);
+  endtask
+
+  task automatic wait_done(Tile t, int limit = 3000);
+    longint start = b.cycle;
+    while (!t.done) begin
+      tick();
+      if (b.cycle - start > limit) begin
+        b.fail($sformatf("%s not finished after %0d cycles", t.describe(), limit));
+        b.report_outstanding();
+        finish();
+      end
+    end
+  endtask
+
+  task automatic wait_posted(Tile t, int limit = 1000);
+    longint start = b.cycle;
+    while (!t.posted) begin
+      tick();
+      if (b.cycle - start > limit) begin
+        b.fail($sformatf("post of %s not taken after %0d cycles", t.describe(), limit));
+        finish();
+      end
+    end
+  endtask
+
+  task automatic write_register(int address, logic [31:0] data);
+    b.send_write(address, data);
+    while (b.postq.size() != 0 || b.cur[0] != null)
+      tick();
+    tick(4);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    int window = 4000;
+    int slowest;
+    power_up();
+    b.set_ports(0, 100, 0, 100);
+    b.gen_backlog = 48;
+    b.gen_max_live = 100;
+
+    // boundary rows and split fragments, with a random share
+    b.gen_weight_boundary = 45;
+    b.gen_weight_split = 45;
+    b.gen_weight_random = 10;
+    b.gen_length_max = 512;
+    b.generator_on();
+    tick(500);
+    b.window_start = b.cycle + 2;
+    b.window_end = b.window_start + window;
+    for (int n = 0; n < 4; n++)
+      b.window_beats[n] = 0;
+    tick(window / 2);
+
+    // bank 0 boundaries only on every slice
+    b.gen_weight_boundary = 100;
+    b.gen_weight_split = 0;
+    b.gen_weight_random = 0;
+    tick(window / 4);
+    b.gen_weight_boundary = 0;
+    b.gen_weight_split = 100;
+    tick(window / 4 + 2);
+    drain();
+
+    slowest = window;
+    for (int n = 0; n < 4; n++) begin
+      b.note($sformatf("frag%0d accepted %0d beats in the %0d-cycle window", n, b.window_beats[n], window));
+      if (b.window_beats[n] < slowest)
+        slowest = int'(b.window_beats[n]);
+    end
+    $display("FIGURE slice_ingress_min_per_kcycle %0d", slowest * 1000 / window);
+  endtask
+
+  task automatic test_burst();
+    int window = 512;
+    longint first = -1;
+    Tile backlog [$];
+    power_up();
+    b.set_ports(0, 100, 0, 100);
+    write_register(0, 0);
+
+    // backlog of ready tiles in every queue
+    for (int k = 0; k < SLOTS - 8; k++) begin
+      int queue = k % 4;
+      int home = k % 4 < 3 ? (k % 4) + (k / 4) % 2 : (k / 4) % 4;
+      Tile t = b.new_tile(home % 4, queue, 1 + $urandom_range(31));
+      Packet list [$];
+      b.fragments_of(t, b.plan_whole(t.length), list);
+      b.send_all(t.home, list);
+      b.send_post(t);
+      backlog.push_back(t);
+    end
+    foreach (backlog[i])
+      wait_posted(backlog[i]);
+    while (b.busy_ports())
+      tick();
+    tick(20);
+    if (b.doorbells != 0)
+      b.fail($sformatf("%0d doorbells while every queue was disabled", b.doorbells));
+
+    // release with slots reused while posts continue
+    b.gen_burst = 1;
+    b.gen_burst_count = 0;
+    b.send_write(0, 32'hF);
+    while (b.doorbells == 0)
+      tick();
+    first = b.db_appear_edge;
+    b.window_start = first + 16;
+    b.window_end = b.window_start + window;
+    b.window_doorbells = 0;
+    b.check_rotation = 1;
+    b.last_queue = -1;
+    while (b.cycle < b.window_end + 2)
+      tick();
+    b.check_rotation = 0;
+    drain();
+    $display("FIGURE doorbells_per_kcycle %0d", b.window_doorbells * 1000 / window);
+  endtask
+
+  task automatic latency_case(int home, int queue, int length, int row, cuts_t cuts, bit reverse);
+    Tile t = b.new_tile(home, queue, length, row);
+    Packet list [$];
+    if (t == null) begin
+      b.fail("bench: no room for a latency case");
+      return;
+    end
+    t.latency_probe = 1;
+    b.send_post(t);
+    wait_posted(t);
+    tick(12);
+    b.fragments_of(t, cuts, list);
+    if (reverse)
+      for (int i = 0; i < list.size() / 2; i++) begin
+        Packet swap = list[i];
+        list[i] = list[list.size() - 1 - i];
+        list[list.size() - 1 - i] = swap;
+      end
+    b.send_all(home, list);
+    wait_done(t);
+    tick(4);
+  endtask
+
+  task automatic test_latency();
+    int lengths [12] = '{1, 31, 32, 33, 100, 144, 144, 1040, 64, 96, 8192, 200};
+    power_up();
+    b.set_ports(0, 100, 0, 100);
+    b.latency_exact = 1;
+    for (int k = 0; k < 12; k++)
+      for (int home = 0; home < 4; home++) begin
+        int length = lengths[k];
+        int row = (64 * k + 16 * home + home + k) % (ROWS - 260);
+        cuts_t cuts;
+        bit reverse = 0;
+        case (k)
+          5, 6: begin
+            cuts.push_back(0);
+            cuts.push_back(16);
+            cuts.push_back(144);
+            reverse = k == 6;
+          end
+          7: cuts = b.plan_boundary(length);
+          8: begin
+            cuts.push_back(0);
+            cuts.push_back(8);
+            cuts.push_back(64);
+            reverse = 1;
+          end
+          9: begin
+            cuts.push_back(0);
+            cuts.push_back(20);
+            cuts.push_back(70);
+            cuts.push_back(96);
+            reverse = home % 2 == 1;
+          end
+          11: cuts = b.plan_random(length, 3);
+          default: cuts = b.plan_whole(length);
+        endcase
+        latency_case(home, (k + home) % 4, length, row, cuts, reverse);
+      end
+    b.latency_exact = 0;
+    drain();
+    b.note($sformatf("%0d latency cases, longest %0d cycles", b.latency_count, b.latency_max));
+    $display("FIGURE doorbell_latency_cycles %0d", b.latency_max);
+  endtask
+
+  task automatic test_collisions();
+    power_up();
+    b.set_ports(0, 100, 0, 100);
+
+    // head and next of one queue complete on the same edge
+    for (int d = -2; d <= 2; d++) begin
+      Tile head = b.new_tile(1, 1, 64);
+      Tile next = b.new_tile(2, 1, 64);
+      longint end_edge;
+      b.send_post(head);
+      b.send_post(next);
+      wait_posted(next);
+      tick(8);
+      end_edge = b.cycle + 10;
+      b.send_ending_at(1, b.data_packet(head, 0, 64), end_edge);
+      b.send_ending_at(2, b.data_packet(next, 0, 64), end_edge + d);
+      wait_done(head);
+      wait_done(next);
+      if (d == 0 && head.last_edge == next.last_edge) begin
+        b.same_edge_hits++;
+        if (next.db_edge != head.db_edge + 1)
+          b.fail($sformatf("head and next completing together: doorbells %0d cycles apart, expected 1",
+                         next.db_edge - head.db_edge));
+      end
+      tick(10);
+    end
+
+    // three tiles of one queue complete together
+    begin
+      Tile tiles [3];
+      longint end_edge;
+      for (int k = 0; k < 3; k++) begin
+        tiles[k] = b.new_tile(k + 1, 3, 32 * (k + 1));
+        b.send_post(tiles[k]);
+      end
+      wait_posted(tiles[2]);
+      tick(8);
+      end_edge = b.cycle + 10;
+      for (int k = 0; k < 3; k++)
+        b.send_ending_at(k + 1, b.data_packet(tiles[k], 0, tiles[k].length), end_edge);
+      for (int k = 0; k < 3; k++)
+        wait_done(tiles[k]);
+      if (tiles[0].last_edge == tiles[1].last_edge && tiles[1].last_edge == tiles[2].last_edge) begin
+        b.same_edge_hits++;
+        for (int k = 1; k < 3; k++)
+          if (tiles[k].db_edge != tiles[k - 1].db_edge + 1)
+            b.fail("three tiles completing together were not released on consecutive cycles");
+      end
+      tick(10);
+    end
+
+    // next slot completes as the head is released
+    for (int d = 4; d <= 12; d++) begin
+      Tile head = b.new_tile(1, 0, 32);
+      Tile next = b.new_tile(3, 0, 32);
+      longint end_edge;
+      b.send_post(head);
+      b.send_post(next);
+      wait_posted(next);
+      tick(8);
+      end_edge = b.cycle + 10;
+      b.send_ending_at(1, b.data_packet(head, 0, 32), end_edge);
+      b.send_ending_at(3, b.data_packet(next, 0, 32), end_edge + d);
+      wait_done(head);
+      wait_done(next);
+      tick(6);
+    end
+
+    // post to a queue of one or two entries while its head is released
+    for (int entries = 1; entries <= 2; entries++)
+      for (int d = 0; d <= 12; d++) begin
+        Tile head = b.new_tile(1, 2, 32);
+        Tile second = entries == 2 ? b.new_tile(2, 2, 96) : null;
+        Tile late = b.new_tile(3, 2, 32);
+        Packet list [$];
+        longint end_edge;
+        b.send_post(head);
+        if (second != null)
+          b.send_post(second);
+        wait_posted(head);
+        if (second != null)
+          wait_posted(second);
+        b.fragments_of(late, b.plan_whole(32), list);
+        b.send_all(3, list);
+        while (late.frags_open != 0)
+          tick();
+        tick(8);
+        end_edge = b.cycle + 6;
+        b.send_ending_at(1, b.data_packet(head, 0, 32), end_edge);
+        b.send_post(late, end_edge + d);
+        if (second != null) begin
+          list.delete();
+          b.fragments_of(second, b.plan_whole(96), list);
+          b.send_all(2, list, end_edge + 20);
+        end
+        wait_done(head);
+        if (second != null)
+          wait_done(second);
+        wait_done(late);
+        tick(6);
+      end
+
+    // post before, with and after the final update
+    for (int d = -6; d <= 12; d++) begin
+      Tile t = b.new_tile(1 + (d & 1), (d + 8) % 4, 64 + d + 6);
+      longint end_edge;
+      tick(4);
+      end_edge = b.cycle + 12;
+      b.send_ending_at(t.home, b.data_packet(t, 0, t.length), end_edge);
+      b.send_post(t, end_edge + d);
+      wait_done(t);
+      tick(6);
+    end
+
+    // release right after a merge to the same row
+    for (int home = 0; home < 4; home++)
+      for (int variant = 0; variant < 3; variant++) begin
+        Tile t = b.new_tile(home, home, variant == 0 ? 144 : variant == 1 ? 64 : 80, -1, -1, variant == 0);
+        Packet list [$];
+        cuts_t cuts;
+        cuts.push_back(0);
+        case (variant)
+          0: cuts.push_back(16);
+          1: cuts.push_back(8);
+          default: begin
+            cuts.push_back(20);
+            cuts.push_back(40);
+          end
+        endcase
+        cuts.push_back(t.length);
+        b.send_post(t);
+        wait_posted(t);
+        tick(4);
+        b.fragments_of(t, cuts, list);
+        if (variant == 2) begin
+          Packet middle = list[1];
+          list.delete(1);
+          list.push_back(middle);
+        end else begin
+          Packet first = list[0];
+          list.delete(0);
+          list.push_back(first);
+        end
+        b.send_all(home, list);
+        wait_done(t);
+        tick(4);
+      end
+
+    // two updates to one slot in one b.cycle, from different slices
+    for (int d = -1; d <= 1; d++) begin
+      Tile t = b.new_tile(1, 1, 128);
+      Packet list [$];
+      longint end_edge;
+      t.may_normal = 0;
+      t.may_error = 1;
+      if (!b.claim_rows(2, t.base_row, t.rows))
+        b.fail("bench: rows on slice 2 are taken");
+      b.send_post(t);
+      wait_posted(t);
+      tick(4);
+      end_edge = b.cycle + 10;
+      b.send_ending_at(1, b.data_packet(t, 0, 64), end_edge);
+      b.send_ending_at(2, b.data_packet(t, 64, 64), end_edge + d);
+      wait_done(t);
+      b.give_rows(2, t.base_row, t.rows);
+      tick(6);
+    end
+
+    // the slot is posted again once its last beat is taken
+    for (int d = 0; d < 3; d++) begin
+      Tile first = b.new_tile(2, 1, 96);
+      Tile again;
+      Packet list [$];
+      int slot = first.slot;
+      b.fragments_of(first, b.plan_whole(96), list);
+      b.send_all(2, list);
+      b.send_post(first);
+      while (!first.rdo_done)
+        tick();
+      wait_done(first);
+      tick(d);
+      again = b.new_tile(3, 2, 40, -1, slot);
+      list.delete();
+      b.send_post(again);
+      b.fragments_of(again, b.plan_whole(40), list);
+      b.send_all(3, list);
+      wait_done(again);
+    end
+
+    // free order of post and fragments
+    for (int k = 0; k < 24; k++) begin
+      Tile t = b.new_tile($urandom_range(3), $urandom_range(3), 1 + $urandom_range(700));
+      Packet list [$];
+      b.fragments_of(t, b.plan_random(t.length, 1 + $urandom_range(4)), list);
+      b.shuffle_packets(list);
+      case ($urandom_range(2))
+        0: b.send_post(t);
+        1: b.send_post(t, 0, t);
+        default: b.send_post(t, b.cycle + $urandom_range(40));
+      endcase
+      b.send_all(t.home, list, b.cycle + $urandom_range(30));
+      tick($urandom_range(8));
+    end
+    drain();
+    b.note($sformatf("%0d of 2 same-edge completions were reached", b.same_edge_hits));
+    if (b.same_edge_hits != 2)
+      b.fail("the same-edge completion cases were not reached");
+  endtask
+
+  task automatic test_protocol();
+    Tile t;
+    Tile shadow;
+    Packet list [$];
+    power_up();
+    b.set_ports(0, 100, 0, 100);
+
+    // update from a slice other than the posted home
+    t = b.new_tile(1, 0, 128);
+    t.may_normal = 0;
+    t.may_error = 1;
+    if (!b.claim_rows(3, t.base_row, t.rows))
+      b.fail("bench: rows on slice 3 are taken");
+    b.send_post(t);
+    wait_posted(t);
+    b.send(1, b.data_packet(t, 0, 64));
+    b.send(3, b.data_packet(t, 64, 64));
+    wait_done(t);
+    b.give_rows(3, t.base_row, t.rows);
+
+    // count passes the posted length
+    t = b.new_tile(2, 1, 64, -1, -1, 0, 1);
+    t.may_normal = 0;
+    t.may_error = 1;
+    b.send_post(t);
+    wait_posted(t);
+    b.send(2, b.data_packet(t, 0, 96));
+    wait_done(t);
+
+    // post to a slot that is not free
+    t = b.new_tile(0, 2, 64);
+    shadow = b.shadow_tile(t.slot, 3, 1, 0, 32);
+    b.send_post(t);
+    b.send_post(shadow);
+    wait_posted(shadow);
+    b.fragments_of(t, b.plan_whole(64), list);
+    b.send_all(0, list);
+    wait_done(t);
+
+    // posts naming a slot out of range, or a length of 0 or above 8192
+    begin
+      int slots [4] = '{SLOTS, 192, 200, 255};
+      foreach (slots[i]) begin
+        shadow = b.shadow_tile(slots[i], i % 4, 1, 0, 32);
+        b.send_post(shadow);
+      end
+    end
+    begin
+      int lengths [3] = '{0, 8193, 16383};
+      foreach (lengths[i]) begin
+        int slot = b.take_slot();
+        shadow = b.shadow_tile(slot, i, 2, 0, lengths[i]);
+        b.send_post(shadow);
+        b.free_slots.push_front(slot);
+      end
+    end
+
+    // a fragment naming a slot out of range lands in free rows and is dropped
+    begin
+      int row = b.take_rows(1, 2, 0);
+      b.send(1, b.raw_packet(DATA, fragment_header(200, row * 32, 64), 2));
+      b.send(1, b.raw_packet(DATA, fragment_header(255, row * 32, 1), 1));
+      while (b.busy_ports() || b.postq.size() != 0)
+        tick();
+      tick(30);
+      b.give_rows(1, row, 2);
+    end
+
+    // the slot is still usable after the dropped posts
+    t = b.new_tile(2, 3, 200);
+    list.delete();
+    b.fragments_of(t, b.plan_random(200, 3), list);
+    b.send_all(2, list);
+    b.send_post(t);
+    wait_done(t);
+
+    // reserved types, and posts and writes on other streams, are discarded
+    for (int port = 0; port < 4; port++) begin
+      logic [255:0] header = random_beat();
+      header[7:0] = port == 0 ? 8'h00 : port == 1 ? 8'h04 : port == 2 ? 8'h7F : 8'hFF;
+      b.send(port, b.raw_packet(OTHER, header, 3));
+      header[7:0] = 8'hC1;
+      b.send(port, b.raw_packet(OTHER, header, 0));
+    end
+    for (int port = 1; port < 4; port++) begin
+      Tile victim = b.new_tile(port, port, 64);
+      Packet wrong;
+      shadow = b.shadow_tile(victim.slot, 0, port, victim.base_row, 64);
+      wrong = b.post_packet(shadow);
+      b.send(port, wrong);
+      b.send(port, b.raw_packet(WRITE, write_header(0, 0), 0));
+      list.delete();
+      b.fragments_of(victim, b.plan_whole(64), list);
+      b.send_all(port, list);
+      b.send_post(victim, 0, victim);
+    end
+    b.send_write(1, 0);
+    b.send_write(255, 0);
+    for (int q = 0; q < 4; q++) begin
+      Tile probe = b.new_tile(q, q, 48);
+      list.delete();
+      b.fragments_of(probe, b.plan_whole(48), list);
+      b.send_all(q, list, b.cycle + 40);
+      b.send_post(probe, b.cycle + 40);
+    end
+    wait_idle();
+
+    // a disabled queue keeps its slots, retired ones too
+    write_register(0, 4'b1011);
+    tick(10);
+    begin
+      Tile held [$];
+      Tile others [$];
+      for (int k = 0; k < 6; k++) begin
+        Tile h = b.new_tile(k % 4, 2, 32 + 8 * k);
+        list.delete();
+        if (k == 3) begin
+          h.may_normal = 0;
+          h.may_error = 1;
+          list.push_back(b.data_packet(h, 0, 60));
+        end else begin
+          b.fragments_of(h, b.plan_whole(h.length), list);
+        end
+        b.send_all(h.home, list);
+        b.send_post(h);
+        held.push_back(h);
+      end
+      for (int k = 0; k < 6; k++) begin
+        Tile o = b.new_tile(k % 4, k % 2 == 0 ? 0 : 3, 40);
+        list.delete();
+        b.fragments_of(o, b.plan_whole(40), list);
+        b.send_all(o.home, list);
+        b.send_post(o);
+        others.push_back(o);
+      end
+      foreach (others[i])
+        wait_done(others[i]);
+      tick(200);
+      foreach (held[i])
+        if (held[i].db_seen)
+          b.fail($sformatf("%s released from a disabled queue", held[i].describe()));
+      write_register(0, 4'hF);
+      foreach (held[i])
+        wait_done(held[i]);
+    end
+
+    // short and long packets: the update carries the header's length
+    begin
+      Tile neighbour;
+      Packet p;
+      t = b.new_tile(1, 0, 96, -1, -1, 1);
+      t.checked_bytes = 64;
+      p = b.data_packet(t, 0, 96, 2);
+      b.send(1, p);
+      b.send_post(t);
+      wait_done(t);
+
+      t = b.new_tile(3, 1, 40, -1, -1, 1);
+      neighbour = b.new_tile(3, 1, 64, t.base_row + 2);
+      list.delete();
+      b.fragments_of(neighbour, b.plan_whole(64), list);
+      b.send_all(3, list);
+      while (neighbour.frags_open != 0)
+        tick();
+      b.send(3, b.data_packet(t, 0, 40, 4));
+      b.send_post(t);
+      b.send_post(neighbour);
+      wait_done(t);
+      wait_done(neighbour);
+    end
+
+    // largest fragment, and a fragment ending at the last staging byte
+    t = b.new_tile(2, 2, 8192);
+    list.delete();
+    b.fragments_of(t, b.plan_whole(8192), list);
+    b.send_all(2, list);
+    b.send_post(t);
+    wait_done(t);
+    if (b.row_busy[0][ROWS - 3] == 0 && b.row_busy[0][ROWS - 2] == 0 && b.row_busy[0][ROWS - 1] == 0) begin
+      t = b.new_tile(0, 3, 96, ROWS - 3);
+      list.delete();
+      b.fragments_of(t, b.plan_random(96, 3), list);
+      b.send_all(0, list);
+      b.send_post(t);
+      wait_done(t);
+    end else begin
+      b.fail("bench: the last rows of slice 0 are taken");
+    end
+    drain();
+  endtask
+
+  task automatic backpressure_phase(int cycles, int valid, int pct_valid, int ready, int pct_ready);
+    b.set_ports(valid, pct_valid, ready, pct_ready);
+    tick(cycles);
+  endtask
+
+  task automatic test_backpressure();
+    power_up();
+    b.gen_weight_boundary = 20;
+    b.gen_weight_split = 20;
+    b.gen_weight_random = 60;
+    b.gen_post_early = 50;
+    b.gen_length_max = 300;
+    b.gen_backlog = 24;
+    b.generator_on();
+    backpressure_phase(2500, 1, 50, 1, 50);
+    backpressure_phase(2000, 2, 0, 2, 0);
+    backpressure_phase(1500, 1, 80, 1, 10);
+    b.set_ports(1, 90, 1, 95);
+    b.db_mode = 1;
+    b.db_pct = 8;
+    tick(1500);
+    for (int n = 0; n < 4; n++) begin
+      b.valid_mode[n] = 1;
+      b.valid_pct[n] = 20 + 25 * n;
+      b.ready_mode[n] = n % 2 == 0 ? 2 : 1;
+      b.ready_pct[n] = 30 + 20 * n;
+    end
+    b.db_mode = 2;
+    tick(2500);
+    drain();
+  endtask
+
+  // sw_rst_n, isolation and rst_n in mid-traffic
+  task automatic quiesce_side();
+    b.hold_headers[2] = 1;
+    b.hold_headers[3] = 1;
+    tick(8);
+  endtask
+
+  task automatic release_side();
+    b.hold_headers[2] = 0;
+    b.hold_headers[3] = 0;
+  endtask
+
+  task automatic wait_side_up();
+    while (b.hist(b.up_run, b.cycle) < RESET_CYCLES + 4)
+      tick();
+  endtask
+
+  // a long fragment that the reset or isolation cuts after a chosen number of beats
+  task automatic open_packet(int port, int beats_before, output Tile t);
+    Packet list [$];
+    Packet p;
+    t = b.new_tile(port, 1, 2048);
+    b.fragments_of(t, b.plan_whole(2048), list);
+    p = list[0];
+    b.send(port, p);
+    b.send_post(t);
+    b.hold_headers[port] = 0;
+    while (b.cur[port] != p || p.sent < beats_before) begin
+      tick();
+      if (b.cur[port] == p)
+        b.hold_headers[port] = 1;
+    end
+    b.hold_headers[port] = 1;
+  endtask
+
+  // one tile on every stream, b.offered from the last b.cycle of the reset, so that its header is
+  // the access in the first b.cycle after the reset
+  task automatic reset_probe_tiles();
+    Packet list [$];
+    for (int home = 0; home < 4; home++) begin
+      Tile t = b.new_tile(home, 3 - home, 64 + 32 * home);
+      list.delete();
+      b.fragments_of(t, b.plan_whole(t.length), list);
+      b.send_all(home, list, b.ignore_until + 1);
+      b.send_post(t, b.ignore_until + 1);
+    end
+  endtask
+
+  task automatic test_resets();
+    Tile t;
+    reset_probe_tiles();
+    power_up();
+    b.set_ports(1, 85, 1, 80);
+    b.gen_weight_random = 70;
+    b.gen_weight_split = 30;
+    b.gen_weight_boundary = 0;
+    b.gen_length_max = 400;
+    b.gen_backlog = 20;
+
+    // rst_n alone, at a different b.cycle of the traffic each time
+    for (int k = 0; k < 4; k++) begin
+      b.generator_on();
+      tick(300 + 7 * k);
+      b.send_write(0, 4'b0111);
+      tick(3 + k);
+      b.generator_off();
+      pulse_rst(RESET_CYCLES);
+      reset_probe_tiles();
+      tick(40);
+    end
+
+    // sw_rst_n alone, with slice 2 in the middle of a packet
+    for (int k = 0; k < 4; k++) begin
+      b.generator_on();
+      tick(250);
+      quiesce_side();
+      open_packet(2, 1 + 3 * k, t);
+      pulse_sw_rst(RESET_CYCLES);
+      wait_side_up();
+      release_side();
+      tick(100);
+    end
+
+    // both together
+    b.generator_on();
+    tick(300);
+    quiesce_side();
+    open_packet(2, 5, t);
+    b.generator_off();
+    b.req_sw_rst_n = 0;
+    pulse_rst(RESET_CYCLES);
+    b.req_sw_rst_n = 1;
+    release_side();
+    reset_probe_tiles();
+    b.generator_on();
+    tick(200);
+    drain();
+  endtask
+
+  task automatic test_isolation();
+    Tile early;
+    Tile cut;
+    Tile retired [$];
+    Packet list [$];
+    longint side_before;
+    power_up();
+    b.set_ports(0, 100, 0, 100);
+    b.gen_weight_random = 60;
+    b.gen_weight_split = 20;
+    b.gen_weight_boundary = 20;
+    b.gen_length_max = 600;
+    b.gen_backlog = 24;
+    b.lifo_slots = 1;
+
+    for (int round = 0; round < 2; round++) begin
+      // a slot whose first bytes come from slice 2 before its post
+      early = b.new_tile(2, 0, 96);
+      early.hold_post = 1;
+      list.delete();
+      b.fragments_of(early, b.plan_whole(96), list);
+      b.send_all(2, list);
+      b.generator_on();
+      tick(200);
+
+      // slow read-out on slices 2 and 3, so that released tiles are cut off
+      b.ready_mode[2] = 1;
+      b.ready_pct[2] = 10;
+      b.ready_mode[3] = 1;
+      b.ready_pct[3] = 10;
+      tick(150);
+      quiesce_side();
+      open_packet(3, 4, cut);
+      while (early.frags_open != 0)
+        tick();
+      early.may_normal = 0;
+      early.may_error = 1;
+      side_before = b.side_releases;
+      b.req_iso = 1;
+      if (round == 1) begin
+        tick(20);
+        b.req_sw_rst_n = 0;
+      end
+      tick(20);
+      b.ready_mode[2] = 0;
+      b.ready_mode[3] = 0;
+
+      // posts for the isolated slices are retired
+      for (int k = 0; k < 6; k++) begin
+        Tile r = b.new_tile(2 + k % 2, k % 4, 64);
+        r.may_normal = 0;
+        r.may_error = 1;
+        b.send_post(r);
+        retired.push_back(r);
+      end
+      tick(300);
+      if (b.side_releases - side_before < 8)
+        b.fail($sformatf("only %0d doorbells of slices 0 and 1 during the isolation", b.side_releases - side_before));
+      b.req_iso = 0;
+      if (round == 1) begin
+        tick(10);
+        b.req_sw_rst_n = 1;
+      end
+      wait_side_up();
+      release_side();
+      tick(30);
+      b.send_post(early);
+      wait_done(early);
+
+      // the slot and the slice are clean afterwards
+      list.delete();
+      early = b.new_tile(2, 1, 160, -1, early.slot);
+      b.fragments_of(early, b.plan_random(160, 2), list);
+      b.send_all(2, list);
+      b.send_post(early);
+      foreach (retired[i])
+        wait_done(retired[i]);
+      retired.delete();
+      for (int k = 0; k < 6; k++) begin
+        Tile again = b.new_tile(2 + k % 2, k % 4, 32 * (k + 1));
+        list.delete();
+        b.fragments_of(again, b.plan_whole(again.length), list);
+        b.send_all(again.home, list);
+        b.send_post(again);
+      end
+      tick(400);
+    end
+    drain();
+    b.note($sformatf("%0d read-outs aborted, %0d headers withdrawn at isolation", b.aborted_tiles, b.withdrawn_headers));
+    if (b.aborted_tiles == 0)
+      b.fail("no read-out was cut off by the isolation");
+  endtask
+
+  task automatic bist_session(bit isolate, int width, string scope0, string scope1, string scope2,
+                              logic [4:0] expected);
+    longint start;
+    Packet list [$];
+    drain();
+    if (width != 0)
+      stuck_set(width, scope0, scope1, scope2, 37, width == 128 ? 100 : 41, 1);
+    if (isolate) begin
+      b.req_iso = 1;
+      tick(20);
+    end
+    b.req_mbist = 1;
+    b.req_rst_n = 0;
+    tick(2);
+
+    // the transport engine keeps offering, and the consumers stay ready
+    for (int port = 0; port < 4; port++)
+      b.send(port, b.raw_packet(DATA, fragment_header(5, 0, 64), 2));
+    b.send(0, b.raw_packet(POST, post_header(6, 0, 0, 0, 32, 63'h1234), 0));
+    tick(RESET_CYCLES - 2);
+    b.req_rst_n = 1;
+    start = b.cycle;
+    while (mbist_done !== 1'b1) begin
+      tick();
+      if (b.cycle - start > 60000) begin
+        b.fail("mbist_done did not rise");
+        break;
+      end
+    end
+    b.note($sformatf("BIST finished in %0d cycles, mbist_fail %b", b.cycle - start, mbist_fail));
+    if (mbist_fail !== expected)
+      b.fail($sformatf("mbist_fail is %b, expected %b", mbist_fail, expected));
+    tick(50);
+    if (mbist_done !== 1'b1 || mbist_fail !== expected)
+      b.fail("mbist_done or mbist_fail did not hold");
+    stuck_clear();
+    b.req_mbist = 0;
+    b.req_iso = 0;
+    pulse_rst(RESET_CYCLES);
+    tick(RESET_CYCLES + 8);
+
+    // functional traffic after the BIST
+    for (int home = 0; home < 4; home++) begin
+      Tile t = b.new_tile(home, home, 100 + 20 * home);
+      list.delete();
+      b.fragments_of(t, b.plan_random(t.length, 2), list);
+      b.send_all(home, list);
+      b.send_post(t);
+    end
+    drain();
+  endtask
+
+  task automatic test_mbist();
+    power_up();
+    b.set_ports(0, 100, 0, 100);
+    b.gen_length_max = 256;
+    b.generator_on();
+    tick(300);
+    bist_session(0, 0, "", "", "", 5'b00000);
+    bist_session(1, 128, "u_slice2", "u_bank1", "u_sram_lo", 5'b00000);
+    bist_session(0, 128, "u_slice1", "u_bank2", "u_sram_hi", 5'b00010);
+    bist_session(0, 64, "", "", "", 5'b10000);
+  endtask
+
+  task automatic finish();
+    if (b.errors == 0) begin
+      $display("test %s: %0d cycles, %0d doorbells (%0d error), %0d read-out beats, %0d aborted",
+               b.test_name, b.cycle, b.doorbells, b.error_doorbells, b.readout_beats, b.aborted_tiles);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", b.errors, b.test_name);
+      $fatal(1, "bench failed");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    b = new();
+    void'($value$plusargs("test=%s", b.test_name));
+    void'($value$plusargs("seed=%d", b.seed));
+    void'($urandom(b.seed));
+    stuck_clear();
+
+    case (b.test_name)
+      "workload": test_workload();
+      "burst": test_burst();
+      "latency": test_latency();
+      "collisions": test_collisions();
+      "protocol": test_protocol();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "isolation": test_isolation();
+      "mbist": test_mbist();
+      default: b.fail($sformatf("unknown test %s", b.test_name));
+    endcase
+    finish();
+  end
+
+endmodule
