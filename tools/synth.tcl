@@ -21,10 +21,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# hierarchy
+# hierarchy: the units that the floorplan places are kept, so that every
+# cell, not only the registers, carries its unit's path in the flat netlist
 set_flatten_separator .
-if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
-  set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
+if {$::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
 }
 
 # sources
@@ -59,4 +60,4 @@ report_cell_usage -flat > $results/reports/synth_cells.rpt
 report_design_area > $results/reports/synth_area.rpt
 report_checks -path_count 20 > $results/reports/synth_paths.rpt
 
-write_netlist $results/1_synth.v
+write_netlist -flat -paths $results/1_synth.v
