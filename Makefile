@@ -29,7 +29,7 @@ level_env = DESIGN=$(1) RESULTS_DIR=$(call level_dir,$(1)) \
   SCAN_OUT_GATE='$($(1)_SCAN_OUT_GATE)' 
 
 synth_env = $(call level_env,$(1)) SYNTH_LIBS='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
-  SYNTH_DONT_USE_FLOPS='$(FLOP_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' \
+  SYNTH_DONT_USE_FLOPS='$(FLOP_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' SYNTH_KEEP_MODULES='$($(1)_KEEP_MODULES)' \
   SYNTH_PARAMETERS='$($(1)_PARAMETERS)' RTL_FILES='$($(1)_RTL)' SDC_FILE=$(call level_dir,$(1))/1_synth.sdc
 
 # synthesis
@@ -100,9 +100,18 @@ reports-%: place-%
 image-%: place-%
 	@mkdir -p runs
 	@$(STAGE) $(call level_dir,$*)/stamps/3_image \
-	  --inputs $(call level_dir,$*)/3_place.def flow/image.tcl --outputs runs/$*_place.png -- \
-	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/3_place.def IMAGE=$(CURDIR)/runs/$*_place.png IMAGE_GROUPS='$($*_IMAGE_GROUPS)' LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' \
+	  --inputs $(call level_dir,$*)/3_place.def flow/image.tcl --outputs runs/$*_place.png \
+	  --settings "$($*_IMAGE_RESOLUTION)" -- \
+	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/3_place.def IMAGE=$(CURDIR)/runs/$*_place.png IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' \
 	   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(call level_dir,$*)/logs/3_image.log 2>&1"
+
+# a trial global route for congestion
+congestion-%: place-%
+	@$(STAGE) $(call level_dir,$*)/stamps/3_congestion \
+	  --inputs $(call level_dir,$*)/3_place.odb flow/congestion.tcl \
+	  --outputs $(call level_dir,$*)/reports/3_place.congestion.txt --settings "$(call level_env,$*)" -- \
+	  "$(call level_env,$*) $(call pnr_command,flow/congestion.tcl) > $(call level_dir,$*)/logs/3_congestion.log 2>&1"
+	@grep -A12 -i "overflow" $(call level_dir,$*)/reports/3_place.congestion.txt | tail -14
 
 # floorplan and scan targets held to the placed layout
 check_floorplan = $(PYTHON) flow/check_floorplan.py $(1) $(call level_dir,$(1))/3_place.def \
@@ -126,7 +135,7 @@ early-tss_top: synth-tss_top
 	signoff run signoff/tss_top.toml --early $(call level_dir,tss_top)/1_synth.v
 
 # every stage up to placement, with reports and pictures
-flow-%: reports-% image-% check-floorplan-%
+flow-%: reports-% image-% congestion-% check-floorplan-%
 	@echo "$*: placed"
 
 # sign-off's lock, design and bench checks on the sources

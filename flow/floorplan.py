@@ -90,31 +90,22 @@ def slice_plan(figures, settings, say):
                 "orientation": orientation,
             })
 
-    # the ingress, rotator and combiner keep to the south strip from the west
-    # end, where the fragment pins lie, and the read-out's south and output
-    # registers to its east end under the read-out pins; the channels stay
-    # open, since a region is closed to every cell outside it, repair buffers
-    # included
+    # the ingress, rotator, combiner and read-out keep to the south strip next
+    # to the pins; the read-out's channel registers and the banks stay open to
+    # the channels. A region is closed to every cell outside it, so the strip
+    # takes all of them or the channels would fill with what it leaves out.
     halo = settings.halo
     strip_height = south_y - halo
     area = figures["module_area"]
-    front_patterns = ["u_ingress.*", "u_rotate.*", "u_combine.*"]
-    back_patterns = ["u_readout.south_*", "u_readout.out_*", "u_readout.u_south_gate.*", "u_readout.u_out_gate.*"]
-    for pattern in front_patterns + back_patterns:
+    patterns = ["u_ingress.*", "u_rotate.*", "u_combine.*", "u_readout.*"]
+    for pattern in patterns:
         if pattern not in area:
             sys.exit(f"no area given for {pattern}: add it to the level's region patterns")
-    front_area = sum(area.get(pattern, 0.0) for pattern in front_patterns)
-    back_area = sum(area.get(pattern, 0.0) for pattern in back_patterns)
-    front_width = snap_up(front_area / (settings.region_density * strip_height), MACRO_X_GRID)
-    back_height = snap_up(back_area / (settings.region_density * (width - front_width)), MACRO_Y_GRID)
-    if front_width > 0.75 * width or back_height > strip_height:
-        sys.exit("the south strip cannot hold the ingress, rotator, combiner and read-out output stage")
-    say(f"ingress, rotator and combiner {front_area:.1f} um2 in {front_width:.2f} x {strip_height:.2f} um of the strip")
-    say(f"read-out output stage {back_area:.1f} um2 in {width - front_width:.2f} x {back_height:.2f} um of the strip")
-    regions = [
-        {"name": "front", "box": [0.0, 0.0, front_width, strip_height], "patterns": front_patterns},
-        {"name": "back", "box": [front_width, 0.0, width, back_height], "patterns": back_patterns},
-    ]
+    strip_area = sum(area[pattern] for pattern in patterns)
+    say(f"ingress, rotator, combiner and read-out {strip_area:.1f} um2 in the {width:.2f} x {strip_height:.2f} um "
+        f"south strip ({100 * strip_area / (width * strip_height):.0f}%)")
+    channel_registers = ["!u_readout.west_*", "!u_readout.east_*", "!u_readout.u_west_gate.*", "!u_readout.u_east_gate.*"]
+    regions = [{"name": "south", "box": [0.0, 0.0, width, strip_height], "patterns": patterns + channel_registers}]
     return {"width": width, "height": height, "macros": places, "regions": regions,
             "halo": halo, "channel": channel}
 

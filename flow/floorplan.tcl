@@ -127,14 +127,27 @@ foreach region_plan $placement_regions {
   odb::dbBox_create $region [expr {round($x1 * $to_dbu)}] [expr {round(($y1 + $pin_inset) * $to_dbu)}] \
     [expr {round($x2 * $to_dbu)}] [expr {round(($y2 + $pin_inset) * $to_dbu)}]
   set members 0
+  set taken [lsearch -all -inline -not $patterns !*]
+  set left_out [lmap pattern [lsearch -all -inline $patterns !*] {string range $pattern 1 end}]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name] && ![[$inst getMaster] isBlock] && [$inst getRegion] eq "NULL"} {
-        $region addInst $inst
-        incr members
-        break
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
+      continue
+    }
+    set member 0
+    foreach pattern $taken {
+      if {[string match $pattern $name]} {
+        set member 1
       }
+    }
+    foreach pattern $left_out {
+      if {[string match $pattern $name]} {
+        set member 0
+      }
+    }
+    if {$member} {
+      $region addInst $inst
+      incr members
     }
   }
   utl::report "region $region_name: $members cells in $box"

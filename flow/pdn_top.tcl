@@ -87,3 +87,55 @@ dict for {x pieces} $straps {
   }
 }
 utl::report "grid: $joints ground straps joined across the switched domain's edge"
+
+# bumps at 50 um for each rail, the grounds half a pitch off the supplies;
+# each feeds the nearest M9 strap of its net, written for the IR analysis
+set bump_pitch 50.0
+set die [$block getDieArea]
+set die_width [expr {[$die dx] * $to_um}]
+set die_height [expr {[$die dy] * $to_um}]
+set switched_region [list [expr {$x1 * $to_um}] [expr {$y1 * $to_um}] [expr {$x2 * $to_um}] [expr {$y2 * $to_um}]]
+set m9_straps [dict create]
+foreach net_name {VDD VDD_SW VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
+        dict lappend m9_straps $net_name [list [expr {($box xMin + $box xMax) / 2.0 * $to_um}] \
+          [expr {[$box yMin] * $to_um}] [expr {[$box yMax] * $to_um}]]
+      }
+    }
+  }
+}
+set sources [dict create VDD {} VDD_SW {} VSS {}]
+for {set x [expr {$bump_pitch / 4}]} {$x < $die_width} {set x [expr {$x + $bump_pitch / 2}]} {
+  for {set y [expr {$bump_pitch / 4}]} {$y < $die_height} {set y [expr {$y + $bump_pitch / 2}]} {
+    set column [expr {round(($x - $bump_pitch / 4) / ($bump_pitch / 2))}]
+    set row [expr {round(($y - $bump_pitch / 4) / ($bump_pitch / 2))}]
+    if {($column + $row) % 2 != 0} {
+      continue
+    }
+    if {$column % 2 == 1} {
+      set net_name VSS
+    } else {
+      lassign $switched_region sx1 sy1 sx2 sy2
+      set net_name [expr {$x > $sx1 && $x < $sx2 && $y > $sy1 && $y < $sy2 ? "VDD_SW" : "VDD"}]
+    }
+    set best ""
+    foreach strap [dict get $m9_straps $net_name] {
+      lassign $strap strap_x bottom top
+      if {$y >= $bottom && $y <= $top && ($best eq "" || abs($strap_x - $x) < abs([lindex $best 0] - $x))} {
+        set best $strap
+      }
+    }
+    if {$best ne ""} {
+      dict lappend sources $net_name [format {["M9", %.3f, %.3f]} [lindex $best 0] $y]
+    }
+  }
+}
+set bump_file [open $results/power_sources.toml w]
+puts $bump_file "\[power\]"
+dict for {net_name points} $sources {
+  puts $bump_file "sources.$net_name = \[[join $points {, }]\]"
+}
+close $bump_file
+utl::report "bumps: [llength [dict get $sources VDD]] VDD, [llength [dict get $sources VDD_SW]] VDD_SW, [llength [dict get $sources VSS]] VSS"

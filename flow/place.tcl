@@ -14,7 +14,7 @@ global_connect
 check_constraints
 
 # timing-driven placement of the stitched netlist
-global_placement -skip_io -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -skip_io -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 write_db $results/3_1_global_place.odb
 
 # electrical repair, then sizing of the late paths, and legal rows

@@ -3,19 +3,20 @@ tss_slice_FLOW_SDC := constraints/tss_slice.flow.sdc
 tss_slice_MODES := func shift
 tss_slice_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef
 tss_slice_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+tss_slice_KEEP_MODULES := slice_ingress slice_rotate slice_combine slice_bank slice_readout
 tss_slice_BLACKBOXES :=
 tss_slice_PARAMETERS :=
 
 # floorplan
 tss_slice_FLOORPLAN_OPTIONS := --utilization 54 --aspect 2.0 --repair-margin 0.06 --halo 2.0 --back-gap 4.32 --min-channel 18
 tss_slice_PIN_OPTIONS := --layers M5 M3 --edge-margin 1.0 --group-gap 1.0
-tss_slice_REGION_PATTERNS := u_ingress.* u_rotate.* u_combine.* u_readout.south_* u_readout.out_* u_readout.u_south_gate.* u_readout.u_out_gate.*
+tss_slice_REGION_PATTERNS := u_ingress.* u_rotate.* u_combine.* u_readout.*
 tss_slice_PDN := flow/pdn_slice.tcl
 tss_slice_MIN_ROUTING_LAYER := M2
 tss_slice_MAX_ROUTING_LAYER := M6
 
 # placement and scan
-tss_slice_PLACE_DENSITY := 0.62
+tss_slice_PLACE_DENSITY := 0.45
 tss_slice_SETUP_MARGIN_PS := 10
 tss_slice_SCAN_CHAINS := 8
 tss_slice_SCAN_OUT_GATE := 
@@ -25,5 +26,5 @@ tss_slice_EQUIV_CONSTANTS :=
 tss_slice_EQUIV_RESET := rst_n: 0
 tss_slice_CHECK_OPTIONS := --utilization 54 --utilization-tolerance 3
 
-# picture
-tss_slice_IMAGE_GROUPS := u_ingress.* u_rotate.* u_combine.* u_bank0.* u_bank1.* u_bank2.* u_bank3.* u_readout.*
+# picture, in um a pixel
+tss_slice_IMAGE_RESOLUTION := 0.1

@@ -3,6 +3,7 @@ tss_top_FLOW_SDC := constraints/tss_top.flow.sdc
 tss_top_MODES := func func_sw_off mbist shift
 tss_top_MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(BUILD)/tss_slice/views/tss_slice.lef
 tss_top_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/tss_slice/views/tss_slice_SS.lib
+tss_top_KEEP_MODULES := top_port top_config top_scoreboard top_release top_doorbell top_desc top_reset top_mbist
 tss_top_BLACKBOXES := tss_slice
 tss_top_PARAMETERS :=
 
@@ -26,5 +27,5 @@ tss_top_EQUIV_CONSTANTS := , test_mode: 0
 tss_top_EQUIV_RESET := rst_n: 0, sw_rst_n: 0
 tss_top_CHECK_OPTIONS :=
 
-# picture
-tss_top_IMAGE_GROUPS := u_port0.* u_port1.* u_port2.* u_port3.* u_scoreboard.* u_release.* u_doorbell.* u_mbist.*
+# picture, in um a pixel
+tss_top_IMAGE_RESOLUTION := 0.25
