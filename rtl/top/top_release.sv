@@ -104,12 +104,11 @@ module top_release #(
     end
   end
 
-  // only the queue that advanced last cycle has a stale next
-  always_comb begin
-    refresh_slot = '0;
-    for (int q = 0; q < 4; q++) begin
-      refresh_slot |= {8{next_stale[q]}} & next_slot[q];
-    end
+  // only the queue that advanced last cycle has a stale next; its slot is kept in a register to start the read early
+  logic [7:0] stale_slot [4];
+
+  always_ff @(posedge clk) begin
+    refresh_slot <= stale_slot[0] | stale_slot[1] | stale_slot[2] | stale_slot[3];
   end
 
   // credits, counting commands still between the pick and the port
@@ -173,17 +172,19 @@ module top_release #(
     // terms from registers first, so that only the final compare is late
     logic head_open;
     logic head_credit;
+    logic head_failed;
     logic head_now;
 
     assign head_open = head_valid[q] & queue_enable[q] & doorbell_space;
     assign head_credit = credit_ok[head_home[q]];
-    assign head_now = head_error[q] | ((head_remaining[q] == '0) & head_credit);
+    assign head_failed = head_error[q] | head_remaining[q][14];
+    assign head_now = head_failed | ((head_remaining[q] == '0) & head_credit);
     assign head_good = |(head_match & head_final & head_source);
     assign head_bad = |(head_match & ~head_source);
     assign eligible[q] = head_open & (head_now | (head_credit & head_good & ~head_bad));
 
     assign head_left = head_remaining[q] - {1'b0, head_bytes};
-    assign head_error_new = head_error[q] | head_bad | (|head_match & head_left[14]) | (head_home[q][1] & slice_down[{1'b1, head_home[q][0]}]);
+    assign head_error_new = head_error[q] | head_bad | (head_home[q][1] & slice_down[{1'b1, head_home[q][0]}]);
 
     // next, refreshed in the cycle after it was loaded from the list
     assign next_base_remaining = next_stale[q] ? refresh_remaining : next_remaining;
@@ -201,10 +202,11 @@ module top_release #(
     end
 
     assign next_left = next_base_remaining - {1'b0, next_bytes};
-    assign next_error_new = next_base_error | |(next_match & ~next_source) | (|next_match & next_left[14]) | (next_base_home[1] & slice_down[{1'b1, next_base_home[0]}]);
+    assign next_error_new = next_base_error | |(next_match & ~next_source) | (next_base_home[1] & slice_down[{1'b1, next_base_home[0]}]);
 
     assign after_now = after_pending[q] ? pointer_read : after_slot[q];
     assign after_is_tail = after_now == tail[q];
+    assign stale_slot[q] = {8{pick[q] & next_valid[q] & after_valid[q]}} & after_now;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -311,7 +313,7 @@ module top_release #(
     pick_queue = '0;
     for (int q = 0; q < 4; q++) begin
       pick_slot |= {8{pick[q]}} & head_slot[q];
-      pick_error |= pick[q] & head_error[q];
+      pick_error |= pick[q] & (head_error[q] | head_remaining[q][14]);
       pick_home |= {2{pick[q]}} & head_home[q];
       pick_queue |= {2{pick[q]}} & 2'(q);
     end

@@ -68,7 +68,6 @@ module top_scoreboard #(
   // input register
   logic [3:0]  done_valid;
   logic [31:0] done_slot;
-  logic        post_raw_valid;
   logic [9:0]  post_row;
   logic [13:0] post_length;
   logic [14:0] post_offset;
@@ -78,11 +77,9 @@ module top_scoreboard #(
     if (!rst_n) begin
       upd_valid <= '0;
       done_valid <= '0;
-      post_raw_valid <= 1'b0;
     end else begin
       upd_valid <= port_upd_valid & {4{~mbist}};
       done_valid <= port_done_valid & {4{~mbist}};
-      post_raw_valid <= config_post_valid;
     end
   end
 
@@ -99,7 +96,8 @@ module top_scoreboard #(
     post_collide_bad <= post_collide_bad_next;
   end
 
-  // slot numbers as two one-hot halves, so that each slot matches with one gate
+  // slot numbers as two one-hot halves, so that each slot matches with one gate; updates and posts
+  // are split before the input register to keep the split out of the count update
   localparam int GROUPS = (SLOTS + 15) / 16;
 
   logic [15:0]       upd_low      [4];
@@ -113,22 +111,33 @@ module top_scoreboard #(
   logic [15:0]       refresh_low;
   logic [GROUPS-1:0] refresh_high;
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        upd_low[p][i] <= rst_n & port_upd_valid[p] & ~mbist & (port_upd_slot[8*p +: 4] == 4'(i));
+      end
+      post_low[i] <= rst_n & config_post_valid & (config_post_slot[3:0] == 4'(i));
+    end
+    for (int i = 0; i < GROUPS; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        upd_high[p][i] <= port_upd_slot[8*p+4 +: 4] == 4'(i);
+      end
+      post_high[i] <= config_post_slot[7:4] == 4'(i);
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       for (int p = 0; p < 4; p++) begin
-        upd_low[p][i] = upd_valid[p] & (upd_slot[8*p +: 4] == 4'(i));
         done_low[p][i] = done_valid[p] & (done_slot[8*p +: 4] == 4'(i));
       end
-      post_low[i] = post_raw_valid & (post_slot[3:0] == 4'(i));
       release_low[i] = release_valid & (release_slot[3:0] == 4'(i));
       refresh_low[i] = refresh_slot[3:0] == 4'(i);
     end
     for (int i = 0; i < GROUPS; i++) begin
       for (int p = 0; p < 4; p++) begin
-        upd_high[p][i] = upd_slot[8*p+4 +: 4] == 4'(i);
         done_high[p][i] = done_slot[8*p+4 +: 4] == 4'(i);
       end
-      post_high[i] = post_slot[7:4] == 4'(i);
       release_high[i] = release_slot[7:4] == 4'(i);
       refresh_high[i] = refresh_slot[7:4] == 4'(i);
     end
@@ -176,7 +185,6 @@ module top_scoreboard #(
     logic [14:0] subtract;
     logic [14:0] sum;
     logic        release_hit;
-    logic        passed;
     logic        remaining_enable;
     logic        descriptor_enable;
     logic        remaining_clk;
@@ -209,7 +217,6 @@ module top_scoreboard #(
     assign down_hit = (posted | arrived) & ~released & source[1] & slice_down[{1'b1, source[0]}];
     assign free_now = release_hit | (released & |done_hit);
     assign sum = remaining - subtract;
-    assign passed = (posted | take_post) & sum[14];
 
     assign remaining_enable = ~rst_n | free_now | take_post | any_update;
     assign descriptor_enable = take_post;
@@ -263,7 +270,7 @@ module top_scoreboard #(
         end else begin
           posted <= posted | take_post;
           released <= released & ~|done_hit;
-          error <= (error | bad_source | bad_post | down_hit | (take_post & post_collide_bad) | passed) & ~free_now;
+          error <= (error | bad_source | bad_post | down_hit | (take_post & post_collide_bad)) & ~free_now;
         end
       end
     end
@@ -300,7 +307,7 @@ module top_scoreboard #(
       post_base_error |= post_select[s] & slot_error[s];
       post_base_source |= {2{post_select[s]}} & slot_home[2*s +: 2];
       refresh_remaining |= {15{refresh_select[s]}} & slot_remaining[15*s +: 15];
-      refresh_error |= refresh_select[s] & slot_error[s];
+      refresh_error |= refresh_select[s] & (slot_error[s] | slot_remaining[15*s+14]);
       refresh_home |= {2{refresh_select[s]}} & slot_home[2*s +: 2];
       refresh_bank |= refresh_select[s] & slot_bank[s];
       command_row |= {10{release_select[s]}} & slot_row[10*s +: 10];
@@ -308,9 +315,9 @@ module top_scoreboard #(
     end
   end
 
-  // state of the posted slot as a queue entry takes it
+  // state of the posted slot as a queue entry takes it; a posted count past its length shows as a negative remainder
   assign post_arrived = post_base[14];
   assign post_remaining = post_base + post_offset;
-  assign post_error = post_base_error | post_collide_bad | (post_arrived & (post_base_source != post_home)) | (post_home[1] & slice_down[{1'b1, post_home[0]}]) | post_remaining[14];
+  assign post_error = post_base_error | post_collide_bad | (post_arrived & (post_base_source != post_home)) | (post_home[1] & slice_down[{1'b1, post_home[0]}]);
 
 endmodule
