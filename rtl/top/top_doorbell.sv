@@ -65,53 +65,75 @@ module top_doorbell (
 
   assign release_word = (read_arrived && read_queue == release_queue) ? read_word : head_word[63*release_queue +: 63];
 
-  // output buffer, three entries so that one doorbell a cycle passes with one in the release register
-  logic [1:0]  count;
-  logic [1:0]  write_index;
-  logic [1:0]  read_index;
-  logic [191:0] entry;
-  logic        push;
-  logic        pop;
+  // output register with two entries behind it, so that one doorbell a cycle passes with one in the release register
+  logic        out_fire;
+  logic        out_load;
+  logic [1:0]  held;
+  logic        hold_write;
+  logic        hold_read;
+  logic [63:0] hold_head;
+  logic [63:0] out_next;
+  logic [63:0] hold_word [2];
+  logic        out_clk;
+  logic        out_valid;
 
-  assign push = release_valid;
-  assign pop = db_valid & db_ready;
-  assign doorbell_space = ({1'b0, count} + {2'b00, release_valid}) < 3'd3;
+  assign out_fire = out_valid & db_ready;
+  assign out_load = ~out_valid | out_fire;
+  assign hold_read = out_load & |held;
+  assign hold_write = release_valid & (~out_load | |held);
+  assign doorbell_space = ({1'b0, held} + {2'b00, out_valid} + {2'b00, release_valid}) < 3'd3;
 
-  for (genvar e = 0; e < 3; e++) begin : g_entry
-    logic        entry_clk;
-    logic [63:0] doorbell;
+  logic       hold_index;
+  logic       hold_write_index;
 
-    tss_clock_gate u_entry_gate (
+  assign hold_head = hold_word[hold_index];
+  assign out_next = |held ? hold_head : {release_error, release_word};
+
+  for (genvar e = 0; e < 2; e++) begin : g_hold
+    logic        hold_clk;
+    logic [63:0] word;
+
+    tss_clock_gate u_hold_gate (
       .clk         (clk),
-      .enable      (push & (write_index == 2'(e))),
+      .enable      (hold_write & (hold_write_index == 1'(e))),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (hold_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      doorbell <= {release_error, release_word};
+    always_ff @(posedge hold_clk) begin
+      word <= {release_error, release_word};
     end
 
-    assign entry[64*e +: 64] = doorbell;
+    assign hold_word[e] = word;
+  end
+
+  tss_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load & (|held | release_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    db_data <= out_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
-      write_index <= '0;
-      read_index <= '0;
+      out_valid <= 1'b0;
+      held <= '0;
+      hold_index <= 1'b0;
+      hold_write_index <= 1'b0;
     end else begin
-      count <= count + {1'b0, push} - {1'b0, pop};
-      if (push) begin
-        write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
+      if (out_load) begin
+        out_valid <= |held | release_valid;
       end
-      if (pop) begin
-        read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
-      end
+      held <= held + {1'b0, hold_write} - {1'b0, hold_read};
+      hold_index <= hold_index ^ hold_read;
+      hold_write_index <= hold_write_index ^ hold_write;
     end
   end
 
-  assign db_valid = (count != '0) & ~mbist;
-  assign db_data = (read_index == 2'd0) ? entry[63:0] : (read_index == 2'd1) ? entry[127:64] : entry[191:128];
+  assign db_valid = out_valid & ~mbist;
 
 endmodule
