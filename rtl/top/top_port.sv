@@ -213,7 +213,9 @@ module top_port #(
   logic [1:0] entry_valid;
   logic [1:0] delivered;
   logic [1:0] occupied;
-  logic [1:0] show;
+  logic       read_index;
+  logic       read_next;
+  logic       head_full;
   logic       abort_show;
   logic       out_valid;
   logic       out_fire;
@@ -227,11 +229,19 @@ module top_port #(
 
   assign slice_rdo_ready = ready_q;
   assign occupied = entry_valid & ~delivered;
-  assign show[0] = occupied[0] & (~occupied[1] | ~write_index);
-  assign show[1] = occupied[1] & (~occupied[0] | write_index);
-  assign out_valid = |occupied | abort_show;
+  assign head_full = occupied[read_index];
+  assign out_valid = head_full | abort_show;
   assign out_fire = out_valid & (mbist_busy ? bist_rdo_ready : rdo_ready);
   assign write_next = write_index ^ ready_q;
+
+  // the oldest occupied entry, chosen without the beat that the slice may be handing over now
+  always_comb begin
+    if (ready_q) begin
+      read_next = (occupied[~write_index] & ~(out_fire & read_index == ~write_index)) ? ~write_index : write_index;
+    end else begin
+      read_next = (head_full & ~out_fire) ? read_index : ~read_index;
+    end
+  end
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic         entry_clk;
@@ -266,15 +276,17 @@ module top_port #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= 1'b0;
+      read_index <= 1'b0;
       ready_q <= 1'b0;
       delivered <= 2'b11;
     end else begin
       write_index <= write_next;
-      ready_q <= ~(occupied[write_next] & ~(out_fire & show[write_next])) & up & ~aborting_next;
+      read_index <= read_next;
+      ready_q <= ~(occupied[write_next] & ~(out_fire & read_index == write_next)) & up & ~aborting_next;
       for (int e = 0; e < 2; e++) begin
         if (ready_q && write_index == 1'(e)) begin
           delivered[e] <= 1'b0;
-        end else if (out_fire && show[e]) begin
+        end else if (out_fire && head_full && read_index == 1'(e)) begin
           delivered[e] <= 1'b1;
         end
       end
@@ -282,10 +294,11 @@ module top_port #(
   end
 
   assign rdo_valid = out_valid & ~mbist;
-  assign rdo_data = ({256{show[0]}} & entry_data[255:0]) | ({256{show[1]}} & entry_data[511:256]);
-  assign rdo_last = show[0] ? entry_last[0] : show[1] ? entry_last[1] : 1'b1;
-  assign rdo_slot = show[0] ? entry_slot[7:0] : show[1] ? entry_slot[15:8] : abort_slot;
-  assign rdo_bytes = show[0] ? entry_bytes[5:0] : show[1] ? entry_bytes[11:6] : 6'd0;
+  // an aborted beat carries no bytes, so its data is left as the entry holds it
+  assign rdo_data = read_index ? entry_data[511:256] : entry_data[255:0];
+  assign rdo_last = abort_show | entry_last[read_index];
+  assign rdo_slot = abort_show ? abort_slot : entry_slot[8*read_index +: 8];
+  assign rdo_bytes = abort_show ? 6'd0 : entry_bytes[6*read_index +: 6];
   assign rdo_abort = abort_show;
   assign bist_rdo_valid = out_valid;
   assign bist_rdo_data = rdo_data;
@@ -312,6 +325,9 @@ module top_port #(
     logic [3:0] pop_next;
     logic [3:0] done_ahead;
     logic [3:0] abort_ahead;
+    logic [3:0] done_next;
+    logic [1:0] kept;
+    logic       abort_show_next;
     logic       push;
     logic       pop;
     logic       aborting;
@@ -328,12 +344,25 @@ module top_port #(
     assign aborting_next = abort_end_next != pop_next;
     assign done_made = ~done_real & (done_ahead < abort_ahead);
     assign done_made_slot = tile[done_index[2:0]];
-    assign abort_show = aborting & (done_ahead != '0) & ~|occupied;
-    assign abort_slot = tile[pop_index[2:0]];
+    assign done_next = done_index + {3'd0, (done_real & ~mbist) | done_made};
+
+    // shown one cycle after the buffer empties with no beat arriving, so that the output leaves registers
+    assign kept[0] = occupied[0] & ~(out_fire & head_full & ~read_index);
+    assign kept[1] = occupied[1] & ~(out_fire & head_full & read_index);
+    assign abort_show_next = aborting_next & (done_next != pop_next) & ~ready_q & ~|kept;
 
     always_ff @(posedge clk) begin
       if (push) begin
         tile[push_index[2:0]] <= command_slot;
+      end
+    end
+
+    // the slot of the oldest entry, ready in a register for the aborted beat
+    always_ff @(posedge clk) begin
+      if (push && push_index == pop_next) begin
+        abort_slot <= command_slot;
+      end else begin
+        abort_slot <= tile[pop_next[2:0]];
       end
     end
 
@@ -343,11 +372,13 @@ module top_port #(
         pop_index <= '0;
         done_index <= '0;
         abort_end <= '0;
+        abort_show <= 1'b0;
       end else begin
         push_index <= push_next;
         pop_index <= pop_next;
-        done_index <= done_index + {3'd0, (done_real & ~mbist) | done_made};
+        done_index <= done_next;
         abort_end <= abort_end_next;
+        abort_show <= abort_show_next;
       end
     end
   end else begin : g_no_list
