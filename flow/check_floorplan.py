@@ -106,9 +106,8 @@ class Check:
         self.notes.append(text)
 
 
-def check_area(layout, sizes, classes, settings, check):
-    rows = layout["rows"]
-    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+def check_area(layout, sizes, plan, settings, check):
+    core = (0.0, plan["pin_inset"], plan["width"], plan["pin_inset"] + plan["height"])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     unplaced = []
@@ -232,12 +231,13 @@ def check_chains(layout, settings, check):
                     found.extend(next_scan_inputs(output, seen, inverted ^ master.startswith("INV")))
         return found
 
+    # a chain may reach its pin through buffers and the test-mode gate
     def reaches_port(net, port, seen, inverted=False):
         if net_of_port.get(port) == net:
             return not inverted
         for instance, pin in readers.get(net, []):
             master = components[instance]["master"]
-            if pin == "A" and BUFFERS.match(master) and instance not in seen:
+            if pin == "A" and (BUFFERS.match(master) or master.startswith("AND")) and instance not in seen:
                 seen.add(instance)
                 output = drivers.get((instance, "Y"))
                 if output and reaches_port(output, port, seen, inverted ^ master.startswith("INV")):
@@ -342,7 +342,7 @@ def main():
         apply_case(layout, case)
 
     check = Check()
-    check_area(layout, sizes, classes, settings, check)
+    check_area(layout, sizes, plan, settings, check)
     check_macros(layout, sizes, classes, plan, settings, check)
     check_pins(layout, order, settings, check)
     check_chains(layout, settings, check)

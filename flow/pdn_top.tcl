@@ -100,7 +100,7 @@ foreach net_name {VDD VDD_SW VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
-        dict lappend m9_straps $net_name [list [expr {($box xMin + $box xMax) / 2.0 * $to_um}] \
+        dict lappend m9_straps $net_name [list [expr {([$box xMin] + [$box xMax]) / 2.0 * $to_um}] \
           [expr {[$box yMin] * $to_um}] [expr {[$box yMax] * $to_um}]]
       }
     }
