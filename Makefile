@@ -1,4 +1,3 @@
-LEVEL ?= tss_slice
 LEVELS := tss_slice tss_top
 BUILD := build
 PYTHON ?= python3
@@ -25,11 +24,17 @@ flow_inputs = flow/common.tcl flow/checks.tcl flow/scan.tcl $(wildcard $(FLOW_HO
 level_env = DESIGN=$(1) RESULTS_DIR=$(call level_dir,$(1)) \
   MACRO_LEFS='$($(1)_MACRO_LEFS)' LIB_FILES='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
   MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
-  PLACE_DENSITY=$($(1)_PLACE_DENSITY) SETUP_MARGIN_PS=$($(1)_SETUP_MARGIN_PS) SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_FIRST_CHAIN=$($(1)_SCAN_FIRST_CHAIN) \
-  SCAN_OUT_GATE='$($(1)_SCAN_OUT_GATE)' 
+  PLACE_DENSITY=$($(1)_PLACE_DENSITY) SETUP_MARGIN_PS=$($(1)_SETUP_MARGIN_PS) \
+  SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_FIRST_CHAIN=$($(1)_SCAN_FIRST_CHAIN) SCAN_OUT_GATE='$($(1)_SCAN_OUT_GATE)'
+
+
+# settings that every stage's stamp holds beside its inputs
+stage_settings = $(call level_env,$(1)) $(NUM_CORES) $(DONT_USE_CELLS) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROW_WIDTH) \
+  $(SCAN_OUT_BUFFER) $(SCAN_GATE_CELL) $(SCAN_EXCLUDE) $(SCAN_BAND_UM) $(MIN_CLOCK_ROUTING_LAYER)
 
 synth_env = $(call level_env,$(1)) SYNTH_LIBS='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
-  SYNTH_DONT_USE_FLOPS='$(FLOP_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' SYNTH_KEEP_MODULES='$($(1)_KEEP_MODULES)' \
+  SYNTH_DONT_USE_FLOPS='$(FLOP_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) \
+  SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' SYNTH_KEEP_MODULES='$($(1)_KEEP_MODULES)' \
   SYNTH_PARAMETERS='$($(1)_PARAMETERS)' RTL_FILES='$($(1)_RTL)' SDC_FILE=$(call level_dir,$(1))/1_synth.sdc
 
 # synthesis
@@ -38,7 +43,7 @@ synth-%:
 	@$(STAGE) $(call level_dir,$*)/stamps/1_synth \
 	  --inputs $($*_RTL) $($*_FLOW_SDC) tools/synth.tcl $(filter $(BUILD)/%,$($*_MACRO_LIBS)) \
 	  --outputs $(call level_dir,$*)/1_synth.v $(call level_dir,$*)/1_synth.sdc \
-	  --settings "$(call synth_env,$*)" -- \
+	  --settings "$(call synth_env,$*) $(call stage_settings,$*)" -- \
 	  "cp $($*_FLOW_SDC) $(call level_dir,$*)/1_synth.sdc && $(call synth_env,$*) \
 	   $(call synth_command,$(call level_dir,$*)) > $(call level_dir,$*)/logs/1_synth.log 2>&1"
 
@@ -50,7 +55,7 @@ floorplan-%: synth-%
 	  --inputs $(call level_dir,$*)/1_synth.v $(call level_dir,$*)/1_synth.sdc flow/floorplan.tcl flow/floorplan.py \
 	    flow/pins.py flow/place_pins.tcl flow/pin_order/$*.csv $($*_PDN) $(flow_inputs) \
 	  --outputs $(call level_dir,$*)/2_floorplan.odb \
-	  --settings "$(call level_env,$*) $($*_FLOORPLAN_OPTIONS) $($*_PIN_OPTIONS) $($*_REGION_PATTERNS)" -- \
+	  --settings "$(call stage_settings,$*) $($*_FLOORPLAN_OPTIONS) $($*_PIN_OPTIONS) $($*_REGION_PATTERNS)" -- \
 	  "$(call level_env,$*) FLOORPLAN_OPTIONS='$($*_FLOORPLAN_OPTIONS)' PIN_OPTIONS='$($*_PIN_OPTIONS)' \
 	   REGION_PATTERNS='$($*_REGION_PATTERNS)' \
 	   PDN_SCRIPT=$($*_PDN) $(call pnr_command,flow/floorplan.tcl) > $(call level_dir,$*)/logs/2_floorplan.log 2>&1"
@@ -60,7 +65,7 @@ place-%: floorplan-%
 	@$(STAGE) $(call level_dir,$*)/stamps/3_place \
 	  --inputs $(call level_dir,$*)/2_floorplan.odb $(call level_dir,$*)/1_synth.sdc flow/place.tcl $(flow_inputs) \
 	  --outputs $(call level_dir,$*)/3_place.odb $(call level_dir,$*)/3_place.def $(call level_dir,$*)/3_place.v \
-	  --settings "$(call level_env,$*)" -- \
+	  --settings "$(call stage_settings,$*)" -- \
 	  "$(call level_env,$*) $(call pnr_command,flow/place.tcl) > $(call level_dir,$*)/logs/3_place.log 2>&1"
 
 # views of the hardened slice for the top: an abstract, and a timing model
@@ -88,7 +93,7 @@ reports-%: place-%
 	    $(foreach mode,$($*_MODES),$(call mode_sdc,$*,$(mode))) \
 	  --outputs $(foreach mode,$($*_MODES),$(call level_dir,$*)/reports/3_place_$(mode).summary.txt) \
 	    $(call level_dir,$*)/reports/3_place.area.txt \
-	  --settings "$(call level_env,$*)" -- \
+	  --settings "$(call stage_settings,$*)" -- \
 	  "$(call level_env,$*) REPORT_STAGE=3_place $(call pnr_command,flow/report_area.tcl) \
 	     > $(call level_dir,$*)/logs/3_reports_area.log 2>&1 \
 	   $(foreach mode,$($*_MODES),&& $(call level_env,$*) REPORT_STAGE=3_place MODE=$(mode) \
@@ -102,14 +107,15 @@ image-%: place-%
 	@$(STAGE) $(call level_dir,$*)/stamps/3_image \
 	  --inputs $(call level_dir,$*)/3_place.def flow/image.tcl --outputs runs/$*_place.png \
 	  --settings "$($*_IMAGE_RESOLUTION)" -- \
-	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/3_place.def IMAGE=$(CURDIR)/runs/$*_place.png IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' \
+	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/3_place.def IMAGE=$(CURDIR)/runs/$*_place.png \
+	   IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' \
 	   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(call level_dir,$*)/logs/3_image.log 2>&1"
 
 # a trial global route for congestion
 congestion-%: place-%
 	@$(STAGE) $(call level_dir,$*)/stamps/3_congestion \
 	  --inputs $(call level_dir,$*)/3_place.odb flow/congestion.tcl \
-	  --outputs $(call level_dir,$*)/reports/3_place.congestion.txt --settings "$(call level_env,$*)" -- \
+	  --outputs $(call level_dir,$*)/reports/3_place.congestion.txt --settings "$(call stage_settings,$*)" -- \
 	  "$(call level_env,$*) $(call pnr_command,flow/congestion.tcl) > $(call level_dir,$*)/logs/3_congestion.log 2>&1"
 	@grep -A12 -i "overflow" $(call level_dir,$*)/reports/3_place.congestion.txt | tail -14
 
@@ -147,8 +153,8 @@ check-open-tools:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # every check runs, and the summary counts them
-CI_CHECKS := check-tools check-open-tools bench-tss_slice bench-tss_top place-tss_slice equiv-tss_slice early-tss_slice early-tss_top \
-  check-floorplan-tss_slice check-floorplan-negative
+CI_CHECKS := check-tools check-open-tools bench-tss_slice bench-tss_top place-tss_slice equiv-tss_slice \
+  early-tss_slice early-tss_top check-floorplan-tss_slice check-floorplan-negative
 ci:
 	@passed=0; failed=0; failures=""; \
 	for check in $(CI_CHECKS); do \

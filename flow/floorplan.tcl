@@ -117,7 +117,33 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
 # scan flops, before the regions take in their members
 scan_swap
 
-# placement regions
+# placement regions; a register left out of a region takes the logic just
+# ahead of its data input along with it, so that a mux stage stays beside it
+proc data_cone {inst depth} {
+  set cone {}
+  if {$depth == 0} {
+    return $cone
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]} {
+      continue
+    }
+    lappend cone $source {*}[data_cone $source [expr {$depth - 1}]]
+  }
+  return $cone
+}
+
 foreach region_plan $placement_regions {
   lassign $region_plan region_name box patterns
   lassign $box x1 y1 x2 y2
@@ -127,6 +153,7 @@ foreach region_plan $placement_regions {
   odb::dbBox_create $region [expr {round($x1 * $to_dbu)}] [expr {round(($y1 + $pin_inset) * $to_dbu)}] \
     [expr {round($x2 * $to_dbu)}] [expr {round(($y2 + $pin_inset) * $to_dbu)}]
   set members 0
+  set chosen [dict create]
   set taken [lsearch -all -inline -not $patterns !*]
   set left_out [lmap pattern [lsearch -all -inline $patterns !*] {string range $pattern 1 end}]
   foreach inst [$block getInsts] {
@@ -146,9 +173,22 @@ foreach region_plan $placement_regions {
       }
     }
     if {$member} {
-      $region addInst $inst
-      incr members
+      dict set chosen [$inst getId] $inst
     }
+  }
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $left_out {
+      if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
+        foreach ahead [data_cone $inst 2] {
+          dict unset chosen [$ahead getId]
+        }
+      }
+    }
+  }
+  dict for {id inst} $chosen {
+    $region addInst $inst
+    incr members
   }
   utl::report "region $region_name: $members cells in $box"
 }
