@@ -203,7 +203,8 @@ module tss_tb;
       @(stepped);
     b.req_rst_n = 1;
     b.req_sw_rst_n = 1;
-    tick(4);
+    while (b.hist(b.up_run, b.cycle) <= SIDE_SETTLE)
+      tick();
   endtask
 
   task automatic wait_done(Tile t, int limit = 3000);
@@ -237,6 +238,11 @@ module tss_tb;
   endtask
 
   // tests
+  function automatic void workload_phase(string name);
+    b.note($sformatf("after %s: ready low for %0d, %0d, %0d and %0d cycles", name,
+                     b.window_stalled[0], b.window_stalled[1], b.window_stalled[2], b.window_stalled[3]));
+  endfunction
+
   task automatic test_workload();
     int window = 4000;
     int slowest;
@@ -257,20 +263,26 @@ module tss_tb;
     for (int n = 0; n < 4; n++)
       b.window_beats[n] = 0;
     tick(window / 2);
+    workload_phase("mixed patterns");
 
     // bank 0 boundaries only on every slice
     b.gen_weight_boundary = 100;
     b.gen_weight_split = 0;
     b.gen_weight_random = 0;
     tick(window / 4);
+    workload_phase("144 then 128-byte fragments");
     b.gen_weight_boundary = 0;
     b.gen_weight_split = 100;
     tick(window / 4 + 2);
+    workload_phase("split 144-byte tiles");
     drain();
 
     slowest = window;
     for (int n = 0; n < 4; n++) begin
-      b.note($sformatf("frag%0d accepted %0d beats in the %0d-cycle window", n, b.window_beats[n], window));
+      b.note($sformatf("frag%0d accepted %0d beats in the %0d-cycle window, ready low for %0d, nothing offered for %0d",
+                       n, b.window_beats[n], window, b.window_stalled[n], b.window_idle[n]));
+      if (b.window_idle[n] != 0)
+        b.fail($sformatf("bench: frag%0d had nothing to offer in %0d cycles of the window", n, b.window_idle[n]));
       if (b.window_beats[n] < slowest)
         slowest = int'(b.window_beats[n]);
     end
@@ -858,20 +870,22 @@ module tss_tb;
 
   // one tile on every stream, b.offered from the last b.cycle of the reset, so that its header is
   // the access in the first b.cycle after the reset
-  task automatic reset_probe_tiles();
+  // slices 2 and 3 stay in reset after sw_rst_n, so their probes are posted once they are out
+  task automatic reset_probe_tiles(bit side_reset);
     Packet list [$];
     for (int home = 0; home < 4; home++) begin
       Tile t = b.new_tile(home, 3 - home, 64 + 32 * home);
+      longint post_at = b.ignore_until + 1 + (side_reset && home >= 2 ? SIDE_SETTLE + 4 : 0);
       list.delete();
       b.fragments_of(t, b.plan_whole(t.length), list);
       b.send_all(home, list, b.ignore_until + 1);
-      b.send_post(t, b.ignore_until + 1);
+      b.send_post(t, post_at);
     end
   endtask
 
   task automatic test_resets();
     Tile t;
-    reset_probe_tiles();
+    reset_probe_tiles(1);
     power_up();
     b.set_ports(1, 85, 1, 80);
     b.gen_weight_random = 70;
@@ -888,7 +902,7 @@ module tss_tb;
       tick(3 + k);
       b.generator_off();
       pulse_rst(RESET_CYCLES);
-      reset_probe_tiles();
+      reset_probe_tiles(0);
       tick(40);
     end
 
@@ -914,7 +928,7 @@ module tss_tb;
     pulse_rst(RESET_CYCLES);
     b.req_sw_rst_n = 1;
     release_side();
-    reset_probe_tiles();
+    reset_probe_tiles(1);
     b.generator_on();
     tick(200);
     drain();

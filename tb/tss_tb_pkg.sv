@@ -54,6 +54,11 @@ package tss_tb_pkg;
   localparam int LATENCY = 8;
   localparam int BUFFER_BEATS = 2;
 
+  // Edges after slices 2 and 3 leave isolation or sw_rst_n in which a post homed there may
+  // still meet the slice in reset: the 16-cycle hold, the synchronizer and reset pipeline,
+  // and the post's own path to the scoreboard.
+  localparam int SIDE_SETTLE = RESET_CYCLES + 12;
+
   function automatic logic [7:0] pattern(int id, int offset);
     logic [31:0] h;
     h = id * 32'h9E3779B1 + offset * 32'h85EBCA6B + 32'h1234567;
@@ -316,6 +321,8 @@ package tss_tb_pkg;
     longint window_start = -1;
     longint window_end = -1;
     longint window_beats [4];
+    longint window_idle [4];
+    longint window_stalled [4];
     longint window_doorbells = 0;
     bit     check_rotation = 0;
     int     last_queue = -1;
@@ -735,7 +742,7 @@ package tss_tb_pkg;
       if (iso > 2 || sw > RESET_CYCLES) begin
         t.may_normal = 0;
         t.may_error = 1;
-      end else if (iso > 0 || sw > 0 || (up > 0 && up <= 4 && down_effective)) begin
+      end else if (iso > 0 || sw > 0 || (up > 0 && up <= SIDE_SETTLE && down_effective)) begin
         t.may_error = 1;
         t.may_abort = 1;
       end
@@ -1034,7 +1041,7 @@ package tss_tb_pkg;
         side_goes_down(next_edge, 1);
       if (!req_sw_rst_n && !was_sw_low && !req_iso && req_rst_n)
         side_goes_down(next_edge, 0);
-      if (!down && hist(up_run, next_edge) == RESET_CYCLES + 4) begin
+      if (!down && hist(up_run, next_edge) == SIDE_SETTLE + 4) begin
         down_effective = 0;
         for (int port = 2; port < 4; port++)
           rdo_limit_from[port] = -1;
@@ -1060,7 +1067,10 @@ package tss_tb_pkg;
               fail($sformatf("rdo%0d: valid fell before the beat was taken", n));
             else if (seen_rdo_data[n] != last_rdo_data[n] ||
                      {seen_rdo_last[n], seen_rdo_abort[n], seen_rdo_slot[n], seen_rdo_bytes[n]} != last_rdo_side[n])
-              fail($sformatf("rdo%0d: beat changed while valid and not taken", n));
+              fail($sformatf("rdo%0d: beat changed while valid and not taken: last, abort, slot, bytes %h to %h, data %s",
+                             n, last_rdo_side[n],
+                             {seen_rdo_last[n], seen_rdo_abort[n], seen_rdo_slot[n], seen_rdo_bytes[n]},
+                             seen_rdo_data[n] == last_rdo_data[n] ? "held" : "changed"));
           end
         if (last_db_valid && !last_db_taken) begin
           if (!seen_db_valid)
@@ -1104,6 +1114,12 @@ package tss_tb_pkg;
       bit ignore = next_edge <= ignore_until;
       for (int n = 0; n < 4; n++) begin
         last_rdo_taken[n] = 0;
+        if (window_start >= 0 && next_edge >= window_start && next_edge < window_end) begin
+          if (!frag_valid[n])
+            window_idle[n]++;
+          else if (!seen_frag_ready[n])
+            window_stalled[n]++;
+        end
         if (frag_valid[n] && seen_frag_ready[n]) begin
           last_progress = next_edge;
           ingress_beat(n, next_edge);
@@ -1133,7 +1149,7 @@ package tss_tb_pkg;
 
     // generator
     function bit side_up(int home);
-      return home < 2 || hist(up_run, cycle + 1) > 4;
+      return home < 2 || hist(up_run, cycle + 1) > SIDE_SETTLE;
     endfunction
 
     function int pick_queue();
@@ -1283,6 +1299,8 @@ package tss_tb_pkg;
         ready_pct[n] = 100;
         accepted[n] = 0;
         window_beats[n] = 0;
+        window_idle[n] = 0;
+        window_stalled[n] = 0;
         gen_on[n] = 0;
         rdo_allowance[n] = 0;
         rdo_limit_from[n] = -1;

@@ -1,0 +1,67 @@
+BUILD ?= build
+PYTHON ?= python3
+VERILATOR ?= verilator
+
+TB_DESIGN ?= designs/tss_top.json
+TB_TOP := tss_tb
+TB_DIR := $(BUILD)/tb
+TB_THREADS ?= 4
+TB_TEST ?= workload
+TB_ARGS ?=
+
+# kit cells that the RTL instantiates
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TB_CELLS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
+
+tb_json = $(shell $(PYTHON) -c "import json; d = json.load(open('$(TB_DESIGN)')); print($(1))")
+TB_FILES := $(call tb_json,' '.join(d['files'] + d['bench']['files']))
+TB_PERIOD := $(call tb_json,d['clocks'][0]['period_ns'])
+
+$(TB_DIR)/files.f: $(TB_DESIGN)
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(TB_FILES) > $@
+
+$(TB_DIR)/runs.txt: $(TB_DESIGN)
+	@mkdir -p $(dir $@)
+	@$(PYTHON) -c 'import json; [print(run) for run in json.load(open("$(TB_DESIGN)"))["bench"]["plusargs"]]' > $@
+
+# the options of the bench check: a binary with timing, unknowns set per variable
+$(TB_DIR)/verilator/bench: $(TB_FILES) $(TB_DIR)/files.f
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --x-initial unique --x-assign unique --timescale 1ns/1ps -j $(TB_THREADS) \
+	  --Mdir $(TB_DIR)/verilator --top-module $(TB_TOP) -o bench -f $(TB_DIR)/files.f \
+	  $(TB_CELLS:%=-v %) \
+	  > $(TB_DIR)/verilator.log 2>&1 || { tail -20 $(TB_DIR)/verilator.log; exit 1; }
+
+tb-build: $(TB_DIR)/verilator/bench
+
+# every run of the design file, each with the clock period added last
+tb-run: $(TB_DIR)/verilator/bench $(TB_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r args; do \
+	  name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	  log=$(TB_DIR)/run.$$name.log; \
+	  start=$$(date +%s%N); \
+	  $(TB_DIR)/verilator/bench $$args +period_ns=$(TB_PERIOD) > $$log 2>&1 </dev/null; \
+	  seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if grep -v '^- \|^FIGURE' $$log | grep -v '^$$' | tail -1 | grep -qx 'BENCH PASS'; then \
+	    passed=$$((passed + 1)); printf 'pass  %-60s %6d ms\n' "$$args" $$seconds; \
+	  else \
+	    failed=$$((failed + 1)); printf 'FAIL  %-60s %6d ms  %s\n' "$$args" $$seconds "$$(grep -m1 'error:\|BENCH FAIL\|%Error' $$log)"; \
+	  fi; \
+	  grep '^FIGURE' $$log | sed 's/^/      /'; \
+	done < $(TB_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+tb-one: $(TB_DIR)/verilator/bench
+	$(TB_DIR)/verilator/bench +test=$(TB_TEST) $(TB_ARGS) +period_ns=$(TB_PERIOD)
+
+# the same bench in the four-state simulator; tools/ names its command and the
+# option that gives the top module
+tb-sim: $(TB_DIR)/files.f
+	@test -n "$(sim_command)" || { echo "tools/ must define sim_command and sim_top"; exit 1; }
+	cd $(CURDIR) && $(sim_command) $(sim_top) $(TB_TOP) $(SIM_FLAGS) -f $(TB_DIR)/files.f $(TB_CELLS:%=-v %) \
+	  +test=$(TB_TEST) $(TB_ARGS) +period_ns=$(TB_PERIOD) 2>&1 | tee $(TB_DIR)/sim.$(TB_TEST).log
+
+.PHONY: tb-build tb-run tb-one tb-sim
