@@ -62,4 +62,4 @@ reason = "scan flops replace the registers and the chains are stitched by the la
 
 [power]
 workload = "test=workload"
-# sources.VDD, sources.VDD_SW and sources.VSS: bump points on the M9 straps, to be entered once the top grid fixes them
+# sources.VDD, sources.VDD_SW and sources.VSS go here once the top floorplan is fixed, copied from the bump list of the grid step
