@@ -44,7 +44,7 @@ equiv-%: place-%
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$*'" \
 	  "verilog_design2_top: '$*'" \
-	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS) $($*_MACRO_LIBS),'$(lib)'))]" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS) $($*_MACRO_LIBS),'$(abspath $(lib))'))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
