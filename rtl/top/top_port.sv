@@ -109,7 +109,7 @@ module top_port #(
           c_done_valid, c_done_slot, c_rdo_valid, c_rdo_data, c_rdo_last,
           c_rdo_slot, c_rdo_bytes, scan_out} = clamped;
 
-  // port registers, taking the clamped outputs with no logic in front
+  // the first registers take the clamped outputs with no gate in front, to keep within the slice's output budget
   logic        up;
   logic        mbist;
   logic        ready_raw;
@@ -185,7 +185,7 @@ module top_port #(
 
   assign command_take = mbist_busy ? bist_cmd_valid & bist_cmd_ready : command_valid;
   assign bist_cmd_ready = command_space[0];
-  assign credits_next = credits - {2'b00, command_take & port_rst_n} + {2'b00, credit_raw & up};
+  assign credits_next = credits - {2'b00, command_take} + {2'b00, credit_raw & up};
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
@@ -207,7 +207,7 @@ module top_port #(
     slice_cmd_bytes <= mbist_busy ? bist_cmd_bytes : command_bytes;
   end
 
-  // read-out buffer: two entries written in turn, each taking the slice outputs directly
+  // read-out buffer; entries are written in turn while ready is high, and one that took no beat stays empty
   logic       write_index;
   logic       ready_q;
   logic [1:0] entry_valid;
@@ -234,7 +234,7 @@ module top_port #(
   assign out_fire = out_valid & (mbist_busy ? bist_rdo_ready : rdo_ready);
   assign write_next = write_index ^ ready_q;
 
-  // the oldest occupied entry, chosen without the beat that the slice may be handing over now
+  // the next head is chosen without the beat the slice may hand over now, which is known only after the edge
   always_comb begin
     if (ready_q) begin
       read_next = (occupied[~write_index] & ~(out_fire & read_index == ~write_index)) ? ~write_index : write_index;
@@ -296,7 +296,7 @@ module top_port #(
   assign rdo_valid = out_valid & ~mbist;
   // an aborted beat carries no bytes, so its data is left as the entry holds it
   assign rdo_data = read_index ? entry_data[511:256] : entry_data[255:0];
-  assign rdo_last = abort_show | entry_last[read_index];
+  assign rdo_last = abort_show | (entry_last[read_index] & entry_valid[read_index]);
   assign rdo_slot = abort_show ? abort_slot : entry_slot[8*read_index +: 8];
   assign rdo_bytes = abort_show ? 6'd0 : entry_bytes[6*read_index +: 6];
   assign rdo_abort = abort_show;
@@ -313,7 +313,7 @@ module top_port #(
   assign done_valid = done_real | done_made;
   assign done_slot = done_real ? done_raw_slot : done_made_slot;
 
-  // released tiles whose read-out has not ended, kept outside the slice reset
+  // outstanding tiles, outside the slice reset
   if (SWITCHED) begin : g_list
     logic [7:0] tile [LIST_DEPTH];
     logic [3:0] push_index;
@@ -357,7 +357,7 @@ module top_port #(
       end
     end
 
-    // the slot of the oldest entry, ready in a register for the aborted beat
+    // slot of the aborted beat
     always_ff @(posedge clk) begin
       if (push && push_index == pop_next) begin
         abort_slot <= command_slot;
