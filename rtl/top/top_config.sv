@@ -49,7 +49,7 @@ module top_config (
     end
   end
 
-  // header fields, also the register address and data of a write
+  // header fields
   always_ff @(posedge clk) begin
     post_slot <= frag_header[15:8];
     post_queue <= frag_header[17:16];

@@ -21,7 +21,7 @@ module top_doorbell (
   output logic [63:0] db_data
 );
 
-  // the read issued last cycle delivers its word now
+  // word read in flight
   logic       read_arrived;
   logic [1:0] read_queue;
 
@@ -65,7 +65,7 @@ module top_doorbell (
 
   assign release_word = (read_arrived && read_queue == release_queue) ? read_word : head_word[63*release_queue +: 63];
 
-  // output register with two entries behind it, so that one doorbell a cycle passes with one in the release register
+  // output register and two hold entries
   logic        out_fire;
   logic        out_load;
   logic [1:0]  held;

@@ -104,14 +104,14 @@ module top_release #(
     end
   end
 
-  // only the queue that advanced last cycle has a stale next; its slot is kept in a register to start the read early
+  // refresh slot of the stale next
   logic [7:0] stale_slot [4];
 
   always_ff @(posedge clk) begin
     refresh_slot <= stale_slot[0] | stale_slot[1] | stale_slot[2] | stale_slot[3];
   end
 
-  // credits, counting commands still between the pick and the port
+  // credits with commands in flight
   for (genvar h = 0; h < 4; h++) begin : g_credit
     logic in_release;
 
@@ -169,7 +169,7 @@ module top_release #(
       end
     end
 
-    // terms from registers first, so that only the final compare is late
+    // eligibility
     logic head_open;
     logic head_credit;
     logic head_failed;
@@ -292,7 +292,7 @@ module top_release #(
     assign head_from_post[q] = post_here & ~head_valid[q];
   end
 
-  // round robin, starting after the queue picked last; ahead[q] holds the queues that come before q
+  // round robin; ahead[q] holds the queues that come before q
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       pick[q] = eligible[q] & ~|(eligible & ahead[q]);
@@ -348,7 +348,7 @@ module top_release #(
     release_home <= pick_home;
   end
 
-  // word of a new head, read in the cycle after the advance
+  // head word read
   always_comb begin
     word_read_valid = 1'b0;
     word_read_queue = '0;

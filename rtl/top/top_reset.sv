@@ -28,7 +28,7 @@ module top_reset (
     .q   (sw_sync)
   );
 
-  // block reset and the pipeline to slices 0 and 1
+  // reset pipeline, slices 0 and 1
   logic rst_stage;
 
   always_ff @(posedge clk) begin
@@ -37,7 +37,7 @@ module top_reset (
     slice_rst_n[1:0] <= {2{rst_stage}};
   end
 
-  // slices 2 and 3 stay in reset while isolated or in sw_rst_n, and 16 cycles after
+  // switched slice hold
   logic       iso;
   logic       hold;
   logic [4:0] hold_count;

@@ -48,7 +48,7 @@ module top_scoreboard #(
   output logic [13:0]      command_bytes
 );
 
-  // post against the updates that reach the input register with it
+  // post and update collisions
   logic [3:0]  collide;
   logic [13:0] collide_bytes;
   logic [14:0] post_offset_next;
@@ -96,8 +96,7 @@ module top_scoreboard #(
     post_collide_bad <= post_collide_bad_next;
   end
 
-  // slot numbers as two one-hot halves, so that each slot matches with one gate; updates and posts
-  // are split before the input register to keep the split out of the count update
+  // slot numbers are split into two one-hot halves, before the input register for updates and posts, so that a slot matches with one gate
   localparam int GROUPS = (SLOTS + 15) / 16;
 
   logic [15:0]       upd_low      [4];
@@ -143,7 +142,7 @@ module top_scoreboard #(
     end
   end
 
-  // the post's own operand for the slot's subtractor, with any colliding update folded in
+  // post operand
   logic [14:0] post_subtract;
 
   assign post_subtract = 15'd0 - post_offset;
@@ -315,7 +314,7 @@ module top_scoreboard #(
     end
   end
 
-  // state of the posted slot as a queue entry takes it; a posted count past its length shows as a negative remainder
+  // entry state of the posted slot; a count past the posted length shows as a negative remainder
   assign post_arrived = post_base[14];
   assign post_remaining = post_base + post_offset;
   assign post_error = post_base_error | post_collide_bad | (post_arrived & (post_base_source != post_home)) | (post_home[1] & slice_down[{1'b1, post_home[0]}]);
