@@ -9,7 +9,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports mbist_en]
 
-# scan_clk stands still outside shift, and u_clock_mux does not select it here
+# u_clock_mux does not select scan_clk here, so the port is held still to leave no half-timed input
 set_case_analysis 0 [get_ports scan_clk]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -9,7 +9,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports mbist_en]
 
-# scan_clk stands still outside shift, and u_clock_mux does not select it here
+# u_clock_mux does not select scan_clk here, so the port is held still to leave no half-timed input
 set_case_analysis 0 [get_ports scan_clk]
 
 # VDD_SW is off, so the clamps hold every output of u_slice2 and u_slice3 low

@@ -8,7 +8,7 @@ source constraints/tss_top.derate.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# u_clock_mux does not select clk in shift, so the port is held still to leave no half-timed input
+# u_clock_mux does not select clk here, so the port is held still to leave no half-timed input
 set_case_analysis 0 [get_ports clk]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
