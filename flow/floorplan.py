@@ -130,13 +130,26 @@ def top_plan(figures, settings, say):
 
     channel = settings.slice_channel
     width = snap_up(4 * slice_width + 3 * channel + 2 * settings.edge_margin, MACRO_X_GRID)
-    spine = max(settings.spine, spine_area / width, memory_height + 2 * halo)
+    area = figures["module_area"]
+    central_patterns = ["u_scoreboard.*", "u_release.*", "u_doorbell.*", "u_desc.*"]
+    port_patterns = [f"u_port{index}.*" for index in range(4)]
+    for pattern in central_patterns + port_patterns:
+        if pattern not in area:
+            sys.exit(f"no area given for {pattern}: add it to the level's region patterns")
+
+    # each slice's port logic lies in a strip along the south edge below its
+    # slice, between the slice's buses and its pins; the central logic and the
+    # descriptor macros stand above the strip, so no bus has to pass a macro
+    port_height = snap_up(max(area[pattern] for pattern in port_patterns)
+                          / (settings.region_density * slice_width), MACRO_Y_GRID)
+    spine = max(settings.spine, spine_area / width, port_height + memory_height + 3 * halo)
     spine = snap_up(spine, MACRO_Y_GRID)
     height = snap_up(spine + slice_height + settings.top_margin, MACRO_Y_GRID)
     slice_y = snap_down(height - settings.top_margin - slice_height, MACRO_Y_GRID)
     spine = slice_y
     say(f"slices {slice_width:.3f} x {slice_height:.3f} um in a row, channels {channel:.2f} um")
-    say(f"spine {spine:.2f} um; core {width:.3f} x {height:.3f} um (aspect {width / height:.2f})")
+    say(f"spine {spine:.2f} um with port strips {port_height:.2f} um high; "
+        f"core {width:.3f} x {height:.3f} um (aspect {width / height:.2f})")
 
     places = []
     slice_x = []
@@ -145,44 +158,30 @@ def top_plan(figures, settings, say):
         slice_x.append(x)
         places.append({"pattern": f"u_slice{index}", "x": x, "y": slice_y, "orientation": "R0"})
 
-    # scoreboard, release and doorbell logic in the middle of the spine, between
-    # slices 1 and 2, with a descriptor macro on each side, pins toward them
-    area = figures["module_area"]
-    central_patterns = ["u_scoreboard.*", "u_release.*", "u_doorbell.*", "u_desc.*"]
-    for pattern in central_patterns + [f"u_port{index}.*" for index in range(4)]:
-        if pattern not in area:
-            sys.exit(f"no area given for {pattern}: add it to the level's region patterns")
-    strip_height = spine - halo
+    # scoreboard, release and doorbell logic in the middle, between slices 1
+    # and 2, with a descriptor macro on each side, pins toward them
+    central_bottom = port_height + halo
+    central_top = spine - halo
     central_area = sum(area[pattern] for pattern in central_patterns)
-    central_width = snap_up(max(settings.central_width, central_area / (settings.central_density * strip_height)),
+    central_width = snap_up(max(settings.central_width,
+                                central_area / (settings.central_density * (central_top - central_bottom))),
                             MACRO_X_GRID)
     middle = width / 2
-    central = [snap_down(middle - central_width / 2, MACRO_X_GRID), 0.0,
-               snap_up(middle + central_width / 2, MACRO_X_GRID), strip_height]
-    memory_y = snap_up((spine - memory_height) / 2, MACRO_Y_GRID)
+    central = [snap_down(middle - central_width / 2, MACRO_X_GRID), central_bottom,
+               snap_up(middle + central_width / 2, MACRO_X_GRID), central_top]
+    memory_y = snap_up(central_bottom + halo, MACRO_Y_GRID)
     west_memory = snap_down(central[0] - halo - memory_width, MACRO_X_GRID)
     east_memory = snap_up(central[2] + halo, MACRO_X_GRID)
     places.append({"pattern": "u_desc.g_macro[0].u_sram.u_macro", "x": west_memory, "y": memory_y, "orientation": "MY"})
     places.append({"pattern": "u_desc.g_macro[1].u_sram.u_macro", "x": east_memory, "y": memory_y, "orientation": "R0"})
-    say(f"central logic {central_area:.1f} um2 in {central[2] - central[0]:.2f} x {strip_height:.2f} um, "
+    say(f"central logic {central_area:.1f} um2 in {central[2] - central[0]:.2f} x {central_top - central_bottom:.2f} um, "
         f"descriptor macros at x = {west_memory:.2f} and {east_memory:.2f} um")
 
-    # each slice's port logic below it, from the south edge up, clear of the
-    # central logic and the descriptor macros
     regions = [{"name": "central", "box": central, "patterns": central_patterns}]
     for index in range(4):
-        left, right = slice_x[index], slice_x[index] + slice_width
-        if index == 1:
-            right = min(right, west_memory - halo)
-        if index == 2:
-            left = max(left, east_memory + memory_width + halo)
-        port_area = area[f"u_port{index}.*"]
-        port_height = snap_up(port_area / (settings.region_density * (right - left)), MACRO_Y_GRID)
-        if port_height > strip_height:
-            sys.exit(f"port {index} logic does not fit below its slice")
-        regions.append({"name": f"port{index}", "box": [left, 0.0, right, port_height],
-                        "patterns": [f"u_port{index}.*"]})
-        say(f"port {index} logic {port_area:.1f} um2 in {right - left:.2f} x {port_height:.2f} um below its slice")
+        box = [slice_x[index], 0.0, slice_x[index] + slice_width, port_height]
+        regions.append({"name": f"port{index}", "box": box, "patterns": [f"u_port{index}.*"]})
+        say(f"port {index} logic {area[port_patterns[index]]:.1f} um2 below its slice")
     return {"width": width, "height": height, "macros": places, "regions": regions, "halo": halo,
             "spine": spine, "slice_x": slice_x, "slice_width": slice_width, "slice_y": slice_y}
 
