@@ -60,7 +60,8 @@ Port                   Dir   Width  Function
 ``mbist_fail``         out   5      BIST result, bits 0 to 3 for the slices, bit 4
                                     for the descriptor memories
 ``scan_clk``           in    1      scan shift clock, 100 MHz
-``test_mode``          in    1      selects ``scan_clk`` and enables scan outputs
+``test_mode``          in    1      selects ``scan_clk`` and enables scan outputs;
+                                    changes only while both clocks are stopped
 ``scan_en``            in    1      scan shift enable
 ``scan_in``            in    40     scan chain inputs
 ``scan_out``           out   40     scan chain outputs

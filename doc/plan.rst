@@ -708,13 +708,14 @@ arrival between the two levels. These allowances are estimates.
 =========================  ========  ==============================================
 Slice ports                Budget    Derivation
 =========================  ========  ==============================================
-``frag_valid``,            670 ps    480 at the top port, input buffer 40, BIST
-``frag_data``,                       mux (``AO22x1``) 63, route 80, derated 672
-``frag_last`` (in)
+``frag_valid``,            740 ps    480 at the top port, input buffer 40, BIST
+``frag_data``,                       mux (``AO22x1``) 63, route 80, derated 672,
+``frag_last`` (in)                   clock arrival 65
 ``cmd_*``, ``rdo_ready``,  260 ps    clock to QN 106, route 80, derated 195,
 ``rst_n`` (in)                       clock arrival 65
-``scan_in`` (in)           570 ps    430 at the top port, 140 for the longer
-                                     route from the top's scan pins
+``scan_in`` (in)           640 ps    430 at the top port, 140 for the longer
+                                     route from the top's scan pins, clock
+                                     arrival 65
 all outputs                250 ps    route 80, clamp (``AND2x2``) 52, setup 33,
                                      derated 172, clock arrival 65, rounded up
 all ports in shift mode    45%       40% at the top, 5% for the spine
