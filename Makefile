@@ -119,6 +119,14 @@ congestion-%: place-%
 	  "$(call level_env,$*) $(call pnr_command,flow/congestion.tcl) > $(call level_dir,$*)/logs/3_congestion.log 2>&1"
 	@grep -A12 -i "overflow" $(call level_dir,$*)/reports/3_place.congestion.txt | tail -14
 
+# the committed pin order still follows the interface's port tables
+check-pin-order:
+	@mkdir -p $(BUILD)/pin_order
+	@$(PYTHON) flow/pin_order.py --output $(BUILD)/pin_order > /dev/null
+	@for level in $(LEVELS); do \
+	  diff -q flow/pin_order/$$level.csv $(BUILD)/pin_order/$$level.csv || exit 1; done
+	@echo "pin order: up to date with the interface"
+
 # floorplan and scan targets held to the placed layout
 check_floorplan = $(PYTHON) flow/check_floorplan.py $(1) $(call level_dir,$(1))/3_place.def \
   --lef $(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS) --order flow/pin_order/$(1).csv \
@@ -153,7 +161,7 @@ check-open-tools:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # every check runs, and the summary counts them
-CI_CHECKS := check-tools check-open-tools bench-tss_slice bench-tss_top place-tss_slice equiv-tss_slice \
+CI_CHECKS := check-tools check-open-tools check-pin-order bench-tss_slice bench-tss_top place-tss_slice equiv-tss_slice \
   early-tss_slice early-tss_top check-floorplan-tss_slice check-floorplan-negative
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -169,4 +177,4 @@ ci:
 clean-%:
 	rm -rf $(call level_dir,$*)
 
-.PHONY: ci check-open-tools check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice
+.PHONY: ci check-open-tools check-pin-order check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice
