@@ -756,6 +756,15 @@ module tss_slice_tb;
       issue_dummy();
       return;
     end
+    // read-outs right after a merge go first, so that credits held by older tiles do not delay them
+    foreach (command_queue[i]) begin
+      slot = command_queue[i];
+      if (tile_command_cycle[slot] == cycle && tile_update_cycle[slot] + 1 == cycle) begin
+        command_queue.delete(i);
+        issue(slot);
+        return;
+      end
+    end
     foreach (command_queue[i]) begin
       slot = command_queue[i];
       if (tile_command_cycle[slot] <= cycle) begin
