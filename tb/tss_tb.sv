@@ -1,8 +1,8 @@
 module tss_tb;
-  import tss_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import tss_tb_pkg::*;
 
   real  period_ns = 1.06667;
   logic clk = 1'b0;
@@ -168,7 +168,7 @@ module tss_tb;
     longint start = b.cycle;
     while (b.live.size() != 0 || b.postq.size() != 0 || b.busy_ports()) begin
       tick();
-      if (b.cycle - start > limit || b.cycle - b.last_progress > 3000) begin
+      if (b.cycle - start > limit || (b.cycle - b.last_progress > 3000 && b.cycle - start > 3000)) begin
         b.fail($sformatf("no progress: %0d tiles outstanding after %0d cycles", b.live.size(), b.cycle - start));
         b.report_outstanding();
         finish();
@@ -678,6 +678,33 @@ module tss_tb;
       b.give_rows(1, row, 2);
     end
 
+    // illegal fragments are discarded through last, with no write and no update
+    begin
+      Tile guard = b.new_tile(1, 0, 64);
+      Tile user;
+      int slot = b.take_slot();
+      list.delete();
+      b.fragments_of(guard, b.plan_whole(64), list);
+      b.send_all(1, list);
+      while (guard.frags_open != 0)
+        tick();
+      b.send(1, b.raw_packet(DATA, fragment_header(slot, guard.base_row * 32, 0), 1));
+      b.send(1, b.raw_packet(DATA, fragment_header(slot, guard.base_row * 32, 8193), 2));
+      b.send(1, b.raw_packet(DATA, fragment_header(slot, 32768 - 32, 64), 2));
+      while (b.busy_ports())
+        tick();
+      tick(30);
+      b.free_slots.push_front(slot);
+      user = b.new_tile(2, 1, 96, -1, slot);
+      list.delete();
+      b.fragments_of(user, b.plan_random(96, 2), list);
+      b.send_all(2, list);
+      b.send_post(user);
+      b.send_post(guard);
+      wait_done(user);
+      wait_done(guard);
+    end
+
     // the slot is still usable after the dropped posts
     t = b.new_tile(2, 3, 200);
     list.delete();
@@ -971,6 +998,17 @@ module tss_tb;
         tick();
       early.may_normal = 0;
       early.may_error = 1;
+
+      // tiles posted for slices 2 and 3 that still wait for their fragments
+      for (int k = 0; k < 6; k++) begin
+        Tile r = b.new_tile(2 + k % 2, k % 4, 64);
+        r.may_normal = 0;
+        r.may_error = 1;
+        b.send_post(r);
+        retired.push_back(r);
+      end
+      foreach (retired[i])
+        wait_posted(retired[i]);
       side_before = b.side_releases;
       b.req_iso = 1;
       if (round == 1) begin
@@ -980,15 +1018,6 @@ module tss_tb;
       tick(20);
       b.ready_mode[2] = 0;
       b.ready_mode[3] = 0;
-
-      // posts for the isolated slices are retired
-      for (int k = 0; k < 6; k++) begin
-        Tile r = b.new_tile(2 + k % 2, k % 4, 64);
-        r.may_normal = 0;
-        r.may_error = 1;
-        b.send_post(r);
-        retired.push_back(r);
-      end
       tick(300);
       if (b.side_releases - side_before < 8)
         b.fail($sformatf("only %0d doorbells of slices 0 and 1 during the isolation", b.side_releases - side_before));
@@ -1027,17 +1056,20 @@ module tss_tb;
       b.fail("no read-out was cut off by the isolation");
   endtask
 
-  task automatic bist_session(bit isolate, int width, string scope0, string scope1, string scope2,
+  // side: 0 all slices on, 1 slices 2 and 3 isolated at the start, 2 in sw_rst_n at the start,
+  // 3 isolated in the middle of the run
+  task automatic bist_session(int side, int width, string scope0, string scope1, string scope2,
                               logic [4:0] expected);
     longint start;
     Packet list [$];
     drain();
     if (width != 0)
       stuck_set(width, scope0, scope1, scope2, 37, width == 128 ? 100 : 41, 1);
-    if (isolate) begin
+    if (side == 1)
       b.req_iso = 1;
-      tick(20);
-    end
+    if (side == 2)
+      b.req_sw_rst_n = 0;
+    tick(20);
     b.req_mbist = 1;
     b.req_rst_n = 0;
     tick(2);
@@ -1051,6 +1083,8 @@ module tss_tb;
     start = b.cycle;
     while (mbist_done !== 1'b1) begin
       tick();
+      if (side == 3 && b.cycle - start == 1000)
+        b.req_iso = 1;
       if (b.cycle - start > 60000) begin
         b.fail("mbist_done did not rise");
         break;
@@ -1065,8 +1099,10 @@ module tss_tb;
     stuck_clear();
     b.req_mbist = 0;
     b.req_iso = 0;
+    b.req_sw_rst_n = 1;
     pulse_rst(RESET_CYCLES);
-    tick(RESET_CYCLES + 8);
+    while (b.hist(b.up_run, b.cycle) <= SIDE_SETTLE)
+      tick();
 
     // functional traffic after the BIST
     for (int home = 0; home < 4; home++) begin
@@ -1087,8 +1123,10 @@ module tss_tb;
     tick(300);
     bist_session(0, 0, "", "", "", 5'b00000);
     bist_session(1, 128, "u_slice2", "u_bank1", "u_sram_lo", 5'b00000);
+    bist_session(2, 128, "u_slice3", "u_bank0", "u_sram_hi", 5'b00000);
     bist_session(0, 128, "u_slice1", "u_bank2", "u_sram_hi", 5'b00010);
     bist_session(0, 64, "", "", "", 5'b10000);
+    bist_session(3, 0, "", "", "", 5'b01100);
   endtask
 
   task automatic finish();

@@ -53,6 +53,7 @@ package tss_tb_pkg;
   localparam int RESET_CYCLES = 16;
   localparam int LATENCY = 8;
   localparam int BUFFER_BEATS = 2;
+  localparam int RESET_EFFECT = 6;
 
   // Edges after slices 2 and 3 leave isolation or sw_rst_n in which a post homed there may
   // still meet the slice in reset: the 16-cycle hold, the synchronizer and reset pipeline,
@@ -127,7 +128,7 @@ package tss_tb_pkg;
     int packets_queued;
     longint last_edge;
     int checked_bytes;
-    bit from_down_side;
+    bit header_seen;
 
     // allowed outcomes
     bit may_normal;
@@ -170,7 +171,7 @@ package tss_tb_pkg;
       packets_queued = 0;
       last_edge = 0;
       checked_bytes = length;
-      from_down_side = 0;
+      header_seen = 0;
       may_normal = 1;
       may_error = 0;
       may_abort = 0;
@@ -288,6 +289,7 @@ package tss_tb_pkg;
     // stimulus
     Packet txq [4][$];
     Packet postq [$];
+    Packet deferred [$];
     Packet cur [4];
     bit    offered [4];
     bit    hold_headers [4];
@@ -379,14 +381,14 @@ package tss_tb_pkg;
     endfunction
 
     function bit side_quiet_at(longint edge_index);
-      if (hist(iso_run, edge_index) > 0 || hist(sw_run, edge_index) >= RESET_CYCLES)
+      if (hist(iso_run, edge_index) > 0 || hist(sw_run, edge_index) >= RESET_EFFECT)
         return 1;
       return hist(up_run, edge_index) > 0 && hist(up_run, edge_index) <= RESET_CYCLES + 1 && down_effective;
     endfunction
 
     function bit block_quiet_at(longint edge_index);
       int run = hist(rst_run, edge_index);
-      return run >= RESET_CYCLES || (run == 0 && hist(rst_run, edge_index - 1) >= RESET_CYCLES);
+      return run >= RESET_EFFECT || (run == 0 && hist(rst_run, edge_index - 1) >= RESET_CYCLES);
     endfunction
 
     // staging rows and slots
@@ -633,7 +635,7 @@ package tss_tb_pkg;
 
     function int queued_beats(int port);
       int total = 0;
-      foreach (txq[port][i])
+      for (int i = 0; i < txq[port].size(); i++)
         total += txq[port][i].beats.size();
       if (cur[port] != null)
         total += cur[port].beats.size() - cur[port].sent;
@@ -683,16 +685,29 @@ package tss_tb_pkg;
     endfunction
 
     // side events: slices 2 and 3 isolated or in reset
-    function void promote_post(Tile t);
+    // the post of a tile that is not yet offered, taken off its queue
+    function Packet take_post(Tile t);
       foreach (postq[i])
         if (postq[i].tile == t) begin
           Packet p = postq[i];
           postq.delete(i);
-          p.not_before = 0;
-          p.after_tile = null;
-          postq.push_front(p);
-          return;
+          return p;
         end
+      if (cur[0] != null && cur[0].tile == t && cur[0].kind == POST && !offered[0]) begin
+        Packet p = cur[0];
+        cur[0] = null;
+        return p;
+      end
+      return null;
+    endfunction
+
+    function void drop_tile(Tile t);
+      t.done = 1;
+      live.delete(t.id);
+      tile_by_id[t.id % 4096] = null;
+      slot_tile[t.slot] = null;
+      free_slots.push_back(t.slot);
+      give_rows(t.home, t.base_row, t.held_rows);
     endfunction
 
     function void cancel_packet(Packet p);
@@ -703,8 +718,12 @@ package tss_tb_pkg;
       end
     endfunction
 
+    // The transport engine posts nothing for a held slice: a tile whose header reached the port
+    // is posted once the slice is back and must then be retired, and any other unposted tile is
+    // given up.
     function void side_goes_down(longint edge_index, bit isolation);
-      longint effective = isolation ? edge_index : edge_index + RESET_CYCLES;
+      longint effective = isolation ? edge_index : edge_index + RESET_EFFECT;
+      Tile gone [$];
       for (int port = 2; port < 4; port++) begin
         while (txq[port].size() != 0)
           cancel_packet(txq[port].pop_front());
@@ -730,16 +749,29 @@ package tss_tb_pkg;
         t.may_abort = 1;
         if (isolation && t.frags_open != 0)
           t.may_normal = 0;
-        if (!t.posted && !t.hold_post)
-          promote_post(t);
+        if (!t.posted && !t.hold_post) begin
+          Packet p = take_post(t);
+          if (p == null)
+            continue;
+          if (t.header_seen) begin
+            t.may_normal = 0;
+            deferred.push_back(p);
+          end else if (t.packets_queued == 0) begin
+            gone.push_back(t);
+          end else begin
+            postq.push_front(p);
+          end
+        end
       end
+      foreach (gone[i])
+        drop_tile(gone[i]);
     endfunction
 
     function void side_post_rule(Tile t, longint edge_index);
       int iso = hist(iso_run, edge_index);
       int sw = hist(sw_run, edge_index);
       int up = hist(up_run, edge_index);
-      if (iso > 2 || sw > RESET_CYCLES) begin
+      if (iso > 2 || sw > RESET_EFFECT + 2) begin
         t.may_normal = 0;
         t.may_error = 1;
       end else if (iso > 0 || sw > 0 || (up > 0 && up <= SIDE_SETTLE && down_effective)) begin
@@ -776,6 +808,7 @@ package tss_tb_pkg;
           row_busy[n][r] = 0;
       end
       postq.delete();
+      deferred.delete();
       queue_enable = 4'hF;
       last_queue = -1;
     endfunction
@@ -802,6 +835,8 @@ package tss_tb_pkg;
       accepted[port]++;
       if (window_start >= 0 && edge_index >= window_start && edge_index < window_end)
         window_beats[port]++;
+      if (header && p.kind == DATA && p.tile != null && port >= 2)
+        p.tile.header_seen = 1;
       if (header && effective) begin
         if (p.kind == POST)
           post_taken(p, port, edge_index);
@@ -898,7 +933,7 @@ package tss_tb_pkg;
         else
           fail($sformatf("doorbell for %s out of order: queue %0d expects %s", t.describe(), t.queue,
                          queue_list[t.queue][0].describe()));
-        foreach (queue_list[t.queue][i])
+        for (int i = 0; i < queue_list[t.queue].size(); i++)
           if (queue_list[t.queue][i] == t) begin
             queue_list[t.queue].delete(i);
             break;
@@ -1033,14 +1068,17 @@ package tss_tb_pkg;
       mbist_at[next_edge & 63] = req_mbist;
       if (!req_rst_n && !was_rst_low) begin
         flush_all();
-        ignore_until = next_edge + RESET_CYCLES - 1;
+        ignore_until = next_edge + RESET_EFFECT - 1;
       end
-      if (hist(iso_run, next_edge) > 0 || hist(sw_run, next_edge) >= RESET_CYCLES)
+      if (hist(iso_run, next_edge) > 0 || hist(sw_run, next_edge) >= RESET_EFFECT)
         down_effective = 1;
       if (req_iso && !was_iso && req_rst_n)
         side_goes_down(next_edge, 1);
       if (!req_sw_rst_n && !was_sw_low && !req_iso && req_rst_n)
         side_goes_down(next_edge, 0);
+      if (!down && hist(up_run, next_edge) == SIDE_SETTLE + 1)
+        while (deferred.size() != 0)
+          postq.push_back(deferred.pop_front());
       if (!down && hist(up_run, next_edge) == SIDE_SETTLE + 4) begin
         down_effective = 0;
         for (int port = 2; port < 4; port++)
