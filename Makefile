@@ -77,8 +77,8 @@ abstract-tss_slice: place-tss_slice
 	@$(STAGE) $(call level_dir,tss_slice)/stamps/3_views \
 	  --inputs $(call level_dir,tss_slice)/3_place.odb flow/abstract.tcl constraints/tss_slice.views.sdc \
 	    $(wildcard constraints/tss_slice.*.sdc) \
-	  --outputs $(call level_dir,tss_slice)/views/tss_slice.lef \
-	    $(VIEW_CORNERS:%=$(call level_dir,tss_slice)/views/tss_slice_%.lib) -- \
+	  --outputs $(call level_dir,tss_slice)/tss_slice.lef \
+	    $(VIEW_CORNERS:%=$(call level_dir,tss_slice)/tss_slice_%.lib) -- \
 	  "$(view_env) VIEW=lef LIB_FILES='$(SLOW_LIBS) $(tss_slice_MACRO_LIBS)' \
 	     $(call pnr_command,flow/abstract.tcl) > $(call level_dir,tss_slice)/logs/3_views_lef.log 2>&1 \
 	   $(foreach corner,$(VIEW_CORNERS),&& $(view_env) VIEW=$(corner) \

@@ -2,16 +2,13 @@ source flow/common.tcl
 source flow/checks.tcl
 
 read_db $results/$::env(ABSTRACT_STAGE).odb
-set views $results/views
-file mkdir $views
-
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $results/$design.lef
 } else {
   # one corner in each session, and constraints without driving cells, so
   # that every arc carries this corner's own delays
   read_constraints $::env(VIEW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
-  write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design $views/${design}_$::env(VIEW).lib
+  write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design $results/${design}_$::env(VIEW).lib
 }

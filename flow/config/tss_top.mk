@@ -1,8 +1,8 @@
 tss_top_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
 tss_top_FLOW_SDC := constraints/tss_top.flow.sdc
 tss_top_MODES := func func_sw_off mbist shift
-tss_top_MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(BUILD)/tss_slice/views/tss_slice.lef
-tss_top_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/tss_slice/views/tss_slice_SS.lib
+tss_top_MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(BUILD)/tss_slice/tss_slice.lef
+tss_top_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/tss_slice/tss_slice_SS.lib
 tss_top_KEEP_MODULES := top_port top_config top_scoreboard top_release top_doorbell top_desc top_reset top_mbist
 tss_top_BLACKBOXES := tss_slice
 tss_top_PARAMETERS :=
