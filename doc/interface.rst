@@ -50,7 +50,8 @@ Port                   Dir   Width  Function
 ``rdoN_data``          out   256    read-out beat
 ``rdoN_last``          out   1      last beat of a tile
 ``rdoN_slot``          out   8      slot of the tile
-``rdoN_bytes``         out   6      valid bytes in this beat, 1 to 32
+``rdoN_bytes``         out   6      valid bytes in this beat, 1 to 32 (0 on an
+                                    aborted beat, whose data is unspecified)
 ``rdoN_abort``         out   1      the tile was cut off by isolation or reset
 ``db_valid``           out   1      doorbell valid
 ``db_ready``           in    1      doorbell ready
@@ -243,8 +244,9 @@ Arrival updates
 ^^^^^^^^^^^^^^^
 
 The slice sends one update for each data fragment, with the header's slot and
-length, when the fragment's last row enters its bank's write queue. This is at
-most four cycles after the last beat transfers. Updates of one slice leave in
+length, when the fragment's last row enters its bank's write queue.
+``upd_valid`` is high at most four edges after the edge that takes the
+fragment's last beat. Updates of one slice leave in
 the order of their fragments.
 
 Doorbells
