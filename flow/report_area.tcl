@@ -5,7 +5,7 @@ read_db $results/$stage.odb
 set block [ord::get_db_block]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 
-set counts [dict create logic 0 flops 0 scan_flops 0 taps 0 macros 0 buffers 0]
+set counts [dict create logic 0 flops 0 scan_flops 0 clock_gates 0 taps 0 macros 0 buffers 0]
 set vt [dict create L 0 R 0 SL 0]
 set cell_area 0.0
 set tap_area 0.0
@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[string match "SDFH*" $name]} {
     dict incr counts scan_flops
+  } elseif {[string match "ICG*" $name]} {
+    dict incr counts clock_gates
   } elseif {[$master isSequential]} {
     dict incr counts flops
   } else {
@@ -43,7 +45,8 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] * $to_um * $to_um}]
 set die [$block getDieArea]
-set cells [expr {[dict get $counts logic] + [dict get $counts flops] + [dict get $counts scan_flops]}]
+set cells [expr {[dict get $counts logic] + [dict get $counts flops] + [dict get $counts scan_flops] \
+  + [dict get $counts clock_gates]}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set slvt_share [expr {$cells > 0 ? 100.0 * [dict get $vt SL] / $cells : 0}]
 
