@@ -60,8 +60,9 @@ tb-one: $(TB_DIR)/verilator/bench
 # the same bench in the four-state simulator; tools/ names its command and the
 # option that gives the top module
 tb-sim: $(TB_DIR)/files.f
-	@test -n "$(sim_command)" || { echo "tools/ must define sim_command and sim_top"; exit 1; }
-	cd $(CURDIR) && $(sim_command) $(sim_top) $(TB_TOP) $(SIM_FLAGS) -f $(TB_DIR)/files.f $(TB_CELLS:%=-v %) \
-	  +test=$(TB_TEST) $(TB_ARGS) +period_ns=$(TB_PERIOD) 2>&1 | tee $(TB_DIR)/sim.$(TB_TEST).log
+	@test -n "$(sim_command)" -a -n "$(sim_top)" || { echo "tools/ must define sim_command and sim_top"; exit 1; }
+	$(sim_command) $(sim_top) $(TB_TOP) $(SIM_FLAGS) -f $(TB_DIR)/files.f $(TB_CELLS:%=-v %) \
+	  +test=$(TB_TEST) $(TB_ARGS) +period_ns=$(TB_PERIOD) > $(TB_DIR)/sim.$(TB_TEST).log 2>&1; \
+	  status=$$?; grep -v warning $(TB_DIR)/sim.$(TB_TEST).log | tail -5; exit $$status
 
 .PHONY: tb-build tb-run tb-one tb-sim

@@ -549,7 +549,7 @@ module tss_tb;
         tick(4);
       end
 
-    // two updates to one slot in one b.cycle, from different slices
+    // two updates to one slot in one cycle, from different slices
     for (int d = -1; d <= 1; d++) begin
       Tile t = b.new_tile(1, 1, 128);
       Packet list [$];
@@ -895,9 +895,9 @@ module tss_tb;
     b.hold_headers[port] = 1;
   endtask
 
-  // one tile on every stream, b.offered from the last b.cycle of the reset, so that its header is
-  // the access in the first b.cycle after the reset
-  // slices 2 and 3 stay in reset after sw_rst_n, so their probes are posted once they are out
+  // One tile on every stream, offered while the reset is in effect, so that its header is also
+  // the access in the first cycle after it. Slices 2 and 3 stay held after sw_rst_n, so their
+  // probes are posted once they are out.
   task automatic reset_probe_tiles(bit side_reset);
     Packet list [$];
     for (int home = 0; home < 4; home++) begin
@@ -921,7 +921,7 @@ module tss_tb;
     b.gen_length_max = 400;
     b.gen_backlog = 20;
 
-    // rst_n alone, at a different b.cycle of the traffic each time
+    // rst_n alone, at a different cycle of the traffic each time
     for (int k = 0; k < 4; k++) begin
       b.generator_on();
       tick(300 + 7 * k);

@@ -199,32 +199,20 @@ package tss_tb_pkg;
     kind_t kind;
     logic [255:0] beats [$];
     Tile tile;
-    int offset;
-    int length;
-    int slot;
-    bit counted;
     longint not_before;
     Tile after_tile;
     int sent;
     bit cut;
     longint cut_edge;
-    int write_address;
-    logic [31:0] write_data;
 
     function new(kind_t kind);
       this.kind = kind;
       tile = null;
-      offset = 0;
-      length = 0;
-      slot = 0;
-      counted = 0;
       not_before = 0;
       after_tile = null;
       sent = 0;
       cut = 0;
       cut_edge = 0;
-      write_address = 0;
-      write_data = 0;
     endfunction
   endclass
 
@@ -299,7 +287,6 @@ package tss_tb_pkg;
     int    ready_pct [4];
     int    db_mode = 0;
     int    db_pct = 100;
-    bit    random_idle = 1;
 
     // expectations
     Tile   tile_by_id [4096];
@@ -316,10 +303,8 @@ package tss_tb_pkg;
     bit    lifo_slots = 0;
     bit    row_busy [4][ROWS];
     int    row_next [4];
-    bit [3:0] queue_enable = 4'hF;
 
     // measurements
-    longint accepted [4];
     longint window_start = -1;
     longint window_end = -1;
     longint window_beats [4];
@@ -329,11 +314,9 @@ package tss_tb_pkg;
     bit     check_rotation = 0;
     int     last_queue = -1;
     longint doorbells = 0;
-    longint normal_doorbells = 0;
     longint error_doorbells = 0;
     longint aborted_tiles = 0;
     longint readout_beats = 0;
-    longint finished_tiles = 0;
     longint last_progress = 0;
     int     latency_max = -1;
     int     latency_count = 0;
@@ -351,7 +334,6 @@ package tss_tb_pkg;
     int gen_post_early = 100;
     int gen_max_live = 96;
     int gen_length_max = 512;
-    int gen_queue_mask = 15;
     bit gen_burst = 0;
     int gen_burst_count = 0;
 
@@ -505,7 +487,6 @@ package tss_tb_pkg;
       if (!t.db_seen || !(t.db_error || t.rdo_done) || t.packets_queued != 0)
         return;
       t.done = 1;
-      finished_tiles++;
       if (t.owns_slot) begin
         slot_tile[t.slot] = null;
         free_slots.push_back(t.slot);
@@ -521,10 +502,6 @@ package tss_tb_pkg;
       Packet p = new(DATA);
       int beats = (length + 31) / 32;
       p.tile = t;
-      p.offset = offset;
-      p.length = length;
-      p.slot = t.slot;
-      p.counted = 1;
       p.beats.push_back(fragment_header(t.slot, t.base_row * 32 + offset, length));
       if (payload_beats >= 0)
         beats = payload_beats;
@@ -549,15 +526,12 @@ package tss_tb_pkg;
     function Packet post_packet(Tile t);
       Packet p = new(POST);
       p.tile = t;
-      p.slot = t.slot;
       p.beats.push_back(post_header(t.slot, t.queue, t.home, t.base_row, t.length, t.word));
       return p;
     endfunction
 
     function Packet write_packet(int address, logic [31:0] data);
       Packet p = new(WRITE);
-      p.write_address = address;
-      p.write_data = data;
       p.beats.push_back(write_header(address, data));
       return p;
     endfunction
@@ -809,7 +783,6 @@ package tss_tb_pkg;
       end
       postq.delete();
       deferred.delete();
-      queue_enable = 4'hF;
       last_queue = -1;
     endfunction
 
@@ -832,7 +805,6 @@ package tss_tb_pkg;
       bit header = p.sent == 0;
       bit last = p.sent == p.beats.size() - 1;
       bit effective = !p.cut || edge_index < p.cut_edge;
-      accepted[port]++;
       if (window_start >= 0 && edge_index >= window_start && edge_index < window_end)
         window_beats[port]++;
       if (header && p.kind == DATA && p.tile != null && port >= 2)
@@ -840,8 +812,6 @@ package tss_tb_pkg;
       if (header && effective) begin
         if (p.kind == POST)
           post_taken(p, port, edge_index);
-        if (p.kind == WRITE && port == 0 && p.write_address == 0)
-          queue_enable = p.write_data[3:0];
       end
       p.sent++;
       if (last) begin
@@ -957,7 +927,6 @@ package tss_tb_pkg;
       if (error_flag) begin
         error_doorbells++;
       end else begin
-        normal_doorbells++;
         if (t.home < 2 && side_down_at(appear))
           side_releases++;
         pair_readout(t, 1);
@@ -1048,11 +1017,10 @@ package tss_tb_pkg;
       end
     endfunction
 
-    // one cycle, at the falling edge
+    // controls and checks of one cycle
     function void apply_controls();
       longint next_edge = cycle + 1;
       bit was_rst_low = rst_n == 1'b0;
-      bit was_down = pwr_iso_en == 1'b1 || sw_rst_n == 1'b0;
       bit was_iso = pwr_iso_en == 1'b1;
       bit was_sw_low = sw_rst_n == 1'b0;
       bit down;
@@ -1136,10 +1104,8 @@ package tss_tb_pkg;
           frag_last[n] = cur[n].sent == cur[n].beats.size() - 1;
         end else begin
           frag_valid[n] = 1'b0;
-          if (random_idle) begin
-            frag_data[n] = random_beat();
-            frag_last[n] = $urandom_range(1);
-          end
+          frag_data[n] = random_beat();
+          frag_last[n] = $urandom_range(1);
         end
         rdo_ready[n] = ready_value(ready_mode[n], ready_pct[n], next_edge);
       end
@@ -1191,11 +1157,7 @@ package tss_tb_pkg;
     endfunction
 
     function int pick_queue();
-      int queue;
-      do
-        queue = $urandom_range(3);
-      while (!gen_queue_mask[queue]);
-      return queue;
+      return $urandom_range(3);
     endfunction
 
     function int random_length();
@@ -1335,7 +1297,6 @@ package tss_tb_pkg;
         valid_pct[n] = 100;
         ready_mode[n] = 0;
         ready_pct[n] = 100;
-        accepted[n] = 0;
         window_beats[n] = 0;
         window_idle[n] = 0;
         window_stalled[n] = 0;
@@ -1362,7 +1323,7 @@ package tss_tb_pkg;
         free_slots.push_back(s);
     endfunction
 
-    // one cycle, at the falling edge, after the outputs were copied in
+    // one cycle, after the outputs were copied in
     function void step();
       cycle++;
       apply_controls();
