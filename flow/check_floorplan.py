@@ -299,8 +299,11 @@ def check_settings(settings, check):
     if settings.flow_log:
         with open(settings.flow_log) as handle:
             log = handle.read()
-        if "set_routing_layers" in log and f"-{settings.max_layer}" not in log:
-            check.fail(f"the placement log does not set {settings.max_layer} as the top routing layer")
+        layers = re.findall(r"^routing layers: (\S+)-(\S+)$", log, re.M)
+        if not layers:
+            check.fail("the placement log names no routing layers")
+        elif any(top != settings.max_layer for _, top in layers):
+            check.fail(f"placement routed up to {layers[-1][1]}, not {settings.max_layer}")
     check.note(f"signal routing up to {settings.max_layer}")
 
 

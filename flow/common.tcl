@@ -24,4 +24,5 @@ proc read_timing_setup {} {
   set_dont_use $::env(DONT_USE_CELLS)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  utl::report "routing layers: $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
 }
