@@ -977,6 +977,9 @@ package tss_tb_pkg;
           fail($sformatf("rdo%0d: aborted beat for %s, with no isolation or reset", port, t.describe()));
         if (!last)
           fail($sformatf("rdo%0d: aborted beat without last for %s", port, t.describe()));
+        if (seen_rdo_bytes[port] != 0)
+          fail($sformatf("rdo%0d: aborted beat for %s carries %0d bytes, expected 0", port, t.describe(),
+                         seen_rdo_bytes[port]));
         t.rdo_aborted = 1;
         aborted_tiles++;
         last = 1;
@@ -1071,7 +1074,8 @@ package tss_tb_pkg;
           if (last_rdo_valid[n] && !last_rdo_taken[n]) begin
             if (!seen_rdo_valid[n])
               fail($sformatf("rdo%0d: valid fell before the beat was taken", n));
-            else if (seen_rdo_data[n] != last_rdo_data[n] ||
+            // the data of an aborted beat is unspecified, so only its other fields must hold
+            else if ((seen_rdo_data[n] != last_rdo_data[n] && !last_rdo_side[n][14]) ||
                      {seen_rdo_last[n], seen_rdo_abort[n], seen_rdo_slot[n], seen_rdo_bytes[n]} != last_rdo_side[n])
               fail($sformatf("rdo%0d: beat changed while valid and not taken: last, abort, slot, bytes %h to %h, data %s",
                              n, last_rdo_side[n],
