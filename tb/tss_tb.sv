@@ -275,6 +275,15 @@ module tss_tb;
     b.gen_weight_split = 100;
     tick(window / 4 + 2);
     workload_phase("split 144-byte tiles");
+
+    // outside the window: the same patterns with their boundaries in any bank, then slice 0
+    // alone, so that its stream carries few posts
+    b.gen_any_bank = 1;
+    b.gen_weight_boundary = 50;
+    b.gen_weight_split = 50;
+    tick(800);
+    b.generator_on(1);
+    tick(800);
     drain();
 
     slowest = window;
@@ -518,7 +527,7 @@ module tss_tb;
     // release right after a merge to the same row
     for (int home = 0; home < 4; home++)
       for (int variant = 0; variant < 3; variant++) begin
-        Tile t = b.new_tile(home, home, variant == 0 ? 144 : variant == 1 ? 64 : 80, -1, -1, variant == 0);
+        Tile t = b.new_tile(home, home, variant == 0 ? 144 : variant == 1 ? 64 : 80, -1, -1, variant == 0 ? 0 : -1);
         Packet list [$];
         cuts_t cuts;
         cuts.push_back(0);
@@ -617,27 +626,37 @@ module tss_tb;
     power_up();
     b.set_ports(0, 100, 0, 100);
 
-    // update from a slice other than the posted home
-    t = b.new_tile(1, 0, 128);
-    t.may_normal = 0;
-    t.may_error = 1;
-    if (!b.claim_rows(3, t.base_row, t.rows))
-      b.fail("bench: rows on slice 3 are taken");
-    b.send_post(t);
-    wait_posted(t);
-    b.send(1, b.data_packet(t, 0, 64));
-    b.send(3, b.data_packet(t, 64, 64));
-    wait_done(t);
-    b.give_rows(3, t.base_row, t.rows);
-
-    // count passes the posted length
-    t = b.new_tile(2, 1, 64, -1, -1, 0, 1);
-    t.may_normal = 0;
-    t.may_error = 1;
-    b.send_post(t);
-    wait_posted(t);
-    b.send(2, b.data_packet(t, 0, 96));
-    wait_done(t);
+    // retired as the head or as the next slot, in every queue: an update from another slice
+    // on odd queues, a count past the length on even ones
+    for (int q = 0; q < 4; q++)
+      for (int as_next = 0; as_next < 2; as_next++) begin
+        Tile head = as_next ? b.new_tile(q, q, 64) : null;
+        Tile bad = b.new_tile(1 + q % 3, q, 64, -1, -1, -1, 1);
+        int other = bad.home % 3 + 1;
+        int row = b.take_rows(other, 2, -1);
+        bad.may_normal = 0;
+        bad.may_error = 1;
+        if (head != null)
+          b.send_post(head);
+        b.send_post(bad);
+        wait_posted(bad);
+        tick(4);
+        if (q % 2 == 0) begin
+          b.send(bad.home, b.data_packet(bad, 0, 96));
+        end else begin
+          b.send(bad.home, b.data_packet(bad, 0, 32));
+          b.send(other, b.raw_packet(DATA, fragment_header(bad.slot, row * 32, 32), 1));
+        end
+        tick(20);
+        if (head != null) begin
+          list.delete();
+          b.fragments_of(head, b.plan_whole(64), list);
+          b.send_all(q, list);
+          wait_done(head);
+        end
+        wait_done(bad);
+        b.give_rows(other, row, 2);
+      end
 
     // post to a slot that is not free
     t = b.new_tile(0, 2, 64);
@@ -645,6 +664,7 @@ module tss_tb;
     b.send_post(t);
     b.send_post(shadow);
     wait_posted(shadow);
+    list.delete();
     b.fragments_of(t, b.plan_whole(64), list);
     b.send_all(0, list);
     wait_done(t);
@@ -669,7 +689,7 @@ module tss_tb;
 
     // a fragment naming a slot out of range lands in free rows and is dropped
     begin
-      int row = b.take_rows(1, 2, 0);
+      int row = b.take_rows(1, 2, -1);
       b.send(1, b.raw_packet(DATA, fragment_header(200, row * 32, 64), 2));
       b.send(1, b.raw_packet(DATA, fragment_header(255, row * 32, 1), 1));
       while (b.busy_ports() || b.postq.size() != 0)
@@ -679,26 +699,26 @@ module tss_tb;
     end
 
     // illegal fragments are discarded through last, with no write and no update
-    begin
-      Tile guard = b.new_tile(1, 0, 64);
+    for (int port = 0; port < 4; port++) begin
+      Tile guard = b.new_tile(port, port, 64);
       Tile user;
       int slot = b.take_slot();
       list.delete();
       b.fragments_of(guard, b.plan_whole(64), list);
-      b.send_all(1, list);
+      b.send_all(port, list);
       while (guard.frags_open != 0)
         tick();
-      b.send(1, b.raw_packet(DATA, fragment_header(slot, guard.base_row * 32, 0), 1));
-      b.send(1, b.raw_packet(DATA, fragment_header(slot, guard.base_row * 32, 8193), 2));
-      b.send(1, b.raw_packet(DATA, fragment_header(slot, 32768 - 32, 64), 2));
+      b.send(port, b.raw_packet(DATA, fragment_header(slot, guard.base_row * 32, 0), 1));
+      b.send(port, b.raw_packet(DATA, fragment_header(slot, guard.base_row * 32, 8193), 2));
+      b.send(port, b.raw_packet(DATA, fragment_header(slot, 32768 - 32, 64), 2));
       while (b.busy_ports())
         tick();
       tick(30);
       b.free_slots.push_front(slot);
-      user = b.new_tile(2, 1, 96, -1, slot);
+      user = b.new_tile((port + 1) % 4, 3 - port, 96, -1, slot);
       list.delete();
       b.fragments_of(user, b.plan_random(96, 2), list);
-      b.send_all(2, list);
+      b.send_all(user.home, list);
       b.send_post(user);
       b.send_post(guard);
       wait_done(user);
@@ -784,28 +804,68 @@ module tss_tb;
     end
 
     // short and long packets: the update carries the header's length
-    begin
+    for (int port = 0; port < 4; port++) begin
       Tile neighbour;
-      Packet p;
-      t = b.new_tile(1, 0, 96, -1, -1, 1);
+      t = b.new_tile(port, port, 96, -1, -1, port);
       t.checked_bytes = 64;
-      p = b.data_packet(t, 0, 96, 2);
-      b.send(1, p);
+      b.send(port, b.data_packet(t, 0, 96, 2));
       b.send_post(t);
       wait_done(t);
 
-      t = b.new_tile(3, 1, 40, -1, -1, 1);
-      neighbour = b.new_tile(3, 1, 64, t.base_row + 2);
+      t = b.new_tile(port, 3 - port, 40, -1, -1, 3 - port);
+      neighbour = b.new_tile(port, 3 - port, 64, t.base_row + 2);
       list.delete();
       b.fragments_of(neighbour, b.plan_whole(64), list);
-      b.send_all(3, list);
+      b.send_all(port, list);
       while (neighbour.frags_open != 0)
         tick();
-      b.send(3, b.data_packet(t, 0, 40, 4));
+      b.send(port, b.data_packet(t, 0, 40, 4));
       b.send_post(t);
       b.send_post(neighbour);
       wait_done(t);
       wait_done(neighbour);
+    end
+
+    // every slot: retired at its post after its fragments, then reused for one whole
+    // 8192-byte fragment, with a second post that must be dropped
+    begin
+      int borrowed [$];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        Tile r;
+        Packet p;
+        int home = 1 + slot % 3;
+        while ((r = b.new_tile(home, slot % 4, 64, -1, slot, -1, 1)) == null)
+          tick();
+        r.may_normal = 0;
+        r.may_error = 1;
+        if (slot % 2 == 0) begin
+          b.send(home, b.data_packet(r, 0, 96));
+        end else begin
+          int other = home % 3 + 1;
+          int row = b.take_rows(other, 1, -1);
+          borrowed.push_back(other * ROWS + row);
+          p = b.raw_packet(DATA, fragment_header(slot, row * 32, 32), 1);
+          p.tile = r;
+          b.send(other, p);
+          b.send(home, b.data_packet(r, 0, 32));
+        end
+        b.send_post(r, 0, r);
+      end
+      wait_idle();
+      foreach (borrowed[i])
+        b.give_rows(borrowed[i] / ROWS, borrowed[i] % ROWS, 1);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        Tile whole;
+        while ((whole = b.new_tile(slot % 4, (slot / 4) % 4, 8192, -1, slot)) == null)
+          tick();
+        list.delete();
+        b.fragments_of(whole, b.plan_whole(8192), list);
+        b.send_all(whole.home, list);
+        b.send_post(whole, 0, whole);
+        shadow = b.shadow_tile(slot, 0, whole.home, whole.base_row, 32);
+        b.send_post(shadow, 0, whole);
+      end
+      wait_idle();
     end
 
     // largest fragment, and a fragment ending at the last staging byte
@@ -835,6 +895,7 @@ module tss_tb;
 
   task automatic test_backpressure();
     power_up();
+    b.gen_any_bank = 1;
     b.gen_weight_boundary = 20;
     b.gen_weight_split = 20;
     b.gen_weight_random = 60;
@@ -857,6 +918,15 @@ module tss_tb;
     end
     b.db_mode = 2;
     tick(2500);
+
+    // one slice's read-out stopped at a time, so that its credits run out
+    b.set_ports(0, 100, 0, 100);
+    for (int n = 0; n < 4; n++) begin
+      b.ready_mode[n] = 3;
+      tick(400);
+      b.ready_mode[n] = 0;
+      tick(100);
+    end
     drain();
   endtask
 

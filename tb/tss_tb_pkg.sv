@@ -334,6 +334,7 @@ package tss_tb_pkg;
     int gen_post_early = 100;
     int gen_max_live = 96;
     int gen_length_max = 512;
+    bit gen_any_bank = 0;
     bit gen_burst = 0;
     int gen_burst_count = 0;
 
@@ -374,12 +375,13 @@ package tss_tb_pkg;
     endfunction
 
     // staging rows and slots
-    function int take_rows(int slice, int count, bit aligned);
+    // bank -1 takes any row, otherwise the base row lies in that bank
+    function int take_rows(int slice, int count, int bank);
       int start = row_next[slice];
       for (int tries = 0; tries < ROWS; tries++) begin
         int base = (start + tries) % ROWS;
         bit ok = 1;
-        if (aligned && base % 4 != 0)
+        if (bank >= 0 && base % 4 != bank)
           continue;
         if (base + count > ROWS)
           continue;
@@ -433,7 +435,7 @@ package tss_tb_pkg;
     endfunction
 
     function Tile new_tile(int home, int queue, int length, int row = -1, int slot = -1,
-                                     bit aligned = 0, int extra_rows = 0);
+                                     int bank = -1, int extra_rows = 0);
       Tile t;
       int rows = (length + 31) / 32 + extra_rows;
       if (slot < 0) begin
@@ -445,7 +447,7 @@ package tss_tb_pkg;
         return null;
       end
       if (row < 0) begin
-        row = take_rows(home, rows, aligned);
+        row = take_rows(home, rows, bank);
         if (row < 0) begin
           free_slots.push_front(slot);
           return null;
@@ -537,6 +539,8 @@ package tss_tb_pkg;
     endfunction
 
     function void send(int port, Packet p, longint not_before = 0);
+      if (p.sent != 0)
+        fail("bench: a packet was queued a second time");
       p.not_before = not_before;
       if (p.kind == DATA && p.tile != null) begin
         p.tile.packets_queued++;
@@ -1160,6 +1164,10 @@ package tss_tb_pkg;
       return home < 2 || hist(up_run, cycle + 1) > SIDE_SETTLE;
     endfunction
 
+    function int boundary_bank();
+      return gen_any_bank ? $urandom_range(3) : 0;
+    endfunction
+
     function int pick_queue();
       return $urandom_range(3);
     endfunction
@@ -1188,14 +1196,14 @@ package tss_tb_pkg;
       Packet list [$];
       int weight = $urandom_range(gen_weight_boundary + gen_weight_split + gen_weight_random - 1);
       if (weight < gen_weight_boundary) begin
-        Tile t = new_tile(home, pick_queue(), 144 + 128 * (1 + $urandom_range(6)), -1, -1, 1);
+        Tile t = new_tile(home, pick_queue(), 144 + 128 * (1 + $urandom_range(6)), -1, -1, boundary_bank());
         if (t == null)
           return;
         post_for(t);
         fragments_of(t, plan_boundary(t.length), list);
       end else if (weight < gen_weight_boundary + gen_weight_split) begin
         for (int k = 0; k < 3; k++) begin
-          Tile t = new_tile(home, pick_queue(), 144, -1, -1, 1);
+          Tile t = new_tile(home, pick_queue(), 144, -1, -1, boundary_bank());
           cuts_t cuts;
           if (t == null)
             break;
@@ -1262,6 +1270,9 @@ package tss_tb_pkg;
       for (int q = 0; q < 4; q++)
         if (queue_list[q].size() != 0)
           $display("  queue %0d head: %s", q, queue_list[q][0].describe());
+      for (int n = 0; n < 4; n++)
+        $display("  frag%0d: ready %0d, %0d packets queued, current packet %s", n, seen_frag_ready[n],
+                 txq[n].size(), cur[n] == null ? "none" : $sformatf("of %0d beats, %0d sent", cur[n].beats.size(), cur[n].sent));
     endfunction
 
     function void set_ports(int valid, int pct_valid, int ready, int pct_ready);
