@@ -276,14 +276,17 @@ module tss_tb;
     tick(window / 4 + 2);
     workload_phase("split 144-byte tiles");
 
-    // outside the window: the same patterns with their boundaries in any bank, then slice 0
-    // alone, so that its stream carries few posts
-    b.gen_any_bank = 1;
-    b.gen_weight_boundary = 50;
-    b.gen_weight_split = 50;
-    tick(800);
+    // outside the window: the same patterns with their boundaries in each other bank, then
+    // slice 0 alone, so that its stream carries few posts
+    for (int bank = 1; bank < 4; bank++) begin
+      b.gen_bank = bank;
+      tick(500);
+    end
     b.generator_on(1);
-    tick(800);
+    for (int bank = 0; bank < 4; bank++) begin
+      b.gen_bank = bank;
+      tick(300);
+    end
     drain();
 
     slowest = window;
@@ -626,10 +629,12 @@ module tss_tb;
     power_up();
     b.set_ports(0, 100, 0, 100);
 
-    // retired as the head or as the next slot, in every queue: an update from another slice
-    // on odd queues, a count past the length on even ones
+    // retired as the head or as the next slot, in every queue, by an update from another slice
+    // or by a count past the length
     for (int q = 0; q < 4; q++)
-      for (int as_next = 0; as_next < 2; as_next++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        int as_next = variant / 2;
+        int foreign = variant % 2;
         Tile head = as_next ? b.new_tile(q, q, 64) : null;
         Tile bad = b.new_tile(1 + q % 3, q, 64, -1, -1, -1, 1);
         int other = bad.home % 3 + 1;
@@ -641,7 +646,7 @@ module tss_tb;
         b.send_post(bad);
         wait_posted(bad);
         tick(4);
-        if (q % 2 == 0) begin
+        if (!foreign) begin
           b.send(bad.home, b.data_packet(bad, 0, 96));
         end else begin
           b.send(bad.home, b.data_packet(bad, 0, 32));
@@ -826,8 +831,8 @@ module tss_tb;
       wait_done(neighbour);
     end
 
-    // every slot: retired at its post after its fragments, then reused for one whole
-    // 8192-byte fragment, with a second post that must be dropped
+    // every slot: retired at a post that comes after its updates, then reused for one whole
+    // 8192-byte fragment after its post, with a second post that must be dropped
     begin
       int borrowed [$];
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -849,7 +854,7 @@ module tss_tb;
           b.send(other, p);
           b.send(home, b.data_packet(r, 0, 32));
         end
-        b.send_post(r, 0, r);
+        b.send_post(r, 0, r, 12);
       end
       wait_idle();
       foreach (borrowed[i])
@@ -860,8 +865,9 @@ module tss_tb;
           tick();
         list.delete();
         b.fragments_of(whole, b.plan_whole(8192), list);
+        list[0].after_post = whole;
         b.send_all(whole.home, list);
-        b.send_post(whole, 0, whole);
+        b.send_post(whole);
         shadow = b.shadow_tile(slot, 0, whole.home, whole.base_row, 32);
         b.send_post(shadow, 0, whole);
       end
@@ -895,7 +901,7 @@ module tss_tb;
 
   task automatic test_backpressure();
     power_up();
-    b.gen_any_bank = 1;
+    b.gen_bank = -1;
     b.gen_weight_boundary = 20;
     b.gen_weight_split = 20;
     b.gen_weight_random = 60;

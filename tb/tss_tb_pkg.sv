@@ -201,6 +201,8 @@ package tss_tb_pkg;
     Tile tile;
     longint not_before;
     Tile after_tile;
+    int after_gap;
+    Tile after_post;
     int sent;
     bit cut;
     longint cut_edge;
@@ -210,6 +212,8 @@ package tss_tb_pkg;
       tile = null;
       not_before = 0;
       after_tile = null;
+      after_gap = 0;
+      after_post = null;
       sent = 0;
       cut = 0;
       cut_edge = 0;
@@ -334,7 +338,7 @@ package tss_tb_pkg;
     int gen_post_early = 100;
     int gen_max_live = 96;
     int gen_length_max = 512;
-    bit gen_any_bank = 0;
+    int gen_bank = 0;
     bit gen_burst = 0;
     int gen_burst_count = 0;
 
@@ -549,10 +553,13 @@ package tss_tb_pkg;
       txq[port].push_back(p);
     endfunction
 
-    function void send_post(Tile t, longint not_before = 0, Tile after = null);
+    // a post that waits for the tile's fragments waits gap more edges after the last one, so
+    // that the scoreboard can take the updates first
+    function void send_post(Tile t, longint not_before = 0, Tile after = null, int gap = 0);
       Packet p = post_packet(t);
       p.not_before = not_before;
       p.after_tile = after;
+      p.after_gap = gap;
       postq.push_back(p);
     endfunction
 
@@ -623,7 +630,10 @@ package tss_tb_pkg;
     function bit packet_due(Packet p, longint edge_index);
       if (p.not_before > edge_index)
         return 0;
-      if (p.after_tile != null && p.after_tile.frags_open != 0)
+      if (p.after_tile != null &&
+          (p.after_tile.frags_open != 0 || p.after_tile.last_edge + p.after_gap > edge_index))
+        return 0;
+      if (p.after_post != null && !p.after_post.posted)
         return 0;
       return 1;
     endfunction
@@ -1165,7 +1175,7 @@ package tss_tb_pkg;
     endfunction
 
     function int boundary_bank();
-      return gen_any_bank ? $urandom_range(3) : 0;
+      return gen_bank < 0 ? $urandom_range(3) : gen_bank;
     endfunction
 
     function int pick_queue();
@@ -1187,7 +1197,7 @@ package tss_tb_pkg;
       if (choice < gen_post_early)
         send_post(t);
       else if (choice % 2 == 0)
-        send_post(t, 0, t);
+        send_post(t, 0, t, $urandom_range(24));
       else
         send_post(t, cycle + $urandom_range(60));
     endfunction
