@@ -1,5 +1,5 @@
 module tss_top #(
-  parameter int SLOTS = 128
+  parameter int SLOTS = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,
