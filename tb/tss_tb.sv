@@ -239,8 +239,9 @@ module tss_tb;
 
   // tests
   function automatic void workload_phase(string name);
-    b.note($sformatf("after %s: ready low for %0d, %0d, %0d and %0d cycles", name,
-                     b.window_stalled[0], b.window_stalled[1], b.window_stalled[2], b.window_stalled[3]));
+    b.note($sformatf("after %s: ready low for %0d, %0d, %0d and %0d cycles, no free slot for %0d, %0d, %0d and %0d",
+                     name, b.window_stalled[0], b.window_stalled[1], b.window_stalled[2], b.window_stalled[3],
+                     b.window_no_slot[0], b.window_no_slot[1], b.window_no_slot[2], b.window_no_slot[3]));
   endfunction
 
   task automatic test_workload();
@@ -248,8 +249,9 @@ module tss_tb;
     int slowest;
     power_up();
     b.set_ports(0, 100, 0, 100);
-    b.gen_backlog = 48;
-    b.gen_max_live = 100;
+    b.gen_backlog = 16;
+    b.gen_max_live = SLOTS;
+    b.gen_queue_per_slice = 1;
 
     // boundary rows and split fragments, with a random share
     b.gen_weight_boundary = 45;
@@ -291,8 +293,8 @@ module tss_tb;
 
     slowest = window;
     for (int n = 0; n < 4; n++) begin
-      b.note($sformatf("frag%0d accepted %0d beats in the %0d-cycle window, ready low for %0d, nothing offered for %0d",
-                       n, b.window_beats[n], window, b.window_stalled[n], b.window_idle[n]));
+      b.note($sformatf("frag%0d accepted %0d beats in the %0d-cycle window, ready low for %0d, no free slot for %0d",
+                       n, b.window_beats[n], window, b.window_stalled[n], b.window_no_slot[n]));
       if (b.window_idle[n] != 0)
         b.fail($sformatf("bench: frag%0d had nothing to offer in %0d cycles of the window", n, b.window_idle[n]));
       if (b.window_beats[n] < slowest)
@@ -1105,12 +1107,14 @@ module tss_tb;
       wait_side_up();
       release_side();
       tick(30);
+      b.generator_off();
       b.send_post(early);
       wait_done(early);
 
       // the slot and the slice are clean afterwards
       list.delete();
       early = b.new_tile(2, 1, 160, -1, early.slot);
+      b.generator_on();
       b.fragments_of(early, b.plan_random(160, 2), list);
       b.send_all(2, list);
       b.send_post(early);

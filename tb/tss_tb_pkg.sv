@@ -48,7 +48,7 @@ package tss_tb_pkg;
   // packet kinds
   typedef enum int {DATA, POST, WRITE, OTHER} kind_t;
 
-  localparam int SLOTS = 128;
+  localparam int SLOTS = 64;
   localparam int ROWS = 1024;
   localparam int RESET_CYCLES = 16;
   localparam int LATENCY = 8;
@@ -314,6 +314,7 @@ package tss_tb_pkg;
     longint window_beats [4];
     longint window_idle [4];
     longint window_stalled [4];
+    longint window_no_slot [4];
     longint window_doorbells = 0;
     bit     check_rotation = 0;
     int     last_queue = -1;
@@ -336,9 +337,11 @@ package tss_tb_pkg;
     int gen_weight_split = 0;
     int gen_weight_random = 100;
     int gen_post_early = 100;
-    int gen_max_live = 96;
+    int gen_max_live = SLOTS - 16;
     int gen_length_max = 512;
     int gen_bank = 0;
+    bit gen_queue_per_slice = 0;
+    int gen_first = 0;
     bit gen_burst = 0;
     int gen_burst_count = 0;
 
@@ -1137,7 +1140,9 @@ package tss_tb_pkg;
       for (int n = 0; n < 4; n++) begin
         last_rdo_taken[n] = 0;
         if (window_start >= 0 && next_edge >= window_start && next_edge < window_end) begin
-          if (!frag_valid[n])
+          if (!frag_valid[n] && queued_beats(n) == 0 && (free_slots.size() == 0 || live.size() >= gen_max_live))
+            window_no_slot[n]++;
+          else if (!frag_valid[n])
             window_idle[n]++;
           else if (!seen_frag_ready[n])
             window_stalled[n]++;
@@ -1178,8 +1183,10 @@ package tss_tb_pkg;
       return gen_bank < 0 ? $urandom_range(3) : gen_bank;
     endfunction
 
-    function int pick_queue();
-      return $urandom_range(3);
+    // With one queue for each slice, a slice whose tiles arrive late holds up only its own
+    // queue, so the slots of the others keep turning over.
+    function int pick_queue(int home);
+      return gen_queue_per_slice ? home : $urandom_range(3);
     endfunction
 
     function int random_length();
@@ -1206,14 +1213,14 @@ package tss_tb_pkg;
       Packet list [$];
       int weight = $urandom_range(gen_weight_boundary + gen_weight_split + gen_weight_random - 1);
       if (weight < gen_weight_boundary) begin
-        Tile t = new_tile(home, pick_queue(), 144 + 128 * (1 + $urandom_range(6)), -1, -1, boundary_bank());
+        Tile t = new_tile(home, pick_queue(home), 144 + 128 * (1 + $urandom_range(6)), -1, -1, boundary_bank());
         if (t == null)
           return;
         post_for(t);
         fragments_of(t, plan_boundary(t.length), list);
       end else if (weight < gen_weight_boundary + gen_weight_split) begin
         for (int k = 0; k < 3; k++) begin
-          Tile t = new_tile(home, pick_queue(), 144, -1, -1, boundary_bank());
+          Tile t = new_tile(home, pick_queue(home), 144, -1, -1, boundary_bank());
           cuts_t cuts;
           if (t == null)
             break;
@@ -1225,7 +1232,7 @@ package tss_tb_pkg;
         end
         shuffle_packets(list);
       end else begin
-        Tile t = new_tile(home, pick_queue(), random_length());
+        Tile t = new_tile(home, pick_queue(home), random_length());
         if (t == null)
           return;
         post_for(t);
@@ -1256,10 +1263,13 @@ package tss_tb_pkg;
           generate_burst(1);
         return;
       end
-      for (int home = 0; home < 4; home++)
+      gen_first = (gen_first + 1) % 4;
+      for (int k = 0; k < 4; k++) begin
+        int home = (gen_first + k) % 4;
         if (gen_on[home] && side_up(home) && !hold_headers[home] && live.size() < gen_max_live &&
             queued_beats(home) < gen_backlog && postq.size() < 32)
           generate_group(home);
+      end
     endfunction
 
     function bit busy_ports();
@@ -1325,6 +1335,7 @@ package tss_tb_pkg;
         window_beats[n] = 0;
         window_idle[n] = 0;
         window_stalled[n] = 0;
+        window_no_slot[n] = 0;
         gen_on[n] = 0;
         rdo_allowance[n] = 0;
         rdo_limit_from[n] = -1;
