@@ -55,6 +55,8 @@ module top_port #(
   output logic [13:0]  upd_bytes,
   output logic         done_valid,
   output logic [7:0]   done_slot,
+  output logic         header_valid,
+  output logic [7:0]   header_slot,
 
   input  logic         bist_frag_valid,
   input  logic [255:0] bist_frag_data,
@@ -151,6 +153,8 @@ module top_port #(
   assign slice_frag_last = mbist_busy ? bist_frag_last : frag_last;
 
   if (SWITCHED) begin : g_packet
+    localparam logic [7:0] TYPE_DATA = 8'h01;
+
     logic open;
     logic fire;
     logic flush_next;
@@ -164,17 +168,26 @@ module top_port #(
         open <= 1'b0;
         flush <= 1'b0;
         ready_force <= 1'b0;
+        header_valid <= 1'b0;
       end else begin
         if (fire) begin
           open <= ~frag_last;
         end
         flush <= flush_next;
         ready_force <= flush_next & up;
+        header_valid <= fire & ~open & (frag_data[7:0] == TYPE_DATA);
       end
+    end
+
+    // header slot for the failed marks
+    always_ff @(posedge clk) begin
+      header_slot <= frag_data[15:8];
     end
   end else begin : g_no_packet
     assign flush = 1'b0;
     assign ready_force = 1'b0;
+    assign header_valid = 1'b0;
+    assign header_slot = '0;
   end
 
   // commands and credits

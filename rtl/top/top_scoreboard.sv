@@ -11,6 +11,8 @@ module top_scoreboard #(
   input  logic [55:0]      port_upd_bytes,
   input  logic [3:0]       port_done_valid,
   input  logic [31:0]      port_done_slot,
+  input  logic [3:2]       port_header_valid,
+  input  logic [15:0]      port_header_slot,
 
   input  logic             config_post_valid,
   input  logic [7:0]       config_post_slot,
@@ -68,6 +70,8 @@ module top_scoreboard #(
   // input register
   logic [3:0]  done_valid;
   logic [31:0] done_slot;
+  logic [3:2]  header_valid;
+  logic [15:0] header_slot;
   logic [9:0]  post_row;
   logic [13:0] post_length;
   logic [14:0] post_offset;
@@ -77,9 +81,11 @@ module top_scoreboard #(
     if (!rst_n) begin
       upd_valid <= '0;
       done_valid <= '0;
+      header_valid <= '0;
     end else begin
       upd_valid <= port_upd_valid & {4{~mbist}};
       done_valid <= port_done_valid & {4{~mbist}};
+      header_valid <= port_header_valid;
     end
   end
 
@@ -87,6 +93,7 @@ module top_scoreboard #(
     upd_slot <= port_upd_slot;
     upd_bytes <= port_upd_bytes;
     done_slot <= port_done_slot;
+    header_slot <= port_header_slot;
     post_slot <= config_post_slot;
     post_queue <= config_post_queue;
     post_home <= config_post_home;
@@ -103,6 +110,8 @@ module top_scoreboard #(
   logic [GROUPS-1:0] upd_high     [4];
   logic [15:0]       done_low     [4];
   logic [GROUPS-1:0] done_high    [4];
+  logic [15:0]       header_low   [2];
+  logic [GROUPS-1:0] header_high  [2];
   logic [15:0]       post_low;
   logic [GROUPS-1:0] post_high;
   logic [15:0]       release_low;
@@ -130,12 +139,18 @@ module top_scoreboard #(
       for (int p = 0; p < 4; p++) begin
         done_low[p][i] = done_valid[p] & (done_slot[8*p +: 4] == 4'(i));
       end
+      for (int k = 0; k < 2; k++) begin
+        header_low[k][i] = header_valid[k+2] & (header_slot[8*k +: 4] == 4'(i));
+      end
       release_low[i] = release_valid & (release_slot[3:0] == 4'(i));
       refresh_low[i] = refresh_slot[3:0] == 4'(i);
     end
     for (int i = 0; i < GROUPS; i++) begin
       for (int p = 0; p < 4; p++) begin
         done_high[p][i] = done_slot[8*p+4 +: 4] == 4'(i);
+      end
+      for (int k = 0; k < 2; k++) begin
+        header_high[k][i] = header_slot[8*k+4 +: 4] == 4'(i);
       end
       release_high[i] = release_slot[7:4] == 4'(i);
       refresh_high[i] = refresh_slot[7:4] == 4'(i);
@@ -144,8 +159,10 @@ module top_scoreboard #(
 
   // post operand
   logic [14:0] post_subtract;
+  logic        post_down;
 
   assign post_subtract = 15'd0 - post_offset;
+  assign post_down = post_home[1] & slice_down[{1'b1, post_home[0]}];
 
   // per-slot state
   logic [SLOTS-1:0]    post_select;
@@ -168,6 +185,9 @@ module top_scoreboard #(
     logic [13:0] length;
     logic        bank;
 
+    logic [3:2]  seen;
+    logic [3:2]  header_hit;
+    logic        marked;
     logic [3:0]  update_hit;
     logic [3:0]  done_hit;
     logic        arrived;
@@ -194,6 +214,9 @@ module top_scoreboard #(
     assign release_select[s] = release_hit;
     assign refresh_select[s] = refresh_low[s%16] & refresh_high[s/16];
 
+    assign header_hit[2] = header_low[0][s%16] & header_high[0][s/16];
+    assign header_hit[3] = header_low[1][s%16] & header_high[1][s/16];
+
     always_comb begin
       subtract = {15{take_post}} & post_subtract;
       for (int p = 0; p < 4; p++) begin
@@ -213,7 +236,8 @@ module top_scoreboard #(
     assign expected = take_post ? post_home : source;
     assign bad_source = known ? |(update_hit & ~(4'b0001 << expected)) : several;
     assign bad_post = take_post & arrived & (source != post_home);
-    assign down_hit = (posted | arrived) & ~released & source[1] & slice_down[{1'b1, source[0]}];
+    assign down_hit = posted & source[1] & slice_down[{1'b1, source[0]}];
+    assign marked = ~posted & ~released & |(seen & slice_down);
     assign free_now = release_hit | (released & |done_hit);
     assign sum = remaining - subtract;
 
@@ -269,13 +293,23 @@ module top_scoreboard #(
         end else begin
           posted <= posted | take_post;
           released <= released & ~|done_hit;
-          error <= (error | bad_source | bad_post | down_hit | (take_post & post_collide_bad)) & ~free_now;
+          error <= (error | bad_source | bad_post | down_hit | marked | (take_post & post_collide_bad)) & ~free_now;
         end
       end
     end
 
+    // headers at ports 2 and 3 since the slot was last freed. The clear wins, because a header
+    // taken in the last cycle before sw_rst_n arrives in the cycle that retires its slot.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        seen <= '0;
+      end else begin
+        seen <= (seen | header_hit) & ~{2{free_now}};
+      end
+    end
+
     assign post_taken[s] = take_post;
-    assign slot_error[s] = error;
+    assign slot_error[s] = error | marked;
     assign slot_bank[s] = bank;
     assign slot_remaining[15*s +: 15] = remaining;
     assign slot_home[2*s +: 2] = source;
@@ -317,6 +351,6 @@ module top_scoreboard #(
   // entry state of the posted slot; a count past the posted length shows as a negative remainder
   assign post_arrived = post_base[14];
   assign post_remaining = post_base + post_offset;
-  assign post_error = post_base_error | post_collide_bad | (post_arrived & (post_base_source != post_home)) | (post_home[1] & slice_down[{1'b1, post_home[0]}]);
+  assign post_error = post_base_error | post_collide_bad | (post_arrived & (post_base_source != post_home)) | post_down;
 
 endmodule

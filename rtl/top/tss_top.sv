@@ -186,6 +186,8 @@ module tss_top #(
   logic [55:0]   port_upd_bytes;
   logic [3:0]    port_done_valid;
   logic [31:0]   port_done_slot;
+  logic [3:2]    port_header_valid;
+  logic [15:0]   port_header_slot;
   logic [11:0]   command_space;
   logic [3:0]    command_valid;
   logic [7:0]    command_slot;
@@ -265,6 +267,8 @@ module tss_top #(
     .upd_bytes        (port_upd_bytes[14*0 +: 14]),
     .done_valid       (port_done_valid[0]),
     .done_slot        (port_done_slot[8*0 +: 8]),
+    .header_valid     (),
+    .header_slot      (),
     .bist_frag_valid  (bist_frag_valid[0]),
     .bist_frag_data   (bist_frag_data[256*0 +: 256]),
     .bist_frag_last   (bist_frag_last[0]),
@@ -332,6 +336,8 @@ module tss_top #(
     .upd_bytes        (port_upd_bytes[14*1 +: 14]),
     .done_valid       (port_done_valid[1]),
     .done_slot        (port_done_slot[8*1 +: 8]),
+    .header_valid     (),
+    .header_slot      (),
     .bist_frag_valid  (bist_frag_valid[1]),
     .bist_frag_data   (bist_frag_data[256*1 +: 256]),
     .bist_frag_last   (bist_frag_last[1]),
@@ -399,6 +405,8 @@ module tss_top #(
     .upd_bytes        (port_upd_bytes[14*2 +: 14]),
     .done_valid       (port_done_valid[2]),
     .done_slot        (port_done_slot[8*2 +: 8]),
+    .header_valid     (port_header_valid[2]),
+    .header_slot      (port_header_slot[8*0 +: 8]),
     .bist_frag_valid  (bist_frag_valid[2]),
     .bist_frag_data   (bist_frag_data[256*2 +: 256]),
     .bist_frag_last   (bist_frag_last[2]),
@@ -466,6 +474,8 @@ module tss_top #(
     .upd_bytes        (port_upd_bytes[14*3 +: 14]),
     .done_valid       (port_done_valid[3]),
     .done_slot        (port_done_slot[8*3 +: 8]),
+    .header_valid     (port_header_valid[3]),
+    .header_slot      (port_header_slot[8*1 +: 8]),
     .bist_frag_valid  (bist_frag_valid[3]),
     .bist_frag_data   (bist_frag_data[256*3 +: 256]),
     .bist_frag_last   (bist_frag_last[3]),
@@ -668,6 +678,8 @@ module tss_top #(
     .port_upd_bytes     (port_upd_bytes),
     .port_done_valid    (port_done_valid),
     .port_done_slot     (port_done_slot),
+    .port_header_valid  (port_header_valid),
+    .port_header_slot   (port_header_slot),
     .config_post_valid  (config_post_valid),
     .config_post_slot   (config_post_slot),
     .config_post_queue  (config_post_queue),
