@@ -293,7 +293,7 @@ module top_scoreboard #(
         end else begin
           posted <= posted | take_post;
           released <= released & ~|done_hit;
-          error <= (error | bad_source | bad_post | down_hit | marked | (take_post & post_collide_bad)) & ~free_now;
+          error <= (error | bad_source | bad_post | down_hit | marked | (take_post & (post_collide_bad | post_down))) & ~free_now;
         end
       end
     end
