@@ -287,7 +287,7 @@ module tss_tb;
     b.generator_on(1);
     for (int bank = 0; bank < 4; bank++) begin
       b.gen_bank = bank;
-      tick(300);
+      tick(bank == 3 ? 600 : 300);
     end
     drain();
 
@@ -707,6 +707,7 @@ module tss_tb;
 
     // illegal fragments are discarded through last, with no write and no update
     for (int port = 0; port < 4; port++) begin
+      int wraps [8] = '{33, 64, 96, 160, 288, 544, 1056, 2080};
       Tile guard = b.new_tile(port, port, 64);
       Tile user;
       int slot = b.take_slot();
@@ -717,7 +718,8 @@ module tss_tb;
         tick();
       b.send(port, b.raw_packet(DATA, fragment_header(slot, guard.base_row * 32, 0), 1));
       b.send(port, b.raw_packet(DATA, fragment_header(slot, guard.base_row * 32, 8193), 2));
-      b.send(port, b.raw_packet(DATA, fragment_header(slot, 32768 - 32, 64), 2));
+      foreach (wraps[i])
+        b.send(port, b.raw_packet(DATA, fragment_header(slot, 32768 - 32, wraps[i]), 1));
       while (b.busy_ports())
         tick();
       tick(30);
@@ -837,15 +839,18 @@ module tss_tb;
     // 8192-byte fragment after its post, with a second post that must be dropped
     begin
       int borrowed [$];
-      for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int k = 0; k < 2 * SLOTS; k++) begin
         Tile r;
         Packet p;
+        int slot = k % SLOTS;
         int home = 1 + slot % 3;
+        while (!b.slot_free(slot))
+          tick();
         while ((r = b.new_tile(home, slot % 4, 64, -1, slot, -1, 1)) == null)
           tick();
         r.may_normal = 0;
         r.may_error = 1;
-        if (slot % 2 == 0) begin
+        if ((slot + k / SLOTS) % 2 == 0) begin
           b.send(home, b.data_packet(r, 0, 96));
         end else begin
           int other = home % 3 + 1;

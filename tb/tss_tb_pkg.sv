@@ -432,6 +432,13 @@ package tss_tb_pkg;
       return slot;
     endfunction
 
+    function bit slot_free(int slot);
+      foreach (free_slots[i])
+        if (free_slots[i] == slot)
+          return 1;
+      return 0;
+    endfunction
+
     function bit claim_slot(int slot);
       foreach (free_slots[i])
         if (free_slots[i] == slot) begin
