@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=burst",
