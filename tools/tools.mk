@@ -21,6 +21,7 @@ FLOW_HOOKS_DIR := tools/hooks
 # simulation
 SIM := $(SIM_TOOL)
 sim_command = $(SIM_TOOL) sim
+sim_top := --top
 
 # equivalence of the placed netlist with the RTL; the checker refuses paths
 # through a link and inputs in its own folder, so it runs in the real build
