@@ -61,3 +61,9 @@ reason = "scan flops replace the registers and the chains are stitched by the la
 
 [power]
 workload = "test=workload"
+
+# the slice alone under the boundary rules of the top's registers
+[[extra_bench]]
+top = "tss_slice_tb"
+files = ["tb/tss_tb_pkg.sv", "tb/models/fakeram_256x128.sv", "tb/slice/tss_slice_tb.sv"]
+plusargs = ["+test=random", "+test=boundary", "+test=backpressure", "+test=reset"]
