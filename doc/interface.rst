@@ -15,7 +15,7 @@ Sizes
 ====================  =======  ============================================
 Name                  Value    Use
 ====================  =======  ============================================
-``SLOTS``             128      scoreboard window, parameter of ``tss_top``,
+``SLOTS``             64       scoreboard window, parameter of ``tss_top``,
                                64 to 192
 slot field            8 bits   slot number, 0 to ``SLOTS``-1
 row                   10 bits  staging row of a slice (1024 rows of 32 bytes)
@@ -265,7 +265,8 @@ States
 =============  ==============================================================
 State          Meaning
 =============  ==============================================================
-free           no post; the arrived count may be above zero
+free           no post since the slot was last freed; the arrived
+               count may be above zero
 posted         descriptor posted, in its queue, count below length
 ready          posted and count equal to length, or retired with an error
 released       doorbell issued, read-out not yet complete
@@ -397,6 +398,12 @@ or 3 is held so:
 - every released tile of the slice whose read-out has not ended at the
   top's port gets one last beat on ``rdoN`` with ``rdoN_abort`` high, after
   the beats already held in the top's read-out buffer, in command order.
+
+A data fragment header counts as transferred at the port even when it is
+taken in the edges before a reset reaches the port, and an illegal data
+fragment header marks its slot too. In the first cycle after the slice's
+reset pin falls, a head homed on the slice can still be released normally,
+and its tile then ends with an aborted read-out.
 
 The transport engine must not post a tile homed on slice 2 or 3, nor send it
 fragments, while that slice is held in reset, and after a loss it reuses a
