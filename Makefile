@@ -152,16 +152,22 @@ early-tss_top: synth-tss_top
 flow-%: reports-% image-% congestion-% check-floorplan-%
 	@echo "$*: placed"
 
-# sign-off's lock, design and bench checks on the sources
+# sign-off's lock, design and bench checks on the sources, each in a folder
+# of its own because a run empties its folder
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff_ci/$*.bench
+
+# mutants and coverage of the benches, over every module of the top
+function-tss_top:
+	signoff run signoff/tss_top.toml --only mutants,coverage --out $(BUILD)/signoff_ci/tss_top.function
 
 check-open-tools:
 	@for tool in openroad signoff verilator; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # every check runs, and the summary counts them
-CI_CHECKS := check-tools check-open-tools check-pin-order bench-tss_slice bench-tss_top place-tss_slice equiv-tss_slice \
+CI_CHECKS := check-tools check-open-tools check-pin-order model-test bench-tss_slice bench-tss_top function-tss_top \
+  place-tss_slice equiv-tss_slice \
   early-tss_slice early-tss_top check-floorplan-tss_slice check-floorplan-negative
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -177,4 +183,4 @@ ci:
 clean-%:
 	rm -rf $(call level_dir,$*)
 
-.PHONY: ci check-open-tools check-pin-order check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice
+.PHONY: ci function-tss_top check-open-tools check-pin-order check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice
