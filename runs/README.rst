@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one run of the flow to the stage named, at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 32 ps of setup uncertainty, ideal clocks before
+the clock tree. WNS and TNS are the functional mode's; the other modes of the
+level are in the run's record. Hold is the worst hold slack before any hold
+repair. Overflow is the trial global route's. Area is the standard-cell area,
+without taps and macros. DRC is not counted before detailed routing.
+
+=====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
+Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC    Area (um2)  Record
+=====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
+1      (tree)     tss_slice  place     n/a       n/a     n/a       768%      n/a    n/a         `slice_channels`_
+2      (tree)     tss_top    place     -1881     n/a     n/a       3769 tr.  n/a    n/a         `top_wakeup_loop`_
+3      65ad2bb    tss_slice  place     +173.3    0       -6.9      0         n/a    4803        `slice_channels`_
+4      65ad2bb    tss_top    place     +41.8     0       +4.0      0         n/a    8548        `top_wakeup_loop`_
+5      2e2b1b9    tss_slice  place     +173.3    0       -6.9      0         n/a    4803        `slots_64`_
+6      2e2b1b9    tss_top    place     +43.5     0       -2.2      0         n/a    5799        `slots_64`_
+=====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
+
+Runs 1 and 2 were made from working trees between commits, before f807bd4
+and ed90868, and only the figures that their logs kept are given. Runs 3 to
+6 were repeated from their commits with the same result. Overflow in run 1 is the worst gcell's demand over what detailed routing can
+fill, and in run 2 the tracks missing under the west descriptor macro.
+
+.. _slice_channels: slice_channels.rst
+.. _top_wakeup_loop: top_wakeup_loop.rst
+.. _slots_64: slots_64.rst
