@@ -3,7 +3,7 @@ module slice_bank (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         req_ce,
+  input  logic [1:0]   req_ce,
   input  logic         req_we,
   input  logic [7:0]   req_addr,
   input  logic [255:0] write_data,
@@ -12,7 +12,7 @@ module slice_bank (
   output logic [255:0] read_data
 );
 
-  logic         ce_q;
+  logic [1:0]   ce_q;
   logic         we_q;
   logic [7:0]   addr_q;
   logic         read_pending_q;
@@ -24,18 +24,18 @@ module slice_bank (
   // macro inputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ce_q           <= 1'b0;
+      ce_q           <= 2'b00;
       we_q           <= 1'b0;
       read_pending_q <= 1'b0;
     end else begin
       ce_q           <= req_ce;
       we_q           <= req_we;
-      read_pending_q <= ce_q & ~we_q;
+      read_pending_q <= ce_q[0] & ~we_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (req_ce) begin
+    if (|req_ce) begin
       addr_q <= req_addr;
     end
   end
@@ -49,7 +49,7 @@ module slice_bank (
 
   tss_sram_256x128 u_sram_lo (
     .clk   (clk),
-    .ce    (ce_q),
+    .ce    (ce_q[0]),
     .we    (we_q),
     .addr  (addr_q),
     .wdata (macro_wdata[127:0]),
@@ -58,7 +58,7 @@ module slice_bank (
 
   tss_sram_256x128 u_sram_hi (
     .clk   (clk),
-    .ce    (ce_q),
+    .ce    (ce_q[1]),
     .we    (we_q),
     .addr  (addr_q),
     .wdata (macro_wdata[255:128]),

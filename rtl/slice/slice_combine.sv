@@ -30,16 +30,17 @@ module slice_combine (
   input  logic          ro_start,
   output logic          ro_grant,
 
-  output logic [3:0]    bank_ce,
+  output logic [7:0]    bank_ce,
   output logic [3:0]    bank_we,
   output logic [31:0]   bank_addr,
   output logic [1023:0] bank_wdata,
   output logic [127:0]  bank_keep
 );
 
-  // three entries per bank. the admission rule below needs one more entry than the
-  // two rows, queued or on their way, that the sustained workloads put in one bank.
+  // three entries per bank. admission counts at most LIMIT rows queued or on their way to
+  // a bank, which cannot overflow it because writes go ahead of read-out reads.
   localparam int DEPTH = 3;
+  localparam int LIMIT = DEPTH - 1;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -54,11 +55,15 @@ module slice_combine (
   logic [9:0]    carry_row_next;
   logic          carry_hit_q;
   logic          carry_hit;
+  logic          carry_whole_q;
   logic [31:0]   carry_load;
 
   logic [255:0]  row_data;
   logic [31:0]   row_mask;
   logic          row_merge;
+  logic          row_whole;
+  logic [1:0]    row_partial;
+  logic [1:0]    row_halves;
   logic          row_enqueue;
   logic [1:0]    row_bank;
 
@@ -97,10 +102,18 @@ module slice_combine (
     end
   end
 
-  assign row_mask    = (in_payload ? in_cover_high : 32'd0) | (carry_hit ? carry_mask_q : 32'd0);
-  assign row_merge   = ~(&row_mask) & written_bit;
-  assign row_enqueue = in_payload | in_flush;
-  assign row_bank    = in_row[1:0];
+  assign row_mask = (in_payload ? in_cover_high : 32'd0) | (carry_hit ? carry_mask_q : 32'd0);
+
+  // each 16-byte half of a row is its own macro, so a write enables only the halves
+  // that it touches and merges only a half that it covers in part, and only while the
+  // row may hold live bytes outside the mask
+  assign row_halves     = {|row_mask[31:16], |row_mask[15:0]};
+  assign row_partial[0] = row_halves[0] & ~(&row_mask[15:0]);
+  assign row_partial[1] = row_halves[1] & ~(&row_mask[31:16]);
+  assign row_whole      = ~written_bit | (&row_mask) | (carry_hit & carry_whole_q);
+  assign row_merge      = (|row_partial) & ~row_whole;
+  assign row_enqueue    = in_payload | in_flush;
+  assign row_bank       = in_row[1:0];
 
   // realignment carry, which is also the copy of the last row written
   for (genvar c = 0; c < 32; c++) begin : g_carry
@@ -137,6 +150,14 @@ module slice_combine (
     if (in_payload) begin
       carry_row_q  <= carry_row_next;
       carry_mask_q <= in_spill ? in_cover_low : row_mask;
+    end
+  end
+
+  // set while the copy holds every live byte of its row, so that a hit needs no merge read.
+  // a spill moves the copy to a row whose other bytes are not known.
+  always_ff @(posedge clk) begin
+    if (row_enqueue) begin
+      carry_whole_q <= row_whole & ~(in_payload & in_spill);
     end
   end
 
@@ -237,14 +258,13 @@ module slice_combine (
     logic [2:0]              count_next;
     logic [2:0]              count_enqueued;
     logic [2:0]              count_coming;
-    logic                    tight;
     logic                    over;
-    logic [2:0]              pressed_q;
     logic [DEPTH-1:0]        head_q;
     logic [DEPTH-1:0]        tail_q;
     logic [DEPTH-1:0]        second;
     logic [DEPTH-1:0]        third;
     logic [1:0]              retire;
+    logic [1:0]              leaving;
     logic                    skip_q;
     logic [2:0]              older_q;
     phase_t                  phase_q;
@@ -256,11 +276,13 @@ module slice_combine (
     logic [DEPTH-1:0][31:0]  entry_mask;
     logic [DEPTH-1:0][7:0]   entry_addr;
     logic [DEPTH-1:0]        entry_merge;
+    logic [DEPTH-1:0][1:0]   entry_halves;
     logic [DEPTH-1:0]        entry_same;
     logic [DEPTH-1:0]        previous;
     logic [7:0]              previous_addr;
     logic                    same_previous;
     logic                    use_second;
+    logic                    queue_using;
 
     logic                    enqueue;
     logic                    have_head;
@@ -269,7 +291,6 @@ module slice_combine (
     logic                    second_merge;
     logic                    same_row;
     logic                    readout_ok;
-    logic                    readout_idle;
     logic                    do_write;
     logic                    do_read_head;
     logic                    do_read_second;
@@ -280,6 +301,8 @@ module slice_combine (
     logic [31:0]             present_mask;
     logic [7:0]              head_addr;
     logic [7:0]              second_addr;
+    logic [1:0]              head_halves;
+    logic [1:0]              second_halves;
 
     assign enqueue = row_enqueue & (row_bank == 2'(b));
 
@@ -289,6 +312,7 @@ module slice_combine (
       logic [31:0]  mask_q;
       logic [7:0]   addr_q;
       logic         merge_q;
+      logic [1:0]   halves_q;
       logic         same_q;
 
       tss_clock_gate u_gate (
@@ -299,18 +323,20 @@ module slice_combine (
       );
 
       always_ff @(posedge entry_clk) begin
-        data_q  <= row_data;
-        mask_q  <= row_mask;
-        addr_q  <= in_row[9:2];
-        merge_q <= row_merge;
-        same_q  <= same_previous;
+        data_q   <= row_data;
+        mask_q   <= row_mask;
+        addr_q   <= in_row[9:2];
+        merge_q  <= row_merge;
+        halves_q <= row_halves;
+        same_q   <= same_previous;
       end
 
-      assign entry_data[e]  = data_q;
-      assign entry_mask[e]  = mask_q;
-      assign entry_addr[e]  = addr_q;
-      assign entry_merge[e] = merge_q;
-      assign entry_same[e]  = same_q;
+      assign entry_data[e]   = data_q;
+      assign entry_mask[e]   = mask_q;
+      assign entry_addr[e]   = addr_q;
+      assign entry_merge[e]  = merge_q;
+      assign entry_halves[e] = halves_q;
+      assign entry_same[e]   = same_q;
     end
 
     // each entry records whether it writes the same row as the entry before it,
@@ -331,21 +357,25 @@ module slice_combine (
     assign third  = {second[DEPTH-2:0], second[DEPTH-1]};
 
     always_comb begin
-      head_merge   = 1'b0;
-      second_merge = 1'b0;
-      same_row     = 1'b0;
-      head_addr    = 8'd0;
-      second_addr  = 8'd0;
-      present_data = 256'd0;
-      present_mask = 32'd0;
+      head_merge    = 1'b0;
+      second_merge  = 1'b0;
+      same_row      = 1'b0;
+      head_addr     = 8'd0;
+      second_addr   = 8'd0;
+      head_halves   = 2'd0;
+      second_halves = 2'd0;
+      present_data  = 256'd0;
+      present_mask  = 32'd0;
       for (int e = 0; e < DEPTH; e++) begin
-        head_merge   = head_merge | (head_q[e] & entry_merge[e]);
-        second_merge = second_merge | (second[e] & entry_merge[e]);
-        same_row     = same_row | (second[e] & entry_same[e]);
-        head_addr    = head_addr | (head_q[e] ? entry_addr[e] : 8'd0);
-        second_addr  = second_addr | (second[e] ? entry_addr[e] : 8'd0);
-        present_data = present_data | (present_q[e] ? entry_data[e] : 256'd0);
-        present_mask = present_mask | (present_q[e] ? entry_mask[e] : 32'd0);
+        head_merge    = head_merge | (head_q[e] & entry_merge[e]);
+        second_merge  = second_merge | (second[e] & entry_merge[e]);
+        same_row      = same_row | (second[e] & entry_same[e]);
+        head_addr     = head_addr | (head_q[e] ? entry_addr[e] : 8'd0);
+        second_addr   = second_addr | (second[e] ? entry_addr[e] : 8'd0);
+        head_halves   = head_halves | (head_q[e] ? entry_halves[e] : 2'd0);
+        second_halves = second_halves | (second[e] ? entry_halves[e] : 2'd0);
+        present_data  = present_data | (present_q[e] ? entry_data[e] : 256'd0);
+        present_mask  = present_mask | (present_q[e] ? entry_mask[e] : 32'd0);
       end
     end
 
@@ -353,11 +383,11 @@ module slice_combine (
     assign have_second  = count_q > 3'd1;
     assign second_plain = have_second & ~second_merge & ~same_row;
     assign readout_ok   = ro_valid & (ro_row[1:0] == 2'(b)) & (older_q == 3'd0);
-    assign readout_idle = readout_ok & ((pressed_q == 3'd0) | ~have_head);
 
-    // a merge reads in one slot and writes two slots later. the slot between
-    // carries the plain write ahead of it, a read-out read, or the plain write
-    // behind it, which then retires together with the merge.
+    // writes and merges go ahead of read-out reads, so a bank with rows queued retires
+    // one at least every three cycles, and the read-out takes the slots left idle. a merge
+    // reads in one slot and writes two slots later, and the slot between carries the
+    // plain write ahead of it or behind it, or a read-out read.
     always_comb begin
       do_write        = 1'b0;
       do_read_head    = 1'b0;
@@ -371,21 +401,21 @@ module slice_combine (
         GAP: begin
           if (ahead_q) begin
             do_write = 1'b1;
-          end else if (readout_ok) begin
-            do_readout = 1'b1;
+          end else if (second_plain) begin
+            do_write_second = 1'b1;
           end else begin
-            do_write_second = second_plain;
+            do_readout = readout_ok;
           end
         end
         default: begin
-          if (readout_idle) begin
-            do_readout = 1'b1;
-          end else if (have_head & ~head_merge & have_second & second_merge & ~same_row) begin
+          if (have_head & ~head_merge & have_second & second_merge & ~same_row) begin
             do_read_second = 1'b1;
           end else if (have_head & ~head_merge) begin
             do_write = 1'b1;
           end else if (have_head) begin
             do_read_head = 1'b1;
+          end else begin
+            do_readout = readout_ok;
           end
         end
       endcase
@@ -393,27 +423,38 @@ module slice_combine (
 
     assign retire = do_write ? ((phase_q == WRITE) & skip_q ? 2'd2 : 2'd1) : 2'd0;
 
-    // a beat admitted now enqueues five cycles later, behind the rows in the first
-    // rotate stage and the ingress and at most two rows from beats already on their
-    // way. a tight bank puts its writes ahead of read-out reads for four cycles, so
-    // one queued row retires in time. retire arrives last and selects between compares.
+    // admission counts the rows queued or in the two stages before the queue, less those
+    // that retire now, and a merge in its gap slot, which writes in the next cycle for
+    // certain. beats already admitted can add at most two rows in three slots.
     assign count_enqueued = count_q + {2'd0, enqueue};
     assign count_coming   = count_enqueued + {2'd0, ahead_valid & (ahead_row[1:0] == 2'(b))} + {2'd0, ingress_valid & (ingress_bank == 2'(b))};
     assign count_next     = count_enqueued - {1'b0, retire};
 
+    // only the idle bank's write decision comes late, so leaving is formed by phase
     always_comb begin
-      case (retire)
-        2'd2: begin
-          tight = count_coming >= 3'(DEPTH + 1);
-          over  = count_coming >= 3'(DEPTH + 2);
+      case (phase_q)
+        WRITE: begin
+          leaving = skip_q ? 2'd2 : 2'd1;
         end
-        2'd1: begin
-          tight = count_coming >= 3'(DEPTH);
-          over  = count_coming >= 3'(DEPTH + 1);
+        GAP: begin
+          leaving = ahead_q ? 2'd2 : 2'd1;
         end
         default: begin
-          tight = count_coming >= 3'(DEPTH - 1);
-          over  = count_coming >= 3'(DEPTH);
+          leaving = {1'b0, do_write};
+        end
+      endcase
+    end
+
+    always_comb begin
+      case (leaving)
+        2'd2: begin
+          over = count_coming >= 3'(LIMIT + 3);
+        end
+        2'd1: begin
+          over = count_coming >= 3'(LIMIT + 2);
+        end
+        default: begin
+          over = count_coming >= 3'(LIMIT + 1);
         end
       endcase
     end
@@ -428,16 +469,10 @@ module slice_combine (
         head_q  <= DEPTH'(1);
         tail_q  <= DEPTH'(1);
         older_q <= 3'd0;
-        phase_q   <= IDLE;
-        ahead_q   <= 1'b0;
-        skip_q    <= 1'b0;
-        pressed_q <= 3'd0;
+        phase_q <= IDLE;
+        ahead_q <= 1'b0;
+        skip_q  <= 1'b0;
       end else begin
-        if (tight) begin
-          pressed_q <= 3'd4;
-        end else if (pressed_q != 3'd0) begin
-          pressed_q <= pressed_q - 3'd1;
-        end
         count_q <= count_next;
         if (retire == 2'd2) begin
           head_q <= third;
@@ -480,11 +515,12 @@ module slice_combine (
     end
 
     // bank request
-    assign use_second = (phase_q == GAP) ? ~ahead_q : ((phase_q == IDLE) & have_head & ~head_merge & have_second & second_merge & ~same_row);
+    assign use_second  = (phase_q == GAP) ? ~ahead_q : ((phase_q == IDLE) & have_head & ~head_merge & have_second & second_merge & ~same_row);
+    assign queue_using = (phase_q == WRITE) | ((phase_q == GAP) & (ahead_q | second_plain)) | ((phase_q == IDLE) & have_head);
 
-    assign bank_ce[b]               = do_write | do_write_second | do_read_head | do_read_second | do_readout;
+    assign bank_ce[2*b +: 2]        = {2{do_read_head | do_read_second | do_readout}} | (do_write ? head_halves : 2'd0) | (do_write_second ? second_halves : 2'd0);
     assign bank_we[b]               = do_write | do_write_second;
-    assign bank_addr[8*b +: 8]      = do_readout ? ro_row[9:2] : (use_second ? second_addr : head_addr);
+    assign bank_addr[8*b +: 8]      = queue_using ? (use_second ? second_addr : head_addr) : ro_row[9:2];
     assign bank_wdata[256*b +: 256] = present_data;
     assign bank_keep[32*b +: 32]    = present_merge_q ? ~present_mask : 32'd0;
   end

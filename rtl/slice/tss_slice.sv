@@ -62,7 +62,7 @@ module tss_slice (
   logic          ro_start;
   logic          ro_grant;
 
-  logic [3:0]    bank_ce;
+  logic [7:0]    bank_ce;
   logic [3:0]    bank_we;
   logic [31:0]   bank_addr;
   logic [1023:0] bank_wdata;
@@ -159,7 +159,7 @@ module tss_slice (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .req_ce     (bank_ce[0]),
+    .req_ce     (bank_ce[1:0]),
     .req_we     (bank_we[0]),
     .req_addr   (bank_addr[7:0]),
     .write_data (bank_wdata[255:0]),
@@ -171,7 +171,7 @@ module tss_slice (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .req_ce     (bank_ce[1]),
+    .req_ce     (bank_ce[3:2]),
     .req_we     (bank_we[1]),
     .req_addr   (bank_addr[15:8]),
     .write_data (bank_wdata[511:256]),
@@ -183,7 +183,7 @@ module tss_slice (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .req_ce     (bank_ce[2]),
+    .req_ce     (bank_ce[5:4]),
     .req_we     (bank_we[2]),
     .req_addr   (bank_addr[23:16]),
     .write_data (bank_wdata[767:512]),
@@ -195,7 +195,7 @@ module tss_slice (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .req_ce     (bank_ce[3]),
+    .req_ce     (bank_ce[7:6]),
     .req_we     (bank_we[3]),
     .req_addr   (bank_addr[31:24]),
     .write_data (bank_wdata[1023:768]),
