@@ -84,12 +84,17 @@ Module              Instance                    Function
                                                 fragment input, command and read-out ready,
                                                 clamps (``u_port2`` and ``u_port3``), registers
                                                 on all slice outputs, two-entry read-out
-                                                buffer, credits, packet-open flag
+                                                buffer, credits, packet-open flag, and in
+                                                ``u_port2`` and ``u_port3`` a register of the
+                                                data fragment headers passed to the slice and
+                                                the list of outstanding read-outs, with their
+                                                aborted beats and made-up completions
 ``top_config``      ``u_config``                posts and register writes from port 0, control
                                                 registers
-``top_scoreboard``  ``u_scoreboard``            per-slot arrived count, length, home slice,
-                                                base row, state, source slice, final-count
-                                                detection
+``top_scoreboard``  ``u_scoreboard``            per-slot arrived count, length, home slice
+                                                (the slice of the first update until the
+                                                post), base row, state, a header bit for each
+                                                of ports 2 and 3, final-count detection
 ``top_release``     ``u_release``               four queues as linked lists over the slots,
                                                 head and next prefetch, arbiter, head advance
 ``top_doorbell``    ``u_doorbell``              doorbell words of the prefetched slots,
@@ -111,24 +116,48 @@ is built from kit AND and NOR cells that synthesis keeps.
 Size
 ----
 
-``SLOTS`` (64 to 192, default 128) is the only sizing parameter. It sets the
-scoreboard window, and each slot costs about 60 flops of state with their
-update and select logic. It is set after the first synthesis to the value
-that brings the placed instance count nearest 103,000. Instances are counted
-as placed standard cells after resizing, without tap and filler cells, and
-the 34 macros are counted apart.
+``SLOTS`` (64 to 192) is the only sizing parameter. It sets the scoreboard
+window, and it was to be set after the first synthesis to the value that
+brings the placed instance count nearest 103,000. Instances are counted as
+placed standard cells after resizing, without tap and filler cells, and the
+34 macros are counted apart.
 
-==========  ==================  ================  ====================
-Level       Cells (estimate)    Instances         Measured
-==========  ==================  ================  ====================
-tss_slice   22,000              88,000 (x4)       not yet synthesized
-tss_top     15,000              15,000            not yet synthesized
-total                           103,000
-==========  ==================  ================  ====================
+The first estimates were 22,000 cells for a slice and 15,000 for the top,
+with about 60 flops of state for each slot. The first synthesis of the top
+gave 49,669 cells at 128 slots, and 64, the smallest window, comes nearest
+the target. ``SLOTS`` is therefore 64, the default of ``tss_top``.
 
-The counts are estimates. This table takes the measured figures, and the
-chosen ``SLOTS``, once the first placed design exists. A count that still
-differs from the estimate corrects the planned size here, with its cause.
+==========  =====  ==========  ===================  ============  ========
+Level       SLOTS  Planned     Synthesized          Placed        Run
+                   cells       cells (registers)    cells
+==========  =====  ==========  ===================  ============  ========
+tss_slice          22,000      24,040 (8,490)       26,308        5
+tss_top     128    15,000      49,669 (10,995)      54,005        4
+tss_top     64     15,000      33,771 (7,747)       36,574        6
+block       128    103,000                          159,237       3 and 4
+block       64     103,000                          141,806       5 and 6
+==========  =====  ==========  ===================  ============  ========
+
+The block counts four slices and the top. Taps (3,652 in a slice and 3,030
+in the top at 64 slots) are not counted. The whole block places at about
+141,800 standard cells, 38% above the planned 103,000, and no legal window
+brings it nearer. The measured figures therefore replace the planned size,
+which was wrong at both levels.
+
+The slice has 8,490 flops where the estimate assumed 6,000. The written
+bits (1,024), the three-entry write queue of each bank and the read
+pipelines make up the difference. The other 15,550 cells are close to the
+16,000 estimated, and placement adds 2,268 more, 1,582 of them buffers.
+
+The top's excess lies in the scoreboard, which took 30,171 cells at 128
+slots in run 4, about 235 for each slot. A slot then held 45 flops in the
+scoreboard (47 since the two header bits were added) and an 8-bit queue
+link in ``top_release``. Around them stand the inverters that follow the
+kit's inverting flops, the slot decodes, the 15-bit subtract of the
+remaining count behind a four-way operand select, and a share of three
+one-hot read ports (61 bits in all) for the post, the next-slot refresh and
+the read-out command. At 64 slots the scoreboard alone is about as large as
+the whole top was planned to be.
 
 Pipeline and latency
 --------------------
@@ -206,9 +235,10 @@ gate levels in the loop                                  16
 =======================================================  =======
 
 The NAND2 delays at that point are 55 to 56 ps rising and 46 to 50 ps
-falling, depending on the input. An INVx1 level at the same load is 41 ps, about 0.8 of a NAND2 level. The
-loop is planned at 14 levels, which leaves two levels (about 100 ps) for the
-wire inside the scoreboard and release block.
+falling, depending on the input. An INVx1 level at the same load is 41 ps,
+about 0.8 of a NAND2 level. The loop was planned at 14 levels, which leaves
+two levels (about 100 ps) for the wire inside the scoreboard and release
+block, and synthesis measured it at 14.
 
 ==================================================================  ======
 Step                                                                Levels
@@ -219,6 +249,14 @@ round-robin pick with enable, credit and buffer terms               3
 one-hot head advance (select buffering and mux)                     3
 total                                                               14
 ==================================================================  ======
+
+At placement the loop is not the worst path. The near-critical paths
+(+43.5 ps in run 6) are the per-slot count update in the scoreboard and the
+remaining-count update of the heads and next slots, each a 15-bit ripple
+subtract after an operand select. They run through 24 to 26 cells, more than
+the 16 levels of the budget, and still meet it because more than half of
+those cells are carry stages of the subtract (30 to 41 ps each in run 4) and
+inverters (11 to 16 ps), which are faster than a NAND2 level.
 
 Staging banks
 -------------
@@ -465,18 +503,33 @@ either is asserted for slice 2 or 3 the top does the following:
   credits.
 - Each posted, unreleased slot homed on the slice is retired and released
   with an error doorbell in its queue's order, and the queues keep moving.
-- The scoreboard records the slice of each slot's first update. A free slot
-  whose first update came from the isolated or reset slice is marked failed,
-  so its later post gives an error doorbell and clears its count.
+  A post that reaches the scoreboard while its home slice is held sets the
+  slot's error bit as it is taken, so it is retired wherever it lands in its
+  queue.
+- A free slot for which a data fragment header has passed the slice's port
+  since the slot was last freed is marked failed, so its later post gives an
+  error doorbell and clears its count. ``u_port2`` and ``u_port3`` register
+  each data fragment header that they pass toward the slice, and the
+  scoreboard keeps a bit for each switched port and slot. The bit is set
+  when that register names the slot and cleared when the slot is freed, and
+  the clear wins over a set in the same cycle.
 - Each released tile of the slice whose read-out has not ended gets a last
   beat with ``rdoN_abort`` high, after any beat already held in the read-out
-  buffer, and its slot is freed unless its completion has freed it already.
-  The buffer and the list of outstanding tiles are kept outside the reset for
-  this.
+  buffer. For each listed tile whose completion never came, the port makes
+  up a completion, which frees the slot. The buffer and the list of
+  outstanding tiles are kept outside the reset for this.
 - The port keeps a packet-open flag (a beat without ``last`` has
   transferred), which neither ``sw_rst_n`` nor isolation clears. After the
   slice's reset ends, the port accepts and discards the beats of an open
   packet through its ``last`` before it passes any beat to the slice.
+
+The failed marking is taken from headers at the port, not from updates,
+because the update of a fragment can still be inside the slice when the
+slice goes down, and it is lost with the slice's state. The slice of a
+slot's first update is still recorded, but only for the rule that an update
+from a slice other than the posted home retires the slot. A completion can
+likewise be lost in a top register after the tile's last beat has reached
+the read-out buffer, and the made-up completion covers that case.
 
 Slices 2 and 3 are held in reset while isolated and for 16 cycles after, to
 avoid a slice coming back with stale state. After ``rst_n`` the transport
@@ -494,27 +547,23 @@ commands and read-out ready, and the test depends on no outside handshake.
 While ``mbist_en`` is high, ``fragN_ready``, ``rdoN_valid`` and ``db_valid``
 are forced low and the scoreboard ignores updates and completions.
 
-The background of slice row ``r`` is 0x55 in each byte for even ``r`` and
-0xAA for odd ``r``.
+The background of a slice row alternates with the parity of the row.
 
-=======  ==========  ===================  ==========================================
+=======  ==========  ===================  ====================
 Element  Order       Operation            Carried by
-=======  ==========  ===================  ==========================================
-M0       ascending   write background     four 8192-byte data fragments (a header
-                                          and 256 payload beats each)
-M1       ascending   read background      four 8192-byte read-out commands
-M2       ascending   write complement     as M0
-M3       descending  read complement      one 32-byte command per row, from row
-                                          1023 to row 0
-=======  ==========  ===================  ==========================================
+=======  ==========  ===================  ====================
+M0       ascending   write background     data fragments
+M1       ascending   read background      read-out commands
+M2       ascending   write complement     data fragments
+M3       descending  read complement      read-out commands
+=======  ==========  ===================  ====================
 
 Each read element starts once the write queues have drained after the
-element before it. The descriptor macros are tested through their own pins
-with March C- (six elements over addresses 0 to 255), with the same 0x55 and
-0xAA backgrounds alternating by address. The start, skip and stall rules are
-given in the Interface document, section Memory BIST. ``mbist_fail`` bits 0
-to 3 give the slices and bit 4 the descriptor macros. ``rst_n`` must follow
-each BIST run, and BIST on the final netlist is run with VDD_SW on and off.
+element before it. The backgrounds, the command sizes of each read element,
+and the start, skip and stall rules are given in the Interface document,
+section Memory BIST. The descriptor macros are tested through their own pins
+with March C-. ``rst_n`` must follow each BIST run, and BIST on the final
+netlist is run with VDD_SW on and off.
 
 Row ``r`` lies in bank ``r mod 4``, and all words of one staging macro
 therefore hold the same background. Inside the staging macros the test
@@ -541,18 +590,18 @@ Test
 Scan flops replace all registers at both levels except the synchronizer
 stages. Shift runs at 100 MHz on ``scan_clk`` through ``u_clock_mux``.
 
-=========  ========  ==========================  ============================
-Level      Chains    Length                      Top ports
-=========  ========  ==========================  ============================
-tss_slice  8         about 750 flops             ``scan_in[8*s+c]``,
-                                                 ``scan_out[8*s+c]``
-tss_top    8         balanced over the top's     ``scan_in[39:32]``,
-                     flops                       ``scan_out[39:32]``
-=========  ========  ==========================  ============================
+=========  ======  ===============  ====================  ======================
+Level      Chains  Planned length   Length as built       Top ports
+=========  ======  ===============  ====================  ======================
+tss_slice  8       about 750        1,061 to 1,062        ``scan_in[8*s+c]``,
+                                    (8,490 flops, run 5)  ``scan_out[8*s+c]``
+tss_top    8       balanced         967 to 968 at         ``scan_in[39:32]``,
+                                    ``SLOTS`` 64 (run 6)  ``scan_out[39:32]``
+=========  ======  ===============  ====================  ======================
 
 Each slice's chains are brought to separate top ports, and a slice is
-tested with the same patterns in all four places. A shift of 750 flops takes
-7.5 us.
+tested with the same patterns in all four places. The longest chain
+(1,062 flops) shifts in 10.6 us.
 
 Floorplan
 ---------
@@ -560,19 +609,46 @@ Floorplan
 Slice outline
 ^^^^^^^^^^^^^
 
-The slice is sized for 54% utilization, counting standard cells and macros
-over the core. The eight staging macros take 8 x 16.72 x 84.0 = 11,236 um2.
-The 22,000 cells are taken as 6,000 scan flops (8 chains of 750) at the area
-of ``SDFHx1`` (0.3645 um2) and 16,000 other cells at 0.10 um2. That mean
-lies between ``NAND2xp5`` (0.058 um2) and ``AO22x1`` (0.131 um2) and above
-the INVx1 and BUFx2 cells (0.044 and 0.073 um2), because the rotator and the
-read path are mostly AO22 and AO222 mux cells. The standard cells then take
-2,187 + 1,600 = 3,787 um2, 0.172 um2 a cell on average.
+The slice is sized for 54% utilization, counting standard cells, taps and
+macros over the core. The eight staging macros take 8 x 16.72 x 84.0 =
+11,236 um2. The flow derives the outline from the synthesized cell area.
 
-The core needs (11,236 + 3,787) / 0.54 = 27,820 um2. At 1:2 the width is
-the square root of 27,820 / 2, which is 117.9 um. The slice is therefore
-118 x 236 um (27,848 um2, 53.9%). The standard-cell area is corrected from
-the first synthesis, and the outline is recomputed with the same rule.
+The first estimate took the 22,000 cells as 6,000 scan flops (8 chains of
+750) at the area of ``SDFHx1`` (0.3645 um2) and 16,000 other cells at
+0.10 um2. That mean lies between ``NAND2xp5`` (0.058 um2) and ``AO22x1``
+(0.131 um2) and above the INVx1 and BUFx2 cells (0.044 and 0.073 um2),
+because the rotator and the read path are mostly AO22 and AO222 mux cells.
+The standard cells then take 2,187 + 1,600 = 3,787 um2. The core needs
+(11,236 + 3,787) / 0.54 = 27,820 um2, which at 1:2 gave a planned slice of
+118 x 236 um.
+
+As built (run 5), the synthesized cells take 3,925 um2. The swap to scan
+flops adds 619 um2 for the 8,490 flops, and a 6% margin for repair and
+buffering brings the standard cells to 4,816 um2. Taps grow with the core
+(64.8 um2 for each 10,000 um2), so the core is
+
+   (4,816 + 11,236) / (0.54 - 0.00648) = 30,087 um2.
+
+At 1:2 the width is 122.65 um, which becomes 122.69 um on the 0.432 um macro
+grid, and the height of 245.2 um becomes 246.24 um on the 2.16 um grid. A
+2.16 um strip below the rows carries the pins, so the die is 122.69 x
+248.40 um. Placed, the standard cells take 4,803 um2 and the taps 107 um2,
+which with the macros is 53.44% of the core.
+
+============================  ================  ========================
+Figure                        First estimate    As built (run 5)
+============================  ================  ========================
+cells                         22,000            24,040 synthesized,
+                                                26,308 placed
+flops                         6,000             8,490
+standard-cell area (um2)      3,787             4,816 with margin,
+                                                4,803 placed
+core (um)                     118 x 236         122.69 x 246.24
+die (um)                      118 x 236         122.69 x 248.40
+utilization                   53.9%             53.44%
+macro channels (um)           25.6              25.7
+south logic strip (um)        60                75.76
+============================  ================  ========================
 
 Slice pins
 ^^^^^^^^^^
@@ -594,32 +670,39 @@ total                                            617
 ===============================================  =====
 
 The technology LEF gives vertical pitches of 0.036 um on M3 and 0.048 um on
-M5. The 118 um edge has 3,277 M3 tracks and 2,458 M5 tracks. The 617 pins
-average 0.191 um apart. Split between M3 and M5, each layer carries about
-309 pins, 0.38 um apart, which is one pin in about 11 M3 tracks or 8 M5
+M5. The 122.69 um edge has 3,408 M3 tracks and 2,556 M5 tracks. The 617 pins
+average 0.199 um apart. Split between M3 and M5, each layer carries about
+309 pins, 0.40 um apart, which is one pin in about 11 M3 tracks or 8 M5
 tracks. The pins fit, but the edge is full. The logic that meets them
-(ingress, rotator, combiner and the read-out output register) takes the south
-60 um and pushes the macros north.
+(ingress, rotator, combiner and read-out, apart from the read-out's channel
+registers) is placed in a region over the south 75.76 um of the core, which
+pushes the macros north.
 
 Macro arrangement
 ^^^^^^^^^^^^^^^^^
 
-The eight macros stand in two rows of four columns over the north 168 um
-(y from 68 to 236 um). The slice is split into a west half (banks 0 and 1)
-and an east half (banks 2 and 3). In each half the west column is mirrored
-(MY) to turn its pins east, and the east column is in R0 with its pins
-facing west. Both columns face a shared channel. With the macros at the side
-edges and back to back at the centre line, each channel is
-(118 - 4 x 16.72) / 2 = 25.6 um, about 25 um after the macro halos.
+The eight macros stand in two rows of four columns over the north 168.24 um
+(y from 79.92 to 248.16 um). Each bank takes one column, with ``u_sram_lo``
+in the south row and ``u_sram_hi`` in the north row. The slice is split into
+a west half (banks 0 and 1) and an east half (banks 2 and 3). In each half
+the west column is mirrored (MY) to turn its pins east, and the east column
+is in R0 with its pins facing west, so both columns face a shared channel.
+With the outer columns at the side edges and the two middle columns
+4.32 um apart back to back, each channel is
+(122.69 - 4 x 16.72 - 4.32) / 2 = 25.7 um.
 
-=============  ============  ========================  ========================
-Bank           Macro row     ``u_sram_lo``             ``u_sram_hi``
-=============  ============  ========================  ========================
-``u_bank0``    south         west half, west (MY)      west half, east (R0)
-``u_bank1``    north         west half, west (MY)      west half, east (R0)
-``u_bank2``    south         east half, west (MY)      east half, east (R0)
-``u_bank3``    north         east half, west (MY)      east half, east (R0)
-=============  ============  ========================  ========================
+=============  ========  ===========  ======================================
+Bank           Column    Orientation  Macros
+=============  ========  ===========  ======================================
+``u_bank0``    1 (west)  MY           ``u_sram_lo`` south, ``u_sram_hi`` north
+``u_bank1``    2         R0           ``u_sram_lo`` south, ``u_sram_hi`` north
+``u_bank2``    3         MY           ``u_sram_lo`` south, ``u_sram_hi`` north
+``u_bank3``    4 (east)  R0           ``u_sram_lo`` south, ``u_sram_hi`` north
+=============  ========  ===========  ======================================
+
+The low halves of the two banks of a channel face each other at the same
+height, and so do the high halves, so the first read mux stage in the
+channel sees both banks' bits side by side.
 
 Each channel holds its two banks' write registers, read capture registers and
 the first read mux stage. The read path from the north row to the south edge
@@ -629,18 +712,32 @@ edge before the read-out output register.
 Top outline
 ^^^^^^^^^^^
 
-The four slices stand in a row with three channels of at most 10 um, which
-takes 4 x 118 + 3 x 10 = 502 um, and the top is 505 um wide. The spine below
-them holds the 42 um descriptor macros with 5 um above and below, which makes
-it 52 um tall. The top is 236 + 52 + 2 = 290 um tall (505 x 290 um, 1.74,
-about 7:4).
+The first estimate put the four 118 um slices in a row with three channels
+of at most 10 um (4 x 118 + 3 x 10 = 502 um) in a top 505 um wide. The spine
+below them held the 42 um descriptor macros with 5 um above and below, 52 um
+in all, which made the top 236 + 52 + 2 = 290 um tall (505 x 290 um, 1.74).
+
+As built (run 6), the width follows from the slices, with 8 um channels and
+2 um at each edge. The sum of 4 x 122.69 + 3 x 8 + 2 x 2 = 518.75 um is
+518.83 um on the macro grid. The slices stand at x = 1.73, 132.62, 263.09
+and 393.98 um, and the grid leaves gaps of 7.8 to 8.2 um between them. The
+spine's height is set by what it holds rather than by its area. The port
+strips (8.64 um) along the south edge, a descriptor macro (42 um) above them
+and three halos of 2 um make 56.64 um, which is 58.32 um of core on the
+2.16 um grid. The 2.16 um pin strip below and a margin above the slices,
+rounded to the grid, make the die 518.83 x 311.04 um (1.67). The die is
+311.04 - 248.40 = 62.64 um taller than a slice. Of this, 60.48 um lie below
+the slices (the spine and the pin strip) and 2.16 um above them. With the
+slices counted as macros, the top is at 80.6% utilization.
 
 Each slice's ``frag`` and ``rdo`` pins at the top lie directly below it, and
-the buses run straight north through ``top_port``, which sits under its
-slice. The scoreboard, release and doorbell logic sit in the middle of the
-spine between slices 1 and 2, with the two descriptor macros beside them and
-the doorbell pins in the middle of the south edge. The top has 2,292 signal
-pins, of which 533 bus pins lie under each slice (0.221 um apart on average).
+the buses run straight north through the strip that holds its ``top_port``.
+The scoreboard, release and doorbell logic sit in a region in the middle of
+the spine above the strips, under slices 1 and 2, with a descriptor macro on
+each side (the west one in MY, the east one in R0, pins toward the logic),
+and the doorbell pins lie in the middle of the south edge. The top has
+2,292 signal pins, of which 533 bus pins lie under each slice (0.23 um apart
+on average).
 
 Routing and power grid
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -655,8 +752,8 @@ top    M1 to M7    M1 to M7 grid in the spine, M8 and M9 straps over the
 =====  ==========  ========================================================
 
 Over slices 2 and 3 the M8 and M9 straps carry VDD_SW and VSS, with their own
-bumps. At 50 um pitch the die has about 58 bump places for each rail, and
-the 22 or so over slices 2 and 3 carry VDD_SW in place of VDD.
+bumps. Of the die's 66 supply bumps, the 25 over slices 2 and 3 carry VDD_SW
+and the other 41 carry VDD, and 60 bumps carry VSS.
 
 Static IR drop must stay under 3% for each rail at 1.25 times peak power.
 The drop scales with current, which makes this 3 / 1.25 = 2.4% at peak.
