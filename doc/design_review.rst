@@ -5,7 +5,10 @@ The plan and the requirements were reviewed before design work, in two
 rounds, by reviewers who took no part in the plan. Each row gives a case that
 fails on the plan as it stood, its severity, the fix now in the specification
 or the reason for none, and the run that covers it. DR-1 to DR-9 come from
-the first round and DR-10 to DR-15 from the second.
+the first round and DR-10 to DR-15 from the second. S-1 and S-4 were not
+raised by the reviewers. They are faults in the plan as first written that
+model checking of the slot protocol found afterwards, and they keep the
+names of the model's counterexamples.
 
 .. list-table::
    :header-rows: 1
@@ -112,10 +115,11 @@ the first round and DR-10 to DR-15 from the second.
        in slice 3 before ``sw_rst_n`` stay counted after their data is lost,
        and the later post finds the slot ready.
      - serious
-     - The scoreboard records the source slice at the first update. Unposted
-       slots whose first update came from an isolated or reset slice are
-       marked failed, and their post gives an error doorbell and clears the
-       count.
+     - Ports 2 and 3 record each data fragment header that they pass to the
+       slice, and the scoreboard keeps a bit per switched port and slot until
+       the slot is freed. Unposted slots with a header recorded at an
+       isolated or reset slice are marked failed, and their post gives an
+       error doorbell and clears the count.
      - resets and isolation runs, ``model/murphi/slot_protocol.m``
    * - DR-12
      - After ``sw_rst_n`` in mid-packet the slice decodes the next payload
@@ -147,3 +151,23 @@ the first round and DR-10 to DR-15 from the second.
      - ``fragN_ready``, ``rdoN_valid`` and ``db_valid`` are forced low while
        ``mbist_en`` is high.
      - mbist run
+   * - S-1
+     - A fragment for a free slot transfers at port 2, and its update is
+       still inside the slice when the slice is isolated or reset. The update
+       is lost with the slice, the slot is not marked failed, and its later
+       post waits for bytes that never come and stops its queue.
+     - serious
+     - Data fragment headers recorded at the port mark the slot failed, so
+       its post gives an error doorbell.
+     - slot protocol model (a deadlock without the fix). The testbench does
+       not have this case yet, and a bench case with the update still inside
+       the slice at isolation must be added.
+   * - S-4
+     - A released tile's last beats reach the top's read-out buffer while its
+       completion is still in a top register, and the slice goes down. The
+       completion is dropped, the read-out has ended, and the slot stays
+       released for good, so its next post is dropped.
+     - serious
+     - The port makes up a completion for each listed tile whose completion
+       never came, which frees the slot.
+     - isolation run, slot protocol model
