@@ -5,9 +5,10 @@ The first synthesis of the top at the default window of 128 slots gave 49,669
 cells, against a planned 15,000, and placed at 54,005 standard cells. With
 four slices of 26,308 placed standard cells, the block came to about 159,000
 against the planned 103,000. The scoreboard alone took 30,171 cells, about 235
-a slot: 46 flops, the inverters that follow the kit's inverting flops, three
-read ports of 61 bits for the head and next loads, a 15-bit subtractor with a
-four-way select, and the slot decodes.
+a slot: about 46 flops, the inverters that follow the kit's inverting flops,
+one-hot read ports for the post, the next-slot refresh and the read-out
+command (61 bits in all), a 15-bit subtractor with a four-way select, and the
+slot decodes.
 
 ``SLOTS`` is the only sizing parameter, and the smallest window (64) comes
 nearest the target, so it was set to 64 (b9903a7).
