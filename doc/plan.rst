@@ -266,13 +266,16 @@ together. A fragment at line rate writes one row per cycle over the four
 banks, and a read-out at full rate reads one row per cycle. Aligned traffic
 therefore costs each bank 0.25 writes and 0.25 reads per cycle. Partial rows
 add merge reads, and fragments whose boundaries all fall in one bank put
-them all on that bank. Two rules keep each bank within one access per cycle.
+them all on that bank. Three rules keep each bank within one access per
+cycle.
 
 Register copy of the last partial row
    The combiner keeps the row number and merged data of the last partial row
-   that it wrote. A partial write to that row merges with the copy and needs
-   no bank read. Each partial-row write replaces the copy, and the copy is
-   dropped when its row is read out or the slice is reset.
+   that it wrote, with a flag that says whether the copy holds every live
+   byte of the row. A partial write to that row merges with the copy and
+   needs no bank read when the flag is set. Each partial-row write replaces
+   the copy, and the copy is dropped when its row is read out or the slice is
+   reset.
 
 Written bit per row
    One bit per row (256 per bank) is set when a write to the row is queued
@@ -285,12 +288,24 @@ Written bit per row
    their bits and cost merge reads when they are reused, which is only
    slower.
 
+Half-row writes
+   Each 16-byte half of a row lies in its own macro (``u_sram_lo`` and
+   ``u_sram_hi``), and a write enables only the halves that it touches. A
+   merge is needed only for a half that the write covers in part while the
+   row may hold live bytes outside the write.
+
 A partial write to a row whose bit is set, and which misses the register
 copy, reads the bank row and merges it. A merge sees all earlier writes to
 its row, including writes still in the queue. A read-out read of a row waits
-while a write or merge to that row is queued or pending. Merge reads and
-queued writes are served before read-out reads, and ingress does not wait
-for the read-out.
+while a write or merge to that row is queued or pending. Writes and merges
+are always served ahead of read-out reads, and the read-out takes the bank
+cycles that are left, so ingress never waits for the read-out. A bank
+retires a row at least every three cycles under this priority. Ingress
+admits a beat while every bank counts at most two rows (one less than the
+queue depth of three) queued, entering, or in the two stages before the
+queue, less those retiring in the cycle. An exhaustive search over the slot
+sequences that the ingress can produce showed that this limit never
+overflows a queue, and that a limit equal to the depth can.
 
 The first counted case is the pattern of DR-4 in the design review. A tile
 is sent as a 144-byte fragment and then 128-byte fragments from a base row in
@@ -340,7 +355,10 @@ accesses per cycle           1.26        1.26                0.97
 
 Banks 1 to 3 see one write and 1.4 reads per tile (0.34 per cycle). The
 first case fits with the register copy alone, and the second needs both
-rules. The write queues are sized by these two cases, and the sustained
+rules. With half-row writes as well, every boundary of both cases falls at
+byte 16, between the two macros of a row, so neither case needs a merge
+read. Bank 0 then carries 0.65 accesses per cycle in the first case and 0.83
+(three writes and 2.8 reads per tile) in the second. The write queues are sized by these two cases, and the sustained
 workload must include both.
 
 Descriptor memories
