@@ -17,13 +17,16 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 4      65ad2bb    tss_top    place     +41.8     0       +4.0      0         n/a    8548        `top_wakeup_loop`_
 5      2e2b1b9    tss_slice  place     +173.3    0       -6.9      0         n/a    4803        `slots_64`_
 6      2e2b1b9    tss_top    place     +43.5     0       -2.2      0         n/a    5799        `slots_64`_
+7      a860e72    tss_slice  place     +205.5    0       -7.3      0         n/a    4823        `slice_ingress`_
+8      a860e72    tss_top    place     +72.7     0       -2.2      0         n/a    5845        `slice_ingress`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
 and ed90868, and only the figures that their logs kept are given. Runs 3 to
-6 were repeated from their commits with the same result. Overflow in run 1 is the worst gcell's demand over what detailed routing can
+8 were repeated from their commits with the same result. Overflow in run 1 is the worst gcell's demand over what detailed routing can
 fill, and in run 2 the tracks missing under the west descriptor macro.
 
 .. _slice_channels: slice_channels.rst
 .. _top_wakeup_loop: top_wakeup_loop.rst
 .. _slots_64: slots_64.rst
+.. _slice_ingress: slice_ingress.rst
