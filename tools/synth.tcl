@@ -42,7 +42,7 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 }
 read_rtl -top $top {*}$rtl_options {*}$::env(RTL_FILES)
 
-# constraints; the helper goes first, so that its folder and the project's are both readable
+# constraints; signoff's SDC procedures go first, so that their folder and the project's are both readable
 read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SIGNOFF_HOME)/sdc.tcl
 read_sdc -read_dir [pwd] $::env(SDC_FILE)
 

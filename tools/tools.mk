@@ -8,7 +8,7 @@ comma := ,
 SYNTH_EFFORT ?= medium
 SYNTH_LATE_DERATE ?= 1.10
 
-# signoff's SDC helper lies beside its program
+# signoff's SDC procedures lie beside its program
 SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
 
 # synthesis
