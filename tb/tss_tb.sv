@@ -152,7 +152,7 @@ module tss_tb;
     end
   end
 
-  // scenario helpers
+  // scenario tasks
   task automatic tick(int count = 1);
     repeat (count) begin
       @(stepped);
@@ -993,8 +993,184 @@ module tss_tb;
     end
   endtask
 
+  // slices 2 and 3 go down or come back from the first edge that samples the change
+  task automatic run_to(longint edge_index);
+    while (b.cycle < edge_index)
+      tick();
+  endtask
+
+  task automatic side_down_from(bit isolation, longint edge_index);
+    run_to(edge_index - 2);
+    if (isolation)
+      b.req_iso = 1;
+    else
+      b.req_sw_rst_n = 0;
+  endtask
+
+  task automatic side_up_from(bit isolation, longint edge_index);
+    run_to(edge_index - 2);
+    if (isolation)
+      b.req_iso = 0;
+    else
+      b.req_sw_rst_n = 1;
+  endtask
+
+  task automatic wait_side_settled();
+    while (b.hist(b.up_run, b.cycle) <= SIDE_SETTLE + 4)
+      tick();
+  endtask
+
+  function automatic void expect_lost(Tile t);
+    t.hold_post = 1;
+    t.may_normal = 0;
+    t.may_error = 1;
+  endfunction
+
+  function automatic void check_sent(Packet p, int beats, string what);
+    if (p.sent != beats)
+      b.fail($sformatf("bench: %s had %0d of its %0d beats taken, the case needs %0d", what, p.sent,
+                       p.beats.size(), beats));
+  endfunction
+
+  // S-1. The first slot's update is long taken, and the second slot's update is still on its
+  // way to the scoreboard when slice 2 goes down, offset edges after its last beat under
+  // isolation, or with offset of its beats still to come under sw_rst_n.
+  task automatic update_in_flight(bit isolation, int offset);
+    int length = isolation ? 64 : 256;
+    Tile taken;
+    Tile pending;
+    Tile behind;
+    Packet first;
+    Packet second;
+    Packet list [$];
+    longint last_edge;
+    longint down_edge;
+    int expected;
+    wait_side_settled();
+    taken = b.new_tile(2, 0, 128);
+    pending = b.new_tile(2, 0, 2 * length);
+    behind = b.new_tile(0, 0, 96);
+    expect_lost(taken);
+    expect_lost(pending);
+
+    // fragment 0 of both slots
+    first = b.data_packet(taken, 0, 64);
+    b.send(2, first);
+    while (taken.frags_open != 0)
+      tick();
+    tick(20);
+    second = b.data_packet(pending, 0, length);
+    last_edge = b.cycle + 8 + second.beats.size();
+    down_edge = isolation ? last_edge + offset : last_edge - offset + 1;
+    b.send_ending_at(2, second, last_edge);
+
+    // down for 24 edges
+    side_down_from(isolation, down_edge);
+    expected = second.beats.size() - 1 - int'(last_edge - down_edge);
+    check_sent(second, expected > second.beats.size() ? second.beats.size() : expected, "fragment 0 of S-1");
+    side_up_from(isolation, down_edge + 24);
+    wait_side_settled();
+
+    // both posts, then a slice 0 tile behind them
+    b.send_post(taken);
+    b.send_post(pending);
+    b.fragments_of(behind, b.plan_whole(96), list);
+    b.send_all(0, list);
+    b.send_post(behind);
+    wait_done(taken);
+    wait_done(pending);
+    wait_done(behind);
+  endtask
+
+  // S-2. A post homed on slice 2 transfers offset edges before the slice goes down, so that it
+  // can still be on its way to the scoreboard.
+  task automatic post_in_flight(bit isolation, int offset);
+    Tile posted;
+    Tile later;
+    Packet fragment;
+    longint post_edge;
+    wait_side_settled();
+    posted = b.new_tile(2, 0, 128);
+    later = b.new_tile(2, 0, 128);
+    expect_lost(posted);
+    expect_lost(later);
+
+    post_edge = b.cycle + 12;
+    fragment = b.data_packet(later, 0, 64);
+    b.send_ending_at(2, fragment, post_edge - 1);
+    b.send_post(posted, post_edge);
+    side_down_from(isolation, post_edge + offset);
+    check_sent(fragment, fragment.beats.size(), "fragment 0 of S-2");
+    if (!posted.posted || posted.post_edge != post_edge)
+      b.fail($sformatf("bench: the post of %s was not taken at edge %0d", posted.describe(), post_edge));
+    side_up_from(isolation, post_edge + offset + 24);
+    wait_side_settled();
+
+    b.send_post(later);
+    wait_done(posted);
+    wait_done(later);
+  endtask
+
+  // A header for a posted tile of slice 2 is offered to the edge that samples sw_rst_n low for
+  // the offset-th time, before the reset reaches the port. The tile is retired, and its slot
+  // serves slice 0 as soon as the error doorbell is taken.
+  task automatic header_before_reset(int offset, output bit reached);
+    Tile lost;
+    Tile reuse;
+    Packet header;
+    Packet list [$];
+    longint fall;
+    longint start;
+    wait_side_settled();
+    lost = b.new_tile(2, 2, 64);
+    lost.may_normal = 0;
+    lost.may_error = 1;
+    b.send_post(lost);
+    wait_posted(lost);
+    tick(12);
+
+    // only the header and one payload beat, which the reset may cut off
+    fall = b.cycle + 6;
+    header = b.data_packet(lost, 0, 32);
+    header.exact_edge = 1;
+    header.cut = 1;
+    header.cut_edge = fall + RESET_EFFECT;
+    b.send(2, header, fall + offset - 1);
+    side_down_from(0, fall);
+    run_to(fall + offset - 1);
+    reached = header.sent != 0;
+
+    // The slot is handed over at the error doorbell, while a cut payload beat may still wait
+    // for the port to come back.
+    start = b.cycle;
+    while (!lost.db_seen) begin
+      if (b.cycle == fall + RESET_CYCLES - 2)
+        b.req_sw_rst_n = 1;
+      tick();
+      if (b.cycle - start > 1000) begin
+        b.fail($sformatf("no doorbell for %s after %0d cycles", lost.describe(), b.cycle - start));
+        b.report_outstanding();
+        finish();
+      end
+    end
+    if (!lost.done) begin
+      lost.owns_slot = 0;
+      b.slot_tile[lost.slot] = null;
+      b.free_slots.push_back(lost.slot);
+    end
+    reuse = b.new_tile(0, 2, 96, -1, lost.slot);
+    b.fragments_of(reuse, b.plan_whole(96), list);
+    b.send_all(0, list);
+    b.send_post(reuse);
+    side_up_from(0, fall + RESET_CYCLES);
+    wait_done(lost);
+    wait_done(reuse);
+  endtask
+
   task automatic test_resets();
     Tile t;
+    bit hit;
+    int reached = 0;
     reset_probe_tiles(1);
     power_up();
     b.set_ports(1, 85, 1, 80);
@@ -1041,6 +1217,20 @@ module tss_tb;
     reset_probe_tiles(1);
     b.generator_on();
     tick(200);
+    drain();
+
+    // sw_rst_n against updates, posts and headers on their way
+    for (int k = 1; k <= 7; k++)
+      update_in_flight(0, k);
+    for (int k = 1; k <= 4; k++)
+      post_in_flight(0, k);
+    for (int k = 1; k <= RESET_EFFECT; k++) begin
+      header_before_reset(k, hit);
+      reached += hit;
+    end
+    b.note($sformatf("headers taken after sw_rst_n fell at %0d of %0d edges", reached, RESET_EFFECT));
+    if (reached == 0)
+      b.fail("no header was taken between sw_rst_n falling and the port going quiet");
     drain();
   endtask
 
@@ -1135,6 +1325,13 @@ module tss_tb;
       end
       tick(400);
     end
+    drain();
+
+    // isolation against updates and posts on their way
+    for (int k = 0; k <= 4; k++)
+      update_in_flight(1, k);
+    for (int k = 1; k <= 4; k++)
+      post_in_flight(1, k);
     drain();
     b.note($sformatf("%0d read-outs aborted, %0d headers withdrawn at isolation", b.aborted_tiles, b.withdrawn_headers));
     if (b.aborted_tiles == 0)

@@ -206,6 +206,8 @@ package tss_tb_pkg;
     int sent;
     bit cut;
     longint cut_edge;
+    // offered only at its not_before edge, and only when ready is then high
+    bit exact_edge;
 
     function new(kind_t kind);
       this.kind = kind;
@@ -217,6 +219,7 @@ package tss_tb_pkg;
       sent = 0;
       cut = 0;
       cut_edge = 0;
+      exact_edge = 0;
     endfunction
   endclass
 
@@ -723,8 +726,17 @@ package tss_tb_pkg;
       longint effective = isolation ? edge_index : edge_index + RESET_EFFECT;
       Tile gone [$];
       for (int port = 2; port < 4; port++) begin
-        while (txq[port].size() != 0)
-          cancel_packet(txq[port].pop_front());
+        Packet kept [$];
+        // A packet for an exact edge stays queued, because it stands for a sender that cannot
+        // yet know of the reset.
+        while (txq[port].size() != 0) begin
+          Packet p = txq[port].pop_front();
+          if (p.exact_edge)
+            kept.push_back(p);
+          else
+            cancel_packet(p);
+        end
+        txq[port] = kept;
         if (cur[port] != null && cur[port].sent == 0) begin
           if (offered[port])
             withdrawn_headers++;
@@ -1123,6 +1135,11 @@ package tss_tb_pkg;
         if (!offered[n]) begin
           if (cur[n] == null)
             cur[n] = next_packet(n, next_edge);
+          if (cur[n] != null && cur[n].exact_edge && cur[n].sent == 0 &&
+              (cur[n].not_before != next_edge || !seen_frag_ready[n])) begin
+            cancel_packet(cur[n]);
+            cur[n] = null;
+          end
           if (cur[n] != null && may_offer(n, next_edge))
             offered[n] = 1;
         end
