@@ -38,7 +38,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 6,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=burst",
