@@ -159,9 +159,9 @@ names of the model's counterexamples.
      - serious
      - Data fragment headers recorded at the port mark the slot failed, so
        its post gives an error doorbell.
-     - slot protocol model (a deadlock without the fix). The testbench does
-       not have this case yet, and a bench case with the update still inside
-       the slice at isolation must be added.
+     - slot protocol model (a deadlock without the fix); isolation run
+       (isolation 0 to 4 edges after the last beat) and resets run
+       (``sw_rst_n`` with 1 to 7 beats still to come)
    * - S-4
      - A released tile's last beats reach the top's read-out buffer while its
        completion is still in a top register, and the slice goes down. The
