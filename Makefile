@@ -119,6 +119,51 @@ congestion-%: place-%
 	  "$(call level_env,$*) $(call pnr_command,flow/congestion.tcl) > $(call level_dir,$*)/logs/3_congestion.log 2>&1"
 	@grep -A12 -i "overflow" $(call level_dir,$*)/reports/3_place.congestion.txt | tail -14
 
+# stages after placement time the slow and the fast corner together
+corner_env = LIB_FILES= SLOW_LIB_FILES='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' FAST_LIB_FILES='$(FAST_LIBS) $($(1)_MACRO_LIBS)'
+late_env = $(call level_env,$(1)) $(call corner_env,$(1)) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
+  HOLD_MARGIN_PS=$($(1)_HOLD_MARGIN_PS) HOLD_BUFFER_PERCENT=$($(1)_HOLD_BUFFER_PERCENT)
+late_inputs = $(call level_dir,$(1))/1_synth.sdc $(wildcard constraints/$(1).derate.sdc) flow/corners.tcl $(flow_inputs)
+
+# clock tree, with the memories on the register tree, and repair of both corners
+cts_env = $(call late_env,$(1)) CLOCK_NET=clk MEMORY_CLOCK_PIN=clk MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) \
+  CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_BUFFER_PATTERN='$(CTS_BUFFER_PATTERN)' \
+  CTS_MAX_SKEW_PS=$($(1)_CTS_MAX_SKEW_PS) CTS_MAX_SLEW_PS=$($(1)_CTS_MAX_SLEW_PS) \
+  CTS_CLUSTER_SIZE=$($(1)_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER_UM=$($(1)_CTS_CLUSTER_DIAMETER_UM)
+cts-%: place-%
+	@$(STAGE) $(call level_dir,$*)/stamps/4_cts \
+	  --inputs $(call level_dir,$*)/3_place.odb flow/cts.tcl $(call late_inputs,$*) \
+	  --outputs $(call level_dir,$*)/4_cts.odb $(call level_dir,$*)/4_cts.sdc \
+	  --settings "$(call stage_settings,$*) $(call cts_env,$*)" -- \
+	  "$(call cts_env,$*) $(call pnr_command,flow/cts.tcl) > $(call level_dir,$*)/logs/4_cts.log 2>&1"
+	@cat $(call level_dir,$*)/reports/4_cts.summary.txt
+
+# global and detailed routing on both corners
+route_env = $(call late_env,$(1)) ROUTE_LAYER_ADJUSTMENTS='$($(1)_ROUTE_LAYER_ADJUSTMENTS)' \
+  ROUTE_SETUP_FLOOR_PS=$($(1)_ROUTE_SETUP_FLOOR_PS) ANTENNA_CELL=$(ANTENNA_CELL) \
+  ANTENNA_MARGIN_PCT=$($(1)_ANTENNA_MARGIN_PCT) DETAILED_BOTTOM_LAYER=$($(1)_DETAILED_BOTTOM_LAYER)
+route-%: cts-%
+	@$(STAGE) $(call level_dir,$*)/stamps/5_route \
+	  --inputs $(call level_dir,$*)/4_cts.odb flow/route.tcl $(call late_inputs,$*) \
+	  --outputs $(call level_dir,$*)/5_route.odb $(call level_dir,$*)/5_route.def \
+	  --settings "$(call stage_settings,$*) $(call route_env,$*)" -- \
+	  "$(call route_env,$*) $(call pnr_command,flow/route.tcl) > $(call level_dir,$*)/logs/5_route.log 2>&1"
+	@cat $(call level_dir,$*)/reports/5_route.summary.txt
+
+# fill, the final DEF and netlist, and the GDS streamed with the cells' own layouts
+final_files = $(call level_dir,$(1))/final.def $(call level_dir,$(1))/final.v $(call level_dir,$(1))/final.gds
+final-%: route-%
+	@$(STAGE) $(call level_dir,$*)/stamps/6_final \
+	  --inputs $(call level_dir,$*)/5_route.odb flow/final.tcl flow/merge_gds.py $(flow_inputs) $($*_MACRO_GDS) \
+	  --outputs $(call final_files,$*) \
+	  --settings "$(call stage_settings,$*) $(FILL_CELLS) $(CELL_GDS) $(KLAYOUT_TECH) $($*_GDS_ALLOW_EMPTY)" -- \
+	  "$(call level_env,$*) FILL_CELLS='$(FILL_CELLS)' $(call pnr_command,flow/final.tcl) \
+	     > $(call level_dir,$*)/logs/6_final.log 2>&1 && \
+	   klayout -b -zz -r flow/merge_gds.py -rd tech_file=$(KLAYOUT_TECH) \
+	     -rd lef_files='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' -rd def_file=$(call level_dir,$*)/final.def \
+	     -rd gds_files='$(CELL_GDS) $($*_MACRO_GDS)' -rd allow_empty='$($*_GDS_ALLOW_EMPTY)' \
+	     -rd out_file=$(call level_dir,$*)/final.gds > $(call level_dir,$*)/logs/6_gds.log 2>&1"
+
 # the committed pin order still follows the interface's port tables
 check-pin-order:
 	@mkdir -p $(BUILD)/pin_order

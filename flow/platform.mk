@@ -32,3 +32,19 @@ SCAN_GATE_CELL := AND2x2_ASAP7_75t_L
 # scan twin, asynchronous flops and latches are kept out of the netlist
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQNx1* DHL* DLL*
 FLOP_DONT_USE := $(foreach vt,$(wordlist 2,$(words $(VT_LIST)),$(VT_LIST)),DFF*_ASAP7_75t_$(call vt_tag,$(vt)))
+
+# clock tree cells, in the flops' threshold
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_BUFFER_PATTERN := BUF*
+MEMORY_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+CLOCK_WIRE_LAYER := M5
+
+# the kit has no antenna diode and its LEF no antenna rules, so repair can only
+# report; a violation stops the route
+ANTENNA_CELL :=
+
+# fill and streaming; each threshold needs its own fillers
+FILL_CELLS := $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

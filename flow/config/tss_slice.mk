@@ -28,3 +28,22 @@ tss_slice_CHECK_OPTIONS := --utilization 54 --utilization-tolerance 3
 
 # picture, in um a pixel
 tss_slice_IMAGE_RESOLUTION := 0.1
+
+# clock tree and routing
+tss_slice_CTS_MAX_SKEW_PS := 48
+tss_slice_CTS_MAX_SLEW_PS := 70
+tss_slice_CTS_CLUSTER_SIZE := 16
+tss_slice_CTS_CLUSTER_DIAMETER_UM := 40
+tss_slice_HOLD_MARGIN_PS := 10
+tss_slice_HOLD_BUFFER_PERCENT := 50
+# the trial route filled the channel mouths past what detailed routing can take,
+# mostly on M3 (34% of its tracks against 21% or less above), so the lower two
+# layers keep a quarter of their tracks back
+tss_slice_ROUTE_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15
+tss_slice_ROUTE_SETUP_FLOOR_PS := 10
+tss_slice_ANTENNA_MARGIN_PCT := 10
+tss_slice_DETAILED_BOTTOM_LAYER := M1
+
+# the kit ships no layout of the memory, which stays an empty cell in the GDS
+tss_slice_MACRO_GDS :=
+tss_slice_GDS_ALLOW_EMPTY := fakeram_.*

@@ -1,0 +1,120 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+
+read_db $results/3_place.odb
+read_constraints $results/1_synth.sdc
+read_timing_setup
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+flow_hook cts_start
+
+# memory clock pins off the tree
+# the tree builder would give the memories a macro tree of their own, clocked
+# well ahead of the registers around them, so their pins join the register
+# tree once it stands
+set block [ord::get_db_block]
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm $::env(MEMORY_CLOCK_PIN)]
+    lappend memory_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW_PS) -max_slew $::env(CTS_MAX_SLEW_PS) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM)
+
+# buffers of the ungated tree that drive registers, with their input nets
+proc register_leaf_buffers {root} {
+  set leaves {}
+  set queue [list [list $root NULL]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net driver
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match $::env(CTS_BUFFER_PATTERN) $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $inst]
+          }
+        }
+      } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $driver ne "NULL"} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        }
+      }
+      lassign [$driver getLocation] x y
+      lappend leaves [list $input $x $y]
+    }
+  }
+  return $leaves
+}
+
+# memory clock pins onto the register tree
+# most registers sit behind clock gates, and the ungated leaves end in the
+# south strip, so each memory gets a buffer of its own at its pin, a sibling
+# of the nearest ungated leaf buffer, to land near the registers' latency
+set leaves [register_leaf_buffers [$block findNet $::env(CLOCK_NET)]]
+set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+foreach pin $memory_clock_pins {
+  set pin_x [[$pin getBBox] xMin]
+  set pin_y [[$pin getBBox] yMin]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set memory [[$pin getInst] getName]
+  $pin connect $best
+  set x [expr {$pin_x * $to_um}]
+  set y [expr {$pin_y * $to_um}]
+  insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -load_pins [get_pins $memory/$::env(MEMORY_CLOCK_PIN)] \
+    -location [list [expr {[[$pin getInst] getOrient] eq "MY" ? $x + 1.0 : $x - 1.0}] [expr {$y - 1.0}]] \
+    -buffer_name memory_clock_buffer -net_name memory_clock
+  utl::report "$memory clock from [$best getName], [format %.1f [expr {$best_distance * $to_um}]] um"
+}
+detailed_placement
+estimate_parasitics -placement
+repair_clock_tree -max_skew $::env(CTS_MAX_SKEW_PS)
+report_clock_skew -digits 1
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_constraints $results/1_synth.sdc
+read_timing_setup
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+report_corners 4_cts_tree
+flow_hook cts_built
+
+# setup, then hold at both corners
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+report_corners 4_cts
+report_cts -out_file $reports/4_cts.tree.rpt
+
+write_db $results/4_cts.odb
+write_sdc $results/4_cts.sdc

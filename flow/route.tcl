@@ -1,0 +1,61 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+
+read_db $results/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $results/1_synth.sdc
+read_timing_setup
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+flow_hook route_start
+
+# global route
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/5_global_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 5_global_route
+
+# repair on the global routes, then the touched nets again
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_global_route_repaired.congestion.rpt
+global_connect
+estimate_parasitics -global_routing
+report_corners 5_global_route_repaired
+write_db $results/5_1_global_route.odb
+
+# detailed routing starts only from a global route that nearly meets setup
+set slow_wns [expr {[sta::worst_slack_scene [lindex [sta::scenes] 0] max] * 1e12}]
+if {$slow_wns < -$::env(ROUTE_SETUP_FLOOR_PS)} {
+  error "setup at the slow corner misses by [format %.1f [expr {-$slow_wns}]] ps on the global routes"
+}
+
+# antennas
+set antenna_violations [check_antennas -report_file $reports/5_antenna.rpt]
+if {$antenna_violations > 0} {
+  if {$::env(ANTENNA_CELL) eq ""} {
+    error "$antenna_violations antenna violations and no diode cell"
+  }
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+}
+utl::report "antenna violations after global route: $antenna_violations"
+
+# detailed route
+detailed_route -bottom_routing_layer $::env(DETAILED_BOTTOM_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $reports/5_route.drc.rpt
+check_antennas -report_file $reports/5_route.antenna.rpt
+check_wiring
+
+# the database goes out before extraction, which drops the router's patches
+write_db $results/5_route.odb
+write_def $results/5_route.def
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_corners 5_route
