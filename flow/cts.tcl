@@ -104,6 +104,30 @@ estimate_parasitics -placement
 report_corners 4_cts_tree
 flow_hook cts_built
 
+# a buffer behind every input that meets a gate directly
+# placement's repair rebuilt some input cones into the gates at the pins, and
+# sign-off wants a buffer at each switching port; ports into registers and
+# buffers are left alone, since a buffer there costs the tight port paths
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set gates 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![string match $::env(CTS_BUFFER_PATTERN) [$master getName]]} {
+      incr gates
+    }
+  }
+  if {$gates > 0} {
+    insert_buffer -buffer_cell $::env(INPUT_BUFFER) -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name input_buffer -net_name input_buffered
+    incr input_buffers
+  }
+}
+utl::report "input buffers added: $input_buffers"
+
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

@@ -38,6 +38,7 @@ CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_BUFFER_PATTERN := BUF*
 MEMORY_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+INPUT_BUFFER := BUFx4_ASAP7_75t_L
 CLOCK_WIRE_LAYER := M5
 
 # the kit has no antenna diode and its LEF no antenna rules, so repair can only
