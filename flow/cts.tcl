@@ -63,10 +63,41 @@ proc register_leaf_buffers {root} {
   return $leaves
 }
 
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# the input net of a net's driver, where that driver is a tree buffer
+proc net_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match $::env(CTS_BUFFER_PATTERN) [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
 # memory clock pins onto the register tree
 # most registers sit behind clock gates, and the ungated leaves end in the
-# south strip, so each memory gets a buffer of its own at its pin, a sibling
-# of the nearest ungated leaf buffer, to land near the registers' latency
+# south strip, so each memory gets a buffer of its own at its pin, first a
+# sibling of the nearest ungated leaf buffer; the long wire from there makes
+# it late, so the buffer climbs the tree while that brings its pin nearer the
+# registers' mean latency
+estimate_parasitics -placement
+set latencies {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    lappend latencies [clock_arrival [$inst getName]/CLK]
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+utl::report "mean register clock latency [format %.1f $target] ps"
+
 set leaves [register_leaf_buffers [$block findNet $::env(CLOCK_NET)]]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 foreach pin $memory_clock_pins {
@@ -85,10 +116,31 @@ foreach pin $memory_clock_pins {
   $pin connect $best
   set x [expr {$pin_x * $to_um}]
   set y [expr {$pin_y * $to_um}]
-  insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -load_pins [get_pins $memory/$::env(MEMORY_CLOCK_PIN)] \
+  set buffer [insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -load_pins [get_pins $memory/$::env(MEMORY_CLOCK_PIN)] \
     -location [list [expr {[[$pin getInst] getOrient] eq "MY" ? $x + 1.0 : $x - 1.0}] [expr {$y - 1.0}]] \
-    -buffer_name memory_clock_buffer -net_name memory_clock
-  utl::report "$memory clock from [$best getName], [format %.1f [expr {$best_distance * $to_um}]] um"
+    -buffer_name memory_clock_buffer -net_name memory_clock]
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  estimate_parasitics -placement
+  set latency [clock_arrival $memory/$::env(MEMORY_CLOCK_PIN)]
+  while {$latency > $target} {
+    set source [$input getNet]
+    set above [net_above $source]
+    if {$above eq ""} {
+      break
+    }
+    $input disconnect
+    $input connect $above
+    estimate_parasitics -placement
+    set higher [clock_arrival $memory/$::env(MEMORY_CLOCK_PIN)]
+    if {abs($higher - $target) >= abs($latency - $target)} {
+      $input disconnect
+      $input connect $source
+      estimate_parasitics -placement
+      break
+    }
+    set latency $higher
+  }
+  utl::report "$memory clock from [[$input getNet] getName], [format %.1f [clock_arrival $memory/$::env(MEMORY_CLOCK_PIN)]] ps"
 }
 detailed_placement
 estimate_parasitics -placement
