@@ -19,6 +19,8 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 6      2e2b1b9    tss_top    place     +43.5     0       -2.2      0         n/a    5799        `slots_64`_
 7      a860e72    tss_slice  place     +205.5    0       -7.3      0         n/a    4823        `slice_ingress`_
 8      a860e72    tss_top    place     +72.7     0       -2.2      0         n/a    5845        `slice_ingress`_
+9      f0b794a    tss_slice  cts       +44.0     0       +9.4      n/a       n/a    6022        `slice_route`_
+10     f0b794a    tss_slice  route     -1.3      -1.3    +6.1      0         0      6343        `slice_route`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
@@ -26,7 +28,13 @@ and ed90868, and only the figures that their logs kept are given. Runs 3 to
 8 were repeated from their commits with the same result. Overflow in run 1 is the worst gcell's demand over what detailed routing can
 fill, and in run 2 the tracks missing under the west descriptor macro.
 
+From run 9 on, both corners are timed together, and hold is the worst of SS
+and FF after the stage's own repair. WNS and TNS of run 10 are on extracted
+wires. Its overflow counts tracks over what the layers have, not over the
+capacity that the route's adjustments leave.
+
 .. _slice_channels: slice_channels.rst
 .. _top_wakeup_loop: top_wakeup_loop.rst
 .. _slots_64: slots_64.rst
 .. _slice_ingress: slice_ingress.rst
+.. _slice_route: slice_route.rst
