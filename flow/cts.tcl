@@ -148,11 +148,13 @@ repair_clock_tree -max_skew $::env(CTS_MAX_SKEW_PS)
 report_clock_skew -digits 1
 
 # port budgets now count from the built tree
-set ::clock_tree_built 1
-read_constraints $results/1_synth.sdc
+# the constraints pick the register at the mean arrival when they are read,
+# so the wires must be estimated first or the pick falls on an early pin
 read_timing_setup
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $results/1_synth.sdc
 report_corners 4_cts_tree
 flow_hook cts_built
 

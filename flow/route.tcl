@@ -3,10 +3,11 @@ source flow/checks.tcl
 source flow/corners.tcl
 
 read_db $results/4_cts.odb
-set ::clock_tree_built 1
-read_constraints $results/1_synth.sdc
 read_timing_setup
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $results/1_synth.sdc
 flow_hook route_start
 
 # global route
@@ -57,5 +58,7 @@ check_wiring
 write_db $results/5_route.odb
 write_def $results/5_route.def
 
+# timed as sign-off does, with the constraints read on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints $results/1_synth.sdc
 report_corners 5_route
