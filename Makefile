@@ -141,7 +141,7 @@ cts-%: place-%
 
 # global and detailed routing on both corners
 route_env = $(call late_env,$(1)) ROUTE_LAYER_ADJUSTMENTS='$($(1)_ROUTE_LAYER_ADJUSTMENTS)' \
-  ROUTE_SETUP_FLOOR_PS=$($(1)_ROUTE_SETUP_FLOOR_PS) ANTENNA_CELL=$(ANTENNA_CELL) \
+  ROUTE_SETUP_FLOOR_PS=$($(1)_ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_MARGIN_PS=$($(1)_ROUTE_HOLD_MARGIN_PS) ANTENNA_CELL=$(ANTENNA_CELL) \
   ANTENNA_MARGIN_PCT=$($(1)_ANTENNA_MARGIN_PCT) DETAILED_BOTTOM_LAYER=$($(1)_DETAILED_BOTTOM_LAYER)
 route-%: cts-%
 	@$(STAGE) $(call level_dir,$*)/stamps/5_route \

@@ -20,8 +20,9 @@ report_corners 5_global_route
 
 # repair on the global routes, then the touched nets again
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_repaired.congestion.rpt
 global_connect

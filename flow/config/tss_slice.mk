@@ -41,6 +41,8 @@ tss_slice_HOLD_BUFFER_PERCENT := 50
 # layers keep a quarter of their tracks back
 tss_slice_ROUTE_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15
 tss_slice_ROUTE_SETUP_FLOOR_PS := 10
+# detailed routing took up to 9 ps of hold from the global routes' estimate
+tss_slice_ROUTE_HOLD_MARGIN_PS := 15
 tss_slice_ANTENNA_MARGIN_PCT := 10
 tss_slice_DETAILED_BOTTOM_LAYER := M1
 
