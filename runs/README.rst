@@ -19,8 +19,8 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 6      2e2b1b9    tss_top    place     +43.5     0       -2.2      0         n/a    5799        `slots_64`_
 7      a860e72    tss_slice  place     +205.5    0       -7.3      0         n/a    4823        `slice_ingress`_
 8      a860e72    tss_top    place     +72.7     0       -2.2      0         n/a    5845        `slice_ingress`_
-9      f0b794a    tss_slice  cts       +44.0     0       +9.4      n/a       n/a    6022        `slice_route`_
-10     f0b794a    tss_slice  route     -1.3      -1.3    +6.1      0         0      6343        `slice_route`_
+9      b8f891e    tss_slice  cts       +44.0     0       +9.4      n/a       n/a    6022        `slice_route`_
+10     b8f891e    tss_slice  route     +51.9     0       +4.9      0         0      6578        `slice_route`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
