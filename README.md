@@ -20,8 +20,12 @@ below it.
 
 The design is not signed off. Both levels are at full size, synthesized and
 placed on their floorplans, and meet setup at the slow corner with ideal
-clocks. Clock trees, routing, GDS and the sign-off run in every mode are the
-next stage. Open items stand in [signoff/pending](signoff/pending).
+clocks. The slice has also been taken through its clock tree, routing and fill
+to a merged GDS (run 10, b8f891e), where the sign-off command's slack and
+electrical checks pass (setup +51.3 ps, hold +4.0 ps); its other sign-off
+checks have not been run. The top's clock tree and routing, and the whole
+sign-off run at both levels in every mode, are the next stage. Open items stand
+in [signoff/pending](signoff/pending).
 
 Figures below come from commit a860e72 (runs 7 and 8 of the run table) unless
 a row says otherwise. Placement figures use ideal clocks at SS 0.63 V 100 C with 5% OCV
@@ -30,7 +34,7 @@ and 32 ps of setup uncertainty.
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | setup, every mode, SS | met | slice func +205.5 ps, shift +4943 ps; top func +72.7 ps, func_sw_off +53.7 ps, mbist +72.7 ps, shift +853.4 ps (placement) | met at placement, not signed off |
-| hold, SS and FF | met | not repaired before the clock tree (-7.3 ps slice, -2.2 ps top at SS, placement) | open |
+| hold, SS and FF | met | routed slice +4.0 ps at sign-off (run 10); top not yet past placement (-2.2 ps, unrepaired) | open |
 | slice utilization | 54% | 53.32% | met |
 | channels between slices | at most 10 um | 7.8 to 8.2 um | met |
 | SLVT share | at most 35% of cells | slice 0%, top 8.1% | met |
