@@ -126,7 +126,7 @@ late_env = $(call level_env,$(1)) $(call corner_env,$(1)) CLOCK_WIRE_LAYER=$(CLO
 late_inputs = $(call level_dir,$(1))/1_synth.sdc $(wildcard constraints/$(1).derate.sdc) flow/corners.tcl $(flow_inputs)
 
 # clock tree, with the memories on the register tree, and repair of both corners
-cts_env = $(call late_env,$(1)) CLOCK_NET=clk MEMORY_CLOCK_PIN=clk MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) \
+cts_env = $(call late_env,$(1)) CLOCK_NET=clk \
   INPUT_BUFFER=$(INPUT_BUFFER) \
   CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_BUFFER_PATTERN='$(CTS_BUFFER_PATTERN)' \
   CTS_MAX_SKEW_PS=$($(1)_CTS_MAX_SKEW_PS) CTS_MAX_SLEW_PS=$($(1)_CTS_MAX_SLEW_PS) \

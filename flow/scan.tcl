@@ -183,3 +183,307 @@ proc scan_stitch {chain_count} {
   }
   utl::report "scan: [join $report {, }]"
 }
+
+# the scan-in net of a flop traced back through buffers to its source: a flop
+# (returned as the instance) or the chain's scan-in port (returned as "port")
+proc scan_source {inst} {
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [list port $bterm]
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan: [$inst getName]/SI has no driver"
+    }
+    set source [$driver getInst]
+    if {[$source findITerm SI] ne "NULL"} {
+      return [list flop $source]
+    }
+    set input [$source findITerm A]
+    if {$input eq "NULL" || ![string match BUF* [[$source getMaster] getName]]} {
+      error "scan: [$inst getName]/SI is driven by [[$source getMaster] getName], not a buffer"
+    }
+    set net [$input getNet]
+  }
+  error "scan: [$inst getName]/SI runs through more than 64 buffers"
+}
+
+# the chains as the netlist holds them, from scan-in to scan-out: a dict from
+# port index to the ordered flops
+proc scan_chains {} {
+  set block [ord::get_db_block]
+  set next {}
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL" || ![string match "SDFH*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [scan_source $inst] kind source
+    if {$kind eq "port"} {
+      if {![regexp "^$::env(SCAN_IN)\\\[(\[0-9\]+)\\\]\$" [$source getName] -> port]} {
+        error "scan: [$inst getName] starts at [$source getName]"
+      }
+      dict set heads $port $inst
+    } else {
+      dict set next [$source getName] $inst
+    }
+  }
+  set chains {}
+  foreach port [lsort -integer [dict keys $heads]] {
+    set inst [dict get $heads $port]
+    set chain {}
+    while {1} {
+      lappend chain $inst
+      if {![dict exists $next [$inst getName]]} {
+        break
+      }
+      set inst [dict get $next [$inst getName]]
+    }
+    dict set chains $port $chain
+  }
+  return $chains
+}
+
+# removes buffers and inverters that drive nothing, and the nets they leave
+proc sweep_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+        continue
+      }
+      set loads 0
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          lappend outputs $net
+          incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set changed 1
+      }
+    }
+  }
+  return $removed
+}
+
+# the registers under a clock net in the order of a walk down the tree: each
+# branch's registers stay together, branches under one buffer follow each
+# other, and siblings go from the latest clock to the earliest. Returns a list
+# of {mean arrival, registers}.
+proc clock_tree_walk {net latency_proc} {
+  set registers {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] && ![string match ICG* $name]} {
+      lappend registers $inst
+      continue
+    }
+    if {[regexp {^(BUF|INV|ICG|HB)} $name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set branch [clock_tree_walk [$output getNet] $latency_proc]
+          if {[llength [lindex $branch 1]] > 0} {
+            lappend branches $branch
+          }
+        }
+      }
+    }
+  }
+  if {[llength $registers] > 0} {
+    set sum 0.0
+    foreach inst $registers {
+      set sum [expr {$sum + [$latency_proc [$inst getName]/CLK]}]
+    }
+    lappend branches [list [expr {$sum / [llength $registers]}] [nearest_order $registers]]
+  }
+  set ordered {}
+  set sum 0.0
+  foreach branch [lsort -real -decreasing -index 0 $branches] {
+    lappend ordered {*}[lindex $branch 1]
+    set sum [expr {$sum + [lindex $branch 0] * [llength [lindex $branch 1]]}]
+  }
+  if {[llength $ordered] == 0} {
+    return [list 0.0 {}]
+  }
+  return [list [expr {$sum / [llength $ordered]}] $ordered]
+}
+
+# instances in a nearest-neighbour walk from the lowest-left one
+proc nearest_order {insts} {
+  set items {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend items [list [expr {$x + $y}] $x $y $inst]
+  }
+  set items [lsort -integer -index 0 $items]
+  set ordered {}
+  lassign [lindex $items 0] - here_x here_y
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 1] - $here_x) + abs([lindex $item 2] - $here_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend ordered [lindex $item 3]
+    set here_x [lindex $item 1]
+    set here_y [lindex $item 2]
+  }
+  return $ordered
+}
+
+# re-stitches the chains once the tree stands, in the order of a walk down
+# the tree, cut into chains of equal length: a hop then stays under one leaf
+# buffer, where the derates of the clock paths cancel, or runs to a branch
+# clocked no later than its source. latency_proc gives a clock pin's arrival.
+proc scan_restitch_by_tree {clock_net latency_proc} {
+  set block [ord::get_db_block]
+  set chains [scan_chains]
+  set scan_flops {}
+  foreach port [dict keys $chains] {
+    foreach inst [dict get $chains $port] {
+      dict set scan_flops [$inst getName] 1
+    }
+  }
+  set walk {}
+  foreach inst [lindex [clock_tree_walk [$block findNet $clock_net] $latency_proc] 1] {
+    if {[dict exists $scan_flops [$inst getName]]} {
+      lappend walk $inst
+    }
+  }
+  if {[llength $walk] != [dict size $scan_flops]} {
+    error "scan: the clock tree reaches [llength $walk] of [dict size $scan_flops] scan flops"
+  }
+
+  # each chain keeps its ports: its scan-in net and what leads to its scan-out
+  set ends {}
+  foreach port [dict keys $chains] {
+    set chain [dict get $chains $port]
+    set head [[[lindex $chain 0] findITerm SI] getNet]
+    set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$port\]"]
+    set tail [scan_tail [[[lindex $chain end] findITerm QN] getNet] $scan_out]
+    dict set ends $port [list $head $tail]
+  }
+
+  # parts of the walk go to the free port pair nearest to their ends
+  set total [llength $walk]
+  set count [dict size $chains]
+  set free [dict keys $chains]
+  set report {}
+  for {set part 0} {$part < $count} {incr part} {
+    set members [lrange $walk [expr {($part * $total) / $count}] [expr {(($part + 1) * $total) / $count - 1}]]
+    lassign [[lindex $members 0] getLocation] first_x first_y
+    lassign [[lindex $members end] getLocation] last_x last_y
+    set best ""
+    foreach port $free {
+      set in_box [[$block findBTerm "$::env(SCAN_IN)\[$port\]"] getBBox]
+      set out_box [[$block findBTerm "$::env(SCAN_OUT)\[$port\]"] getBBox]
+      set distance [expr {abs([$in_box xMin] - $first_x) + abs([$in_box yMin] - $first_y) \
+        + abs([$out_box xMin] - $last_x) + abs([$out_box yMin] - $last_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $port
+        set best_distance $distance
+      }
+    }
+    set free [lsearch -all -inline -not -exact $free $best]
+    lassign [dict get $ends $best] previous tail
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    scan_move_tail $tail $previous $best
+    lappend report "chain $best: [llength $members] flops"
+  }
+  set removed [sweep_dead_buffers]
+  utl::report "scan re-stitched along the clock tree: [join [lsort -dictionary $report] {, }]; $removed dead buffers removed"
+}
+
+# the pin or port on a chain's last net that leads to the scan-out port
+proc scan_tail {net scan_out} {
+  foreach bterm [$net getBTerms] {
+    if {$bterm eq $scan_out} {
+      return [list port $bterm]
+    }
+  }
+  # walk forward from scan-out back to this net
+  set port_net [$scan_out getNet]
+  set current $port_net
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan: [$scan_out getName] has no driver"
+    }
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $net} {
+        return [list pin $iterm]
+      }
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      error "scan: [$scan_out getName] is reached through [[$inst getMaster] getName] off the chain"
+    }
+    set current [$input getNet]
+  }
+  error "scan: no way from the last flop to [$scan_out getName]"
+}
+
+proc scan_move_tail {tail net port} {
+  lassign $tail kind object
+  set block [ord::get_db_block]
+  if {$kind eq "pin"} {
+    $object disconnect
+    $object connect $net
+    return
+  }
+  $object disconnect
+  if {[llength [$net getBTerms]] > 0} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_r$port"]
+    set output [odb::dbNet_create $block "scan_chain_out_r$port"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set driver [[$net getFirstOutput] getInst]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $object connect $net
+}
