@@ -71,19 +71,19 @@ place-%: floorplan-%
 # views of the hardened slice for the top: an abstract, and a timing model
 # for each corner written in a session of its own
 VIEW_CORNERS := SS TT FF
-view_env = DESIGN=tss_slice RESULTS_DIR=$(call level_dir,tss_slice) ABSTRACT_STAGE=3_place \
+view_env = DESIGN=tss_slice RESULTS_DIR=$(call level_dir,tss_slice) ABSTRACT_STAGE=6_final \
   MACRO_LEFS='$(tss_slice_MACRO_LEFS)' VIEW_SDC=constraints/tss_slice.views.sdc
-abstract-tss_slice: place-tss_slice
-	@$(STAGE) $(call level_dir,tss_slice)/stamps/3_views \
-	  --inputs $(call level_dir,tss_slice)/3_place.odb flow/abstract.tcl constraints/tss_slice.views.sdc \
+abstract-tss_slice: final-tss_slice
+	@$(STAGE) $(call level_dir,tss_slice)/stamps/6_views \
+	  --inputs $(call level_dir,tss_slice)/6_final.odb flow/abstract.tcl constraints/tss_slice.views.sdc \
 	    $(wildcard constraints/tss_slice.*.sdc) \
 	  --outputs $(call level_dir,tss_slice)/tss_slice.lef \
 	    $(VIEW_CORNERS:%=$(call level_dir,tss_slice)/tss_slice_%.lib) -- \
 	  "$(view_env) VIEW=lef LIB_FILES='$(SLOW_LIBS) $(tss_slice_MACRO_LIBS)' \
-	     $(call pnr_command,flow/abstract.tcl) > $(call level_dir,tss_slice)/logs/3_views_lef.log 2>&1 \
+	     $(call pnr_command,flow/abstract.tcl) > $(call level_dir,tss_slice)/logs/6_views_lef.log 2>&1 \
 	   $(foreach corner,$(VIEW_CORNERS),&& $(view_env) VIEW=$(corner) \
 	     LIB_FILES='$(call corner_libs,$(corner)) $(tss_slice_MACRO_LIBS)' \
-	     $(call pnr_command,flow/abstract.tcl) > $(call level_dir,tss_slice)/logs/3_views_$(corner).log 2>&1)"
+	     $(call pnr_command,flow/abstract.tcl) > $(call level_dir,tss_slice)/logs/6_views_$(corner).log 2>&1)"
 
 # reports at the slow corner, one session a mode
 mode_sdc = constraints/$(1).$(2).sdc
