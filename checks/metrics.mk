@@ -29,4 +29,49 @@ check-clamps-negative:
 	  || { echo "clamps negative: FAIL, the bypass of $(CLAMP_BYPASS_PIN) was not named"; exit 1; }
 	@echo "clamps negative: PASS, the bypassed clamp of $(CLAMP_BYPASS_PIN) fails the check"
 
-.PHONY: check-clamps check-clamps-negative
+# utilization, channels and threshold share
+UTILIZATION_DEF ?= $(BUILD)/tss_slice/$(SLICE_STAGE).def
+UTILIZATION_TARGET ?= 54
+UTILIZATION_TOLERANCE ?= 3
+CHANNEL_DEF ?= $(BUILD)/tss_top/$(TOP_STAGE).def
+CHANNEL_LIMIT ?= 10
+CHANNEL_MOVE ?= u_slice2 4.0
+SLVT_NETLISTS ?= $(BUILD)/tss_slice/$(SLICE_STAGE).v $(BUILD)/tss_top/$(TOP_STAGE).v
+SLVT_LIMIT ?= 35
+SLVT_SWAP_SHARE ?= 0.4
+
+utilization_check = $(call metrics_script,utilization) $(1) --lef $(metrics_lefs) \
+  --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE) --result $(2)
+channel_check = $(call metrics_script,channels) $(1) --lef $(metrics_lefs) --master tss_slice --count 4 \
+  --limit $(CHANNEL_LIMIT) --result $(2)
+slvt_check = $(call metrics_script,slvt_share) $(1) --lef $(metrics_lefs) --limit $(SLVT_LIMIT) --result $(2)
+
+check-metrics:
+	@status=0; \
+	$(call utilization_check,$(UTILIZATION_DEF),$(METRICS_BUILD)/utilization.txt) || status=1; \
+	$(call channel_check,$(CHANNEL_DEF),$(METRICS_BUILD)/channels.txt) || status=1; \
+	$(call slvt_check,$(SLVT_NETLISTS),$(METRICS_BUILD)/slvt.txt) || status=1; \
+	cat $(METRICS_BUILD)/utilization.txt $(METRICS_BUILD)/channels.txt $(METRICS_BUILD)/slvt.txt \
+	  > $(METRICS_BUILD)/metrics.txt; \
+	exit $$status
+
+# each negative copy must fail its own check, for the reason given
+expect_failure = if $(1) > /dev/null; then echo "metrics negative: FAIL, $(3) passed"; exit 1; fi; \
+  grep -E "$(2)" $(4) || { echo "metrics negative: FAIL, $(3) failed for another reason"; exit 1; }
+
+check-metrics-negative:
+	@mkdir -p $(METRICS_NEGATIVE)
+	@$(call metrics_script,mutate) shrink-rows $(UTILIZATION_DEF) $(METRICS_NEGATIVE)/rows_shrunk.def --factor 0.8
+	@$(call expect_failure,$(call utilization_check,$(METRICS_NEGATIVE)/rows_shrunk.def,$(METRICS_NEGATIVE)/utilization.txt),\
+	  FAIL utilization .* points from,the slice with a smaller core,$(METRICS_NEGATIVE)/utilization.txt)
+	@$(call metrics_script,mutate) move-instance $(CHANNEL_DEF) $(METRICS_NEGATIVE)/slice_moved.def \
+	  --instance $(word 1,$(CHANNEL_MOVE)) --dx $(word 2,$(CHANNEL_MOVE)) --lef $(metrics_lefs)
+	@$(call expect_failure,$(call channel_check,$(METRICS_NEGATIVE)/slice_moved.def,$(METRICS_NEGATIVE)/channels.txt),\
+	  FAIL channel .* to $(word 1,$(CHANNEL_MOVE)) is .* over,the top with a slice moved apart,$(METRICS_NEGATIVE)/channels.txt)
+	@$(call metrics_script,mutate) swap-threshold $(word 1,$(SLVT_NETLISTS)) $(METRICS_NEGATIVE)/slvt_swapped.v \
+	  --share $(SLVT_SWAP_SHARE)
+	@$(call expect_failure,$(call slvt_check,$(METRICS_NEGATIVE)/slvt_swapped.v $(wordlist 2,9,$(SLVT_NETLISTS)),$(METRICS_NEGATIVE)/slvt.txt),\
+	  FAIL tss_slice: SLVT share .* over,the slice with cells swapped to SLVT,$(METRICS_NEGATIVE)/slvt.txt)
+	@echo "metrics negative: PASS, each mutated copy fails its check"
+
+.PHONY: check-clamps check-clamps-negative check-metrics check-metrics-negative
