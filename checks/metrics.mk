@@ -74,4 +74,14 @@ check-metrics-negative:
 	  FAIL tss_slice: SLVT share .* over,the slice with cells swapped to SLVT,$(METRICS_NEGATIVE)/slvt.txt)
 	@echo "metrics negative: PASS, each mutated copy fails its check"
 
-.PHONY: check-clamps check-clamps-negative check-metrics check-metrics-negative
+# maps of the static drop from sign-off's own ir output
+IR_RUNS ?= tss_slice=$(BUILD)/signoff/tss_slice tss_top=$(BUILD)/signoff/tss_top
+IR_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+ir-maps:
+	@status=0; \
+	$(foreach run,$(IR_RUNS),$(IR_PYTHON) checks/metrics/ir_maps.py $(subst =, ,$(run)) \
+	  --out $(METRICS_BUILD)/ir_maps || status=1;) \
+	exit $$status
+
+.PHONY: check-clamps check-clamps-negative check-metrics check-metrics-negative ir-maps
