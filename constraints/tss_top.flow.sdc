@@ -6,6 +6,14 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk scan_clk}]
 # u_clock_mux passes one of the two clocks to every register, so no path runs between them
 set_clock_groups -logically_exclusive -group core_clk -group scan_clk
 
+# test_mode is held still in every mode that sign-off times, where it selects
+# one clock by case analysis; left free here, it would make the mux's select a
+# gating check that hold repair pads by thousands of picoseconds. synthesis
+# times no gating checks and lacks the command
+if {[llength [info commands set_disable_inferred_clock_gating]] > 0} {
+  set_disable_inferred_clock_gating [get_cells u_clock_mux.u_mux]
+}
+
 source constraints/tss_top.derate.sdc
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -52,6 +52,7 @@ flow_hook cts_built
 # sign-off wants a buffer at each switching port; ports into registers and
 # buffers are left alone, since a buffer there costs the tight port paths
 set input_buffers 0
+set started [clock milliseconds]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
     continue
@@ -69,7 +70,7 @@ foreach bterm [$block getBTerms] {
     incr input_buffers
   }
 }
-utl::report "input buffers added: $input_buffers"
+utl::report "input buffers added: $input_buffers in [expr {([clock milliseconds] - $started) / 1000}] s"
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
@@ -85,3 +86,4 @@ report_cts -out_file $reports/4_cts.tree.rpt
 
 write_db $results/4_cts.odb
 write_sdc $results/4_cts.sdc
+write_verilog $results/4_cts.v

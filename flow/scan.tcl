@@ -303,13 +303,12 @@ proc clock_tree_walk {net latency_proc} {
       lappend registers $inst
       continue
     }
-    if {[regexp {^(BUF|INV|ICG|HB)} $name]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set branch [clock_tree_walk [$output getNet] $latency_proc]
-          if {[llength [lindex $branch 1]] > 0} {
-            lappend branches $branch
-          }
+    # buffers, clock gates and the clock mux
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set branch [clock_tree_walk [$output getNet] $latency_proc]
+        if {[llength [lindex $branch 1]] > 0} {
+          lappend branches $branch
         }
       }
     }
@@ -436,34 +435,46 @@ proc scan_restitch_by_tree {clock_net latency_proc} {
   utl::report "scan re-stitched along the clock tree: [join [lsort -dictionary $report] {, }]; $removed dead buffers removed"
 }
 
-# the pin or port on a chain's last net that leads to the scan-out port
+# the pin or port that leads a chain's last net to its scan-out port: the walk
+# back from the port follows cells that serve the scan-out path alone, and
+# stops at the first net that also feeds other logic, since repair can share
+# a functional inverter with the path; the chain's parity may then change
 proc scan_tail {net scan_out} {
-  foreach bterm [$net getBTerms] {
-    if {$bterm eq $scan_out} {
-      return [list port $bterm]
-    }
-  }
-  # walk forward from scan-out back to this net
-  set port_net [$scan_out getNet]
-  set current $port_net
+  set current [$scan_out getNet]
+  set load [list port $scan_out]
   for {set depth 0} {$depth < 64} {incr depth} {
+    if {$current eq $net} {
+      return $load
+    }
+    set sinks [expr {[llength [$current getITerms]] - 1 + [llength [$current getBTerms]]}]
+    if {$sinks > 1} {
+      return $load
+    }
     set driver [$current getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "scan: [$scan_out getName] has no driver"
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+      break
     }
     set inst [$driver getInst]
+    set inputs {}
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] eq $net} {
-        return [list pin $iterm]
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend inputs $iterm
       }
     }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      error "scan: [$scan_out getName] is reached through [[$inst getMaster] getName] off the chain"
+    # the scan-out gate's other input is the test mode net
+    set next ""
+    foreach iterm $inputs {
+      if {[[$iterm getNet] getName] ne $::env(SCAN_OUT_GATE)} {
+        set next $iterm
+      }
     }
-    set current [$input getNet]
+    if {$next eq ""} {
+      break
+    }
+    set load [list pin $next]
+    set current [$next getNet]
   }
-  error "scan: no way from the last flop to [$scan_out getName]"
+  error "scan: no path of its own from the last flop to [$scan_out getName]"
 }
 
 proc scan_move_tail {tail net port} {

@@ -29,3 +29,20 @@ tss_top_CHECK_OPTIONS :=
 
 # picture, in um a pixel
 tss_top_IMAGE_RESOLUTION := 0.25
+
+# clock tree and routing
+tss_top_CTS_MAX_SKEW_PS := 48
+tss_top_CTS_MAX_SLEW_PS := 70
+tss_top_CTS_CLUSTER_SIZE := 16
+tss_top_CTS_CLUSTER_DIAMETER_UM := 40
+tss_top_HOLD_MARGIN_PS := 10
+tss_top_HOLD_BUFFER_PERCENT := 50
+tss_top_ROUTE_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+tss_top_ROUTE_SETUP_FLOOR_PS := 10
+tss_top_ROUTE_HOLD_MARGIN_PS := 15
+tss_top_ANTENNA_MARGIN_PCT := 10
+tss_top_DETAILED_BOTTOM_LAYER := M1
+
+# the slices' own layout goes into the GDS; the memories have none
+tss_top_MACRO_GDS := $(BUILD)/tss_slice/final.gds
+tss_top_GDS_ALLOW_EMPTY := fakeram_.*
