@@ -204,7 +204,7 @@ def check(settings):
     lines.append(f"{len(clamps)} clamps (AND2) take {enable} through {len(inverters)} inverting cells "
                  f"({', '.join(inverters[:2])}) and {len(enable_cells) - len(inverters)} buffers")
 
-    # beyond the clamps: registers, and the scan outputs in shift mode
+    # beyond the clamps
     landing = Counter()
     port_paths = {}
     for clamp, (slice_name, pin) in sorted(clamps.items()):
