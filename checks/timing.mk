@@ -20,6 +20,7 @@ FLAT_NETLIST ?= $(TIMING_TOP_SIGNOFF)/layout/final.v
 FLAT_SPEF ?= $(TIMING_TOP_SIGNOFF)/parasitics/%.spef
 FLAT_SLICE_INSTANCES ?= u_slice0 u_slice1 u_slice2 u_slice3
 endif
+TIMING_SDC ?= constraints/$(TIMING_LEVEL).%.sdc
 FLAT_SLICE_NETLIST ?= $(TIMING_SLICE_SIGNOFF)/layout/final.v
 FLAT_SLICE_SPEF ?= $(TIMING_SLICE_SIGNOFF)/parasitics/%.spef
 FLAT_SLICE_VIEW_LIB ?= $(BUILD)/tss_slice/tss_slice_%.lib
@@ -48,7 +49,7 @@ timing_env = TIMING_DESIGN=$(TIMING_LEVEL) MODE=$(1) CORNER=$(2) OUT_DIR=$(3) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS='$(SC_LEFS) $(MEMORY_LEFS)' LIB_FILES='$(call timing_libs,$(2))' \
   TOP_NETLIST=$(FLAT_NETLIST) TOP_SPEF=$(subst %,$(2),$(4)) \
   SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(subst %,$(2),$(5)) SLICE_INSTANCES='$(FLAT_SLICE_INSTANCES)' \
-  MODE_SDC=constraints/$(TIMING_LEVEL).$(1).sdc
+  MODE_SDC=$(subst %,$(1),$(TIMING_SDC))
 flat_env = $(call timing_env,$(1),$(2),$(3),$(4),$(5)) \
   EXTRA_SDC='$(if $(FLAT_SLICE_INSTANCES),constraints/tss_slice.derate.sdc)'
 view_env = $(call timing_env,$(1),$(2),$(3)/view,$(4),) EXTRA_SDC= \
@@ -91,6 +92,11 @@ FLAT_NEGATIVE_NET ?= upd_valid
 FLAT_NEGATIVE_FACTOR ?= 1000
 FLAT_NEGATIVE_RESULTS ?= $(TIMING_BUILD)/$(TIMING_LEVEL)/flat_negative
 flat_negative_spef = $(TIMING_BUILD)/$(TIMING_LEVEL)/flat_negative_SS.spef
+# the flat report names a net that leaves a slice by its top-level name, so
+# at the top the miss must lie on a path out of a slice
+flat_negative_reason = $(if $(FLAT_SLICE_INSTANCES),\
+  awk -F'\t' '$$1 == "setup" && $$3 == "out" && $$4 < 0' $(FLAT_NEGATIVE_RESULTS)/func_SS.crossing.tsv | grep -q .,\
+  grep -q "$(FLAT_NEGATIVE_NET) (net)" $(FLAT_NEGATIVE_RESULTS)/func_SS.setup.rpt)
 check-flat-timing-negative: $(timing_estimate)
 	@mkdir -p $(dir $(flat_negative_spef))
 	@$(PYTHON) checks/timing/scale_spef.py $(negative_spef) $(flat_negative_spef) \
@@ -101,8 +107,7 @@ check-flat-timing-negative: $(timing_estimate)
 	@if grep -q "^fault:" $(FLAT_NEGATIVE_RESULTS)/result.txt; then \
 	  grep "^fault:" $(FLAT_NEGATIVE_RESULTS)/result.txt | head -5; \
 	  echo "flat timing negative: the check failed for another reason"; exit 1; fi
-	@grep "^miss: func SS setup" $(FLAT_NEGATIVE_RESULTS)/result.txt && \
-	  grep -q "$(FLAT_NEGATIVE_NET) (net)" $(FLAT_NEGATIVE_RESULTS)/func_SS.setup.rpt || \
+	@grep "^miss: func SS setup" $(FLAT_NEGATIVE_RESULTS)/result.txt && $(flat_negative_reason) || \
 	  { echo "flat timing negative: no setup miss through $(FLAT_NEGATIVE_NET)"; exit 1; }
 	@echo "flat timing negative: the check fails on setup through $(FLAT_NEGATIVE_NET), as it must"
 

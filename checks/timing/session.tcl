@@ -91,7 +91,7 @@ set_operating_conditions -analysis_type on_chip_variation
 # model it had then, so the parasitics are read again on the full constraints
 tee -variable ::spef_log -quiet read_parasitics
 
-# drivers of loaded nets without parasitics; tie cells carry no timing
+# drivers of loaded nets without parasitics; a constant net carries no timing
 proc unannotated_drivers {} {
   with_output_to_variable report {
     report_parasitic_annotation -report_unannotated
@@ -110,8 +110,10 @@ proc unannotated_drivers {} {
       lappend found $name
       continue
     }
-    set port [get_property -quiet $pin liberty_port]
-    if {[llength $port] > 0 && [get_property $port function] in {0 1}} {
+    with_output_to_variable value {
+      report_constant $pin
+    }
+    if {[lindex $value end] in {0 1}} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -137,8 +139,8 @@ proc write_faults {file faults} {
 
 set unannotated [unannotated_drivers]
 write_faults $out.faults.txt [concat \
-  [lmap line $spef_faults {list parasitics $line}] \
-  [lmap line $sdc_faults {list constraints $line}] \
-  [lmap name $unannotated {list unannotated $name}]]
+  [lmap line $spef_faults {string cat "parasitics: " $line}] \
+  [lmap line $sdc_faults {string cat "constraint matches nothing: " $line}] \
+  [lmap name $unannotated {string cat "loaded net without parasitics: " $name}]]
 utl::report "session $design $mode $corner: [llength $spef_faults] parasitics warnings,\
  [llength $sdc_faults] unmatched constraints, [llength $unannotated] loaded drivers without parasitics"
