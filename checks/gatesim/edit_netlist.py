@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+"""Copies of a final netlist: the switched slices behind a supply model, and the bad inputs of the negative cases."""
+
+import argparse
+import glob
+import re
+import sys
+
+import netlist
+import scan_chains
+
+
+def written(name):
+    return "\\" + name + " " if re.search(r"[^\w]", name) else name
+
+
+def statement(text, name):
+    """Start and end of an instance's statement in the netlist text."""
+    pattern = re.escape(written(name)) if written(name) != name else re.escape(name) + r"\s"
+    match = re.search(r"^ \S+ " + pattern + r"\s*\(", text, re.M)
+    if match is None:
+        raise SystemExit("instance %s not found in the netlist text" % name)
+    return match.start(), text.index(");", match.start()) + 2
+
+
+def pin_text(text, name, pin):
+    start, end = statement(text, name)
+    match = re.search(r"\." + pin + r"\(([^()]*)\)", text[start:end])
+    if match is None:
+        raise SystemExit("pin %s of %s not found" % (pin, name))
+    return match.group(1)
+
+
+def set_pin(text, name, pin, connection):
+    start, end = statement(text, name)
+    body, count = re.subn(r"\." + pin + r"\([^()]*\)", lambda _: "." + pin + "(" + connection + ")",
+                          text[start:end])
+    if count != 1:
+        raise SystemExit("pin %s of %s found %d times" % (pin, name, count))
+    return text[:start] + body + text[end:]
+
+
+def connectivity(args):
+    outputs = netlist.model_outputs(glob.glob(args.models + "/*.v"))
+    outputs["fakeram_256x128"] = {"rd_out"}
+    outputs["fakeram_256x64"] = {"rd_out"}
+    for name, path in args.block_netlist:
+        block = netlist.read(path, name)
+        outputs[name] = {bit.split("[")[0] for bit in block.port_bits("output")}
+    module = netlist.read(args.netlist, args.top)
+    return module, netlist.Drivers(module, outputs)
+
+
+def switched(text, names):
+    for name in names:
+        start, end = statement(text, name)
+        if not text[start:end].startswith(" tss_slice "):
+            raise SystemExit("%s is not a tss_slice instance" % name)
+        text = text[:start] + text[start:end].replace(" tss_slice ", " tss_slice_switched ", 1) + text[end:]
+    print("%s behind the switched supply model" % " and ".join(names))
+    return text
+
+
+def shorten(text, drivers, chain, position, tie):
+    flops = scan_chains.trace(drivers, "scan_out[%d]" % chain, "scan_in", {})["flops"]
+    skipped = flops[position]
+    following = flops[position + 1]
+    if tie:
+        print("flop %s of chain %d has its scan input tied low" % (following, chain))
+        return set_pin(text, following, "SI", "1'b0")
+    # the next flop takes the skipped one's scan input, so the chain loses one flop
+    print("flop %s of chain %d is bypassed" % (skipped, chain))
+    return set_pin(text, following, "SI", pin_text(text, skipped, "SI"))
+
+
+def unclamp(text, module, drivers, name, pin):
+    instance = module.instances.get(name)
+    if instance is None or pin not in instance.pins:
+        raise SystemExit("%s has no pin %s" % (name, pin))
+    bit = instance.pins[pin][-1]
+    clamp = None
+    for _ in range(8):
+        loads = drivers.loads.get(bit, [])
+        gates = [load for load in loads if load[0].master.startswith("AND2")]
+        buffers = [load for load in loads if re.match(r"^(BUF|HB)", load[0].master)]
+        if gates:
+            clamp = gates[0]
+            break
+        if not buffers:
+            break
+        bit = buffers[0][0].pins["Y"][0]
+    if clamp is None:
+        raise SystemExit("no clamp found behind %s.%s" % (name, pin))
+    gate, input_pin = clamp[0], clamp[1]
+    start, end = statement(text, gate.name)
+    source = pin_text(text, gate.name, input_pin)
+    target = pin_text(text, gate.name, "Y")
+    vt = gate.master.rsplit("_", 1)[1]
+    buffer = " BUFx2_ASAP7_75t_%s %s (.A(%s),\n    .Y(%s));" % (vt, written(gate.name), source, target)
+    print("clamp %s (%s) behind %s.%s replaced by a buffer" % (gate.name, gate.master, name, pin))
+    return text[:start] + buffer + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", choices=["switched", "shorten", "break", "unclamp"])
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--models", help="folder of the cell models")
+    parser.add_argument("--block-netlist", nargs=2, action="append", default=[], metavar=("MODULE", "NETLIST"))
+    parser.add_argument("--switched", nargs="+", default=["u_slice2", "u_slice3"])
+    parser.add_argument("--chain", type=int, default=3)
+    parser.add_argument("--position", type=int, default=500)
+    parser.add_argument("--instance", default="u_slice2")
+    parser.add_argument("--pin", default="frag_ready")
+    args = parser.parse_args()
+
+    with open(args.netlist) as handle:
+        text = handle.read()
+    if args.case == "switched":
+        text = switched(text, args.switched)
+    else:
+        module, drivers = connectivity(args)
+        if args.case == "unclamp":
+            text = unclamp(text, module, drivers, args.instance, args.pin)
+        else:
+            text = shorten(text, drivers, args.chain, args.position, args.case == "break")
+    with open(args.output, "w") as handle:
+        handle.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
