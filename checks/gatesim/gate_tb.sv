@@ -106,7 +106,6 @@ module gate_tb;
   longint unknown_cycles = 0;
   longint first_unknown = -1;
   longint switched_off_cycles = 0;
-  bit     judging = 1'b0;
 
   function automatic void check_controls();
     string unknown = "";
@@ -137,12 +136,11 @@ module gate_tb;
       b.fail($sformatf("scan_out is %h while test_mode is low", scan_out));
   endfunction
 
-  // Outputs are sampled and inputs driven at the falling edge, as the bench expects. The
-  // controls are judged from the first release of rst_n on, which comes after the 16-cycle
-  // minimum, so the reset has reached every port by then.
+  // Outputs are sampled and inputs driven at the falling edge, as the bench expects. rst_n is
+  // low from the start, and the controls are judged once it has reached the ports.
   always @(negedge clk) begin
     if (b != null) begin
-      if (judging)
+      if (b.cycle >= RESET_EFFECT)
         check_controls();
       if (!switched_supply_pkg::vdd_sw_on)
         switched_off_cycles++;
@@ -159,8 +157,6 @@ module gate_tb;
       end
       b.step();
       rst_n = b.rst_n;
-      if (b.rst_n)
-        judging = 1'b1;
       sw_rst_n = b.sw_rst_n;
       pwr_iso_en = b.pwr_iso_en;
       switched_supply_pkg::isolated = b.pwr_iso_en;
@@ -289,8 +285,12 @@ module gate_tb;
                        scope[0], scope[1], scope[2], row, stuck_bit, value));
     end
     tested = vdd_sw ? 4'b1111 : 4'b0011;
+    // with VDD_SW off from the start, isolation is high from the start too
     if (!vdd_sw) begin
       b.req_iso = 1;
+      b.pwr_iso_en = 1;
+      pwr_iso_en = 1'b1;
+      switched_supply_pkg::isolated = 1'b1;
       switched_supply(0);
     end
 
