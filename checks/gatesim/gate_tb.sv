@@ -372,8 +372,9 @@ module gate_tb;
                b.aborted_tiles);
       $display("GATESIM PASS");
     end else begin
-      $display("GATESIM FAIL: %0d errors, %0d cycles with an unknown control output (first at cycle %0d) in test %s",
-               b.errors, unknown_cycles, first_unknown, b.test_name);
+      if (unknown_cycles != 0)
+        $display("unknown control outputs in %0d cycles, the first at cycle %0d", unknown_cycles, first_unknown);
+      $display("GATESIM FAIL: %0d errors in test %s", b.errors, b.test_name);
       $fatal(1, "gate-level run failed");
     end
     $finish;

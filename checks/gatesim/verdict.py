@@ -7,7 +7,7 @@ import re
 import sys
 
 KEPT = re.compile(r"^(chain \d+:|error:|FIGURE |SCAN (PASS|FAIL)|GATESIM (PASS|FAIL)|BENCH FAIL|cycle \d+: |"
-                  r"test \w+:|chains deliver|\d+ scan flops)")
+                  r"test \w+:|chains deliver|\d+ scan flops|unknown control outputs in)")
 
 
 def read_lines(path):
