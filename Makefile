@@ -128,8 +128,8 @@ late_inputs = $(call level_dir,$(1))/1_synth.sdc $(wildcard constraints/$(1).der
 # clock tree, with the memories on the register tree, and repair of both corners
 cts_env = $(call late_env,$(1)) CLOCK_NET=clk \
   INPUT_BUFFER=$(INPUT_BUFFER) \
-  CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_BUFFER_PATTERN='$(CTS_BUFFER_PATTERN)' \
-  CTS_MAX_SKEW_PS=$($(1)_CTS_MAX_SKEW_PS) CTS_MAX_SLEW_PS=$($(1)_CTS_MAX_SLEW_PS) \
+  CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_BUFFER_PATTERN='$(CTS_BUFFER_PATTERN)' \
+  CTS_MAX_SKEW_PS=$($(1)_CTS_MAX_SKEW_PS) CTS_MAX_SLEW_PS=$($(1)_CTS_MAX_SLEW_PS) CTS_MAX_SINK_SLEW_PS=$($(1)_CTS_MAX_SINK_SLEW_PS) \
   CTS_CLUSTER_SIZE=$($(1)_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER_UM=$($(1)_CTS_CLUSTER_DIAMETER_UM)
 cts-%: place-%
 	@$(STAGE) $(call level_dir,$*)/stamps/4_cts \

@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/scan.tcl
 
 read_db $results/3_place.odb
+note_cells
 read_constraints $results/1_synth.sdc
 read_timing_setup
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -15,14 +16,16 @@ flow_hook cts_start
 # and its hold padding at the memory inputs cost more setup on global routes
 # than repair could win back
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW_PS) -max_slew $::env(CTS_MAX_SLEW_PS) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM)
+  -max_skew $::env(CTS_MAX_SKEW_PS) -max_slew $::env(CTS_MAX_SLEW_PS) -max_sink_slew $::env(CTS_MAX_SINK_SLEW_PS) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)
 
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
 set block [ord::get_db_block]
+join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_clock_tree -max_skew $::env(CTS_MAX_SKEW_PS)
@@ -34,6 +37,7 @@ report_clock_skew -digits 1
 # to 35 ps short of hold, and their padding was most of the hold buffers; the
 # chains now follow the tree, leaf by leaf
 scan_restitch_by_tree $::env(CLOCK_NET) clock_arrival
+join_regions
 detailed_placement
 
 # port budgets now count from the built tree
@@ -75,6 +79,7 @@ utl::report "input buffers added: $input_buffers in [expr {([clock milliseconds]
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+join_regions
 detailed_placement
 global_connect
 check_placement -verbose
@@ -87,3 +92,4 @@ report_cts -out_file $reports/4_cts.tree.rpt
 write_db $results/4_cts.odb
 write_sdc $results/4_cts.sdc
 write_verilog $results/4_cts.v
+if {[info exists ::env(EXTRA_TCL)]} { source $::env(EXTRA_TCL) }

@@ -3,6 +3,7 @@ source flow/scan.tcl
 source flow/checks.tcl
 
 read_db $results/2_floorplan.odb
+note_cells
 read_constraints $results/1_synth.sdc
 read_timing_setup
 flow_hook place_start
@@ -21,9 +22,11 @@ write_db $results/3_1_global_place.odb
 estimate_parasitics -placement
 repair_design
 flow_hook place_repaired
+join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+join_regions
 detailed_placement
 check_placement -verbose
 check_macros

@@ -35,6 +35,7 @@ FLOP_DONT_USE := $(foreach vt,$(wordlist 2,$(words $(VT_LIST)),$(VT_LIST)),DFF*_
 
 # clock tree cells, in the flops' threshold
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_LEAF_BUFFER := BUFx8_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_BUFFER_PATTERN := BUF*
 INPUT_BUFFER := BUFx4_ASAP7_75t_L

@@ -3,6 +3,7 @@ source flow/checks.tcl
 source flow/corners.tcl
 
 read_db $results/4_cts.odb
+note_cells
 read_timing_setup
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
@@ -23,6 +24,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_repaired.congestion.rpt
 global_connect
@@ -43,6 +45,7 @@ if {$antenna_violations > 0} {
     error "$antenna_violations antenna violations and no diode cell"
   }
   repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+  join_regions
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental

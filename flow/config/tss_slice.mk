@@ -32,6 +32,8 @@ tss_slice_IMAGE_RESOLUTION := 0.1
 # clock tree and routing
 tss_slice_CTS_MAX_SKEW_PS := 48
 tss_slice_CTS_MAX_SLEW_PS := 70
+# sign-off holds clock pins to 60 ps at the typical corner, about 80 at the slow one
+tss_slice_CTS_MAX_SINK_SLEW_PS := 75
 tss_slice_CTS_CLUSTER_SIZE := 16
 tss_slice_CTS_CLUSTER_DIAMETER_UM := 40
 tss_slice_HOLD_MARGIN_PS := 10

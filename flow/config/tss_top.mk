@@ -33,6 +33,7 @@ tss_top_IMAGE_RESOLUTION := 0.25
 # clock tree and routing
 tss_top_CTS_MAX_SKEW_PS := 48
 tss_top_CTS_MAX_SLEW_PS := 70
+tss_top_CTS_MAX_SINK_SLEW_PS := 75
 tss_top_CTS_CLUSTER_SIZE := 16
 tss_top_CTS_CLUSTER_DIAMETER_UM := 40
 tss_top_HOLD_MARGIN_PS := 10
