@@ -7,7 +7,7 @@ import re
 import sys
 
 KEPT = re.compile(r"^(chain \d+:|error:|FIGURE |SCAN (PASS|FAIL)|GATESIM (PASS|FAIL)|BENCH FAIL|cycle \d+: |"
-                  r"test \w+:|chains deliver|\d+ scan flops|unknown control outputs in)")
+                  r"test \w+:|chains deliver|\d+ scan flops)")
 
 
 def read_lines(path):
