@@ -47,7 +47,7 @@ gatesim_scan = rm -rf $(1) && mkdir -p $(1) && \
 
 gatesim_scan_slice = $(call gatesim_scan,$(1),tss_slice,$(2),--chains 8)
 gatesim_scan_top = $(call gatesim_scan,$(1),tss_top,$(2),--chains 40 --own-chains 32:39 \
-  --block tss_slice $(3)/chains.json,$(call gatesim_define,TSS_TOP))
+  --block tss_slice $(3)/chains.json --block-instances u_slice0 u_slice1 u_slice2 u_slice3,$(call gatesim_define,TSS_TOP))
 
 # four-state runs of the top, with slices 2 and 3 behind the supply model
 # $(1) folder, $(2) inputs, $(3) plusargs, $(4) name of the run

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copies of a final netlist: the switched slices behind a supply model, and the bad inputs of the negative cases."""
 
 import argparse
 import glob

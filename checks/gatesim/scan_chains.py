@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a final netlist from scan-out back to scan-in."""
 
 import argparse
 import glob
@@ -14,7 +13,6 @@ PASS_CELL = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 GATE = re.compile(r"^AND2")
 SIDE_PORTS = ("test_mode", "pwr_iso_en")
-MAX_DEPTH = 200
 
 
 class ChainError(Exception):
@@ -103,6 +101,8 @@ def main():
                         help="a hardened block and the chains traced in its own netlist")
     parser.add_argument("--chains", type=int, required=True, help="scan-out ports to trace")
     parser.add_argument("--own-chains", help="indices of the chains that hold the level's own flops")
+    parser.add_argument("--block-instances", nargs="+", default=[],
+                        help="block instances whose chains the ports below the own chains reach, in port order")
     parser.add_argument("--json", required=True)
     parser.add_argument("--include", help="expected lengths and inversions for the testbench")
     args = parser.parse_args()
@@ -110,6 +110,7 @@ def main():
     outputs = netlist.model_outputs(glob.glob(args.models + "/*.v"))
     outputs["fakeram_256x128"] = {"rd_out"}
     outputs["fakeram_256x64"] = {"rd_out"}
+    errors = []
     blocks = {}
     block_flops = {}
     for name, path in args.block:
@@ -118,6 +119,8 @@ def main():
         blocks[name] = {int(k): v for k, v in block["chains"].items()}
         block_flops[name] = block["scan_flops"]
         outputs[name] = set(block["outputs"])
+        if block["errors"]:
+            errors.append("the trace of %s failed: %s" % (name, block["errors"][0]))
     module = netlist.read(args.netlist, args.top)
     drivers = netlist.Drivers(module, outputs)
 
@@ -125,7 +128,6 @@ def main():
     if args.own_chains:
         low, high = (int(n) for n in args.own_chains.split(":"))
         own = range(low, high + 1)
-    errors = []
     chains = {}
     for index in range(args.chains):
         try:
@@ -150,9 +152,19 @@ def main():
     lengths = [chains[i]["length"] for i in own if i in chains]
     if lengths and max(lengths) - min(lengths) > 1:
         errors.append("own chains are not balanced: %d to %d flops" % (min(lengths), max(lengths)))
+    # port p below the own chains is chain p mod n of block instance p div n, with no flop of the level
+    per_instance = own.start // max(len(args.block_instances), 1)
     for index, chain in chains.items():
-        if index not in own and not chain["segments"]:
-            errors.append("chain %d reaches no block chain" % index)
+        if index not in own:
+            wanted = (args.block_instances[index // per_instance], index % per_instance) if args.block_instances else None
+            found = [(segment["instance"], segment["chain"]) for segment in chain["segments"]]
+            if len(found) != 1 or (wanted and found[0] != wanted):
+                through = ", ".join("chain %d of %s" % (c, i) for i, c in found) or "no block chain"
+                expected = "chain %d of %s" % (wanted[1], wanted[0]) if wanted else "one block chain"
+                errors.append("chain %d runs through %s, not %s" % (index, through, expected))
+            elif chain["length"] != chain["segments"][0]["length"]:
+                errors.append("chain %d holds %d flops of the level beside its block chain" %
+                              (index, chain["length"] - chain["segments"][0]["length"]))
         if chain["scan_in"] != index:
             errors.append("chain %d starts at scan_in[%d]" % (index, chain["scan_in"]))
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Judges one gate-level run from its step statuses, the tracer's report and the testbench log."""
 
 import argparse
 import hashlib
