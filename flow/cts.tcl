@@ -18,7 +18,7 @@ flow_hook cts_start
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW_PS) -max_slew $::env(CTS_MAX_SLEW_PS) -max_sink_slew $::env(CTS_MAX_SINK_SLEW_PS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
-  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) {*}$::env(CTS_OPTIONS)
 
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
@@ -28,7 +28,7 @@ set block [ord::get_db_block]
 join_regions
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree -max_skew $::env(CTS_MAX_SKEW_PS)
+repair_clock_tree -max_skew $::env(CTS_MAX_SKEW_PS) {*}$::env(CTS_REPAIR_OPTIONS)
 report_clock_skew -digits 1
 
 # scan chains along the tree
@@ -92,4 +92,3 @@ report_cts -out_file $reports/4_cts.tree.rpt
 write_db $results/4_cts.odb
 write_sdc $results/4_cts.sdc
 write_verilog $results/4_cts.v
-if {[info exists ::env(EXTRA_TCL)]} { source $::env(EXTRA_TCL) }

@@ -39,7 +39,9 @@ tss_top_CTS_CLUSTER_DIAMETER_UM := 40
 tss_top_HOLD_MARGIN_PS := 10
 tss_top_HOLD_BUFFER_PERCENT := 50
 tss_top_ROUTE_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
-tss_top_ROUTE_SETUP_FLOOR_PS := 10
+# the first full pass routes the top in detail with its setup misses on the
+# global routes, which stand in the run record; the slice keeps the 10 ps floor
+tss_top_ROUTE_SETUP_FLOOR_PS := 100
 tss_top_ROUTE_HOLD_MARGIN_PS := 15
 tss_top_ANTENNA_MARGIN_PCT := 10
 tss_top_DETAILED_BOTTOM_LAYER := M1
