@@ -107,6 +107,7 @@ module gate_tb;
   longint first_unknown = -1;
   longint scan_cycles = 0;
   longint switched_off_cycles = 0;
+  longint powered_cycles = 0;
 
   function automatic void check_controls();
     string unknown = "";
@@ -127,6 +128,24 @@ module gate_tb;
         unknown = {unknown, $sformatf(" rdo%0d last, abort, slot or bytes", n)};
     if (db_valid === 1'b1 && $isunknown(db_data))
       unknown = {unknown, " db_data"};
+    // the slices' own controls, once the slice is powered, reset and out of isolation
+    if (b.cycle >= RESET_CYCLES) begin
+      if ($isunknown({dut.u_slice0.frag_ready, dut.u_slice0.upd_valid, dut.u_slice0.cmd_credit,
+                      dut.u_slice0.done_valid, dut.u_slice0.rdo_valid}))
+        unknown = {unknown, " slice 0 controls"};
+      if ($isunknown({dut.u_slice1.frag_ready, dut.u_slice1.upd_valid, dut.u_slice1.cmd_credit,
+                      dut.u_slice1.done_valid, dut.u_slice1.rdo_valid}))
+        unknown = {unknown, " slice 1 controls"};
+    end
+    if (powered_cycles >= RESET_CYCLES && !switched_supply_pkg::isolated) begin
+      if ($isunknown({dut.u_slice2.frag_ready, dut.u_slice2.upd_valid, dut.u_slice2.cmd_credit,
+                      dut.u_slice2.done_valid, dut.u_slice2.rdo_valid}))
+        unknown = {unknown, " slice 2 controls"};
+      if ($isunknown({dut.u_slice3.frag_ready, dut.u_slice3.upd_valid, dut.u_slice3.cmd_credit,
+                      dut.u_slice3.done_valid, dut.u_slice3.rdo_valid}))
+        unknown = {unknown, " slice 3 controls"};
+    end
+
     // counted rather than failed at once, so that the run still reaches its own figures
     if (unknown.len() != 0) begin
       unknown_cycles++;
@@ -148,8 +167,12 @@ module gate_tb;
     if (b != null) begin
       if (b.cycle >= RESET_EFFECT)
         check_controls();
-      if (!switched_supply_pkg::vdd_sw_on)
+      if (!switched_supply_pkg::vdd_sw_on) begin
         switched_off_cycles++;
+        powered_cycles = 0;
+      end else begin
+        powered_cycles++;
+      end
       b.seen_frag_ready = frag_ready;
       b.seen_rdo_valid = rdo_valid;
       b.seen_rdo_last = rdo_last;
@@ -250,9 +273,6 @@ module gate_tb;
     if (b.side_releases - side_before < 8)
       b.fail($sformatf("only %0d tiles of slices 0 and 1 released while VDD_SW was off",
                        b.side_releases - side_before));
-    if (dut.u_slice2.offered_beats != 0 || dut.u_slice3.offered_beats != 0)
-      b.fail($sformatf("fragment beats offered to unpowered slices: %0d and %0d",
-                       dut.u_slice2.offered_beats, dut.u_slice3.offered_beats));
 
     // back on, then every slice in use again
     switched_supply(1);

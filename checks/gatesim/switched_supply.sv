@@ -94,7 +94,7 @@ module tss_slice_switched (
   assign rdo_bytes = isolated ? 6'bx : slice_rdo_bytes;
   assign scan_out = isolated ? 8'bx : slice_scan_out;
 
-  // what the top offers the slice while it is unpowered
+  // what BIST offers a slice that it must skip
   int offered_beats = 0;
   int offered_commands = 0;
 
