@@ -81,7 +81,7 @@ IR_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 ir-maps:
 	@status=0; \
 	$(foreach run,$(IR_RUNS),$(IR_PYTHON) checks/metrics/ir_maps.py $(subst =, ,$(run)) \
-	  --out $(METRICS_BUILD)/ir_maps || status=1;) \
+	  --lef $(metrics_lefs) --out $(METRICS_BUILD)/ir_maps || status=1;) \
 	exit $$status
 
 .PHONY: check-clamps check-clamps-negative check-metrics check-metrics-negative ir-maps

@@ -4,12 +4,14 @@ import argparse
 import colorsys
 import csv
 import json
-import re
 import sys
 from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
+
+from channels import TURNED
+from design_data import InputError, read_def, read_lef
 
 BINS = 12
 IMAGE_WIDTH = 1200
@@ -37,7 +39,8 @@ def read_nodes(path):
     with open(path) as stream:
         for row in csv.DictReader(stream, skipinitialspace=True):
             try:
-                nodes.append((float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
+                nodes.append((row["Instance"].replace("\\", ""), float(row["X location"]),
+                              float(row["Y location"]), float(row["Voltage"])))
             except (KeyError, TypeError, ValueError):
                 raise NoData(f"{path}: unread row {row}") from None
     if not nodes:
@@ -45,19 +48,22 @@ def read_nodes(path):
     return nodes
 
 
-def die_area(folder):
+def read_outline(folder, lefs):
+    """The die and the boxes of the macros, from the layout that the sign-off run exported."""
     path = folder / "layout" / "final.def"
-    units = None
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                values = [int(value) / units for value in re.findall(r"-?\d+", line)]
-                return min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])
-            elif line.startswith("COMPONENTS"):
-                break
-    raise NoData(f"{path} gives no die area")
+    try:
+        masters = read_lef(lefs)
+        layout = read_def(path, masters)
+    except InputError as error:
+        raise NoData(str(error)) from None
+    macros = {}
+    for component in layout.components.values():
+        master = masters.get(component.master)
+        if master is None or not master.is_block():
+            continue
+        width, height = (master.height, master.width) if component.orient in TURNED else (master.width, master.height)
+        macros[component.name] = (component.x, component.y, component.x + width, component.y + height)
+    return layout.die, macros
 
 
 def colour(index):
@@ -72,7 +78,7 @@ def label(cell, layer, text, x, y, height):
     cell.shapes(layer).insert(region.moved(round(x / DBU), round(y / DBU)))
 
 
-def draw(level, net, nodes, die, ground, caption, image):
+def draw(level, net, nodes, outline_boxes, ground, caption, image):
     layout = db.Layout()
     layout.dbu = DBU
     top = layout.create_cell(f"{level}_{net}")
@@ -80,19 +86,23 @@ def draw(level, net, nodes, die, ground, caption, image):
     outline = layout.layer(100, 0)
     text = layout.layer(101, 0)
 
-    low = min(v for _, _, v in nodes)
-    high = max(v for _, _, v in nodes)
+    low = min(node[3] for node in nodes)
+    high = max(node[3] for node in nodes)
     span = (high - low) or 1e-9
+    die, macros = outline_boxes
     x1, y1, x2, y2 = die
     width, height = x2 - x1, y2 - y1
     half = max(width, height) / 600
 
-    # ground rises where it is worst, power falls
-    for x, y, volts in nodes:
+    # ground rises where it is worst, power falls; a macro's own node is drawn large to be seen
+    for instance, x, y, volts in nodes:
         share = (volts - low) / span if ground else (high - volts) / span
         index = min(BINS - 1, int(share * BINS))
-        top.shapes(bins[index]).insert(db.DBox(x - half, y - half, x + half, y + half))
+        size = half * 5 if instance in macros else half
+        top.shapes(bins[index]).insert(db.DBox(x - size, y - size, x + size, y + size))
     top.shapes(outline).insert(db.DBox(x1, y1, x2, y2))
+    for box in macros.values():
+        top.shapes(outline).insert(db.DBox(*box))
 
     size = height / 40
     legend_x = x2 + width * 0.05
@@ -136,6 +146,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("folder", type=Path)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--ground", nargs="*", default=["VSS"])
     settings = parser.parse_args()
 
@@ -146,7 +157,7 @@ def main():
             texts = "; ".join(f"{item['name']}: {item['text']}" for item in check.get("items", []))
             raise NoData(f"sign-off left no per-node data in {settings.folder / 'ir'} "
                          f"(ir {check.get('status')}: {texts})")
-        die = die_area(settings.folder)
+        outline_boxes = read_outline(settings.folder, settings.lef)
         settings.out.mkdir(parents=True, exist_ok=True)
         for path in files:
             net = path.name[:-len(".voltage.csv")]
@@ -155,7 +166,7 @@ def main():
                 f"sign-off gave no verdict on {net}"
             image = settings.out / f"{settings.level}_{net}.png"
             nodes = read_nodes(path)
-            draw(settings.level, net, nodes, die, net in settings.ground, caption, image)
+            draw(settings.level, net, nodes, outline_boxes, net in settings.ground, caption, image)
             print(f"ir maps: {image} from {path} ({len(nodes)} nodes); {caption}")
     except (NoData, OSError) as error:
         print(f"ir maps: {settings.level}: FAIL {error}; no map drawn")
