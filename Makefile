@@ -158,8 +158,9 @@ final-%: route-%
 	@$(STAGE) $(call level_dir,$*)/stamps/6_final \
 	  --inputs $(call level_dir,$*)/5_route.odb flow/final.tcl flow/merge_gds.py $(flow_inputs) $($*_MACRO_GDS) \
 	  --outputs $(call final_files,$*) \
-	  --settings "$(call stage_settings,$*) $(FILL_CELLS) $(CELL_GDS) $(KLAYOUT_TECH) $($*_GDS_ALLOW_EMPTY)" -- \
-	  "$(call level_env,$*) FILL_CELLS='$(FILL_CELLS)' $(call pnr_command,flow/final.tcl) \
+	  --settings "$(call stage_settings,$*) $(FILL_CELLS) $(CELL_GDS) $(KLAYOUT_TECH) $($*_GDS_ALLOW_EMPTY) $($*_ECO_NETS)" -- \
+	  "$(call level_env,$*) FILL_CELLS='$(FILL_CELLS)' ECO_NETS='$($*_ECO_NETS)' \
+	   DETAILED_BOTTOM_LAYER=$($*_DETAILED_BOTTOM_LAYER) $(call pnr_command,flow/final.tcl) \
 	     > $(call level_dir,$*)/logs/6_final.log 2>&1 && \
 	   klayout -b -zz -r flow/merge_gds.py -rd tech_file=$(KLAYOUT_TECH) \
 	     -rd lef_files='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' -rd def_file=$(call level_dir,$*)/final.def \
@@ -227,7 +228,49 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# the project's own checks on the final layouts
+include checks/gatesim.mk checks/metrics.mk checks/timing.mk
+OWN_CHECKS := check-scan-shift check-sw-off check-mbist-netlist check-clamps check-metrics \
+  check-flat-timing check-clock-tree ir-maps
+OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbist-netlist-negative \
+  check-clamps-negative check-metrics-negative check-flat-timing-negative check-clock-tree-negative
+
+# whole sign-off runs, the slice first since the top's levels check reads its
+# run, then every own check, each counted
+signoff-tss_slice: final-tss_slice
+	signoff run signoff/tss_slice.toml
+
+signoff-tss_top: final-tss_top
+	signoff run signoff/tss_top.toml
+
+SIGNOFF_STEPS := signoff-tss_slice signoff-tss_top $(OWN_CHECKS) $(OWN_NEGATIVE_CHECKS)
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# hand-off views of both levels, with the parasitics and netlists of the
+# sign-off runs
+HANDOFF := $(BUILD)/handoff
+handoff: final-tss_top abstract-tss_slice
+	@test -d $(BUILD)/signoff/tss_slice/parasitics -a -d $(BUILD)/signoff/tss_top/parasitics || \
+	  { echo "handoff: run make signoff first, whose runs give the parasitics"; exit 1; }
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tss_slice $(HANDOFF)/tss_top
+	cp $(call level_dir,tss_slice)/final.gds $(call level_dir,tss_slice)/final.v $(call level_dir,tss_slice)/final.def \
+	  $(call level_dir,tss_slice)/tss_slice.lef $(VIEW_CORNERS:%=$(call level_dir,tss_slice)/tss_slice_%.lib) \
+	  $(BUILD)/signoff/tss_slice/parasitics/*.spef constraints/tss_slice.*.sdc $(HANDOFF)/tss_slice/
+	cp $(call level_dir,tss_top)/final.gds $(call level_dir,tss_top)/final.v $(call level_dir,tss_top)/final.def \
+	  $(BUILD)/signoff/tss_top/parasitics/*.spef constraints/tss_top.*.sdc upf/tss_top.upf $(HANDOFF)/tss_top/
+	@ls -l $(HANDOFF)/*
+
 clean-%:
 	rm -rf $(call level_dir,$*)
 
-.PHONY: ci function-tss_top check-open-tools check-pin-order check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice
+PHONY_CHECKS := signoff handoff signoff-tss_slice signoff-tss_top
+.PHONY: $(PHONY_CHECKS) ci function-tss_top check-open-tools check-pin-order check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice

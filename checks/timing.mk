@@ -4,8 +4,8 @@ TIMING_BUILD := $(BUILD)/checks_timing
 TIMING_CORNERS ?= SS FF
 
 # the whole sign-off runs leave each level's exported netlist and extraction
-TIMING_SLICE_SIGNOFF ?= $(BUILD)/signoff_slice
-TIMING_TOP_SIGNOFF ?= $(BUILD)/signoff_top
+TIMING_SLICE_SIGNOFF ?= $(BUILD)/signoff/tss_slice
+TIMING_TOP_SIGNOFF ?= $(BUILD)/signoff/tss_top
 
 # the level under test; the slice alone serves until the top is routed
 TIMING_LEVEL ?= tss_top
@@ -52,7 +52,7 @@ timing_env = TIMING_DESIGN=$(TIMING_LEVEL) MODE=$(1) CORNER=$(2) OUT_DIR=$(3) \
   MODE_SDC=$(subst %,$(1),$(TIMING_SDC))
 flat_env = $(call timing_env,$(1),$(2),$(3),$(4),$(5)) \
   EXTRA_SDC='$(if $(FLAT_SLICE_INSTANCES),constraints/tss_slice.derate.sdc)'
-view_env = $(call timing_env,$(1),$(2),$(3)/view,$(4),) EXTRA_SDC= \
+timing_view_env = $(call timing_env,$(1),$(2),$(3)/view,$(4),) EXTRA_SDC= \
   SLICE_VIEW_LIB=$(subst %,$(2),$(FLAT_SLICE_VIEW_LIB)) SLICE_VIEW_LEF=$(FLAT_SLICE_VIEW_LEF)
 timing_session = $(1) $(call timing_command,$(2)) > $(3).log 2>&1 || echo $$? > $(3).failed
 
@@ -61,7 +61,7 @@ flat_timing = rm -rf $(1) && mkdir -p $(1)/view && \
   $(foreach mode,$(2),$(foreach corner,$(3),\
     { $(call timing_session,$(call flat_env,$(mode),$(corner),$(1),$(4),$(5)),checks/timing/flat_timing.tcl,$(1)/$(mode)_$(corner)); } && \
     $(if $(FLAT_SLICE_INSTANCES),\
-    { $(call timing_session,$(call view_env,$(mode),$(corner),$(1),$(4)),checks/timing/flat_timing.tcl,$(1)/view/$(mode)_$(corner)); } && ))) \
+    { $(call timing_session,$(call timing_view_env,$(mode),$(corner),$(1),$(4)),checks/timing/flat_timing.tcl,$(1)/view/$(mode)_$(corner)); } && ))) \
   $(PYTHON) checks/timing/flat_timing.py $(1) --modes $(2) --corners $(3)
 
 FLAT_RESULTS ?= $(TIMING_BUILD)/$(TIMING_LEVEL)/flat

@@ -51,3 +51,8 @@ tss_slice_DETAILED_BOTTOM_LAYER := M1
 # the kit ships no layout of the memory, which stays an empty cell in the GDS
 tss_slice_MACRO_GDS :=
 tss_slice_GDS_ALLOW_EMPTY := fakeram_.*
+
+# routed again in the final stage: at (14.23, 14.44) um the router's M1 patch
+# beside a pin left the cell's via narrower than its M1 (V0.M1.AUX.3 at
+# sign-off); a new route of the net is clean
+tss_slice_ECO_NETS := u_rotate._1079_
