@@ -2,14 +2,14 @@ METRICS_BUILD := $(BUILD)/checks_metrics
 METRICS_NEGATIVE := $(METRICS_BUILD)/negative
 metrics_script = $(PYTHON) checks/metrics/$(1).py
 
-# the top is checked on its placed netlist and DEF until it is routed (TOP_STAGE=3_place)
-TOP_STAGE ?= final
-SLICE_STAGE ?= final
-SLICE_LEF ?= $(BUILD)/tss_slice/tss_slice.lef
-metrics_lefs = $(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(SLICE_LEF)
+# the top is checked on its placed netlist and DEF until it is routed (METRICS_TOP_STAGE=3_place)
+METRICS_TOP_STAGE ?= final
+METRICS_SLICE_STAGE ?= final
+METRICS_SLICE_LEF ?= $(BUILD)/tss_slice/tss_slice.lef
+metrics_lefs = $(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(METRICS_SLICE_LEF)
 
 # clamp structure
-CLAMP_NETLIST ?= $(BUILD)/tss_top/$(TOP_STAGE).v
+CLAMP_NETLIST ?= $(BUILD)/tss_top/$(METRICS_TOP_STAGE).v
 CLAMP_UPF ?= upf/tss_top.upf
 CLAMP_GATE ?= $(tss_top_SCAN_OUT_GATE)
 CLAMP_BYPASS_PIN ?= u_slice3/upd_valid
@@ -30,13 +30,13 @@ check-clamps-negative:
 	@echo "clamps negative: PASS, the bypassed clamp of $(CLAMP_BYPASS_PIN) fails the check"
 
 # utilization, channels and threshold share
-UTILIZATION_DEF ?= $(BUILD)/tss_slice/$(SLICE_STAGE).def
+UTILIZATION_DEF ?= $(BUILD)/tss_slice/$(METRICS_SLICE_STAGE).def
 UTILIZATION_TARGET ?= 54
 UTILIZATION_TOLERANCE ?= 3
-CHANNEL_DEF ?= $(BUILD)/tss_top/$(TOP_STAGE).def
+CHANNEL_DEF ?= $(BUILD)/tss_top/$(METRICS_TOP_STAGE).def
 CHANNEL_LIMIT ?= 10
 CHANNEL_MOVE ?= u_slice2 4.0
-SLVT_NETLISTS ?= $(BUILD)/tss_slice/$(SLICE_STAGE).v $(BUILD)/tss_top/$(TOP_STAGE).v
+SLVT_NETLISTS ?= $(BUILD)/tss_slice/$(METRICS_SLICE_STAGE).v $(BUILD)/tss_top/$(METRICS_TOP_STAGE).v
 SLVT_LIMIT ?= 35
 SLVT_SWAP_SHARE ?= 0.4
 
@@ -56,21 +56,21 @@ check-metrics:
 	exit $$status
 
 # each negative copy must fail its own check, for the reason given
-expect_failure = if $(1) > /dev/null; then echo "metrics negative: FAIL, $(3) passed"; exit 1; fi; \
+metrics_expect_failure = if $(1) > /dev/null; then echo "metrics negative: FAIL, $(3) passed"; exit 1; fi; \
   grep -E "$(2)" $(4) || { echo "metrics negative: FAIL, $(3) failed for another reason"; exit 1; }
 
 check-metrics-negative:
 	@mkdir -p $(METRICS_NEGATIVE)
 	@$(call metrics_script,mutate) shrink-rows $(UTILIZATION_DEF) $(METRICS_NEGATIVE)/rows_shrunk.def --factor 0.8
-	@$(call expect_failure,$(call utilization_check,$(METRICS_NEGATIVE)/rows_shrunk.def,$(METRICS_NEGATIVE)/utilization.txt),\
+	@$(call metrics_expect_failure,$(call utilization_check,$(METRICS_NEGATIVE)/rows_shrunk.def,$(METRICS_NEGATIVE)/utilization.txt),\
 	  FAIL utilization .* points from,the slice with a smaller core,$(METRICS_NEGATIVE)/utilization.txt)
 	@$(call metrics_script,mutate) move-instance $(CHANNEL_DEF) $(METRICS_NEGATIVE)/slice_moved.def \
 	  --instance $(word 1,$(CHANNEL_MOVE)) --dx $(word 2,$(CHANNEL_MOVE)) --lef $(metrics_lefs)
-	@$(call expect_failure,$(call channel_check,$(METRICS_NEGATIVE)/slice_moved.def,$(METRICS_NEGATIVE)/channels.txt),\
+	@$(call metrics_expect_failure,$(call channel_check,$(METRICS_NEGATIVE)/slice_moved.def,$(METRICS_NEGATIVE)/channels.txt),\
 	  FAIL channel .* to $(word 1,$(CHANNEL_MOVE)) is .* over,the top with a slice moved apart,$(METRICS_NEGATIVE)/channels.txt)
 	@$(call metrics_script,mutate) swap-threshold $(word 1,$(SLVT_NETLISTS)) $(METRICS_NEGATIVE)/slvt_swapped.v \
 	  --share $(SLVT_SWAP_SHARE)
-	@$(call expect_failure,$(call slvt_check,$(METRICS_NEGATIVE)/slvt_swapped.v $(wordlist 2,9,$(SLVT_NETLISTS)),$(METRICS_NEGATIVE)/slvt.txt),\
+	@$(call metrics_expect_failure,$(call slvt_check,$(METRICS_NEGATIVE)/slvt_swapped.v $(wordlist 2,9,$(SLVT_NETLISTS)),$(METRICS_NEGATIVE)/slvt.txt),\
 	  FAIL tss_slice: SLVT share .* over,the slice with cells swapped to SLVT,$(METRICS_NEGATIVE)/slvt.txt)
 	@echo "metrics negative: PASS, each mutated copy fails its check"
 
