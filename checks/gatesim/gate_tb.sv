@@ -106,6 +106,7 @@ module gate_tb;
   longint unknown_cycles = 0;
   longint first_unknown = -1;
   longint scan_cycles = 0;
+  int     unknown_kinds [string];
   longint switched_off_cycles = 0;
   longint powered_cycles = 0;
 
@@ -146,13 +147,18 @@ module gate_tb;
         unknown = {unknown, " slice 3 controls"};
     end
 
-    // counted rather than failed at once, so that the run still reaches its own figures
+    // Counted rather than failed at once, so that the run still reaches its own figures. The
+    // first cycles of each kind are shown, so that one output unknown for the whole run does
+    // not hide another.
     if (unknown.len() != 0) begin
       unknown_cycles++;
       if (first_unknown < 0)
         first_unknown = b.cycle;
-      if (unknown_cycles <= 5)
+      if (!unknown_kinds.exists(unknown))
+        unknown_kinds[unknown] = 0;
+      if (unknown_kinds[unknown] < 3 && unknown_kinds.num() <= 10)
         $display("error: cycle %0d: unknown control output:%s", b.cycle, unknown);
+      unknown_kinds[unknown]++;
     end
     if (!$isunknown(scan_out) && scan_out != '0) begin
       scan_cycles++;
