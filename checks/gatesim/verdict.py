@@ -39,7 +39,7 @@ def main():
                 digest = hashlib.sha256(handle.read()).hexdigest()[:12]
             inputs.append("  input %s sha256 %s" % (name or path, digest))
         except OSError:
-            problems.append("input %s is missing" % path)
+            problems.append("input %s is missing" % (name or path))
     for item in args.status:
         step, code = item.split("=", 1)
         if code != "0":
