@@ -272,10 +272,17 @@ module gate_tb;
     side_before = b.side_releases;
     readout_before = b.readout_beats;
     doorbells_before = b.doorbells;
+    b.window_start = b.cycle + 1;
+    b.window_end = b.window_start + off_cycles;
     tick(off_cycles);
     b.note($sformatf("while VDD_SW was off: %0d doorbells, %0d of them normal releases of slices 0 and 1, %0d read-out beats",
                      b.doorbells - doorbells_before, b.side_releases - side_before, b.readout_beats - readout_before));
     $display("FIGURE switched_off_releases %0d", b.side_releases - side_before);
+    $display("FIGURE switched_off_beats %0d %0d", b.window_beats[0], b.window_beats[1]);
+    for (int n = 0; n < 2; n++)
+      if (b.window_beats[n] < off_cycles / 4)
+        b.fail($sformatf("frag%0d took only %0d beats in the %0d cycles with VDD_SW off", n, b.window_beats[n],
+                         off_cycles));
     if (b.side_releases - side_before < 8)
       b.fail($sformatf("only %0d tiles of slices 0 and 1 released while VDD_SW was off",
                        b.side_releases - side_before));
