@@ -65,8 +65,9 @@ place-%: floorplan-%
 	@$(STAGE) $(call level_dir,$*)/stamps/3_place \
 	  --inputs $(call level_dir,$*)/2_floorplan.odb $(call level_dir,$*)/1_synth.sdc flow/place.tcl $(flow_inputs) \
 	  --outputs $(call level_dir,$*)/3_place.odb $(call level_dir,$*)/3_place.def $(call level_dir,$*)/3_place.v \
-	  --settings "$(call stage_settings,$*)" -- \
-	  "$(call level_env,$*) $(call pnr_command,flow/place.tcl) > $(call level_dir,$*)/logs/3_place.log 2>&1"
+	  --settings "$(call stage_settings,$*) $($*_CLAMP_CELLS)" -- \
+	  "$(call level_env,$*) CLAMP_CELLS='$($*_CLAMP_CELLS)' $(call pnr_command,flow/place.tcl) \
+	     > $(call level_dir,$*)/logs/3_place.log 2>&1"
 
 # views of the hardened slice for the top: an abstract, and a timing model
 # for each corner written in a session of its own

@@ -161,7 +161,7 @@ def top_plan(figures, settings, say):
     # scoreboard, release and doorbell logic in the middle, between slices 1
     # and 2, with a descriptor macro on each side, pins toward them
     central_bottom = port_height + halo
-    central_top = spine - halo
+    central_top = spine - halo - settings.clamp_strip - (halo if settings.clamp_strip > 0 else 0)
     central_area = sum(area[pattern] for pattern in central_patterns)
     central_width = snap_up(max(settings.central_width,
                                 central_area / (settings.central_density * (central_top - central_bottom))),
@@ -177,7 +177,17 @@ def top_plan(figures, settings, say):
     say(f"central logic {central_area:.1f} um2 in {central[2] - central[0]:.2f} x {central_top - central_bottom:.2f} um, "
         f"descriptor macros at x = {west_memory:.2f} and {east_memory:.2f} um")
 
-    regions = [{"name": "central", "box": central, "patterns": central_patterns}]
+    # the switched slices' clamps stand in a strip just below their pins, so
+    # that nothing on VDD lies between a slice output and its clamp
+    regions = []
+    if settings.clamp_strip > 0:
+        for index in settings.switched_slices:
+            box = [slice_x[index], snap_down(spine - halo - settings.clamp_strip, ROW_HEIGHT),
+                   slice_x[index] + slice_width, snap_down(spine - halo, ROW_HEIGHT)]
+            regions.append({"name": f"clamp{index}", "box": box, "patterns": [f"u_port{index}.g_clamp.*"]})
+        say(f"clamp strips {settings.clamp_strip:.2f} um high below slices "
+            f"{', '.join(str(index) for index in settings.switched_slices)}")
+    regions.append({"name": "central", "box": central, "patterns": central_patterns})
     for index in range(4):
         box = [slice_x[index], 0.0, slice_x[index] + slice_width, port_height]
         regions.append({"name": f"port{index}", "box": box, "patterns": [f"u_port{index}.*"]})
@@ -221,6 +231,8 @@ def main():
     parser.add_argument("--back-gap", type=float, default=4.32)
     parser.add_argument("--min-channel", type=float, default=18.0)
     parser.add_argument("--region-density", type=float, default=0.4)
+    parser.add_argument("--clamp-strip", type=float, default=0.0)
+    parser.add_argument("--switched-slices", type=int, nargs="*", default=[2, 3])
     # the wakeup loop runs across the central logic, so it is packed closer
     parser.add_argument("--central-density", type=float, default=0.6)
     parser.add_argument("--slice-channel", type=float, default=8.0)

@@ -4,6 +4,19 @@ source flow/checks.tcl
 
 read_db $results/2_floorplan.odb
 note_cells
+
+# nothing may stand between a switched slice's output and its clamp, so the
+# nets into the clamps are kept from repair
+set held 0
+foreach pattern $::env(CLAMP_CELLS) {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      [[$inst findITerm A] getNet] setDoNotTouch 1
+      incr held
+    }
+  }
+}
+utl::report "clamp inputs held from repair: $held"
 read_constraints $results/1_synth.sdc
 read_timing_setup
 flow_hook place_start

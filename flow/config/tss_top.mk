@@ -8,11 +8,13 @@ tss_top_BLACKBOXES := tss_slice
 tss_top_PARAMETERS :=
 
 # floorplan
-tss_top_FLOORPLAN_OPTIONS := --utilization 54 --repair-margin 0.06 --halo 2.0 --slice-channel 8 --edge-margin 2 \
+tss_top_FLOORPLAN_OPTIONS := --utilization 54 --repair-margin 0.06 --halo 2.0 --slice-channel 8 --edge-margin 2 --clamp-strip 2.16 \
   --spine 52 --top-margin 1.08 --central-width 40 --region-density 0.55 --central-density 0.7
 tss_top_PIN_OPTIONS := --layers M5 M3 --edge-margin 2.0 --group-gap 1.0 --central-pitch 0.2
 tss_top_REGION_PATTERNS := u_port0.* u_port1.* u_port2.* u_port3.* u_scoreboard.* u_release.* u_doorbell.* u_desc.*
 tss_top_PDN := flow/pdn_top.tcl
+# the AND cells of slices 2 and 3's clamps, whose inputs repair leaves alone
+tss_top_CLAMP_CELLS := u_port2.g_clamp.u_clamp.g_bit*.u_and u_port3.g_clamp.u_clamp.g_bit*.u_and
 tss_top_MIN_ROUTING_LAYER := M2
 tss_top_MAX_ROUTING_LAYER := M7
 
