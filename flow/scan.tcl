@@ -461,10 +461,10 @@ proc scan_tail {net scan_out} {
         lappend inputs $iterm
       }
     }
-    # the scan-out gate's other input is the test mode net
+    # the scan-out gate's other input is the test mode net, perhaps behind buffers
     set next ""
     foreach iterm $inputs {
-      if {[[$iterm getNet] getName] ne $::env(SCAN_OUT_GATE)} {
+      if {![net_traces_to [$iterm getNet] $::env(SCAN_OUT_GATE)]} {
         set next $iterm
       }
     }
@@ -475,6 +475,21 @@ proc scan_tail {net scan_out} {
     set current [$next getNet]
   }
   error "scan: no path of its own from the last flop to [$scan_out getName]"
+}
+
+# whether a net is the named one or is driven from it through buffers
+proc net_traces_to {net name} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {$name ne "" && [$net getName] eq $name} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
 }
 
 proc scan_move_tail {tail net port} {
