@@ -42,9 +42,10 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
+      "+test=rows",
       "+test=burst",
       "+test=latency",
       "+test=collisions",

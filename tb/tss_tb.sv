@@ -303,6 +303,104 @@ module tss_tb;
     $display("FIGURE slice_ingress_min_per_kcycle %0d", slowest * 1000 / window);
   endtask
 
+  // Every row of every slice, 256 rows at a time. A third of the rows get bytes 0 to 7 first.
+  // Then bytes 8 to 31 of every row go in bank by bank, one row every second cycle, so that a
+  // bank sees a merge and two plain writes in six cycles. A written bit that was not cleared
+  // by reset or read-out, or was set by a write to another row, turns a plain write into a
+  // merge, and the bank can then no longer keep up, which shows as ready low.
+  task automatic written_sweep();
+    for (int part = 0; part < ROWS / 256; part++) begin
+      Tile tiles [4];
+      longint start;
+      for (int home = 0; home < 4; home++) begin
+        tiles[home] = b.new_tile(home, home, 8192, 256 * part);
+        b.send_post(tiles[home]);
+        for (int row = 0; row < 256; row++)
+          if ((row / 4) % 3 == 0)
+            b.send(home, b.data_packet(tiles[home], 32 * row, 8));
+      end
+      while (b.busy_ports())
+        tick();
+      start = b.cycle + 4;
+      for (int home = 0; home < 4; home++)
+        for (int bank = 0; bank < 4; bank++)
+          for (int row = bank; row < 256; row += 4)
+            b.send(home, b.data_packet(tiles[home], 32 * row + 8, 24), start);
+      b.window_start = start + 1;
+      b.window_end = start + 2 * 256 - 1;
+      for (int home = 0; home < 4; home++)
+        for (int row = 0; row < 256; row++)
+          if ((row / 4) % 3 != 0)
+            b.send(home, b.data_packet(tiles[home], 32 * row, 8));
+      for (int home = 0; home < 4; home++)
+        wait_done(tiles[home], 6000);
+    end
+  endtask
+
+  // Rows built from eight 4-byte fragments in a row each merge with the register copy, which
+  // holds every live byte, so they need no bank read. Without it five of the eight would
+  // merge from the bank, more than a bank can serve at one fragment every second cycle.
+  task automatic copy_pieces();
+    Tile tiles [4];
+    longint start;
+    for (int home = 0; home < 4; home++) begin
+      tiles[home] = b.new_tile(home, home, 512);
+      b.start_pieces(tiles[home]);
+      b.send_post(tiles[home]);
+    end
+    while (b.busy_ports())
+      tick();
+    start = b.cycle + 4;
+    for (int home = 0; home < 4; home++)
+      for (int offset = 0; offset < 512; offset += 4)
+        b.send_piece(tiles[home], offset, 4, start);
+    b.window_start = start + 1;
+    b.window_end = start + 2 * 128 - 1;
+    for (int home = 0; home < 4; home++)
+      wait_done(tiles[home]);
+  endtask
+
+  // Written bits after reset, 136 then 128-byte fragments in every bank (boundaries at byte 8,
+  // which need both staging rules), then written bits after every row was read out.
+  task automatic test_rows();
+    int span = 600;
+    power_up();
+    b.set_ports(0, 100, 0, 100);
+    written_sweep();
+    workload_phase("the written bits after reset");
+    copy_pieces();
+    workload_phase("rows built from 4-byte fragments");
+
+    b.gen_backlog = 16;
+    b.gen_max_live = SLOTS;
+    b.gen_queue_per_slice = 1;
+    b.gen_weight_boundary = 100;
+    b.gen_weight_split = 0;
+    b.gen_weight_random = 0;
+    b.gen_boundary_first = 136;
+    for (int bank = 0; bank < 4; bank++) begin
+      b.gen_bank = bank;
+      b.generator_on();
+      tick(60);
+      b.window_start = b.cycle + 2;
+      b.window_end = b.window_start + span;
+      tick(span + 2);
+      workload_phase($sformatf("boundaries at byte 8 in bank %0d", bank));
+    end
+    drain();
+
+    written_sweep();
+    workload_phase("the written bits after read-out");
+    for (int n = 0; n < 4; n++) begin
+      if (b.window_stalled[n] != 0)
+        b.fail($sformatf("frag%0d: ready low in %0d cycles of traffic within one access of a bank per cycle",
+                         n, b.window_stalled[n]));
+      if (b.window_no_slot[n] != 0 || b.window_idle[n] != 0)
+        b.fail($sformatf("frag%0d: nothing to send in %0d cycles for want of a free slot and %0d others",
+                         n, b.window_no_slot[n], b.window_idle[n]));
+    end
+  endtask
+
   task automatic test_burst();
     int window = 512;
     longint first = -1;
@@ -562,6 +660,89 @@ module tss_tb;
         wait_done(t);
         tick(4);
       end
+
+    // A merge queued behind a plain write of another row in the same bank, on every bank and
+    // slice. Row 4 holds bytes before the three single-beat fragments, which are taken back to
+    // back: the first ends in a merge of row 4, the second in a plain write of the low half of
+    // row 8, whose high half is live, and the third merges row 4 again.
+    for (int bank = 0; bank < 4; bank++) begin
+      Tile tiles [4];
+      longint start;
+      for (int home = 0; home < 4; home++) begin
+        Packet list [$];
+        tiles[home] = b.new_tile(home, home, 288, -1, -1, bank);
+        b.send_post(tiles[home]);
+        list.push_back(b.data_packet(tiles[home], 0, 120));
+        list.push_back(b.data_packet(tiles[home], 140, 1));
+        list.push_back(b.data_packet(tiles[home], 149, 91));
+        list.push_back(b.data_packet(tiles[home], 272, 16));
+        b.send_all(home, list);
+      end
+      while (b.busy_ports())
+        tick();
+      tick(12);
+      start = b.cycle + 4;
+      for (int home = 0; home < 4; home++) begin
+        b.send(home, b.data_packet(tiles[home], 120, 20), start);
+        b.send(home, b.data_packet(tiles[home], 240, 32), start);
+        b.send(home, b.data_packet(tiles[home], 141, 8), start);
+      end
+      for (int home = 0; home < 4; home++) begin
+        wait_done(tiles[home]);
+        if (tiles[home].last_edge != start + 5)
+          b.fail($sformatf("bench: the three fragments of %s were not taken back to back", tiles[home].describe()));
+      end
+    end
+
+    // Merges of one bank every second cycle, more than the bank can retire, so the admission
+    // limit must hold the stream. Every row first gets bytes 0 to 7, then bytes 8 to 31 bank by bank.
+    begin
+      Tile tiles [4];
+      for (int home = 0; home < 4; home++) begin
+        tiles[home] = b.new_tile(home, home, 2048, -1, -1, 0);
+        b.send_post(tiles[home]);
+        for (int row = 0; row < 64; row++)
+          b.send(home, b.data_packet(tiles[home], 32 * row, 8));
+        for (int bank = 0; bank < 4; bank++)
+          for (int row = bank; row < 64; row += 4)
+            b.send(home, b.data_packet(tiles[home], 32 * row + 8, 24));
+      end
+      for (int home = 0; home < 4; home++)
+        wait_done(tiles[home]);
+    end
+
+    // Two merges of bank 0 in consecutive slots every four cycles: a fragment in a bank 3 row
+    // spills into the next row, which merges at the flush, and the next fragment merges a
+    // bank 0 row at once. Every row holds bytes beforehand.
+    begin
+      Tile tiles [4];
+      Packet first [4];
+      Packet final_pair [4];
+      for (int home = 0; home < 4; home++) begin
+        tiles[home] = b.new_tile(home, home, 2048, -1, -1, 0);
+        b.start_pieces(tiles[home]);
+        b.send_post(tiles[home]);
+        for (int row = 0; row < 64; row++)
+          b.send_piece(tiles[home], 32 * row + (row % 4 == 3 ? 0 : 24), 8);
+      end
+      while (b.busy_ports())
+        tick();
+      for (int home = 0; home < 4; home++) begin
+        for (int pair = 0; pair < 7; pair++) begin
+          b.send_piece(tiles[home], 32 * (8 * pair + 3) + 8, 28);
+          b.send_piece(tiles[home], 32 * (8 * pair + 8) + 4, 8);
+          if (pair == 0)
+            first[home] = b.txq[home][b.txq[home].size() - 2];
+        end
+        final_pair[home] = b.txq[home][b.txq[home].size() - 1];
+        b.send_rest(tiles[home]);
+      end
+      for (int home = 0; home < 4; home++)
+        wait_done(tiles[home]);
+      for (int home = 0; home < 4; home++)
+        b.note($sformatf("frag%0d: 14 merges of bank 0 passed in %0d edges", home,
+                         final_pair[home].last_edge - first[home].first_edge));
+    end
 
     // two updates to one slot in one cycle, from different slices
     for (int d = -1; d <= 1; d++) begin
@@ -879,6 +1060,45 @@ module tss_tb;
         b.send_post(shadow, 0, whole);
       end
       wait_idle();
+    end
+
+    // Every slot: all its bytes come from one slice and its post then names another home. The
+    // queues are held with a head and a next slot each, so that the slot is loaded from the
+    // list after a head advance and its error must come from the slot's own state.
+    for (int round = 0; round < 2; round++) begin
+      Tile fillers [$];
+      Tile retired [$];
+      int borrowed [$];
+      write_register(0, 0);
+      for (int k = 0; k < 8; k++) begin
+        Tile f = b.new_tile(k % 4, k % 4, 32, -1, round == 0 ? SLOTS - 8 + k : k);
+        list.delete();
+        b.fragments_of(f, b.plan_whole(32), list);
+        b.send_all(f.home, list);
+        b.send_post(f);
+        fillers.push_back(f);
+      end
+      foreach (fillers[i])
+        wait_posted(fillers[i]);
+      for (int slot = round == 0 ? 0 : SLOTS - 8; slot < (round == 0 ? SLOTS - 8 : SLOTS); slot++) begin
+        Tile r = b.new_tile(slot % 4, slot % 4, 32, -1, slot);
+        int other = (r.home + 1 + (slot / 4) % 3) % 4;
+        int row = b.take_rows(other, 1, -1);
+        Packet p = b.raw_packet(DATA, fragment_header(slot, row * 32, 32), 1);
+        r.may_normal = 0;
+        r.may_error = 1;
+        p.tile = r;
+        borrowed.push_back(other * ROWS + row);
+        b.send(other, p);
+        b.send_post(r, 0, r, 12);
+        retired.push_back(r);
+      end
+      foreach (retired[i])
+        wait_posted(retired[i]);
+      write_register(0, 4'hF);
+      wait_idle();
+      foreach (borrowed[i])
+        b.give_rows(borrowed[i] / ROWS, borrowed[i] % ROWS, 1);
     end
 
     // largest fragment, and a fragment ending at the last staging byte
@@ -1432,6 +1652,7 @@ module tss_tb;
 
     case (b.test_name)
       "workload": test_workload();
+      "rows": test_rows();
       "burst": test_burst();
       "latency": test_latency();
       "collisions": test_collisions();

@@ -204,6 +204,8 @@ package tss_tb_pkg;
     int after_gap;
     Tile after_post;
     int sent;
+    longint first_edge;
+    longint last_edge;
     bit cut;
     longint cut_edge;
     // offered only at its not_before edge, and only when ready is then high
@@ -217,6 +219,8 @@ package tss_tb_pkg;
       after_gap = 0;
       after_post = null;
       sent = 0;
+      first_edge = -1;
+      last_edge = -1;
       cut = 0;
       cut_edge = 0;
       exact_edge = 0;
@@ -310,6 +314,7 @@ package tss_tb_pkg;
     bit    lifo_slots = 0;
     bit    row_busy [4][ROWS];
     int    row_next [4];
+    bit    piece_sent [4][8192];
 
     // measurements
     longint window_start = -1;
@@ -343,6 +348,7 @@ package tss_tb_pkg;
     int gen_max_live = SLOTS - 16;
     int gen_length_max = 512;
     int gen_bank = 0;
+    int gen_boundary_first = 144;
     bit gen_queue_per_slice = 0;
     int gen_first = 0;
     bit gen_burst = 0;
@@ -589,10 +595,10 @@ package tss_tb_pkg;
       return cuts;
     endfunction
 
-    function cuts_t plan_boundary(int length);
+    function cuts_t plan_boundary(int length, int first = 144);
       cuts_t cuts;
       cuts.push_back(0);
-      for (int at = 144; at < length; at += 128)
+      for (int at = first; at < length; at += 128)
         cuts.push_back(at);
       cuts.push_back(length);
       return cuts;
@@ -623,6 +629,31 @@ package tss_tb_pkg;
         Packet swap = list[i];
         list[i] = list[j];
         list[j] = swap;
+      end
+    endfunction
+
+    // fragments by byte range, with a record of the bytes sent so far for each slice's tile
+    function void start_pieces(Tile t);
+      for (int k = 0; k < 8192; k++)
+        piece_sent[t.home][k] = 0;
+    endfunction
+
+    function void send_piece(Tile t, int offset, int length, longint not_before = 0);
+      for (int k = offset; k < offset + length; k++)
+        piece_sent[t.home][k] = 1;
+      send(t.home, data_packet(t, offset, length), not_before);
+    endfunction
+
+    // one fragment for each run of bytes of the tile that no piece has covered
+    function void send_rest(Tile t, longint not_before = 0);
+      int first = -1;
+      for (int k = 0; k <= t.length; k++) begin
+        if (k < t.length && !piece_sent[t.home][k] && first < 0)
+          first = k;
+        if ((k == t.length || piece_sent[t.home][k]) && first >= 0) begin
+          send(t.home, data_packet(t, first, k - first), not_before);
+          first = -1;
+        end
       end
     endfunction
 
@@ -849,6 +880,9 @@ package tss_tb_pkg;
         if (p.kind == POST)
           post_taken(p, port, edge_index);
       end
+      if (header)
+        p.first_edge = edge_index;
+      p.last_edge = edge_index;
       p.sent++;
       if (last) begin
         if (p.kind == DATA && p.tile != null) begin
@@ -1237,11 +1271,12 @@ package tss_tb_pkg;
       Packet list [$];
       int weight = $urandom_range(gen_weight_boundary + gen_weight_split + gen_weight_random - 1);
       if (weight < gen_weight_boundary) begin
-        Tile t = new_tile(home, pick_queue(home), 144 + 128 * (1 + $urandom_range(6)), -1, -1, boundary_bank());
+        Tile t = new_tile(home, pick_queue(home), gen_boundary_first + 128 * (1 + $urandom_range(6)), -1, -1,
+                          boundary_bank());
         if (t == null)
           return;
         post_for(t);
-        fragments_of(t, plan_boundary(t.length), list);
+        fragments_of(t, plan_boundary(t.length, gen_boundary_first), list);
       end else if (weight < gen_weight_boundary + gen_weight_split) begin
         for (int k = 0; k < 3; k++) begin
           Tile t = new_tile(home, pick_queue(home), 144, -1, -1, boundary_bank());
