@@ -1,0 +1,16 @@
+name,figure,value
+tss_slice,bench_doorbell_latency_cycles,8
+tss_slice,bench_doorbells_per_kcycle,1000
+tss_slice,bench_slice_ingress_min_per_kcycle,1000
+tss_slice,cell_area_um2,5255.49
+tss_slice,core_area_um2,30317.1
+tss_slice,die_area_um2,30583
+tss_slice,excepted_endpoints,0
+tss_slice,exceptions,2
+tss_slice,hold_slack_ns,0.009891
+tss_slice,period_ns,1.06667
+tss_slice,power_mw,71.9617
+tss_slice,setup_slack_ns,0.071734
+tss_slice,synth_cells,24521
+tss_slice,timed_endpoints,37036
+tss_slice,wire_length_um,469376
