@@ -144,7 +144,9 @@ cts-%: place-%
 # global and detailed routing on both corners
 route_env = $(call late_env,$(1)) ROUTE_LAYER_ADJUSTMENTS='$($(1)_ROUTE_LAYER_ADJUSTMENTS)' \
   ROUTE_SETUP_FLOOR_PS=$($(1)_ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_MARGIN_PS=$($(1)_ROUTE_HOLD_MARGIN_PS) ANTENNA_CELL=$(ANTENNA_CELL) \
-  ANTENNA_MARGIN_PCT=$($(1)_ANTENNA_MARGIN_PCT) DETAILED_BOTTOM_LAYER=$($(1)_DETAILED_BOTTOM_LAYER)
+  ANTENNA_MARGIN_PCT=$($(1)_ANTENNA_MARGIN_PCT) DETAILED_BOTTOM_LAYER=$($(1)_DETAILED_BOTTOM_LAYER) \
+  ROUTED_REPAIR_ROUNDS=$(or $($(1)_ROUTED_REPAIR_ROUNDS),0) ROUTED_SETUP_MARGIN_PS=$($(1)_ROUTED_SETUP_MARGIN_PS) \
+  ROUTED_HOLD_MARGIN_PS=$($(1)_ROUTED_HOLD_MARGIN_PS)
 route-%: cts-%
 	@$(STAGE) $(call level_dir,$*)/stamps/5_route \
 	  --inputs $(call level_dir,$*)/4_cts.odb flow/route.tcl $(call late_inputs,$*) \

@@ -58,6 +58,15 @@ detailed_route -bottom_routing_layer $::env(DETAILED_BOTTOM_LAYER) -top_routing_
 check_antennas -report_file $reports/5_route.antenna.rpt
 check_wiring
 
+# the last misses are repaired on extracted wires, each round routed again
+if {$::env(ROUTED_REPAIR_ROUNDS) > 0} {
+  repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) \
+    -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer $::env(DETAILED_BOTTOM_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+  check_wiring
+}
+
 # the database goes out before extraction, which drops the router's patches
 write_db $results/5_route.odb
 write_def $results/5_route.def

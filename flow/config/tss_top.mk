@@ -46,6 +46,11 @@ tss_top_ROUTE_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.
 tss_top_ROUTE_SETUP_FLOOR_PS := 100
 tss_top_ROUTE_HOLD_MARGIN_PS := 15
 tss_top_ANTENNA_MARGIN_PCT := 10
+# the top's route met setup within 2 ps; repair on the extracted wires takes
+# the last misses, with margins for what fill and sign-off's timer add
+tss_top_ROUTED_REPAIR_ROUNDS := 3
+tss_top_ROUTED_SETUP_MARGIN_PS := 5
+tss_top_ROUTED_HOLD_MARGIN_PS := 5
 tss_top_DETAILED_BOTTOM_LAYER := M1
 
 # the slices' own layout goes into the GDS; the memories have none
