@@ -621,6 +621,24 @@ Each slice's chains are brought to separate top ports, and a slice is
 tested with the same patterns in all four places. The longest chain
 (1,062 flops) shifts in 10.6 us.
 
+RTL freeze
+----------
+
+The RTL is frozen at 63c6bbc, the last commit that changed ``rtl/``. The
+clock tree, routing and sign-off runs at both levels called for no RTL
+change. After the freeze, an RTL change needs a reason from a report, a
+review or a failing test, and is recorded in its commit message.
+
+The pin order of every bus on the slice and top edges, in the transport
+engine's byte order, stands in ``flow/pin_order/tss_slice.csv`` and
+``flow/pin_order/tss_top.csv``. The pin script places the pins from these
+files, and ``make check-pin-order`` fails when they differ from what
+``flow/pin_order.py`` derives from the interface's port tables.
+
+At the freeze the slice die is 123.12 x 248.40 um (30,583 um2), which gives
+54.75% utilization of the core at sign-off, and the top die is 520.56 x
+311.04 um (161,915 um2).
+
 Floorplan
 ---------
 
