@@ -30,5 +30,8 @@ if missing:
 for name in allowed:
     print("merge_gds: %s has no layout and stays empty" % name)
 
-layout.write(out_file)
+# no time stamps, so that the same layout streams to the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print("merge_gds: %s, %d cells" % (out_file, len(placed)))
