@@ -76,12 +76,14 @@ set joints 0
 dict for {x pieces} $straps {
   set pieces [lsort -integer -index 0 $pieces]
   foreach lower [lrange $pieces 0 end-1] upper [lrange $pieces 1 end] {
-    lassign $lower - lower_top x_max swire
-    lassign $upper upper_bottom
+    lassign $lower lower_bottom lower_top x_max swire
+    lassign $upper upper_bottom upper_top
     if {$upper_bottom >= $lower_top} {
+      # the joint overlaps each piece by a strap width, within the pieces, so
+      # that it never passes the die's edge
       set overlap [expr {$x_max - $x}]
-      odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer M9] $x [expr {$lower_top - $overlap}] \
-        $x_max [expr {$upper_bottom + $overlap}] STRIPE
+      odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer M9] $x \
+        [expr {max($lower_bottom, $lower_top - $overlap)}] $x_max [expr {min($upper_top, $upper_bottom + $overlap)}] STRIPE
       incr joints
     }
   }
