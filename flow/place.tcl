@@ -41,6 +41,31 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 join_regions
 detailed_placement
+
+# each clamp below its slice pin
+# placed freely in their strip, clamps stood up to 22 um from the pins that
+# drive them, and the slices' weak scan outputs broke the slew limit there;
+# fixed now, no later stage moves them
+if {$held > 0} {
+  set block [ord::get_db_block]
+  set clamps {}
+  foreach pattern $::env(CLAMP_CELLS) {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        set source [[[$inst findITerm A] getNet] getFirstOutput]
+        set pin [$source getBBox]
+        set box [[$inst getRegion] getBoundaries]
+        $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [[lindex $box 0] yMax]
+        lappend clamps $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $clamps {
+    $inst setPlacementStatus FIRM
+  }
+  utl::report "clamps placed below their pins: [llength $clamps]"
+}
 check_placement -verbose
 check_macros
 check_supplies

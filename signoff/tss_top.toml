@@ -54,6 +54,11 @@ modes = ["shift"]
 stages = 3
 reason = "board resets asynchronous to scan_clk, each taken through a three-stage tss_sync in u_reset, whose stages stay out of the chains"
 
+[[allow]]
+what = "constant_output"
+names = ["rdo0_abort", "rdo1_abort"]
+reason = "slices 0 and 1 are on VDD and are reset only with the whole block, so their read-out never ends a tile with an aborted beat; the ports keep the four read-out interfaces alike"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
