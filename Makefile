@@ -65,8 +65,9 @@ place-%: floorplan-%
 	@$(STAGE) $(call level_dir,$*)/stamps/3_place \
 	  --inputs $(call level_dir,$*)/2_floorplan.odb $(call level_dir,$*)/1_synth.sdc flow/place.tcl $(flow_inputs) \
 	  --outputs $(call level_dir,$*)/3_place.odb $(call level_dir,$*)/3_place.def $(call level_dir,$*)/3_place.v \
-	  --settings "$(call stage_settings,$*) $($*_CLAMP_CELLS)" -- \
-	  "$(call level_env,$*) CLAMP_CELLS='$($*_CLAMP_CELLS)' $(call pnr_command,flow/place.tcl) \
+	  --settings "$(call stage_settings,$*) $($*_CLAMP_CELLS) $($*_OUTPUT_BUFFER)" -- \
+	  "$(call level_env,$*) CLAMP_CELLS='$($*_CLAMP_CELLS)' OUTPUT_BUFFER='$($*_OUTPUT_BUFFER)' \
+	     $(call pnr_command,flow/place.tcl) \
 	     > $(call level_dir,$*)/logs/3_place.log 2>&1"
 
 # views of the hardened slice for the top: an abstract, and a timing model
@@ -111,6 +112,16 @@ image-%: place-%
 	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/3_place.def IMAGE=$(CURDIR)/runs/$*_place.png \
 	   IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' \
 	   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(call level_dir,$*)/logs/3_image.log 2>&1"
+
+# layout picture of the final level, with its routes
+image-final-%: final-%
+	@mkdir -p runs
+	@$(STAGE) $(call level_dir,$*)/stamps/6_image \
+	  --inputs $(call level_dir,$*)/final.def flow/image.tcl --outputs runs/$*_final.png \
+	  --settings "$($*_IMAGE_RESOLUTION)" -- \
+	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/final.def IMAGE=$(CURDIR)/runs/$*_final.png \
+	   IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' \
+	   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(call level_dir,$*)/logs/6_image.log 2>&1"
 
 # a trial global route for congestion
 congestion-%: place-%

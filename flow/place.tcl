@@ -25,6 +25,12 @@ flow_hook place_start
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 scan_stitch $::env(SCAN_CHAINS)
 global_connect
+
+# sign-off wants a buffer at each output port, and the top's outputs leave
+# synthesis on gates and flops
+if {$::env(OUTPUT_BUFFER) ne ""} {
+  buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER)
+}
 check_constraints
 
 # timing-driven placement of the stitched netlist

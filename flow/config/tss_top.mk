@@ -20,6 +20,9 @@ tss_top_MAX_ROUTING_LAYER := M7
 
 # placement and scan
 tss_top_PLACE_DENSITY := 0.75
+# 453 of the top's outputs came from gates with no buffer, which sign-off's
+# port check fails; the slice's outputs leave registers and buffers already
+tss_top_OUTPUT_BUFFER := BUFx4_ASAP7_75t_L
 tss_top_SETUP_MARGIN_PS := 10
 tss_top_SCAN_CHAINS := 8
 tss_top_SCAN_OUT_GATE := test_mode
