@@ -84,4 +84,20 @@ ir-maps:
 	  --lef $(metrics_lefs) --out $(METRICS_BUILD)/ir_maps || status=1;) \
 	exit $$status
 
-.PHONY: check-clamps check-clamps-negative check-metrics check-metrics-negative ir-maps
+# the top's drop at its own cells, from sign-off's ir output, where the ir
+# check puts each hardened slice's power on one node
+IR_TOP_RUN ?= $(BUILD)/signoff/tss_top
+IR_TOP_LIMIT_PCT ?= 2.0
+ir_cells = $(PYTHON) checks/metrics/ir_cells.py $(1) --nets VDD=0.7 VDD_SW=0.7 VSS=0 \
+  --blocks u_slice0 u_slice1 u_slice2 u_slice3 --limit-pct $(2) --supply 0.7
+
+check-ir-cells:
+	@$(call ir_cells,$(IR_TOP_RUN),$(IR_TOP_LIMIT_PCT))
+
+# the same run against a limit under its figure
+check-ir-cells-negative:
+	@if $(call ir_cells,$(IR_TOP_RUN),0.5) > $(METRICS_BUILD)/ir_cells_negative.txt; then \
+	  echo "ir cells negative: FAIL, a 0.5% limit passed"; exit 1; \
+	else echo "ir cells negative: PASS, a 0.5% limit fails"; fi
+
+.PHONY: check-clamps check-clamps-negative check-metrics check-metrics-negative ir-maps check-ir-cells check-ir-cells-negative
