@@ -51,7 +51,7 @@ read_constraints $results/1_synth.sdc
 report_corners 4_cts_tree
 flow_hook cts_built
 
-# a buffer behind every input that meets a gate directly
+# a buffer behind every input that meets a gate or a synchronizer directly
 # placement's repair rebuilt some input cones into the gates at the pins, and
 # sign-off wants a buffer at each switching port; ports into registers and
 # buffers are left alone, since a buffer there costs the tight port paths
@@ -63,8 +63,13 @@ foreach bterm [$block getBTerms] {
   }
   set gates 0
   foreach iterm [[$bterm getNet] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![string match $::env(CTS_BUFFER_PATTERN) [$master getName]]} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match $::env(CTS_BUFFER_PATTERN) [$master getName]]} {
+      continue
+    }
+    # a synchronizer's input has no port budget, so a buffer there costs nothing
+    if {![$master isSequential] || [is_synchronizer_stage [string map {\\ {}} [$inst getName]]]} {
       incr gates
     }
   }
