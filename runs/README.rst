@@ -21,6 +21,10 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 8      a860e72    tss_top    place     +72.7     0       -2.2      0         n/a    5845        `slice_ingress`_
 9      b8f891e    tss_slice  cts       +44.0     0       +9.4      n/a       n/a    6022        `slice_route`_
 10     b8f891e    tss_slice  route     +51.9     0       +4.9      0         0      6578        `slice_route`_
+11     1fd6418    tss_slice  cts       +14.8     0       +10.1     n/a       n/a    n/a         `slice_closure`_
+12     1fd6418    tss_slice  route     +66.8     0       +11.8     0         0      5255        `slice_closure`_
+13     e70f52c    tss_top    cts       +33.9     0       +10.0     n/a       n/a    n/a         `top_closure`_
+14     e70f52c    tss_top    route     +24.3     0       +2.0      0         0      n/a         `top_closure`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
@@ -31,10 +35,15 @@ fill, and in run 2 the tracks missing under the west descriptor macro.
 From run 9 on, both corners are timed together, and hold is the worst of SS
 and FF after the stage's own repair. WNS and TNS of run 10 are on extracted
 wires. Its overflow counts tracks over what the layers have, not over the
-capacity that the route's adjustments leave.
+capacity that the route's adjustments leave. Runs 12 and 14 are on extracted
+wires too, and their area is sign-off's standard-cell area. Runs 11 to 14
+were made in the working tree on 8 threads, with every file that the flow
+reads equal to the commit named.
 
 .. _slice_channels: slice_channels.rst
 .. _top_wakeup_loop: top_wakeup_loop.rst
 .. _slots_64: slots_64.rst
 .. _slice_ingress: slice_ingress.rst
 .. _slice_route: slice_route.rst
+.. _slice_closure: slice_closure.rst
+.. _top_closure: top_closure.rst

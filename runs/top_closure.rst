@@ -1,0 +1,140 @@
+Top: clock tree, routing and sign-off
+=====================================
+
+Runs 13 and 14 take the top from placement to a routed, filled layout with
+the four slices placed from the views of the signed-off slice (run 14 of
+``slice_closure``). The flow is the slice's, with routing on M1 to M7 and the
+M8 and M9 grid over the whole die. The faults that the first passes showed,
+and their fixes, are below in the order they were met.
+
+Clock mux
+---------
+
+With ``test_mode`` free in the flow's constraints, the timer took the clock
+mux's select for a clock gate, and hold repair aimed at a gating check that
+missed by 4.5 ns:
+
+.. code-block:: text
+
+   Endpoint: u_clock_mux.u_mux (rising clock gating-check end-point clocked by scan_clk)
+   -4478.6   slack (VIOLATED)
+
+Sign-off's modes hold ``test_mode`` by case analysis, so no such check
+exists there. The flow's constraints now disable the inferred gating check
+on the mux cell. Synthesis lacks the command and skips it.
+
+Clamps
+------
+
+The structural clamp check of ``checks/metrics`` found 170 of the 628
+outputs of slices 2 and 3 reaching a buffer on VDD before their clamp
+(placement's ``load_slew`` and ``rebuffer`` cells on the 55 um from the
+slice pins down to the port strips). Powered down, such a buffer has a
+floating input. The clamps now stand in a strip 2.16 um high just below each
+switched slice, each clamp below its own pin and fixed there, and repair
+leaves their input nets alone. The routed top also gained from it, since the
+port strips no longer carried the slices' long output wires:
+
+=================  =============  ============
+Point              Before         After
+=================  =============  ============
+global route, SS   -94.5 ps       -68.5 ps
+route, setup SS    -55.1 ps       +6.4 ps
+route, hold FF     -35.8 ps       +7.3 ps
+=================  =============  ============
+
+The first placement of the clamps left them to the placer within the strip,
+up to 22 um from their pins, and two weak slice outputs then broke the slew
+limit at sign-off by 3 ps (``u_slice2/scan_out[6]``, 322.9 ps against 320).
+Each clamp is now placed below its pin before it is fixed, and the farthest
+stands 14.2 um away.
+
+Scan chains
+-----------
+
+The gate-level scan check found four of the top's eight chains cut. The
+chains' scan-out gates take ``test_mode``, which placement had buffered, and
+the re-stitch after the clock tree took the buffered ``test_mode`` input for
+the chain's and moved it. The gate's control input is now found through the
+buffers on its net, and all 40 chains shift.
+
+Grid
+----
+
+The M9 ground straps of the switched domain are joined to the spine's across
+the domain's edge. At the top edge the joint passed the die by 0.44 um, and
+detailed routing reported 23 faults outside the die. The joint now stays
+within both pieces.
+
+Repair on extracted wires
+-------------------------
+
+The routed top missed setup by 2.0 ps. The route stage now repairs timing on
+extracted wires after detailed routing, three rounds with 5 ps margins at the
+top (the slice does not need it). With the clamps placed below their pins,
+run 14 routed at +32.3 ps of setup and +9.2 ps of hold, with no pin over a
+limit and no router fault.
+
+.. code-block:: text
+
+   [INFO RCX-0911] Round 1 kept: setup slack 32.220, total 0.000, hold slack 5.552, pins at or over limits 0.
+
+Output and input buffers
+------------------------
+
+The second whole run, on the layout with the clamps below their pins,
+passed slack in all four modes, but its port check failed 453 outputs that
+leave gates, flops or clamps with no buffer (``db_valid``, ``frag0_ready``,
+``rdo0_bytes[1]`` and others). Every output of the top now gets a BUFx4
+after the first placement. The third run then failed only ``rst_n``, whose
+one load was the first stage of its synchronizer, which the input buffers
+of the clock tree stage had left alone as a register. A synchronizer's input
+has no port budget, so such inputs now get a buffer too.
+
+Static drop
+-----------
+
+The ir check of the second and third runs failed on all three rails:
+
+.. code-block:: text
+
+   fail drop/VDD: 5.8226 % (at most 2), 40.8 mV at u_slice0 (60.944, 185.76)
+   fail drop/VDD_SW: 6.2501 % (at most 2), 43.8 mV at u_slice2 (323.168, 185.76)
+   fail drop/VSS: 3.5706 % (at most 2), 25 mV at u_slice0 (60.048, 185.76)
+
+Each worst node is a slice's centre. The check's script gives every slice
+its whole power (72 mW) as one instance, and the voltage file holds one node
+for it, so the slice's 100 mA enters the top's M8 and M9 straps at a single
+point. A slice takes its current through its M7 straps over its whole area.
+In the same analysis the top's own cells read at most 1.91% on VDD (a
+descriptor macro) and 1.01% on VSS, and the slice alone reads 0.235%. The
+item is open in ``signoff/pending`` with a reason that starts with
+``tool:``, and ``make check-ir-cells`` judges the top's own cells from the
+same voltage files in its place. VDD_SW feeds only slices 2 and 3, so it
+has no such figure.
+
+Figures
+-------
+
+==========================  ==============  ============================
+Figure                      Run 14          Limit
+==========================  ==============  ============================
+setup, SS (flow)            +32.3 ps        0
+hold, FF (flow)             +9.2 ps         0
+hold buffers                4,408
+standard cells              43,875
+SLVT share                  12.45%          35%
+channels between slices     7.78 to 8.21    10 um
+==========================  ==============  ============================
+
+Open
+----
+
+- The top's clock tree clocks its own registers over a wide range (about
+  430 to 595 ps at SS on the clock tree stand-in), against the slices' 45 ps
+  inside. It closes with the hold buffers above.
+- The first whole sign-off run, on the layout before the clamp placement,
+  stopped by hand after 21 of its checks. It failed ``structure``
+  (``rdo0_abort`` and ``rdo1_abort`` constant, since slices 0 and 1 never
+  abort a tile, now listed with that reason) and ``electrical`` (the two
+  slew misses above), and passed slack in all four modes.
