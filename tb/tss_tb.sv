@@ -199,7 +199,7 @@ module tss_tb;
   endtask
 
   task automatic power_up();
-    while (b.cycle < RESET_CYCLES - 1)
+    while (b.cycle < RESET_CYCLES)
       @(stepped);
     b.req_rst_n = 1;
     b.req_sw_rst_n = 1;
