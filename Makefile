@@ -172,9 +172,9 @@ final-%: route-%
 	@$(STAGE) $(call level_dir,$*)/stamps/6_final \
 	  --inputs $(call level_dir,$*)/5_route.odb flow/final.tcl flow/merge_gds.py $(flow_inputs) $($*_MACRO_GDS) \
 	  --outputs $(call final_files,$*) \
-	  --settings "$(call stage_settings,$*) $(FILL_CELLS) $(CELL_GDS) $(KLAYOUT_TECH) $($*_GDS_ALLOW_EMPTY) $($*_ECO_NETS)" -- \
+	  --settings "$(call stage_settings,$*) $(FILL_CELLS) $(CELL_GDS) $(KLAYOUT_TECH) $($*_GDS_ALLOW_EMPTY) $($*_ECO_NETS) $($*_ECO_BOTTOM_LAYER)" -- \
 	  "$(call level_env,$*) FILL_CELLS='$(FILL_CELLS)' ECO_NETS='$($*_ECO_NETS)' \
-	   DETAILED_BOTTOM_LAYER=$($*_DETAILED_BOTTOM_LAYER) $(call pnr_command,flow/final.tcl) \
+	   ECO_BOTTOM_LAYER=$(or $($*_ECO_BOTTOM_LAYER),$($*_DETAILED_BOTTOM_LAYER)) $(call pnr_command,flow/final.tcl) \
 	     > $(call level_dir,$*)/logs/6_final.log 2>&1 && \
 	   klayout -b -zz -r flow/merge_gds.py -rd tech_file=$(KLAYOUT_TECH) \
 	     -rd lef_files='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' -rd def_file=$(call level_dir,$*)/final.def \

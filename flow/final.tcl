@@ -17,7 +17,7 @@ if {$::env(ECO_NETS) ne ""} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(DETAILED_BOTTOM_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $reports/6_eco.drc.rpt
   check_wiring
 }

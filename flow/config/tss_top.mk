@@ -59,3 +59,9 @@ tss_top_DETAILED_BOTTOM_LAYER := M1
 # the slices' own layout goes into the GDS; the memories have none
 tss_top_MACRO_GDS := $(BUILD)/tss_slice/final.gds
 tss_top_GDS_ALLOW_EMPTY := fakeram_.*
+
+# routed again in the final stage, without M1 wires: at (243.87, 32.80) um
+# the route's M1 at a pin left the cell's via narrower than its metal
+# (V0.M1.AUX.3 at sign-off), and a route with M1 made the same wire again
+tss_top_ECO_NETS := u_release._3528_
+tss_top_ECO_BOTTOM_LAYER := M2
