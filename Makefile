@@ -273,7 +273,7 @@ signoff:
 # hand-off views of both levels, with the parasitics and netlists of the
 # sign-off runs
 HANDOFF := $(BUILD)/handoff
-handoff: final-tss_top abstract-tss_slice
+handoff: final-tss_top abstract-tss_slice ir-maps
 	@test -d $(BUILD)/signoff/tss_slice/parasitics -a -d $(BUILD)/signoff/tss_top/parasitics || \
 	  { echo "handoff: run make signoff first, whose runs give the parasitics"; exit 1; }
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tss_slice $(HANDOFF)/tss_top
@@ -282,6 +282,7 @@ handoff: final-tss_top abstract-tss_slice
 	  $(BUILD)/signoff/tss_slice/parasitics/*.spef constraints/tss_slice.*.sdc $(HANDOFF)/tss_slice/
 	cp $(call level_dir,tss_top)/final.gds $(call level_dir,tss_top)/final.v $(call level_dir,tss_top)/final.def \
 	  $(BUILD)/signoff/tss_top/parasitics/*.spef constraints/tss_top.*.sdc upf/tss_top.upf $(HANDOFF)/tss_top/
+	cp $(METRICS_BUILD)/ir_maps/tss_slice_*.png $(HANDOFF)/tss_slice/ && cp $(METRICS_BUILD)/ir_maps/tss_top_*.png $(HANDOFF)/tss_top/
 	@ls -l $(HANDOFF)/*
 
 clean-%:

@@ -14,3 +14,19 @@ tss_slice,setup_slack_ns,0.071734
 tss_slice,synth_cells,24521
 tss_slice,timed_endpoints,37036
 tss_slice,wire_length_um,469376
+tss_top,bench_doorbell_latency_cycles,8
+tss_top,bench_doorbells_per_kcycle,1000
+tss_top,bench_slice_ingress_min_per_kcycle,1000
+tss_top,cell_area_um2,6416.22
+tss_top,core_area_um2,29234.6
+tss_top,die_area_um2,161915
+tss_top,excepted_endpoints,16
+tss_top,exceptions,18
+tss_top,hold_slack_ns,0.004178
+tss_top,max_delays_ns,1
+tss_top,period_ns,1.06667
+tss_top,power_mw,316.069
+tss_top,setup_slack_ns,0.037763
+tss_top,synth_cells,34380
+tss_top,timed_endpoints,71721
+tss_top,wire_length_um,520589

@@ -72,8 +72,8 @@ Repair on extracted wires
 The routed top missed setup by 2.0 ps. The route stage now repairs timing on
 extracted wires after detailed routing, three rounds with 5 ps margins at the
 top (the slice does not need it). With the clamps placed below their pins,
-run 14 routed at +32.3 ps of setup and +9.2 ps of hold, with no pin over a
-limit and no router fault.
+the route came to +32.3 ps of setup and +9.2 ps of hold, with no router
+fault.
 
 .. code-block:: text
 
@@ -113,28 +113,61 @@ item is open in ``signoff/pending`` with a reason that starts with
 same voltage files in its place. VDD_SW feeds only slices 2 and 3, so it
 has no such figure.
 
+Sign-off
+--------
+
+Four whole runs were made on the top. The first two were stopped or
+superseded as above. The third (157c4af) failed only the port check on
+``rst_n``, drc and ir. The fourth, on the layout of e70f52c (run 14), gave:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 3 items passed, 1470 s
+   FAIL  drc          3 of 4 items passed, 2334 s
+         fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the
+         direction perpendicular to the M1 length' at (243.87, 32.80) in tss_top
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... setup_slack_ns=0.037763 hold_slack_ns=0.004178 ...
+   SIGNOFF FAIL tss_top (not signed off): 27 passed; failed: drc; open: ir
+
+Slack passed in all four modes at SS and FF (54 items), and so did
+electrical, clocks, routing, lvs, equiv, rtl, gatesim, mutants and
+coverage. The drc marker lies on ``u_release._3528_``, where the router
+reaches a pin with a short M1 wire. A new route of the net with M1 allowed
+made the same wire, so the final stage now routes it again from M2 up
+(f09c5df). Only ``--only drc,routing,lvs,slack`` was run on that layout;
+its result is below.
+
+IR maps drawn from the fourth run's voltage files are in ``runs/ir``. On
+``tss_top_VDD.png`` each slice shows as one node at its centre.
+
 Figures
 -------
 
 ==========================  ==============  ============================
 Figure                      Run 14          Limit
 ==========================  ==============  ============================
-setup, SS (flow)            +32.3 ps        0
-hold, FF (flow)             +9.2 ps         0
-hold buffers                4,408
-standard cells              43,875
-SLVT share                  12.45%          35%
+setup, SS (sign-off)        +37.8 ps        0
+hold (sign-off)             +4.2 ps         0
+standard cells              42,400
+SLVT share                  12.23%          35%
 channels between slices     7.78 to 8.21    10 um
 ==========================  ==============  ============================
 
 Open
 ----
 
-- The top's clock tree clocks its own registers over a wide range (about
-  430 to 595 ps at SS on the clock tree stand-in), against the slices' 45 ps
-  inside. It closes with the hold buffers above.
+- The clock tree check over both levels (41,809 registers, e70f52c) reads
+  431 to 517 ps at SS with 86 ps of skew (top registers 460 to 517 ps,
+  slices 431 to 485 ps) and 262 to 319 ps at FF. Hold closes with
+  hold buffers and is +4.2 ps at sign-off.
+- Flat timing of the top with the four slices misses hold on port paths
+  into top registers (-17.2 ps at SS), because the flat session's port
+  reference falls on a register inside a slice; see ``signoff/pending``.
 - The first whole sign-off run, on the layout before the clamp placement,
   stopped by hand after 21 of its checks. It failed ``structure``
   (``rdo0_abort`` and ``rdo1_abort`` constant, since slices 0 and 1 never
   abort a tile, now listed with that reason) and ``electrical`` (the two
   slew misses above), and passed slack in all four modes.
+- The drc deck ran on 340 of the top's 1,696 windows, with the default seed
+  only.
