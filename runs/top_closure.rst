@@ -106,8 +106,8 @@ Each worst node is a slice's centre. The check's script gives every slice
 its whole power (72 mW) as one instance, and the voltage file holds one node
 for it, so the slice's 100 mA enters the top's M8 and M9 straps at a single
 point. A slice takes its current through its M7 straps over its whole area.
-In the same analysis the top's own cells read at most 1.91% on VDD (a
-descriptor macro) and 1.01% on VSS, and the slice alone reads 0.235%. The
+In the same analysis the top's own cells read at most 1.88% on VDD (a
+descriptor macro) and 1.00% on VSS, and the slice alone reads 0.235%. The
 item is open in ``signoff/pending`` with a reason that starts with
 ``tool:``, and ``make check-ir-cells`` judges the top's own cells from the
 same voltage files in its place. VDD_SW feeds only slices 2 and 3, so it
