@@ -135,8 +135,20 @@ electrical, clocks, routing, lvs, equiv, rtl, gatesim, mutants and
 coverage. The drc marker lies on ``u_release._3528_``, where the router
 reaches a pin with a short M1 wire. A new route of the net with M1 allowed
 made the same wire, so the final stage now routes it again from M2 up
-(f09c5df). Only ``--only drc,routing,lvs,slack`` was run on that layout;
-its result is below.
+(f09c5df). Only ``--only drc,routing,lvs,slack`` was run on that layout,
+and all four passed, drc on the same 340 windows:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 404 s
+   PASS  routing      6 of 6 items passed, 690 s
+   PASS  lvs          7 of 7 items passed, 801 s
+   PASS  drc          3 of 3 items passed, 1750 s
+   figures: ... setup_slack_ns=0.037763 hold_slack_ns=0.004178
+   SIGNOFF PARTIAL tss_top (not signed off): 4 passed
+
+No whole run was made on that layout, so the top has no run in which every
+check passed or is open.
 
 IR maps drawn from the fourth run's voltage files are in ``runs/ir``. On
 ``tss_top_VDD.png`` each slice shows as one node at its centre.

@@ -25,9 +25,10 @@ of [runs/slice_closure.rst](runs/slice_closure.rst), layout of 1fd6418,
 unchanged since). The top's whole run on the layout of e70f52c passed 27
 checks, left the static drop open as a limit of the sign-off command's model
 (a `tool:` row in [signoff/pending](signoff/pending)), and failed drc on one
-marker (V0.M1.AUX.3), which the final stage now routes again
-([runs/top_closure.rst](runs/top_closure.rst)). The top is therefore not
-signed off. The project's own checks (gate-level scan, VDD_SW-off and BIST
+marker (V0.M1.AUX.3). The final stage now routes that net again, and drc,
+routing, lvs and slack pass on the new layout (f09c5df), but no whole run was
+made on it ([runs/top_closure.rst](runs/top_closure.rst)). The top is
+therefore not signed off. The project's own checks (gate-level scan, VDD_SW-off and BIST
 runs, clamp structure, layout metrics, the clock tree and flat timing across
 the hierarchy, the top's drop at its own cells) run on the final netlists
 under `make signoff`. All pass except flat timing, which is open in
@@ -76,7 +77,10 @@ the early sign-off checks of both levels and the floorplan check.
 | `make tb-run` | every run of the top-level testbench in Verilator |
 
 `build/` holds every result. Stages restart when the content of their inputs
-changes.
+changes. The steps that `make signoff` chains took, each run on its own here
+on 15 cores, about 10 minutes for the slice's flow, 15 for the top's, 12 for
+the slice's whole sign-off run and 40 for the top's. `make signoff` has not been
+run from a clean checkout in one go.
 
 ## Tools
 
