@@ -22,3 +22,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
+
+[[goal]]
+figure = "die_area_um2"
+max = 31000

@@ -78,3 +78,7 @@ min = 1000
 [[goal]]
 figure = "bench_doorbell_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 164000
