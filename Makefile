@@ -80,7 +80,8 @@ abstract-tss_slice: final-tss_slice
 	  --inputs $(call level_dir,tss_slice)/6_final.odb flow/abstract.tcl constraints/tss_slice.views.sdc \
 	    $(wildcard constraints/tss_slice.*.sdc) \
 	  --outputs $(call level_dir,tss_slice)/tss_slice.lef \
-	    $(VIEW_CORNERS:%=$(call level_dir,tss_slice)/tss_slice_%.lib) -- \
+	    $(VIEW_CORNERS:%=$(call level_dir,tss_slice)/tss_slice_%.lib) \
+	    $(VIEW_CORNERS:%=$(call level_dir,tss_slice)/tss_slice_%.clock.txt) -- \
 	  "$(view_env) VIEW=lef LIB_FILES='$(SLOW_LIBS) $(tss_slice_MACRO_LIBS)' \
 	     $(call pnr_command,flow/abstract.tcl) > $(call level_dir,tss_slice)/logs/6_views_lef.log 2>&1 \
 	   $(foreach corner,$(VIEW_CORNERS),&& $(view_env) VIEW=$(corner) \
@@ -143,10 +144,12 @@ cts_env = $(call late_env,$(1)) CLOCK_NET=clk \
   CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_BUFFER_PATTERN='$(CTS_BUFFER_PATTERN)' \
   CTS_MAX_SKEW_PS=$($(1)_CTS_MAX_SKEW_PS) CTS_MAX_SLEW_PS=$($(1)_CTS_MAX_SLEW_PS) CTS_MAX_SINK_SLEW_PS=$($(1)_CTS_MAX_SINK_SLEW_PS) \
   CTS_CLUSTER_SIZE=$($(1)_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER_UM=$($(1)_CTS_CLUSTER_DIAMETER_UM) \
-  CTS_OPTIONS='$($(1)_CTS_OPTIONS)' CTS_REPAIR_OPTIONS='$($(1)_CTS_REPAIR_OPTIONS)'
+  CTS_OPTIONS='$($(1)_CTS_OPTIONS)' CTS_REPAIR_OPTIONS='$($(1)_CTS_REPAIR_OPTIONS)' \
+  BLOCK_CLOCK_FILES='$($(1)_BLOCK_CLOCK_FILES)' BLOCK_CLOCK_BUFFER=$(or $($(1)_BLOCK_CLOCK_BUFFER),$(CTS_LEAF_BUFFER)) \
+  BLOCK_CLOCK_MIN_GAP_PS=$(or $($(1)_BLOCK_CLOCK_MIN_GAP_PS),10)
 cts-%: place-%
 	@$(STAGE) $(call level_dir,$*)/stamps/4_cts \
-	  --inputs $(call level_dir,$*)/3_place.odb flow/cts.tcl $(call late_inputs,$*) \
+	  --inputs $(call level_dir,$*)/3_place.odb flow/cts.tcl $(call late_inputs,$*) $(lastword $($*_BLOCK_CLOCK_FILES)) \
 	  --outputs $(call level_dir,$*)/4_cts.odb $(call level_dir,$*)/4_cts.sdc \
 	  --settings "$(call stage_settings,$*) $(call cts_env,$*)" -- \
 	  "$(call cts_env,$*) $(call pnr_command,flow/cts.tcl) > $(call level_dir,$*)/logs/4_cts.log 2>&1"
@@ -172,9 +175,8 @@ final-%: route-%
 	@$(STAGE) $(call level_dir,$*)/stamps/6_final \
 	  --inputs $(call level_dir,$*)/5_route.odb flow/final.tcl flow/merge_gds.py $(flow_inputs) $($*_MACRO_GDS) \
 	  --outputs $(call final_files,$*) \
-	  --settings "$(call stage_settings,$*) $(FILL_CELLS) $(CELL_GDS) $(KLAYOUT_TECH) $($*_GDS_ALLOW_EMPTY) $($*_ECO_NETS) $($*_ECO_BOTTOM_LAYER)" -- \
-	  "$(call level_env,$*) FILL_CELLS='$(FILL_CELLS)' ECO_NETS='$($*_ECO_NETS)' \
-	   ECO_BOTTOM_LAYER=$(or $($*_ECO_BOTTOM_LAYER),$($*_DETAILED_BOTTOM_LAYER)) $(call pnr_command,flow/final.tcl) \
+	  --settings "$(call stage_settings,$*) $(FILL_CELLS) $(CELL_GDS) $(KLAYOUT_TECH) $($*_GDS_ALLOW_EMPTY)" -- \
+	  "$(call level_env,$*) FILL_CELLS='$(FILL_CELLS)' $(call pnr_command,flow/final.tcl) \
 	     > $(call level_dir,$*)/logs/6_final.log 2>&1 && \
 	   klayout -b -zz -r flow/merge_gds.py -rd tech_file=$(KLAYOUT_TECH) \
 	     -rd lef_files='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' -rd def_file=$(call level_dir,$*)/final.def \

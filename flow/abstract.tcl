@@ -13,4 +13,18 @@ if {$::env(VIEW) eq "lef"} {
   read_constraints $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design $results/${design}_$::env(VIEW).lib
+
+  # the registers' clock arrival from the clock pin, which the top balances
+  # its own registers against
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set clock_file [open $results/${design}_$::env(VIEW).clock.txt w]
+  puts $clock_file "registers [llength $arrivals]"
+  puts $clock_file "arrival_min [format %.1f [lindex $arrivals 0]]"
+  puts $clock_file "arrival_mean [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]"
+  puts $clock_file "arrival_max [format %.1f [lindex $arrivals end]]"
+  close $clock_file
 }

@@ -46,13 +46,12 @@ tss_slice_ROUTE_SETUP_FLOOR_PS := 10
 # detailed routing took up to 9 ps of hold from the global routes' estimate
 tss_slice_ROUTE_HOLD_MARGIN_PS := 15
 tss_slice_ANTENNA_MARGIN_PCT := 10
-tss_slice_DETAILED_BOTTOM_LAYER := M1
+# signal routes start at M2 and reach the cells' M1 pins by V1 only: a router
+# M1 shape at a pin widens the metal around the cell's V0 (V0.M1.AUX.3 at
+# sign-off), which the router's own rules don't see
+tss_slice_DETAILED_BOTTOM_LAYER := M2
 
 # the kit ships no layout of the memory, which stays an empty cell in the GDS
 tss_slice_MACRO_GDS :=
 tss_slice_GDS_ALLOW_EMPTY := fakeram_.*
 
-# routed again in the final stage: at (14.23, 14.44) um the router's M1 patch
-# beside a pin left the cell's via narrower than its M1 (V0.M1.AUX.3 at
-# sign-off); a new route of the net is clean
-tss_slice_ECO_NETS := u_rotate._1079_

@@ -41,6 +41,8 @@ tss_top_CTS_MAX_SLEW_PS := 70
 tss_top_CTS_MAX_SINK_SLEW_PS := 75
 tss_top_CTS_CLUSTER_SIZE := 16
 tss_top_CTS_CLUSTER_DIAMETER_UM := 40
+# the slices' registers are balanced against the top's at the slow corner
+tss_top_BLOCK_CLOCK_FILES := tss_slice $(BUILD)/tss_slice/tss_slice_SS.clock.txt
 tss_top_HOLD_MARGIN_PS := 10
 tss_top_HOLD_BUFFER_PERCENT := 50
 tss_top_ROUTE_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
@@ -54,14 +56,10 @@ tss_top_ANTENNA_MARGIN_PCT := 10
 tss_top_ROUTED_REPAIR_ROUNDS := 3
 tss_top_ROUTED_SETUP_MARGIN_PS := 5
 tss_top_ROUTED_HOLD_MARGIN_PS := 5
-tss_top_DETAILED_BOTTOM_LAYER := M1
+# signal routes start at M2, as in the slice
+tss_top_DETAILED_BOTTOM_LAYER := M2
 
 # the slices' own layout goes into the GDS; the memories have none
 tss_top_MACRO_GDS := $(BUILD)/tss_slice/final.gds
 tss_top_GDS_ALLOW_EMPTY := fakeram_.*
 
-# routed again in the final stage, without M1 wires: at (243.87, 32.80) um
-# the route's M1 at a pin left the cell's via narrower than its metal
-# (V0.M1.AUX.3 at sign-off), and a route with M1 made the same wire again
-tss_top_ECO_NETS := u_release._3528_
-tss_top_ECO_BOTTOM_LAYER := M2
