@@ -41,7 +41,13 @@
       "tb/tss_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/ingress_seed13_slice0_bank0.txt",
+      "tests/cases/ingress_seed20_slice1_bank0.txt",
+      "tests/cases/ingress_seed22_slice1_bank0.txt",
+      "tests/cases/ingress_seed30_slice2_bank0.txt",
+      "tests/cases/ingress_seed34_slice2_bank1.txt"
+    ],
     "seconds": 17,
     "plusargs": [
       "+test=workload",

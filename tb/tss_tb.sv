@@ -244,9 +244,10 @@ module tss_tb;
                      b.window_no_slot[0], b.window_no_slot[1], b.window_no_slot[2], b.window_no_slot[3]));
   endfunction
 
-  task automatic test_workload();
-    int window = 4000;
-    int slowest;
+  // power-up, then the generator's traffic until the end of the steady window, which
+  // opens 500 cycles after the generator starts; gives the beats of the slowest slice
+  task automatic steady_window(int mixed, int boundary, int split, output int slowest);
+    int window = mixed + boundary + split;
     power_up();
     b.set_ports(0, 100, 0, 100);
     b.gen_backlog = 16;
@@ -264,19 +265,64 @@ module tss_tb;
     b.window_end = b.window_start + window;
     for (int n = 0; n < 4; n++)
       b.window_beats[n] = 0;
-    tick(window / 2);
+    tick(mixed);
     workload_phase("mixed patterns");
 
     // bank 0 boundaries only on every slice
     b.gen_weight_boundary = 100;
     b.gen_weight_split = 0;
     b.gen_weight_random = 0;
-    tick(window / 4);
+    tick(boundary);
     workload_phase("144 then 128-byte fragments");
-    b.gen_weight_boundary = 0;
-    b.gen_weight_split = 100;
-    tick(window / 4 + 2);
-    workload_phase("split 144-byte tiles");
+    if (split > 0) begin
+      b.gen_weight_boundary = 0;
+      b.gen_weight_split = 100;
+      tick(split);
+      workload_phase("split 144-byte tiles");
+    end
+    tick(2);
+
+    slowest = window;
+    for (int n = 0; n < 4; n++) begin
+      b.note($sformatf("frag%0d accepted %0d beats in the %0d-cycle window, ready low for %0d, no free slot for %0d",
+                       n, b.window_beats[n], window, b.window_stalled[n], b.window_no_slot[n]));
+      if (b.window_idle[n] != 0)
+        b.fail($sformatf("bench: frag%0d had nothing to offer in %0d cycles of the window", n, b.window_idle[n]));
+      if (b.window_beats[n] < slowest)
+        slowest = int'(b.window_beats[n]);
+    end
+  endtask
+
+  // seeds kept as cases, each of which once cost a slice one stall cycle
+  function automatic int case_seed(string path);
+    int file = $fopen(path, "r");
+    string line;
+    int seed = -1;
+    if (file == 0) begin
+      b.fail($sformatf("bench: case %s cannot be read", path));
+      return -1;
+    end
+    while ($fgets(line, file) != 0)
+      if (line.substr(0, 0) != "#" && $sscanf(line, "seed %d", seed) == 1)
+        break;
+    $fclose(file);
+    if (seed < 0)
+      b.fail($sformatf("bench: case %s names no seed", path));
+    return seed;
+  endfunction
+
+  task automatic test_workload();
+    int window = 4000;
+    int slowest;
+    int rate;
+    int seeds [$];
+    string cases [] = '{"tests/cases/ingress_seed13_slice0_bank0.txt", "tests/cases/ingress_seed20_slice1_bank0.txt",
+                        "tests/cases/ingress_seed22_slice1_bank0.txt", "tests/cases/ingress_seed30_slice2_bank0.txt",
+                        "tests/cases/ingress_seed34_slice2_bank1.txt"};
+    int further = 12;
+
+    steady_window(window / 2, window / 4, window / 4, slowest);
+    rate = slowest * 1000 / window;
 
     // outside the window: the same patterns with their boundaries in each other bank, then
     // slice 0 alone, so that its stream carries few posts
@@ -291,16 +337,27 @@ module tss_tb;
     end
     drain();
 
-    slowest = window;
-    for (int n = 0; n < 4; n++) begin
-      b.note($sformatf("frag%0d accepted %0d beats in the %0d-cycle window, ready low for %0d, no free slot for %0d",
-                       n, b.window_beats[n], window, b.window_stalled[n], b.window_no_slot[n]));
-      if (b.window_idle[n] != 0)
-        b.fail($sformatf("bench: frag%0d had nothing to offer in %0d cycles of the window", n, b.window_idle[n]));
-      if (b.window_beats[n] < slowest)
-        slowest = int'(b.window_beats[n]);
+    // the mixed phase again from further seeds, each on a new bench from reset, so that a
+    // seed's traffic is the same as in a run of its own
+    void'($value$plusargs("further_seeds=%d", further));
+    foreach (cases[i])
+      seeds.push_back(case_seed(cases[i]));
+    for (int seed = b.seed + 1; seeds.size() < cases.size() + further; seed++)
+      if (!(seed inside {seeds}))
+        seeds.push_back(seed);
+    foreach (seeds[i]) begin
+      int beats;
+      if (b.errors != 0 || seeds[i] < 0)
+        finish();
+      b = new();
+      b.seed = seeds[i];
+      void'($urandom(seeds[i]));
+      steady_window(window / 2, 200, 0, beats);
+      b.note($sformatf("seed %0d: %0d beats per 1000 cycles at the slowest slice", seeds[i], beats * 1000 / (window / 2 + 200)));
+      if (beats * 1000 / (window / 2 + 200) < rate)
+        rate = beats * 1000 / (window / 2 + 200);
     end
-    $display("FIGURE slice_ingress_min_per_kcycle %0d", slowest * 1000 / window);
+    $display("FIGURE slice_ingress_min_per_kcycle %0d", rate);
   endtask
 
   // Every row of every slice, 256 rows at a time. A third of the rows get bytes 0 to 7 first.
