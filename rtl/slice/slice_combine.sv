@@ -259,6 +259,7 @@ module slice_combine (
     logic [2:0]              count_enqueued;
     logic [2:0]              count_coming;
     logic                    over;
+    logic                    merge_alone;
     logic [DEPTH-1:0]        head_q;
     logic [DEPTH-1:0]        tail_q;
     logic [DEPTH-1:0]        second;
@@ -430,6 +431,12 @@ module slice_combine (
     assign count_coming   = count_enqueued + {2'd0, ahead_valid & (ahead_row[1:0] == 2'(b))} + {2'd0, ingress_valid & (ingress_bank == 2'(b))};
     assign count_next     = count_enqueued - {1'b0, retire};
 
+    // a merge read from a queue of one also counts as leaving, because it writes two cycles
+    // on, unless a merge enters behind it. a search over the slot sequences that the ingress
+    // can produce finds no overflow with this credit, and finds one when merges that follow
+    // each other get it too.
+    assign merge_alone = (count_q == 3'd1) & head_merge & ~(enqueue & row_merge);
+
     // only the idle bank's write decision comes late, so leaving is formed by phase
     always_comb begin
       case (phase_q)
@@ -440,7 +447,7 @@ module slice_combine (
           leaving = ahead_q ? 2'd2 : 2'd1;
         end
         default: begin
-          leaving = {1'b0, do_write};
+          leaving = {1'b0, do_write | merge_alone};
         end
       endcase
     end
