@@ -1,11 +1,12 @@
+import dataclasses
 import os
 import sys
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from tss_model import (BankAccessCounter, ERROR_FLAG, ModelError, ROW_BYTES,
-                       SlotState, TssModel, data_header, payload_beats)
+from tss_model import (QUEUE_DEPTH, BankAccessCounter, BankQueueSearch, BankState, ERROR_FLAG, ModelError,
+                       ROW_BYTES, SlotState, TssModel, bank_demand, data_header, payload_beats)
 
 
 def pattern(seed, length):
@@ -340,6 +341,41 @@ class BankAccessTest(unittest.TestCase):
         self.assertGreater(load.rate(0), 1.0)
         load = BankAccessCounter(True, False).run(self.stream_b(), self.readout_b())
         self.assertGreater(load.rate(0), 1.0)
+
+
+class BankQueueTest(unittest.TestCase):
+
+    def test_rows_into_one_bank(self):
+        for slots in range(1, 13):
+            self.assertEqual(bank_demand(slots), slots // 2 + 1)
+
+    def test_admission_never_overflows_a_queue(self):
+        for merge_credit in (False, True):
+            states, overflow = BankQueueSearch(merge_credit=merge_credit).run()
+            self.assertIsNone(overflow)
+
+    def test_looser_admission_overflows(self):
+        self.assertIsNotNone(BankQueueSearch(limit=QUEUE_DEPTH).run()[1])
+        self.assertIsNotNone(BankQueueSearch(any_entering=True).run()[1])
+
+    def test_plain_rows_need_two_entries(self):
+        search = BankQueueSearch(depth=2, limit=2, merges=False, offered_always=True)
+        states, overflow = search.run()
+        self.assertIsNone(overflow)
+        self.assertTrue(all(search.admit(state) for state in states))
+        search = BankQueueSearch(depth=1, limit=1, merges=False, offered_always=True)
+        states, overflow = search.run()
+        self.assertFalse(overflow is None and all(search.admit(state) for state in states))
+
+    def test_merge_read_alone_with_rows_behind(self):
+        # the seed cases: a merge read alone, a plain row entering and another row at the pins
+        state = BankState(queue=((True, False),), entering=(0, False, False), rotating=(1, False),
+                          pin=(0, True), stream=(1, False))
+        self.assertEqual(BankQueueSearch.schedule(state), ("read_head", 0))
+        self.assertFalse(BankQueueSearch(merge_credit=False).admit(state))
+        self.assertTrue(BankQueueSearch().admit(state))
+        merging = dataclasses.replace(state, entering=(0, True, False))
+        self.assertFalse(BankQueueSearch().admit(merging))
 
 
 if __name__ == "__main__":

@@ -553,3 +553,173 @@ class BankAccessCounter:
                     queues[bank].popleft()
             load.cycles += 1
         return load
+
+
+# staging bank write queue, cycle by cycle
+
+QUEUE_DEPTH = 3
+ADMIT_LIMIT = QUEUE_DEPTH - 1
+HEADER = "header"
+
+
+def ingress_slots(state, flush, offered):
+    """Rows that the pin register can hold in the next slot, from the stream's state.
+
+    A row is (bank, partial). Only the first and last rows of a fragment and a
+    flush row can be partial, so only they can merge or repeat the row before.
+    """
+    moves = []
+    if flush is not None:
+        moves.append(((flush, True), state, None))
+        if offered and state == HEADER:
+            moves += [((flush, True), (bank, True), None) for bank in range(BANKS)]
+        return moves
+    if not offered:
+        return [(None, state, None)]
+    if state == HEADER:
+        return [(None, HEADER, None)] + [(None, (bank, True), None) for bank in range(BANKS)]
+    bank, first = state
+    following = (bank + 1) % BANKS
+    return [((bank, first), (following, False), None),
+            ((bank, True), HEADER, None),
+            ((bank, first), HEADER, following)]
+
+
+def bank_demand(slots):
+    """The most rows that legal ingress puts into one bank in any run of slots."""
+    level = {(state, flush): 0 for state in [HEADER] + [(bank, first) for bank in range(BANKS) for first in (False, True)]
+             for flush in [None] + list(range(BANKS))}
+    for _ in range(slots):
+        following = {}
+        for (state, flush), rows in level.items():
+            for offered in (False, True):
+                for row, next_state, next_flush in ingress_slots(state, flush, offered):
+                    count = rows + (row is not None and row[0] == 0)
+                    key = (next_state, next_flush)
+                    following[key] = max(following.get(key, -1), count)
+        level = following
+    return max(level.values())
+
+
+@dataclasses.dataclass(frozen=True)
+class BankState:
+    queue: tuple = ()
+    phase: str = "idle"
+    ahead: bool = False
+    skip: bool = False
+    entering: tuple = None
+    rotating: tuple = None
+    pin: tuple = None
+    admitted: tuple = (True, True)
+    stream: object = HEADER
+    flush: int = None
+    since_merge: int = 0
+
+
+class BankQueueSearch:
+    """Every state of bank 0's write queue and admission that legal ingress can reach.
+
+    The schedule is the slice's: a plain head is written, a merge is read, waits
+    one gap slot and is written, and the gap slot writes a plain second entry. A
+    beat admitted in one cycle reaches the pin register three cycles later and
+    the queue five cycles later. merge_credit counts a merge read from a queue of
+    one as leaving unless a merge enters behind it; any_entering drops that
+    condition from the credit. A merge of bank 0 enters its queue at least
+    merge_spacing cycles after the one before it.
+    """
+
+    def __init__(self, depth=QUEUE_DEPTH, limit=ADMIT_LIMIT, merge_credit=True, any_entering=False,
+                 merges=True, merge_spacing=0, offered_always=False):
+        self.depth = depth
+        self.limit = limit
+        self.merge_credit = merge_credit
+        self.any_entering = any_entering
+        self.merges = merges
+        self.merge_spacing = merge_spacing
+        self.offered_always = offered_always
+
+    @staticmethod
+    def schedule(state):
+        queue = state.queue
+        head_merge = len(queue) > 0 and queue[0][0]
+        second_merge = len(queue) > 1 and queue[1][0]
+        same_row = len(queue) > 1 and queue[1][1]
+        if state.phase == "write":
+            return "write", 2 if state.skip else 1
+        if state.phase == "gap":
+            if state.ahead:
+                return "write", 1
+            if len(queue) > 1 and not second_merge and not same_row:
+                return "write_second", 0
+            return "readout", 0
+        if queue and not head_merge and second_merge and not same_row:
+            return "read_second", 0
+        if queue and not head_merge:
+            return "write", 1
+        if queue:
+            return "read_head", 0
+        return "readout", 0
+
+    def admit(self, state):
+        action, retire = self.schedule(state)
+        entering = state.entering is not None and state.entering[0] == 0
+        coming = len(state.queue) + entering
+        coming += (state.rotating is not None and state.rotating[0] == 0)
+        coming += (state.pin is not None and state.pin[0] == 0)
+        if state.phase == "write":
+            leaving = 2 if state.skip else 1
+        elif state.phase == "gap":
+            leaving = 2 if state.ahead else 1
+        else:
+            leaving = int(action == "write")
+            merge_entering = entering and state.entering[1] and not self.any_entering
+            if self.merge_credit and action == "read_head" and len(state.queue) == 1 and not merge_entering:
+                leaving = 1
+        return coming - leaving <= self.limit
+
+    def overflows(self, state):
+        entering = state.entering is not None and state.entering[0] == 0
+        return len(state.queue) + entering > self.depth
+
+    def successors(self, state):
+        action, retire = self.schedule(state)
+        admit = self.admit(state)
+        queue = state.queue
+        if state.entering is not None and state.entering[0] == 0:
+            queue = queue + (state.entering[1:],)
+        queue = queue[retire:]
+        if action in ("read_head", "read_second"):
+            phase, ahead, skip = "gap", action == "read_second", state.skip
+        elif state.phase == "gap":
+            phase, ahead, skip = "write", state.ahead, action == "write_second"
+        else:
+            phase, ahead, skip = "idle", state.ahead, state.skip
+        merge_allowed = self.merges and state.since_merge + 1 >= self.merge_spacing
+        flags = [(False, False)]
+        if state.rotating is not None and state.rotating[1]:
+            flags = sorted({(merge, same) for merge in (False, merge_allowed) for same in (False, True)})
+        offers = (True,) if self.offered_always else (False, True)
+        result = []
+        for merge, same in flags:
+            entering = None if state.rotating is None else (state.rotating[0], merge, same)
+            since_merge = 0 if merge and entering[0] == 0 else min(state.since_merge + 1, self.merge_spacing)
+            for offered in offers:
+                for row, stream, flush in ingress_slots(state.stream, state.flush, offered and state.admitted[1]):
+                    result.append((admit, BankState(queue, phase, ahead, skip, entering, state.pin, row,
+                                                    (admit, state.admitted[0]), stream, flush, since_merge)))
+        return result
+
+    def run(self):
+        """All reachable states and the first one that overflows its queue, if any."""
+        start = BankState()
+        seen = {start: None}
+        todo = collections.deque([start])
+        while todo:
+            state = todo.popleft()
+            if self.overflows(state):
+                return seen, state
+            for _, following in self.successors(state):
+                if following not in seen:
+                    seen[following] = state
+                    todo.append(following)
+        return seen, None
