@@ -44,7 +44,7 @@
       "tests/cases/ingress_seed30_slice2_bank0.txt",
       "tests/cases/ingress_seed34_slice2_bank1.txt"
     ],
-    "seconds": 17,
+    "seconds": 22,
     "plusargs": [
       "+test=workload",
       "+test=rows",

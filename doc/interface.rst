@@ -212,6 +212,13 @@ previous cycle. The top registers the slice's ``frag_ready`` onto
 both sides see the same transfers. The slice holds one beat of skid for the
 cycle after it lowers ready.
 
+The slice lowers ``frag_ready`` only to keep a staging bank's write queue
+from overflowing (the specification's section on staging banks). A stream
+whose rows need no merge read is taken at one beat per cycle. Merges can
+lower ready, and a stream of one-beat fragments that each merge a row of one
+bank is taken at no more than that bank's rate of one merge every three
+cycles.
+
 Read-out commands
 ^^^^^^^^^^^^^^^^^
 

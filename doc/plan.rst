@@ -303,9 +303,25 @@ cycles that are left, so ingress never waits for the read-out. A bank
 retires a row at least every three cycles under this priority. Ingress
 admits a beat while every bank counts at most two rows (one less than the
 queue depth of three) queued, entering, or in the two stages before the
-queue, less those retiring in the cycle. An exhaustive search over the slot
-sequences that the ingress can produce showed that this limit never
-overflows a queue, and that a limit equal to the depth can.
+queue, less those leaving. A row leaves when it is written in the cycle, when
+it is a merge in its gap slot, which writes in the next cycle, and when it is
+a merge read from a queue of one with no merge entering behind it, which
+writes two cycles later.
+
+The reference model's bank queue search follows one bank cycle by cycle over
+every slot sequence that the ingress can produce, with any first or last row
+of a fragment, and any flush row, free to merge. Legal traffic puts at most
+n/2 + 1 rows (rounded down) into one bank in any n cycles, and two rows in
+consecutive cycles only as a flush row followed by the first row of the next
+fragment. Rows that need no merge read are written one a cycle, so two
+entries per bank would hold them with ready always high. A merge holds its
+bank for three cycles, and the third entry, with the admission limit of two,
+holds a merge with the rows that arrive around it. The search finds no
+overflow at this depth and limit, and finds one with a limit equal to the
+depth or with a merge read credited while a merge enters behind it. No depth
+holds every legal stream at line rate. One-beat fragments that each merge a
+row of one bank bring a merge every two cycles, and the bank retires one every
+three.
 
 The first counted case is the pattern of DR-4 in the design review. A tile
 is sent as a 144-byte fragment and then 128-byte fragments from a base row in
@@ -638,6 +654,19 @@ files, and ``make check-pin-order`` fails when they differ from what
 At the freeze the slice die is 123.12 x 248.40 um (30,583 um2), which gives
 54.75% utilization of the core at sign-off, and the top die is 520.56 x
 311.04 um (161,915 um2).
+
+The slice's admission changed after the freeze, for a failing bench figure.
+The workload, run over 18 seeds, gave 999 beats per 1000 cycles at the RTL of
+63c6bbc, with one stall cycle in each of five seeds. In each, a merge read
+from a bank queue of one met two more rows of that bank, and admission
+counted no row leaving although the merge writes two cycles later. Admission
+now counts that merge as leaving unless a merge enters behind it (0c15ce7),
+which gives 1000 on every seed with the same queue depth, 499 fewer
+synthesized cells and a placed slack of +168.3 ps against +191.6 ps. The run
+record Slice ingress at line rate gives the schedule and the figures.
+
+The freeze commit that includes this change follows when the RTL changes made
+after 63c6bbc are merged.
 
 Floorplan
 ---------

@@ -359,10 +359,11 @@ class BankQueueTest(unittest.TestCase):
         self.assertIsNotNone(BankQueueSearch(any_entering=True).run()[1])
 
     def test_plain_rows_need_two_entries(self):
-        search = BankQueueSearch(depth=2, limit=2, merges=False, offered_always=True)
-        states, overflow = search.run()
-        self.assertIsNone(overflow)
-        self.assertTrue(all(search.admit(state) for state in states))
+        for depth in (2, QUEUE_DEPTH):
+            search = BankQueueSearch(depth=depth, limit=2, merges=False, offered_always=True)
+            states, overflow = search.run()
+            self.assertIsNone(overflow)
+            self.assertTrue(all(search.admit(state) for state in states))
         search = BankQueueSearch(depth=1, limit=1, merges=False, offered_always=True)
         states, overflow = search.run()
         self.assertFalse(overflow is None and all(search.admit(state) for state in states))

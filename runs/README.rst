@@ -25,6 +25,8 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 12     1fd6418    tss_slice  route     +66.8     0       +11.8     0         0      5255        `slice_closure`_
 13     e70f52c    tss_top    cts       +33.9     0       +10.0     n/a       n/a    n/a         `top_closure`_
 14     e70f52c    tss_top    route     +24.3     0       +2.0      0         0      n/a         `top_closure`_
+15     73ead51    tss_slice  place     +191.6    0       -7.3      n/a       n/a    4819        `slice_ingress`_
+16     0c15ce7    tss_slice  place     +168.3    0       -6.4      n/a       n/a    4795        `slice_ingress`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4

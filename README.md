@@ -32,8 +32,9 @@ therefore not signed off. The project's own checks (gate-level scan, VDD_SW-off 
 runs, clamp structure, layout metrics, the clock tree and flat timing across
 the hierarchy, the top's drop at its own cells) run on the final netlists
 under `make signoff`. All pass except flat timing, which is open in
-`signoff/pending`. The RTL is frozen at 63c6bbc (the specification's section
-on the freeze). IR maps of each rail, drawn from sign-off's own analysis, are
+`signoff/pending`. The RTL was frozen at 63c6bbc and reopened for the slice's
+admission (0c15ce7), whose layouts have not been rebuilt past placement (the
+specification's section on the freeze). IR maps of each rail, drawn from sign-off's own analysis, are
 in [runs/ir](runs/ir).
 
 Figures below come from the final layouts of e70f52c (top) and 1fd6418
@@ -53,7 +54,7 @@ OCV, on extracted wires.
 | memory BIST on the final netlist | passes, VDD_SW on and off | passes; every word of the 34 macros written and read with VDD_SW on, slices 2 and 3 skipped with it off | met |
 | scan chains | shift at both levels | all 40 chains of the top's final netlist (967 to 1,064 flops) | met |
 | clock tree over both levels | no bar in the specification | 41,809 registers at 431 to 517 ps (SS), skew 86 ps; no clock pin over its slew limit | reported |
-| slowest slice's ingress | at least 1000 beats per 1000 cycles | 1000 (bench run `workload`) | met |
+| slowest slice's ingress | at least 1000 beats per 1000 cycles | 1000, worst of 18 seeds (bench run `workload`, RTL of 0c15ce7) | met |
 | doorbells | at least 1000 per 1000 cycles | 1000 (bench run `burst`) | met |
 | last beat to doorbell | at most 9 cycles | 8 (bench run `latency`) | met |
 | placed instances | about 103,000 (plan estimate) | 164,668 standard cells in the block (42,400 top, 4 x 30,567 slice) at `SLOTS` 64 | estimate corrected in the specification |
