@@ -45,6 +45,58 @@ package tss_tb_pkg;
     stuck_epoch++;
   endfunction
 
+  // decoder fault for the memory BIST runs, read by the macro models
+  // In the chosen macro, decoder_address selects word decoder_target for reads and writes,
+  // and its own word is never reached. The fault is off unless a run sets it.
+  int unsigned decoder_epoch = 0;
+  int          decoder_width = 0;
+  string       decoder_scope [3] = '{"", "", ""};
+  int          decoder_address = 0;
+  int          decoder_target = 0;
+
+  function automatic bit decoder_here(string path, int width);
+    if (decoder_width != width)
+      return 0;
+    foreach (decoder_scope[i])
+      if (!path_has(path, decoder_scope[i]))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void decoder_set(int width, string scope0, string scope1, string scope2,
+                                     int address, int target);
+    decoder_width = width;
+    decoder_scope[0] = scope0;
+    decoder_scope[1] = scope1;
+    decoder_scope[2] = scope2;
+    decoder_address = address;
+    decoder_target = target;
+    decoder_epoch++;
+  endfunction
+
+  function automatic void decoder_clear();
+    decoder_width = 0;
+    decoder_epoch++;
+  endfunction
+
+  // +decoder_width, +decoder_scope0 to 2, +decoder_address and +decoder_target
+  function automatic bit decoder_plusargs();
+    int    width = 0;
+    string scope [3] = '{"", "", ""};
+    int    address = 0;
+    int    target = 0;
+    void'($value$plusargs("decoder_width=%d", width));
+    void'($value$plusargs("decoder_scope0=%s", scope[0]));
+    void'($value$plusargs("decoder_scope1=%s", scope[1]));
+    void'($value$plusargs("decoder_scope2=%s", scope[2]));
+    void'($value$plusargs("decoder_address=%d", address));
+    void'($value$plusargs("decoder_target=%d", target));
+    if (width == 0)
+      return 0;
+    decoder_set(width, scope[0], scope[1], scope[2], address, target);
+    return 1;
+  endfunction
+
   // packet kinds
   typedef enum int {DATA, POST, WRITE, OTHER} kind_t;
 

@@ -11,6 +11,8 @@ module fakeram_256x128 (
   string        path;
   int unsigned  epoch = 0;
   bit           faulty = 0;
+  int unsigned  decoder_seen = 0;
+  bit           misdecoded = 0;
 
   initial path = $sformatf("%m");
 
@@ -22,15 +24,25 @@ module fakeram_256x128 (
     return word;
   endfunction
 
+  function automatic logic [7:0] word_address(logic [7:0] address);
+    if (misdecoded && int'(address) == tss_tb_pkg::decoder_address)
+      return 8'(tss_tb_pkg::decoder_target);
+    return address;
+  endfunction
+
   always @(posedge clk) begin
     if (epoch != tss_tb_pkg::stuck_epoch) begin
       epoch = tss_tb_pkg::stuck_epoch;
       faulty = tss_tb_pkg::stuck_here(path, 128);
     end
+    if (decoder_seen != tss_tb_pkg::decoder_epoch) begin
+      decoder_seen = tss_tb_pkg::decoder_epoch;
+      misdecoded = tss_tb_pkg::decoder_here(path, 128);
+    end
     if (ce_in === 1'b1) begin
-      rd_out <= stored(addr_in);
+      rd_out <= stored(word_address(addr_in));
       if (we_in === 1'b1)
-        words[addr_in] <= wd_in;
+        words[word_address(addr_in)] <= wd_in;
     end else begin
       rd_out <= 'x;
     end
