@@ -1559,13 +1559,16 @@ module tss_tb;
   endtask
 
   // side: 0 all slices on, 1 slices 2 and 3 isolated at the start, 2 in sw_rst_n at the start,
-  // 3 isolated in the middle of the run
+  // 3 isolated in the middle of the run; the macro chosen by width and scope gets a stuck cell,
+  // or with decoder set a decoder fault
   task automatic bist_session(int side, int width, string scope0, string scope1, string scope2,
-                              logic [4:0] expected);
+                              logic [4:0] expected, bit decoder = 0);
     longint start;
     Packet list [$];
     drain();
-    if (width != 0)
+    if (width != 0 && decoder)
+      decoder_set(width, scope0, scope1, scope2, 200, 72);
+    else if (width != 0)
       stuck_set(width, scope0, scope1, scope2, 37, width == 128 ? 100 : 41, 1);
     if (side == 1)
       b.req_iso = 1;
@@ -1599,6 +1602,10 @@ module tss_tb;
     if (mbist_done !== 1'b1 || mbist_fail !== expected)
       b.fail("mbist_done or mbist_fail did not hold");
     stuck_clear();
+    if (decoder) begin
+      decoder_clear();
+      void'(decoder_plusargs());
+    end
     b.req_mbist = 0;
     b.req_iso = 0;
     b.req_sw_rst_n = 1;
@@ -1618,6 +1625,10 @@ module tss_tb;
   endtask
 
   task automatic test_mbist();
+    if (decoder_plusargs())
+      b.note($sformatf("decoder fault in every session: %0d-bit macro under %s %s %s, address %0d reaches word %0d",
+                       decoder_width, decoder_scope[0], decoder_scope[1], decoder_scope[2], decoder_address,
+                       decoder_target));
     power_up();
     b.set_ports(0, 100, 0, 100);
     b.gen_length_max = 256;
@@ -1628,6 +1639,8 @@ module tss_tb;
     bist_session(2, 128, "u_slice3", "u_bank0", "u_sram_hi", 5'b00000);
     bist_session(0, 128, "u_slice1", "u_bank2", "u_sram_hi", 5'b00010);
     bist_session(0, 64, "", "", "", 5'b10000);
+    bist_session(0, 128, "u_slice0", "u_bank3", "u_sram_lo", 5'b00001, 1);
+    bist_session(0, 64, "u_desc", "", "", 5'b10000, 1);
     bist_session(3, 0, "", "", "", 5'b01100);
   endtask
 

@@ -51,6 +51,13 @@ module top_mbist (
     return |even_bits | ~&odd_bits;
   endfunction
 
+  // Bits 1 to 9 of every 64-bit group of a staging row are inverted where the same bits of
+  // the row number are 1, so no two rows of a slice hold the same word and a decoder fault
+  // reads another row's mark. Bit 0 stays plain, since the row's own bit 0 sets the background.
+  function automatic logic [63:0] row_mark(input logic [9:0] row);
+    return {54'd0, row[9:1], 1'b0};
+  endfunction
+
   // start and result
   logic       started;
   logic       start;
@@ -95,6 +102,7 @@ module top_mbist (
     logic         frag_even;
     logic         frag_odd;
     logic [255:0] frag_header_word;
+    logic [63:0]  frag_mark;
     logic         cmd_valid;
     logic         rdo_ready;
     logic         frag_fire;
@@ -104,6 +112,7 @@ module top_mbist (
     logic [255:0] rdo_word;
     logic         expect_even;
     logic         expect_last;
+    logic [9:0]   expect_row;
     logic         compare_valid;
     logic [3:0]   group_bad;
     logic         last_bad;
@@ -244,7 +253,8 @@ module top_mbist (
 
     assign bist_frag_valid[s] = frag_valid;
     assign bist_frag_last[s] = frag_last;
-    assign bist_frag_data[256*s +: 256] = {128{frag_odd, frag_even}} | frag_header_word;
+    assign frag_mark = frag_header ? 64'd0 : row_mark(send_row);
+    assign bist_frag_data[256*s +: 256] = ({128{frag_odd, frag_even}} ^ {4{frag_mark}}) | frag_header_word;
 
     // read-out command
     assign bist_cmd_valid[s] = cmd_valid;
@@ -257,11 +267,12 @@ module top_mbist (
     assign rdo_word = bist_rdo_data[256*s +: 256];
     assign expect_even = ~receive_row[0];
     assign expect_last = complement | (receive_row[7:0] == 8'hff);
+    assign expect_row = complement ? ~receive_row : receive_row;
 
     // compare stage
     always_ff @(posedge clk) begin
       for (int g = 0; g < 4; g++) begin
-        group_bad[g] <= pattern_mismatch(rdo_word[64*g +: 64], expect_even);
+        group_bad[g] <= pattern_mismatch(rdo_word[64*g +: 64] ^ row_mark(expect_row), expect_even);
       end
       last_bad <= bist_rdo_last[s] ^ expect_last;
     end
