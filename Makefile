@@ -229,7 +229,7 @@ check-open-tools:
 
 # every check runs, and the summary counts them
 CI_CHECKS := check-tools check-open-tools check-pin-order model-test bench-tss_slice bench-tss_top function-tss_top \
-  place-tss_slice equiv-tss_slice \
+  tb-mbist-decoder-negative place-tss_slice equiv-tss_slice \
   early-tss_slice early-tss_top check-floorplan-tss_slice check-floorplan-negative
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -247,8 +247,8 @@ include checks/gatesim.mk checks/metrics.mk checks/timing.mk
 OWN_CHECKS := check-scan-shift check-sw-off check-mbist-netlist check-clamps check-metrics \
   check-flat-timing check-clock-tree ir-maps check-ir-cells
 OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbist-netlist-negative \
-  check-clamps-negative check-metrics-negative check-flat-timing-negative check-clock-tree-negative \
-  check-ir-cells-negative
+  check-mbist-decoder-negative check-clamps-negative check-metrics-negative check-flat-timing-negative \
+  check-clock-tree-negative check-ir-cells-negative
 
 # whole sign-off runs, the slice first since the top's levels check reads its
 # run, then every own check, each counted

@@ -149,5 +149,20 @@ check-mbist-netlist-negative: $(GATESIM_CELLS)/cells.f
 	cat $(GATESIM_NEGATIVE)/mbist_*/negative.txt > $(GATESIM_DIR)/mbist_netlist_negative.txt; \
 	exit $$status
 
+# address 37 of one staging macro of slice 1 reaching word 101, which the
+# row marks of the staging test must show
+gatesim_decoder_staging := +decoder_width=128 +decoder_scope0=u_slice1 +decoder_scope1=u_bank2 \
+  +decoder_scope2=u_sram_hi +decoder_address=37 +decoder_target=101
+
+check-mbist-decoder-negative: $(GATESIM_CELLS)/cells.f
+	@status=0; inputs=$(GATESIM_DIR)/inputs/mbist_decoder_negative; \
+	$(call gatesim_inputs,$$inputs,tss_slice tss_top) || exit 1; \
+	$(call gatesim_top,$(GATESIM_NEGATIVE)/mbist_decoder,$$inputs,\
+	  +test=mbist +vdd_sw=1 $(gatesim_decoder_staging),MBIST) > /dev/null; \
+	$(call gatesim_refused,$(GATESIM_NEGATIVE)/mbist_decoder,GATESIM PASS,\
+	  MBIST with address 37 of slice 1 bank 2 upper macro reaching word 101,mbist_fail is 00010$(comma) expected 00000); \
+	cp $(GATESIM_NEGATIVE)/mbist_decoder/negative.txt $(GATESIM_DIR)/mbist_decoder_negative.txt; \
+	exit $$status
+
 .PHONY: check-scan-shift check-scan-shift-negative check-sw-off check-sw-off-negative check-mbist-netlist \
-  check-mbist-netlist-negative check-gatesim
+  check-mbist-netlist-negative check-mbist-decoder-negative check-gatesim

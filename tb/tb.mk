@@ -54,6 +54,17 @@ tb-run: $(TB_DIR)/verilator/bench $(TB_DIR)/runs.txt
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The mbist run with address 37 of one staging macro of slice 1 reaching word
+# 101 in every session must fail, since its first session expects a pass.
+TB_DECODER_FAULT := +decoder_width=128 +decoder_scope0=u_slice1 +decoder_scope1=u_bank2 +decoder_scope2=u_sram_hi \
+  +decoder_address=37 +decoder_target=101
+tb-mbist-decoder-negative: $(TB_DIR)/verilator/bench
+	@$(TB_DIR)/verilator/bench +test=mbist $(TB_DECODER_FAULT) +period_ns=$(TB_PERIOD) \
+	  > $(TB_DIR)/run.mbist_decoder.log 2>&1 </dev/null; \
+	$(PYTHON) checks/gatesim/verdict.py "bench mbist run with a decoder fault in slice 1 bank 2 upper macro" \
+	  --log $(TB_DIR)/run.mbist_decoder.log --status bench=$$? --pass-line "BENCH PASS" \
+	  --result $(TB_DIR)/mbist_decoder_negative.txt --expect-failure "mbist_fail is 00010, expected 00000"
+
 tb-one: $(TB_DIR)/verilator/bench
 	$(TB_DIR)/verilator/bench +test=$(TB_TEST) $(TB_ARGS) +period_ns=$(TB_PERIOD)
 
@@ -65,4 +76,4 @@ tb-sim: $(TB_DIR)/files.f
 	  +test=$(TB_TEST) $(TB_ARGS) +period_ns=$(TB_PERIOD) > $(TB_DIR)/sim.$(TB_TEST).log 2>&1; \
 	  status=$$?; grep -v warning $(TB_DIR)/sim.$(TB_TEST).log | tail -5; exit $$status
 
-.PHONY: tb-build tb-run tb-one tb-sim
+.PHONY: tb-build tb-run tb-one tb-sim tb-mbist-decoder-negative

@@ -323,6 +323,9 @@ module gate_tb;
       b.note($sformatf("stuck bit: %0d-bit macro under %s %s %s, row %0d, bit %0d at %0d", width,
                        scope[0], scope[1], scope[2], row, stuck_bit, value));
     end
+    if (decoder_plusargs())
+      b.note($sformatf("decoder fault: %0d-bit macro under %s %s %s, address %0d reaches word %0d", decoder_width,
+                       decoder_scope[0], decoder_scope[1], decoder_scope[2], decoder_address, decoder_target));
     tested = vdd_sw ? 4'b1111 : 4'b0011;
     // with VDD_SW off from the start, isolation is high from the start too
     if (!vdd_sw) begin
