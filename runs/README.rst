@@ -25,6 +25,9 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 12     1fd6418    tss_slice  route     +66.8     0       +11.8     0         0      5255        `slice_closure`_
 13     e70f52c    tss_top    cts       +33.9     0       +10.0     n/a       n/a    n/a         `top_closure`_
 14     e70f52c    tss_top    route     +24.3     0       +2.0      0         0      n/a         `top_closure`_
+15     58d107a    tss_top    place     +50.5     0       -2.3      n/a       n/a    5943        `mbist_decoder`_
+16     58d107a    tss_top    cts       +27.9     0       +10.2     n/a       n/a    n/a         `mbist_decoder`_
+17     58d107a    tss_top    route     +17.3     0       +9.8      39 tr.    0      n/a         `mbist_decoder`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
@@ -38,7 +41,8 @@ wires. Its overflow counts tracks over what the layers have, not over the
 capacity that the route's adjustments leave. Runs 12 and 14 are on extracted
 wires too, and their area is sign-off's standard-cell area. Runs 11 to 14
 were made in the working tree on 8 threads, with every file that the flow
-reads equal to the commit named.
+reads equal to the commit named, and so were runs 15 to 17. Run 17's WNS is
+the route stage's own, before extraction.
 
 .. _slice_channels: slice_channels.rst
 .. _top_wakeup_loop: top_wakeup_loop.rst
@@ -47,3 +51,4 @@ reads equal to the commit named.
 .. _slice_route: slice_route.rst
 .. _slice_closure: slice_closure.rst
 .. _top_closure: top_closure.rst
+.. _mbist_decoder: mbist_decoder.rst
