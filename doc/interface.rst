@@ -436,17 +436,105 @@ again, so an isolation during the run cannot hang the test. ``mbist_done`` rises
 the result until ``rst_n``. A reset must follow every BIST run before
 functional traffic.
 
-For each slice the test writes every row, reads it back, writes the
-complement and reads it back in descending row order. Row ``r`` holds 0x55 bytes when ``r`` is even and 0xAA
-bytes when it is odd, so consecutive beats on the
-slice's buses toggle every pin against its neighbours. The ascending
-reads are commands of 8192 bytes and the descending read is 1024 commands of
-32 bytes. A read element starts 65 cycles after the last fragment beat of
-the write before it. The descriptor memories run March C- with the same
-backgrounds, alternating with the word address.
+Each slice is tested in four elements over its 1024 rows, all through its
+fragment and read-out ports. Row ``r`` lies in bank ``r mod 4`` at macro
+address ``r / 4``, so each element takes the words of every staging macro in
+the same order as the rows.
 
-Because row ``r`` lies in bank ``r mod 4``, every word of one staging macro
-holds the same background. The slice test therefore covers stuck-at faults
-of every staging bit, one transition direction of every bit, and the faults
-of the slice-edge buses, but not address-decoder or coupling faults inside a
-staging macro.
+=======  ==========  ==============  ==================================================
+Element  Row order   Operation       Transfers
+=======  ==========  ==============  ==================================================
+1        ascending   write ``D(r)``  4 fragments of 8192 bytes, from rows 0, 256, 512
+                                     and 768
+2        ascending   read ``D(r)``   4 commands of 8192 bytes, from the same rows
+3        ascending   write ``~D(r)`` as element 1
+4        descending  read ``~D(r)``  1024 commands of 32 bytes, from row 1023 down to
+                                     row 0
+=======  ==========  ==============  ==================================================
+
+The word ``D(r)`` holds 0x55 bytes when ``r`` is even and 0xAA bytes when it
+is odd (the background), and in every 64-bit group bits 1 to 9 are inverted
+where the same bits of ``r`` are 1 (the row mark). Every row of a slice
+therefore holds a word of its own. A read element starts 65 cycles after the
+last fragment beat of the write before it. Every beat read is compared in
+full with the word of its row, and ``last`` with the end of its command. A
+difference, or a stall, sets the slice's bit of ``mbist_fail``.
+
+Outside the row marks, consecutive beats invert every data pin of the
+fragment and read-out buses, and adjacent pins always hold opposite values.
+A mark pin takes both values in every element and is inverted in 512 (bit
+1) to 1022 (bit 9) of the 1023 changes between beats. Every pair of adjacent
+data pins holds both 01 and 10 in every element.
+
+The descriptor macros are tested through their own pins with March C-, both
+macros at once and one word an operation:
+
+=======  ==========  ===================
+Element  Order       Operations per word
+=======  ==========  ===================
+1        ascending   write 0
+2        ascending   read 0, write 1
+3        ascending   read 1, write 0
+4        descending  read 0, write 1
+5        descending  read 1, write 0
+6        ascending   read 0
+=======  ==========  ===================
+
+Value 0 is 0x55 bytes in an even word and 0xAA bytes in an odd word, and
+value 1 is its complement. Each read is compared in full with its expected
+word. The slices and the descriptor macros are tested at once, and with
+every slice tested BIST takes about 6,300 cycles, which the slices set.
+
+The faults that BIST detects and misses are listed below. A staging row runs
+through the slice's write and read paths, so a fault there counts as a
+fault of the row.
+
+=========================================  =========================  ===================
+Fault                                      Staging macros             Descriptor macros
+=========================================  =========================  ===================
+stuck-at, every bit                        detected                   detected
+transition                                 one direction of every     both directions
+                                           bit, from its ``D(r)``
+                                           value to the complement
+address decoder: an address that reaches   detected                   detected
+no word, a word that no address reaches,
+an address that reaches several words,
+several addresses on one word
+coupling between bits of different words   not detected               detected
+(inversion, idempotent, state; unlinked)
+coupling between bits of one word          not detected               not detected
+neighbourhood pattern sensitive faults,    not detected               not detected
+data retention, read disturb
+=========================================  =========================  ===================
+
+A fault marked as not detected is one that the test is not built to find,
+although some of its instances fail it. A coupling fault in a staging macro,
+for example, is found when its aggressor lies above its victim and the write
+of element 3 drives the victim back to its ``D(r)`` value. A decoder fault
+of the bank select, or of the slice's row path, reads a word of another row
+and is detected like one inside a macro.
+
+On the buses between the top and each slice, BIST detects the following
+faults in the recorded pin order.
+
+=========================================  ===========================================
+Bus fault                                  Coverage
+=========================================  ===========================================
+stuck-at, and opens that settle to a       detected on every pin of ``frag_data``,
+value                                      ``rdo_data`` and ``cmd_row``
+wired-AND and wired-OR bridges between     detected on the same pins (element 4
+adjacent pins                              addresses every row)
+path delay with crosstalk (a victim        excited at speed on every pin outside the
+switching against both neighbours)         row marks, in every change between beats
+glitches on a quiet victim, and opens      excited only where a mark pin stays quiet
+with quiet neighbours                      between beats
+bridges between pins of one bus that are   detected between pins an odd number of
+not adjacent                               places apart, and between pins an even
+                                           number apart only where one carries a
+                                           mark bit that the other does not
+bridges between different buses            not detected
+``cmd_bytes``                              carries only 32 and 8192
+valid, ready, ``last``, the update and     exercised by the BIST traffic, and
+completion fields                          detected only where a fault changes the
+                                           data read or stalls a transfer
+=========================================  ===========================================

@@ -565,7 +565,9 @@ commands and read-out ready, and the test depends on no outside handshake.
 While ``mbist_en`` is high, ``fragN_ready``, ``rdoN_valid`` and ``db_valid``
 are forced low and the scoreboard ignores updates and completions.
 
-The background of a slice row alternates with the parity of the row.
+The background of a slice row alternates with the parity of the row, and
+bits 1 to 9 of every 64-bit group carry the row number over it, so every row
+of a slice holds a word of its own.
 
 =======  ==========  ===================  ====================
 Element  Order       Operation            Carried by
@@ -583,24 +585,32 @@ section Memory BIST. The descriptor macros are tested through their own pins
 with March C-. ``rst_n`` must follow each BIST run, and BIST on the final
 netlist is run with VDD_SW on and off.
 
-Row ``r`` lies in bank ``r mod 4``, and all words of one staging macro
-therefore hold the same background. Inside the staging macros the test
-covers stuck-at faults of each bit and one transition direction of each bit,
-but not address-decoder or coupling faults.
+Row ``r`` lies in bank ``r mod 4``, so without the row number every word of
+one staging macro would hold the same background, and a decoder fault, which
+only moves a word to another address, would pass. With it, the staging test
+covers stuck-at faults of each bit, one transition direction of each bit and
+the four classes of address-decoder fault, but not coupling faults. The
+Interface document, section Memory BIST, lists the covered and missed faults
+of both kinds of macro.
 
 Consecutive beats on ``frag_data`` and ``rdo_data`` carry complementary
-backgrounds. Each pin toggles in each beat against both neighbours, which
-take the opposite value. In the fault models of the same document (section
-III.C) this covers, for adjacent bits of one bus in the
-recorded pin order, stuck-at faults, stuck-open faults that settle to a
+backgrounds. Outside the row numbers, each pin toggles in each beat against
+both neighbours, which take the opposite value. In the fault models of the
+same document (section III.C) this covers, for adjacent bits of one bus in
+the recorded pin order, stuck-at faults, stuck-open faults that settle to a
 value, wired-AND and wired-OR bridges, and path delay faults with crosstalk
-(a victim switching against both aggressors at speed). It does not excite
-glitch faults or a stuck-open victim with quiet neighbours, because the
-neighbours of a pin always switch with it. Bridges between pins two apart
-(which always carry the same value) and between pins of different buses are
-not covered either. The narrow pins (valid, ready, last, command, update and
-completion fields) are exercised by the BIST traffic, and a fault there
-shows as a compare failure or as the stall limit.
+(a victim switching against both aggressors at speed). Every adjacent pair,
+the row-number bits included, holds both 01 and 10 in each element. Glitch
+faults and a stuck-open victim with quiet neighbours are excited only where a
+row-number bit stays quiet, because elsewhere the neighbours of a pin always
+switch with it. Bridges between pins an even number of places apart, which
+carry the same value outside the row numbers, are covered only where one pin
+carries a row-number bit that the other does not, and bridges between pins
+of different buses are not covered. The narrow pins (valid, ready, last,
+command, update and completion fields) are exercised by the BIST traffic.
+``cmd_row`` takes every value in the descending element, and a fault in its
+pins reads another row's word. Faults in the other narrow pins show only
+where they change the data read or reach the stall limit.
 
 Test
 ----
@@ -634,6 +644,19 @@ engine's byte order, stands in ``flow/pin_order/tss_slice.csv`` and
 ``flow/pin_order/tss_top.csv``. The pin script places the pins from these
 files, and ``make check-pin-order`` fails when they differ from what
 ``flow/pin_order.py`` derives from the interface's port tables.
+
+One RTL change followed the freeze, in ``top_mbist``. Every word of a
+staging macro held the same background, so BIST could not detect an
+address-decoder fault in 32 of the 34 macros, which production test must
+find. Each staging row now carries bits 1 to 9 of its row number over the
+background, and the elements, their order and the transfers on the
+functional buses stay as they were. The change adds 714 synthesized cells
+(544 placed) at the top and no BIST cycles, and every mode of the final top,
+mbist among them, still meets setup (by 29.2 ps). A decoder fault in a
+staging macro's model now fails both the testbench's mbist run and BIST on
+the final netlist.
+
+The freeze commit for this RTL follows.
 
 At the freeze the slice die is 123.12 x 248.40 um (30,583 um2), which gives
 54.75% utilization of the core at sign-off, and the top die is 520.56 x

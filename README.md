@@ -32,9 +32,13 @@ therefore not signed off. The project's own checks (gate-level scan, VDD_SW-off 
 runs, clamp structure, layout metrics, the clock tree and flat timing across
 the hierarchy, the top's drop at its own cells) run on the final netlists
 under `make signoff`. All pass except flat timing, which is open in
-`signoff/pending`. The RTL is frozen at 63c6bbc (the specification's section
-on the freeze). IR maps of each rail, drawn from sign-off's own analysis, are
-in [runs/ir](runs/ir).
+`signoff/pending`. The RTL was frozen at 63c6bbc and has changed once since,
+in the memory BIST, whose staging rows now carry their row number so that
+address-decoder faults are detected. The freeze commit for that change
+follows (the specification's section on the freeze). The top's final layout
+of that RTL (58d107a) passes sign-off's slack check and the BIST checks, and
+the other figures below rest on the layout before it. IR maps of each rail,
+drawn from sign-off's own analysis, are in [runs/ir](runs/ir).
 
 Figures below come from the final layouts of e70f52c (top) and 1fd6418
 (slice) and the whole sign-off runs on them unless a row says otherwise. Timing is at SS 0.63 V 100 C and FF with 5%
