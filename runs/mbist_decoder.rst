@@ -64,6 +64,8 @@ which must set bits 0 and 4. Before the change the slice 0 session failed
 with ``mbist_fail`` 00000 and the descriptor session passed, since March C-
 already finds decoder faults.
 
-Not run on the new layout: the whole sign-off run of the top, the scan-shift
-and VDD_SW-off gate-level checks, flat timing, the clamp and IR checks. The
+The scan shift of all 40 chains and the VDD_SW-off run also pass on the new
+final netlist, the latter with 105 releases of slices 0 and 1 and 599 and
+598 beats taken while VDD_SW is off. Not run on the new layout: the whole
+sign-off run of the top, flat timing, and the clamp and IR checks. The
 figures of runs 13 and 14 in the README rest on the previous layout.
