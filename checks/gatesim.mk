@@ -6,6 +6,7 @@ GATESIM_SLICE_NETLIST ?= $(BUILD)/tss_slice/final.v
 GATESIM_TOP_NETLIST ?= $(BUILD)/tss_top/final.v
 GATESIM_TIMEOUT_S ?= 900
 GATESIM_SEED ?= 1
+GATESIM_UPF ?= upf/tss_top.upf
 GATESIM_STDCELL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 GATESIM_VTS := R L SL
 GATESIM_CELLS := $(GATESIM_DIR)/cells
@@ -49,17 +50,19 @@ gatesim_scan_slice = $(call gatesim_scan,$(1),tss_slice,$(2),--chains 8)
 gatesim_scan_top = $(call gatesim_scan,$(1),tss_top,$(2),--chains 40 --own-chains 32:39 \
   --block tss_slice $(3)/chains.json --block-instances u_slice0 u_slice1 u_slice2 u_slice3,$(call gatesim_define,TSS_TOP))
 
-# four-state runs of the top, with slices 2 and 3 behind the supply model
-# $(1) folder, $(2) inputs, $(3) plusargs, $(4) name of the run
+# four-state runs of the top, with the UPF's switched slices behind the supply model
+# $(1) folder, $(2) inputs, $(3) plusargs, $(4) name of the run, $(5) UPF if not the project's
 gatesim_top = rm -rf $(1) && mkdir -p $(1) && \
   $(PYTHON) checks/gatesim/edit_netlist.py switched $(2)/tss_top.v $(1)/tss_top.v --top tss_top \
+    --models $(GATESIM_CELLS) --upf $(or $(5),$(GATESIM_UPF)) --include $(1)/power_intent.svh \
     > $(1)/edit.txt 2>&1; edit=$$?; \
   printf '%s\n' $(GATESIM_TB_FILES) $(1)/tss_top.v $(2)/tss_slice.v > $(1)/files.f && \
   cat $(GATESIM_CELLS)/cells.f >> $(1)/files.f && \
-  timeout $(GATESIM_TIMEOUT_S) $(call gatesim_command,gate_tb,$(1)/files.f) $(3) +seed=$(GATESIM_SEED) \
-    > $(1)/sim.log 2>&1; sim=$$?; \
-  $(PYTHON) checks/gatesim/verdict.py "$(strip $(4))" --log $(1)/sim.log --status netlist_copy=$$edit --status simulation=$$sim \
-    --pass-line "GATESIM PASS" --result $(1)/result.txt $(call gatesim_named,$(2),tss_top tss_slice)
+  timeout $(GATESIM_TIMEOUT_S) $(call gatesim_command,gate_tb,$(1)/files.f) $(call gatesim_include,$(1)) $(3) \
+    +seed=$(GATESIM_SEED) > $(1)/sim.log 2>&1; sim=$$?; \
+  $(PYTHON) checks/gatesim/verdict.py "$(strip $(4))" --log $(1)/edit.txt --log $(1)/sim.log \
+    --status netlist_copy=$$edit --status simulation=$$sim --pass-line "GATESIM PASS" --result $(1)/result.txt \
+    $(call gatesim_named,$(2),tss_top tss_slice) --input $(or $(5),$(GATESIM_UPF))
 
 # the checks, each setting status on a failure
 gatesim_scan_shift = $(call gatesim_inputs,$(GATESIM_DIR)/inputs/scan,tss_slice tss_top) || status=1; \

@@ -11,10 +11,11 @@ metrics_lefs = $(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(METRICS_SLICE_LEF)
 # clamp structure
 CLAMP_NETLIST ?= $(BUILD)/tss_top/$(METRICS_TOP_STAGE).v
 CLAMP_UPF ?= upf/tss_top.upf
+CLAMP_LAYOUT ?= $(BUILD)/tss_top/$(METRICS_TOP_STAGE).def
 CLAMP_GATE ?= $(tss_top_SCAN_OUT_GATE)
 CLAMP_BYPASS_PIN ?= u_slice3/upd_valid
-clamp_check = $(call metrics_script,clamps) $(1) --top tss_top --lef $(metrics_lefs) --upf $(CLAMP_UPF) \
-  --gate $(CLAMP_GATE) --result $(2)
+clamp_check = $(call metrics_script,clamps) $(1) --top tss_top --lef $(metrics_lefs) --upf $(or $(3),$(CLAMP_UPF)) \
+  --layout $(CLAMP_LAYOUT) --gate $(CLAMP_GATE) --result $(2)
 
 check-clamps:
 	@$(call clamp_check,$(CLAMP_NETLIST),$(METRICS_BUILD)/clamps.txt)

@@ -4,9 +4,13 @@ import argparse
 import glob
 import re
 import sys
+from pathlib import Path
 
 import netlist
 import scan_chains
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "upf"))
+import power_intent  # noqa: E402
 
 
 def written(name):
@@ -60,6 +64,49 @@ def switched(text, names):
     return text
 
 
+def reference(name):
+    """A hierarchical reference to a flat netlist instance under the testbench's dut."""
+    flat = ".".join(power_intent.hierarchy(name))
+    return "dut." + written(flat)
+
+
+def power_intent_include(intent, module, outputs, path):
+    """Defines for the isolation enable and its active level, and a function that counts the clamps,
+    as the UPF names them, that do not hold the clamp value."""
+    if len(intent.isolations) != 1:
+        raise SystemExit("%s: one isolation strategy is modelled, the UPF has %d" % (intent.path,
+                                                                                    len(intent.isolations)))
+    isolation = intent.isolations[0]
+    instances = {power_intent.path_key(name): instance for name, instance in module.instances.items()}
+    value = "1'b%s" % isolation.clamp_value
+    lines = [
+        "`define ISOLATION_ENABLE %s" % isolation.signal,
+        "`define ISOLATION_ACTIVE 1'b%d" % (isolation.sense == "high"),
+        "",
+        "function automatic int clamps_off_value(output string first);",
+        "  int wrong = 0;",
+        '  first = "";',
+    ]
+    for cell, port in isolation.cells:
+        instance = instances.get(power_intent.path_key(cell))
+        if instance is None:
+            raise SystemExit("the UPF names the clamp %s of %s, which is not in the netlist" % (cell, port))
+        pins = sorted(outputs.get(instance.master, ()))
+        if len(pins) != 1:
+            raise SystemExit("clamp %s (%s) has %d outputs" % (cell, instance.master, len(pins)))
+        lines += [
+            "  if (%s.%s !== %s) begin" % (reference(instance.name), pins[0], value),
+            "    wrong++;",
+            '    if (first == "")',
+            '      first = "%s at %s";' % (instance.name, port),
+            "  end",
+        ]
+    lines += ["  return wrong;", "endfunction", ""]
+    Path(path).write_text("\n".join(lines))
+    print("isolation from the UPF: %s active %s, %d clamps to %s" % (isolation.signal, isolation.sense,
+                                                                    len(isolation.cells), isolation.clamp_value))
+
+
 def shorten(text, drivers, chain, position, tie):
     flops = scan_chains.trace(drivers, "scan_out[%d]" % chain, "scan_in", {})["flops"]
     skipped = flops[position]
@@ -108,7 +155,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", help="folder of the cell models")
     parser.add_argument("--block-netlist", nargs=2, action="append", default=[], metavar=("MODULE", "NETLIST"))
-    parser.add_argument("--switched", nargs="+", default=["u_slice2", "u_slice3"])
+    parser.add_argument("--upf", help="power intent of the switched case")
+    parser.add_argument("--include", help="testbench include that the switched case writes")
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--position", type=int, default=500)
     parser.add_argument("--instance", default="u_slice2")
@@ -118,7 +166,19 @@ def main():
     with open(args.netlist) as handle:
         text = handle.read()
     if args.case == "switched":
-        text = switched(text, args.switched)
+        if not (args.upf and args.include and args.models):
+            raise SystemExit("the switched case needs --upf, --include and --models")
+        try:
+            intent = power_intent.read(args.upf)
+        except power_intent.PowerIntentError as error:
+            raise SystemExit(str(error))
+        names = [name for domain in intent.domains.values() if intent.switched(domain) for name in domain.elements]
+        if not names:
+            raise SystemExit("%s: no domain whose supply can be turned off" % args.upf)
+        module = netlist.read(args.netlist, args.top)
+        outputs = netlist.model_outputs(glob.glob(args.models + "/*.v"))
+        power_intent_include(intent, module, outputs, args.include)
+        text = switched(text, names)
     else:
         module, drivers = connectivity(args)
         if args.case == "unclamp":

@@ -7,12 +7,15 @@ module gate_tb;
   // the power controller's margins around VDD_SW
   localparam int ISOLATION_MARGIN = 4;
 
+  // isolation enable, active level and clamps, as the UPF gives them
+  `include "power_intent.svh"
+
   real  period_ns = 1.06667;
   logic clk = 1'b0;
 
   logic         rst_n = 1'b0;
   logic         sw_rst_n = 1'b0;
-  logic         pwr_iso_en = 1'b0;
+  logic         isolation_enable = !`ISOLATION_ACTIVE;
   logic         mbist_en = 1'b0;
   logic [39:0]  scan_in = '0;
   logic [3:0]   frag_valid = '0;
@@ -38,7 +41,7 @@ module gate_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .sw_rst_n    (sw_rst_n),
-    .pwr_iso_en  (pwr_iso_en),
+    .`ISOLATION_ENABLE (isolation_enable),
     .frag0_valid (frag_valid[0]),
     .frag0_ready (frag_ready[0]),
     .frag0_data  (frag_data[0]),
@@ -106,6 +109,7 @@ module gate_tb;
   longint unknown_cycles = 0;
   longint first_unknown = -1;
   longint scan_cycles = 0;
+  longint clamp_cycles = 0;
   int     unknown_kinds [string];
   longint switched_off_cycles = 0;
   longint powered_cycles = 0;
@@ -160,6 +164,16 @@ module gate_tb;
         $display("error: cycle %0d: unknown control output:%s", b.cycle, unknown);
       unknown_kinds[unknown]++;
     end
+    if (switched_supply_pkg::isolated) begin
+      string first;
+      int wrong = clamps_off_value(first);
+      if (wrong != 0) begin
+        clamp_cycles++;
+        if (clamp_cycles <= 5)
+          $display("error: cycle %0d: %0d clamps off the UPF's clamp value while isolated, the first %s", b.cycle,
+                   wrong, first);
+      end
+    end
     if (!$isunknown(scan_out) && scan_out != '0) begin
       scan_cycles++;
       if (scan_cycles <= 5)
@@ -193,7 +207,7 @@ module gate_tb;
       b.step();
       rst_n = b.rst_n;
       sw_rst_n = b.sw_rst_n;
-      pwr_iso_en = b.pwr_iso_en;
+      isolation_enable = b.pwr_iso_en ? `ISOLATION_ACTIVE : !`ISOLATION_ACTIVE;
       switched_supply_pkg::isolated = b.pwr_iso_en;
       mbist_en = b.mbist_en;
       frag_valid = b.frag_valid;
@@ -328,7 +342,7 @@ module gate_tb;
     if (!vdd_sw) begin
       b.req_iso = 1;
       b.pwr_iso_en = 1;
-      pwr_iso_en = 1'b1;
+      isolation_enable = `ISOLATION_ACTIVE;
       switched_supply_pkg::isolated = 1'b1;
       switched_supply(0);
     end
@@ -409,6 +423,8 @@ module gate_tb;
       b.fail($sformatf("unknown control outputs in %0d cycles, the first at cycle %0d", unknown_cycles, first_unknown));
     if (scan_cycles != 0)
       b.fail($sformatf("scan_out not 0 in %0d cycles with test_mode low", scan_cycles));
+    if (clamp_cycles != 0)
+      b.fail($sformatf("clamps off the UPF's clamp value in %0d isolated cycles", clamp_cycles));
     if (b.errors == 0) begin
       $display("test %s: %0d cycles, %0d with VDD_SW off, %0d doorbells (%0d error), %0d read-out beats, %0d aborted",
                b.test_name, b.cycle, switched_off_cycles, b.doorbells, b.error_doorbells, b.readout_beats,

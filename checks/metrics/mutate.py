@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-from clamps import Walker, read_upf
+from clamps import Walker, read_intent
 from design_data import InputError, read_def, read_lef, read_netlist
 
 
@@ -29,10 +29,11 @@ def connection(statement, pin):
 
 
 def bypass_clamp(settings):
-    _, _, enable = read_upf(settings.upf)
+    isolation = read_intent(settings.upf).isolations[0]
+    enable = isolation.signal
     masters = read_lef(settings.lef)
     netlist = read_netlist(settings.input, settings.top, masters)
-    walker = Walker(netlist, masters)
+    walker = Walker(netlist, masters, isolation)
     instance, pin = settings.pin.split("/", 1)
     net = netlist.net(netlist.instances[instance].pins[pin])
     clamp = None
