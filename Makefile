@@ -248,7 +248,7 @@ OWN_CHECKS := check-scan-shift check-sw-off check-mbist-netlist check-clamps che
   check-flat-timing check-clock-tree ir-maps check-ir-cells
 OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbist-netlist-negative \
   check-clamps-negative check-metrics-negative check-flat-timing-negative check-clock-tree-negative \
-  check-ir-cells-negative check-upf-negative
+  check-ir-cells-negative check-upf-negative handoff-negative
 
 # whole sign-off runs, the slice first since the top's levels check reads its
 # run, then every own check, each counted
@@ -270,20 +270,7 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# hand-off views of both levels, with the parasitics and netlists of the
-# sign-off runs
-HANDOFF := $(BUILD)/handoff
-handoff: final-tss_top abstract-tss_slice ir-maps
-	@test -d $(BUILD)/signoff/tss_slice/parasitics -a -d $(BUILD)/signoff/tss_top/parasitics || \
-	  { echo "handoff: run make signoff first, whose runs give the parasitics"; exit 1; }
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tss_slice $(HANDOFF)/tss_top
-	cp $(call level_dir,tss_slice)/final.gds $(call level_dir,tss_slice)/final.v $(call level_dir,tss_slice)/final.def \
-	  $(call level_dir,tss_slice)/tss_slice.lef $(VIEW_CORNERS:%=$(call level_dir,tss_slice)/tss_slice_%.lib) \
-	  $(BUILD)/signoff/tss_slice/parasitics/*.spef constraints/tss_slice.*.sdc $(HANDOFF)/tss_slice/
-	cp $(call level_dir,tss_top)/final.gds $(call level_dir,tss_top)/final.v $(call level_dir,tss_top)/final.def \
-	  $(BUILD)/signoff/tss_top/parasitics/*.spef constraints/tss_top.*.sdc upf/tss_top.upf $(HANDOFF)/tss_top/
-	cp $(METRICS_BUILD)/ir_maps/tss_slice_*.png $(HANDOFF)/tss_slice/ && cp $(METRICS_BUILD)/ir_maps/tss_top_*.png $(HANDOFF)/tss_top/
-	@ls -l $(HANDOFF)/*
+include handoff/handoff.mk
 
 clean-%:
 	rm -rf $(call level_dir,$*)

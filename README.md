@@ -71,7 +71,7 @@ the early sign-off checks of both levels and the floorplan check.
 | `make flow-tss_slice`, `make flow-tss_top` | synthesis, floorplan, placement, reports, picture, trial global route and floorplan check of a level |
 | `make final-tss_slice`, `make final-tss_top` | clock tree, routing, repair, fill and GDS of a level (the top builds the slice and its views first) |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks with their failing cases |
-| `make handoff` | GDS, LEF, Liberty, netlist, DEF, SPEF, SDC and UPF of both levels in `build/handoff` (after `make signoff`) |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, with `manifest.txt` naming the commit, the sign-off run and the sha256 of each; it fails unless the last whole sign-off run of each level read the final layouts |
 | `make ci` | the checks above |
 | `make model` | the reference model's tests and the two Murphi models (needs Debian's `rumur`; outside CI) |
 | `make tb-run` | every run of the top-level testbench in Verilator |
@@ -102,6 +102,7 @@ Debian's `rumur` (the Murphi models).
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/`, `upf/` | SDC by level and mode, and the power intent |
 | `flow/`, `tools/` | the layout stages and the tool include |
-| `checks/` | the project's own checks on the final layouts: gate-level runs, clamp structure and layout metrics, flat timing and the clock tree |
+| `checks/` | the project's own checks on the final layouts: gate-level runs, clamp structure against the UPF, layout metrics, flat timing and the clock tree |
+| `handoff/` | the script that gathers and checks the hand-off views |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and open items |
 | `runs/` | the run table, run records and layout pictures |
