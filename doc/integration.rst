@@ -1,0 +1,278 @@
+Integration Notes
+=================
+
+``tss_top`` is a hard block of 520.56 x 311.04 um in ASAP7 with a core clock
+of 937.5 MHz. It holds four placements of the hardened ``tss_slice``
+(123.12 x 248.40 um) in a row above a spine along its south edge, where the
+transport engine abuts. Slices 0 and 1 and the spine are on VDD. Slices 2
+and 3 are on VDD_SW, which the 400G product turns off at the board regulator.
+Ports, packets, resets and isolation are specified in the Interface document,
+and the floorplan, clocks and budgets are derived in the Specification.
+
+Unless a figure names another run, it comes from the final layouts of
+e70f52c (top) and 1fd6418 (slice) and from the whole sign-off runs and the
+project's own checks on them (run 14 of each level in the run table). The
+figures will be taken again from the last clean ``make signoff``.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views into ``build/handoff``, one folder for each
+level, with ``manifest.txt`` beside them. The manifest names the commit, the
+sign-off run of each level with its verdict, and the sha256, source and
+origin of every view. The target fails, and leaves no folder, when a view is
+missing, when a level's last whole sign-off run read another GDS, DEF,
+constraint or RTL file than the build holds now, or when an IR map is older
+than its run. The top's GDS and DEF therefore always come with the SPEF that
+was extracted from them.
+
+==============================  =========  ===================================================
+File                            Level      Contents
+==============================  =========  ===================================================
+``tss_slice.lef``               slice      abstract for placing the slice
+``tss_slice_SS.lib``,           slice      timing models at SS (0.63 V, 100 C), TT and FF
+``_TT.lib``, ``_FF.lib``
+``LEVEL.gds``                   both       final layout; the top's contains the slice's
+``LEVEL.def``                   both       final layout, routed and filled
+``LEVEL.v``                     both       final netlist with scan, including tap, fill and
+                                           decap cells
+``LEVEL_SS.spef``,              both       parasitics that sign-off extracted from the final
+``LEVEL_FF.spef``                          layout, for the slow and the fast corner
+``constraints/*.sdc``           both       SDC of every mode and the files that they source
+``tss_top.upf``                 top        power intent
+``LEVEL_pin_order.csv``         both       pin order of every edge, in the transport
+                                           engine's byte order
+``ir/LEVEL_RAIL.png``           both       static drop of each supply net
+==============================  =========  ===================================================
+
+ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
+same extraction. The port constraints source the sign-off command's SDC
+helper, whose ``at_mean_arrival`` gives the reference pin of the port budgets
+(see `Clocks and port budgets`_). A chip flow without the helper can replace
+that line with a ``-reference_pin`` on a top register clocked at the mean
+arrival, or with the figures below as clock latency.
+
+Outline and pins
+----------------
+
+=========  ===================  ============  ===========  ==============================
+Level      Die (um)             Signal pins   Pin edge     Layers
+=========  ===================  ============  ===========  ==============================
+tss_slice  123.12 x 248.40      617           south        M5 and M3, alternating
+tss_top    520.56 x 311.04      2,292         south        M5 and M3, alternating
+=========  ===================  ============  ===========  ==============================
+
+The top routes on M1 to M7 under its M8 and M9 grid, and the slice on M1 to
+M6. The slices are placed unrotated (N) with their lower left corners at
+y = 60.48 um and x = 1.728, 133.056, 263.952 and 395.280 um for ``u_slice0``
+to ``u_slice3``. The top's pins lie in groups along the south edge, from west
+to east:
+
+=================================  ==========================================
+Group                              Place on the south edge
+=================================  ==========================================
+``frag0``, ``rdo0``                under ``u_slice0``
+``frag1``, ``rdo1``                under ``u_slice1``, up to the middle group
+``db_*``, then control and test    the middle of the edge, from 244.3 to
+(``clk``, resets, ``pwr_iso_en``,  276.3 um
+``mbist_*``, scan)
+``frag2``, ``rdo2``                under ``u_slice2``, from the middle group
+``frag3``, ``rdo3``                under ``u_slice3``
+=================================  ==========================================
+
+Pin order
+---------
+
+The pin order is recorded at RTL freeze in ``flow/pin_order/tss_slice.csv``
+and ``flow/pin_order/tss_top.csv``, and the hand-off carries a copy of each.
+A row gives the pin's place in the order along the edge (``order``, 0 at the
+west end), its name, its group and its direction. Neighbouring rows are
+neighbouring pins, which alternate between M5 and M3. The placement script reads these files, and ``make check-pin-order``
+fails when they no longer follow the port tables of the Interface document.
+The exact pin shapes are in the DEF and the LEF.
+
+Every wide bus runs from bit 0 in the west to its top bit in the east. Byte
+``i`` of a 256-bit word (bits ``8*i`` to ``8*i+7``) therefore takes eight
+neighbouring places, with byte 0 westmost, which is the transport engine's
+byte order. In a ``fragN`` group the data bus comes first and is followed by
+``valid``, ``ready`` and ``last``. In an ``rdoN`` group ``valid``, ``ready``,
+``last``, ``slot``, ``bytes`` and ``abort`` come first and are followed by the
+data bus, so the handshake pins of the two streams of a slice stand next to
+each other. The slice's edge has the same order with its ``frag`` group in the
+west, its ``cmd``, ``upd``, ``done``, scan, ``clk`` and ``rst_n`` pins in the
+middle and its ``rdo`` group in the east.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` is the core clock pin, on M5 at x = 258.156 um of the south edge, and
+``scan_clk`` the 100 MHz scan shift clock, on M3 at x = 260.289 um. The clock
+tree spans both levels. A chip clock tree must balance the block's clock pin
+against the insertion delays below, which the flat clock tree check measured
+over both levels on the layouts of e70f52c and 1fd6418 (``make
+check-clock-tree``).
+
+=======  ==============================  ===============================  ==========
+Corner   All 41,809 registers (ps)       Top registers (ps)               Skew (ps)
+=======  ==============================  ===============================  ==========
+SS       431.1 to 517.4, mean 463.3      459.9 to 517.4, mean 488.2       86.2
+FF       261.8 to 318.9, mean 285.5      267.9 to 318.9, mean 291.8       57.2
+=======  ==============================  ===============================  ==========
+
+The port budgets count from the core clock edge as it arrives at the top's
+registers, at the mean of their arrivals (488 ps at SS and 292 ps at FF after
+the edge at ``clk``), and not from the edge at the pin. An input figure is the
+arrival after that edge, and an output figure the external delay before the
+next one. The minimum delay is 0 on every port. Inputs are driven by
+``BUFx4_ASAP7_75t_R``, and outputs see 5 fF (10 fF on the doorbell).
+
+================================================  ============================  ========  ========
+Ports                                             Modes                         Input     Output
+================================================  ============================  ========  ========
+``fragN_valid``, ``fragN_data``, ``fragN_last``   func, func_sw_off, mbist      480 ps
+``fragN_ready``                                   func, func_sw_off, mbist                535 ps
+``rdoN_ready``                                    func, func_sw_off, mbist      480 ps
+other ``rdoN`` ports                              func, func_sw_off, mbist                535 ps
+``db_ready``                                      func, func_sw_off, mbist      585 ps
+``db_valid``, ``db_data``                         func, func_sw_off, mbist                585 ps
+``pwr_iso_en``, ``mbist_en``, ``scan_in``         func, func_sw_off, mbist      430 ps
+``mbist_done``, ``mbist_fail``                    func, func_sw_off, mbist                535 ps
+every port but the clocks and resets              shift (on ``scan_clk``)       4000 ps   4000 ps
+================================================  ============================  ========  ========
+
+``rst_n`` and ``sw_rst_n`` are asynchronous and enter three-stage
+synchronizers. Their path to the first stage is bounded to 1000 ps, and hold
+is not checked. ``pwr_iso_en`` is synchronous to ``clk`` and must come from a
+register of the core clock domain. In ``func_sw_off`` it is held at 1, in
+``mbist`` ``mbist_en`` is held at 1, and in ``shift`` ``test_mode`` and
+``scan_en`` are held at 1. ``test_mode`` must change only while both clocks
+are stopped.
+
+Supplies
+--------
+
+=========  ===========================================  ==============================
+Supply     Feeds                                        Bumps on M9 (50 um per rail)
+=========  ===========================================  ==============================
+VDD        spine, ``u_slice0``, ``u_slice1``, the       41
+           descriptor macros
+VDD_SW     ``u_slice2``, ``u_slice3``                   25
+VSS        everything                                   60
+=========  ===========================================  ==============================
+
+Both supplies are at 0.70 V, and no level shifter is needed. The VDD_SW
+region is the box over slices 2 and 3, from (263.952, 60.48) to
+(518.400, 308.88) um, and the spine below them stays on VDD. M8 and M9 carry
+straps of 1.6 um at a pitch of 10.8 um over the whole die, VDD and VSS
+outside the region and VDD_SW and VSS inside it. The two grounds are joined
+on M9 across the region's edge. Each slice takes its supply from its M7
+supply pins through the M8 straps over it.
+
+The bumps stand in rows 50 um apart, the supplies at y = 12.5 + 50k um and the
+grounds at y = 37.5 + 50k um, each on the nearest M9 strap of its net. The
+supply bumps inside the VDD_SW region carry VDD_SW (columns at x = 308.3,
+362.3, 416.3, 459.5 and 513.5 um, rows at y = 62.5 to 262.5 um). The row at
+y = 12.5 um lies over the spine and carries VDD along the whole edge. The
+bump list stands under ``[power]`` in the top's sign-off configuration.
+
+The static drop is judged at 1.25 times peak power, against 3% for each rail,
+which the Specification shares as 0.4% inside the slice and 2.0% at the top
+at peak. Peak power is the sign-off workload with all four slices at line
+rate and full read-out, with 5 mW for each staging macro and 3 mW for each
+descriptor macro. Both macro figures are estimates.
+
+==================================================  ===============================  ===================
+Analysis                                            Static drop                      Run
+==================================================  ===============================  ===================
+slice, from its M7 pins to its cells                0.235%                           slice, 1fd6418
+top's own cells, sign-off's voltage files           1.88% VDD, 1.00% VSS             top, e70f52c
+top as sign-off's check models it, each slice's     5.82% VDD, 6.25% VDD_SW,         top, e70f52c
+72 mW at one node                                   3.57% VSS
+==================================================  ===============================  ===================
+
+Sign-off's ir check puts each hardened slice's whole current on one node at
+its centre, which the last row shows. That figure is open as a limit of the
+check. The hand-off's top maps (``ir/tss_top_*.png``) come from the analysis
+in which each slice draws its current over its area (``make check-ir-top``),
+and its figures will replace the last row. The slice maps come from the
+slice's own sign-off run.
+
+Switching slices 2 and 3
+------------------------
+
+Slices 2 and 3 are held in reset while ``pwr_iso_en`` is high or ``sw_rst_n``
+is low, and for 16 core clock cycles after both have ended. Their outputs are
+clamped low at the top while ``pwr_iso_en`` is high. Slices 0 and 1 keep
+staging and releasing throughout. ``rst_n`` resets the whole block and must
+stay high while slices 2 and 3 are switched.
+
+=====  ==========================================  =================================================
+Step   Action                                      Rule
+=====  ==========================================  =================================================
+1      transport engine stops posting tiles        from step 2 until step 7 (Interface document,
+       homed on slices 2 and 3 and sending them    section Isolation and the switched slices)
+       fragments
+2      raise ``pwr_iso_en``                        synchronous to ``clk``
+3      board regulator turns VDD_SW off            at least 4 cycles after step 2
+4      board regulator turns VDD_SW on             any time later, ``pwr_iso_en`` still high
+5      lower ``pwr_iso_en``                        at least 4 cycles after VDD_SW is stable
+6      slices 2 and 3 leave reset                  16 cycles after step 5, if ``sw_rst_n`` is high
+7      first transfer on ``frag2`` and ``frag3``   in the second cycle after step 6
+=====  ==========================================  =================================================
+
+``sw_rst_n`` is not needed for a power cycle. Where it is used, its low time
+is at least 16 cycles, and the slices leave reset 16 cycles after the later of
+its rise and the fall of ``pwr_iso_en``. ``rst_n`` is at least 16 cycles long
+with ``clk`` running. A product that never powers VDD_SW holds ``pwr_iso_en``
+high from power up. Cycles are core clock cycles (1.067 ns). The gate-level
+VDD_SW-off run (``make check-sw-off``) keeps exactly these 4-cycle margins
+and found no unknown top output, with 599 and 598 beats taken at ``frag0``
+and ``frag1`` in the 600 cycles with VDD_SW off (final netlists of f09c5df,
+top sha256 36b5876ff8f7).
+
+Memory BIST and scan
+--------------------
+
+The memory BIST is started with ``mbist_en`` after a reset and reports on
+``mbist_done`` and ``mbist_fail``. Its start, skip and stall rules, the
+backgrounds and the result bits are given in the Interface document, section
+Memory BIST. A slice that is isolated when BIST starts is skipped and reports
+a pass, and a reset must follow every BIST run.
+
+Scan shift runs on ``scan_clk`` at 100 MHz with ``test_mode`` and ``scan_en``
+high. ``u_clock_mux`` then drives every register of both levels from
+``scan_clk``, and ``clk`` must be stopped.
+
+=========  ======  ============================  =====================================
+Chains     Count   Ports                         Length (flops)
+=========  ======  ============================  =====================================
+slice s    8       ``scan_in[8*s+c]``,           1,063 to 1,064
+                   ``scan_out[8*s+c]``
+top        8       ``scan_in[39:32]``,           967 to 968
+                   ``scan_out[39:32]``
+=========  ======  ============================  =====================================
+
+Chain ``8*s+c`` is chain ``c`` of slice ``s``, and the same patterns serve
+all four slices. The longest chain shifts in 10.64 us. Lengths are those that
+the gate-level scan check traced and shifted on the final netlists of
+f09c5df (``make check-scan-shift``, 41,769 flops on 40 chains). The scan outputs of slices 2 and 3
+pass their clamps, so chains 16 to 31 need VDD_SW on and ``pwr_iso_en`` low.
+
+What the views leave out
+------------------------
+
+- The SRAM macros (``fakeram_256x128`` and ``fakeram_256x64``) have a typical
+  Liberty view only, with a clock to output of 218 ps that sign-off derates by
+  10%. Timing and power that rest on them, in the slice's Liberty views too,
+  are estimates.
+- The macros have no layout. The GDS holds no cells for them, and DRC and LVS
+  see them as black boxes with their LEF pins.
+- The kit's DRC deck ran on a sample of windows with its default seed, 340 of
+  the top's 1,696 windows and a fifth of the slice's. The other windows were
+  not checked.
+- The IR drop rests on estimated macro power, and sign-off's own figure for
+  the top models each slice as one node (see `Supplies`_).
+- Flat timing of the top with the slices' netlists misses hold on port paths
+  into top registers by 17.2 ps at SS, which is open in the project's pending
+  list. Sign-off of each level, with the slice by its Liberty view, meets
+  setup and hold in every mode.

@@ -96,7 +96,7 @@ Debian's `rumur` (the Murphi models).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the design review table |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the design review table |
 | `rtl/` | SystemVerilog of both levels and the wrappers |
 | `tb/` | the top-level testbench, the stand-alone slice bench and the macro models |
 | `model/` | the Python reference model and the Murphi models |
