@@ -1,6 +1,3 @@
-# Sources a UPF file with each power command replaced by one that records it,
-# and prints the commands as JSON. Plain Tcl in the file still runs.
-
 set commands {}
 
 proc json_string {text} {
