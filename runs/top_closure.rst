@@ -166,6 +166,27 @@ SLVT share                  12.23%          35%
 channels between slices     7.78 to 8.21    10 um
 ==========================  ==============  ============================
 
+Hand-off
+--------
+
+``make handoff`` gathers the views only from a whole sign-off run that read
+the final layout. On this layout (at 269c70b, with an empty stand-in for the
+``check-ir-top`` target, which that commit lacks) it refused the top:
+
+.. code-block:: text
+
+   handoff: FAIL tss_top: the sign-off run read another build/tss_top/final.def (run 904a96e3876c, now 055410506433)
+   handoff: FAIL tss_top: the sign-off run read another build/tss_top/final.gds (run 032aaa003528, now 8f9ee66e01a6)
+   handoff: FAIL tss_top/ir/tss_top_VDD.png: build/checks_metrics/ir_slices/tss_top_VDD.png is missing (make check-ir-top draws it)
+   handoff: FAIL, 5 faults, nothing gathered into build/handoff
+
+The fourth run read the layout of e70f52c, before the final stage routed one
+net again (f09c5df), so its parasitics are one net behind the final route.
+The slice's run matches the slice's final layout, and a gather of the slice
+alone wrote its 16 views with the manifest. The target took a minute with its
+prerequisites up to date. ``make handoff-negative`` shows the same refusal on
+a copy of the slice's run record.
+
 Open
 ----
 

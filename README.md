@@ -34,7 +34,9 @@ the hierarchy, the top's drop at its own cells) run on the final netlists
 under `make signoff`. All pass except flat timing, which is open in
 `signoff/pending`. The RTL is frozen at 63c6bbc (the specification's section
 on the freeze). IR maps of each rail, drawn from sign-off's own analysis, are
-in [runs/ir](runs/ir).
+in [runs/ir](runs/ir). `make handoff` refuses the top until a whole run is
+made on its final layout, and the integration notes
+([doc/integration.rst](doc/integration.rst)) describe the views.
 
 Figures below come from the final layouts of e70f52c (top) and 1fd6418
 (slice) and the whole sign-off runs on them unless a row says otherwise. Timing is at SS 0.63 V 100 C and FF with 5%
