@@ -108,7 +108,8 @@ class Run:
 
 def stamp_outputs(path, gathering):
     try:
-        return {os.path.normpath(name): digest for name, digest in json.loads(Path(path).read_text())["outputs"].items()}
+        outputs = json.loads(Path(path).read_text())["outputs"]
+        return {os.path.normpath(name): digest for name, digest in outputs.items()}
     except (OSError, KeyError, json.JSONDecodeError):
         gathering.fault(f"no readable stage stamp {path}")
         return {}
