@@ -32,7 +32,7 @@ File                            Level      Contents
 ``tss_slice.lef``               slice      abstract for placing the slice
 ``tss_slice_SS.lib``,           slice      timing models at SS (0.63 V, 100 C), TT and FF
 ``_TT.lib``, ``_FF.lib``
-``LEVEL.gds``                   both       final layout; the top's contains the slice's
+``LEVEL.gds``                   both       final layout, the top's with the slice's in it
 ``LEVEL.def``                   both       final layout, routed and filled
 ``LEVEL.v``                     both       final netlist with scan, including tap, fill and
                                            decap cells
