@@ -265,7 +265,7 @@ What the views leave out
   Liberty view only, with a clock to output of 218 ps that sign-off derates by
   10%. Timing and power that rest on them, in the slice's Liberty views too,
   are estimates.
-- The macros have no layout. The GDS holds no cells for them, and DRC and LVS
+- The macros have no layout. Their cells in the GDS are empty, and DRC and LVS
   see them as black boxes with their LEF pins.
 - The kit's DRC deck ran on a sample of windows with its default seed, 340 of
   the top's 1,696 windows and a fifth of the slice's. The other windows were
