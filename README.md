@@ -37,7 +37,9 @@ changes: the slice's admission (0c15ce7) and the memory BIST, whose staging
 rows now carry their row number so that address-decoder faults are detected
 (58d107a). The specification's section on the freeze gives both reasons and
 the new freeze commit. IR maps of each rail, drawn from sign-off's own
-analysis, are in [runs/ir](runs/ir).
+analysis, are in [runs/ir](runs/ir). `make handoff` refuses a level
+until a whole run is made on its final layout, and the integration notes
+([doc/integration.rst](doc/integration.rst)) describe the views.
 
 Figures below come from the final layouts of e70f52c (top) and 1fd6418
 (slice) and the whole sign-off runs on them unless a row says otherwise. Timing is at SS 0.63 V 100 C and FF with 5%
@@ -74,7 +76,7 @@ the early sign-off checks of both levels and the floorplan check.
 | `make flow-tss_slice`, `make flow-tss_top` | synthesis, floorplan, placement, reports, picture, trial global route and floorplan check of a level |
 | `make final-tss_slice`, `make final-tss_top` | clock tree, routing, repair, fill and GDS of a level (the top builds the slice and its views first) |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks with their failing cases |
-| `make handoff` | GDS, LEF, Liberty, netlist, DEF, SPEF, SDC and UPF of both levels in `build/handoff` (after `make signoff`) |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, with `manifest.txt` naming the commit, the sign-off run and the sha256 of each; it fails unless the last whole sign-off run of each level read the final layouts |
 | `make ci` | the checks above |
 | `make model` | the reference model's tests and the two Murphi models (needs Debian's `rumur`; outside CI) |
 | `make tb-run` | every run of the top-level testbench in Verilator |
@@ -99,12 +101,13 @@ Debian's `rumur` (the Murphi models).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the design review table |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the design review table |
 | `rtl/` | SystemVerilog of both levels and the wrappers |
 | `tb/` | the top-level testbench, the stand-alone slice bench and the macro models |
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/`, `upf/` | SDC by level and mode, and the power intent |
 | `flow/`, `tools/` | the layout stages and the tool include |
-| `checks/` | the project's own checks on the final layouts: gate-level runs, clamp structure and layout metrics, flat timing and the clock tree |
+| `checks/` | the project's own checks on the final layouts: gate-level runs, clamp structure against the UPF, layout metrics, flat timing and the clock tree |
+| `handoff/` | the script that gathers and checks the hand-off views |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and open items |
 | `runs/` | the run table, run records and layout pictures |
