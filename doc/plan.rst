@@ -650,10 +650,29 @@ tested with the same patterns in all four places. The longest chain
 RTL freeze
 ----------
 
-The RTL is frozen at 63c6bbc, the last commit that changed ``rtl/``. The
-clock tree, routing and sign-off runs at both levels called for no RTL
-change. After the freeze, an RTL change needs a reason from a report, a
-review or a failing test, and is recorded in its commit message.
+The RTL was first frozen at 63c6bbc. It was reopened once, for the two
+changes below, and is frozen again at a61a724, the commit that merges both.
+Neither changes a port. After the freeze, an RTL change needs a reason from a
+report, a review or a failing test, and is recorded in its commit message.
+
+The slice's admission changed for a failing bench figure. The workload, run
+over 18 seeds, gave 999 beats per 1000 cycles at the RTL of 63c6bbc, with one
+stall cycle in each of five seeds. In each, a merge read from a bank queue of
+one met two more rows of that bank, and admission counted no row leaving
+although the merge writes two cycles later. Admission now counts that merge
+as leaving unless a merge enters behind it (0c15ce7), which gives 1000 on
+every seed with the same queue depth, 499 fewer synthesized cells and a
+placed slack of +168.3 ps against +191.6 ps. The run record Slice ingress at
+line rate gives the schedule and the figures.
+
+The memory BIST changed because every word of a staging macro held the same
+background, so BIST could not detect an address-decoder fault in 32 of the 34
+macros, which production test must find. Each staging row now carries bits 1
+to 9 of its row number over the background, and the elements, their order
+and the transfers on the functional buses stay as they were (58d107a). The
+change adds 714 synthesized cells (544 placed) at the top and no BIST cycles.
+A decoder fault in a staging macro's model now fails both the testbench's
+mbist run and BIST on the final netlist.
 
 The pin order of every bus on the slice and top edges, in the transport
 engine's byte order, stands in ``flow/pin_order/tss_slice.csv`` and
@@ -661,35 +680,9 @@ engine's byte order, stands in ``flow/pin_order/tss_slice.csv`` and
 files, and ``make check-pin-order`` fails when they differ from what
 ``flow/pin_order.py`` derives from the interface's port tables.
 
-One RTL change followed the freeze, in ``top_mbist``. Every word of a
-staging macro held the same background, so BIST could not detect an
-address-decoder fault in 32 of the 34 macros, which production test must
-find. Each staging row now carries bits 1 to 9 of its row number over the
-background, and the elements, their order and the transfers on the
-functional buses stay as they were. The change adds 714 synthesized cells
-(544 placed) at the top and no BIST cycles, and every mode of the final top,
-mbist among them, still meets setup (by 29.2 ps). A decoder fault in a
-staging macro's model now fails both the testbench's mbist run and BIST on
-the final netlist.
-
-The freeze commit for this RTL follows.
-
-At the freeze the slice die is 123.12 x 248.40 um (30,583 um2), which gives
-54.75% utilization of the core at sign-off, and the top die is 520.56 x
-311.04 um (161,915 um2).
-
-The slice's admission changed after the freeze, for a failing bench figure.
-The workload, run over 18 seeds, gave 999 beats per 1000 cycles at the RTL of
-63c6bbc, with one stall cycle in each of five seeds. In each, a merge read
-from a bank queue of one met two more rows of that bank, and admission
-counted no row leaving although the merge writes two cycles later. Admission
-now counts that merge as leaving unless a merge enters behind it (0c15ce7),
-which gives 1000 on every seed with the same queue depth, 499 fewer
-synthesized cells and a placed slack of +168.3 ps against +191.6 ps. The run
-record Slice ingress at line rate gives the schedule and the figures.
-
-The freeze commit that includes this change follows when the RTL changes made
-after 63c6bbc are merged.
+At the freeze the slice die is 123.12 x 248.40 um (30,583 um2), against the
+outline goal of 31,000 um2 that 54% utilization gives, and the top die is
+520.56 x 311.04 um (161,915 um2), against 164,000 um2.
 
 Floorplan
 ---------
