@@ -149,7 +149,7 @@ cts_env = $(call late_env,$(1)) CLOCK_NET=clk \
   BLOCK_CLOCK_MIN_GAP_PS=$(or $($(1)_BLOCK_CLOCK_MIN_GAP_PS),10)
 cts-%: place-%
 	@$(STAGE) $(call level_dir,$*)/stamps/4_cts \
-	  --inputs $(call level_dir,$*)/3_place.odb flow/cts.tcl $(call late_inputs,$*) $(lastword $($*_BLOCK_CLOCK_FILES)) \
+	  --inputs $(call level_dir,$*)/3_place.odb flow/cts.tcl $(call late_inputs,$*) $(filter-out $(firstword $($*_BLOCK_CLOCK_FILES)),$($*_BLOCK_CLOCK_FILES)) \
 	  --outputs $(call level_dir,$*)/4_cts.odb $(call level_dir,$*)/4_cts.sdc \
 	  --settings "$(call stage_settings,$*) $(call cts_env,$*)" -- \
 	  "$(call cts_env,$*) $(call pnr_command,flow/cts.tcl) > $(call level_dir,$*)/logs/4_cts.log 2>&1"
@@ -260,6 +260,12 @@ signoff-tss_slice: final-tss_slice
 signoff-tss_top: final-tss_top
 	signoff run signoff/tss_top.toml
 
+# the drc deck checks a sample of windows, so each final layout also gets a
+# second draw of them
+DRC_SEED ?= 2
+drc-seed-%: final-%
+	signoff run signoff/$*.toml --only drc --seed $(DRC_SEED) --out $(BUILD)/signoff_drc_seed$(DRC_SEED)/$*
+
 SIGNOFF_STEPS := signoff-tss_slice signoff-tss_top $(OWN_CHECKS) $(OWN_NEGATIVE_CHECKS)
 signoff:
 	@passed=0; failed=0; failures=""; \
@@ -277,5 +283,5 @@ include handoff/handoff.mk
 clean-%:
 	rm -rf $(call level_dir,$*)
 
-PHONY_CHECKS := signoff handoff signoff-tss_slice signoff-tss_top
+PHONY_CHECKS := signoff handoff signoff-tss_slice signoff-tss_top drc-seed-tss_slice drc-seed-tss_top
 .PHONY: $(PHONY_CHECKS) ci function-tss_top check-open-tools check-pin-order check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice

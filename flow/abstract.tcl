@@ -14,17 +14,19 @@ if {$::env(VIEW) eq "lef"} {
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design $results/${design}_$::env(VIEW).lib
 
-  # the registers' clock arrival from the clock pin, which the top balances
-  # its own registers against
-  set arrivals {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  set arrivals [lsort -real $arrivals]
+  # the registers' clock arrival from the clock pin, late and early, which the
+  # top balances its own registers against
   set clock_file [open $results/${design}_$::env(VIEW).clock.txt w]
+  foreach {key property} {arrival arrival_max_rise early arrival_min_rise} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      lappend arrivals [get_property $pin $property]
+    }
+    set arrivals [lsort -real $arrivals]
+    puts $clock_file "${key}_min [format %.1f [lindex $arrivals 0]]"
+    puts $clock_file "${key}_mean [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]"
+    puts $clock_file "${key}_max [format %.1f [lindex $arrivals end]]"
+  }
   puts $clock_file "registers [llength $arrivals]"
-  puts $clock_file "arrival_min [format %.1f [lindex $arrivals 0]]"
-  puts $clock_file "arrival_mean [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]"
-  puts $clock_file "arrival_max [format %.1f [lindex $arrivals end]]"
   close $clock_file
 }

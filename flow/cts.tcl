@@ -35,25 +35,32 @@ report_clock_skew -digits 1
 # The builder takes a block's clock pin by the latest register of its timing
 # model, which put the slices' registers 30 ps before the top's on one layout
 # and 15 ps after them on the next, while the port budgets count from one mean
-# arrival over every register. The mean of a block's registers is its pin's
-# arrival plus the block's own mean from its view. Where the blocks come late,
-# the top's branches get a buffer where they leave the blocks' paths. Then each
-# block pin gets buffers while that brings it closer.
-proc top_mean_arrival {pins} {
+# arrival over every register. A block's registers arrive at its pin's
+# arrival plus the block's own mean from its view of that corner: late at the
+# slow corner, early at the fast one, as each corner's worst arrival gives. The
+# slices' tree is slower at FF against SS than the top's, so no delay balances
+# both corners, and each step is kept only where it lowers the larger of the
+# two gaps. Where the blocks come late at both, the top's branches get a buffer
+# where they leave the blocks' paths; then each block pin gets buffers.
+proc mean_arrival {pins property} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [get_property $pin $property]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
 
-proc block_gaps {top_pins block_pins block_mean} {
-  set top_mean [top_mean_arrival $top_pins]
-  return [lmap pin $block_pins {expr {$top_mean - [get_property $pin arrival_max_rise] - $block_mean}}]
+# gaps at the slow and the fast corner, the top's mean less the block's
+proc block_gaps {top_pins pin} {
+  set gaps {}
+  foreach property {arrival_max_rise arrival_min_rise} corner {slow fast} {
+    lappend gaps [expr {[mean_arrival $top_pins $property] - [get_property $pin $property] - $::block_means($corner)}]
+  }
+  return $gaps
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+proc larger_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
 }
 
 proc signal_term {inst output} {
@@ -65,11 +72,17 @@ proc signal_term {inst output} {
   return NULL
 }
 
+proc format_gaps {gaps} {
+  return [join [lmap gap $gaps {format %.1f $gap}] /]
+}
+
 if {$::env(BLOCK_CLOCK_FILES) ne ""} {
-  lassign $::env(BLOCK_CLOCK_FILES) block_master clock_file
-  set file [open $clock_file]
-  set block_mean [dict get [read $file] arrival_mean]
-  close $file
+  lassign $::env(BLOCK_CLOCK_FILES) block_master slow_file fast_file
+  foreach corner {slow fast} clock_file [list $slow_file $fast_file] key {arrival_mean early_mean} {
+    set file [open $clock_file]
+    set ::block_means($corner) [dict get [read $file] $key]
+    close $file
+  }
 
   set top_pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -84,8 +97,7 @@ if {$::env(BLOCK_CLOCK_FILES) ne ""} {
     }
   }
   set block_pins [lmap iterm $block_iterms {sta::db_to_sta_pin $iterm}]
-  set gaps [block_gaps $top_pins $block_pins $block_mean]
-  utl::report "block registers' mean before the top's: [lmap gap $gaps {format %.1f $gap}] ps"
+  utl::report "block registers' mean before the top's, slow/fast: [lmap pin $block_pins {format_gaps [block_gaps $top_pins $pin]}] ps"
 
   # nets from each block pin up through the tree's buffers
   set block_path_nets [dict create]
@@ -102,7 +114,13 @@ if {$::env(BLOCK_CLOCK_FILES) ne ""} {
   }
 
   # top branches that leave those nets, one buffer for each net
-  if {[mean $gaps] < -$::env(BLOCK_CLOCK_MIN_GAP_PS)} {
+  set late_everywhere 1
+  foreach pin $block_pins {
+    if {[tcl::mathfunc::max {*}[block_gaps $top_pins $pin]] > -$::env(BLOCK_CLOCK_MIN_GAP_PS)} {
+      set late_everywhere 0
+    }
+  }
+  if {$late_everywhere} {
     set branches 0
     foreach name [dict keys $block_path_nets] {
       set net [$block findNet $name]
@@ -124,25 +142,31 @@ if {$::env(BLOCK_CLOCK_FILES) ne ""} {
       }
     }
     estimate_parasitics -placement
-    set gaps [block_gaps $top_pins $block_pins $block_mean]
-    utl::report "top branches delayed: $branches, block registers' mean now [lmap gap $gaps {format %.1f $gap}] ps before the top's"
+    utl::report "top branches delayed: $branches"
   }
 
-  # block pins delayed one buffer at a time
+  # block pins delayed one buffer at a time, while the larger gap falls
   foreach pin $block_pins iterm $block_iterms {
-    set gap [expr {[top_mean_arrival $top_pins] - [get_property $pin arrival_max_rise] - $block_mean}]
-    set step [expr {2.0 * $::env(BLOCK_CLOCK_MIN_GAP_PS)}]
+    set gaps [block_gaps $top_pins $pin]
     set added 0
-    while {$gap > $step / 2.0 && $added < 4} {
+    while {[tcl::mathfunc::max {*}$gaps] > 0 && $added < 4} {
       insert_buffer -buffer_cell $::env(BLOCK_CLOCK_BUFFER) -load_pins $pin \
         -buffer_name block_clock_delay -net_name block_clock_delayed
       estimate_parasitics -placement
-      set next [expr {[top_mean_arrival $top_pins] - [get_property $pin arrival_max_rise] - $block_mean}]
-      set step [expr {$gap - $next}]
-      set gap $next
+      set next [block_gaps $top_pins $pin]
+      if {[larger_gap $next] >= [larger_gap $gaps]} {
+        set name [[[[$iterm getNet] getFirstOutput] getInst] getName]
+        if {![string match block_clock_delay* $name]} {
+          error "no buffer $name to take back"
+        }
+        remove_buffers [list $name]
+        estimate_parasitics -placement
+        break
+      }
+      set gaps $next
       incr added
     }
-    utl::report "[[$iterm getInst] getName]: $added buffers, registers' mean [format %.1f $gap] ps before the top's"
+    utl::report "[[$iterm getInst] getName]: $added buffers, registers' mean [format_gaps $gaps] ps before the top's"
   }
   join_regions
   detailed_placement

@@ -41,8 +41,8 @@ tss_top_CTS_MAX_SLEW_PS := 70
 tss_top_CTS_MAX_SINK_SLEW_PS := 75
 tss_top_CTS_CLUSTER_SIZE := 16
 tss_top_CTS_CLUSTER_DIAMETER_UM := 40
-# the slices' registers are balanced against the top's at the slow corner
-tss_top_BLOCK_CLOCK_FILES := tss_slice $(BUILD)/tss_slice/tss_slice_SS.clock.txt
+# the slices' registers are balanced against the top's at both corners
+tss_top_BLOCK_CLOCK_FILES := tss_slice $(BUILD)/tss_slice/tss_slice_SS.clock.txt $(BUILD)/tss_slice/tss_slice_FF.clock.txt
 tss_top_HOLD_MARGIN_PS := 10
 tss_top_HOLD_BUFFER_PERCENT := 50
 tss_top_ROUTE_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
