@@ -851,7 +851,14 @@ Port and boundary budgets
 
 The top's port budgets are those of the locked limits. An input figure is the
 arrival after the core clock edge, and an output figure is the external delay
-before the next edge.
+before the next edge. Both count from the edge as it arrives at the block's
+registers, at the mean arrival over every register of the block, the slices'
+included, since chip integration sees one clock pin and balances its tree
+against that insertion delay. The flat analysis takes that mean directly. The
+top's own analysis sees the slices only through their timing models and takes
+the mean over the top's registers, so the top's clock tree places the slices'
+registers on the top's mean (the clock tree stage balances both corners), and
+the two references then differ only by what is left of that balance.
 
 ==================================================  ========  ========
 Ports                                               Input     Output
