@@ -100,4 +100,49 @@ check-ir-cells-negative:
 	  echo "ir cells negative: FAIL, a 0.5% limit passed"; exit 1; \
 	else echo "ir cells negative: PASS, a 0.5% limit fails"; fi
 
-.PHONY: check-clamps check-clamps-negative check-metrics check-metrics-negative ir-maps check-ir-cells check-ir-cells-negative
+# the top's drop with each slice drawing its current over its M7 straps, as
+# much at each point as its own run passed there; the grid is solved in the
+# open tool that sign-off's ir check runs, with that check's resistances and
+# bumps, and lumped slices give the check's own voltages back
+IR_SLICE_RUN ?= $(BUILD)/signoff/tss_slice
+IR_TOP_BUILD := $(METRICS_BUILD)/ir_top
+IR_TOP_THREADS ?= 4
+IR_TARGET_PCT ?= 3.0
+IR_PEAK_FACTOR ?= 1.25
+IR_AGREEMENT_PCT ?= 0.01
+ir_top = $(PYTHON) checks/metrics/ir_top.py
+
+$(IR_TOP_BUILD)/%/solved: checks/metrics/ir_top.py checks/metrics/ir_top.tcl $(IR_TOP_RUN)/report.json \
+  $(IR_SLICE_RUN)/report.json
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(ir_top) prepare $(IR_TOP_RUN) --config signoff/tss_top.toml --block tss_slice=$(IR_SLICE_RUN) \
+	  $(if $(filter spread,$*),--slice-run $(IR_SLICE_RUN)) --data $(@D)/data.tcl
+	@IR_LEFS='$(metrics_lefs)' IR_DEF=$(IR_TOP_RUN)/layout/final.def IR_DATA=$(@D)/data.tcl IR_OUT=$(@D) \
+	  openroad -no_init -no_splash -threads $(IR_TOP_THREADS) -exit checks/metrics/ir_top.tcl > $(@D)/solve.log 2>&1 \
+	  || { tail -5 $(@D)/solve.log; exit 1; }
+	@grep -E "Net  |Percentage" $(@D)/solve.log
+	@touch $@
+
+ir_top_judge = $(IR_PYTHON) checks/metrics/ir_top.py judge $(IR_TOP_RUN) --config signoff/tss_top.toml \
+  --slice-run $(IR_SLICE_RUN) --voltages $(IR_TOP_BUILD)/spread --target-pct $(IR_TARGET_PCT) \
+  --peak-factor $(IR_PEAK_FACTOR) --blocks u_slice0 u_slice1 u_slice2 u_slice3
+
+check-ir-top: $(IR_TOP_BUILD)/spread/solved
+	@$(ir_top_judge) --result $(METRICS_BUILD)/ir_top.txt --maps $(METRICS_BUILD)/ir_slices --lef $(metrics_lefs)
+
+# the same voltages against a limit of 0.1% at the top and 0.5% in all
+check-ir-top-negative: $(IR_TOP_BUILD)/spread/solved
+	@if $(ir_top_judge) --limit-pct 0.1 --target-pct 0.5 > $(METRICS_BUILD)/ir_top_negative.txt; then \
+	  echo "ir top negative: FAIL, a 0.1% limit passed"; exit 1; fi
+	@grep -q "top .*(limit 0.1%): MISSED" $(METRICS_BUILD)/ir_top_negative.txt \
+	  || { echo "ir top negative: FAIL, the check failed for another reason"; exit 1; }
+	@echo "ir top negative: PASS, a 0.1% limit fails"
+
+# with each slice on one node, as sign-off draws it, the solver must give
+# sign-off's own voltages back
+check-ir-top-agreement: $(IR_TOP_BUILD)/lumped/solved
+	@$(ir_top) compare $(IR_TOP_RUN) --voltages $(IR_TOP_BUILD)/lumped --tolerance-pct $(IR_AGREEMENT_PCT) \
+	  > $(METRICS_BUILD)/ir_top_agreement.txt; status=$$?; cat $(METRICS_BUILD)/ir_top_agreement.txt; exit $$status
+
+.PHONY: check-clamps check-clamps-negative check-metrics check-metrics-negative ir-maps check-ir-cells check-ir-cells-negative \
+  check-ir-top check-ir-top-negative check-ir-top-agreement
