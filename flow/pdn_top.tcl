@@ -25,8 +25,15 @@ add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 0.352 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid spine -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+
+# M8 and M9 carry no signals, so their straps take the kit's largest width
+# (2.0 um) at the spacing that width needs (1.0 um); the pitch is 0.2 um over
+# the least that allows, because at 6.0 um the grid's channel repair fails
+set strap_width 2.0
+set strap_spacing 1.0
+set strap_pitch 6.2
+add_pdn_stripe -grid spine -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid spine -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.7
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
 add_pdn_connect -grid spine -layers {M5 M6}
@@ -42,10 +49,10 @@ proc track_offset {offset origin pitch} {
   return [expr {$shifted < 0 ? $shifted + $pitch : $shifted}]
 }
 define_pdn_grid -name switched -voltage_domains PD_SW -pins M9
-add_pdn_stripe -grid switched -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 \
-  -offset [track_offset 2.7 [expr {$y1 * $to_um}] 10.8]
-add_pdn_stripe -grid switched -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 \
-  -offset [track_offset 2.7 [expr {$x1 * $to_um}] 10.8]
+add_pdn_stripe -grid switched -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [track_offset 2.7 [expr {$y1 * $to_um}] $strap_pitch]
+add_pdn_stripe -grid switched -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [track_offset 2.7 [expr {$x1 * $to_um}] $strap_pitch]
 add_pdn_connect -grid switched -layers {M8 M9} -cut_pitch 0.114
 
 # slices join the M8 straps from their M7 supply pins

@@ -69,6 +69,6 @@ reason = "scan flops replace the registers and the chains are stitched by the la
 workload = "test=workload"
 # bump points on the M9 straps at 50 um pitch per rail, as flow/pdn_top.tcl writes
 # them for this die (power_sources.toml of the floorplan stage)
-sources.VDD = [["M9", 16.700, 12.500], ["M9", 16.700, 62.500], ["M9", 16.700, 112.500], ["M9", 16.700, 162.500], ["M9", 16.700, 212.500], ["M9", 16.700, 262.500], ["M9", 59.900, 12.500], ["M9", 59.900, 62.500], ["M9", 59.900, 112.500], ["M9", 59.900, 162.500], ["M9", 59.900, 212.500], ["M9", 59.900, 262.500], ["M9", 113.900, 12.500], ["M9", 113.900, 62.500], ["M9", 113.900, 112.500], ["M9", 113.900, 162.500], ["M9", 113.900, 212.500], ["M9", 113.900, 262.500], ["M9", 167.900, 12.500], ["M9", 167.900, 62.500], ["M9", 167.900, 112.500], ["M9", 167.900, 162.500], ["M9", 167.900, 212.500], ["M9", 167.900, 262.500], ["M9", 211.100, 12.500], ["M9", 211.100, 62.500], ["M9", 211.100, 112.500], ["M9", 211.100, 162.500], ["M9", 211.100, 212.500], ["M9", 211.100, 262.500], ["M9", 265.100, 12.500], ["M9", 254.300, 62.500], ["M9", 254.300, 112.500], ["M9", 254.300, 162.500], ["M9", 254.300, 212.500], ["M9", 254.300, 262.500], ["M9", 308.300, 12.500], ["M9", 362.300, 12.500], ["M9", 416.300, 12.500], ["M9", 459.500, 12.500], ["M9", 513.500, 12.500]]
-sources.VDD_SW = [["M9", 308.300, 62.500], ["M9", 308.300, 112.500], ["M9", 308.300, 162.500], ["M9", 308.300, 212.500], ["M9", 308.300, 262.500], ["M9", 362.300, 62.500], ["M9", 362.300, 112.500], ["M9", 362.300, 162.500], ["M9", 362.300, 212.500], ["M9", 362.300, 262.500], ["M9", 416.300, 62.500], ["M9", 416.300, 112.500], ["M9", 416.300, 162.500], ["M9", 416.300, 212.500], ["M9", 416.300, 262.500], ["M9", 459.500, 62.500], ["M9", 459.500, 112.500], ["M9", 459.500, 162.500], ["M9", 459.500, 212.500], ["M9", 459.500, 262.500], ["M9", 513.500, 62.500], ["M9", 513.500, 112.500], ["M9", 513.500, 162.500], ["M9", 513.500, 212.500], ["M9", 513.500, 262.500]]
-sources.VSS = [["M9", 35.100, 37.500], ["M9", 35.100, 87.500], ["M9", 35.100, 137.500], ["M9", 35.100, 187.500], ["M9", 35.100, 237.500], ["M9", 35.100, 287.500], ["M9", 89.100, 37.500], ["M9", 89.100, 87.500], ["M9", 89.100, 137.500], ["M9", 89.100, 187.500], ["M9", 89.100, 237.500], ["M9", 89.100, 287.500], ["M9", 132.300, 37.500], ["M9", 132.300, 87.500], ["M9", 132.300, 137.500], ["M9", 132.300, 187.500], ["M9", 132.300, 237.500], ["M9", 132.300, 287.500], ["M9", 186.300, 37.500], ["M9", 186.300, 87.500], ["M9", 186.300, 137.500], ["M9", 186.300, 187.500], ["M9", 186.300, 237.500], ["M9", 186.300, 287.500], ["M9", 240.300, 37.500], ["M9", 240.300, 87.500], ["M9", 240.300, 137.500], ["M9", 240.300, 187.500], ["M9", 240.300, 237.500], ["M9", 240.300, 287.500], ["M9", 283.500, 37.500], ["M9", 283.500, 87.500], ["M9", 283.500, 137.500], ["M9", 283.500, 187.500], ["M9", 283.500, 237.500], ["M9", 283.500, 287.500], ["M9", 337.500, 37.500], ["M9", 337.500, 87.500], ["M9", 337.500, 137.500], ["M9", 337.500, 187.500], ["M9", 337.500, 237.500], ["M9", 337.500, 287.500], ["M9", 391.500, 37.500], ["M9", 391.500, 87.500], ["M9", 391.500, 137.500], ["M9", 391.500, 187.500], ["M9", 391.500, 237.500], ["M9", 391.500, 287.500], ["M9", 434.700, 37.500], ["M9", 434.700, 87.500], ["M9", 434.700, 137.500], ["M9", 434.700, 187.500], ["M9", 434.700, 237.500], ["M9", 434.700, 287.500], ["M9", 488.700, 37.500], ["M9", 488.700, 87.500], ["M9", 488.700, 137.500], ["M9", 488.700, 187.500], ["M9", 488.700, 237.500], ["M9", 488.700, 287.500]]
+sources.VDD = [["M9", 11.900, 12.500], ["M9", 11.900, 62.500], ["M9", 11.900, 112.500], ["M9", 11.900, 162.500], ["M9", 11.900, 212.500], ["M9", 11.900, 262.500], ["M9", 61.500, 12.500], ["M9", 61.500, 62.500], ["M9", 61.500, 112.500], ["M9", 61.500, 162.500], ["M9", 61.500, 212.500], ["M9", 61.500, 262.500], ["M9", 111.100, 12.500], ["M9", 111.100, 62.500], ["M9", 111.100, 112.500], ["M9", 111.100, 162.500], ["M9", 111.100, 212.500], ["M9", 111.100, 262.500], ["M9", 160.700, 12.500], ["M9", 160.700, 62.500], ["M9", 160.700, 112.500], ["M9", 160.700, 162.500], ["M9", 160.700, 212.500], ["M9", 160.700, 262.500], ["M9", 210.300, 12.500], ["M9", 210.300, 62.500], ["M9", 210.300, 112.500], ["M9", 210.300, 162.500], ["M9", 210.300, 212.500], ["M9", 210.300, 262.500], ["M9", 259.900, 12.500], ["M9", 259.900, 62.500], ["M9", 259.900, 112.500], ["M9", 259.900, 162.500], ["M9", 259.900, 212.500], ["M9", 259.900, 262.500], ["M9", 309.500, 12.500], ["M9", 365.300, 12.500], ["M9", 414.900, 12.500], ["M9", 464.500, 12.500], ["M9", 514.100, 12.500]]
+sources.VDD_SW = [["M9", 309.500, 62.500], ["M9", 309.500, 112.500], ["M9", 309.500, 162.500], ["M9", 309.500, 212.500], ["M9", 309.500, 262.500], ["M9", 365.300, 62.500], ["M9", 365.300, 112.500], ["M9", 365.300, 162.500], ["M9", 365.300, 212.500], ["M9", 365.300, 262.500], ["M9", 414.900, 62.500], ["M9", 414.900, 112.500], ["M9", 414.900, 162.500], ["M9", 414.900, 212.500], ["M9", 414.900, 262.500], ["M9", 464.500, 62.500], ["M9", 464.500, 112.500], ["M9", 464.500, 162.500], ["M9", 464.500, 212.500], ["M9", 464.500, 262.500], ["M9", 514.100, 62.500], ["M9", 514.100, 112.500], ["M9", 514.100, 162.500], ["M9", 514.100, 212.500], ["M9", 514.100, 262.500]]
+sources.VSS = [["M9", 39.900, 37.500], ["M9", 39.900, 87.500], ["M9", 39.900, 137.500], ["M9", 39.900, 187.500], ["M9", 39.900, 237.500], ["M9", 39.900, 287.500], ["M9", 89.500, 37.500], ["M9", 89.500, 87.500], ["M9", 89.500, 137.500], ["M9", 89.500, 187.500], ["M9", 89.500, 237.500], ["M9", 89.500, 287.500], ["M9", 139.100, 37.500], ["M9", 139.100, 87.500], ["M9", 139.100, 137.500], ["M9", 139.100, 187.500], ["M9", 139.100, 237.500], ["M9", 139.100, 287.500], ["M9", 188.700, 37.500], ["M9", 188.700, 87.500], ["M9", 188.700, 137.500], ["M9", 188.700, 187.500], ["M9", 188.700, 237.500], ["M9", 188.700, 287.500], ["M9", 238.300, 37.500], ["M9", 238.300, 87.500], ["M9", 238.300, 137.500], ["M9", 238.300, 187.500], ["M9", 238.300, 237.500], ["M9", 238.300, 287.500], ["M9", 287.900, 37.500], ["M9", 287.900, 87.500], ["M9", 287.900, 137.500], ["M9", 287.900, 187.500], ["M9", 287.900, 237.500], ["M9", 287.900, 287.500], ["M9", 337.500, 37.500], ["M9", 337.500, 87.500], ["M9", 337.500, 137.500], ["M9", 337.500, 187.500], ["M9", 337.500, 237.500], ["M9", 337.500, 287.500], ["M9", 387.100, 37.500], ["M9", 387.100, 87.500], ["M9", 387.100, 137.500], ["M9", 387.100, 187.500], ["M9", 387.100, 237.500], ["M9", 387.100, 287.500], ["M9", 436.700, 37.500], ["M9", 436.700, 87.500], ["M9", 436.700, 137.500], ["M9", 436.700, 187.500], ["M9", 436.700, 237.500], ["M9", 436.700, 287.500], ["M9", 486.300, 37.500], ["M9", 486.300, 87.500], ["M9", 486.300, 137.500], ["M9", 486.300, 187.500], ["M9", 486.300, 237.500], ["M9", 486.300, 287.500]]
