@@ -124,7 +124,8 @@ $(IR_TOP_BUILD)/%/solved: checks/metrics/ir_top.py checks/metrics/ir_top.tcl $(I
 	@touch $@
 
 ir_top_judge = $(IR_PYTHON) checks/metrics/ir_top.py judge $(IR_TOP_RUN) --config signoff/tss_top.toml \
-  --slice-run $(IR_SLICE_RUN) --voltages $(IR_TOP_BUILD)/spread --target-pct $(IR_TARGET_PCT) \
+  --slice-run $(IR_SLICE_RUN) --block tss_slice=$(IR_SLICE_RUN) --voltages $(IR_TOP_BUILD)/spread \
+  --target-pct $(IR_TARGET_PCT) \
   --peak-factor $(IR_PEAK_FACTOR) --blocks u_slice0 u_slice1 u_slice2 u_slice3
 
 check-ir-top: $(IR_TOP_BUILD)/spread/solved

@@ -240,7 +240,12 @@ def judge(arguments):
     if arguments.limit_pct is not None:
         limit = arguments.limit_pct
     slice_drops = run_drops(arguments.slice_run)
-    power_mw = run_power_mw(arguments.run)
+    macro_mw, _ = read_config(arguments.config)
+    block_mw = {}
+    for entry in arguments.block:
+        master, folder = entry.split("=", 1)
+        block_mw[master] = run_power_mw(Path(folder))
+    power_mw = sum(instance_powers(arguments.run, macro_mw, block_mw).values()) * 1000
     blocks = set(arguments.blocks)
     lines = [f"ir top: peak power is the workload's {power_mw:.1f} mW (all slices at line rate with full read-out, "
              f"macro estimates included); the drop scales with current, so at {arguments.peak_factor} times peak "
@@ -337,6 +342,7 @@ def main():
     step.add_argument("--level", default="tss_top")
     step.add_argument("--config", required=True)
     step.add_argument("--slice-run", type=Path, required=True)
+    step.add_argument("--block", nargs="*", default=[])
     step.add_argument("--voltages", type=Path, required=True)
     step.add_argument("--blocks", nargs="*", default=[])
     step.add_argument("--ground", nargs="*", default=["VSS"])
