@@ -40,6 +40,10 @@ wires too, and their area is sign-off's standard-cell area. Runs 11 to 14
 were made in the working tree on 8 threads, with every file that the flow
 reads equal to the commit named.
 
+The top's grid change at aa0d47a is recorded in `top_ir`_. It was judged by
+sign-off's ir, grid, routing and drc checks and by the own drop analysis, and
+is not a row of the table.
+
 .. _slice_channels: slice_channels.rst
 .. _top_wakeup_loop: top_wakeup_loop.rst
 .. _slots_64: slots_64.rst
@@ -47,3 +51,4 @@ reads equal to the commit named.
 .. _slice_route: slice_route.rst
 .. _slice_closure: slice_closure.rst
 .. _top_closure: top_closure.rst
+.. _top_ir: top_ir.rst

@@ -47,7 +47,7 @@ OCV, on extracted wires.
 | slice utilization | 54% | 54.75% (cells, taps and macros over the core) | met |
 | channels between slices | at most 10 um | 7.78 to 8.21 um | met |
 | SLVT share | at most 35% of cells | slice 0.36%, top 12.23%, block 3.42% | met |
-| static IR drop | 0.4% slice, 2.0% top at peak | slice 0.235% (sign-off); top's own cells 1.88% VDD, 1.00% VSS; sign-off reads 5.82% VDD, 6.25% VDD_SW and 3.57% VSS at the one node where it draws each slice's power | open (`tool:` row) |
+| static IR drop | 0.4% slice, 2.0% top at peak, 3% in all at 1.25 times peak | slice 0.235% (sign-off); top with each slice fed over its straps 1.13% VDD, 2.65% VDD_SW, 1.56% VSS, in all at 1.25 times peak 1.68%, 3.58%, 2.25% (own analysis, aa0d47a); sign-off reads 2.47%, 2.84% and 2.67% at the one node where it draws each slice's power | VDD_SW missed; VDD and VSS open (`tool:` rows) |
 | switched-slice outputs | all clamped | 628 of 628 outputs of slices 2 and 3 reach only their clamps | met |
 | four-state run with VDD_SW off | no top control output unknown | none unknown; slices 0 and 1 take 599 and 598 beats in 600 cycles | met |
 | memory BIST on the final netlist | passes, VDD_SW on and off | passes; every word of the 34 macros written and read with VDD_SW on, slices 2 and 3 skipped with it off | met |
