@@ -46,6 +46,10 @@ were made in the working tree on 8 threads, with every file that the flow
 reads equal to the commit named, and so were runs 15 to 19. Run 19's WNS is
 the route stage's own, before extraction.
 
+The top's grid change at aa0d47a is recorded in `top_ir`_. It was judged by
+sign-off's ir, grid, routing and drc checks and by the own drop analysis, and
+is not a row of the table.
+
 .. _slice_channels: slice_channels.rst
 .. _top_wakeup_loop: top_wakeup_loop.rst
 .. _slots_64: slots_64.rst
@@ -54,3 +58,4 @@ the route stage's own, before extraction.
 .. _slice_closure: slice_closure.rst
 .. _top_closure: top_closure.rst
 .. _mbist_decoder: mbist_decoder.rst
+.. _top_ir: top_ir.rst
