@@ -98,8 +98,15 @@ dict for {x pieces} $straps {
 utl::report "grid: $joints ground straps joined across the switched domain's edge"
 
 # bumps at 50 um for each rail, the grounds half a pitch off the supplies;
-# each feeds the nearest M9 strap of its net, written for the IR analysis
+# each feeds the nearest M9 strap of its net, written for the IR analysis.
+# The supply lattice is centred on the switched domain, whose far corners
+# otherwise lay 42 um west and 44 um north of the nearest VDD_SW bump.
 set bump_pitch 50.0
+proc centred_origin {low high pitch} {
+  set span [expr {$high - $low}]
+  set first [expr {$low + ($span - floor($span / $pitch) * $pitch) / 2.0}]
+  return [expr {fmod($first, $pitch)}]
+}
 set die [$block getDieArea]
 set die_width [expr {[$die dx] * $to_um}]
 set die_height [expr {[$die dy] * $to_um}]
@@ -116,17 +123,19 @@ foreach net_name {VDD VDD_SW VSS} {
   }
 }
 set sources [dict create VDD {} VDD_SW {} VSS {}]
-for {set x [expr {$bump_pitch / 4}]} {$x < $die_width} {set x [expr {$x + $bump_pitch / 2}]} {
-  for {set y [expr {$bump_pitch / 4}]} {$y < $die_height} {set y [expr {$y + $bump_pitch / 2}]} {
-    set column [expr {round(($x - $bump_pitch / 4) / ($bump_pitch / 2))}]
-    set row [expr {round(($y - $bump_pitch / 4) / ($bump_pitch / 2))}]
+lassign $switched_region sx1 sy1 sx2 sy2
+set x_origin [centred_origin $sx1 $sx2 $bump_pitch]
+set y_origin [centred_origin $sy1 $sy2 $bump_pitch]
+for {set x [expr {fmod($x_origin, $bump_pitch / 2)}]} {$x < $die_width} {set x [expr {$x + $bump_pitch / 2}]} {
+  for {set y [expr {fmod($y_origin, $bump_pitch / 2)}]} {$y < $die_height} {set y [expr {$y + $bump_pitch / 2}]} {
+    set column [expr {round(($x - $x_origin) / ($bump_pitch / 2))}]
+    set row [expr {round(($y - $y_origin) / ($bump_pitch / 2))}]
     if {($column + $row) % 2 != 0} {
       continue
     }
-    if {$column % 2 == 1} {
+    if {$column % 2 != 0} {
       set net_name VSS
     } else {
-      lassign $switched_region sx1 sy1 sx2 sy2
       set net_name [expr {$x > $sx1 && $x < $sx2 && $y > $sy1 && $y < $sy2 ? "VDD_SW" : "VDD"}]
     }
     set best ""

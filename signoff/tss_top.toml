@@ -69,6 +69,6 @@ reason = "scan flops replace the registers and the chains are stitched by the la
 workload = "test=workload"
 # bump points on the M9 straps at 50 um pitch per rail, as flow/pdn_top.tcl writes
 # them for this die (power_sources.toml of the floorplan stage)
-sources.VDD = [["M9", 11.900, 12.500], ["M9", 11.900, 62.500], ["M9", 11.900, 112.500], ["M9", 11.900, 162.500], ["M9", 11.900, 212.500], ["M9", 11.900, 262.500], ["M9", 61.500, 12.500], ["M9", 61.500, 62.500], ["M9", 61.500, 112.500], ["M9", 61.500, 162.500], ["M9", 61.500, 212.500], ["M9", 61.500, 262.500], ["M9", 111.100, 12.500], ["M9", 111.100, 62.500], ["M9", 111.100, 112.500], ["M9", 111.100, 162.500], ["M9", 111.100, 212.500], ["M9", 111.100, 262.500], ["M9", 160.700, 12.500], ["M9", 160.700, 62.500], ["M9", 160.700, 112.500], ["M9", 160.700, 162.500], ["M9", 160.700, 212.500], ["M9", 160.700, 262.500], ["M9", 210.300, 12.500], ["M9", 210.300, 62.500], ["M9", 210.300, 112.500], ["M9", 210.300, 162.500], ["M9", 210.300, 212.500], ["M9", 210.300, 262.500], ["M9", 259.900, 12.500], ["M9", 259.900, 62.500], ["M9", 259.900, 112.500], ["M9", 259.900, 162.500], ["M9", 259.900, 212.500], ["M9", 259.900, 262.500], ["M9", 309.500, 12.500], ["M9", 365.300, 12.500], ["M9", 414.900, 12.500], ["M9", 464.500, 12.500], ["M9", 514.100, 12.500]]
-sources.VDD_SW = [["M9", 309.500, 62.500], ["M9", 309.500, 112.500], ["M9", 309.500, 162.500], ["M9", 309.500, 212.500], ["M9", 309.500, 262.500], ["M9", 365.300, 62.500], ["M9", 365.300, 112.500], ["M9", 365.300, 162.500], ["M9", 365.300, 212.500], ["M9", 365.300, 262.500], ["M9", 414.900, 62.500], ["M9", 414.900, 112.500], ["M9", 414.900, 162.500], ["M9", 414.900, 212.500], ["M9", 414.900, 262.500], ["M9", 464.500, 62.500], ["M9", 464.500, 112.500], ["M9", 464.500, 162.500], ["M9", 464.500, 212.500], ["M9", 464.500, 262.500], ["M9", 514.100, 62.500], ["M9", 514.100, 112.500], ["M9", 514.100, 162.500], ["M9", 514.100, 212.500], ["M9", 514.100, 262.500]]
-sources.VSS = [["M9", 39.900, 37.500], ["M9", 39.900, 87.500], ["M9", 39.900, 137.500], ["M9", 39.900, 187.500], ["M9", 39.900, 237.500], ["M9", 39.900, 287.500], ["M9", 89.500, 37.500], ["M9", 89.500, 87.500], ["M9", 89.500, 137.500], ["M9", 89.500, 187.500], ["M9", 89.500, 237.500], ["M9", 89.500, 287.500], ["M9", 139.100, 37.500], ["M9", 139.100, 87.500], ["M9", 139.100, 137.500], ["M9", 139.100, 187.500], ["M9", 139.100, 237.500], ["M9", 139.100, 287.500], ["M9", 188.700, 37.500], ["M9", 188.700, 87.500], ["M9", 188.700, 137.500], ["M9", 188.700, 187.500], ["M9", 188.700, 237.500], ["M9", 188.700, 287.500], ["M9", 238.300, 37.500], ["M9", 238.300, 87.500], ["M9", 238.300, 137.500], ["M9", 238.300, 187.500], ["M9", 238.300, 237.500], ["M9", 238.300, 287.500], ["M9", 287.900, 37.500], ["M9", 287.900, 87.500], ["M9", 287.900, 137.500], ["M9", 287.900, 187.500], ["M9", 287.900, 237.500], ["M9", 287.900, 287.500], ["M9", 337.500, 37.500], ["M9", 337.500, 87.500], ["M9", 337.500, 137.500], ["M9", 337.500, 187.500], ["M9", 337.500, 237.500], ["M9", 337.500, 287.500], ["M9", 387.100, 37.500], ["M9", 387.100, 87.500], ["M9", 387.100, 137.500], ["M9", 387.100, 187.500], ["M9", 387.100, 237.500], ["M9", 387.100, 287.500], ["M9", 436.700, 37.500], ["M9", 436.700, 87.500], ["M9", 436.700, 137.500], ["M9", 436.700, 187.500], ["M9", 436.700, 237.500], ["M9", 436.700, 287.500], ["M9", 486.300, 37.500], ["M9", 486.300, 87.500], ["M9", 486.300, 137.500], ["M9", 486.300, 187.500], ["M9", 486.300, 237.500], ["M9", 486.300, 287.500]]
+sources.VDD = [["M9", 18.100, 34.680], ["M9", 18.100, 84.680], ["M9", 18.100, 134.680], ["M9", 18.100, 184.680], ["M9", 18.100, 234.680], ["M9", 18.100, 284.680], ["M9", 67.700, 34.680], ["M9", 67.700, 84.680], ["M9", 67.700, 134.680], ["M9", 67.700, 184.680], ["M9", 67.700, 234.680], ["M9", 67.700, 284.680], ["M9", 117.300, 34.680], ["M9", 117.300, 84.680], ["M9", 117.300, 134.680], ["M9", 117.300, 184.680], ["M9", 117.300, 234.680], ["M9", 117.300, 284.680], ["M9", 166.900, 34.680], ["M9", 166.900, 84.680], ["M9", 166.900, 134.680], ["M9", 166.900, 184.680], ["M9", 166.900, 234.680], ["M9", 166.900, 284.680], ["M9", 216.500, 34.680], ["M9", 216.500, 84.680], ["M9", 216.500, 134.680], ["M9", 216.500, 184.680], ["M9", 216.500, 234.680], ["M9", 216.500, 284.680], ["M9", 266.100, 34.680], ["M9", 315.700, 34.680], ["M9", 365.300, 34.680], ["M9", 414.900, 34.680], ["M9", 464.500, 34.680], ["M9", 514.100, 34.680]]
+sources.VDD_SW = [["M9", 272.300, 84.680], ["M9", 272.300, 134.680], ["M9", 272.300, 184.680], ["M9", 272.300, 234.680], ["M9", 272.300, 284.680], ["M9", 315.700, 84.680], ["M9", 315.700, 134.680], ["M9", 315.700, 184.680], ["M9", 315.700, 234.680], ["M9", 315.700, 284.680], ["M9", 365.300, 84.680], ["M9", 365.300, 134.680], ["M9", 365.300, 184.680], ["M9", 365.300, 234.680], ["M9", 365.300, 284.680], ["M9", 414.900, 84.680], ["M9", 414.900, 134.680], ["M9", 414.900, 184.680], ["M9", 414.900, 234.680], ["M9", 414.900, 284.680], ["M9", 464.500, 84.680], ["M9", 464.500, 134.680], ["M9", 464.500, 184.680], ["M9", 464.500, 234.680], ["M9", 464.500, 284.680], ["M9", 514.100, 84.680], ["M9", 514.100, 134.680], ["M9", 514.100, 184.680], ["M9", 514.100, 234.680], ["M9", 514.100, 284.680]]
+sources.VSS = [["M9", 39.900, 9.680], ["M9", 39.900, 59.680], ["M9", 39.900, 109.680], ["M9", 39.900, 159.680], ["M9", 39.900, 209.680], ["M9", 39.900, 259.680], ["M9", 39.900, 309.680], ["M9", 89.500, 9.680], ["M9", 89.500, 59.680], ["M9", 89.500, 109.680], ["M9", 89.500, 159.680], ["M9", 89.500, 209.680], ["M9", 89.500, 259.680], ["M9", 89.500, 309.680], ["M9", 139.100, 9.680], ["M9", 139.100, 59.680], ["M9", 139.100, 109.680], ["M9", 139.100, 159.680], ["M9", 139.100, 209.680], ["M9", 139.100, 259.680], ["M9", 139.100, 309.680], ["M9", 188.700, 9.680], ["M9", 188.700, 59.680], ["M9", 188.700, 109.680], ["M9", 188.700, 159.680], ["M9", 188.700, 209.680], ["M9", 188.700, 259.680], ["M9", 188.700, 309.680], ["M9", 238.300, 9.680], ["M9", 238.300, 59.680], ["M9", 238.300, 109.680], ["M9", 238.300, 159.680], ["M9", 238.300, 209.680], ["M9", 238.300, 259.680], ["M9", 238.300, 309.680], ["M9", 294.100, 9.680], ["M9", 294.100, 59.680], ["M9", 294.100, 109.680], ["M9", 294.100, 159.680], ["M9", 294.100, 209.680], ["M9", 294.100, 259.680], ["M9", 294.100, 309.680], ["M9", 343.700, 9.680], ["M9", 343.700, 59.680], ["M9", 343.700, 109.680], ["M9", 343.700, 159.680], ["M9", 343.700, 209.680], ["M9", 343.700, 259.680], ["M9", 343.700, 309.680], ["M9", 393.300, 9.680], ["M9", 393.300, 59.680], ["M9", 393.300, 109.680], ["M9", 393.300, 159.680], ["M9", 393.300, 209.680], ["M9", 393.300, 259.680], ["M9", 393.300, 309.680], ["M9", 442.900, 9.680], ["M9", 442.900, 59.680], ["M9", 442.900, 109.680], ["M9", 442.900, 159.680], ["M9", 442.900, 209.680], ["M9", 442.900, 259.680], ["M9", 442.900, 309.680], ["M9", 492.500, 9.680], ["M9", 492.500, 59.680], ["M9", 492.500, 109.680], ["M9", 492.500, 159.680], ["M9", 492.500, 209.680], ["M9", 492.500, 259.680], ["M9", 492.500, 309.680]]
