@@ -124,3 +124,43 @@ nets need the same.
 
 LVS and the rest of sign-off were not run on the new layout, and the
 solver was not run on the slice alone.
+
+Bump Lattice
+------------
+
+The bump lattice now sets its origin so that the supply columns and rows are
+centred on the switched domain (0bb889e). Each rail keeps its 50 um pitch,
+and the grounds stay half a pitch off the supplies. Over slices 2 and 3 the
+VDD_SW columns lie 2.2 um inside both side edges of the domain and its rows
+24.2 um inside its south and north edges, which gives 30 VDD_SW bumps (25
+before), 36 VDD (41) and 70 VSS (60). The V0.M1.AUX.3 markers above are
+left to the route from M2 (``runs/route_m2.rst``), which draws no M1.
+
+The layout of 0bb889e also carries the slice of the new freeze and the
+clock balance. ``signoff run --only ir`` on it read each slice's power as
+0 mW, since the slice's last run in the build was of an older GDS, so the
+figures below come from a copy of the configuration that sets the slices'
+power to that run's 71.96 mW (``macro_mw``), and ``make check-ir-top`` on
+that run.
+
+=====================================  ==========  ==========  ========
+Figure                                 aa0d47a     0bb889e     Limit
+=====================================  ==========  ==========  ========
+sign-off ``ir``, VDD                   2.47%       2.76%       2.0%
+sign-off ``ir``, VDD_SW                2.84%       1.10%       2.0%
+sign-off ``ir``, VSS                   2.67%       3.57%       2.0%
+own, top with slice pins, VDD          1.13%       1.50%       2.0%
+own, top with slice pins, VDD_SW       2.65%       0.69%       2.0%
+own, top with slice pins, VSS          1.56%       1.39%       2.0%
+own, both levels at 1.25 peak, VDD     1.68%       2.15%       3%
+own, both levels at 1.25 peak, VDD_SW  3.58%       1.14%       3%
+own, both levels at 1.25 peak, VSS     2.25%       2.03%       3%
+=====================================  ==========  ==========  ========
+
+Every rail now meets both limits in the own analysis. VDD lost some of its
+margin because five of its bumps went to VDD_SW and the lattice moved, and
+its worst point is on slice 1's straps near the spine (248.4, 258.5). Sign-off's
+own figure now passes VDD_SW. On VDD and VSS it still reads the drop at the
+one node where it lumps each slice, so those two rows stay open with the
+tool reason. The whole run of the clean ``make signoff`` gives the final
+figures.
