@@ -263,7 +263,7 @@ signoff-tss_top: final-tss_top
 # the drc deck checks a sample of windows, so each final layout also gets a
 # second draw of them
 DRC_SEED ?= 2
-drc-seed-%: final-%
+$(LEVELS:%=drc-seed-%): drc-seed-%: final-%
 	signoff run signoff/$*.toml --only drc --seed $(DRC_SEED) --out $(BUILD)/signoff_drc_seed$(DRC_SEED)/$*
 
 SIGNOFF_STEPS := signoff-tss_slice signoff-tss_top $(OWN_CHECKS) $(OWN_NEGATIVE_CHECKS)

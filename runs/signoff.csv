@@ -11,7 +11,7 @@ tss_slice,hold_slack_ns,0.009891
 tss_slice,period_ns,1.06667
 tss_slice,power_mw,71.9617
 tss_slice,setup_slack_ns,0.071734
-tss_slice,synth_cells,24521
+tss_slice,synth_cells,24022
 tss_slice,timed_endpoints,37036
 tss_slice,wire_length_um,469376
 tss_top,bench_doorbell_latency_cycles,8
