@@ -17,7 +17,7 @@ tss_slice,wire_length_um,469376
 tss_top,bench_doorbell_latency_cycles,8
 tss_top,bench_doorbells_per_kcycle,1000
 tss_top,bench_slice_ingress_min_per_kcycle,1000
-tss_top,cell_area_um2,6416.22
+tss_top,cell_area_um2,6569.46
 tss_top,core_area_um2,29234.6
 tss_top,die_area_um2,161915
 tss_top,excepted_endpoints,16
@@ -29,4 +29,4 @@ tss_top,power_mw,316.069
 tss_top,setup_slack_ns,0.037763
 tss_top,synth_cells,34380
 tss_top,timed_endpoints,71721
-tss_top,wire_length_um,520589
+tss_top,wire_length_um,534067
