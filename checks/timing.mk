@@ -111,22 +111,31 @@ check-flat-timing-negative: $(timing_estimate)
 	  { echo "flat timing negative: no setup miss through $(FLAT_NEGATIVE_NET)"; exit 1; }
 	@echo "flat timing negative: the check fails on setup through $(FLAT_NEGATIVE_NET), as it must"
 
-CLOCK_NEGATIVE_NET ?= clknet_leaf_8_clk
+# the clock net with the highest slew at the slow corner in the extraction
+# that the negative case scales (a slice's, where the level has slices), taken
+# from the passing run, so that the case meets the limit on any layout
+CLOCK_NEGATIVE_SLEWS ?= $(CLOCK_RESULTS)/func_SS.slews.tsv
+clock_negative_group = $(or $(firstword $(FLAT_SLICE_INSTANCES)),top)
 CLOCK_NEGATIVE_FACTOR ?= 50
 CLOCK_NEGATIVE_RESULTS ?= $(TIMING_BUILD)/$(TIMING_LEVEL)/clock_negative
 clock_negative_spef = $(TIMING_BUILD)/$(TIMING_LEVEL)/clock_negative_SS.spef
 check-clock-tree-negative: $(timing_estimate)
+	@test -s $(CLOCK_NEGATIVE_SLEWS) || { echo "clock tree negative: no $(CLOCK_NEGATIVE_SLEWS); run check-clock-tree first"; exit 1; }
 	@mkdir -p $(dir $(clock_negative_spef))
-	@$(PYTHON) checks/timing/scale_spef.py $(negative_spef) $(clock_negative_spef) \
-	  --net $(CLOCK_NEGATIVE_NET) --factor $(CLOCK_NEGATIVE_FACTOR)
+	@net=$$(awk -F'\t' 'NR > 1 && $$2 == "$(clock_negative_group)" && $$4 + 0 > worst { worst = $$4 + 0; net = $$3 } END { print net }' $(CLOCK_NEGATIVE_SLEWS)); \
+	net=$${net#$(clock_negative_group)/}; \
+	test -n "$$net" || { echo "clock tree negative: no clock net of the level in $(CLOCK_NEGATIVE_SLEWS)"; exit 1; }; \
+	echo "$$net" > $(CLOCK_NEGATIVE_RESULTS).net; \
+	$(PYTHON) checks/timing/scale_spef.py $(negative_spef) $(clock_negative_spef) --net $$net --factor $(CLOCK_NEGATIVE_FACTOR)
 	@if $(call clock_tree,$(CLOCK_NEGATIVE_RESULTS),func,SS,$(call negative_level_spef,$(clock_negative_spef)),$(call negative_slice_spef,$(clock_negative_spef))) \
 	  > $(CLOCK_NEGATIVE_RESULTS).out 2>&1; then \
-	  echo "clock tree negative: the check passed with $(CLOCK_NEGATIVE_NET) scaled"; exit 1; fi
+	  echo "clock tree negative: the check passed with $$(cat $(CLOCK_NEGATIVE_RESULTS).net) scaled"; exit 1; fi
 	@if grep -q "^fault:" $(CLOCK_NEGATIVE_RESULTS)/result.txt; then \
 	  grep "^fault:" $(CLOCK_NEGATIVE_RESULTS)/result.txt | head -5; \
 	  echo "clock tree negative: the check failed for another reason"; exit 1; fi
-	@grep "^func SS clock slew .*$(CLOCK_NEGATIVE_NET))" $(CLOCK_NEGATIVE_RESULTS)/over.txt | head -3 | grep . || \
-	  { echo "clock tree negative: no slew miss on $(CLOCK_NEGATIVE_NET)"; exit 1; }
-	@echo "clock tree negative: the check fails on the clock slew of $(CLOCK_NEGATIVE_NET), as it must"
+	@net=$$(cat $(CLOCK_NEGATIVE_RESULTS).net); \
+	grep "^func SS clock slew .*$$net)" $(CLOCK_NEGATIVE_RESULTS)/over.txt | head -3 | grep . || \
+	  { echo "clock tree negative: no slew miss on $$net"; exit 1; }; \
+	echo "clock tree negative: the check fails on the clock slew of $$net, as it must"
 
 .PHONY: check-flat-timing-negative check-clock-tree-negative
