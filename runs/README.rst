@@ -30,6 +30,10 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 17     58d107a    tss_top    place     +50.5     0       -2.3      n/a       n/a    5943        `mbist_decoder`_
 18     58d107a    tss_top    cts       +27.9     0       +10.2     n/a       n/a    n/a         `mbist_decoder`_
 19     58d107a    tss_top    route     +17.3     0       +9.8      39 tr.    0      n/a         `mbist_decoder`_
+20     2572bd3    tss_slice  cts       +49.1     0       +10.0     n/a       n/a    n/a         `clean_signoff`_
+21     2572bd3    tss_slice  route     +57.8     0       +9.5      64 tr.    0      5205        `clean_signoff`_
+22     2572bd3    tss_top    cts       +25.6     0       +10.7     n/a       n/a    n/a         `clean_signoff`_
+23     2572bd3    tss_top    route     +47.5     0       +13.5     46 tr.    0      6569        `clean_signoff`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
@@ -46,9 +50,20 @@ were made in the working tree on 8 threads, with every file that the flow
 reads equal to the commit named, and so were runs 15 to 19. Run 19's WNS is
 the route stage's own, before extraction.
 
+Runs 20 to 23 are the flow stages of the clean ``make signoff`` at 2572bd3,
+made from an empty build folder on 8 threads. Their route rows give sign-off's
+slack and area on extracted wires, and the overflow of the final global
+route. The same commit's flow and those of bc693fe and da5851d, whose
+changes touch no file that the flow reads, gave GDS files with the same
+sha256.
+
 The top's grid change at aa0d47a is recorded in `top_ir`_. It was judged by
 sign-off's ir, grid, routing and drc checks and by the own drop analysis, and
-is not a row of the table.
+is not a row of the table, and neither are the bump lattice that followed it
+(the same record), the route from M2 on both levels (`route_m2`_) and the
+clock balance between the levels (`clock_balance`_), which were judged by
+sign-off's drc and the own clock tree and flat timing checks on layouts of
+the working tree.
 
 .. _slice_channels: slice_channels.rst
 .. _top_wakeup_loop: top_wakeup_loop.rst
@@ -59,3 +74,6 @@ is not a row of the table.
 .. _top_closure: top_closure.rst
 .. _mbist_decoder: mbist_decoder.rst
 .. _top_ir: top_ir.rst
+.. _clean_signoff: clean_signoff.rst
+.. _route_m2: route_m2.rst
+.. _clock_balance: clock_balance.rst
