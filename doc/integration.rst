@@ -9,10 +9,10 @@ and 3 are on VDD_SW, which the 400G product turns off at the board regulator.
 Ports, packets, resets and isolation are specified in the Interface document,
 and the floorplan, clocks and budgets are derived in the Specification.
 
-Unless a figure names another run, it comes from the final layouts of
-e70f52c (top) and 1fd6418 (slice) and from the whole sign-off runs and the
-project's own checks on them (run 14 of each level in the run table). The
-figures will be taken again from the last clean ``make signoff``.
+Unless a figure names another run, it comes from the clean ``make signoff``
+run at da5851d and the whole sign-off runs and project checks in it (the run
+record Clean sign-off runs). The layouts of 2572bd3, bc693fe and da5851d are
+the same files, since no file that the flow reads changed between them.
 
 Hand-off views
 --------------
@@ -62,8 +62,10 @@ tss_slice  123.12 x 248.40      617           south        M5 and M3, alternatin
 tss_top    520.56 x 311.04      2,292         south        M5 and M3, alternating
 =========  ===================  ============  ===========  ==============================
 
-The top routes on M1 to M7 under its M8 and M9 grid, and the slice on M1 to
-M6. The slices are placed unrotated (N) with their lower left corners at
+Signal routes of the top run on M2 to M7 under its M8 and M9 grid, and
+those of the slice on M2 to M6. Both reach the cells' M1 pins through V1
+only, because a router shape on M1 at a pin breaks the kit's V0.M1.AUX.3. The
+slice's supply pins are on M7. The slices are placed unrotated (N) with their lower left corners at
 y = 60.48 um and x = 1.728, 133.056, 263.952 and 395.280 um for ``u_slice0``
 to ``u_slice3``. The top's pins lie in groups along the south edge, from west
 to east:
@@ -109,19 +111,24 @@ Clocks and port budgets
 ``scan_clk`` the 100 MHz scan shift clock, on M3 at x = 260.289 um. The clock
 tree spans both levels. A chip clock tree must balance the block's clock pin
 against the insertion delays below, which the flat clock tree check measured
-over both levels on the layouts of e70f52c and 1fd6418 (``make
-check-clock-tree``).
+over both levels (``make check-clock-tree``, latency midway between the early
+and late arrival).
 
 =======  ==============================  ===============================  ==========
 Corner   All 41,809 registers (ps)       Top registers (ps)               Skew (ps)
 =======  ==============================  ===============================  ==========
-SS       431.1 to 517.4, mean 463.3      459.9 to 517.4, mean 488.2       86.2
-FF       261.8 to 318.9, mean 285.5      267.9 to 318.9, mean 291.8       57.2
+SS       413.1 to 506.1, mean 459.3      445.4 to 506.1, mean 477.3       93.1
+FF       250.2 to 307.5, mean 281.3      251.3 to 295.5, mean 275.1       57.3
 =======  ==============================  ===============================  ==========
 
-The port budgets count from the core clock edge as it arrives at the top's
-registers, at the mean of their arrivals (488 ps at SS and 292 ps at FF after
-the edge at ``clk``), and not from the edge at the pin. An input figure is the
+The port budgets count from the core clock edge as it arrives at the block's
+registers, at the mean over every register, the slices' included (459 ps at
+SS and 281 ps at FF after the edge at ``clk``), and not from the edge at the
+pin. The top's clock tree stage balances the slices' registers against the
+top's, so that the top's own sign-off, which takes the mean over the top's
+registers alone, counts from nearly the same edge. The slices' tree is slower
+at FF against SS than the top's, so the balance leaves the slices' means 7
+to 32 ps before the top's at SS and 2 to 14 ps after it at FF. An input figure is the
 arrival after that edge, and an output figure the external delay before the
 next one. The minimum delay is 0 on every port. Inputs are driven by
 ``BUFx4_ASAP7_75t_R``, and outputs see 5 fF (10 fF on the doorbell).
@@ -154,48 +161,53 @@ Supplies
 =========  ===========================================  ==============================
 Supply     Feeds                                        Bumps on M9 (50 um per rail)
 =========  ===========================================  ==============================
-VDD        spine, ``u_slice0``, ``u_slice1``, the       41
+VDD        spine, ``u_slice0``, ``u_slice1``, the       36
            descriptor macros
-VDD_SW     ``u_slice2``, ``u_slice3``                   25
-VSS        everything                                   60
+VDD_SW     ``u_slice2``, ``u_slice3``                   30
+VSS        everything                                   70
 =========  ===========================================  ==============================
 
 Both supplies are at 0.70 V, and no level shifter is needed. The VDD_SW
 region is the box over slices 2 and 3, from (263.952, 60.48) to
 (518.400, 308.88) um, and the spine below them stays on VDD. M8 and M9 carry
-straps of 1.6 um at a pitch of 10.8 um over the whole die, VDD and VSS
-outside the region and VDD_SW and VSS inside it. The two grounds are joined
-on M9 across the region's edge. Each slice takes its supply from its M7
-supply pins through the M8 straps over it.
+straps of 2.0 um, the kit's widest, at a pitch of 6.2 um for each pair over
+the whole die, VDD and VSS outside the region and VDD_SW and VSS inside it.
+The two grounds are joined on M9 across the region's edge. Each slice takes
+its supply from its M7 supply pins through the M8 straps over it.
 
-The bumps stand in rows 50 um apart, the supplies at y = 12.5 + 50k um and the
-grounds at y = 37.5 + 50k um, each on the nearest M9 strap of its net. The
-supply bumps inside the VDD_SW region carry VDD_SW (columns at x = 308.3,
-362.3, 416.3, 459.5 and 513.5 um, rows at y = 62.5 to 262.5 um). The row at
-y = 12.5 um lies over the spine and carries VDD along the whole edge. The
-bump list stands under ``[power]`` in the top's sign-off configuration.
+The bumps stand on a lattice centred on the VDD_SW region. The supplies lie
+in rows at y = 34.68 + 50k um and columns at x = 16.2 + 50k um, and the
+grounds half a pitch off in both directions, at y = 9.68 + 50k um and
+x = 41.2 + 50k um. Each bump feeds the nearest M9 strap of its net, where
+sign-off's analysis places it. The supply bumps inside the VDD_SW region
+carry VDD_SW (six columns, on the straps at x = 272.3 to 514.1 um, and five
+rows, y = 84.68 to 284.68 um). The row at y = 34.68 um lies over the spine and
+carries VDD along the whole edge. The bump list stands under ``[power]`` in
+the top's sign-off configuration.
 
 The static drop is judged at 1.25 times peak power, against 3% for each rail,
 which the Specification shares as 0.4% inside the slice and 2.0% at the top
 at peak. Peak power is the sign-off workload with all four slices at line
-rate and full read-out, with 5 mW for each staging macro and 3 mW for each
-descriptor macro. Both macro figures are estimates.
+rate and full read-out, 317.3 mW in all, with 5 mW for each staging macro and
+3 mW for each descriptor macro. Both macro figures are estimates.
 
 ==================================================  ===============================  ===================
-Analysis                                            Static drop                      Run
+Analysis                                            Static drop at peak              Check
 ==================================================  ===============================  ===================
-slice, from its M7 pins to its cells                0.235%                           slice, 1fd6418
-top's own cells, sign-off's voltage files           1.88% VDD, 1.00% VSS             top, e70f52c
-top as sign-off's check models it, each slice's     5.82% VDD, 6.25% VDD_SW,         top, e70f52c
+slice, from its M7 pins to its cells                0.215% VDD, 0.235% VSS           sign-off ``ir``
+top, each slice drawing its current over its M7     1.50% VDD, 0.69% VDD_SW,         ``make check-ir-top``
+straps, and the top's own cells                     1.39% VSS
+both levels at 1.25 times peak                      2.15% VDD, 1.14% VDD_SW,         ``make check-ir-top``
+                                                    2.03% VSS (limit 3%)
+top as sign-off's check models it, each slice's     2.76% VDD, 1.10% VDD_SW,         sign-off ``ir``
 72 mW at one node                                   3.57% VSS
 ==================================================  ===============================  ===================
 
-Sign-off's ir check puts each hardened slice's whole current on one node at
-its centre, which the last row shows. That figure is open as a limit of the
-check. The hand-off's top maps (``ir/tss_top_*.png``) come from the analysis
-in which each slice draws its current over its area (``make check-ir-top``),
-and its figures will replace the last row. The slice maps come from the
-slice's own sign-off run.
+Sign-off's ir check puts each hardened slice's whole current on one node tied
+to its straps, which the last row shows. On VDD and VSS that figure is open
+as a limit of the check, and ``make check-ir-top`` stands in for it. The
+hand-off's top maps (``ir/tss_top_*.png``) come from that analysis, and the
+slice maps from the slice's own sign-off run.
 
 Switching slices 2 and 3
 ------------------------
@@ -227,8 +239,8 @@ with ``clk`` running. A product that never powers VDD_SW holds ``pwr_iso_en``
 high from power up. Cycles are core clock cycles (1.067 ns). The gate-level
 VDD_SW-off run (``make check-sw-off``) keeps exactly these 4-cycle margins
 and found no unknown top output, with 599 and 598 beats taken at ``frag0``
-and ``frag1`` in the 600 cycles with VDD_SW off (final netlists of f09c5df,
-top sha256 36b5876ff8f7).
+and ``frag1`` in the 600 cycles with VDD_SW off (final netlists,
+top sha256 be668e9cd41c).
 
 Memory BIST and scan
 --------------------
@@ -255,7 +267,7 @@ top        8       ``scan_in[39:32]``,           967 to 968
 Chain ``8*s+c`` is chain ``c`` of slice ``s``, and the same patterns serve
 all four slices. The longest chain shifts in 10.64 us. Lengths are those that
 the gate-level scan check traced and shifted on the final netlists of
-f09c5df (``make check-scan-shift``, 41,769 flops on 40 chains). The scan outputs of slices 2 and 3
+da5851d (``make check-scan-shift``, 41,769 flops on 40 chains). The scan outputs of slices 2 and 3
 pass their clamps, so chains 16 to 31 need VDD_SW on and ``pwr_iso_en`` low.
 
 What the views leave out
@@ -267,12 +279,13 @@ What the views leave out
   are estimates.
 - The macros have no layout. Their cells in the GDS are empty, and DRC and LVS
   see them as black boxes with their LEF pins.
-- The kit's DRC deck ran on a sample of windows with its default seed, 340 of
-  the top's 1,696 windows and a fifth of the slice's. The other windows were
+- The kit's DRC deck ran on a sample of windows: on each level the default
+  draw and a second one (``make drc-seed-LEVEL``), 2 x 340 of the top's 1,696
+  windows and 2 x 65 of the slice's 325, all clean. The other windows were
   not checked.
 - The IR drop rests on estimated macro power, and sign-off's own figure for
   the top models each slice as one node (see `Supplies`_).
-- Flat timing of the top with the slices' netlists misses hold on port paths
-  into top registers by 17.2 ps at SS, which is open in the project's pending
-  list. Sign-off of each level, with the slice by its Liberty view, meets
-  setup and hold in every mode.
+- Flat timing of the top with the slices' netlists and parasitics meets
+  setup and hold in every mode (hold +8.2 ps at FF and +20.1 ps at SS, setup
+  +46.7 ps), and so does sign-off of each level with the slice by its Liberty
+  view.

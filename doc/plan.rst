@@ -826,15 +826,20 @@ Routing and power grid
 =====  ==========  ========================================================
 Level  Signals     Power
 =====  ==========  ========================================================
-slice  M1 to M6    M1 and M2 rails, M5 and M6 straps, M7 straps as supply
+slice  M2 to M6    M1 and M2 rails, M5 and M6 straps, M7 straps as supply
                    pins
-top    M1 to M7    M1 to M7 grid in the spine, M8 and M9 straps over the
-                   whole die, bumps at 50 um pitch for each rail
+top    M2 to M7    M1 to M7 grid in the spine, M8 and M9 straps of 2.0 um at
+                   6.2 um over the whole die, bumps at 50 um pitch for each
+                   rail
 =====  ==========  ========================================================
 
-Over slices 2 and 3 the M8 and M9 straps carry VDD_SW and VSS, with their own
-bumps. Of the die's 66 supply bumps, the 25 over slices 2 and 3 carry VDD_SW
-and the other 41 carry VDD, and 60 bumps carry VSS.
+Signal routes reach the cells' M1 pins through V1 only, since a router shape
+on M1 at a pin widens the metal around the cell's V0, which the kit's
+V0.M1.AUX.3 forbids. Over slices 2 and 3 the M8 and M9 straps carry VDD_SW
+and VSS, with their own bumps. The bump lattice is centred on the switched
+domain, so that no point of it lies more than 25 um from a VDD_SW bump in
+either direction. Of the die's 66 supply bumps, the 30 over slices 2 and 3
+carry VDD_SW and the other 36 carry VDD, and 70 bumps carry VSS.
 
 Static IR drop must stay under 3% for each rail at 1.25 times peak power.
 The drop scales with current, which makes this 3 / 1.25 = 2.4% at peak.

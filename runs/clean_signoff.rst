@@ -1,0 +1,101 @@
+Clean Sign-off Runs
+===================
+
+Each run below is one ``make signoff`` in a fresh clone of the commit named,
+with an empty build folder, on the shared 15-core machine. It takes both
+levels from RTL to GDS, runs the whole sign-off run of the slice and then of
+the top, and then every check of the project's own with its failing cases.
+The three commits give the same GDS files (slice sha256 931526cb6a45, top
+aec49898c4a1), since none of their differences touches a file that the flow
+reads.
+
+Run a, 2572bd3
+--------------
+
+75 minutes. ``signoff: 22 passed, 3 failed``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL tss_slice (not signed off): 28 passed; failed: record
+           fail synth_cells: 24022, recorded as 24521 (within 490)
+   SIGNOFF FAIL tss_top (not signed off): 27 passed; failed: levels, record; open: ir
+           fail tss_slice: build/signoff/tss_slice/report.json says FAIL
+           fail cell_area_um2: 6569.5, recorded as 6416.2 (within 128)
+           fail wire_length_um: 5.3407e+05, recorded as 5.2059e+05 (within 1.04e+04)
+           fail drop/VDD: 2.7647 % (at most 2), 19.4 mV at u_slice1 (192.272, 185.76) [open: tool: ...]
+           fail drop/VSS: 3.5731 % (at most 2), 25 mV at u_slice2 (322.272, 185.76) [open: tool: ...]
+   clock tree negative: the check passed with clknet_leaf_8_clk scaled
+
+The recorded figures were those of the layouts before the RTL changes of the
+new freeze, the route from M2 and the clock balance, which moved the slice's
+synthesized cells by 2.0% and the top's cell area and wire length by 2.4% and
+2.6%. They were renewed from this run's layouts (``--record`` with the checks
+that give them, bc693fe). The top's ``levels`` check failed only because the
+slice's run had failed. The clock tree check's failing case scaled a fixed net
+of the slice, which had 177 ps of slew left on the new layout, so the case
+passed. It now scales the net with the highest slew in the passing run
+(da5851d). Every other check passed, at both levels and among the project's
+own, and drc passed on both levels with the default draw of windows.
+
+``make drc-seed-tss_slice`` and ``make drc-seed-tss_top`` (the drc deck with
+``--seed 2``) passed on the same layouts, on 65 of the slice's 325 windows
+and on 340 of the top's 1,696.
+
+Run c, da5851d
+--------------
+
+Run b (bc693fe) was stopped in the top's flow after the slice's run had
+passed, because the fix of the clock tree's failing case followed.
+
+79 minutes. ``signoff: 25 passed, 0 failed``.
+
+.. code-block:: text
+
+   SIGNOFF PASS tss_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN tss_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+           fail drop/VDD: 2.7647 % (at most 2), 19.4 mV at u_slice1 (192.272, 185.76) [open: tool: ...]
+           fail drop/VSS: 3.5731 % (at most 2), 25 mV at u_slice2 (322.272, 185.76) [open: tool: ...]
+   clock tree negative: the check fails on the clock slew of clknet_leaf_13_clk, as it must
+   signoff: 25 passed, 0 failed
+
+The slice is signed off. The top passes every check but the static drop on VDD
+and VSS, which is open with the tool reason of ``signoff/pending``: sign-off
+lumps each slice's 72 mW at one node, and the project's analysis with the
+current spread over the slices' straps meets both limits on every rail. The
+top is therefore not signed off. ``make handoff`` then gathered its 33 views
+from these runs in 70 seconds.
+
+Figures
+-------
+
+======================================  ==================  ==================
+Figure                                  tss_slice           tss_top
+======================================  ==================  ==================
+setup, SS, worst mode                   +57.8 ps            +47.5 ps
+hold, worst corner and mode             +9.5 ps             +13.5 ps
+standard cells placed                   29,792              43,410
+utilization                             54.58%              n/a
+drc (default and second draw)           0 and 0             0 and 0
+static drop at peak (sign-off)          0.235%              2.76% VDD, 1.10%
+                                                            VDD_SW, 3.57% VSS
+power, workload                         71.95 mW            317.31 mW
+======================================  ==================  ==================
+
+The project's checks on the same layouts:
+
+=========================  ================================================================
+Check                      Result
+=========================  ================================================================
+scan shift                 40 chains of 967 to 1,064 flops, 41,769 flops, both levels
+VDD_SW off                 no unknown control output, 599 and 599 beats on ``frag0`` and
+                           ``frag1``, 106 releases while off
+memory BIST                passes with VDD_SW on (6,328 cycles) and off (6,312)
+clamps                     628 of 628 outputs through the clamps the UPF names
+metrics                    utilization 54.58%, channels 7.78 to 8.21 um, SLVT 4.07%
+flat timing                setup +46.7 ps, hold +20.1 ps (SS) and +8.2 ps (FF)
+clock tree                 SS 413 to 506 ps, skew 93 ps; FF 250 to 308 ps, skew 57 ps
+drop at the top's cells    0.75% VDD, 0.68% VSS
+drop with the slices       1.50% VDD, 0.69% VDD_SW, 1.39% VSS; at 1.25 times peak with
+spread                     the slice's own 2.15%, 1.14%, 2.03%
+failing cases              each fails as it must
+=========================  ================================================================

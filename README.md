@@ -11,57 +11,77 @@ VDD_SW), and `tss_top`, with 34 SRAM macros in all.
 
 <img src="runs/tss_top_final.png" width="560" alt="routed tss_top: four slices above the spine">
 
-The routed top (run 14 of [runs/README.rst](runs/README.rst)): the four slices
-in a row, the spine along the south edge with the scoreboard, release and
-doorbell logic between the two descriptor macros, and each slice's port logic
-and pins below it. Slices 2 and 3 (grey) are on VDD_SW. The routed slice is in
+The routed top of da5851d: the four slices in a row, the spine along the
+south edge with the scoreboard, release and doorbell logic between the two
+descriptor macros, and each slice's port logic and pins below it. Slices 2
+and 3 (grey) are on VDD_SW. The routed slice is in
 [runs/tss_slice_final.png](runs/tss_slice_final.png).
 
-## Status
+## Targets
 
-Both levels have been taken to GDS and through the whole sign-off run in
-every mode. The slice is signed off: SIGNOFF PASS on its final layout (run 14
-of [runs/slice_closure.rst](runs/slice_closure.rst), layout of 1fd6418,
-unchanged since). The top's whole run on the layout of e70f52c passed 27
-checks, left the static drop open as a limit of the sign-off command's model
-(a `tool:` row in [signoff/pending](signoff/pending)), and failed drc on one
-marker (V0.M1.AUX.3). The final stage now routes that net again, and drc,
-routing, lvs and slack pass on the new layout (f09c5df), but no whole run was
-made on it ([runs/top_closure.rst](runs/top_closure.rst)). The top is
-therefore not signed off. The project's own checks (gate-level scan, VDD_SW-off and BIST
-runs, clamp structure, layout metrics, the clock tree and flat timing across
-the hierarchy, the top's drop at its own cells) run on the final netlists
-under `make signoff`. All pass except flat timing, which is open in
-`signoff/pending`. The RTL was frozen at 63c6bbc and reopened for two
-changes: the slice's admission (0c15ce7) and the memory BIST, whose staging
-rows now carry their row number so that address-decoder faults are detected
-(58d107a). The specification's section on the freeze gives both reasons and
-the new freeze commit. IR maps of each rail, drawn from sign-off's own
-analysis, are in [runs/ir](runs/ir). `make handoff` refuses a level
-until a whole run is made on its final layout, and the integration notes
-([doc/integration.rst](doc/integration.rst)) describe the views.
-
-Figures below come from the final layouts of e70f52c (top) and 1fd6418
-(slice) and the whole sign-off runs on them unless a row says otherwise. Timing is at SS 0.63 V 100 C and FF with 5%
-OCV, on extracted wires.
+Figures come from the clean `make signoff` at da5851d described below. Timing is at SS 0.63 V 100 C and FF
+with 5% OCV, on extracted wires.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| setup, every mode, SS | met | slice +71.7 ps (func), +4874 ps (shift); top +37.8 ps, worst of its four modes; both sign-off | met |
-| hold, SS and FF | met | slice +9.9 ps, top +4.2 ps, sign-off; flat timing of the top with the slices misses by 17.2 ps on port paths (see `signoff/pending`) | met at each level; flat open |
-| slice utilization | 54% | 54.75% (cells, taps and macros over the core) | met |
+| setup, every mode, SS | met | slice +57.8 ps (func), +4838 ps (shift); top +47.5 ps, worst of its four modes; both sign-off | met |
+| hold, SS and FF | met | slice +9.5 ps, top +13.5 ps, sign-off; flat timing of the top with the slices +8.2 ps at FF, +20.1 ps at SS | met |
+| slice utilization | 54% | 54.58% (cells, taps and macros over the core) | met |
+| outline | slice at most 31,000 um2, top at most 164,000 um2 | 30,583 um2 and 161,915 um2 | met |
 | channels between slices | at most 10 um | 7.78 to 8.21 um | met |
-| SLVT share | at most 35% of cells | slice 0.36%, top 12.23%, block 3.42% | met |
-| static IR drop | 0.4% slice, 2.0% top at peak, 3% in all at 1.25 times peak | slice 0.235% (sign-off); top with each slice fed over its straps 1.13% VDD, 2.65% VDD_SW, 1.56% VSS, in all at 1.25 times peak 1.68%, 3.58%, 2.25% (own analysis, aa0d47a); sign-off reads 2.47%, 2.84% and 2.67% at the one node where it draws each slice's power | VDD_SW missed; VDD and VSS open (`tool:` rows) |
-| switched-slice outputs | all clamped | 628 of 628 outputs of slices 2 and 3 reach only their clamps | met |
-| four-state run with VDD_SW off | no top control output unknown | none unknown; slices 0 and 1 take 599 and 598 beats in 600 cycles | met |
-| memory BIST on the final netlist | passes, VDD_SW on and off | passes; every word of the 34 macros written and read with VDD_SW on, slices 2 and 3 skipped with it off | met |
+| SLVT share | at most 35% of cells | slice 0.34%, top 14.33%, block 4.07% | met |
+| static IR drop | 0.4% slice, 2.0% top at peak, 3% in all at 1.25 times peak | slice 0.235% (sign-off); top with each slice fed over its straps 1.50% VDD, 0.69% VDD_SW, 1.39% VSS, in all at 1.25 times peak 2.15%, 1.14%, 2.03% (`make check-ir-top`); sign-off reads 2.76%, 1.10% and 3.57% with each slice lumped at one node | met in the own analysis; sign-off's VDD and VSS open (`tool:` rows) |
+| switched-slice outputs | all clamped | 628 of 628 outputs of slices 2 and 3 reach only their clamps, as the UPF names them | met |
+| four-state run with VDD_SW off | no top control output unknown | none unknown; slices 0 and 1 take 599 and 599 beats in 600 cycles | met |
+| memory BIST on the final netlist | passes, VDD_SW on and off | passes; every word of the 34 macros written and read with VDD_SW on, slices 2 and 3 skipped with it off; a decoder fault fails it | met |
 | scan chains | shift at both levels | all 40 chains of the top's final netlist (967 to 1,064 flops) | met |
-| clock tree over both levels | no bar in the specification | 41,809 registers at 431 to 517 ps (SS), skew 86 ps; no clock pin over its slew limit | reported |
-| slowest slice's ingress | at least 1000 beats per 1000 cycles | 1000, worst of 18 seeds (bench run `workload`, RTL of 0c15ce7) | met |
+| clock tree over both levels | no bar in the specification | 41,809 registers at 413 to 506 ps (SS), mean 459 ps, skew 93 ps; no clock pin over its slew limit | reported |
+| DRC | no marker | none in the default and a second draw of windows at both levels | met on the windows drawn |
+| slowest slice's ingress | at least 1000 beats per 1000 cycles | 1000, worst of 18 seeds (bench run `workload`) | met |
 | doorbells | at least 1000 per 1000 cycles | 1000 (bench run `burst`) | met |
 | last beat to doorbell | at most 9 cycles | 8 (bench run `latency`) | met |
-| placed instances | about 103,000 (plan estimate) | 164,668 standard cells in the block (42,400 top, 4 x 30,567 slice) at `SLOTS` 64 | estimate corrected in the specification |
+| placed instances | about 103,000 (plan estimate) | 162,578 standard cells in the block (43,410 top, 4 x 29,792 slice) at `SLOTS` 64 | estimate corrected in the specification |
+
+## Status
+
+One `make signoff` from a clean checkout of da5851d, with an empty build
+folder, took both levels to GDS, ran the whole sign-off run of each in every
+mode, and ran every check of the project's own
+([runs/clean_signoff.rst](runs/clean_signoff.rst)). The slice is signed off
+with SIGNOFF PASS. The top's run ends SIGNOFF OPEN: every check passes except
+the static drop on VDD and VSS, which sign-off reads at the one node where it
+lumps each slice's power, and which stays open as a limit of the command in
+[signoff/pending](signoff/pending). The project's own analysis, with each
+slice drawing its current over its straps, meets both limits on every rail,
+VDD_SW included. The top is therefore not signed off. All project checks and
+their failing cases pass, flat timing across the hierarchy included.
+
+The RTL was frozen at 63c6bbc and frozen again at a61a724 after two changes,
+the slice's admission and the memory BIST's row marks (the specification's
+section on the freeze). Signal routes start at M2 on both levels
+([runs/route_m2.rst](runs/route_m2.rst)), the top's clock tree balances the
+slices' registers against its own
+([runs/clock_balance.rst](runs/clock_balance.rst)), and the top's M8 and M9
+grid and its bump lattice were reworked for the drop
+([runs/top_ir.rst](runs/top_ir.rst)). `make handoff` gathers the views of the
+last whole runs, and the integration notes
+([doc/integration.rst](doc/integration.rst)) describe them.
+
+## Release 1.0
+
+Release 1.0 is the layouts of the clean `make signoff` at da5851d, with the
+views that `make handoff` gathers from its whole runs
+([runs/release_1_0.rst](runs/release_1_0.rst)). `signoff run --release` gave
+SIGNOFF PASS for `tss_slice` and SIGNOFF FAIL for `tss_top`, whose only
+failing check is the static drop, since a release allows no open item. Open
+at the release:
+
+| Item | Figure |
+|---|---|
+| `tss_top:ir:drop/VDD` (`tool:`) | sign-off 2.76% against 2.0% at the node where it lumps `u_slice1`; own analysis 1.50% at the top, 2.15% for both levels at 1.25 times peak against 3% |
+| `tss_top:ir:drop/VSS` (`tool:`) | sign-off 3.57% at the lumped node of `u_slice2`; own analysis 1.39% and 2.03% |
+
+`tb/pending` does not exist; no bench item is open.
 
 ## Building and testing
 
@@ -76,16 +96,19 @@ the early sign-off checks of both levels and the floorplan check.
 | `make flow-tss_slice`, `make flow-tss_top` | synthesis, floorplan, placement, reports, picture, trial global route and floorplan check of a level |
 | `make final-tss_slice`, `make final-tss_top` | clock tree, routing, repair, fill and GDS of a level (the top builds the slice and its views first) |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks with their failing cases |
+| `make drc-seed-LEVEL` | the drc deck on another draw of windows of a level's final layout |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with `manifest.txt` naming the commit, the sign-off run and the sha256 of each; it fails unless the last whole sign-off run of each level read the final layouts |
 | `make ci` | the checks above |
 | `make model` | the reference model's tests and the two Murphi models (needs Debian's `rumur`; outside CI) |
 | `make tb-run` | every run of the top-level testbench in Verilator |
 
-`build/` holds every result. Stages restart when the content of their inputs
-changes. The steps that `make signoff` chains took, each run on its own here
-on 15 cores, about 10 minutes for the slice's flow, 15 for the top's, 12 for
-the slice's whole sign-off run and 40 for the top's. `make signoff` has not been
-run from a clean checkout in one go.
+CI from a fresh clone with an empty HOME passed at 0bb889e (`ci: 14 passed,
+0 failed`, 14.5 minutes); later commits change no file that CI runs but the
+Makefile's drc target. `build/` holds every result. Stages restart when the content of their inputs
+changes. A clean `make signoff` took 75 minutes on 15 cores, most of it in
+the top's whole sign-off run (about 45 minutes, half of that its drc). `make
+drc-seed-tss_slice` and `make drc-seed-tss_top` run the drc deck on a second
+draw of windows.
 
 ## Tools
 
