@@ -102,9 +102,8 @@ the early sign-off checks of both levels and the floorplan check.
 | `make model` | the reference model's tests and the two Murphi models (needs Debian's `rumur`; outside CI) |
 | `make tb-run` | every run of the top-level testbench in Verilator |
 
-CI from a fresh clone with an empty HOME passed at 0bb889e (`ci: 14 passed,
-0 failed`, 14.5 minutes); later commits change no file that CI runs but the
-Makefile's drc target. `build/` holds every result. Stages restart when the content of their inputs
+CI from a fresh clone with an empty HOME passed at 20543a7 (`ci: 14 passed,
+0 failed`, 13 minutes). `build/` holds every result. Stages restart when the content of their inputs
 changes. A clean `make signoff` took 75 minutes on 15 cores, most of it in
 the top's whole sign-off run (about 45 minutes, half of that its drc). `make
 drc-seed-tss_slice` and `make drc-seed-tss_top` run the drc deck on a second
