@@ -46,11 +46,12 @@ File                            Level      Contents
 ==============================  =========  ===================================================
 
 ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
-same extraction. The port constraints source the sign-off command's SDC
-helper, whose ``at_mean_arrival`` gives the reference pin of the port budgets
-(see `Clocks and port budgets`_). A chip flow without the helper can replace
-that line with a ``-reference_pin`` on a top register clocked at the mean
-arrival, or with the figures below as clock latency.
+same extraction. The port constraints source the SDC procedures that come
+with the sign-off command, whose ``at_mean_arrival`` gives the reference pin
+of the port budgets (see `Clocks and port budgets`_). A chip flow without
+those procedures can replace that line with a ``-reference_pin`` on a
+register clocked at the mean arrival of the block's registers, or with the
+figures below as clock latency.
 
 Outline and pins
 ----------------

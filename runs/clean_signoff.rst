@@ -44,7 +44,8 @@ and on 340 of the top's 1,696.
 Run c, da5851d
 --------------
 
-Run b (bc693fe) was stopped in the top's flow after the slice's run had
+Run b (bc693fe) was stopped in the top's whole sign-off run, after its flow had
+given the same GDS files and the slice's run had
 passed, because the fix of the clock tree's failing case followed.
 
 79 minutes. ``signoff: 25 passed, 0 failed``.
