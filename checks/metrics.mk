@@ -111,6 +111,7 @@ IR_TOP_THREADS ?= 4
 IR_TARGET_PCT ?= 3.0
 IR_PEAK_FACTOR ?= 1.25
 IR_AGREEMENT_PCT ?= 0.01
+IR_PARTS_JOBS ?= 3
 ir_top = $(PYTHON) checks/metrics/ir_top.py
 
 $(IR_TOP_BUILD)/%/solved: checks/metrics/ir_top.py checks/metrics/ir_top.tcl $(IR_TOP_RUN)/report.json \
@@ -148,3 +149,13 @@ check-ir-top-agreement: $(IR_TOP_BUILD)/lumped/solved
 
 .PHONY: check-clamps check-clamps-negative check-metrics check-metrics-negative ir-maps check-ir-cells check-ir-cells-negative \
   check-ir-top check-ir-top-negative check-ir-top-agreement
+
+# share of the top's drop held by each layer from M7 up: each in turn taken as
+# ideal, with the slices lumped as sign-off draws them and spread as they draw
+ir-top-parts: $(IR_TOP_BUILD)/spread/solved $(IR_TOP_BUILD)/lumped/solved
+	@$(PYTHON) checks/metrics/ir_parts.py --data lumped $(IR_TOP_BUILD)/lumped/data.tcl \
+	  --data spread $(IR_TOP_BUILD)/spread/data.tcl --def-file $(IR_TOP_RUN)/layout/final.def \
+	  --lef $(metrics_lefs) --script checks/metrics/ir_top.tcl --threads $(IR_TOP_THREADS) --jobs $(IR_PARTS_JOBS) \
+	  --out $(IR_TOP_BUILD)/parts --result $(METRICS_BUILD)/ir_top_parts.txt
+
+.PHONY: ir-top-parts

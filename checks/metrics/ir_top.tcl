@@ -12,6 +12,18 @@ set dbu [$block getDbUnitsPerMicron]
 dict for {layer ohms} $ir_ohms {
   [$tech findLayer $layer] setResistance $ohms
 }
+
+# layers taken as ideal, to see what share of the drop each one holds
+if {[info exists env(IR_IDEAL_LAYERS)]} {
+  foreach layer $env(IR_IDEAL_LAYERS) {
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      error "no layer $layer to take as ideal"
+    }
+    $tech_layer setResistance 1e-6
+    utl::report "ir top: $layer taken as ideal"
+  }
+}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "POWER"} {
     set_pdnsim_net_voltage -net [$net getName] -voltage $ir_volts
