@@ -826,12 +826,19 @@ Routing and power grid
 =====  ==========  ========================================================
 Level  Signals     Power
 =====  ==========  ========================================================
-slice  M2 to M6    M1 and M2 rails, M5 and M6 straps, M7 straps as supply
-                   pins
+slice  M2 to M6    M1 and M2 rails, M5 and M6 straps, M7 straps of 0.544 um
+                   at 1.28 um as supply pins
 top    M2 to M7    M1 to M7 grid in the spine, M8 and M9 straps of 2.0 um at
                    6.2 um over the whole die, bumps at 50 um pitch for each
                    rail
 =====  ==========  ========================================================
+
+Every milliamp of a slice passes through its M7 straps, and no signal of
+either level uses M7 over a slice, so the straps take the widest width in the
+layer's width table at the least spacing on the 32 nm grid. They cover 85% of
+the layer, and the kit's deck has no M7 density rule. The slice's abstract
+obstructs M5 to M7 over its whole outline, so the top's router stays off
+those layers there.
 
 Signal routes reach the cells' M1 pins through V1 only, since a router shape
 on M1 at a pin widens the metal around the cell's V0, which the kit's

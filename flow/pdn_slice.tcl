@@ -9,7 +9,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 8.64 -offset 2.16
+
+# the whole current of the block passes through its M7 straps, and no signal
+# uses the layer, so they take the widest width of the layer's width table
+# (0.544 um; M7.W.2 allows 0.64, M7.W.3 bars 0.576 and 0.64) at the least
+# spacing that stays on the 32 nm grid above the 0.072 um of the spacing
+# table (0.096 um); the deck codes no M7 density rule, and the straps cover
+# 85% of the layer
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
