@@ -368,6 +368,21 @@ class BankQueueTest(unittest.TestCase):
         states, overflow = search.run()
         self.assertFalse(overflow is None and all(search.admit(state) for state in states))
 
+    def test_spaced_merges_keep_ready_high(self):
+        search = BankQueueSearch(merge_spacing=3, rows_per_four=2, repeats=False)
+        states, overflow = search.run()
+        self.assertIsNone(overflow)
+        self.assertTrue(all(search.admit(state) for state in states))
+
+    def test_each_spacing_rule_is_needed(self):
+        for looser in (dict(merge_spacing=2, rows_per_four=2, repeats=False),
+                       dict(merge_spacing=3, rows_per_four=3, repeats=False),
+                       dict(merge_spacing=3, rows_per_four=2, repeats=True)):
+            search = BankQueueSearch(**looser)
+            states, overflow = search.run()
+            self.assertIsNone(overflow)
+            self.assertFalse(all(search.admit(state) for state in states), looser)
+
     def test_merge_read_alone_with_rows_behind(self):
         # the seed cases: a merge read alone, a plain row entering and another row at the pins
         state = BankState(queue=((True, False),), entering=(0, False, False), rotating=(1, False),

@@ -614,6 +614,7 @@ class BankState:
     stream: object = HEADER
     flush: int = None
     since_merge: int = 0
+    recent: tuple = ()
 
 
 class BankQueueSearch:
@@ -625,11 +626,13 @@ class BankQueueSearch:
     the queue five cycles later. merge_credit counts a merge read from a queue of
     one as leaving unless a merge enters behind it; any_entering drops that
     condition from the credit. A merge of bank 0 enters its queue at least
-    merge_spacing cycles after the one before it.
+    merge_spacing cycles after the one before it. With rows_per_four, the pin
+    register holds at most that many rows of bank 0 in any four cycles, and
+    without repeats no row repeats the row queued to bank 0 before it.
     """
 
     def __init__(self, depth=QUEUE_DEPTH, limit=ADMIT_LIMIT, merge_credit=True, any_entering=False,
-                 merges=True, merge_spacing=0, offered_always=False):
+                 merges=True, merge_spacing=0, offered_always=False, rows_per_four=None, repeats=True):
         self.depth = depth
         self.limit = limit
         self.merge_credit = merge_credit
@@ -637,6 +640,8 @@ class BankQueueSearch:
         self.merges = merges
         self.merge_spacing = merge_spacing
         self.offered_always = offered_always
+        self.rows_per_four = rows_per_four
+        self.repeats = repeats
 
     @staticmethod
     def schedule(state):
@@ -697,7 +702,7 @@ class BankQueueSearch:
         merge_allowed = self.merges and state.since_merge + 1 >= self.merge_spacing
         flags = [(False, False)]
         if state.rotating is not None and state.rotating[1]:
-            flags = sorted({(merge, same) for merge in (False, merge_allowed) for same in (False, True)})
+            flags = sorted({(merge, same) for merge in (False, merge_allowed) for same in (False, self.repeats)})
         offers = (True,) if self.offered_always else (False, True)
         result = []
         for merge, same in flags:
@@ -705,8 +710,15 @@ class BankQueueSearch:
             since_merge = 0 if merge and entering[0] == 0 else min(state.since_merge + 1, self.merge_spacing)
             for offered in offers:
                 for row, stream, flush in ingress_slots(state.stream, state.flush, offered and state.admitted[1]):
+                    recent = ()
+                    if self.rows_per_four is not None:
+                        window = state.recent + (row is not None and row[0] == 0,)
+                        if sum(window) > self.rows_per_four:
+                            continue
+                        recent = window[-3:]
                     result.append((admit, BankState(queue, phase, ahead, skip, entering, state.pin, row,
-                                                    (admit, state.admitted[0]), stream, flush, since_merge)))
+                                                    (admit, state.admitted[0]), stream, flush, since_merge,
+                                                    recent)))
         return result
 
     def run(self):
