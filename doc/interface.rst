@@ -213,11 +213,20 @@ both sides see the same transfers. The slice holds one beat of skid for the
 cycle after it lowers ready.
 
 The slice lowers ``frag_ready`` only to keep a staging bank's write queue
-from overflowing (the specification's section on staging banks). A stream
-whose rows need no merge read is taken at one beat per cycle. Merges can
-lower ready, and a stream of one-beat fragments that each merge a row of one
-bank is taken at no more than that bank's rate of one merge every three
-cycles.
+from overflowing. Which rows need a merge read follows from the staging rules
+in the specification's section on staging banks, and depends only on each
+row's own writes and read-outs. At the port, each payload beat brings the row
+of its first byte, and a last beat that ends in the next row brings that row
+one cycle later. A stream whose rows need no merge read is taken at one beat
+per cycle. So is a stream with merge reads in which no bank gets more than
+two rows in any four cycles, two merge reads less than three cycles apart,
+or a row that repeats the row it got before.
+
+Beyond that, merges can lower ready, and one-beat fragments that each merge a
+row of one bank are taken at that bank's rate of one merge every three
+cycles. When such fragments are offered back to back after the port has been
+idle for 16 cycles, the last beat of the n-th passes the port at most
+3(n - 1) edges after the header of the first.
 
 Read-out commands
 ^^^^^^^^^^^^^^^^^

@@ -278,15 +278,16 @@ Register copy of the last partial row
    reset.
 
 Written bit per row
-   One bit per row (256 per bank) is set when a write to the row is queued
-   and cleared when the read-out issues the row's bank read. A partial write
-   to a row whose bit is clear skips the merge read and writes its bytes
-   with the rest of the row undefined. This is safe because a tile starts on
-   a row boundary and no two live tiles overlap. A row then holds bytes of
-   one tile at most, and the bytes of a tile that has been read out are dead.
-   A reset clears all bits. A retired tile is not read out, and its rows keep
-   their bits and cost merge reads when they are reused, which is only
-   slower.
+   One bit per row (256 per bank) is set when a write to the row is queued and
+   cleared when the read-out issues the row's bank read. Only writes and
+   read-outs of its own row change a bit, and a write queued in the cycle
+   before counts only for that row. A partial write to a row whose bit is
+   clear skips the merge read and writes its bytes with the rest of the row
+   undefined. This is safe because a tile starts on a row boundary and no two
+   live tiles overlap. A row then holds bytes of one tile at most, and the
+   bytes of a tile that has been read out are dead. A reset clears all bits. A
+   retired tile is not read out, and its rows keep their bits and cost merge
+   reads when they are reused, which is only slower.
 
 Half-row writes
    Each 16-byte half of a row lies in its own macro (``u_sram_lo`` and
@@ -313,15 +314,18 @@ every slot sequence that the ingress can produce, with any first or last row
 of a fragment, and any flush row, free to merge. Legal traffic puts at most
 n/2 + 1 rows (rounded down) into one bank in any n cycles, and two rows in
 consecutive cycles only as a flush row followed by the first row of the next
-fragment. Rows that need no merge read are written one a cycle, so two
-entries per bank would hold them with ready always high. A merge holds its
-bank for three cycles, and the third entry, with the admission limit of two,
-holds a merge with the rows that arrive around it. The search finds no
-overflow at this depth and limit, and finds one with a limit equal to the
-depth or with a merge read credited while a merge enters behind it. No depth
-holds every legal stream at line rate. One-beat fragments that each merge a
-row of one bank bring a merge every two cycles, and the bank retires one every
-three.
+fragment. Rows that need no merge read are written one a cycle, so two entries
+per bank would hold them with ready always high. A merge holds its bank for
+three cycles, and the third entry, with the admission limit of two, holds a
+merge with the rows that arrive around it. The search finds no overflow at
+this depth and limit, and finds one with a limit equal to the depth or with a
+merge read credited while a merge enters behind it. On streams that give the
+bank at most two rows in any four cycles, merge reads at least three cycles
+apart and no row that repeats the row before, it finds ready high in every
+state, and loosening any one of the three lets ready fall. The Interface gives
+this as the rate of such streams (Slice ingress). No depth holds every legal
+stream at line rate. One-beat fragments that each merge a row of one bank
+bring a merge every two cycles, and the bank retires one every three.
 
 The first counted case is the pattern of DR-4 in the design review. A tile
 is sent as a 144-byte fragment and then 128-byte fragments from a base row in
