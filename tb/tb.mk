@@ -65,6 +65,36 @@ tb-mbist-decoder-negative: $(TB_DIR)/verilator/bench
 	  --log $(TB_DIR)/run.mbist_decoder.log --status bench=$$? --pass-line "BENCH PASS" \
 	  --result $(TB_DIR)/mbist_decoder_negative.txt --expect-failure "mbist_fail is 00010, expected 00000"
 
+# Survivors of the mutants check that a case now catches. Each patch of tests/cases goes to
+# a copy of rtl/, and the named run of a bench built on that copy must fail as given.
+TB_MUTANTS := ingress_valid_inverted ingress_valid_stuck lookup_forward_row8
+mutant_run_ingress_valid_inverted := collisions
+mutant_fails_ingress_valid_inverted := rdo.*byte .* is .*, expected
+mutant_run_ingress_valid_stuck := collisions
+mutant_fails_ingress_valid_stuck := 14 merges of bank 0 passed in .* edges, more than 39
+mutant_run_lookup_forward_row8 := collisions
+mutant_fails_lookup_forward_row8 := rows 256 rows away passed in .* edges, more than 27
+
+TB_MUTANT_DIR := $(BUILD)/mutants
+
+tb-mutant-%: tests/cases/mutant_%.patch $(TB_DESIGN)
+	@rm -rf $(TB_MUTANT_DIR)/$*
+	@mkdir -p $(TB_MUTANT_DIR)/$*
+	@cp -r rtl $(TB_MUTANT_DIR)/$*/rtl
+	@patch -s -p1 -d $(TB_MUTANT_DIR)/$* < $<
+	@$(PYTHON) -c 'import json; d = json.load(open("$(TB_DESIGN)")); \
+	  d["files"] = ["$(TB_MUTANT_DIR)/$*/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	  json.dump(d, open("$(TB_MUTANT_DIR)/$*/design.json", "w"), indent=1)'
+	@$(MAKE) --no-print-directory -f tb/tb.mk BUILD=$(TB_MUTANT_DIR)/$* TB_DESIGN=$(TB_MUTANT_DIR)/$*/design.json \
+	  TB_THREADS=$(TB_THREADS) tb-build
+	@$(TB_MUTANT_DIR)/$*/tb/verilator/bench +test=$(mutant_run_$*) +period_ns=$(TB_PERIOD) \
+	  > $(TB_MUTANT_DIR)/$*/run.log 2>&1 </dev/null; \
+	$(PYTHON) checks/gatesim/verdict.py "bench $(mutant_run_$*) run with the mutant $*" \
+	  --log $(TB_MUTANT_DIR)/$*/run.log --status bench=$$? --pass-line "BENCH PASS" \
+	  --result $(TB_MUTANT_DIR)/$*/result.txt --expect-failure "$(mutant_fails_$*)"
+
+tb-mutants: $(TB_MUTANTS:%=tb-mutant-%)
+
 tb-one: $(TB_DIR)/verilator/bench
 	$(TB_DIR)/verilator/bench +test=$(TB_TEST) $(TB_ARGS) +period_ns=$(TB_PERIOD)
 
@@ -76,4 +106,4 @@ tb-sim: $(TB_DIR)/files.f
 	  +test=$(TB_TEST) $(TB_ARGS) +period_ns=$(TB_PERIOD) > $(TB_DIR)/sim.$(TB_TEST).log 2>&1; \
 	  status=$$?; grep -v warning $(TB_DIR)/sim.$(TB_TEST).log | tail -5; exit $$status
 
-.PHONY: tb-build tb-run tb-one tb-sim tb-mbist-decoder-negative
+.PHONY: tb-build tb-run tb-one tb-sim tb-mbist-decoder-negative tb-mutants

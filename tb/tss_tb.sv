@@ -755,22 +755,34 @@ module tss_tb;
     // limit must hold the stream. Every row first gets bytes 0 to 7, then bytes 8 to 31 bank by bank.
     begin
       Tile tiles [4];
+      Packet run_first [4][4];
+      Packet run_last [4][4];
       for (int home = 0; home < 4; home++) begin
         tiles[home] = b.new_tile(home, home, 2048, -1, -1, 0);
         b.send_post(tiles[home]);
         for (int row = 0; row < 64; row++)
           b.send(home, b.data_packet(tiles[home], 32 * row, 8));
         for (int bank = 0; bank < 4; bank++)
-          for (int row = bank; row < 64; row += 4)
-            b.send(home, b.data_packet(tiles[home], 32 * row + 8, 24));
+          for (int row = bank; row < 64; row += 4) begin
+            Packet merge = b.data_packet(tiles[home], 32 * row + 8, 24);
+            b.send(home, merge);
+            if (row < 4)
+              run_first[home][bank] = merge;
+            run_last[home][bank] = merge;
+          end
       end
       for (int home = 0; home < 4; home++)
         wait_done(tiles[home]);
+      for (int home = 0; home < 4; home++)
+        for (int bank = 0; bank < 4; bank++)
+          b.note($sformatf("frag%0d: 16 merges of bank %0d passed in %0d edges", home, bank,
+                           run_last[home][bank].last_edge - run_first[home][bank].first_edge));
     end
 
     // Two merges of bank 0 in consecutive slots every four cycles: a fragment in a bank 3 row
     // spills into the next row, which merges at the flush, and the next fragment merges a
-    // bank 0 row at once. Every row holds bytes beforehand.
+    // bank 0 row at once. Every row holds bytes beforehand. From a port idle for 16 cycles,
+    // the 14 fragments must pass at the bank's rate, 3 edges a merge after the first.
     begin
       Tile tiles [4];
       Packet first [4];
@@ -784,6 +796,7 @@ module tss_tb;
       end
       while (b.busy_ports())
         tick();
+      tick(16);
       for (int home = 0; home < 4; home++) begin
         for (int pair = 0; pair < 7; pair++) begin
           b.send_piece(tiles[home], 32 * (8 * pair + 3) + 8, 28);
@@ -796,9 +809,93 @@ module tss_tb;
       end
       for (int home = 0; home < 4; home++)
         wait_done(tiles[home]);
+      for (int home = 0; home < 4; home++) begin
+        longint edges = final_pair[home].last_edge - first[home].first_edge;
+        if (edges > 3 * 13)
+          b.fail($sformatf("frag%0d: 14 merges of bank 0 passed in %0d edges, more than %0d", home, edges, 3 * 13));
+        else
+          b.note($sformatf("frag%0d: 14 merges of bank 0 passed in %0d edges", home, edges));
+      end
+    end
+
+    // A flush into one tile and the first row of a tile 256 rows away, in consecutive slots of
+    // bank 0 every four cycles. Only the flush merges, since the other row has not been written
+    // since its read-out, so the stream keeps within the spacing that holds ready high.
+    begin
+      Tile near [4];
+      Tile far [4];
+      Packet first [4];
+      Packet final_piece [4];
+      longint start;
+      for (int home = 0; home < 4; home++) begin
+        near[home] = b.new_tile(home, home, 928, 512);
+        far[home] = b.new_tile(home, home, 928, 768);
+        b.start_pieces(near[home]);
+        b.send_post(near[home]);
+        b.send_post(far[home]);
+        for (int pair = 0; pair < 7; pair++)
+          b.send_piece(near[home], 32 * (4 * pair + 4) + 24, 8);
+      end
+      while (b.busy_ports())
+        tick();
+      tick(12);
+      start = b.cycle + 4;
+      for (int home = 0; home < 4; home++) begin
+        for (int pair = 0; pair < 7; pair++) begin
+          Packet plain = b.data_packet(far[home], 32 * (4 * pair + 4) + 4, 8);
+          b.send_piece(near[home], 32 * (4 * pair + 3) + 8, 28, start);
+          if (pair == 0)
+            first[home] = b.txq[home][b.txq[home].size() - 1];
+          b.send(home, plain, start);
+          final_piece[home] = plain;
+        end
+        b.send_rest(near[home]);
+        b.send(home, b.data_packet(far[home], 0, 132));
+        for (int pair = 0; pair < 7; pair++) begin
+          int from = 32 * (4 * pair + 4) + 12;
+          int to = pair < 6 ? 32 * (4 * pair + 8) + 4 : 928;
+          b.send(home, b.data_packet(far[home], from, to - from));
+        end
+      end
+      for (int home = 0; home < 4; home++) begin
+        longint edges;
+        wait_done(near[home]);
+        wait_done(far[home]);
+        edges = final_piece[home].last_edge - first[home].first_edge;
+        if (edges != 27)
+          b.fail($sformatf("frag%0d: 7 flushes and 7 rows 256 rows away passed in %0d edges, more than 27", home, edges));
+        else
+          b.note($sformatf("frag%0d: 7 flushes and 7 rows 256 rows away passed in %0d edges", home, edges));
+      end
+    end
+
+    // Three merges of bank 0 (a flush and two single-beat fragments), then a plain flush, a
+    // plain row and a fragment that starts in bank 0, back to back. Admission must count the
+    // rows at the pins to keep the bank queue of three from overflowing.
+    begin
+      Tile tiles [4];
+      for (int home = 0; home < 4; home++) begin
+        tiles[home] = b.new_tile(home, home, 1024, -1, -1, 0);
+        b.start_pieces(tiles[home]);
+        b.send_post(tiles[home]);
+        b.send_piece(tiles[home], 32 * 4 + 24, 8);
+        b.send_piece(tiles[home], 32 * 8 + 24, 8);
+        b.send_piece(tiles[home], 32 * 12 + 24, 8);
+      end
+      while (b.busy_ports())
+        tick();
+      tick(12);
+      for (int home = 0; home < 4; home++) begin
+        b.send_piece(tiles[home], 32 * 3 + 8, 28);
+        b.send_piece(tiles[home], 32 * 8 + 4, 8);
+        b.send_piece(tiles[home], 32 * 12 + 4, 8);
+        b.send_piece(tiles[home], 32 * 15 + 8, 28);
+        b.send_piece(tiles[home], 32 * 20, 8);
+        b.send_piece(tiles[home], 32 * 24, 64);
+        b.send_rest(tiles[home]);
+      end
       for (int home = 0; home < 4; home++)
-        b.note($sformatf("frag%0d: 14 merges of bank 0 passed in %0d edges", home,
-                         final_pair[home].last_edge - first[home].first_edge));
+        wait_done(tiles[home]);
     end
 
     // two updates to one slot in one cycle, from different slices
