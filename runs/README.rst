@@ -63,7 +63,9 @@ is not a row of the table, and neither are the bump lattice that followed it
 (the same record), the route from M2 on both levels (`route_m2`_) and the
 clock balance between the levels (`clock_balance`_), which were judged by
 sign-off's drc and the own clock tree and flat timing checks on layouts of
-the working tree.
+the working tree. The cases that answer the slice's last survivors of the
+mutants check are recorded in `mutant_survivors`_, which was judged by the
+testbench and sign-off's mutants check alone.
 
 .. _slice_channels: slice_channels.rst
 .. _top_wakeup_loop: top_wakeup_loop.rst
@@ -77,3 +79,4 @@ the working tree.
 .. _clean_signoff: clean_signoff.rst
 .. _route_m2: route_m2.rst
 .. _clock_balance: clock_balance.rst
+.. _mutant_survivors: mutant_survivors.rst
