@@ -98,7 +98,8 @@ port.
            note: survivor 109 (control): rtl/top/top_scoreboard.sv:241: '|done_hit' stuck at 0, in the logic of u_scoreboard.g_slot[22].free_now
 
 The bars were met before as well, so neither verdict changed. The lock,
-design and bench checks of the slice also passed at 8086cba (``--only
-lock,design,bench``, bench 14 of 14 items in 45 s). The four-state simulator
-was not run on the new cases, and coverage and the netlist simulations were
-not run again.
+design and bench checks also passed at 8086cba (``--only lock,design,bench``,
+bench 14 of 14 items in 45 s for the slice and 15 of 15 in 40 s for the top),
+and the collisions run passed in the four-state simulator (``make tb-sim
+TB_TEST=collisions``) with the same 39 and 27 edges. Coverage and the netlist
+simulations were not run again.
