@@ -11,6 +11,10 @@ source constraints/tss_slice.derate.sdc
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 source constraints/tss_slice.ports.sdc
 
+# outputs keep a tenth of the views' 320 ps slew limit in hand, because the
+# top's own load on a pin can pass the 5 fF of its budget
+set_max_transition 288 [all_outputs]
+
 # scan ports also at the shift budget, with scan_en free so that shift paths get hold repair
 set scan_reference [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_reference -max 4500 [get_ports scan_en]
