@@ -247,10 +247,11 @@ ci:
 # the project's own checks on the final layouts
 include checks/gatesim.mk checks/metrics.mk checks/timing.mk checks/upf.mk
 OWN_CHECKS := check-scan-shift check-sw-off check-mbist-netlist check-clamps check-metrics \
-  check-flat-timing check-clock-tree ir-maps check-ir-cells check-ir-top check-ir-top-agreement
+  check-flat-timing check-clock-tree ir-maps check-ir-cells check-ir-top check-ir-top-agreement check-handoff-sdc
 OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbist-netlist-negative \
   check-mbist-decoder-negative check-clamps-negative check-metrics-negative check-flat-timing-negative \
-  check-clock-tree-negative check-ir-cells-negative check-ir-top-negative check-upf-negative handoff-negative
+  check-clock-tree-negative check-ir-cells-negative check-ir-top-negative check-upf-negative handoff-negative \
+  check-handoff-sdc-negative
 
 # whole sign-off runs, the slice first since the top's levels check reads its
 # run, then every own check, each counted

@@ -5,14 +5,10 @@ import datetime
 import hashlib
 import json
 import os
-import re
 import shutil
 import subprocess
 import sys
 from pathlib import Path
-
-SOURCED = re.compile(r"^\s*source\s+(\S+)", re.M)
-
 
 def file_hash(path):
     digest = hashlib.sha256()
@@ -115,14 +111,6 @@ def stamp_outputs(path, gathering):
         return {}
 
 
-def sourced_files(path):
-    """Files that an SDC sources, relative ones first, those outside the project apart."""
-    inside, outside = [], []
-    for name in SOURCED.findall(Path(path).read_text()):
-        (outside if os.path.isabs(name) else inside).append(name)
-    return inside, outside
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, type=Path)
@@ -151,10 +139,7 @@ def main():
 
     # each view, checked where it comes from
     views = []
-    outside = set()
-    queue = list(settings.view)
-    while queue:
-        item = queue.pop(0)
+    for item in settings.view:
         name, rest = item.split("=", 1)
         source, origin = rest.rsplit("@", 1)
         kind, _, detail = origin.partition(":")
@@ -192,15 +177,6 @@ def main():
                 gathering.fault(f"{name}: {source} differs from the commit")
             read_by = [level for level, run in runs.items() if run.usable and run.read(source)]
             note = f"commit {short}" + (f", read by run {', '.join(read_by)}" if read_by else "")
-            if source.endswith(".sdc"):
-                inside, beyond = sourced_files(source)
-                outside.update(beyond)
-                folder = os.path.dirname(name)
-                for path in inside:
-                    target = os.path.join(folder.split("/")[0], path)
-                    if all(view[0] != target for view in views) and all(not entry.startswith(target + "=")
-                                                                        for entry in queue):
-                        queue.append(f"{target}={path}@commit")
         else:
             raise SystemExit(f"handoff: unknown origin {origin} of {name}")
         views.append((name, source, digest, note))
@@ -230,8 +206,6 @@ def main():
                      f"written {run.written}")
         for item in run.older_benches:
             lines.append(f"    its testbench checks read an older {item}")
-    if outside:
-        lines += ["", "the SDC files also source " + ", ".join(sorted(outside))]
     lines += ["", "views (sha256, source, origin)"]
     width = max(len(name) for name, *_ in views)
     for name, source, digest, note in views:
