@@ -10,9 +10,9 @@ handoff_layout = $(foreach kind,gds def v,\
   $(call handoff_view,$(1)/$(1).$(kind),$(call level_dir,$(1))/final.$(kind),stage:$(call level_dir,$(1))/stamps/6_final))
 handoff_spef = $(foreach corner,$(HANDOFF_SPEF_CORNERS),\
   $(call handoff_view,$(1)/$(1)_$(corner).spef,$(2)/$(1)/parasitics/$(corner).spef,run:$(1)))
+handoff_sdc_view = $(call handoff_view,$(1)/constraints/$(2),$(HANDOFF_SDC)/$(1)/$(2),stage:$(HANDOFF_SDC)/stamps/$(1))
 handoff_sdc = $(foreach mode,$($(1)_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
-  $(call handoff_view,$(1)/constraints/$(call delivered_sdc,$(1),$(mode),$(corner)),\
-    $(HANDOFF_SDC)/$(1)/$(call delivered_sdc,$(1),$(mode),$(corner)),stage:$(HANDOFF_SDC)/stamps/$(1))))
+  $(call handoff_sdc_view,$(1),$(call delivered_sdc,$(1),$(mode),$(corner)))))
 handoff_pins = $(call handoff_view,$(1)/$(1)_pin_order.csv,flow/pin_order/$(1).csv,commit)
 handoff_ir = $(foreach rail,$(3),$(call handoff_view,$(1)/ir/$(1)_$(rail).png,$(2)/$(1)_$(rail).png,drawn:$(1):$(4)))
 
@@ -100,8 +100,8 @@ handoff-sdc-%:
 # each delivered file in a session that holds no sign-off procedure and
 # refuses files outside the delivery; arguments: level, mode, corner,
 # delivery, SDC in it, results
-sdc_check = { $(call sdc_session,$(1),$(3)) DELIVERY=$(4) SDC=$(5) OUT=$(6) \
-  $(sdc_tool) handoff/sdc_check.tcl > $(6).log 2>&1 || true; }
+sdc_check = { $(call sdc_session,$(1),$(3)) DELIVERY=$(4) SDC=$(5) OUT=$(strip $(6)) \
+  $(sdc_tool) handoff/sdc_check.tcl > $(strip $(6)).log 2>&1 || true; }
 sdc_comma := ,
 sdc_space := $() $()
 sdc_levels = $(foreach level,$(LEVELS),--level $(level)=$(subst $(sdc_space),$(sdc_comma),$(strip $($(level)_MODES))))
