@@ -22,9 +22,9 @@ level, with ``manifest.txt`` beside them. The manifest names the commit, the
 sign-off run of each level with its verdict, and the sha256, source and
 origin of every view. The target fails, and leaves no folder, when a view is
 missing, when a level's last whole sign-off run read another GDS, DEF,
-constraint or RTL file than the build holds now, or when an IR map is older
-than its run. The top's GDS and DEF therefore always come with the SPEF that
-was extracted from them.
+constraint or RTL file than the build holds now, when an IR map is older
+than its run, or when a delivered SDC fails its check. The top's GDS and DEF
+therefore always come with the SPEF that was extracted from them.
 
 ==============================  =========  ===================================================
 File                            Level      Contents
@@ -38,7 +38,8 @@ File                            Level      Contents
                                            decap cells
 ``LEVEL_SS.spef``,              both       parasitics that sign-off extracted from the final
 ``LEVEL_FF.spef``                          layout, for the slow and the fast corner
-``constraints/*.sdc``           both       SDC of every mode and the files that they source
+``constraints/LEVEL.MODE.``     both       SDC of every mode for the slow and the fast corner,
+``CORNER.sdc``                             each in one file (see `Delivered constraints`_)
 ``tss_top.upf``                 top        power intent
 ``LEVEL_pin_order.csv``         both       pin order of every edge, in the transport
                                            engine's byte order
@@ -46,12 +47,66 @@ File                            Level      Contents
 ==============================  =========  ===================================================
 
 ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
-same extraction. The port constraints source the SDC procedures that come
-with the sign-off command, whose ``at_mean_arrival`` gives the reference pin
-of the port budgets (see `Clocks and port budgets`_). A chip flow without
-those procedures can replace that line with a ``-reference_pin`` on a
-register clocked at the mean arrival of the block's registers, or with the
-figures below as clock latency.
+same extraction.
+
+Delivered constraints
+---------------------
+
+The project's port constraints find the reference of the port budgets with a
+procedure of the sign-off command, which a chip flow does not have (see
+`Clocks and port budgets`_). ``make handoff`` therefore delivers constraints
+that ``handoff/sdc.py`` writes from the project's own. There is one file for
+each mode at SS and at FF, with every file that the mode sources put in
+place of its ``source`` line and with a comment at the top that names the
+project's file and the netlist and parasitics that it was written from. The
+reference is a ``-reference_pin`` on the clock pin of the register whose
+clock arrives nearest the mean over the level's registers at that corner,
+measured on the final netlist and parasitics. That is the register that
+sign-off chose at that corner, so the delivered files give sign-off's slack.
+The files also set ``set_propagated_clock [all_clocks]``, because the
+reference needs the built tree. Load the file of the corner that a view
+times, since the register differs between SS and FF.
+
+=========  ========================  ======  ========================================================  =========
+Level      Modes                     Corner  Reference register (clock pin ``CLK``)                    Arrival
+=========  ========================  ======  ========================================================  =========
+tss_slice  func, shift               SS      ``u_combine.g_bank[3].g_entry[2].data_q[235]$_DFF_P_``    269.1 ps
+tss_slice  func, shift               FF      ``u_combine.g_written[0].word_q[31]$_SDFF_PP0_``          162.0 ps
+tss_top    func, func_sw_off, mbist  SS      ``u_scoreboard.g_slot[30].row[8]$_DFF_P_``                477.7 ps
+tss_top    shift                     SS      ``u_scoreboard.g_slot[30].row[8]$_DFF_P_``                476.5 ps
+tss_top    func, func_sw_off, mbist  FF      ``u_scoreboard.g_slot[31].length[5]$_DFF_P_``             275.1 ps
+tss_top    shift                     FF      ``u_scoreboard.g_slot[31].length[5]$_DFF_P_``             273.9 ps
+=========  ========================  ======  ========================================================  =========
+
+The arrival is midway between the early and the late arrival after the edge
+at ``clk`` (``scan_clk`` in shift), and it lies within 0.01 ps of the mean over
+the level's 8,507 (slice) or 7,747 (top) registers, macros and clock gates
+left out. The top's mean counts its own registers, not the slices'.
+
+A clock latency in place of the reference pin would not time the same. The
+latency differs between the corners, and one figure cannot stand for both
+the early and the late arrival that the derates give the registers, while a
+reference pin takes both from the tree at every corner.
+
+``make check-handoff-sdc`` reads every delivered file with the final netlist,
+the parasitics and the libraries of its corner (the slice's timing views for
+the top) in an ``openroad`` session, which holds none of the
+sign-off command's procedures and refuses any file outside the delivery. It
+fails on an unknown command, on any error or warning while the constraints
+are read, on an ideal clock, on an input or output without a maximum and a
+minimum delay (clocks and ports held by case analysis aside) and on any
+finding of ``check_setup``, unconstrained endpoints included. Its failing
+case, ``make check-handoff-sdc-negative``, reads the project's own files in
+the same way and must fail on the sign-off helper and ``at_mean_arrival`` in
+every mode. The figures are in the run record Hand-off constraints without
+the sign-off command.
+
+Note that in OpenSTA the kit's register libraries lose the rising clock
+behind every clock gate while ``scan_en`` is held at 1, because of the
+condition ``(ENA) + (!ENA * SE)`` on the gates' falling ``CLK`` to ``GCLK``
+arc. Sign-off, and the check with it, time with copies of those libraries
+that drop the condition. A shift-mode analysis with the kit's copies leaves
+most registers of both levels without a clock.
 
 Outline and pins
 ----------------

@@ -65,6 +65,9 @@ clock balance between the levels (`clock_balance`_), which were judged by
 sign-off's drc and the own clock tree and flat timing checks on layouts of
 the working tree.
 
+The delivered constraints, which load without the sign-off command, are
+recorded in `handoff_sdc`_ with their slack beside sign-off's.
+
 .. _slice_channels: slice_channels.rst
 .. _top_wakeup_loop: top_wakeup_loop.rst
 .. _slots_64: slots_64.rst
@@ -77,3 +80,4 @@ the working tree.
 .. _clean_signoff: clean_signoff.rst
 .. _route_m2: route_m2.rst
 .. _clock_balance: clock_balance.rst
+.. _handoff_sdc: handoff_sdc.rst

@@ -98,6 +98,7 @@ the early sign-off checks of both levels and the floorplan check.
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks with their failing cases |
 | `make drc-seed-LEVEL` | the drc deck on another draw of windows of a level's final layout |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with `manifest.txt` naming the commit, the sign-off run and the sha256 of each; it fails unless the last whole sign-off run of each level read the final layouts |
+| `make check-handoff-sdc` | writes the delivered SDC of every level, mode and corner, with the port budgets' reference register named, and reads each in a timing session without the sign-off command ([runs/handoff_sdc.rst](runs/handoff_sdc.rst)) |
 | `make ci` | the checks above |
 | `make model` | the reference model's tests and the two Murphi models (needs Debian's `rumur`; outside CI) |
 | `make tb-run` | every run of the top-level testbench in Verilator |
