@@ -105,8 +105,8 @@ Note that in OpenSTA the kit's register libraries lose the rising clock
 behind every clock gate while ``scan_en`` is held at 1, because of the
 condition ``(ENA) + (!ENA * SE)`` on the gates' falling ``CLK`` to ``GCLK``
 arc. Sign-off, and the check with it, time with copies of those libraries
-that drop the condition. A shift-mode analysis with the kit's copies leaves
-most registers of both levels without a clock.
+that drop the condition. With the kit's copies only 715 of the slice's 8,507
+registers kept a rising ``scan_clk`` in shift mode at SS.
 
 Outline and pins
 ----------------

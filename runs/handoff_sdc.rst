@@ -79,7 +79,7 @@ the reference came out on another register (``u_readout.queue_beats_q[0][2]``,
 1.9 ps from a mean over those 715). The sessions of both targets therefore
 read the run's copies where the run holds them. A chip team that times shift
 mode in OpenSTA with the kit's libraries meets the same loss, which no SDC
-can mend.
+can mend. The top's shift mode was not measured with the kit's copies.
 
 Results
 -------
@@ -116,8 +116,10 @@ tss_top    shift        FF      +946.002        +946.002        +13.456        +
    tss_top shift FF: PASS setup +946.002 ps, hold +13.456 ps (sign-off 946.002, 13.456)
    handoff sdc: PASS, 12 sessions
 
-Writing the files took 89 s for the slice and 267 s for the top, and the
-check's 12 sessions took 6 minutes, on 4 threads a session.
+The run was repeated from an empty results folder at 20be96b, whose scripts
+are those of 233d8d7, with the same figures and the same output of the
+failing case. Writing the files took 89 s for the slice and 266 s for the
+top, and the check's 12 sessions took 6 minutes, on 4 threads a session.
 
 Not run
 -------
