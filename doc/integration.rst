@@ -97,8 +97,8 @@ are read, on an ideal clock, on an input or output without a maximum and a
 minimum delay (clocks and ports held by case analysis aside) and on any
 finding of ``check_setup``, unconstrained endpoints included. Its failing
 case, ``make check-handoff-sdc-negative``, reads the project's own files in
-the same way and must fail on the sign-off helper and ``at_mean_arrival`` in
-every mode. The figures are in the run record Hand-off constraints without
+the same way and must fail on the sign-off command's SDC file and on
+``at_mean_arrival`` in every mode. The figures are in the run record Hand-off constraints without
 the sign-off command.
 
 Note that in OpenSTA the kit's register libraries lose the rising clock

@@ -118,7 +118,7 @@ check-handoff-sdc: $(LEVELS:%=handoff-sdc-%)
 # the project's own SDC, which sources the sign-off command's procedures,
 # must fail on exactly that in every mode
 HANDOFF_SDC_NEGATIVE := $(BUILD)/handoff_sdc_negative
-SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+SIGNOFF_SDC_PROCEDURES := /opt/signoff/sdc.tcl
 check-handoff-sdc-negative:
 	@rm -rf $(HANDOFF_SDC_NEGATIVE) && mkdir -p $(LEVELS:%=$(HANDOFF_SDC_NEGATIVE)/%)
 	@$(foreach level,$(LEVELS),$(foreach mode,$($(level)_MODES),\
@@ -129,10 +129,10 @@ check-handoff-sdc-negative:
 	@if grep -q "did not finish" $(HANDOFF_SDC_NEGATIVE)/faults.txt; then \
 	  echo "handoff sdc negative: FAIL, a session ended early"; exit 1; fi
 	@missing=0; $(foreach level,$(LEVELS),$(foreach mode,$($(level)_MODES),\
-	  for reason in "source outside the delivery: $(SIGNOFF_SDC_HELPER)" "unknown command at_mean_arrival"; do \
+	  for reason in "source outside the delivery: $(SIGNOFF_SDC_PROCEDURES)" "unknown command at_mean_arrival"; do \
 	    grep -qF "$(level) $(mode) SS: $$reason" $(HANDOFF_SDC_NEGATIVE)/faults.txt || \
 	      { echo "handoff sdc negative: $(level) $(mode) failed without \"$$reason\""; missing=1; }; done;)) \
 	  [ $$missing -eq 0 ] || exit 1
-	@echo "handoff sdc negative: PASS, every mode of the project's SDC fails on the sign-off helper and at_mean_arrival"
+	@echo "handoff sdc negative: PASS, every mode of the project's SDC fails on the sign-off SDC file and at_mean_arrival"
 
 .PHONY: handoff handoff-negative check-handoff-sdc check-handoff-sdc-negative

@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-HELPER = "/opt/signoff/sdc.tcl"
+SIGNOFF_PROCEDURES = "/opt/signoff/sdc.tcl"
 SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
 REFERENCE = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 
@@ -73,7 +73,7 @@ class Writer:
             reference = REFERENCE.match(line)
             if source:
                 target = source.group(1)
-                if target == HELPER:
+                if target == SIGNOFF_PROCEDURES:
                     self.lines.append("# the budgets count from registers on the built clock tree")
                     self.lines.append("set_propagated_clock [all_clocks]")
                 elif os.path.isabs(target) or "$" in target:

@@ -21,7 +21,7 @@ link_design $::env(DESIGN)
 read_spef $::env(SPEF)
 set_cmd_units -time ps
 
-# the project's constraints, with the sign-off helper left out and each budget
+# the project's constraints, with the sign-off SDC file left out and each budget
 # reference noted; the budgets then count from the clock edge, which does not
 # move the clock arrivals measured below
 set ::reference_clocks {}

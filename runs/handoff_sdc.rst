@@ -14,7 +14,7 @@ The project's SDC in a plain session
 
 ``make check-handoff-sdc-negative`` reads the project's constraints of every
 mode at SS in the check's session, with the project's root as the delivery.
-Every mode fails, first on the helper and then on the procedure, after which
+Every mode fails, first on the sign-off SDC file and then on the procedure, after which
 the port file stops and leaves the ports without delays:
 
 .. code-block:: text
@@ -30,7 +30,7 @@ the port file stops and leaves the ports without delays:
      constraint message: Error: tss_top.shift.sdc, 23 can't read "scan_reference": no such variable
      ...
    handoff sdc: FAIL, 6 of 6 sessions
-   handoff sdc negative: PASS, every mode of the project's SDC fails on the sign-off helper and at_mean_arrival
+   handoff sdc negative: PASS, every mode of the project's SDC fails on the sign-off SDC file and at_mean_arrival
 
 The other faults are ports without delays (301 inputs and 314 outputs of the
 slice, 1,078 and 1,165 of the top in ``func``) and the matching
