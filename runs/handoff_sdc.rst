@@ -116,9 +116,9 @@ tss_top    shift        FF      +946.002        +946.002        +13.456        +
    tss_top shift FF: PASS setup +946.002 ps, hold +13.456 ps (sign-off 946.002, 13.456)
    handoff sdc: PASS, 12 sessions
 
-The run was repeated from an empty results folder at 20be96b, whose scripts
-are those of 233d8d7, with the same figures and the same output of the
-failing case. Writing the files took 89 s for the slice and 266 s for the
+Both targets were repeated from empty results folders at 74edf99, which only
+renames a constant of the generator and words of the messages, with the same
+figures and the same faults in the failing case. Writing the files took 89 s for the slice and 266 s for the
 top, and the check's 12 sessions took 6 minutes, on 4 threads a session.
 
 Not run
