@@ -84,7 +84,7 @@ can mend. The top's shift mode was not measured with the kit's copies.
 Results
 -------
 
-``make check-handoff-sdc`` at 233d8d7, with ``HANDOFF_LAYOUTS`` and
+``make check-handoff-sdc`` at ddb5bdb, with ``HANDOFF_LAYOUTS`` and
 ``HANDOFF_RUNS`` pointing at copies of the hand-off gathered at da5851d
 (netlists ``38750c1929c1`` and ``be668e9cd41c``, parasitics ``cc20d330bf3f``
 and ``14de3abd5550``, slice views of the same layout) and of the whole
@@ -116,7 +116,7 @@ tss_top    shift        FF      +946.002        +946.002        +13.456        +
    tss_top shift FF: PASS setup +946.002 ps, hold +13.456 ps (sign-off 946.002, 13.456)
    handoff sdc: PASS, 12 sessions
 
-Both targets were repeated from empty results folders at 74edf99, which only
+Both targets were repeated from empty results folders at 97aedb3, which only
 renames a constant of the generator and words of the messages, with the same
 figures and the same faults in the failing case. Writing the files took 89 s for the slice and 266 s for the
 top, and the check's 12 sessions took 6 minutes, on 4 threads a session.
