@@ -67,6 +67,9 @@ the working tree. The cases that answer the slice's last survivors of the
 mutants check are recorded in `mutant_survivors`_, which was judged by the
 testbench and sign-off's mutants check alone.
 
+The delivered constraints, which load without the sign-off command, are
+recorded in `handoff_sdc`_ with their slack beside sign-off's.
+
 .. _slice_channels: slice_channels.rst
 .. _top_wakeup_loop: top_wakeup_loop.rst
 .. _slots_64: slots_64.rst
@@ -80,3 +83,4 @@ testbench and sign-off's mutants check alone.
 .. _route_m2: route_m2.rst
 .. _clock_balance: clock_balance.rst
 .. _mutant_survivors: mutant_survivors.rst
+.. _handoff_sdc: handoff_sdc.rst
