@@ -2,31 +2,31 @@ name,figure,value
 tss_slice,bench_doorbell_latency_cycles,8
 tss_slice,bench_doorbells_per_kcycle,1000
 tss_slice,bench_slice_ingress_min_per_kcycle,1000
-tss_slice,cell_area_um2,5255.49
+tss_slice,cell_area_um2,5241.28
 tss_slice,core_area_um2,30317.1
 tss_slice,die_area_um2,30583
 tss_slice,excepted_endpoints,0
 tss_slice,exceptions,2
-tss_slice,hold_slack_ns,0.009891
+tss_slice,hold_slack_ns,0.009278
 tss_slice,period_ns,1.06667
-tss_slice,power_mw,71.9617
-tss_slice,setup_slack_ns,0.071734
+tss_slice,power_mw,72.0409
+tss_slice,setup_slack_ns,0.067185
 tss_slice,synth_cells,24022
 tss_slice,timed_endpoints,37036
-tss_slice,wire_length_um,469376
+tss_slice,wire_length_um,464089
 tss_top,bench_doorbell_latency_cycles,8
 tss_top,bench_doorbells_per_kcycle,1000
 tss_top,bench_slice_ingress_min_per_kcycle,1000
-tss_top,cell_area_um2,6569.46
+tss_top,cell_area_um2,6391.01
 tss_top,core_area_um2,29234.6
 tss_top,die_area_um2,161915
 tss_top,excepted_endpoints,16
 tss_top,exceptions,18
-tss_top,hold_slack_ns,0.004178
+tss_top,hold_slack_ns,0.014362
 tss_top,max_delays_ns,1
 tss_top,period_ns,1.06667
-tss_top,power_mw,316.069
-tss_top,setup_slack_ns,0.037763
-tss_top,synth_cells,34380
+tss_top,power_mw,317.252
+tss_top,setup_slack_ns,0.028586
+tss_top,synth_cells,34022
 tss_top,timed_endpoints,71721
-tss_top,wire_length_um,534067
+tss_top,wire_length_um,530616
