@@ -8,7 +8,8 @@ import sys
 import tomllib
 
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
-BUFFERS = re.compile(r"^(BUF|HB|INV)")
+BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTERS = re.compile(r"^(CK)?INV")
 
 
 def read_lef_sizes(paths):
@@ -228,7 +229,7 @@ def check_chains(layout, settings, check):
                 seen.add(instance)
                 output = drivers.get((instance, "Y"))
                 if output:
-                    found.extend(next_scan_inputs(output, seen, inverted ^ master.startswith("INV")))
+                    found.extend(next_scan_inputs(output, seen, inverted ^ bool(INVERTERS.match(master))))
         return found
 
     # a chain may reach its pin through buffers and the test-mode gate
@@ -240,7 +241,7 @@ def check_chains(layout, settings, check):
             if pin == "A" and (BUFFERS.match(master) or master.startswith("AND")) and instance not in seen:
                 seen.add(instance)
                 output = drivers.get((instance, "Y"))
-                if output and reaches_port(output, port, seen, inverted ^ master.startswith("INV")):
+                if output and reaches_port(output, port, seen, inverted ^ bool(INVERTERS.match(master))):
                     return True
         return False
 
