@@ -10,7 +10,7 @@ import netlist
 
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_CELL = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(CK)?INV")
 GATE = re.compile(r"^AND2")
 SIDE_PORTS = ("test_mode", "pwr_iso_en")
 
