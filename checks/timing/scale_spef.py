@@ -23,7 +23,8 @@ def main():
         if words[:1] == ["*NAME_MAP"]:
             in_map = True
         elif in_map and len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
-            if words[1] == args.net or words[1] == args.net.replace("[", "\\[").replace("]", "\\]"):
+            # the extraction escapes brackets and dots in names
+            if words[1].replace("\\", "") == args.net:
                 names.add(words[0])
         elif in_map and words and not words[0][1:].isdigit():
             in_map = False
@@ -34,7 +35,7 @@ def main():
     for index, line in enumerate(lines):
         words = line.split()
         if words[:1] == ["*D_NET"]:
-            in_net = words[1] in names
+            in_net = words[1] in names or words[1].replace("\\", "") == args.net
             in_resistors = False
         elif words[:1] == ["*END"]:
             in_net = False
