@@ -10,8 +10,8 @@ Ports, packets, resets and isolation are specified in the Interface document,
 and the floorplan, clocks and budgets are derived in the Specification.
 
 Unless a figure names another run, it comes from the clean ``make signoff``
-run at da5851d and the whole sign-off runs and project checks in it (the run
-record Clean sign-off runs). The layouts of 2572bd3, bc693fe and da5851d are
+run at 504ce8d and the whole sign-off runs and project checks in it (the run
+record Clean sign-off runs). The layouts of 504ce8d, 04b1087 and 8e8e3bf are
 the same files, since no file that the flow reads changed between them.
 
 Hand-off views
@@ -70,16 +70,16 @@ times, since the register differs between SS and FF.
 =========  ========================  ======  ========================================================  =========
 Level      Modes                     Corner  Reference register (clock pin ``CLK``)                    Arrival
 =========  ========================  ======  ========================================================  =========
-tss_slice  func, shift               SS      ``u_combine.g_bank[3].g_entry[2].data_q[235]$_DFF_P_``    269.1 ps
-tss_slice  func, shift               FF      ``u_combine.g_written[0].word_q[31]$_SDFF_PP0_``          162.0 ps
-tss_top    func, func_sw_off, mbist  SS      ``u_scoreboard.g_slot[30].row[8]$_DFF_P_``                477.7 ps
-tss_top    shift                     SS      ``u_scoreboard.g_slot[30].row[8]$_DFF_P_``                476.5 ps
-tss_top    func, func_sw_off, mbist  FF      ``u_scoreboard.g_slot[31].length[5]$_DFF_P_``             275.1 ps
-tss_top    shift                     FF      ``u_scoreboard.g_slot[31].length[5]$_DFF_P_``             273.9 ps
+tss_slice  func, shift               SS      ``u_bank0.capture_q[33]$_DFF_P_``                         274.4 ps
+tss_slice  func, shift               FF      ``u_combine.g_bank[2].g_entry[1].data_q[15]$_DFF_P_``     166.3 ps
+tss_top    func, func_sw_off, mbist  SS      ``u_port3.g_entry[0].beat_data[167]$_DFF_P_``             502.0 ps
+tss_top    shift                     SS      ``u_port3.g_entry[0].beat_data[167]$_DFF_P_``             500.5 ps
+tss_top    func, func_sw_off, mbist  FF      ``u_scoreboard.g_slot[62].row[9]$_DFF_P_``                297.1 ps
+tss_top    shift                     FF      ``u_scoreboard.g_slot[62].row[9]$_DFF_P_``                295.6 ps
 =========  ========================  ======  ========================================================  =========
 
 The arrival is midway between the early and the late arrival after the edge
-at ``clk`` (``scan_clk`` in shift), and it lies within 0.01 ps of the mean over
+at ``clk`` (``scan_clk`` in shift), and it lies within 0.1 ps of the mean over
 the level's 8,507 (slice) or 7,747 (top) registers, macros and clock gates
 left out. The top's mean counts its own registers, not the slices'.
 
@@ -173,18 +173,19 @@ and late arrival).
 =======  ==============================  ===============================  ==========
 Corner   All 41,809 registers (ps)       Top registers (ps)               Skew (ps)
 =======  ==============================  ===============================  ==========
-SS       413.1 to 506.1, mean 459.3      445.4 to 506.1, mean 477.3       93.1
-FF       250.2 to 307.5, mean 281.3      251.3 to 295.5, mean 275.1       57.3
+SS       476.9 to 541.7, mean 504.3      476.9 to 528.7, mean 501.8       64.8
+FF       279.4 to 333.6, mean 306.0      279.4 to 312.4, mean 297.1       54.2
 =======  ==============================  ===============================  ==========
 
 The port budgets count from the core clock edge as it arrives at the block's
-registers, at the mean over every register, the slices' included (459 ps at
-SS and 281 ps at FF after the edge at ``clk``), and not from the edge at the
+registers, at the mean over every register, the slices' included (504 ps at
+SS and 306 ps at FF after the edge at ``clk``), and not from the edge at the
 pin. The top's clock tree stage balances the slices' registers against the
 top's, so that the top's own sign-off, which takes the mean over the top's
 registers alone, counts from nearly the same edge. The slices' tree is slower
-at FF against SS than the top's, so the balance leaves the slices' means 7
-to 32 ps before the top's at SS and 2 to 14 ps after it at FF. An input figure is the
+at FF against SS than the top's, so the balance leaves the slices' means
+from 2 ps before to 8 ps after the top's at SS and 8 to 14 ps after it at FF.
+An input figure is the
 arrival after that edge, and an output figure the external delay before the
 next one. The minimum delay is 0 on every port. Inputs are driven by
 ``BUFx4_ASAP7_75t_R``, and outputs see 5 fF (10 fF on the doorbell).
@@ -250,20 +251,24 @@ rate and full read-out, 317.3 mW in all, with 5 mW for each staging macro and
 ==================================================  ===============================  ===================
 Analysis                                            Static drop at peak              Check
 ==================================================  ===============================  ===================
-slice, from its M7 pins to its cells                0.215% VDD, 0.235% VSS           sign-off ``ir``
-top, each slice drawing its current over its M7     1.50% VDD, 0.69% VDD_SW,         ``make check-ir-top``
-straps, and the top's own cells                     1.39% VSS
-both levels at 1.25 times peak                      2.15% VDD, 1.14% VDD_SW,         ``make check-ir-top``
-                                                    2.03% VSS (limit 3%)
-top as sign-off's check models it, each slice's     2.76% VDD, 1.10% VDD_SW,         sign-off ``ir``
-72 mW at one node                                   3.57% VSS
+slice, from its M7 pins to its cells                0.197% VDD, 0.165% VSS           sign-off ``ir``
+top, each slice's power on one node tied to its     1.53% VDD, 0.26% VDD_SW,         sign-off ``ir``
+M7 straps, and the top's own cells                  1.80% VSS
+top, each slice drawing its current over its M7     1.29% VDD, 0.47% VDD_SW,         ``make check-ir-top``
+straps, and the top's own cells                     1.15% VSS
+both levels at 1.25 times peak                      1.85% VDD, 0.83% VDD_SW,         ``make check-ir-top``
+                                                    1.65% VSS (limit 3%)
 ==================================================  ===============================  ===================
 
-Sign-off's ir check puts each hardened slice's whole current on one node tied
-to its straps, which the last row shows. On VDD and VSS that figure is open
-as a limit of the check, and ``make check-ir-top`` stands in for it. The
-hand-off's top maps (``ir/tss_top_*.png``) come from that analysis, and the
-slice maps from the slice's own sign-off run.
+Every milliamp of a slice passes through its M7 straps, which are 0.544 um
+wide at a pitch of 1.28 um and cover 85% of the layer over the slice. The
+slice's abstract obstructs M5 to M7 over its whole outline, so nothing of the
+top may be routed there. Sign-off's ir check puts each hardened slice's whole
+current on one node tied to the middle of its straps, and
+``make check-ir-top`` feeds each slice where its own grid takes the current.
+Both meet the top's limit of 2.0% on every rail. The hand-off's top maps
+(``ir/tss_top_*.png``) come from the second analysis, and the slice maps from
+the slice's own sign-off run.
 
 Switching slices 2 and 3
 ------------------------
@@ -294,9 +299,9 @@ its rise and the fall of ``pwr_iso_en``. ``rst_n`` is at least 16 cycles long
 with ``clk`` running. A product that never powers VDD_SW holds ``pwr_iso_en``
 high from power up. Cycles are core clock cycles (1.067 ns). The gate-level
 VDD_SW-off run (``make check-sw-off``) keeps exactly these 4-cycle margins
-and found no unknown top output, with 599 and 598 beats taken at ``frag0``
+and found no unknown top output, with 599 and 599 beats taken at ``frag0``
 and ``frag1`` in the 600 cycles with VDD_SW off (final netlists,
-top sha256 be668e9cd41c).
+top sha256 957a47916ef0).
 
 Memory BIST and scan
 --------------------
@@ -323,7 +328,7 @@ top        8       ``scan_in[39:32]``,           967 to 968
 Chain ``8*s+c`` is chain ``c`` of slice ``s``, and the same patterns serve
 all four slices. The longest chain shifts in 10.64 us. Lengths are those that
 the gate-level scan check traced and shifted on the final netlists of
-da5851d (``make check-scan-shift``, 41,769 flops on 40 chains). The scan outputs of slices 2 and 3
+504ce8d, traced at 04b1087 (``make check-scan-shift``, 41,769 flops on 40 chains). The scan outputs of slices 2 and 3
 pass their clamps, so chains 16 to 31 need VDD_SW on and ``pwr_iso_en`` low.
 
 What the views leave out
@@ -342,6 +347,6 @@ What the views leave out
 - The IR drop rests on estimated macro power, and sign-off's own figure for
   the top models each slice as one node (see `Supplies`_).
 - Flat timing of the top with the slices' netlists and parasitics meets
-  setup and hold in every mode (hold +8.2 ps at FF and +20.1 ps at SS, setup
-  +46.7 ps), and so does sign-off of each level with the slice by its Liberty
+  setup and hold in every mode (hold +8.9 ps at FF and +35.4 ps at SS, setup
+  +24.7 ps), and so does sign-off of each level with the slice by its Liberty
   view.

@@ -34,6 +34,10 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 21     2572bd3    tss_slice  route     +57.8     0       +9.5      64 tr.    0      5205        `clean_signoff`_
 22     2572bd3    tss_top    cts       +25.6     0       +10.7     n/a       n/a    n/a         `clean_signoff`_
 23     2572bd3    tss_top    route     +47.5     0       +13.5     46 tr.    0      6569        `clean_signoff`_
+24     504ce8d    tss_slice  cts       +75.4     0       +10.1     n/a       n/a    n/a         `slice_m7_grid`_
+25     504ce8d    tss_slice  route     +67.2     0       +9.3      49 tr.    0      5241        `slice_m7_grid`_
+26     504ce8d    tss_top    cts       +32.3     0       +10.1     n/a       n/a    n/a         `slice_m7_grid`_
+27     504ce8d    tss_top    route     +28.6     0       +14.4     33 tr.    0      6391        `slice_m7_grid`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
@@ -70,6 +74,31 @@ testbench and sign-off's mutants check alone.
 The delivered constraints, which load without the sign-off command, are
 recorded in `handoff_sdc`_ with their slack beside sign-off's.
 
+Runs 24 to 27 are the flow stages of the clean ``make signoff`` at 504ce8d,
+made from an empty build folder on 8 threads, as runs 20 to 23. Their route
+rows give sign-off's slack and area, and the overflow of the last pass of the
+first global route, before repair. The working tree at 7e0cdae gave the same
+GDS files. The slice's new M7 grid and the analysis that led to it are in
+`slice_m7_grid`_, and the release runs in `release_1_1`_.
+
+Recorded figures
+----------------
+
+``runs/signoff.csv`` holds the figures that sign-off's ``record`` check
+judges: 15 of the slice and 16 of the top (the bench's three figures,
+synthesized cells, die, core and cell area, wire length, workload power,
+period, worst setup and hold slack, timed and excepted endpoints, exceptions
+and, at the top, the longest maximum delay). A run fails ``record`` when one
+of them moves by more than 2% (slack and period by more than 2% of the
+period, 21.3 ps), when one of them is not measured, or when a main figure of
+the run is missing from the file. The rows were renewed with ``--record`` at
+7e0cdae from runs of the working tree, and the clean run and the release
+runs gave the same values on the same GDS files (run d of the clean runs and the
+release 1.1 runs). Every other
+figure of a run, such as the slack of each mode and corner, the static drop,
+utilization and the clock tree, is kept only in the run's ``report.json`` and
+in the run records here, and is not compared between runs.
+
 .. _slice_channels: slice_channels.rst
 .. _top_wakeup_loop: top_wakeup_loop.rst
 .. _slots_64: slots_64.rst
@@ -84,3 +113,5 @@ recorded in `handoff_sdc`_ with their slack beside sign-off's.
 .. _clock_balance: clock_balance.rst
 .. _mutant_survivors: mutant_survivors.rst
 .. _handoff_sdc: handoff_sdc.rst
+.. _slice_m7_grid: slice_m7_grid.rst
+.. _release_1_1: release_1_1.rst

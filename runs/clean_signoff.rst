@@ -5,9 +5,10 @@ Each run below is one ``make signoff`` in a fresh clone of the commit named,
 with an empty build folder, on the shared 15-core machine. It takes both
 levels from RTL to GDS, runs the whole sign-off run of the slice and then of
 the top, and then every check of the project's own with its failing cases.
-The three commits give the same GDS files (slice sha256 931526cb6a45, top
+Runs a to c give the same GDS files (slice sha256 931526cb6a45, top
 aec49898c4a1), since none of their differences touches a file that the flow
-reads.
+reads. Run d, on the slice's new M7 grid, gives slice 6d4c902a9adc and top
+d4ae34d8fe45, the files of the working tree at 7e0cdae.
 
 Run a, 2572bd3
 --------------
@@ -100,3 +101,37 @@ drop with the slices       1.50% VDD, 0.69% VDD_SW, 1.39% VSS; at 1.25 times pea
 spread                     the slice's own 2.15%, 1.14%, 2.03%
 failing cases              each fails as it must
 =========================  ================================================================
+
+Run d, 504ce8d
+--------------
+
+88 minutes. ``signoff: 25 passed, 2 failed``. A first start at acb4b3b was
+stopped in the top's sign-off run, because CI had failed on the floorplan
+check's trace of the scan chains (fixed at 504ce8d).
+
+.. code-block:: text
+
+   SIGNOFF PASS tss_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tss_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   failed: check-scan-shift check-clock-tree-negative
+     error: the trace of tss_slice failed: chain 2: chain runs through rebuffer2473 (CKINVDCx20_ASAP7_75t_R)
+     build/signoff/tss_slice/parasitics/SS.spef: net u_readout._1339_ has no resistors
+
+Both levels are signed off. The two failures were in the project's own
+checks, not in the layouts. The slice's new output slew limit had put a
+CKINVDCx20 repair inverter on scan chain 2, which the scan trace did not know
+(fixed at 04b1087). The clock tree's failing case scales the clock net with
+the highest slew, here ``u_readout._1339_``, and the extraction writes it as
+``u_readout\._1339_``, which the scaling script did not match (fixed at
+8e8e3bf). Both checks then passed on the same netlists and extraction, in the working
+tree, whose GDS files are those of run d: the scan check traced 40 chains
+of 967 to 1,064 flops, 41,769 in all, and the clock tree's failing case
+failed on the slew of ``u_readout._1339_`` (3,278 ps against 320 ps), as it
+must. The whole sign-off runs of both levels and all other own checks and
+failing cases passed.
+
+A second clean run, at 04b1087, passed the slice's whole sign-off run and
+was stopped in the top's, so that the release runs could use the machine
+(`release_1_1`_).
+
+.. _release_1_1: release_1_1.rst
