@@ -130,3 +130,24 @@ files was run alone, with their stage stamps, and refused a file edited after
 its stage. TT has no delivered file, since the hand-off carries parasitics of
 SS and FF only. The delivered files were read in OpenSTA alone, not in a
 commercial timer, and the single-register trial was not repeated at FF.
+
+Release 1.1 layouts
+-------------------
+
+In the clean ``make signoff`` at 504ce8d (the run record Clean sign-off runs,
+run d) ``make check-handoff-sdc`` passed again on the new layouts, with
+every delivered file equal to sign-off in setup and hold:
+
+=========  =========================  ======  ==========  =========
+Level      Modes                      Corner  Setup (ps)  Hold (ps)
+=========  =========================  ======  ==========  =========
+tss_slice  func                       SS      +67.185     +37.678
+tss_slice  func                       FF      +183.771    +9.278
+tss_slice  shift                      SS      +4877.552   +37.678
+tss_slice  shift                      FF      +5154.408   +9.278
+tss_top    func, mbist                SS      +28.586     +33.052
+tss_top    func_sw_off                SS      +28.586     +38.604
+tss_top    func, func_sw_off, mbist   FF      +249.570    +14.362
+tss_top    shift                      SS      +880.242    +33.158
+tss_top    shift                      FF      +942.884    +14.362
+=========  =========================  ======  ==========  =========
