@@ -10,7 +10,8 @@ was written into the folder where the top's ``levels`` check reads it.
 
 .. code-block:: text
 
-   (the release runs' verdicts follow when both runs have ended)
+   SIGNOFF PASS tss_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tss_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The first release runs did not finish cleanly, and both were made again
 alone. The slice's first run failed ``routing`` on a time-out (``openroad had
@@ -18,7 +19,13 @@ not finished after 30 minutes`` in one tile), and the top's first run was
 killed by the kernel when memory ran out. Both ran beside a second clean
 ``make signoff`` on the same machine, which was then stopped. The slice's
 routing check passed on the same GDS in its whole run of run d and in the
-runs of the working tree.
+runs of the working tree. Made again alone, the slice's run took 14 minutes
+and the top's 37, and the top's ``levels`` and ``record`` checks passed on
+the slice's release run and on ``runs/signoff.csv``.
+
+``make handoff`` then gathered 34 views from the whole runs of run d in 10
+minutes (manifest at commit 04b1087), the 12 delivered SDC files among them,
+and passed.
 
 What changed since 1.0
 ----------------------

@@ -78,7 +78,8 @@ Release 1.1 is the layouts of the clean `make signoff` at 504ce8d (slice
 GDS sha256 6d4c902a9adc, top d4ae34d8fe45), with the views that
 `make handoff` gathers from its whole runs
 ([runs/release_1_1.rst](runs/release_1_1.rst)). `signoff run --release`
-is recorded there. Changes since release 1.0:
+gave SIGNOFF PASS for both `tss_slice` and `tss_top`, and `make handoff`
+gathered 34 views. Changes since release 1.0:
 
 - The slice's M7 supply straps are 0.544 um at 1.28 um pitch in place of
   8.64 um, so sign-off's own drop at the top passes on every rail (VDD 2.76%
