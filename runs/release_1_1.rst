@@ -20,7 +20,7 @@ killed by the kernel when memory ran out. Both ran beside a second clean
 ``make signoff`` on the same machine, which was then stopped. The slice's
 routing check passed on the same GDS in its whole run of run d and in the
 runs of the working tree. Made again alone, the slice's run took 14 minutes
-and the top's 37, and the top's ``levels`` and ``record`` checks passed on
+and the top's 36, and the top's ``levels`` and ``record`` checks passed on
 the slice's release run and on ``runs/signoff.csv``.
 
 ``make handoff`` then gathered 34 views from the whole runs of run d in 10
