@@ -136,10 +136,8 @@ the early sign-off checks of both levels and the floorplan check.
 | `make model` | the reference model's tests and the two Murphi models (needs Debian's `rumur`; outside CI) |
 | `make tb-run` | every run of the top-level testbench in Verilator |
 
-CI from a fresh clone with an empty HOME passed at 504ce8d (`ci: 14 passed,
-0 failed`, 18 minutes); the commits after it change only the scan shift
-check, the extraction scaling of the failing cases and documents, none of
-which CI runs. `build/` holds every result. Stages restart when the content of their inputs
+CI from a fresh clone with an empty HOME passed at 7405f4e (`ci: 14 passed,
+0 failed`, 13 minutes). `build/` holds every result. Stages restart when the content of their inputs
 changes. A clean `make signoff` took 88 minutes on 15 cores, most of it in
 the top's whole sign-off run (about 45 minutes, half of that its drc). `make
 drc-seed-tss_slice` and `make drc-seed-tss_top` run the drc deck on a second
