@@ -5,7 +5,8 @@ tss_top_MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(BUILD)/tss_slice/tss_slice
 tss_top_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/tss_slice/tss_slice_SS.lib
 tss_top_KEEP_MODULES := top_port top_config top_scoreboard top_release top_doorbell top_desc top_reset top_mbist
 tss_top_BLACKBOXES := tss_slice
-tss_top_PARAMETERS :=
+# the base layout keeps the queue enables' first reset value
+tss_top_PARAMETERS := QUEUE_ENABLE_RESET=15
 
 # floorplan
 tss_top_FLOORPLAN_OPTIONS := --utilization 54 --repair-margin 0.06 --halo 2.0 --slice-channel 8 --edge-margin 2 --clamp-strip 2.16 \
@@ -27,6 +28,8 @@ tss_top_SETUP_MARGIN_PS := 10
 tss_top_SCAN_CHAINS := 8
 tss_top_SCAN_OUT_GATE := test_mode
 tss_top_SCAN_FIRST_CHAIN := 32
+# spare groups of 13 cells, about 1% of the level's standard cells
+tss_top_SPARE_GROUPS := 32
 tss_top_EQUIV_CLOCKS := clk, scan_clk
 tss_top_EQUIV_CONSTANTS := , test_mode: 0
 tss_top_EQUIV_RESET := rst_n: 0, sw_rst_n: 0

@@ -1,4 +1,6 @@
-module top_config (
+module top_config #(
+  parameter logic [3:0] QUEUE_ENABLE_RESET = 4'hf
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -61,7 +63,7 @@ module top_config (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_enable <= 4'hf;
+      queue_enable <= QUEUE_ENABLE_RESET;
     end else if (write_valid && post_slot == QUEUE_ENABLE_ADDRESS) begin
       queue_enable <= post_length[3:0];
     end

@@ -1,5 +1,6 @@
 module tss_top #(
-  parameter int SLOTS = 64
+  parameter int SLOTS = 64,
+  parameter logic [3:0] QUEUE_ENABLE_RESET = 4'hf
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -616,7 +617,9 @@ module tss_top #(
   logic [62:0] config_post_word;
   logic [3:0]  queue_enable;
 
-  top_config u_config (
+  top_config #(
+    .QUEUE_ENABLE_RESET (QUEUE_ENABLE_RESET)
+  ) u_config (
     .clk          (core_clk),
     .rst_n        (block_rst_n),
     .frag_valid   (frag0_valid),
