@@ -18,19 +18,27 @@ export SCAN_EXCLUDE := (^|\.)stage_q
 export SCAN_BAND_UM := 10
 export MIN_CLOCK_ROUTING_LAYER := M4
 
+# spare groups: gates of two drives and a scan flop, each group with its tie cell
+export SPARE_CELLS := INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 AO22x1 XOR2x1
+export SPARE_TIE := TIELOx1
+export SPARE_FLOP := SDFHx1_ASAP7_75t_L
+export SPARE_HALO_UM := 2.0
+export SPARE_VT_RADIUS_UM := 10
+
 level_dir = $(BUILD)/$(1)
-flow_inputs = flow/common.tcl flow/checks.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS_DIR)/*.tcl)
+flow_inputs = flow/common.tcl flow/checks.tcl flow/scan.tcl flow/spares.tcl $(wildcard $(FLOW_HOOKS_DIR)/*.tcl)
 
 level_env = DESIGN=$(1) RESULTS_DIR=$(call level_dir,$(1)) \
   MACRO_LEFS='$($(1)_MACRO_LEFS)' LIB_FILES='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
   MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
   PLACE_DENSITY=$($(1)_PLACE_DENSITY) SETUP_MARGIN_PS=$($(1)_SETUP_MARGIN_PS) \
-  SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_FIRST_CHAIN=$($(1)_SCAN_FIRST_CHAIN) SCAN_OUT_GATE='$($(1)_SCAN_OUT_GATE)'
+  SCAN_CHAINS=$($(1)_SCAN_CHAINS) SPARE_GROUPS=$($(1)_SPARE_GROUPS) SCAN_FIRST_CHAIN=$($(1)_SCAN_FIRST_CHAIN) SCAN_OUT_GATE='$($(1)_SCAN_OUT_GATE)'
 
 
 # settings that every stage's stamp holds beside its inputs
 stage_settings = $(call level_env,$(1)) $(NUM_CORES) $(DONT_USE_CELLS) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROW_WIDTH) \
-  $(SCAN_OUT_BUFFER) $(SCAN_GATE_CELL) $(SCAN_EXCLUDE) $(SCAN_BAND_UM) $(MIN_CLOCK_ROUTING_LAYER)
+  $(SCAN_OUT_BUFFER) $(SCAN_GATE_CELL) $(SCAN_EXCLUDE) $(SCAN_BAND_UM) $(MIN_CLOCK_ROUTING_LAYER) \
+  $(SPARE_CELLS) $(SPARE_TIE) $(SPARE_FLOP) $(SPARE_HALO_UM) $(SPARE_VT_RADIUS_UM)
 
 synth_env = $(call level_env,$(1)) SYNTH_LIBS='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
   SYNTH_DONT_USE_FLOPS='$(FLOP_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) \
@@ -170,7 +178,8 @@ route-%: cts-%
 	@cat $(call level_dir,$*)/reports/5_route.summary.txt
 
 # fill, the final DEF and netlist, and the GDS streamed with the cells' own layouts
-final_files = $(call level_dir,$(1))/final.def $(call level_dir,$(1))/final.v $(call level_dir,$(1))/final.gds
+final_files = $(call level_dir,$(1))/final.def $(call level_dir,$(1))/final.v $(call level_dir,$(1))/final.gds \
+  $(call level_dir,$(1))/spares.csv
 final-%: route-%
 	@$(STAGE) $(call level_dir,$*)/stamps/6_final \
 	  --inputs $(call level_dir,$*)/5_route.odb flow/final.tcl flow/merge_gds.py $(flow_inputs) $($*_MACRO_GDS) \
@@ -201,9 +210,11 @@ check_floorplan = $(PYTHON) flow/check_floorplan.py $(1) $(call level_dir,$(1))/
 check-floorplan-%: place-%
 	$(call check_floorplan,$*)
 
-# the check must refuse a copy of the slice with one macro turned
+# the check must refuse a copy of the slice with one macro turned, and one
+# with a spare flop on the clock
 check-floorplan-negative: place-tss_slice
 	$(call check_floorplan,tss_slice) --case tests/cases/check_floorplan_rotated_macro.json
+	$(call check_floorplan,tss_slice) --case tests/cases/check_floorplan_spare_clocked.json
 
 # constraints and taps before routing
 early-tss_slice: place-tss_slice

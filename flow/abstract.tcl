@@ -20,7 +20,9 @@ if {$::env(VIEW) eq "lef"} {
   foreach {key property} {arrival arrival_max_rise early arrival_min_rise} {
     set arrivals {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
-      lappend arrivals [get_property $pin $property]
+      if {[sta::is_clock $pin]} {
+        lappend arrivals [get_property $pin $property]
+      }
     }
     set arrivals [lsort -real $arrivals]
     puts $clock_file "${key}_min [format %.1f [lindex $arrivals 0]]"

@@ -245,7 +245,26 @@ def check_chains(layout, settings, check):
                     return True
         return False
 
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    # spare flops stay off the chains, but only while every input is tied off
+    tie_nets = {net for net, pins in layout["nets"].items()
+                if any(instance != "PIN" and components[instance]["master"].startswith("TIE")
+                       for instance, _ in pins)}
+    spare_pins = {}
+    for net, pins in layout["nets"].items():
+        for instance, pin in pins:
+            if instance.startswith("spare_g"):
+                spare_pins.setdefault(instance, {})[pin] = net
+    spares = set()
+    for name, c in components.items():
+        if name.startswith("spare_g") and c["master"].startswith("SDFH"):
+            loose = [pin for pin in ("CLK", "D", "SE", "SI") if spare_pins.get(name, {}).get(pin) not in tie_nets]
+            if loose:
+                check.fail(f"spare flop {name} is not tied off at {', '.join(loose)}")
+            else:
+                spares.add(name)
+    if spares:
+        check.note(f"{len(spares)} spare flops tied off and left out of the chains")
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")} - spares
     plain_flops = [name for name, c in components.items() if re.match(r"^DFF", c["master"])]
     strays = [name for name in plain_flops if not re.search(settings.synchronizer, name)]
     if strays:
@@ -309,6 +328,12 @@ def check_settings(settings, check):
 
 
 def apply_case(layout, case):
+    if "pin" in case:
+        for pins in layout["nets"].values():
+            if (case["instance"], case["pin"]) in pins:
+                pins.remove((case["instance"], case["pin"]))
+        layout["nets"][case["to_net"]].append((case["instance"], case["pin"]))
+        return
     component = layout["components"][case["instance"]]
     component[case["field"]] = case["value"]
 

@@ -86,7 +86,7 @@ if {$::env(BLOCK_CLOCK_FILES) ne ""} {
 
   set top_pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {[sta::is_clock $pin] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       lappend top_pins $pin
     }
   }

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/checks.tcl
+source flow/spares.tcl
 
 read_db $results/5_route.odb
 flow_hook final_start
@@ -9,6 +10,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies
+
+write_spares $results/spares.csv $reports/6_spares.txt
 
 write_db $results/6_final.odb
 write_def $results/final.def

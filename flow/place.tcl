@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/scan.tcl
 source flow/checks.tcl
+source flow/spares.tcl
 
 read_db $results/2_floorplan.odb
 note_cells
@@ -35,6 +36,9 @@ check_constraints
 
 # timing-driven placement of the stitched netlist
 global_placement -skip_io -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# spare groups, tied off and held from repair, out of the chains
+insert_spares
 write_db $results/3_1_global_place.odb
 
 # electrical repair, then sizing of the late paths, and legal rows

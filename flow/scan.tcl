@@ -205,8 +205,8 @@ proc scan_source {inst} {
       return [list flop $source]
     }
     set input [$source findITerm A]
-    if {$input eq "NULL" || ![string match BUF* [[$source getMaster] getName]]} {
-      error "scan: [$inst getName]/SI is driven by [[$source getMaster] getName], not a buffer"
+    if {$input eq "NULL" || ![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+      error "scan: [$inst getName]/SI is driven by [[$source getMaster] getName], not a buffer or inverter"
     }
     set net [$input getNet]
   }
@@ -221,6 +221,9 @@ proc scan_chains {} {
   set heads {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL" || ![string match "SDFH*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match spare_g* [$inst getName]]} {
       continue
     }
     lassign [scan_source $inst] kind source
@@ -257,7 +260,7 @@ proc sweep_dead_buffers {} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isFixed] || [$inst isDoNotTouch]} {
         continue
       }
       set loads 0

@@ -21,6 +21,8 @@ tss_slice_SETUP_MARGIN_PS := 10
 tss_slice_SCAN_CHAINS := 8
 tss_slice_SCAN_OUT_GATE := 
 tss_slice_SCAN_FIRST_CHAIN := 0
+# spare groups of 13 cells, about 1% of the level's standard cells
+tss_slice_SPARE_GROUPS := 23
 tss_slice_EQUIV_CLOCKS := clk
 tss_slice_EQUIV_CONSTANTS := 
 tss_slice_EQUIV_RESET := rst_n: 0
