@@ -26,6 +26,11 @@ export SPARE_HALO_UM := 2.0
 export SPARE_VT_RADIUS_UM := 10
 
 level_dir = $(BUILD)/$(1)
+
+# the released top is the base layout with its metal-only ECO
+ECO_DIR := $(BUILD)/tss_top_eco
+released_dir = $(if $(filter tss_top,$(1)),$(ECO_DIR),$(call level_dir,$(1)))
+released_stage = $(if $(filter tss_top,$(1)),$(ECO_DIR)/stamps/7_eco,$(call level_dir,$(1))/stamps/6_final)
 flow_inputs = flow/common.tcl flow/checks.tcl flow/scan.tcl flow/spares.tcl $(wildcard $(FLOW_HOOKS_DIR)/*.tcl)
 
 level_env = DESIGN=$(1) RESULTS_DIR=$(call level_dir,$(1)) \
@@ -261,7 +266,7 @@ OWN_CHECKS := check-scan-shift check-sw-off check-mbist-netlist check-clamps che
   check-flat-timing check-clock-tree ir-maps check-ir-cells check-ir-top check-ir-top-agreement check-handoff-sdc
 OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbist-netlist-negative \
   check-mbist-decoder-negative check-clamps-negative check-metrics-negative check-flat-timing-negative \
-  check-clock-tree-negative check-ir-cells-negative check-ir-top-negative check-upf-negative handoff-negative \
+  check-clock-tree-negative check-clock-tree-spare-negative check-ir-cells-negative check-ir-top-negative check-upf-negative handoff-negative \
   check-handoff-sdc-negative
 
 # whole sign-off runs, the slice first since the top's levels check reads its
@@ -269,13 +274,15 @@ OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbi
 signoff-tss_slice: final-tss_slice
 	signoff run signoff/tss_slice.toml
 
-signoff-tss_top: final-tss_top
+signoff-tss_top: eco-tss_top
 	signoff run signoff/tss_top.toml
 
 # the drc deck checks a sample of windows, so each final layout also gets a
 # second draw of them
 DRC_SEED ?= 2
-$(LEVELS:%=drc-seed-%): drc-seed-%: final-%
+drc-seed-tss_slice: final-tss_slice
+drc-seed-tss_top: eco-tss_top
+$(LEVELS:%=drc-seed-%): drc-seed-%:
 	signoff run signoff/$*.toml --only drc --seed $(DRC_SEED) --out $(BUILD)/signoff_drc_seed$(DRC_SEED)/$*
 
 SIGNOFF_STEPS := signoff-tss_slice signoff-tss_top $(OWN_CHECKS) $(OWN_NEGATIVE_CHECKS)
@@ -289,6 +296,53 @@ signoff:
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# functional change on the routed base: the new RTL's synthesis, a patch onto
+# the base's spare cells, and a metal-only ECO of the top
+ECO_REGISTERS := u_config.queue_enable
+eco_synth_env = $(call synth_env,tss_top) RESULTS_DIR=$(ECO_DIR) SYNTH_PARAMETERS='$(tss_top_ECO_PARAMETERS)' \
+  SDC_FILE=$(ECO_DIR)/1_synth.sdc
+
+synth-eco: abstract-tss_slice
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/stamps
+	@$(STAGE) $(ECO_DIR)/stamps/1_synth \
+	  --inputs $(tss_top_RTL) $(tss_top_FLOW_SDC) tools/synth.tcl $(filter $(BUILD)/%,$(tss_top_MACRO_LIBS)) \
+	  --outputs $(ECO_DIR)/1_synth.v $(ECO_DIR)/1_synth.sdc \
+	  --settings "$(eco_synth_env) $(call stage_settings,tss_top)" -- \
+	  "cp $(tss_top_FLOW_SDC) $(ECO_DIR)/1_synth.sdc && $(eco_synth_env) \
+	   $(call synth_command,$(ECO_DIR)) > $(ECO_DIR)/logs/1_synth.log 2>&1"
+
+# the patch: which pins leave their nets and which spares take the new logic
+eco_libs = $(SLOW_LIBS) $(tss_top_MACRO_LIBS) $(tss_slice_MACRO_LIBS)
+eco-patch: synth-eco final-tss_top
+	@$(STAGE) $(ECO_DIR)/stamps/7_patch \
+	  --inputs $(ECO_DIR)/1_synth.v $(call level_dir,tss_top)/final.v $(call level_dir,tss_top)/final.def \
+	    $(call level_dir,tss_top)/spares.csv flow/eco_patch.py \
+	  --outputs $(ECO_DIR)/change_list.json $(ECO_DIR)/change_list.txt $(ECO_DIR)/change_list.tcl \
+	  --settings "$(ECO_REGISTERS) $(eco_libs)" -- \
+	  "$(PYTHON) flow/eco_patch.py --new $(ECO_DIR)/1_synth.v --base $(call level_dir,tss_top)/final.v \
+	     --base-def $(call level_dir,tss_top)/final.def --spares $(call level_dir,tss_top)/spares.csv \
+	     --registers $(ECO_REGISTERS) --liberty $(eco_libs) --json $(ECO_DIR)/change_list.json \
+	     --table $(ECO_DIR)/change_list.txt --tcl $(ECO_DIR)/change_list.tcl > $(ECO_DIR)/logs/7_patch.log 2>&1"
+	@cat $(ECO_DIR)/change_list.txt
+
+# the metal-only ECO of the routed base and its GDS; no cell moves
+eco_env = $(call route_env,tss_top) RESULTS_DIR=$(ECO_DIR) BASE_ODB=$(call level_dir,tss_top)/6_final.odb \
+  BASE_SDC=$(call level_dir,tss_top)/1_synth.sdc CHANGE_LIST=$(ECO_DIR)/change_list.tcl
+eco-tss_top: eco-patch
+	@$(STAGE) $(ECO_DIR)/stamps/7_eco \
+	  --inputs $(call level_dir,tss_top)/6_final.odb $(call level_dir,tss_top)/1_synth.sdc $(ECO_DIR)/change_list.tcl \
+	    flow/eco.tcl flow/merge_gds.py $(call late_inputs,tss_top) $(tss_top_MACRO_GDS) \
+	  --outputs $(ECO_DIR)/6_final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.gds $(ECO_DIR)/spares.csv \
+	    $(ECO_DIR)/base_gds.sha256 \
+	  --settings "$(call stage_settings,tss_top) $(call route_env,tss_top) $(CELL_GDS) $(KLAYOUT_TECH)" -- \
+	  "sha256sum $(call level_dir,tss_top)/final.gds $(call level_dir,tss_slice)/final.gds > $(ECO_DIR)/base_gds.sha256 && \
+	   $(eco_env) $(call pnr_command,flow/eco.tcl) > $(ECO_DIR)/logs/7_eco.log 2>&1 && \
+	   klayout -b -zz -r flow/merge_gds.py -rd tech_file=$(KLAYOUT_TECH) \
+	     -rd lef_files='$(TECH_LEF) $(SC_LEFS) $(tss_top_MACRO_LEFS)' -rd def_file=$(ECO_DIR)/final.def \
+	     -rd gds_files='$(CELL_GDS) $(tss_top_MACRO_GDS)' -rd allow_empty='$(tss_top_GDS_ALLOW_EMPTY)' \
+	     -rd out_file=$(ECO_DIR)/final.gds > $(ECO_DIR)/logs/7_gds.log 2>&1"
+	@cat $(ECO_DIR)/reports/7_eco.summary.txt
 
 include handoff/handoff.mk
 

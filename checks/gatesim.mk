@@ -3,7 +3,7 @@ include tools/gatesim.mk
 GATESIM_DIR := $(BUILD)/checks_gatesim
 GATESIM_NEGATIVE := $(GATESIM_DIR)/negative
 GATESIM_SLICE_NETLIST ?= $(BUILD)/tss_slice/final.v
-GATESIM_TOP_NETLIST ?= $(BUILD)/tss_top/final.v
+GATESIM_TOP_NETLIST ?= $(call released_dir,tss_top)/final.v
 GATESIM_TIMEOUT_S ?= 900
 GATESIM_SEED ?= 1
 GATESIM_UPF ?= upf/tss_top.upf
@@ -100,11 +100,12 @@ check-gatesim: $(GATESIM_CELLS)/cells.f
 gatesim_refused = $(PYTHON) checks/gatesim/verdict.py "$(strip $(3))" --log $(1)/result.txt --status check=$$? \
   --pass-line "$(2)" --result $(1)/negative.txt --expect-failure "$(strip $(4))" || status=1
 
-# a slice with one flop bypassed in chain 3, and one with a scan input tied low in chain 5
+# a slice with one flop bypassed in chain 3, one with a scan input tied low in
+# chain 5, and one with a spare flop on the clock of chain 0
 check-scan-shift-negative: $(GATESIM_CELLS)/cells.f
 	@status=0; \
 	$(call gatesim_inputs,$(GATESIM_DIR)/inputs/scan_negative,tss_slice) || exit 1; \
-	for case in shorten:3 break:5; do \
+	for case in shorten:3 break:5 clock_spare:0; do \
 	  name=$${case%:*}; chain=$${case#*:}; inputs=$(GATESIM_DIR)/inputs/scan_negative/$$name; \
 	  mkdir -p $$inputs && $(PYTHON) checks/gatesim/edit_netlist.py $$name \
 	    $(GATESIM_DIR)/inputs/scan_negative/tss_slice.v $$inputs/tss_slice.v \
@@ -112,7 +113,7 @@ check-scan-shift-negative: $(GATESIM_CELLS)/cells.f
 	  $(call gatesim_scan_slice,$(GATESIM_NEGATIVE)/scan_$$name,$$inputs) > /dev/null; \
 	  $(call gatesim_refused,$(GATESIM_NEGATIVE)/scan_$$name,SCAN PASS,\
 	    scan shift of a slice whose $$(cat $$inputs/edit.txt),\
-	    lie on no chain|is tied|chains deliver|chain $$chain: .*(length|wrong)); \
+	    lie on no chain|is tied|is not tied off|chains deliver|chain $$chain: .*(length|wrong)); \
 	done; \
 	cat $(GATESIM_NEGATIVE)/scan_*/negative.txt > $(GATESIM_DIR)/scan_shift_negative.txt; \
 	exit $$status

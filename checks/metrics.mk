@@ -5,13 +5,14 @@ metrics_script = $(PYTHON) checks/metrics/$(1).py
 # the top is checked on its placed netlist and DEF until it is routed (METRICS_TOP_STAGE=3_place)
 METRICS_TOP_STAGE ?= final
 METRICS_SLICE_STAGE ?= final
+metrics_top_dir = $(if $(filter final,$(METRICS_TOP_STAGE)),$(call released_dir,tss_top),$(BUILD)/tss_top)
 METRICS_SLICE_LEF ?= $(BUILD)/tss_slice/tss_slice.lef
 metrics_lefs = $(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(METRICS_SLICE_LEF)
 
 # clamp structure
-CLAMP_NETLIST ?= $(BUILD)/tss_top/$(METRICS_TOP_STAGE).v
+CLAMP_NETLIST ?= $(metrics_top_dir)/$(METRICS_TOP_STAGE).v
 CLAMP_UPF ?= upf/tss_top.upf
-CLAMP_LAYOUT ?= $(BUILD)/tss_top/$(METRICS_TOP_STAGE).def
+CLAMP_LAYOUT ?= $(metrics_top_dir)/$(METRICS_TOP_STAGE).def
 CLAMP_GATE ?= $(tss_top_SCAN_OUT_GATE)
 CLAMP_BYPASS_PIN ?= u_slice3/upd_valid
 clamp_check = $(call metrics_script,clamps) $(1) --top tss_top --lef $(metrics_lefs) --upf $(or $(3),$(CLAMP_UPF)) \
@@ -34,10 +35,10 @@ check-clamps-negative:
 UTILIZATION_DEF ?= $(BUILD)/tss_slice/$(METRICS_SLICE_STAGE).def
 UTILIZATION_TARGET ?= 54
 UTILIZATION_TOLERANCE ?= 3
-CHANNEL_DEF ?= $(BUILD)/tss_top/$(METRICS_TOP_STAGE).def
+CHANNEL_DEF ?= $(metrics_top_dir)/$(METRICS_TOP_STAGE).def
 CHANNEL_LIMIT ?= 10
 CHANNEL_MOVE ?= u_slice2 4.0
-SLVT_NETLISTS ?= $(BUILD)/tss_slice/$(METRICS_SLICE_STAGE).v $(BUILD)/tss_top/$(METRICS_TOP_STAGE).v
+SLVT_NETLISTS ?= $(BUILD)/tss_slice/$(METRICS_SLICE_STAGE).v $(metrics_top_dir)/$(METRICS_TOP_STAGE).v
 SLVT_LIMIT ?= 35
 SLVT_SWAP_SHARE ?= 0.4
 

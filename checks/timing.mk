@@ -138,4 +138,19 @@ check-clock-tree-negative: $(timing_estimate)
 	  { echo "clock tree negative: no slew miss on $$net"; exit 1; }; \
 	echo "clock tree negative: the check fails on the clock slew of $$net, as it must"
 
-.PHONY: check-flat-timing-negative check-clock-tree-negative
+# one spare flop of the passing run's table taken as a plain register, whose
+# tied clock pin must then fail the check
+CLOCK_SPARE_NEGATIVE ?= $(TIMING_BUILD)/$(TIMING_LEVEL)/clock_spare_negative
+check-clock-tree-spare-negative:
+	@test -s $(CLOCK_RESULTS)/func_SS.sinks.tsv || { echo "clock tree spare negative: run check-clock-tree first"; exit 1; }
+	@rm -rf $(CLOCK_SPARE_NEGATIVE) && mkdir -p $(CLOCK_SPARE_NEGATIVE) && cp $(CLOCK_RESULTS)/func_SS.* $(CLOCK_SPARE_NEGATIVE)/
+	@awk -F'\t' -v OFS='\t' '!done && $$3 == "spare" { $$3 = "register"; done = 1; print $$1 > "/dev/stderr" } { print }' \
+	  $(CLOCK_RESULTS)/func_SS.sinks.tsv > $(CLOCK_SPARE_NEGATIVE)/func_SS.sinks.tsv 2> $(CLOCK_SPARE_NEGATIVE).pin
+	@test -s $(CLOCK_SPARE_NEGATIVE).pin || { echo "clock tree spare negative: no spare flop in the table"; exit 1; }
+	@if $(PYTHON) checks/timing/clock_tree.py $(CLOCK_SPARE_NEGATIVE) --modes func --corners SS > $(CLOCK_SPARE_NEGATIVE).out 2>&1; then \
+	  echo "clock tree spare negative: the check passed with $$(cat $(CLOCK_SPARE_NEGATIVE).pin) as a register"; exit 1; fi
+	@grep "^fault: func SS: 1 clock pins see no clock, such as $$(cat $(CLOCK_SPARE_NEGATIVE).pin)" $(CLOCK_SPARE_NEGATIVE)/result.txt || \
+	  { echo "clock tree spare negative: the check failed for another reason"; exit 1; }
+	@echo "clock tree spare negative: a register with its clock tied off fails the check, as it must"
+
+.PHONY: check-flat-timing-negative check-clock-tree-negative check-clock-tree-spare-negative

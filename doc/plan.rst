@@ -651,6 +651,64 @@ Each slice's chains are brought to separate top ports, and a slice is
 tested with the same patterns in all four places. The longest chain
 (1,062 flops) shifts in 10.6 us.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late change of
+function can be made in the metal layers alone. The spares stand in groups
+of 13 cells on a regular grid over the standard-cell rows. Each group holds
+the gates that small logic changes need, in the threshold flavour that most
+logic within 10 um of the group uses, and a scan flop of the design's own
+type. As built, every group of the slice and 26 of the top's are RVT, and six
+groups in the lower row of the top's spine, where SLVT logic prevails, are
+SLVT.
+
+==============  ==================  ===========================================
+Function        Cells               Use
+==============  ==================  ===========================================
+inverter        INVx1, INVx2        polarity, a second drive
+buffer          BUFx2, BUFx4        a repeater or a delay
+NAND, NOR       NAND2x1, NOR2x1     small decodes
+AND, OR         AND2x2, OR2x2       a qualifier on an existing signal
+AOI             AOI21x1             a gated select
+AO22            AO22x1              a two-way select
+XOR             XOR2x1              a compare or a parity bit
+flop            SDFHx1 (LVT)        a register or a pipeline stage
+tie             TIELOx1             every input of the group
+==============  ==================  ===========================================
+
+A group takes about 3.5 x 0.54 um. Its inputs are tied low through its own
+tie cell and its outputs are left open. Every spare and its tie net are
+``dont_touch``, so placement, repair and the clock tree leave them as
+placed. The flow inserts them after timing-driven placement and before
+repair, which keeps them out of the scan chains. The flop's clock pin is tied
+as well, so that the tree builder does not take it as a sink, since the tree
+builder cannot buffer a ``dont_touch`` sink.
+
+The grid is regular over each level's core. In each square of the grid that
+holds free rows, the group stands at the free spot nearest the square's
+centre, clear of macros by 2 um. The pitch is the one whose count of groups
+comes nearest the plan of 1% of the level's standard cells. In the slice the
+grid covers the standard-cell field below the banks and the two channels
+between the bank columns, where the read path lies. In the top it covers the
+whole spine in two rows of 16 groups, including the scoreboard and the
+release logic. The upper row stands 3 to 5 um below the clamps of slices 2
+and 3. The top's spares stand in the top's rows, which are on VDD.
+
+=========  ======  ======  ======  ==================  =====================
+Level      Groups  Cells   Pitch   Standard cells      Farthest cell from
+                                   (share of spares)   a group
+=========  ======  ======  ======  ==================  =====================
+tss_slice  24      312     35.8    30,791 (1.01%)      26.0 um
+tss_top    32      416     34.2    43,708 (0.95%)      26.4 um
+=========  ======  ======  ======  ==================  =====================
+
+Pitch is in um. The counts come from the base layouts of release 1.2. The
+spares raise the slice's utilization from 54.70% to 54.98%, against the 54%
+of the plan. Each level's final stage writes the list of its spares
+(instance, cell, location and whether a change has used it), which the
+hand-off delivers.
+
 RTL freeze
 ----------
 

@@ -218,7 +218,7 @@ proc write_spares {path report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set file [open $path w]
-  puts $file "instance,cell,x_um,y_um,orientation"
+  puts $file "instance,cell,x_um,y_um,orientation,state"
   set centres [dict create]
   set count 0
   foreach inst [$block getInsts] {
@@ -227,8 +227,17 @@ proc write_spares {path report} {
       continue
     }
     lassign [$inst getLocation] x y
-    puts $file [format "%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+    set state free
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+          set state used
+        }
+      }
+    }
+    puts $file [format "%s,%s,%.3f,%.3f,%s,%s" $name [[$inst getMaster] getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $state]
     dict lappend centres $group [list $x $y]
     incr count
   }

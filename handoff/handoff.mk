@@ -7,7 +7,7 @@ HANDOFF_TOP_IR := $(METRICS_BUILD)/ir_slices
 # views of a level, each with the stage, run or commit that it comes from
 handoff_view = --view $(1)=$(2)@$(3)
 handoff_layout = $(foreach kind,gds def v,\
-  $(call handoff_view,$(1)/$(1).$(kind),$(call level_dir,$(1))/final.$(kind),stage:$(call level_dir,$(1))/stamps/6_final))
+  $(call handoff_view,$(1)/$(1).$(kind),$(call released_dir,$(1))/final.$(kind),stage:$(call released_stage,$(1))))
 handoff_spef = $(foreach corner,$(HANDOFF_SPEF_CORNERS),\
   $(call handoff_view,$(1)/$(1)_$(corner).spef,$(2)/$(1)/parasitics/$(corner).spef,run:$(1)))
 handoff_sdc_view = $(call handoff_view,$(1)/constraints/$(2),$(HANDOFF_SDC)/$(1)/$(2),stage:$(HANDOFF_SDC)/stamps/$(1))
@@ -23,19 +23,23 @@ handoff_views = $(foreach level,$(LEVELS),$(call handoff_layout,$(level)) $(call
   $(foreach corner,$(VIEW_CORNERS),\
     $(call handoff_view,tss_slice/tss_slice_$(corner).lib,$(call level_dir,tss_slice)/tss_slice_$(corner).lib,$(slice_views_stage))) \
   $(call handoff_view,tss_top/tss_top.upf,upf/tss_top.upf,commit) \
+  $(foreach level,$(LEVELS),$(call handoff_view,$(level)/$(level)_spares.csv,$(call released_dir,$(level))/spares.csv,stage:$(call released_stage,$(level)))) \
+  $(foreach kind,txt json,$(call handoff_view,tss_top/eco/change_list.$(kind),$(ECO_DIR)/change_list.$(kind),stage:$(ECO_DIR)/stamps/7_patch)) \
+  $(call handoff_view,tss_top/eco/base_spares.csv,$(call level_dir,tss_top)/spares.csv,stage:$(call level_dir,tss_top)/stamps/6_final) \
+  $(call handoff_view,tss_top/eco/base_gds.sha256,$(ECO_DIR)/base_gds.sha256,stage:$(ECO_DIR)/stamps/7_eco) \
   $(call handoff_ir,tss_slice,$(METRICS_BUILD)/ir_maps,VDD VSS,ir-maps) \
   $(call handoff_ir,tss_top,$(HANDOFF_TOP_IR),VDD VDD_SW VSS,check-ir-top)
 
 # $(1) folder of the hand-off, $(2) folder of the sign-off runs
 handoff_gather = $(PYTHON) handoff/gather.py --out $(1) --bench tb \
   $(foreach level,$(LEVELS),--run $(level)=$(2)/$(level) \
-    --final $(level)=$(call level_dir,$(level))/final.gds --final $(level)=$(call level_dir,$(level))/final.def) \
+    --final $(level)=$(call released_dir,$(level))/final.gds --final $(level)=$(call released_dir,$(level))/final.def) \
   $(handoff_views)
 
 # The hand-off is gathered from the final layouts and the last whole sign-off
 # run of each level. A view that is missing, or that its run did not read,
 # fails the target and leaves no hand-off folder.
-handoff: final-tss_top abstract-tss_slice check-pin-order check-clamps check-sw-off ir-maps check-ir-top check-handoff-sdc
+handoff: eco-tss_top abstract-tss_slice check-pin-order check-clamps check-sw-off ir-maps check-ir-top check-handoff-sdc
 	@$(call handoff_gather,$(HANDOFF),$(HANDOFF_RUNS))
 
 # a copy of the slice's run whose record of the GDS differs from the final
@@ -64,7 +68,7 @@ HANDOFF_SDC := $(BUILD)/handoff_sdc
 HANDOFF_SDC_CORNERS := $(HANDOFF_SPEF_CORNERS)
 HANDOFF_SDC_THREADS := 4
 delivered_sdc = $(1).$(2).$(3).sdc
-handoff_netlist = $(HANDOFF_LAYOUTS)/$(1)/final.v
+handoff_netlist = $(subst $(BUILD)/,$(HANDOFF_LAYOUTS)/,$(call released_dir,$(1)))/final.v
 handoff_parasitics = $(HANDOFF_RUNS)/$(1)/parasitics/$(2).spef
 handoff_sdc_lefs = $(TECH_LEF) $(SC_LEFS) $(subst $(BUILD)/,$(HANDOFF_LAYOUTS)/,$($(1)_MACRO_LEFS))
 # sign-off times with its own copies of the register libraries, which drop the

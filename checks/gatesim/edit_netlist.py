@@ -119,6 +119,16 @@ def shorten(text, drivers, chain, position, tie):
     return set_pin(text, following, "SI", pin_text(text, skipped, "SI"))
 
 
+def clock_spare(text, module, drivers, chain):
+    spares = sorted(name for name, instance in module.instances.items()
+                    if name.startswith("spare_g") and scan_chains.SCAN_FLOP.match(instance.master))
+    if not spares:
+        raise SystemExit("no spare flop in the netlist")
+    flop = scan_chains.trace(drivers, "scan_out[%d]" % chain, "scan_in", {})["flops"][0]
+    print("spare flop %s is clocked like %s of chain %d" % (spares[0], flop, chain))
+    return set_pin(text, spares[0], "CLK", pin_text(text, flop, "CLK"))
+
+
 def unclamp(text, module, drivers, name, pin):
     instance = module.instances.get(name)
     if instance is None or pin not in instance.pins:
@@ -149,7 +159,7 @@ def unclamp(text, module, drivers, name, pin):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["switched", "shorten", "break", "unclamp"])
+    parser.add_argument("case", choices=["switched", "shorten", "break", "unclamp", "clock_spare"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
@@ -183,6 +193,8 @@ def main():
         module, drivers = connectivity(args)
         if args.case == "unclamp":
             text = unclamp(text, module, drivers, args.instance, args.pin)
+        elif args.case == "clock_spare":
+            text = clock_spare(text, module, drivers, args.chain)
         else:
             text = shorten(text, drivers, args.chain, args.position, args.case == "break")
     with open(args.output, "w") as handle:

@@ -138,8 +138,24 @@ def main():
         chain["length"] = len(chain["flops"])
         chains[index] = chain
 
+    # spare flops stay off the chains, but only with every input tied off
+    spares = set()
+    for instance in module.instances.values():
+        if not (SCAN_FLOP.match(instance.master) and instance.name.startswith("spare_g")):
+            continue
+        loose = []
+        for pin in ("CLK", "D", "SE", "SI"):
+            bits = instance.pins.get(pin) or [None]
+            kind, source, _ = drivers.driver.get(bits[0], (None, None, None))
+            if kind != "cell" or not source.master.startswith("TIE"):
+                loose.append(pin)
+        if loose:
+            errors.append("spare flop %s is not tied off at %s" % (instance.name, ", ".join(loose)))
+        else:
+            spares.add(instance.name)
+
     # every scan flop of the level lies on exactly one of its own chains
-    scan_flops = {i.name for i in module.instances.values() if SCAN_FLOP.match(i.master)}
+    scan_flops = {i.name for i in module.instances.values() if SCAN_FLOP.match(i.master)} - spares
     seen = {}
     for index in own:
         for flop in chains.get(index, {}).get("flops", []):

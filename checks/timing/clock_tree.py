@@ -44,6 +44,8 @@ def main():
             header = header or summary
             faults += [f"{name}: {fault}" for fault in input_faults]
 
+            spares = [row for row in sinks if row["kind"] == "spare"]
+            sinks = [row for row in sinks if row["kind"] != "spare"]
             clocked = [row for row in sinks if row["late_ps"] != "none"]
             unclocked = [row for row in sinks if row["late_ps"] == "none"]
             if unclocked:
@@ -93,7 +95,7 @@ def main():
                 "path_setup": summary.get(f"path_skew_setup_{summary.get('clocks', '')}", "-"),
                 "path_hold": summary.get(f"path_skew_hold_{summary.get('clocks', '')}", "-"),
                 "tree_pins": tree_pins, "nets": len(limits), "over": len(over), "tightest": tightest,
-                "sdc_limits": sdc_limits,
+                "sdc_limits": sdc_limits, "spares": len(spares),
             })
 
     lines = []
@@ -127,6 +129,9 @@ def main():
                  f"({tightest['slew_ps']} against {tightest['limit_ps']} ps)") if tightest else "no check"
         lines.append(f"  {row['mode']} {row['corner']}: {row['tree_pins']} pins on {row['nets']} nets, "
                      f"{row['over']} over the limit, {worst}; {limit_source}")
+    if table:
+        lines.append(f"spare flops with the clock pin tied off, left out as sinks: "
+                     f"{', '.join(str(row['spares']) for row in table)} (per session)")
     lines += [f"miss: {miss}" for miss in misses]
     lines += [f"fault: {fault}" for fault in faults]
     verdict = "PASS" if not misses and not faults and table else "FAIL"

@@ -37,9 +37,23 @@ foreach cell [get_cells -hierarchical *] {
     }
   }
 }
-foreach {kind pins} [list register [all_registers -clock_pins] memory $memory_pins] {
+# a spare flop's clock pin is tied off, so it is no sink of the tree
+proc tied_off {pin} {
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach {pin_kind pins} [list register [all_registers -clock_pins] memory $memory_pins] {
   foreach pin $pins {
     set name [get_full_name $pin]
+    set kind $pin_kind
+    if {$kind eq "register" && [string match spare_g* $name] && [tied_off $pin]} {
+      set kind spare
+    }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} {
