@@ -1,5 +1,5 @@
 module top_config #(
-  parameter logic [3:0] QUEUE_ENABLE_RESET = 4'hf
+  parameter logic [3:0] QUEUE_ENABLE_RESET = 4'h0
 ) (
   input  logic         clk,
   input  logic         rst_n,

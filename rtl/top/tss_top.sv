@@ -1,6 +1,6 @@
 module tss_top #(
   parameter int SLOTS = 64,
-  parameter logic [3:0] QUEUE_ENABLE_RESET = 4'hf
+  parameter logic [3:0] QUEUE_ENABLE_RESET = 4'h0
 ) (
   input  logic         clk,
   input  logic         rst_n,
