@@ -182,13 +182,16 @@ Registers
 =======  ==================  =====  =====  ======================================
 Address  Name                Bits   Reset  Function
 =======  ==================  =====  =====  ======================================
-0x00     ``QUEUE_ENABLE``    3:0    0xF    bit q enables release from queue q
+0x00     ``QUEUE_ENABLE``    3:0    0x0    bit q enables release from queue q
 =======  ==================  =====  =====  ======================================
 
-A write to another address has no effect. A write takes effect for release
-decisions two cycles after the header is accepted at ``frag0``. A disabled
-queue keeps its slots. Retired slots (error doorbells) of a disabled queue
-also wait.
+No queue releases after ``rst_n`` until a write to ``QUEUE_ENABLE`` sets its
+bit. Posts and fragments are accepted as usual before that write, and their
+tiles wait in their queues, so the transport engine writes the register once
+the consumers of the queues are set up. A write to another address has no
+effect. A write takes effect for release decisions two cycles after the header
+is accepted at ``frag0``. A disabled queue keeps its slots. Retired slots
+(error doorbells) of a disabled queue also wait.
 
 Handshakes
 ----------
@@ -363,14 +366,14 @@ Resets
 ``rst_n`` and ``sw_rst_n`` are synchronized in ``top_reset`` and pipelined to
 every register that needs a reset.
 
-===========  =========  ======================================================
-Reset        Minimum    Effect
-===========  =========  ======================================================
-``rst_n``    16 cycles  whole block: every slot free, counts zero, queues
-                        empty, credits full, BIST idle, ``QUEUE_ENABLE`` 0xF
-``sw_rst_n`` 16 cycles  slices 2 and 3 and their ``top_port`` logic, except the
-                        packet and read-out records below
-===========  =========  ======================================================
+============  =========  ======================================================
+Reset         Minimum    Effect
+============  =========  ======================================================
+``rst_n``     16 cycles  whole block: every slot free, counts zero, queues
+                         empty, credits full, BIST idle, ``QUEUE_ENABLE`` 0x0
+``sw_rst_n``  16 cycles  slices 2 and 3 and their ``top_port`` logic, except the
+                         packet and read-out records below
+============  =========  ======================================================
 
 Each length counts core clock cycles, and covers the synchronizer (3
 cycles), the reset pipeline to the slices (2 cycles) and the slices' own

@@ -460,7 +460,7 @@ Reset                         Minimum    Clears
 ============================  =========  ==============================================
 ``rst_n``                     16 cycles  the whole block: slots free, counts zero,
                                          queues empty, credits full, BIST idle,
-                                         ``QUEUE_ENABLE`` 0xF
+                                         ``QUEUE_ENABLE`` 0x0
 ``sw_rst_n``                  16 cycles  slices 2 and 3 and ``u_port2``, ``u_port3``,
                                          except their packet-open flags, read-out
                                          buffers and lists of outstanding read-outs
@@ -687,6 +687,25 @@ files, and ``make check-pin-order`` fails when they differ from what
 At the freeze the slice die is 123.12 x 248.40 um (30,583 um2), against the
 outline goal of 31,000 um2 that 54% utilization gives, and the top die is
 520.56 x 311.04 um (161,915 um2), against 164,000 um2.
+
+Change history
+--------------
+
+=========  ===========  ==========================================  ====================
+Release    Level        Change                                      Applied as
+=========  ===========  ==========================================  ====================
+after 1.1  ``tss_top``  ``QUEUE_ENABLE`` resets to 0x0 instead of   metal-only ECO on
+                        0xF                                         spare cells
+=========  ===========  ==========================================  ====================
+
+With a reset value of 0xF, a tile that was posted and complete before the
+first configuration packet was released at once, to a consumer queue whose
+consumer might not yet be set up. After the change no queue releases until
+the configuration write that sets its bit, and posts and fragments that come
+earlier wait in their queues. The reset value is the parameter
+``QUEUE_ENABLE_RESET`` of ``tss_top``. The release 1.1 layout is built with
+15 (0xF), and the ECO brings its netlist to the new value. The Interface
+document, sections Registers and Resets, gives the behaviour.
 
 Floorplan
 ---------
