@@ -5,12 +5,18 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from tss_model import (QUEUE_DEPTH, BankAccessCounter, BankQueueSearch, BankState, ERROR_FLAG, ModelError,
-                       ROW_BYTES, SlotState, TssModel, bank_demand, data_header, payload_beats)
+from tss_model import (QUEUE_DEPTH, QUEUE_ENABLE_ADDRESS, BankAccessCounter, BankQueueSearch, BankState, ERROR_FLAG,
+                       ModelError, ROW_BYTES, SlotState, TssModel, bank_demand, data_header, payload_beats)
 
 
 def pattern(seed, length):
     return bytes((seed * 37 + index * 11) & 0xFF for index in range(length))
+
+
+def enabled_model(**options):
+    model = TssModel(**options)
+    model.register_write(QUEUE_ENABLE_ADDRESS, 0xF)
+    return model
 
 
 def stage(model, slice_index, slot, row, data, cuts=()):
@@ -22,7 +28,7 @@ def stage(model, slice_index, slot, row, data, cuts=()):
 class StagingTest(unittest.TestCase):
 
     def test_post_then_fragments(self):
-        model = TssModel()
+        model = enabled_model()
         data = pattern(1, 100)
         model.post(5, queue=1, home=0, base_row=10, length=100, word=0x1234)
         stage(model, 0, 5, 10, data, cuts=(40,))
@@ -39,7 +45,7 @@ class StagingTest(unittest.TestCase):
     def test_fragments_before_and_around_post(self):
         data = pattern(2, 200)
         for post_after in range(5):
-            model = TssModel()
+            model = enabled_model()
             cuts = (7, 90, 150)
             edges = [0, *cuts, len(data)]
             for index, (start, end) in enumerate(zip(edges, edges[1:])):
@@ -55,7 +61,7 @@ class StagingTest(unittest.TestCase):
             self.assertEqual(bytes(model.tiles[1][0].data), data, post_after)
 
     def test_partial_rows_in_any_order(self):
-        model = TssModel()
+        model = enabled_model()
         data = pattern(3, 64)
         model.fragment(2, 1, 20 * ROW_BYTES + 40, data[40:])
         model.fragment(2, 1, 20 * ROW_BYTES + 3, data[3:40])
@@ -109,14 +115,14 @@ class ReleaseTest(unittest.TestCase):
         model.fragment(home, slot, slot * ROW_BYTES, pattern(slot, length))
 
     def test_round_robin_and_queue_order(self):
-        model = TssModel()
+        model = enabled_model()
         for slot, queue in ((0, 0), (1, 0), (2, 1), (3, 2), (4, 2)):
             self.ready_tile(model, slot, queue, home=slot % 2)
         order = [(d.queue, d.slot) for d in model.release_all()]
         self.assertEqual(order, [(0, 0), (1, 2), (2, 3), (0, 1), (2, 4)])
 
     def test_head_blocks_its_queue(self):
-        model = TssModel()
+        model = enabled_model()
         model.post(0, queue=3, home=0, base_row=0, length=64, word=0)
         self.ready_tile(model, 1, 3)
         self.assertIsNone(model.release())
@@ -124,7 +130,7 @@ class ReleaseTest(unittest.TestCase):
         self.assertEqual([d.slot for d in model.release_all()], [0, 1])
 
     def test_queue_enable(self):
-        model = TssModel()
+        model = enabled_model()
         self.ready_tile(model, 0, 0)
         self.ready_tile(model, 1, 1)
         model.register_write(0x00, 0b1110)
@@ -133,8 +139,20 @@ class ReleaseTest(unittest.TestCase):
         model.register_write(0x00, 0xF)
         self.assertEqual([d.slot for d in model.release_all()], [0])
 
-    def test_credits_and_doorbell_back_pressure(self):
+    def test_no_release_before_enable(self):
         model = TssModel()
+        for slot in range(8):
+            self.ready_tile(model, slot, slot % 4, home=slot % 4)
+        self.assertEqual(model.release_all(), [])
+        model.register_write(QUEUE_ENABLE_ADDRESS, 0x5)
+        self.assertEqual([(d.queue, d.slot) for d in model.release_all()], [(0, 0), (2, 2), (0, 4), (2, 6)])
+        model.register_write(QUEUE_ENABLE_ADDRESS, 0xF)
+        model.release_all()
+        self.assertEqual([d.slot for d in model.doorbells[1]], [1, 5])
+        self.assertEqual([d.slot for d in model.doorbells[3]], [3, 7])
+
+    def test_credits_and_doorbell_back_pressure(self):
+        model = enabled_model()
         for slot in range(6):
             self.ready_tile(model, slot, slot % 4)
         self.assertIsNone(model.release(doorbell_ready=False))
@@ -143,7 +161,7 @@ class ReleaseTest(unittest.TestCase):
         self.assertEqual([d.slot for d in model.release_all()], [4])
 
     def test_error_doorbells(self):
-        model = TssModel()
+        model = enabled_model()
         model.post(0, queue=0, home=0, base_row=0, length=32, word=0x55)
         model.fragment(1, 0, 0, pattern(0, 32))
         model.post(1, queue=0, home=0, base_row=1, length=32, word=0x66)
@@ -169,13 +187,14 @@ class ReleaseTest(unittest.TestCase):
                           "slot at or above SLOTS"])
 
     def test_doorbell_bit_63(self):
-        model = TssModel()
+        model = enabled_model()
         self.ready_tile(model, 0, 0, word=ERROR_FLAG | 0xABC)
         self.assertEqual(model.release().data, 0xABC)
 
     def test_event_list(self):
         data = pattern(4, 40)
         results = TssModel().run([
+            {"op": "register_write", "address": QUEUE_ENABLE_ADDRESS, "data": 0x4},
             {"op": "fragment", "slice_index": 3, "slot": 8, "address": 64, "data": data},
             {"op": "post", "slot": 8, "queue": 2, "home": 3, "base_row": 2, "length": 40, "word": 99},
             {"op": "release_all"},
@@ -185,7 +204,7 @@ class ReleaseTest(unittest.TestCase):
         self.assertEqual(results["tiles"][3], [(8, list(data), False)])
 
     def test_reuse_after_last_beat(self):
-        model = TssModel()
+        model = enabled_model()
         self.ready_tile(model, 0, 0, word=1)
         model.release()
         model.read_out(0)
@@ -196,7 +215,7 @@ class ReleaseTest(unittest.TestCase):
 class IsolationTest(unittest.TestCase):
 
     def test_switched_slots_retire_and_others_continue(self):
-        model = TssModel()
+        model = enabled_model()
         data = pattern(8, 96)
         model.post(0, queue=0, home=2, base_row=0, length=96, word=10)
         model.fragment(2, 0, 0, data[:32])
@@ -218,7 +237,7 @@ class IsolationTest(unittest.TestCase):
         self.assertEqual(model.slots[2].count, 0)
 
     def test_read_out_cut_off(self):
-        model = TssModel()
+        model = enabled_model()
         for slot in (0, 1):
             model.post(slot, queue=slot, home=2, base_row=4 * slot, length=128, word=slot)
             model.fragment(2, slot, 128 * slot, pattern(slot, 128))
@@ -244,25 +263,24 @@ class IsolationTest(unittest.TestCase):
         self.assertEqual(model.slots[6].count, 32)
 
     def test_posts_while_isolated_retire(self):
-        model = TssModel()
+        model = enabled_model()
         model.isolate()
         model.post(0, queue=0, home=3, base_row=0, length=32, word=4)
         model.restore()
         self.assertEqual(model.release().data, 4 | ERROR_FLAG)
 
     def test_block_reset(self):
-        model = TssModel()
-        model.register_write(0x00, 0)
+        model = enabled_model()
         model.post(0, queue=0, home=0, base_row=0, length=32, word=4)
         model.reset()
-        self.assertEqual(model.queue_enable, 0xF)
+        self.assertEqual(model.queue_enable, 0x0)
         self.assertEqual(model.slots[0].state, SlotState.FREE)
 
 
 class ModelCheckCounterexampleTest(unittest.TestCase):
 
     def test_update_in_flight_at_isolation(self):
-        model = TssModel()
+        model = enabled_model()
         model.fragment(2, 1, 0, pattern(1, 32))
         model.fragment(2, 0, 64, pattern(0, 32), settle=False)
         model.isolate()
@@ -273,7 +291,7 @@ class ModelCheckCounterexampleTest(unittest.TestCase):
         self.assertEqual([d.data for d in model.release_all()], [1 | ERROR_FLAG, 2 | ERROR_FLAG])
 
     def test_post_in_flight_at_isolation(self):
-        model = TssModel()
+        model = enabled_model()
         model.post(1, queue=0, home=2, base_row=0, length=64, word=1, settle=False)
         model.fragment(2, 0, 64, pattern(0, 32), settle=False)
         model.isolate()
@@ -283,7 +301,7 @@ class ModelCheckCounterexampleTest(unittest.TestCase):
         self.assertEqual([d.data for d in model.release_all()], [1 | ERROR_FLAG, 2 | ERROR_FLAG])
 
     def test_head_and_next_ready_together(self):
-        model = TssModel()
+        model = enabled_model()
         model.post(0, queue=0, home=0, base_row=0, length=32, word=1)
         model.post(1, queue=0, home=1, base_row=0, length=32, word=2)
         model.fragment(0, 0, 0, pattern(0, 32), settle=False)

@@ -17,6 +17,7 @@ TYPE_DATA = 0x01
 TYPE_POST = 0x02
 TYPE_REGISTER = 0x03
 QUEUE_ENABLE_ADDRESS = 0x00
+QUEUE_ENABLE_RESET = 0x0
 
 
 class ModelError(Exception):
@@ -143,7 +144,7 @@ class TssModel:
     def reset(self):
         self.slots = [Slot() for _ in range(self.slot_count)]
         self.queues = [collections.deque() for _ in range(QUEUES)]
-        self.queue_enable = 0xF
+        self.queue_enable = QUEUE_ENABLE_RESET
         self.last_pick = QUEUES - 1
         self.commands = [collections.deque() for _ in range(SLICES)]
         self.reading = [None] * SLICES
