@@ -198,11 +198,15 @@ module tss_tb;
     b.req_sw_rst_n = 1;
   endtask
 
-  task automatic power_up();
+  // QUEUE_ENABLE resets to 0, so the queues that a run uses are written while slices 2 and 3
+  // settle, ahead of any post
+  task automatic power_up(logic [3:0] enabled = 4'hF);
     while (b.cycle < RESET_CYCLES)
       @(stepped);
     b.req_rst_n = 1;
     b.req_sw_rst_n = 1;
+    if (enabled != 0)
+      void'(b.enable_queues(enabled));
     while (b.hist(b.up_run, b.cycle) <= SIDE_SETTLE)
       tick();
   endtask
@@ -462,7 +466,7 @@ module tss_tb;
     int window = 512;
     longint first = -1;
     Tile backlog [$];
-    power_up();
+    power_up(0);
     b.set_ports(0, 100, 0, 100);
     write_register(0, 0);
 
@@ -1353,10 +1357,12 @@ module tss_tb;
   endtask
 
   // One tile on every stream, offered while the reset is in effect, so that its header is also
-  // the access in the first cycle after it. Slices 2 and 3 stay held after sw_rst_n, so their
-  // probes are posted once they are out.
+  // the access in the first cycle after it. On frag0 that access is the write that enables the
+  // queues again. Slices 2 and 3 stay held after sw_rst_n, so their probes are posted once they
+  // are out.
   task automatic reset_probe_tiles(bit side_reset);
     Packet list [$];
+    void'(b.enable_queues(4'hF));
     for (int home = 0; home < 4; home++) begin
       Tile t = b.new_tile(home, 3 - home, 64 + 32 * home);
       longint post_at = b.ignore_until + 1 + (side_reset && home >= 2 ? SIDE_SETTLE + 4 : 0);
@@ -1546,7 +1552,7 @@ module tss_tb;
     bit hit;
     int reached = 0;
     reset_probe_tiles(1);
-    power_up();
+    power_up(0);
     b.set_ports(1, 85, 1, 80);
     b.gen_weight_random = 70;
     b.gen_weight_split = 30;
@@ -1764,6 +1770,7 @@ module tss_tb;
     b.req_iso = 0;
     b.req_sw_rst_n = 1;
     pulse_rst(RESET_CYCLES);
+    void'(b.enable_queues(4'hF));
     while (b.hist(b.up_run, b.cycle) <= SIDE_SETTLE)
       tick();
 

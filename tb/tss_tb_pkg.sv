@@ -106,6 +106,7 @@ package tss_tb_pkg;
   localparam int LATENCY = 8;
   localparam int BUFFER_BEATS = 2;
   localparam int RESET_EFFECT = 6;
+  localparam int QUEUE_ENABLE_ADDRESS = 0;
 
   // Edges after slices 2 and 3 leave isolation or sw_rst_n in which a post homed there may
   // still meet the slice in reset: the 16-cycle hold, the synchronizer and reset pipeline,
@@ -262,6 +263,7 @@ package tss_tb_pkg;
     longint cut_edge;
     // offered only at its not_before edge, and only when ready is then high
     bit exact_edge;
+    bit idle_draws;
 
     function new(kind_t kind);
       this.kind = kind;
@@ -276,6 +278,7 @@ package tss_tb_pkg;
       cut = 0;
       cut_edge = 0;
       exact_edge = 0;
+      idle_draws = 0;
     endfunction
   endclass
 
@@ -637,6 +640,15 @@ package tss_tb_pkg;
     function void send_write(int address, logic [31:0] data);
       Packet p = write_packet(address, data);
       postq.push_back(p);
+    endfunction
+
+    // The enabling write still draws the random idle data of frag0, so that the seeds kept as
+    // cases give the traffic that they were found with.
+    function Packet enable_queues(logic [3:0] enabled);
+      Packet p = write_packet(QUEUE_ENABLE_ADDRESS, enabled);
+      p.idle_draws = 1;
+      postq.push_back(p);
+      return p;
     endfunction
 
     // fragment plans as cut points, from 0 to the length
@@ -1229,14 +1241,14 @@ package tss_tb_pkg;
           if (cur[n] != null && may_offer(n, next_edge))
             offered[n] = 1;
         end
-        if (offered[n]) begin
-          frag_valid[n] = 1'b1;
-          frag_data[n] = cur[n].beats[cur[n].sent];
-          frag_last[n] = cur[n].sent == cur[n].beats.size() - 1;
-        end else begin
-          frag_valid[n] = 1'b0;
+        if (!offered[n] || cur[n].idle_draws) begin
           frag_data[n] = random_beat();
           frag_last[n] = $urandom_range(1);
+        end
+        frag_valid[n] = offered[n];
+        if (offered[n]) begin
+          frag_data[n] = cur[n].beats[cur[n].sent];
+          frag_last[n] = cur[n].sent == cur[n].beats.size() - 1;
         end
         rdo_ready[n] = ready_value(ready_mode[n], ready_pct[n], next_edge);
       end

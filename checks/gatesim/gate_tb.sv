@@ -246,11 +246,13 @@ module gate_tb;
     end
   endtask
 
+  // every queue enabled before the first post, since QUEUE_ENABLE resets to 0
   task automatic power_up();
     while (b.cycle < RESET_CYCLES - 1)
       @(stepped);
     b.req_rst_n = 1;
     b.req_sw_rst_n = 1;
+    void'(b.enable_queues(4'hF));
     while (b.hist(b.up_run, b.cycle) <= SIDE_SETTLE)
       tick();
   endtask
