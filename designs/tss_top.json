@@ -60,7 +60,8 @@
       "+test=backpressure +seed=2",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=isolation",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=enable"
     ]
   },
   "spec": "doc/interface.rst",

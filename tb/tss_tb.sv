@@ -1805,6 +1805,107 @@ module tss_tb;
     bist_session(3, 0, "", "", "", 5'b01100);
   endtask
 
+  // QUEUE_ENABLE after reset: complete tiles in every queue are held until a write enables
+  // their queue, and then come out in post order
+  int enable_slot_queue [256];
+
+  function automatic void check_enabled(logic [3:0] enabled, string when);
+    if (b.seen_db_valid && !enabled[b.seen_db_data[21:20]])
+      b.fail($sformatf("doorbell %h of queue %0d %s", b.seen_db_data, b.seen_db_data[21:20], when));
+    for (int n = 0; n < 4; n++)
+      if (b.seen_rdo_valid[n] && (enable_slot_queue[b.seen_rdo_slot[n]] < 0 ||
+                                  !enabled[enable_slot_queue[b.seen_rdo_slot[n]]]))
+        b.fail($sformatf("rdo%0d: beat of slot %0d %s", n, b.seen_rdo_slot[n], when));
+  endfunction
+
+  // checks every cycle until the listed tiles are complete (or done) and for quiet cycles more;
+  // the write, once its header is taken, moves the check from one set of queues to the other
+  task automatic watch_enabled(logic [3:0] old_enables, logic [3:0] new_enables, Packet write, string when,
+                               Tile tiles [$], bit until_done, int quiet);
+    longint start = b.cycle;
+    int left = quiet;
+    while (left > 0) begin
+      bit open = b.postq.size() != 0 || b.busy_ports();
+      tick();
+      check_enabled(write != null && write.sent != 0 ? new_enables : old_enables, when);
+      foreach (tiles[i])
+        if (!tiles[i].posted || tiles[i].frags_open != 0 || (until_done && !tiles[i].done))
+          open = 1;
+      if (!open)
+        left--;
+      if (b.cycle - start > 3000) begin
+        b.fail($sformatf("%s: tiles not done after 3000 cycles", when));
+        b.report_outstanding();
+        finish();
+      end
+    end
+  endtask
+
+  task automatic test_enable();
+    logic [3:0] first_masks [2] = '{4'h5, 4'hA};
+    for (int round = 0; round < 2; round++) begin
+      logic [3:0] first = first_masks[round];
+      Tile tiles [$];
+      Tile early [$];
+      Tile late [$];
+      Packet write;
+      Packet list [$];
+      string held = round == 0 ? "before any queue was enabled" : "after rst_n, before any queue was enabled";
+
+      // the first round from power-up, the second after a reset that must clear 0xF
+      if (round == 0) begin
+        power_up(0);
+      end else begin
+        pulse_rst(RESET_CYCLES);
+        while (b.hist(b.up_run, b.cycle) <= SIDE_SETTLE)
+          tick();
+      end
+      b.set_ports(0, 100, 0, 100);
+      foreach (enable_slot_queue[s])
+        enable_slot_queue[s] = -1;
+
+      // four tiles in every queue, one from each slice, posted in random order
+      for (int k = 0; k < 16; k++) begin
+        Tile t = b.new_tile((k + k / 4) % 4, k % 4, 1 + $urandom_range(299));
+        list.delete();
+        b.fragments_of(t, b.plan_random(t.length, 1 + $urandom_range(2)), list);
+        b.shuffle_packets(list);
+        b.send_all(t.home, list);
+        enable_slot_queue[t.slot] = t.queue;
+        tiles.push_back(t);
+        if (first[t.queue])
+          early.push_back(t);
+        else
+          late.push_back(t);
+      end
+      for (int i = tiles.size() - 1; i > 0; i--) begin
+        int j = $urandom_range(i);
+        Tile swap = tiles[i];
+        tiles[i] = tiles[j];
+        tiles[j] = swap;
+      end
+      foreach (tiles[i])
+        b.send_post(tiles[i]);
+
+      // every post and fragment taken, then long past the latency with no doorbell
+      watch_enabled(4'h0, 4'h0, null, held, tiles, 0, 200);
+      foreach (tiles[i])
+        if (!tiles[i].posted || tiles[i].frags_open != 0)
+          b.fail($sformatf("bench: %s not complete before the enabling write", tiles[i].describe()));
+
+      // two queues, then the rest
+      write = b.enable_queues(first);
+      watch_enabled(4'h0, first, write, $sformatf("while QUEUE_ENABLE is %b", first), early, 1, 200);
+      foreach (late[i])
+        if (late[i].db_seen)
+          b.fail($sformatf("%s released while its queue was disabled", late[i].describe()));
+      b.note($sformatf("QUEUE_ENABLE %b: %0d tiles released, %0d held", first, early.size(), late.size()));
+      write = b.enable_queues(4'hF);
+      watch_enabled(first, 4'hF, write, "after QUEUE_ENABLE 1111", late, 1, 20);
+    end
+    drain();
+  endtask
+
   task automatic finish();
     if (b.errors == 0) begin
       $display("test %s: %0d cycles, %0d doorbells (%0d error), %0d read-out beats, %0d aborted",
@@ -1835,6 +1936,7 @@ module tss_tb;
       "resets": test_resets();
       "isolation": test_isolation();
       "mbist": test_mbist();
+      "enable": test_enable();
       default: b.fail($sformatf("unknown test %s", b.test_name));
     endcase
     finish();
