@@ -95,6 +95,63 @@ tb-mutant-%: tests/cases/mutant_%.patch $(TB_DESIGN)
 
 tb-mutants: $(TB_MUTANTS:%=tb-mutant-%)
 
+# The bench on a copy of the RTL whose tss_top takes the parameters of the base
+# layout. The enable run must fail there on a doorbell that comes before any
+# enabling write, since that top resets QUEUE_ENABLE to 0xF.
+TB_BASE_DIR := $(BUILD)/base
+TB_BASE_PARAMETERS ?= QUEUE_ENABLE_RESET=15
+TB_BASE_FAILS := doorbell .* before any queue was enabled
+
+$(TB_BASE_DIR)/tb/verilator/bench: $(TB_FILES) $(TB_DESIGN)
+	@rm -rf $(TB_BASE_DIR)
+	@mkdir -p $(TB_BASE_DIR)
+	@cp -r rtl $(TB_BASE_DIR)/rtl
+	@for parameter in $(TB_BASE_PARAMETERS); do \
+	  name=$${parameter%%=*}; value=$${parameter#*=}; \
+	  sed -Ei "s/(parameter [^=]*\b$$name = )[^,)]+/\1$$value/" $(TB_BASE_DIR)/rtl/top/tss_top.sv; \
+	  grep -q "\b$$name = $$value\b" $(TB_BASE_DIR)/rtl/top/tss_top.sv || { echo "tss_top has no parameter $$name"; exit 1; }; \
+	done
+	@$(PYTHON) -c 'import json; d = json.load(open("$(TB_DESIGN)")); \
+	  d["files"] = ["$(TB_BASE_DIR)/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	  json.dump(d, open("$(TB_BASE_DIR)/design.json", "w"), indent=1)'
+	@$(MAKE) --no-print-directory -f tb/tb.mk BUILD=$(TB_BASE_DIR) TB_DESIGN=$(TB_BASE_DIR)/design.json \
+	  TB_THREADS=$(TB_THREADS) tb-build
+
+tb-base-build: $(TB_BASE_DIR)/tb/verilator/bench
+
+tb-enable-base-negative: $(TB_BASE_DIR)/tb/verilator/bench
+	@$(TB_BASE_DIR)/tb/verilator/bench +test=enable +period_ns=$(TB_PERIOD) \
+	  > $(TB_BASE_DIR)/run.enable.log 2>&1 </dev/null; \
+	$(PYTHON) checks/gatesim/verdict.py "bench enable run with $(TB_BASE_PARAMETERS)" \
+	  --log $(TB_BASE_DIR)/run.enable.log --status bench=$$? --pass-line "BENCH PASS" \
+	  --result $(TB_BASE_DIR)/enable_negative.txt --expect-failure "$(TB_BASE_FAILS)"
+
+# One run of the bench on the final netlists of both levels in the four-state
+# simulator, with the cell models that checks/gatesim.mk makes and the bench's
+# own memory models. The netlists are copied first, so that a flow run cannot
+# change them halfway.
+TB_GATE_TOP ?= $(BUILD)/tss_top/final.v
+TB_GATE_SLICE ?= $(BUILD)/tss_slice/final.v
+TB_GATE_DIR := $(BUILD)/tb_gate
+TB_GATE_TIMEOUT_S ?= 3600
+TB_BENCH_FILES := $(call tb_json,' '.join(d['bench']['files']))
+
+tb-gate:
+	@test -n "$(GATESIM_CELLS)" || { echo "tb-gate takes its cell models from checks/gatesim.mk: run it through the Makefile"; exit 1; }
+	@$(MAKE) --no-print-directory $(GATESIM_CELLS)/cells.f
+	@rm -rf $(TB_GATE_DIR) && mkdir -p $(TB_GATE_DIR)
+	@cp $(TB_GATE_TOP) $(TB_GATE_DIR)/tss_top.v && cp $(TB_GATE_SLICE) $(TB_GATE_DIR)/tss_slice.v
+	@printf '%s\n' $(TB_BENCH_FILES) $(TB_GATE_DIR)/tss_top.v $(TB_GATE_DIR)/tss_slice.v > $(TB_GATE_DIR)/files.f
+	@cat $(GATESIM_CELLS)/cells.f >> $(TB_GATE_DIR)/files.f
+	@start=$$(date +%s); \
+	timeout $(TB_GATE_TIMEOUT_S) $(call gatesim_command,$(TB_TOP),$(TB_GATE_DIR)/files.f) \
+	  +test=$(TB_TEST) $(TB_ARGS) +period_ns=$(TB_PERIOD) > $(TB_GATE_DIR)/run.$(TB_TEST).log 2>&1 </dev/null; \
+	status=$$?; echo "gate-level run of $(TB_TEST): $$(( $$(date +%s) - start )) s"; \
+	$(PYTHON) checks/gatesim/verdict.py "bench $(TB_TEST) run on the final netlists" \
+	  --log $(TB_GATE_DIR)/run.$(TB_TEST).log --status simulation=$$status --pass-line "BENCH PASS" \
+	  --result $(TB_GATE_DIR)/result.$(TB_TEST).txt \
+	  --input $(TB_GATE_TOP)=$(TB_GATE_DIR)/tss_top.v --input $(TB_GATE_SLICE)=$(TB_GATE_DIR)/tss_slice.v
+
 tb-one: $(TB_DIR)/verilator/bench
 	$(TB_DIR)/verilator/bench +test=$(TB_TEST) $(TB_ARGS) +period_ns=$(TB_PERIOD)
 
@@ -106,4 +163,4 @@ tb-sim: $(TB_DIR)/files.f
 	  +test=$(TB_TEST) $(TB_ARGS) +period_ns=$(TB_PERIOD) > $(TB_DIR)/sim.$(TB_TEST).log 2>&1; \
 	  status=$$?; grep -v warning $(TB_DIR)/sim.$(TB_TEST).log | tail -5; exit $$status
 
-.PHONY: tb-build tb-run tb-one tb-sim tb-mbist-decoder-negative tb-mutants
+.PHONY: tb-build tb-run tb-one tb-sim tb-mbist-decoder-negative tb-mutants tb-base-build tb-enable-base-negative tb-gate

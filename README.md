@@ -135,6 +135,8 @@ the early sign-off checks of both levels and the floorplan check.
 | `make ci` | the checks above |
 | `make model` | the reference model's tests and the two Murphi models (needs Debian's `rumur`; outside CI) |
 | `make tb-run` | every run of the top-level testbench in Verilator |
+| `make tb-gate TB_GATE_TOP=... TB_GATE_SLICE=... TB_TEST=NAME` | one run of the top-level testbench on the final netlists of both levels, in the four-state simulator |
+| `make tb-enable-base-negative` | the enable run on the RTL with the base layout's `QUEUE_ENABLE` reset of 0xF, which must fail on an early doorbell |
 
 CI from a fresh clone with an empty HOME passed at 7405f4e (`ci: 14 passed,
 0 failed`, 13 minutes). `build/` holds every result. Stages restart when the content of their inputs
