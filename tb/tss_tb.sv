@@ -198,11 +198,15 @@ module tss_tb;
     b.req_sw_rst_n = 1;
   endtask
 
-  task automatic power_up();
+  // QUEUE_ENABLE resets to 0, so the queues that a run uses are written while slices 2 and 3
+  // settle, ahead of any post
+  task automatic power_up(logic [3:0] enabled = 4'hF);
     while (b.cycle < RESET_CYCLES)
       @(stepped);
     b.req_rst_n = 1;
     b.req_sw_rst_n = 1;
+    if (enabled != 0)
+      void'(b.enable_queues(enabled));
     while (b.hist(b.up_run, b.cycle) <= SIDE_SETTLE)
       tick();
   endtask
@@ -462,7 +466,7 @@ module tss_tb;
     int window = 512;
     longint first = -1;
     Tile backlog [$];
-    power_up();
+    power_up(0);
     b.set_ports(0, 100, 0, 100);
     write_register(0, 0);
 
@@ -1353,10 +1357,12 @@ module tss_tb;
   endtask
 
   // One tile on every stream, offered while the reset is in effect, so that its header is also
-  // the access in the first cycle after it. Slices 2 and 3 stay held after sw_rst_n, so their
-  // probes are posted once they are out.
+  // the access in the first cycle after it. On frag0 that access is the write that enables the
+  // queues again. Slices 2 and 3 stay held after sw_rst_n, so their probes are posted once they
+  // are out.
   task automatic reset_probe_tiles(bit side_reset);
     Packet list [$];
+    void'(b.enable_queues(4'hF));
     for (int home = 0; home < 4; home++) begin
       Tile t = b.new_tile(home, 3 - home, 64 + 32 * home);
       longint post_at = b.ignore_until + 1 + (side_reset && home >= 2 ? SIDE_SETTLE + 4 : 0);
@@ -1546,7 +1552,7 @@ module tss_tb;
     bit hit;
     int reached = 0;
     reset_probe_tiles(1);
-    power_up();
+    power_up(0);
     b.set_ports(1, 85, 1, 80);
     b.gen_weight_random = 70;
     b.gen_weight_split = 30;
@@ -1764,6 +1770,7 @@ module tss_tb;
     b.req_iso = 0;
     b.req_sw_rst_n = 1;
     pulse_rst(RESET_CYCLES);
+    void'(b.enable_queues(4'hF));
     while (b.hist(b.up_run, b.cycle) <= SIDE_SETTLE)
       tick();
 
@@ -1798,6 +1805,107 @@ module tss_tb;
     bist_session(3, 0, "", "", "", 5'b01100);
   endtask
 
+  // QUEUE_ENABLE after reset: complete tiles in every queue are held until a write enables
+  // their queue, and then come out in post order
+  int enable_slot_queue [256];
+
+  function automatic void check_enabled(logic [3:0] enabled, string when);
+    if (b.seen_db_valid && !enabled[b.seen_db_data[21:20]])
+      b.fail($sformatf("doorbell %h of queue %0d %s", b.seen_db_data, b.seen_db_data[21:20], when));
+    for (int n = 0; n < 4; n++)
+      if (b.seen_rdo_valid[n] && (enable_slot_queue[b.seen_rdo_slot[n]] < 0 ||
+                                  !enabled[enable_slot_queue[b.seen_rdo_slot[n]]]))
+        b.fail($sformatf("rdo%0d: beat of slot %0d %s", n, b.seen_rdo_slot[n], when));
+  endfunction
+
+  // checks every cycle until the listed tiles are complete (or done) and for quiet cycles more;
+  // the write, once its header is taken, moves the check from one set of queues to the other
+  task automatic watch_enabled(logic [3:0] old_enables, logic [3:0] new_enables, Packet write, string when,
+                               Tile tiles [$], bit until_done, int quiet);
+    longint start = b.cycle;
+    int left = quiet;
+    while (left > 0) begin
+      bit open = b.postq.size() != 0 || b.busy_ports();
+      tick();
+      check_enabled(write != null && write.sent != 0 ? new_enables : old_enables, when);
+      foreach (tiles[i])
+        if (!tiles[i].posted || tiles[i].frags_open != 0 || (until_done && !tiles[i].done))
+          open = 1;
+      if (!open)
+        left--;
+      if (b.cycle - start > 3000) begin
+        b.fail($sformatf("%s: tiles not done after 3000 cycles", when));
+        b.report_outstanding();
+        finish();
+      end
+    end
+  endtask
+
+  task automatic test_enable();
+    logic [3:0] first_masks [2] = '{4'h5, 4'hA};
+    for (int round = 0; round < 2; round++) begin
+      logic [3:0] first = first_masks[round];
+      Tile tiles [$];
+      Tile early [$];
+      Tile late [$];
+      Packet write;
+      Packet list [$];
+      string held = round == 0 ? "before any queue was enabled" : "after rst_n, before any queue was enabled";
+
+      // the first round from power-up, the second after a reset that must clear 0xF
+      if (round == 0) begin
+        power_up(0);
+      end else begin
+        pulse_rst(RESET_CYCLES);
+        while (b.hist(b.up_run, b.cycle) <= SIDE_SETTLE)
+          tick();
+      end
+      b.set_ports(0, 100, 0, 100);
+      foreach (enable_slot_queue[s])
+        enable_slot_queue[s] = -1;
+
+      // four tiles in every queue, one from each slice, posted in random order
+      for (int k = 0; k < 16; k++) begin
+        Tile t = b.new_tile((k + k / 4) % 4, k % 4, 1 + $urandom_range(299));
+        list.delete();
+        b.fragments_of(t, b.plan_random(t.length, 1 + $urandom_range(2)), list);
+        b.shuffle_packets(list);
+        b.send_all(t.home, list);
+        enable_slot_queue[t.slot] = t.queue;
+        tiles.push_back(t);
+        if (first[t.queue])
+          early.push_back(t);
+        else
+          late.push_back(t);
+      end
+      for (int i = tiles.size() - 1; i > 0; i--) begin
+        int j = $urandom_range(i);
+        Tile swap = tiles[i];
+        tiles[i] = tiles[j];
+        tiles[j] = swap;
+      end
+      foreach (tiles[i])
+        b.send_post(tiles[i]);
+
+      // every post and fragment taken, then long past the latency with no doorbell
+      watch_enabled(4'h0, 4'h0, null, held, tiles, 0, 200);
+      foreach (tiles[i])
+        if (!tiles[i].posted || tiles[i].frags_open != 0)
+          b.fail($sformatf("bench: %s not complete before the enabling write", tiles[i].describe()));
+
+      // two queues, then the rest
+      write = b.enable_queues(first);
+      watch_enabled(4'h0, first, write, $sformatf("while QUEUE_ENABLE is %b", first), early, 1, 200);
+      foreach (late[i])
+        if (late[i].db_seen)
+          b.fail($sformatf("%s released while its queue was disabled", late[i].describe()));
+      b.note($sformatf("QUEUE_ENABLE %b: %0d tiles released, %0d held", first, early.size(), late.size()));
+      write = b.enable_queues(4'hF);
+      watch_enabled(first, 4'hF, write, "after QUEUE_ENABLE 1111", late, 1, 20);
+    end
+    drain();
+  endtask
+
   task automatic finish();
     if (b.errors == 0) begin
       $display("test %s: %0d cycles, %0d doorbells (%0d error), %0d read-out beats, %0d aborted",
@@ -1828,6 +1936,7 @@ module tss_tb;
       "resets": test_resets();
       "isolation": test_isolation();
       "mbist": test_mbist();
+      "enable": test_enable();
       default: b.fail($sformatf("unknown test %s", b.test_name));
     endcase
     finish();
