@@ -1,10 +1,18 @@
 include = "signoff/tss_top.limits.toml"
 design = "designs/tss_top.json"
 
+# the released top is the routed base with the metal-only ECO of the
+# queue enables' reset; the netlist is compared with the changed RTL's synthesis
 [files]
-synth = "build/tss_top/1_synth.v"
-def = "build/tss_top/final.def"
-gds = "build/tss_top/final.gds"
+synth = "build/tss_top_eco/1_synth.v"
+def = "build/tss_top_eco/final.def"
+gds = "build/tss_top_eco/final.gds"
+
+[frozen]
+start = "build/tss_top/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "metal-only ECO on the base's spare cells: its routes stay on M1 to M7 as the top's signal routing does, so the supply grid on M8 and M9 and its vias stay as drawn"
 
 [[mode]]
 name = "func"
