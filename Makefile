@@ -263,11 +263,12 @@ ci:
 # the project's own checks on the final layouts
 include checks/gatesim.mk checks/metrics.mk checks/timing.mk checks/upf.mk
 OWN_CHECKS := check-scan-shift check-sw-off check-mbist-netlist check-clamps check-metrics \
-  check-flat-timing check-clock-tree ir-maps check-ir-cells check-ir-top check-ir-top-agreement check-handoff-sdc
+  check-flat-timing check-clock-tree ir-maps check-ir-cells check-ir-top check-ir-top-agreement check-handoff-sdc \
+  check-eco-gate
 OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbist-netlist-negative \
   check-mbist-decoder-negative check-clamps-negative check-metrics-negative check-flat-timing-negative \
   check-clock-tree-negative check-clock-tree-spare-negative check-ir-cells-negative check-ir-top-negative check-upf-negative handoff-negative \
-  check-handoff-sdc-negative
+  check-handoff-sdc-negative check-eco-gate-base-negative tb-enable-base-negative
 
 # whole sign-off runs, the slice first since the top's levels check reads its
 # run, then every own check, each counted
@@ -343,6 +344,34 @@ eco-tss_top: eco-patch
 	     -rd gds_files='$(CELL_GDS) $(tss_top_MACRO_GDS)' -rd allow_empty='$(tss_top_GDS_ALLOW_EMPTY)' \
 	     -rd out_file=$(ECO_DIR)/final.gds > $(ECO_DIR)/logs/7_gds.log 2>&1"
 	@cat $(ECO_DIR)/reports/7_eco.summary.txt
+
+# which masks the ECO changed: each GDS layer of the base and the ECO'd top
+# flattened and compared
+MASK_LAYERS := M1=19/0 M2=20/0 M3=30/0 M4=40/0 M5=50/0 M6=60/0 M7=70/0 M8=80/0 M9=90/0 \
+  V0=18/0 V1=21/0 V2=25/0 V3=35/0 V4=45/0 V5=55/0 V6=65/0 V7=75/0 V8=85/0 V9=95/0
+eco-masks: eco-tss_top
+	@$(STAGE) $(ECO_DIR)/stamps/7_masks \
+	  --inputs $(call level_dir,tss_top)/final.gds $(ECO_DIR)/final.gds flow/compare_masks.py \
+	  --outputs $(ECO_DIR)/masks.csv --settings "$(MASK_LAYERS)" -- \
+	  "klayout -b -zz -r flow/compare_masks.py -rd base_gds=$(call level_dir,tss_top)/final.gds \
+	     -rd changed_gds=$(ECO_DIR)/final.gds -rd threads=4 -rd layer_names='$(MASK_LAYERS)' \
+	     -rd out_file=$(ECO_DIR)/masks.csv > $(ECO_DIR)/logs/7_masks.log 2>&1"
+	@grep -v ",held," $(ECO_DIR)/masks.csv
+
+# the bench's enable run on the gate netlists: the ECO'd top must pass it,
+# and the base top, whose queue enables reset to 0xF, must fail it
+check-eco-gate: eco-tss_top
+	@$(MAKE) --no-print-directory tb-gate TB_GATE_TOP=$(ECO_DIR)/final.v TB_TEST=enable TB_GATE_DIR=$(BUILD)/tb_gate_eco
+
+check-eco-gate-base-negative: final-tss_top
+	@if $(MAKE) --no-print-directory tb-gate TB_GATE_TOP=$(call level_dir,tss_top)/final.v TB_TEST=enable \
+	    TB_GATE_DIR=$(BUILD)/tb_gate_base > $(BUILD)/tb_gate_base.txt 2>&1; then \
+	  cat $(BUILD)/tb_gate_base.txt; echo "eco gate negative: FAIL, the base netlist passed the enable run"; exit 1; fi
+	@grep -m1 -E "error: .*$(TB_BASE_FAILS)" $(BUILD)/tb_gate_base/run.enable.log \
+	  || { cat $(BUILD)/tb_gate_base.txt; echo "eco gate negative: FAIL, the base netlist failed for another reason"; exit 1; }
+	@echo "eco gate negative: PASS, the base netlist releases tiles before any queue is enabled"
+
+.PHONY: synth-eco eco-patch eco-tss_top eco-masks check-eco-gate check-eco-gate-base-negative
 
 include handoff/handoff.mk
 

@@ -27,6 +27,7 @@ handoff_views = $(foreach level,$(LEVELS),$(call handoff_layout,$(level)) $(call
   $(foreach kind,txt json,$(call handoff_view,tss_top/eco/change_list.$(kind),$(ECO_DIR)/change_list.$(kind),stage:$(ECO_DIR)/stamps/7_patch)) \
   $(call handoff_view,tss_top/eco/base_spares.csv,$(call level_dir,tss_top)/spares.csv,stage:$(call level_dir,tss_top)/stamps/6_final) \
   $(call handoff_view,tss_top/eco/base_gds.sha256,$(ECO_DIR)/base_gds.sha256,stage:$(ECO_DIR)/stamps/7_eco) \
+  $(call handoff_view,tss_top/eco/masks.csv,$(ECO_DIR)/masks.csv,stage:$(ECO_DIR)/stamps/7_masks) \
   $(call handoff_ir,tss_slice,$(METRICS_BUILD)/ir_maps,VDD VSS,ir-maps) \
   $(call handoff_ir,tss_top,$(HANDOFF_TOP_IR),VDD VDD_SW VSS,check-ir-top)
 
@@ -39,7 +40,7 @@ handoff_gather = $(PYTHON) handoff/gather.py --out $(1) --bench tb \
 # The hand-off is gathered from the final layouts and the last whole sign-off
 # run of each level. A view that is missing, or that its run did not read,
 # fails the target and leaves no hand-off folder.
-handoff: eco-tss_top abstract-tss_slice check-pin-order check-clamps check-sw-off ir-maps check-ir-top check-handoff-sdc
+handoff: eco-tss_top eco-masks abstract-tss_slice check-pin-order check-clamps check-sw-off ir-maps check-ir-top check-handoff-sdc
 	@$(call handoff_gather,$(HANDOFF),$(HANDOFF_RUNS))
 
 # a copy of the slice's run whose record of the GDS differs from the final
