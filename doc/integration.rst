@@ -44,6 +44,14 @@ File                            Level      Contents
 ``LEVEL_pin_order.csv``         both       pin order of every edge, in the transport
                                            engine's byte order
 ``ir/LEVEL_RAIL.png``           both       static drop of each supply net
+``LEVEL_spares.csv``            both       spare cells: instance, cell, place, orientation,
+                                           and whether a change has used it
+``eco/change_list.txt``,        top        the ECO of release 1.2: patched registers, the
+``eco/change_list.json``                   pins cut and wired, the spares used
+``eco/base_spares.csv``         top        spare list of the base layout before the ECO
+``eco/base_gds.sha256``         top        sha256 of the base GDS of both levels
+``eco/masks.csv``               top        every GDS layer of the top, changed or held by
+                                           the ECO
 ==============================  =========  ===================================================
 
 ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
@@ -330,6 +338,45 @@ all four slices. The longest chain shifts in 10.64 us. Lengths are those that
 the gate-level scan check traced and shifted on the final netlists of
 504ce8d, traced at 04b1087 (``make check-scan-shift``, 41,769 flops on 40 chains). The scan outputs of slices 2 and 3
 pass their clamps, so chains 16 to 31 need VDD_SW on and ``pwr_iso_en`` low.
+
+Metal-only ECOs
+---------------
+
+Both levels carry spare cells in groups of 13 on a grid of about 35 um (the
+Specification, section Spare cells). The released top is its base layout
+with one metal-only ECO applied, and the spare list of each level says which
+spares are still free. A further change of function is made on the routed
+top in the same way:
+
+1. Change the RTL, and set ``ECO_REGISTERS`` in the Makefile to the
+   registers whose next state changes.
+2. ``make synth-eco`` synthesizes the changed RTL into ``build/tss_top_eco``.
+3. ``make eco-patch`` takes the next-state logic of those registers from the
+   new netlist and from the routed top, as functions of the registers,
+   ports and macro outputs that they read, and looks for the cheapest patch:
+   an existing net, or one gate of a group combining the old input with one
+   net, with an inverter where needed. It proves each patched input equal to
+   the new logic over every input combination, maps the gates onto the
+   nearest free spares and writes the change list. It fails when no such
+   patch exists or too many inputs feed the logic; a change list written by
+   hand in the same commands serves then.
+4. ``make eco-tss_top`` reads the routed database, cuts the used spares' tie
+   connections, wires them as the list says, routes the touched nets again
+   from nothing and streams the GDS. It fails when a cell was added,
+   removed, moved or resized. ``make eco-masks`` lists the GDS layers that
+   changed.
+5. Sign-off of the top reads the ECO'd layout, with ``files.synth`` the new
+   synthesis and a ``[frozen]`` section whose start is the layout before the
+   change, and ``make check-eco-gate`` runs the bench's enable run on the
+   ECO'd netlists.
+
+For a second ECO, the first ECO'd layout becomes the start: point
+``BASE_ODB`` of the ECO stage and ``[frozen]`` at it. The patch skips the
+spares that the list marks as used. The router also reroutes a few
+neighbouring nets beside the touched ones, on M2 to M7, so any mask from M2
+to M7 and V1 to V6 can change. The ECO of release 1.2 changed all twelve of
+them and held M1, whose new vias stand on the cells' pins (``eco/masks.csv``).
+M8, M9, V7 and V8 hold only the supply grid and stay unchanged.
 
 What the views leave out
 ------------------------

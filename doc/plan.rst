@@ -752,7 +752,7 @@ Change history
 =========  ===========  ==========================================  ====================
 Release    Level        Change                                      Applied as
 =========  ===========  ==========================================  ====================
-after 1.1  ``tss_top``  ``QUEUE_ENABLE`` resets to 0x0 instead of   metal-only ECO on
+1.2        ``tss_top``  ``QUEUE_ENABLE`` resets to 0x0 instead of   metal-only ECO on
                         0xF                                         spare cells
 =========  ===========  ==========================================  ====================
 
@@ -761,8 +761,9 @@ first configuration packet was released at once, to a consumer queue whose
 consumer might not yet be set up. After the change no queue releases until
 the configuration write that sets its bit, and posts and fragments that come
 earlier wait in their queues. The reset value is the parameter
-``QUEUE_ENABLE_RESET`` of ``tss_top``. The release 1.1 layout is built with
-15 (0xF), and the ECO brings its netlist to the new value. The Interface
+``QUEUE_ENABLE_RESET`` of ``tss_top``. The base layout of release 1.2 is
+built with 15 (0xF), as release 1.1 was, and the ECO brings its netlist to
+the new value. The Interface
 document, sections Registers and Resets, gives the behaviour.
 
 Floorplan

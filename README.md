@@ -126,7 +126,10 @@ the early sign-off checks of both levels and the floorplan check.
 | Command | What it does |
 |---|---|
 | `make flow-tss_slice`, `make flow-tss_top` | synthesis, floorplan, placement, reports, picture, trial global route and floorplan check of a level |
-| `make final-tss_slice`, `make final-tss_top` | clock tree, routing, repair, fill and GDS of a level (the top builds the slice and its views first) |
+| `make final-tss_slice`, `make final-tss_top` | clock tree, routing, repair, fill and GDS of a level, with its spare cells (the top builds the slice and its views first); the top's is the base layout |
+| `make synth-eco`, `make eco-patch`, `make eco-tss_top` | synthesis of the changed RTL, the patch of the changed registers onto the base's spare cells, and the metal-only ECO of the routed top in `build/tss_top_eco` ([doc/integration.rst](doc/integration.rst), section Metal-only ECOs) |
+| `make eco-masks` | every GDS layer of the base and the ECO'd top compared, changed or held |
+| `make check-eco-gate` | the testbench's enable run on the ECO'd netlists in the four-state simulator; `make check-eco-gate-base-negative` shows it failing on the base's |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks with their failing cases |
 | `make drc-seed-LEVEL` | the drc deck on another draw of windows of a level's final layout |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with `manifest.txt` naming the commit, the sign-off run and the sha256 of each; it fails unless the last whole sign-off run of each level read the final layouts |
