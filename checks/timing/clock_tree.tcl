@@ -51,12 +51,13 @@ foreach {pin_kind pins} [list register [all_registers -clock_pins] memory $memor
   foreach pin $pins {
     set name [get_full_name $pin]
     set kind $pin_kind
-    if {$kind eq "register" && [string match spare_g* $name] && [tied_off $pin]} {
+    if {$kind eq "register" && [regexp {(^|/)spare_g[0-9]+_} $name] && [tied_off $pin]} {
       set kind spare
     }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
+    if {![string is double -strict $early] || ![string is double -strict $late] \
+        || abs($early) > 1e20 || abs($late) > 1e20} {
       set early none
       set late none
     } else {
