@@ -1,0 +1,149 @@
+Spare cells and the QUEUE_ENABLE ECO
+====================================
+
+Release 1.2 is built in two steps. The base layout of both levels carries
+spare cells (the Specification, section Spare cells) and is signed off as it
+stands. The top then takes one change of function, the reset value of
+``QUEUE_ENABLE`` from 0xF to 0x0 (the Specification, section Change history),
+as a metal-only ECO on its spares, and the ECO'd top is signed off against the
+changed RTL. The slice is not touched by the ECO.
+
+Base layout
+-----------
+
+The flow inserts the spare groups after timing-driven placement, ties their
+inputs to the group's TIELOx1, and holds the cells and their tie nets with
+``dont_touch``. Three of the flow's own steps had to learn about them: the
+scan restitch skips spare flops, the sweep of dead buffers leaves
+``dont_touch`` cells, and the slice's clock file and the top's balance of the
+slices' tree take only clock pins that a clock reaches. A spare flop's clock
+pin is tied, so it has no arrival, and the first build of the slice's timing
+views wrote an infinite mean arrival until that was fixed.
+
+The base of both levels was built at 2e31a21 and signed off there, the top
+with the queue enables' first reset value (``QUEUE_ENABLE_RESET`` 15, which
+the flow sets). GDS sha256: slice 9add63c0b7cf, top ec416e39654a. The clean
+run of release 1.2 rebuilt both from the changed RTL to the same files
+(`release_1_2`_).
+
+.. code-block:: text
+
+   SIGNOFF PASS tss_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tss_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's first whole run failed only ``record``, on its cell area (6,624.9
+against the 6,391 um2 recorded for release 1.1); ``runs/signoff.csv`` took the
+base's figures and the second whole run passed.
+
+=====================================  ==================  ==================
+Figure (sign-off, SS unless named)     Release 1.1         1.2 base
+=====================================  ==================  ==================
+slice standard cells                   30,206              31,104 (312 spare)
+block SLVT share                       3.46%               3.78%
+slice utilization                      54.70%              54.98%
+slice SLVT share                       0.45%               0.43%
+slice setup / hold (FF)                +67.2 / +9.3 ps     +60.1 / +10.3 ps
+slice drop VDD / VSS                   0.197% / 0.165%     0.203% / 0.187%
+top standard cells                     41,869              44,126 (416 spare)
+top SLVT share                         12.14%              13.23%
+top setup / hold (FF)                  +28.6 / +14.4 ps    +45.4 / +13.7 ps
+top drop VDD / VDD_SW / VSS            1.53/0.26/1.81%     1.54/0.26/1.81%
+=====================================  ==================  ==================
+
+The slice's groups stand at a pitch of 35.8 um and the top's at 34.2 um. The
+farthest standard cell lies 26.0 um from a group in the slice and 26.4 um in
+the top. The own checks of the base are listed in `release_1_2`_.
+
+The top's base holds 2,257 more standard cells than release 1.1: 416 spares,
+1,511 more BUF cells and 321 more inverters. The top's clock tree met the
+slices 22 to 74 ps late before its balance step, against 12 to 53 ps early
+in release 1.1. The step adds buffers only at a block pin, where the blocks
+come early, so none were added, and the slices' registers stay up to 61 ps
+after the top's at FF. Hold repair after routing then inserted 2,291 buffers,
+against 688. The cause of the later slices is not found; the layout meets
+every sign-off bar, so it stands as the base, and the balance is open.
+
+The patch
+---------
+
+``flow/eco_patch.py`` read the new synthesis of the changed RTL and the routed
+base netlist, took the next state of the four ``u_config.queue_enable``
+registers as functions of the 18 registers and ports that they read, and
+enumerated all 262,144 combinations. Each register's new input is its old
+input ANDed with ``net3685``, a buffered copy of ``u_reset.block_rst_n``,
+which no other patch of one net and at most two gates beats. The patch needs
+one AND2 a register and no inverter.
+
+========================  =================  ==========================
+Register                  Spare              From the flop
+========================  =================  ==========================
+``queue_enable[0]``       spare_g08_and2x2   14.8 um
+``queue_enable[1]``       spare_g06_and2x2   22.9 um (SLVT group)
+``queue_enable[2]``       spare_g09_and2x2   40.9 um
+``queue_enable[3]``       spare_g07_and2x2   44.8 um
+========================  =================  ==========================
+
+The change list cuts both inputs of each AND2 from its group's tie net, wires
+A to the old input and B to ``net3685``, and moves the flop's D pin to the
+AND2's output. It touches 13 nets: the four old inputs, the four new ones,
+``net3685`` and the four tie nets.
+
+The ECO
+-------
+
+``flow/eco.tcl`` applied the list to the routed base database, destroyed the
+wires of the 13 nets, routed them globally and in detail on M2 to M7 (the
+router's checker ended with no violation), and compared every cell's master,
+place and orientation with the base: 759,854 instances, none added, removed,
+moved or resized. The stage took 115 s.
+
+Sign-off's ``frozen`` check, with the base's DEF as the start, passed
+``base_layers``, ``pins``, ``pin_order``, ``outline`` and the layers M8, M9, V7
+and V8, with cells added, removed, resized and moved all 0 and 16 nets
+rerouted: the 13 touched nets and three neighbours that the router moved.
+
+``make eco-masks`` compared each GDS layer of the two tops, flattened:
+
+=====================  ==================================================
+Masks                  State
+=====================  ==================================================
+M2 to M7, V1 to V6     changed (M6 and M7 most, 108 and 104 um2 of XOR,
+                       where ``net3685`` was routed again)
+M1, V0                 held (the new vias stand on the cells' M1 pins)
+M8, M9, V7, V8         held
+every base layer       held
+=====================  ==================================================
+
+The worst path through each patched input, on the ECO's own extraction:
+
+=====================  ==========  ==========
+Endpoint               Setup, SS   Hold, FF
+=====================  ==========  ==========
+``queue_enable[0]``    +236.8 ps   +114.8 ps
+``queue_enable[1]``    +236.7 ps   +109.8 ps
+``queue_enable[2]``    +143.2 ps   +83.8 ps
+``queue_enable[3]``    +132.1 ps   +80.6 ps
+=====================  ==========  ==========
+
+Each starts at ``u_reset.block_rst_n``. The level's worst paths are
+elsewhere, and the ECO left the flow's own slack as it was (setup +30.3 ps
+at SS, hold +3.8 ps at FF, before sign-off's margins).
+
+The ECO'd top
+-------------
+
+Sign-off of the top reads the ECO'd layout, with ``files.synth`` the changed
+RTL's synthesis. ``equiv`` proved the ECO'd netlist equal to it, ``rtl``
+matched it to the changed RTL, and ``gatesim`` ran every bench run on the
+ECO'd netlist, the new ``enable`` run among them. The testbench's enable run
+passes on the ECO'd netlists in gate-level simulation (``make
+check-eco-gate``, 1,119 cycles, 32 doorbells) and fails on the base's at its
+first doorbell (``make check-eco-gate-base-negative``)::
+
+   error: cycle 66: doorbell 627ee7cbb5905006 of queue 1 before any queue was enabled
+
+On the base RTL the run fails the same way (``make tb-enable-base-negative``,
+cycle 61). The whole sign-off runs of the ECO'd top and the own checks on
+it are in `release_1_2`_.
+
+.. _release_1_2: release_1_2.rst
