@@ -10,9 +10,9 @@ Ports, packets, resets and isolation are specified in the Interface document,
 and the floorplan, clocks and budgets are derived in the Specification.
 
 Unless a figure names another run, it comes from the clean ``make signoff``
-run at 504ce8d and the whole sign-off runs and project checks in it (the run
-record Clean sign-off runs). The layouts of 504ce8d, 04b1087 and 8e8e3bf are
-the same files, since no file that the flow reads changed between them.
+run at a1f000e and the whole sign-off runs and project checks in it (the run
+record Clean sign-off runs, run e), on the layouts of release 1.2: the
+slice's base layout and the top's base layout with its metal-only ECO.
 
 Hand-off views
 --------------
@@ -181,18 +181,21 @@ and late arrival).
 =======  ==============================  ===============================  ==========
 Corner   All 41,809 registers (ps)       Top registers (ps)               Skew (ps)
 =======  ==============================  ===============================  ==========
-SS       476.9 to 541.7, mean 504.3      476.9 to 528.7, mean 501.8       64.8
-FF       279.4 to 333.6, mean 306.0      279.4 to 312.4, mean 297.1       54.2
+SS       421.6 to 505.6, mean 458.8      427.6 to 484.4, mean 450.5       83.9
+FF       237.6 to 324.0, mean 285.5      237.6 to 274.8, mean 257.4       86.4
 =======  ==============================  ===============================  ==========
 
 The port budgets count from the core clock edge as it arrives at the block's
-registers, at the mean over every register, the slices' included (504 ps at
-SS and 306 ps at FF after the edge at ``clk``), and not from the edge at the
+registers, at the mean over every register, the slices' included (459 ps at
+SS and 286 ps at FF after the edge at ``clk``), and not from the edge at the
 pin. The top's clock tree stage balances the slices' registers against the
 top's, so that the top's own sign-off, which takes the mean over the top's
-registers alone, counts from nearly the same edge. The slices' tree is slower
-at FF against SS than the top's, so the balance leaves the slices' means
-from 2 ps before to 8 ps after the top's at SS and 8 to 14 ps after it at FF.
+registers alone, counts from nearly the same edge. In release 1.2 the
+balance is looser than intended: the slices' means stand from 4.5 ps before
+to 27.5 ps after the top's at SS and 22 to 49 ps after it at FF, and the
+flat timing of the block misses hold at the top's outputs by up to 15.9 ps
+at FF (see `What the views leave out`_). An integrator who counts from the
+mean over every register should leave that margin on the outputs' hold.
 An input figure is the
 arrival after that edge, and an output figure the external delay before the
 next one. The minimum delay is 0 on every port. Inputs are driven by
@@ -253,19 +256,19 @@ the top's sign-off configuration.
 The static drop is judged at 1.25 times peak power, against 3% for each rail,
 which the Specification shares as 0.4% inside the slice and 2.0% at the top
 at peak. Peak power is the sign-off workload with all four slices at line
-rate and full read-out, 317.3 mW in all, with 5 mW for each staging macro and
+rate and full read-out, 318.5 mW in all, with 5 mW for each staging macro and
 3 mW for each descriptor macro. Both macro figures are estimates.
 
 ==================================================  ===============================  ===================
 Analysis                                            Static drop at peak              Check
 ==================================================  ===============================  ===================
-slice, from its M7 pins to its cells                0.197% VDD, 0.165% VSS           sign-off ``ir``
-top, each slice's power on one node tied to its     1.53% VDD, 0.26% VDD_SW,         sign-off ``ir``
-M7 straps, and the top's own cells                  1.80% VSS
+slice, from its M7 pins to its cells                0.203% VDD, 0.187% VSS           sign-off ``ir``
+top, each slice's power on one node tied to its     1.54% VDD, 0.26% VDD_SW,         sign-off ``ir``
+M7 straps, and the top's own cells                  1.81% VSS
 top, each slice drawing its current over its M7     1.29% VDD, 0.47% VDD_SW,         ``make check-ir-top``
 straps, and the top's own cells                     1.15% VSS
-both levels at 1.25 times peak                      1.85% VDD, 0.83% VDD_SW,         ``make check-ir-top``
-                                                    1.65% VSS (limit 3%)
+both levels at 1.25 times peak                      1.86% VDD, 0.84% VDD_SW,         ``make check-ir-top``
+                                                    1.68% VSS (limit 3%)
 ==================================================  ===============================  ===================
 
 Every milliamp of a slice passes through its M7 straps, which are 0.544 um
@@ -387,13 +390,16 @@ What the views leave out
   are estimates.
 - The macros have no layout. Their cells in the GDS are empty, and DRC and LVS
   see them as black boxes with their LEF pins.
-- The kit's DRC deck ran on a sample of windows: on each level the default
-  draw and a second one (``make drc-seed-LEVEL``), 2 x 340 of the top's 1,696
-  windows and 2 x 65 of the slice's 325, all clean. The other windows were
-  not checked.
+- The kit's DRC deck ran on a sample of windows: on the layouts of release
+  1.2 the default draw of each level, 340 of the top's 1,696 windows and 65
+  of the slice's 325, all clean. A second draw (``make drc-seed-LEVEL``) was
+  last run on the layouts of release 1.1. The other windows were not
+  checked.
 - The IR drop rests on estimated macro power, and sign-off's own figure for
   the top models each slice as one node (see `Supplies`_).
 - Flat timing of the top with the slices' netlists and parasitics meets
-  setup and hold in every mode (hold +8.9 ps at FF and +35.4 ps at SS, setup
-  +24.7 ps), and so does sign-off of each level with the slice by its Liberty
-  view.
+  setup in every mode and hold at SS, but misses hold at FF by up to 15.9 ps
+  (``func_sw_off``; 11.6 ps in ``func``), at the top's outputs, whose budgets
+  count from the mean over every register and so from the slices' later
+  clock. Sign-off of each level with the slice by its Liberty view meets
+  hold.

@@ -55,13 +55,43 @@ farthest standard cell lies 26.0 um from a group in the slice and 26.4 um in
 the top. The own checks of the base are listed in `release_1_2`_.
 
 The top's base holds 2,257 more standard cells than release 1.1: 416 spares,
-1,511 more BUF cells and 321 more inverters. The top's clock tree met the
-slices 22 to 74 ps late before its balance step, against 12 to 53 ps early
-in release 1.1. The step adds buffers only at a block pin, where the blocks
-come early, so none were added, and the slices' registers stay up to 61 ps
-after the top's at FF. Hold repair after routing then inserted 2,291 buffers,
-against 688. The cause of the later slices is not found; the layout meets
-every sign-off bar, so it stands as the base, and the balance is open.
+1,511 more BUF cells and 321 more inverters. With the spares in place, the
+top's own clock tree came out about 50 ps faster (mean 450.5 ps at SS against
+501.8 ps), so its balance step met the slices 22 to 74 ps late, against 12 to
+53 ps early in release 1.1. The step delays the top's branches once where
+every block comes late and otherwise adds buffers only at block pins, so the
+slices' registers stay after the top's: 10.3 ps at SS and 34.6 ps at FF on
+average, 48.9 ps at FF for ``u_slice0`` (``make check-clock-tree``). Hold
+repair after routing then inserted 2,291 buffers, against 688.
+
+Sign-off of each level meets hold, but the flat timing of the top with the
+slices' netlists does not. The port budgets there count from the mean over
+every register, the slices' included, which the late slices move later, and
+the top's outputs miss hold at FF:
+
+.. code-block:: text
+
+   miss: func FF hold -11.6 ps, TNS -739.5 ps, 272 failing ends
+   miss: func_sw_off FF hold -15.9 ps, TNS -2897.0 ps, 443 failing ends
+   miss: mbist FF hold -11.6 ps, TNS -739.5 ps, 272 failing ends
+   miss: shift FF hold -11.3 ps, TNS -668.9 ps, 258 failing ends
+
+The worst end is ``rdo2_bytes[0]`` from ``u_port2.g_entry[0].beat_bytes[0]``.
+Two changes to the balance step were tried on the base and dropped:
+
+========================================  ==================================================
+Change                                    Result
+========================================  ==================================================
+delay the top's branches in rounds        one round only, since slices 2 and 3 were no
+while every block comes late              longer late; the same layout as before
+delay them in rounds while the blocks     two rounds; the slices from 22.4 ps after to 18.9
+come late on average                      ps before the top's at SS, 14 to 48 ps after at
+                                          FF, and the top's setup on the global routes
+                                          missed by 129.4 ps, so the flow stopped
+========================================  ==================================================
+
+The flat timing check stays failing on the base and on the ECO'd top, as a
+listed miss.
 
 The patch
 ---------
