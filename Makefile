@@ -268,7 +268,7 @@ OWN_CHECKS := check-scan-shift check-sw-off check-mbist-netlist check-clamps che
 OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbist-netlist-negative \
   check-mbist-decoder-negative check-clamps-negative check-metrics-negative check-flat-timing-negative \
   check-clock-tree-negative check-clock-tree-spare-negative check-ir-cells-negative check-ir-top-negative check-upf-negative handoff-negative \
-  check-handoff-sdc-negative check-eco-gate-base-negative tb-enable-base-negative
+  check-handoff-sdc-negative check-handoff-sdc-spare-negative check-eco-gate-base-negative tb-enable-base-negative
 
 # whole sign-off runs, the slice first since the top's levels check reads its
 # run, then every own check, each counted

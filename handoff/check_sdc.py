@@ -50,6 +50,26 @@ def unconstrained_ports(ports, effective):
     return found
 
 
+def setup_warnings(checks, spares):
+    """check_setup's warnings, less the one on unclocked pins when it names
+    exactly the spare flops' tied-off clock pins."""
+    blocks = []
+    for line in checks:
+        if not line.strip():
+            continue
+        if line.startswith((" ", "\t")) and blocks:
+            blocks[-1][1].append(line.strip())
+        else:
+            blocks.append((line.strip(), []))
+    faults = []
+    for head, items in blocks:
+        match = re.match(r"Warning: There are (\d+) unclocked register/latch pins\.", head)
+        if match and int(match.group(1)) == len(items) == len(spares) and set(items) == spares:
+            continue
+        faults += [f"check_setup: {head}"] + [f"check_setup: {item}" for item in items]
+    return faults
+
+
 def session(prefix):
     """Faults and slack of one session."""
     log = read_lines(prefix.with_suffix(".log"))
@@ -73,10 +93,11 @@ def session(prefix):
     else:
         faults += unconstrained_ports(ports, effective)
     checks = read_lines(prefix.with_suffix(".check_setup.txt"))
-    if checks is None:
-        faults.append("no check_setup report")
+    spares = read_lines(prefix.with_suffix(".spare_clocks.txt"))
+    if checks is None or spares is None:
+        faults.append("no check_setup report or spare clock list")
     else:
-        faults += [f"check_setup: {line.strip()}" for line in checks if line.strip()]
+        faults += setup_warnings(checks, {line.strip() for line in spares if line.strip()})
     slack = {}
     for row in read_lines(prefix.with_suffix(".slack.tsv")) or []:
         check, value = row.split("\t")

@@ -140,4 +140,19 @@ check-handoff-sdc-negative:
 	  [ $$missing -eq 0 ] || exit 1
 	@echo "handoff sdc negative: PASS, every mode of the project's SDC fails on the sign-off SDC file and at_mean_arrival"
 
-.PHONY: handoff handoff-negative check-handoff-sdc check-handoff-sdc-negative
+# the passing check's sessions with one spare flop left off the list of tied
+# clock pins, as a plain register without a clock, must fail
+HANDOFF_SDC_SPARE_NEGATIVE := $(BUILD)/handoff_sdc_spare_negative
+check-handoff-sdc-spare-negative:
+	@test -s $(HANDOFF_SDC_CHECK)/tss_top/func_SS.spare_clocks.txt || { echo "handoff sdc spare negative: run check-handoff-sdc first"; exit 1; }
+	@rm -rf $(HANDOFF_SDC_SPARE_NEGATIVE) && mkdir -p $(HANDOFF_SDC_SPARE_NEGATIVE)/tss_top
+	@cp $(HANDOFF_SDC_CHECK)/tss_top/func_SS.* $(HANDOFF_SDC_SPARE_NEGATIVE)/tss_top/
+	@sed -i 1d $(HANDOFF_SDC_SPARE_NEGATIVE)/tss_top/func_SS.spare_clocks.txt
+	@if $(PYTHON) handoff/check_sdc.py $(HANDOFF_SDC_SPARE_NEGATIVE) --level tss_top=func --corners SS \
+	    > $(HANDOFF_SDC_SPARE_NEGATIVE)/check.txt 2>&1; then \
+	  echo "handoff sdc spare negative: FAIL, an unclocked register that is not a listed spare passed"; exit 1; fi
+	@grep -q "unclocked register/latch pins" $(HANDOFF_SDC_SPARE_NEGATIVE)/faults.txt || \
+	  { cat $(HANDOFF_SDC_SPARE_NEGATIVE)/check.txt; echo "handoff sdc spare negative: FAIL, refused for another reason"; exit 1; }
+	@echo "handoff sdc spare negative: PASS, an unclocked register that is not a listed spare fails the check"
+
+.PHONY: handoff handoff-negative check-handoff-sdc check-handoff-sdc-negative check-handoff-sdc-spare-negative

@@ -101,6 +101,25 @@ foreach port [concat [all_inputs] [all_outputs]] {
 close $ports
 write_sdc -no_timestamp $out.effective.sdc
 
+# spare flops have their clock pin tied off, which check_setup counts as
+# unclocked; they are listed so that only they are let through
+proc tied_off {pin} {
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set spare_clocks [open $out.spare_clocks.txt w]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[regexp {(^|/)spare_g[0-9]+_} $name] && [tied_off $pin]} {
+    puts $spare_clocks $name
+  }
+}
+close $spare_clocks
+
 sta::redirect_string_begin
 check_setup -verbose
 set setup_text [sta::redirect_string_end]
