@@ -339,7 +339,8 @@ top        8       ``scan_in[39:32]``,           967 to 968
 Chain ``8*s+c`` is chain ``c`` of slice ``s``, and the same patterns serve
 all four slices. The longest chain shifts in 10.64 us. Lengths are those that
 the gate-level scan check traced and shifted on the final netlists of
-504ce8d, traced at 04b1087 (``make check-scan-shift``, 41,769 flops on 40 chains). The scan outputs of slices 2 and 3
+release 1.2 (``make check-scan-shift``, 41,769 flops on 40 chains). The
+spare flops are on no chain, with every input tied off. The scan outputs of slices 2 and 3
 pass their clamps, so chains 16 to 31 need VDD_SW on and ``pwr_iso_en`` low.
 
 Metal-only ECOs
@@ -390,11 +391,10 @@ What the views leave out
   are estimates.
 - The macros have no layout. Their cells in the GDS are empty, and DRC and LVS
   see them as black boxes with their LEF pins.
-- The kit's DRC deck ran on a sample of windows: on the layouts of release
-  1.2 the default draw of each level, 340 of the top's 1,696 windows and 65
-  of the slice's 325, all clean. A second draw (``make drc-seed-LEVEL``) was
-  last run on the layouts of release 1.1. The other windows were not
-  checked.
+- The kit's DRC deck ran on a sample of windows: on each level the default
+  draw and a second one (``make drc-seed-LEVEL``, run on the same GDS files
+  in the working tree), 2 x 340 of the top's 1,696 windows and 2 x 65 of the
+  slice's 325, all clean. The other windows were not checked.
 - The IR drop rests on estimated macro power, and sign-off's own figure for
   the top models each slice as one node (see `Supplies`_).
 - Flat timing of the top with the slices' netlists and parasitics meets

@@ -38,6 +38,11 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 25     504ce8d    tss_slice  route     +67.2     0       +9.3      49 tr.    0      5241        `slice_m7_grid`_
 26     504ce8d    tss_top    cts       +32.3     0       +10.1     n/a       n/a    n/a         `slice_m7_grid`_
 27     504ce8d    tss_top    route     +28.6     0       +14.4     33 tr.    0      6391        `slice_m7_grid`_
+28     a1f000e    tss_slice  cts       +71.4     0       +10.4     n/a       n/a    n/a         `spares_eco`_
+29     a1f000e    tss_slice  route     +60.1     0       +10.3     46 tr.    0      5325        `spares_eco`_
+30     a1f000e    tss_top    cts       -6.7      -8.3    +10.0     n/a       n/a    n/a         `spares_eco`_
+31     a1f000e    tss_top    route     +45.4     0       +13.7     26 tr.    0      6625        `spares_eco`_
+32     a1f000e    tss_top    eco       +45.4     0       +13.7     n/a       0      6625        `spares_eco`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
@@ -81,6 +86,13 @@ first global route, before repair. The working tree at 7e0cdae gave the same
 GDS files. The slice's new M7 grid and the analysis that led to it are in
 `slice_m7_grid`_, and the release runs in `release_1_1`_.
 
+Runs 28 to 32 are the flow stages of the clean ``make signoff`` at a1f000e,
+as runs 24 to 27, with the spare cells in both levels. Run 32 is the
+metal-only ECO of the top's routed base, signed off on extracted wires. The
+base layouts of runs 29 and 31 are those of 2e31a21, where they were first
+built and signed off, and the ECO gave the same GDS in the working tree. The
+spares, the ECO and the release runs are in `spares_eco`_ and `release_1_2`_.
+
 Recorded figures
 ----------------
 
@@ -94,7 +106,8 @@ period, 21.3 ps), when one of them is not measured, or when a main figure of
 the run is missing from the file. The rows were renewed with ``--record`` at
 7e0cdae from runs of the working tree, and the clean run and the release
 runs gave the same values on the same GDS files (run d of the clean runs and the
-release 1.1 runs). Every other
+release 1.1 runs). The top's rows were renewed again from the base layout of
+release 1.2 at 2e31a21, whose cell area had moved by 3.7%. Every other
 figure of a run, such as the slack of each mode and corner, the static drop,
 utilization and the clock tree, is kept only in the run's ``report.json`` and
 in the run records here, and is not compared between runs.
@@ -115,3 +128,5 @@ in the run records here, and is not compared between runs.
 .. _handoff_sdc: handoff_sdc.rst
 .. _slice_m7_grid: slice_m7_grid.rst
 .. _release_1_1: release_1_1.rst
+.. _spares_eco: spares_eco.rst
+.. _release_1_2: release_1_2.rst

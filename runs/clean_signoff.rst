@@ -134,4 +134,39 @@ A second clean run, at 04b1087, passed the slice's whole sign-off run and
 was stopped in the top's, so that the release runs could use the machine
 (`release_1_1`_).
 
+Run e, a1f000e
+--------------
+
+103 minutes. ``signoff: 29 passed, 2 failed``. The run built the base of both
+levels from the changed RTL, with the top's ``QUEUE_ENABLE_RESET`` at 15, to
+the GDS files first built at 2e31a21 (slice 9add63c0b7cf, top
+ec416e39654a), then the top's metal-only ECO (3694777d84bc, the same file as
+in the working tree). A first start at 7bc750e was stopped in the top's
+sign-off run, when the own clock-tree check was found to read the slices'
+spare flops as registers with an infinite arrival (fixed at 1c77116).
+
+.. code-block:: text
+
+   SIGNOFF PASS tss_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tss_top: 31 passed; not applicable: antenna, rebuilt, faults
+   failed: check-flat-timing check-handoff-sdc
+     miss: func FF hold -11.6 ps, TNS -739.5 ps, 272 failing ends
+     miss: func_sw_off FF hold -15.9 ps, TNS -2897.0 ps, 443 failing ends
+     check_setup: Warning: There are 32 unclocked register/latch pins.
+
+Both levels are signed off, the top with ``frozen`` passing on the base's
+layout. The flat timing check misses hold at FF at the top's outputs, since
+the slices' clock comes 10 to 35 ps after the top's on average on this base
+(`spares_eco`_); it stays a listed miss. The check of the delivered
+constraints refused the spare flops' tied-off clock pins, which a plain
+timing session counts as unclocked; it now lets that warning through only
+when it names exactly those pins, with a failing case for any other
+(faa6b63), and passed on the same layouts (`release_1_2`_). Every other
+own check and failing case passed, the new ones among them: the enable run
+passes on the ECO'd netlists in gate-level simulation and fails on the
+base's and on the base RTL, and a spare flop on a clock fails the scan
+trace and the clock-tree check.
+
 .. _release_1_1: release_1_1.rst
+.. _spares_eco: spares_eco.rst
+.. _release_1_2: release_1_2.rst

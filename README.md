@@ -11,66 +11,111 @@ VDD_SW), and `tss_top`, with 34 SRAM macros in all.
 
 <img src="runs/tss_top_final.png" width="560" alt="routed tss_top: four slices above the spine">
 
-The routed top of 504ce8d: the four slices in a row, the spine along the
-south edge with the scoreboard, release and doorbell logic between the two
-descriptor macros, and each slice's port logic and pins below it. Slices 2
-and 3 (grey) are on VDD_SW. The slices' dense M7 supply straps cover most of
-their area. The routed slice is in
+The routed base top of release 1.2: the four slices in a row, the spine along
+the south edge with the scoreboard, release and doorbell logic between the
+two descriptor macros, and each slice's port logic and pins below it. Slices
+2 and 3 (grey) are on VDD_SW. The slices' dense M7 supply straps cover most
+of their area. The spare cells and the ECO's few wires do not show at this
+scale. The routed slice is in
 [runs/tss_slice_final.png](runs/tss_slice_final.png).
 
 ## Targets
 
-Figures come from the clean `make signoff` at 504ce8d described below
-([runs/clean_signoff.rst](runs/clean_signoff.rst), run d). Timing is at SS
+Figures come from the clean `make signoff` at a1f000e
+([runs/clean_signoff.rst](runs/clean_signoff.rst), run e): the slice's base
+layout, and the top's base layout with its metal-only ECO. Timing is at SS
 0.63 V 100 C and FF with 5% OCV, on extracted wires.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| setup, every mode, SS | met | slice +67.2 ps (func), +4878 ps (shift); top +28.6 ps, worst of its four modes; both sign-off | met |
-| hold, SS and FF | met | slice +9.3 ps, top +14.4 ps, sign-off; flat timing of the top with the slices +8.9 ps at FF, +35.4 ps at SS | met |
-| slice utilization | 54% | 54.70% (cells, taps and macros over the core) | met |
+| setup, every mode, SS | met | slice +60.1 ps (func), +4831 ps (shift); top +45.4 ps, worst of its four modes; both sign-off | met |
+| hold, SS and FF | met | slice +10.3 ps, top +13.7 ps, sign-off; flat timing of the top with the slices misses by 11.6 ps at FF (func, 272 ends at the top's outputs), +63.3 ps at SS | met at sign-off; flat timing open |
+| slice utilization | 54% | 54.98% (cells, taps and macros over the core) | met |
 | outline | slice at most 31,000 um2, top at most 164,000 um2 | 30,583 um2 and 161,915 um2 | met |
 | channels between slices | at most 10 um | 8.21 um at most | met |
-| SLVT share | at most 35% of cells | slice 0.45%, top 12.14%, block 3.46% | met |
-| static IR drop | 0.4% slice, 2.0% top at peak, 3% in all at 1.25 times peak | slice 0.197% VDD, 0.165% VSS; top 1.53% VDD, 0.26% VDD_SW, 1.81% VSS (all sign-off); with each slice fed over its straps 1.29%, 0.47%, 1.15%, in all at 1.25 times peak 1.85%, 0.83%, 1.65% (`make check-ir-top`) | met |
+| SLVT share | at most 35% of cells | slice 0.43%, top 13.23%, block 3.78% | met |
+| static IR drop | 0.4% slice, 2.0% top at peak, 3% in all at 1.25 times peak | slice 0.203% VDD, 0.187% VSS; top 1.54% VDD, 0.26% VDD_SW, 1.81% VSS (all sign-off); with each slice fed over its straps 1.29%, 0.47%, 1.15%, in all at 1.25 times peak 1.86%, 0.84%, 1.68% (`make check-ir-top`) | met |
 | switched-slice outputs | all clamped | 628 of 628 outputs of slices 2 and 3 reach only their clamps, as the UPF names them | met |
 | four-state run with VDD_SW off | no top control output unknown | none unknown; slices 0 and 1 take 599 and 599 beats in 600 cycles | met |
 | memory BIST on the final netlist | passes, VDD_SW on and off | passes; every word of the 34 macros written and read with VDD_SW on, slices 2 and 3 skipped with it off; a decoder fault fails it | met |
-| scan chains | shift at both levels | all 40 chains of the top's final netlist (967 to 1,064 flops) | met |
-| clock tree over both levels | no bar in the specification | 41,809 registers at 477 to 542 ps (SS), mean 504 ps, skew 65 ps; no clock pin over its slew limit | reported |
+| scan chains | shift at both levels | all 40 chains of the top's final netlist (967 to 1,064 flops); spare flops are off the chains and tied | met |
+| spare cells | about 1% of each level's cells | slice 312 in 24 groups (1.01%), top 416 in 32 groups (0.95%); farthest cell 26.0 and 26.4 um from a group | met |
+| metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0, 0; 4 spare AND2 used, 16 nets rerouted; M2 to M7 and V1 to V6 changed, M1, M8, M9, V7, V8 and the base layers held (sign-off `frozen`, `make eco-masks`) | met |
+| clock tree over both levels | no bar in the specification | 41,809 registers at 422 to 506 ps (SS), mean 459 ps, skew 84 ps; the slices' registers 10 ps (SS) and 35 ps (FF) after the top's on average; no clock pin over its slew limit | reported |
 | DRC | no marker | none in the default and a second draw of windows at both levels | met on the windows drawn |
 | slowest slice's ingress | at least 1000 beats per 1000 cycles | 1000, worst of 18 seeds (bench run `workload`) | met |
 | doorbells | at least 1000 per 1000 cycles | 1000 (bench run `burst`) | met |
 | last beat to doorbell | at most 9 cycles | 8 (bench run `latency`) | met |
-| placed instances | about 103,000 (plan estimate) | 162,693 standard cells in the block (41,869 top, 4 x 30,206 slice) at `SLOTS` 64 | estimate corrected in the specification |
+| placed instances | about 103,000 (plan estimate) | 168,542 standard cells in the block (44,126 top, 4 x 31,104 slice, spares included) at `SLOTS` 64 | estimate corrected in the specification |
 
 ## Status
 
-One `make signoff` from a clean checkout of 504ce8d, with an empty build
-folder, took both levels to GDS, ran the whole sign-off run of each in every
-mode, and ran every check of the project's own with its failing cases
-([runs/clean_signoff.rst](runs/clean_signoff.rst), run d). Both levels are
-signed off: `tss_slice` and `tss_top` give SIGNOFF PASS, and
-`signoff/pending` is gone. The top's static drop, open at release 1.0,
-passes sign-off's own check since the slice's M7 straps were sized for the
-current that they carry ([runs/slice_m7_grid.rst](runs/slice_m7_grid.rst)).
-The run ended `signoff: 25 passed, 2 failed`, both failures in the project's
-own checks: the scan trace did not know a CKINV repair inverter, and the
-clock tree's failing case did not find a net under its escaped name in the
-extraction. They were fixed at 04b1087 and 8e8e3bf, and both checks passed
-on the same netlists and extraction. No whole clean run of 8e8e3bf was made.
+Release 1.2 adds spare cells to the base layouts of both levels and makes one
+change of function, the reset value of `QUEUE_ENABLE` from 0xF to 0x0, as a
+metal-only ECO of the routed top ([runs/spares_eco.rst](runs/spares_eco.rst)).
+One `make signoff` from a clean checkout of a1f000e, with an empty build
+folder, built both base layouts from the changed RTL to the same GDS as
+recorded, made the ECO, ran the whole sign-off run of the slice and of the
+ECO'd top in every mode, and ran every check of the project's own with its
+failing cases ([runs/clean_signoff.rst](runs/clean_signoff.rst), run e).
+Both levels give SIGNOFF PASS, and the top's `frozen` check passes on the
+base's layout. The run ended `signoff: 29 passed, 2 failed`. The project's
+flat timing check misses hold at FF at the top's outputs, which stays open
+(below). The check of the delivered constraints refused the spare flops'
+tied-off clock pins, which a plain timing session counts as unclocked; it
+was taught them at faa6b63, with a failing case, and passed on the same
+layouts.
 
 The RTL was frozen at 63c6bbc and frozen again at a61a724 after two changes,
-the slice's admission and the memory BIST's row marks (the specification's
-section on the freeze). Signal routes start at M2 on both levels
+the slice's admission and the memory BIST's row marks, and changed once since,
+for the queue enables' reset (the specification's sections on the freeze and
+the change history). Signal routes start at M2 on both levels
 ([runs/route_m2.rst](runs/route_m2.rst)), the top's clock tree balances the
 slices' registers against its own
 ([runs/clock_balance.rst](runs/clock_balance.rst)), and the top's M8 and M9
 grid and its bump lattice were reworked for the drop
 ([runs/top_ir.rst](runs/top_ir.rst)). `make handoff` gathers the views of the
 last whole runs, with constraints that load without the sign-off command
-([runs/handoff_sdc.rst](runs/handoff_sdc.rst)), and the integration notes
+([runs/handoff_sdc.rst](runs/handoff_sdc.rst)), the spare lists and the ECO's
+change list, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) describe them.
+
+## Release 1.2
+
+Release 1.2 is the layouts of the clean `make signoff` at a1f000e (slice
+GDS sha256 9add63c0b7cf, the slice's base; top 3694777d84bc, the top's base
+ec416e39654a with its metal-only ECO), with the views that `make handoff`
+gathers from its whole runs ([runs/release_1_2.rst](runs/release_1_2.rst)).
+`signoff run --release` gave SIGNOFF PASS for both `tss_slice` and
+`tss_top`, the top's `frozen` check passing on the base's layout. Changes
+since release 1.1:
+
+- Both levels carry spare cells: 24 groups of 13 in the slice and 32 in the
+  top, about 1% of each level's cells, tied off, `dont_touch`, out of the
+  scan chains and the clock tree (the specification's section Spare cells).
+  The base layouts are slice 9add63c0b7cf and top ec416e39654a (GDS
+  sha256), both signed off as they stand at 2e31a21.
+- `QUEUE_ENABLE` resets to 0x0, so that no queue releases before the
+  configuration write that enables it. The RTL, the reference model and the
+  testbench follow; every bench run enables its queues, and the new `enable`
+  run fails on the base RTL and the base netlist and passes on the ECO'd
+  netlist in gate-level simulation.
+- The change is a metal-only ECO of the routed top: a script derives the patch
+  from the new synthesis (one AND2 on each of the four registers' inputs,
+  proved over all 262,144 input combinations) and maps it onto the nearest
+  spares, and an ECO stage rewires them on the routed base. No cell is
+  added, removed, moved or resized. The masks of M2 to M7 and V1 to V6
+  change; M1, M8, M9, V7, V8 and every base layer are held. The slice is not
+  touched.
+
+Still open or weak at release 1.2: the flat timing of the top with the
+slices misses hold by up to 15.9 ps at FF at the top's outputs, since the
+spares' placement left the top's clock tree 50 ps faster and the slices'
+registers 10 to 35 ps after the top's on average, which the flow's balance
+step does not correct (two changes to it were tried and dropped,
+[runs/spares_eco.rst](runs/spares_eco.rst)); sign-off of each level meets
+hold. The drc deck checks a sample of windows (two draws a level); the SRAM macros have typical timing only and no layout. `tb/pending`
+does not exist; no bench item is open.
 
 ## Release 1.1
 
@@ -130,7 +175,7 @@ the early sign-off checks of both levels and the floorplan check.
 | `make synth-eco`, `make eco-patch`, `make eco-tss_top` | synthesis of the changed RTL, the patch of the changed registers onto the base's spare cells, and the metal-only ECO of the routed top in `build/tss_top_eco` ([doc/integration.rst](doc/integration.rst), section Metal-only ECOs) |
 | `make eco-masks` | every GDS layer of the base and the ECO'd top compared, changed or held |
 | `make check-eco-gate` | the testbench's enable run on the ECO'd netlists in the four-state simulator; `make check-eco-gate-base-negative` shows it failing on the base's |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks with their failing cases |
+| `make signoff` | both levels to GDS, the top's metal-only ECO, the whole sign-off run of the slice and of the ECO'd top, and the project's own checks with their failing cases |
 | `make drc-seed-LEVEL` | the drc deck on another draw of windows of a level's final layout |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with `manifest.txt` naming the commit, the sign-off run and the sha256 of each; it fails unless the last whole sign-off run of each level read the final layouts |
 | `make check-handoff-sdc` | writes the delivered SDC of every level, mode and corner, with the port budgets' reference register named, and reads each in a timing session without the sign-off command ([runs/handoff_sdc.rst](runs/handoff_sdc.rst)) |
@@ -141,10 +186,10 @@ the early sign-off checks of both levels and the floorplan check.
 | `make tb-gate TB_GATE_TOP=... TB_GATE_SLICE=... TB_TEST=NAME` | one run of the top-level testbench on the final netlists of both levels, in the four-state simulator |
 | `make tb-enable-base-negative` | the enable run on the RTL with the base layout's `QUEUE_ENABLE` reset of 0xF, which must fail on an early doorbell |
 
-CI from a fresh clone with an empty HOME passed at 7405f4e (`ci: 14 passed,
-0 failed`, 13 minutes). `build/` holds every result. Stages restart when the content of their inputs
-changes. A clean `make signoff` took 88 minutes on 15 cores, most of it in
-the top's whole sign-off run (about 45 minutes, half of that its drc). `make
+CI from a fresh clone with an empty HOME passed at a1f000e (`ci: 14 passed,
+0 failed`, 18 minutes). `build/` holds every result. Stages restart when the content of their inputs
+changes. A clean `make signoff` took 103 minutes on 15 cores, most of it in
+the top's whole sign-off run (about 50 minutes, a third of that its drc). `make
 drc-seed-tss_slice` and `make drc-seed-tss_top` run the drc deck on a second
 draw of windows.
 
