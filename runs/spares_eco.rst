@@ -127,10 +127,23 @@ router's checker ended with no violation), and compared every cell's master,
 place and orientation with the base: 759,854 instances, none added, removed,
 moved or resized. The stage took 115 s.
 
+Three trial runs of the stage on the same base decided its settings. Layer
+adjustments on M6 and M7 for the ECO's global route, and signal layers set
+to M2 to M5 before it, gave the same 19 rerouted nets, still with wires on M6
+and M7, so neither was kept. Detailed routing with its top layer lowered to
+M5 took 15 minutes and still counted 90,527 violations in its ninth pass
+(151,711 in the first), since every existing wire above M5 then broke the
+rules, and was dropped. The stage keeps the
+level's own layers, M2 to M7.
+
 Sign-off's ``frozen`` check, with the base's DEF as the start, passed
 ``base_layers``, ``pins``, ``pin_order``, ``outline`` and the layers M8, M9, V7
 and V8, with cells added, removed, resized and moved all 0 and 16 nets
 rerouted: the 13 touched nets and three neighbours that the router moved.
+
+A first ``frozen`` run that also held M1 failed on ten new VIA12 vias
+(``layer/M1: 10 changes``), which stand on the cells' M1 pins, so M1 left the
+held list although its GDS mask does not change.
 
 ``make eco-masks`` compared each GDS layer of the two tops, flattened:
 

@@ -114,8 +114,11 @@ spares' placement left the top's clock tree 50 ps faster and the slices'
 registers 10 to 35 ps after the top's on average, which the flow's balance
 step does not correct (two changes to it were tried and dropped,
 [runs/spares_eco.rst](runs/spares_eco.rst)); sign-off of each level meets
-hold. The drc deck checks a sample of windows (two draws a level); the SRAM macros have typical timing only and no layout. `tb/pending`
-does not exist; no bench item is open.
+hold. The drc deck checks a sample of windows (two draws a level); the SRAM
+macros have typical timing only and no layout. `signoff/pending` and
+`tb/pending` do not exist, since no sign-off or bench item fails; the flat
+timing miss is in one of the project's own checks, listed here and in the
+run records.
 
 ## Release 1.1
 
