@@ -190,7 +190,7 @@ the early sign-off checks of both levels and the floorplan check.
 | `make tb-enable-base-negative` | the enable run on the RTL with the base layout's `QUEUE_ENABLE` reset of 0xF, which must fail on an early doorbell |
 
 CI from a fresh clone with an empty HOME passed at a1f000e (`ci: 14 passed,
-0 failed`, 18 minutes). `build/` holds every result. Stages restart when the content of their inputs
+0 failed`, 18 minutes) and again at 0c3d374 (15 minutes). `build/` holds every result. Stages restart when the content of their inputs
 changes. A clean `make signoff` took 103 minutes on 15 cores, most of it in
 the top's whole sign-off run (about 50 minutes, a third of that its drc). `make
 drc-seed-tss_slice` and `make drc-seed-tss_top` run the drc deck on a second
