@@ -162,7 +162,7 @@ cts_env = $(call late_env,$(1)) CLOCK_NET=clk \
   BLOCK_CLOCK_MIN_GAP_PS=$(or $($(1)_BLOCK_CLOCK_MIN_GAP_PS),10)
 cts-%: place-%
 	@$(STAGE) $(call level_dir,$*)/stamps/4_cts \
-	  --inputs $(call level_dir,$*)/3_place.odb flow/cts.tcl $(call late_inputs,$*) $(filter-out $(firstword $($*_BLOCK_CLOCK_FILES)),$($*_BLOCK_CLOCK_FILES)) \
+	  --inputs $(call level_dir,$*)/3_place.odb flow/cts.tcl flow/port_window.tcl $(call late_inputs,$*) $(filter-out $(firstword $($*_BLOCK_CLOCK_FILES)),$($*_BLOCK_CLOCK_FILES)) \
 	  --outputs $(call level_dir,$*)/4_cts.odb $(call level_dir,$*)/4_cts.sdc \
 	  --settings "$(call stage_settings,$*) $(call cts_env,$*)" -- \
 	  "$(call cts_env,$*) $(call pnr_command,flow/cts.tcl) > $(call level_dir,$*)/logs/4_cts.log 2>&1"
@@ -173,10 +173,12 @@ route_env = $(call late_env,$(1)) ROUTE_LAYER_ADJUSTMENTS='$($(1)_ROUTE_LAYER_AD
   ROUTE_SETUP_FLOOR_PS=$($(1)_ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_MARGIN_PS=$($(1)_ROUTE_HOLD_MARGIN_PS) ANTENNA_CELL=$(ANTENNA_CELL) \
   ANTENNA_MARGIN_PCT=$($(1)_ANTENNA_MARGIN_PCT) DETAILED_BOTTOM_LAYER=$($(1)_DETAILED_BOTTOM_LAYER) \
   ROUTED_REPAIR_ROUNDS=$(or $($(1)_ROUTED_REPAIR_ROUNDS),0) ROUTED_SETUP_MARGIN_PS=$($(1)_ROUTED_SETUP_MARGIN_PS) \
-  ROUTED_HOLD_MARGIN_PS=$($(1)_ROUTED_HOLD_MARGIN_PS)
+  ROUTED_HOLD_MARGIN_PS=$($(1)_ROUTED_HOLD_MARGIN_PS) \
+  $(if $($(1)_BLOCK_CLOCK_FILES),BLOCK_CLOCK_FILES='$($(1)_BLOCK_CLOCK_FILES)')
 route-%: cts-%
 	@$(STAGE) $(call level_dir,$*)/stamps/5_route \
-	  --inputs $(call level_dir,$*)/4_cts.odb flow/route.tcl $(call late_inputs,$*) \
+	  --inputs $(call level_dir,$*)/4_cts.odb flow/route.tcl flow/port_window.tcl $(call late_inputs,$*) \
+	    $(filter-out $(firstword $($*_BLOCK_CLOCK_FILES)),$($*_BLOCK_CLOCK_FILES)) \
 	  --outputs $(call level_dir,$*)/5_route.odb $(call level_dir,$*)/5_route.def \
 	  --settings "$(call stage_settings,$*) $(call route_env,$*)" -- \
 	  "$(call route_env,$*) $(call pnr_command,flow/route.tcl) > $(call level_dir,$*)/logs/5_route.log 2>&1"

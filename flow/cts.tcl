@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/corners.tcl
 source flow/scan.tcl
+source flow/port_window.tcl
 
 read_db $results/3_place.odb
 note_cells
@@ -189,7 +190,7 @@ read_timing_setup
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_constraints $results/1_synth.sdc
+read_constraints_in_window $results/1_synth.sdc
 report_corners 4_cts_tree
 flow_hook cts_built
 

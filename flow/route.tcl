@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/corners.tcl
+source flow/port_window.tcl
 
 read_db $results/4_cts.odb
 note_cells
@@ -8,7 +9,7 @@ read_timing_setup
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_constraints $results/1_synth.sdc
+read_constraints_in_window $results/1_synth.sdc
 flow_hook route_start
 
 # global route
@@ -73,5 +74,5 @@ write_def $results/5_route.def
 
 # timed as sign-off does, with the constraints read on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-read_constraints $results/1_synth.sdc
+read_constraints_in_window $results/1_synth.sdc
 report_corners 5_route
