@@ -280,6 +280,15 @@ signoff-tss_slice: final-tss_slice
 signoff-tss_top: eco-tss_top
 	signoff run signoff/tss_top.toml
 
+# the top's base layout before its ECO, with every check but those that
+# compare its netlist with the changed RTL and those of the RTL alone, which
+# the released top's run makes on the same sources
+BASE_CHECKS := lock,design,size,equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,\
+  corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
+signoff-tss_top-base: final-tss_top
+	signoff run signoff/tss_top.toml -D layout=tss_top --only $(subst $(comma) ,$(comma),$(BASE_CHECKS)) \
+	  --out $(BUILD)/signoff/tss_top_base
+
 # the drc deck checks a sample of windows, so each final layout also gets a
 # second draw of them
 DRC_SEED ?= 2
@@ -380,5 +389,5 @@ include handoff/handoff.mk
 clean-%:
 	rm -rf $(call level_dir,$*)
 
-PHONY_CHECKS := signoff handoff signoff-tss_slice signoff-tss_top drc-seed-tss_slice drc-seed-tss_top
+PHONY_CHECKS := signoff handoff signoff-tss_slice signoff-tss_top signoff-tss_top-base drc-seed-tss_slice drc-seed-tss_top
 .PHONY: $(PHONY_CHECKS) ci function-tss_top check-open-tools check-pin-order check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice

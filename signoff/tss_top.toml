@@ -2,11 +2,17 @@ include = "signoff/tss_top.limits.toml"
 design = "designs/tss_top.json"
 
 # the released top is the routed base with the metal-only ECO of the
-# queue enables' reset; the netlist is compared with the changed RTL's synthesis
+# queue enables' reset; the netlist is compared with the changed RTL's synthesis.
+# With -D layout=tss_top the run judges the base itself, which [frozen] then
+# compares with itself; its netlist keeps the first reset value, so the checks
+# that compare it with the changed RTL (rtl, gatesim) are left out of that run
+[vars]
+layout = "tss_top_eco"
+
 [files]
-synth = "build/tss_top_eco/1_synth.v"
-def = "build/tss_top_eco/final.def"
-gds = "build/tss_top_eco/final.gds"
+synth = "build/$layout/1_synth.v"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
 
 [frozen]
 start = "build/tss_top/final.def"
