@@ -17,16 +17,16 @@ tss_slice,wire_length_um,464089
 tss_top,bench_doorbell_latency_cycles,8
 tss_top,bench_doorbells_per_kcycle,1000
 tss_top,bench_slice_ingress_min_per_kcycle,1000
-tss_top,cell_area_um2,6624.86
+tss_top,cell_area_um2,6792.17
 tss_top,core_area_um2,29234.6
 tss_top,die_area_um2,161915
 tss_top,excepted_endpoints,16
 tss_top,exceptions,18
-tss_top,hold_slack_ns,0.013681
+tss_top,hold_slack_ns,0.011873
 tss_top,max_delays_ns,1
 tss_top,period_ns,1.06667
-tss_top,power_mw,318.524
-tss_top,setup_slack_ns,0.045351
-tss_top,synth_cells,34341
+tss_top,power_mw,318.701
+tss_top,setup_slack_ns,0.037905
+tss_top,synth_cells,34253
 tss_top,timed_endpoints,71721
-tss_top,wire_length_um,531770
+tss_top,wire_length_um,533743
