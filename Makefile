@@ -281,9 +281,11 @@ signoff-tss_top: eco-tss_top
 	signoff run signoff/tss_top.toml
 
 # the top's base layout before its ECO, with every check but those that
-# compare its netlist with the changed RTL and those of the RTL alone, which
-# the released top's run makes on the same sources
-BASE_CHECKS := lock,design,size,equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,\
+# compare its netlist with the changed RTL (rtl, gatesim), frozen, which
+# judges the ECO'd top against this base, and the bench's coverage and
+# mutants, which the released top's run makes on the same sources; the bench
+# runs for the goals' figures
+BASE_CHECKS := lock,design,bench,size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,\
   corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
 signoff-tss_top-base: final-tss_top
 	signoff run signoff/tss_top.toml -D layout=tss_top --only $(subst $(comma) ,$(comma),$(BASE_CHECKS)) \
