@@ -3,9 +3,10 @@ design = "designs/tss_top.json"
 
 # the released top is the routed base with the metal-only ECO of the
 # queue enables' reset; the netlist is compared with the changed RTL's synthesis.
-# With -D layout=tss_top the run judges the base itself, which [frozen] then
-# compares with itself; its netlist keeps the first reset value, so the checks
-# that compare it with the changed RTL (rtl, gatesim) are left out of that run
+# With -D layout=tss_top the run judges the base itself (make
+# signoff-tss_top-base). Its netlist keeps the first reset value, so the checks
+# that compare it with the changed RTL (rtl, gatesim) are left out of that run,
+# and so is frozen, whose start is this base
 [vars]
 layout = "tss_top_eco"
 
