@@ -10,9 +10,10 @@ Ports, packets, resets and isolation are specified in the Interface document,
 and the floorplan, clocks and budgets are derived in the Specification.
 
 Unless a figure names another run, it comes from the clean ``make signoff``
-run at a1f000e and the whole sign-off runs and project checks in it (the run
-record Clean sign-off runs, run e), on the layouts of release 1.2: the
-slice's base layout and the top's base layout with its metal-only ECO.
+run at d8ed451 and the whole sign-off runs and project checks in it (the run
+record Clean sign-off runs, run f), on the layouts of release 1.2: the
+slice's base layout and the top's second base layout with its metal-only
+ECO.
 
 Hand-off views
 --------------
@@ -181,21 +182,22 @@ and late arrival).
 =======  ==============================  ===============================  ==========
 Corner   All 41,809 registers (ps)       Top registers (ps)               Skew (ps)
 =======  ==============================  ===============================  ==========
-SS       421.6 to 505.6, mean 458.8      427.6 to 484.4, mean 450.5       83.9
-FF       237.6 to 324.0, mean 285.5      237.6 to 274.8, mean 257.4       86.4
+SS       417.8 to 502.9, mean 455.6      423.6 to 480.5, mean 448.2       85.1
+FF       235.6 to 322.3, mean 283.4      235.6 to 272.9, mean 256.1       86.7
 =======  ==============================  ===============================  ==========
 
 The port budgets count from the core clock edge as it arrives at the block's
-registers, at the mean over every register, the slices' included (459 ps at
-SS and 286 ps at FF after the edge at ``clk``), and not from the edge at the
+registers, at the mean over every register, the slices' included (456 ps at
+SS and 283 ps at FF after the edge at ``clk``), and not from the edge at the
 pin. The top's clock tree stage balances the slices' registers against the
-top's, so that the top's own sign-off, which takes the mean over the top's
-registers alone, counts from nearly the same edge. In release 1.2 the
-balance is looser than intended: the slices' means stand from 4.5 ps before
-to 27.5 ps after the top's at SS and 22 to 49 ps after it at FF, and the
-flat timing of the block misses hold at the top's outputs by up to 15.9 ps
-at FF (see `What the views leave out`_). An integrator who counts from the
-mean over every register should leave that margin on the outputs' hold.
+top's, and the top's own sign-off takes the mean over the top's registers
+alone. In release 1.2 that balance is loose: the slices' means stand from
+6.1 ps before to 27.1 ps after the top's at SS and 20.7 to 48.5 ps after it
+at FF. The top's flow therefore repairs every port path against both means
+(the later one for outputs' hold and inputs' setup, the earlier one for
+outputs' setup and inputs' hold), and the flat timing of the block meets
+every port budget counted from the mean over every register, hold by
+12.6 ps at FF (see `What the views leave out`_).
 An input figure is the
 arrival after that edge, and an output figure the external delay before the
 next one. The minimum delay is 0 on every port. Inputs are driven by
@@ -382,6 +384,13 @@ to M7 and V1 to V6 can change. The ECO of release 1.2 changed all twelve of
 them and held M1, whose new vias stand on the cells' pins (``eco/masks.csv``).
 M8, M9, V7 and V8 hold only the supply grid and stay unchanged.
 
+The base itself is judged by ``make signoff-tss_top-base``, with every
+sign-off check but ``rtl`` and ``gatesim``, which compare its netlist with
+the changed RTL, ``frozen``, whose start it is, and the bench's coverage and
+mutants, which the ECO'd top's run makes on the same sources. A base that is
+built again, as the top's was in release 1.2, is a new start for
+``[frozen]`` and needs its ECO made again on it.
+
 What the views leave out
 ------------------------
 
@@ -397,9 +406,8 @@ What the views leave out
   slice's 325, all clean. The other windows were not checked.
 - The IR drop rests on estimated macro power, and sign-off's own figure for
   the top models each slice as one node (see `Supplies`_).
-- Flat timing of the top with the slices' netlists and parasitics meets
-  setup in every mode and hold at SS, but misses hold at FF by up to 15.9 ps
-  (``func_sw_off``; 11.6 ps in ``func``), at the top's outputs, whose budgets
-  count from the mean over every register and so from the slices' later
-  clock. Sign-off of each level with the slice by its Liberty view meets
-  hold.
+- Sign-off of the top reads each slice through its Liberty view. Flat timing
+  of the top with the slices' netlists and parasitics (``make
+  check-flat-timing``) meets setup and hold in every mode, with the port
+  budgets counted from the mean over every register: setup +25.0 ps at SS,
+  hold +12.6 ps at FF, against +37.9 and +11.9 ps at the top's sign-off.

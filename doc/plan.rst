@@ -950,9 +950,13 @@ registers, at the mean arrival over every register of the block, the slices'
 included, since chip integration sees one clock pin and balances its tree
 against that insertion delay. The flat analysis takes that mean directly. The
 top's own analysis sees the slices only through their timing models and takes
-the mean over the top's registers, so the top's clock tree places the slices'
-registers on the top's mean (the clock tree stage balances both corners), and
-the two references then differ only by what is left of that balance.
+the mean over the top's registers. The top's clock tree stage balances the
+slices' registers against the top's, and the two references differ by what is
+left of that balance; since the slices' tree is slower at FF against SS than
+the top's, no delay closes it at both corners. The top's flow therefore holds
+every port path to both references: an output's hold and an input's setup
+count from the later mean, an output's setup and an input's hold from the
+earlier one.
 
 ==================================================  ========  ========
 Ports                                               Input     Output

@@ -43,6 +43,11 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 30     a1f000e    tss_top    cts       -6.7      -8.3    +10.0     n/a       n/a    n/a         `spares_eco`_
 31     a1f000e    tss_top    route     +45.4     0       +13.7     26 tr.    0      6625        `spares_eco`_
 32     a1f000e    tss_top    eco       +45.4     0       +13.7     n/a       0      6625        `spares_eco`_
+33     d8ed451    tss_slice  cts       +71.4     0       +10.4     n/a       n/a    n/a         `spares_eco`_
+34     d8ed451    tss_slice  route     +60.1     0       +10.3     46 tr.    0      5325        `spares_eco`_
+35     d8ed451    tss_top    cts       -8.3      -42.6   +9.6      n/a       n/a    n/a         `spares_eco`_
+36     d8ed451    tss_top    route     +37.9     0       +11.9     16 tr.    0      6792        `spares_eco`_
+37     d8ed451    tss_top    eco       +37.9     0       +11.9     n/a       0      6792        `spares_eco`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
@@ -93,6 +98,14 @@ base layouts of runs 29 and 31 are those of 2e31a21, where they were first
 built and signed off, and the ECO gave the same GDS in the working tree. The
 spares, the ECO and the release runs are in `spares_eco`_ and `release_1_2`_.
 
+Runs 33 to 37 are the flow stages of the clean ``make signoff`` at d8ed451
+(run f of the clean runs), after the top's flow came to hold its port paths
+to both clock references. The slice's rows and GDS are those of runs 28 and
+29. The top's base of runs 35 and 36 is the second base of release 1.2,
+first built in the working tree at b339693 to the same GDS, and run 37 is
+its metal-only ECO. Run 35's hold is the tree stage's own, against the
+port budgets of both references.
+
 Recorded figures
 ----------------
 
@@ -107,7 +120,8 @@ the run is missing from the file. The rows were renewed with ``--record`` at
 7e0cdae from runs of the working tree, and the clean run and the release
 runs gave the same values on the same GDS files (run d of the clean runs and the
 release 1.1 runs). The top's rows were renewed again from the base layout of
-release 1.2 at 2e31a21, whose cell area had moved by 3.7%. Every other
+release 1.2 at 2e31a21, whose cell area had moved by 3.7%, and once more
+from the ECO'd top of the second base at a912d7d (cell area up by 2.5%). Every other
 figure of a run, such as the slack of each mode and corner, the static drop,
 utilization and the clock tree, is kept only in the run's ``report.json`` and
 in the run records here, and is not compared between runs.

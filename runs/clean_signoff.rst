@@ -167,6 +167,29 @@ passes on the ECO'd netlists in gate-level simulation and fails on the
 base's and on the base RTL, and a spare flop on a clock fails the scan
 trace and the clock-tree check.
 
+Run f, d8ed451
+--------------
+
+126 minutes. ``signoff: 32 passed, 0 failed``. The run built the slice's base to the
+GDS of run e (9add63c0b7cf), the top's second base, whose flow repairs its
+port paths against both clock references (b339693), to the file first built
+in the working tree (fb5a4d340ba3), and the top's metal-only ECO on it
+(6430c49ede27, the same file as in the working tree).
+
+.. code-block:: text
+
+   SIGNOFF PASS tss_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tss_top: 31 passed; not applicable: antenna, rebuilt, faults
+   flat timing: PASS (8 sessions, 0 misses, 0 faults)
+
+Both levels are signed off, the top with ``frozen`` passing on the second
+base's layout (23 nets rerouted, no cell added, removed, moved or resized).
+The flat timing check passes in every mode: setup +25.0 ps at SS, hold
++12.6 ps at FF. Every other own check and failing case passed, the
+delivered constraints' check among them. The run shared the machine with the
+release runs of both levels and the second base's own sign-off run, one or
+two of them at a time, which made it slower than run e (103 minutes alone).
+
 .. _release_1_1: release_1_1.rst
 .. _spares_eco: spares_eco.rst
 .. _release_1_2: release_1_2.rst

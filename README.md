@@ -11,7 +11,7 @@ VDD_SW), and `tss_top`, with 34 SRAM macros in all.
 
 <img src="runs/tss_top_final.png" width="560" alt="routed tss_top: four slices above the spine">
 
-The routed base top of release 1.2: the four slices in a row, the spine along
+The routed base top of release 1.2 (its second base): the four slices in a row, the spine along
 the south edge with the scoreboard, release and doorbell logic between the
 two descriptor macros, and each slice's port logic and pins below it. Slices
 2 and 3 (grey) are on VDD_SW. The slices' dense M7 supply straps cover most
@@ -21,50 +21,51 @@ scale. The routed slice is in
 
 ## Targets
 
-Figures come from the clean `make signoff` at a1f000e
-([runs/clean_signoff.rst](runs/clean_signoff.rst), run e): the slice's base
-layout, and the top's base layout with its metal-only ECO. Timing is at SS
+Figures come from the clean `make signoff` at d8ed451
+([runs/clean_signoff.rst](runs/clean_signoff.rst), run f): the slice's base
+layout, and the top's second base layout with its metal-only ECO. Timing is at SS
 0.63 V 100 C and FF with 5% OCV, on extracted wires.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| setup, every mode, SS | met | slice +60.1 ps (func), +4831 ps (shift); top +45.4 ps, worst of its four modes; both sign-off | met |
-| hold, SS and FF | met | slice +10.3 ps, top +13.7 ps, sign-off; flat timing of the top with the slices misses by 11.6 ps at FF (func, 272 ends at the top's outputs), +63.3 ps at SS | met at sign-off; flat timing open |
+| setup, every mode, SS | met | slice +60.1 ps (func), +4831 ps (shift); top +37.9 ps, worst of its four modes; both sign-off; flat timing of the top with the slices +25.0 ps | met |
+| hold, SS and FF | met | slice +10.3 ps, top +11.9 ps, sign-off; flat timing of the top with the slices +12.6 ps at FF, +35.5 ps at SS, every mode | met |
 | slice utilization | 54% | 54.98% (cells, taps and macros over the core) | met |
 | outline | slice at most 31,000 um2, top at most 164,000 um2 | 30,583 um2 and 161,915 um2 | met |
 | channels between slices | at most 10 um | 8.21 um at most | met |
-| SLVT share | at most 35% of cells | slice 0.43%, top 13.23%, block 3.78% | met |
+| SLVT share | at most 35% of cells | slice 0.43%, top 11.53%, block 3.46% | met |
 | static IR drop | 0.4% slice, 2.0% top at peak, 3% in all at 1.25 times peak | slice 0.203% VDD, 0.187% VSS; top 1.54% VDD, 0.26% VDD_SW, 1.81% VSS (all sign-off); with each slice fed over its straps 1.29%, 0.47%, 1.15%, in all at 1.25 times peak 1.86%, 0.84%, 1.68% (`make check-ir-top`) | met |
 | switched-slice outputs | all clamped | 628 of 628 outputs of slices 2 and 3 reach only their clamps, as the UPF names them | met |
 | four-state run with VDD_SW off | no top control output unknown | none unknown; slices 0 and 1 take 599 and 599 beats in 600 cycles | met |
 | memory BIST on the final netlist | passes, VDD_SW on and off | passes; every word of the 34 macros written and read with VDD_SW on, slices 2 and 3 skipped with it off; a decoder fault fails it | met |
 | scan chains | shift at both levels | all 40 chains of the top's final netlist (967 to 1,064 flops); spare flops are off the chains and tied | met |
-| spare cells | about 1% of each level's cells | slice 312 in 24 groups (1.01%), top 416 in 32 groups (0.95%); farthest cell 26.0 and 26.4 um from a group | met |
-| metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0, 0; 4 spare AND2 used, 16 nets rerouted; M2 to M7 and V1 to V6 changed, M1, M8, M9, V7, V8 and the base layers held (sign-off `frozen`, `make eco-masks`) | met |
-| clock tree over both levels | no bar in the specification | 41,809 registers at 422 to 506 ps (SS), mean 459 ps, skew 84 ps; the slices' registers 10 ps (SS) and 35 ps (FF) after the top's on average; no clock pin over its slew limit | reported |
+| spare cells | about 1% of each level's cells | slice 312 in 24 groups (1.01%), top 416 in 32 groups (0.90%); farthest cell 26.0 and 26.2 um from a group | met |
+| metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0, 0; 4 spare AND2 used, 23 nets rerouted; M2 to M7 and V1 to V6 changed, M1, M8, M9, V7, V8 and the base layers held (sign-off `frozen`, `make eco-masks`) | met |
+| clock tree over both levels | no bar in the specification | 41,809 registers at 418 to 503 ps (SS), mean 456 ps, skew 85 ps; the slices' registers 9 ps (SS) and 34 ps (FF) after the top's on average, which the top's port paths are repaired against; no clock pin over its slew limit | reported |
 | DRC | no marker | none in the default and a second draw of windows at both levels | met on the windows drawn |
 | slowest slice's ingress | at least 1000 beats per 1000 cycles | 1000, worst of 18 seeds (bench run `workload`) | met |
 | doorbells | at least 1000 per 1000 cycles | 1000 (bench run `burst`) | met |
 | last beat to doorbell | at most 9 cycles | 8 (bench run `latency`) | met |
-| placed instances | about 103,000 (plan estimate) | 168,542 standard cells in the block (44,126 top, 4 x 31,104 slice, spares included) at `SLOTS` 64 | estimate corrected in the specification |
+| placed instances | about 103,000 (plan estimate) | 171,108 standard cells in the block (46,692 top, 4 x 31,104 slice, spares included) at `SLOTS` 64 | estimate corrected in the specification |
 
 ## Status
 
 Release 1.2 adds spare cells to the base layouts of both levels and makes one
 change of function, the reset value of `QUEUE_ENABLE` from 0xF to 0x0, as a
 metal-only ECO of the routed top ([runs/spares_eco.rst](runs/spares_eco.rst)).
-One `make signoff` from a clean checkout of a1f000e, with an empty build
-folder, built both base layouts from the changed RTL to the same GDS as
-recorded, made the ECO, ran the whole sign-off run of the slice and of the
-ECO'd top in every mode, and ran every check of the project's own with its
-failing cases ([runs/clean_signoff.rst](runs/clean_signoff.rst), run e).
-Both levels give SIGNOFF PASS, and the top's `frozen` check passes on the
-base's layout. The run ended `signoff: 29 passed, 2 failed`. The project's
-flat timing check misses hold at FF at the top's outputs, which stays open
-(below). The check of the delivered constraints refused the spare flops'
-tied-off clock pins, which a plain timing session counts as unclocked; it
-was taught them at faa6b63, with a failing case, and passed on the same
-layouts.
+The top's first base missed the project's flat timing at FF; the top's flow
+now repairs its port paths against both clock references, and the rebuilt
+top is the release's second base, with the ECO made again on it. One
+`make signoff` from a clean checkout of d8ed451, with an empty build folder,
+built both base layouts from the changed RTL to the same GDS as in the
+working tree, made the ECO, ran the whole sign-off run of the slice and of
+the ECO'd top in every mode, and ran every check of the project's own with
+its failing cases ([runs/clean_signoff.rst](runs/clean_signoff.rst), run f).
+Both levels give SIGNOFF PASS, the top's `frozen` check passing on the
+second base's layout, and the run ended `signoff: 32 passed, 0 failed`. The second base was
+judged on its own in the same clone (`make signoff-tss_top-base`): 26
+checks passed and none failed, with the function checks that compare its
+netlist with the changed RTL left out.
 
 The RTL was frozen at 63c6bbc and frozen again at a61a724 after two changes,
 the slice's admission and the memory BIST's row marks, and changed once since,
@@ -82,19 +83,31 @@ change list, and the integration notes
 
 ## Release 1.2
 
-Release 1.2 is the layouts of the clean `make signoff` at a1f000e (slice
-GDS sha256 9add63c0b7cf, the slice's base; top 3694777d84bc, the top's base
-ec416e39654a with its metal-only ECO), with the views that `make handoff`
-gathers from its whole runs ([runs/release_1_2.rst](runs/release_1_2.rst)).
-`signoff run --release` gave SIGNOFF PASS for both `tss_slice` and
-`tss_top`, the top's `frozen` check passing on the base's layout. Changes
-since release 1.1:
+Release 1.2 is the layouts of the clean `make signoff` at d8ed451 (slice
+GDS sha256 9add63c0b7cf, the slice's base; top 6430c49ede27, the top's
+second base fb5a4d340ba3 with its metal-only ECO), with the views that
+`make handoff` gathers from its whole runs
+([runs/release_1_2.rst](runs/release_1_2.rst)). `signoff run --release`
+gave SIGNOFF PASS for both `tss_slice` and `tss_top`, the top's
+`frozen` check passing on the base's layout. A first release 1.2 at
+a1f000e, on the first base (top 3694777d84bc), left the flat timing open and
+is replaced by this one; it still builds from its commit. Changes since
+release 1.1:
 
 - Both levels carry spare cells: 24 groups of 13 in the slice and 32 in the
   top, about 1% of each level's cells, tied off, `dont_touch`, out of the
   scan chains and the clock tree (the specification's section Spare cells).
-  The base layouts are slice 9add63c0b7cf and top ec416e39654a (GDS
-  sha256), both signed off as they stand at 2e31a21.
+  The base layouts are slice 9add63c0b7cf and top fb5a4d340ba3 (GDS
+  sha256). The slice's was signed off whole; the top's second base passed
+  every sign-off check that its first reset value leaves open to it.
+- The top's flow repairs each port path against both clock references that
+  the port budgets can count from: the mean over the top's registers, which
+  the level's sign-off takes, and the mean over every register with the
+  slices', which the specification and the flat timing take. The slices'
+  registers come 9 ps (SS) and 34 ps (FF) after the top's on average, and the
+  first base missed the flat timing's hold at the top's outputs by 15.9 ps;
+  the second base meets it by 12.6 ps, for 2,566 more standard cells in the
+  top, most of them hold buffers.
 - `QUEUE_ENABLE` resets to 0x0, so that no queue releases before the
   configuration write that enables it. The RTL, the reference model and the
   testbench follow; every bench run enables its queues, and the new `enable`
@@ -108,17 +121,14 @@ since release 1.1:
   change; M1, M8, M9, V7, V8 and every base layer are held. The slice is not
   touched.
 
-Still open or weak at release 1.2: the flat timing of the top with the
-slices misses hold by up to 15.9 ps at FF at the top's outputs, since the
-spares' placement left the top's clock tree 50 ps faster and the slices'
-registers 10 to 35 ps after the top's on average, which the flow's balance
-step does not correct (two changes to it were tried and dropped,
-[runs/spares_eco.rst](runs/spares_eco.rst)); sign-off of each level meets
-hold. The drc deck checks a sample of windows (two draws a level); the SRAM
-macros have typical timing only and no layout. `signoff/pending` and
-`tb/pending` do not exist, since no sign-off or bench item fails; the flat
-timing miss is in one of the project's own checks, listed here and in the
-run records.
+Still open or weak at release 1.2: the second base of the top has no whole
+sign-off run of its own, since its netlist keeps the first reset value
+(0xF) and so cannot pass `rtl` and `gatesim` against the changed RTL; every
+other sign-off check passed on it. The clock balance between the levels
+stays loose (above), and the port paths pay for it in hold buffers. The drc
+deck checks a sample of windows (two draws a level); the SRAM macros have
+typical timing only and no layout. `signoff/pending` and `tb/pending` do
+not exist, since no sign-off or bench item fails.
 
 ## Release 1.1
 
@@ -179,6 +189,7 @@ the early sign-off checks of both levels and the floorplan check.
 | `make eco-masks` | every GDS layer of the base and the ECO'd top compared, changed or held |
 | `make check-eco-gate` | the testbench's enable run on the ECO'd netlists in the four-state simulator; `make check-eco-gate-base-negative` shows it failing on the base's |
 | `make signoff` | both levels to GDS, the top's metal-only ECO, the whole sign-off run of the slice and of the ECO'd top, and the project's own checks with their failing cases |
+| `make signoff-tss_top-base` | the sign-off run of the top's base layout before its ECO, without the checks that compare it with the changed RTL (`rtl`, `gatesim`), `frozen` and the bench's coverage and mutants |
 | `make drc-seed-LEVEL` | the drc deck on another draw of windows of a level's final layout |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with `manifest.txt` naming the commit, the sign-off run and the sha256 of each; it fails unless the last whole sign-off run of each level read the final layouts |
 | `make check-handoff-sdc` | writes the delivered SDC of every level, mode and corner, with the port budgets' reference register named, and reads each in a timing session without the sign-off command ([runs/handoff_sdc.rst](runs/handoff_sdc.rst)) |
@@ -189,10 +200,12 @@ the early sign-off checks of both levels and the floorplan check.
 | `make tb-gate TB_GATE_TOP=... TB_GATE_SLICE=... TB_TEST=NAME` | one run of the top-level testbench on the final netlists of both levels, in the four-state simulator |
 | `make tb-enable-base-negative` | the enable run on the RTL with the base layout's `QUEUE_ENABLE` reset of 0xF, which must fail on an early doorbell |
 
-CI from a fresh clone with an empty HOME passed at a1f000e (`ci: 14 passed,
-0 failed`, 18 minutes) and again at 0c3d374 (15 minutes). `build/` holds every result. Stages restart when the content of their inputs
-changes. A clean `make signoff` took 103 minutes on 15 cores, most of it in
-the top's whole sign-off run (about 50 minutes, a third of that its drc). `make
+CI from a fresh clone with an empty HOME passed at ef67061 (`ci: 14 passed,
+0 failed`, 14 minutes); the later commits change only documents and run
+records. `build/` holds every result. Stages restart when the content of their inputs
+changes. A clean `make signoff` took 103 minutes on 15 cores alone (run e)
+and 126 minutes beside two other sign-off runs (run f), most of it in the
+top's whole sign-off run (about 50 minutes, a third of that its drc). `make
 drc-seed-tss_slice` and `make drc-seed-tss_top` run the drc deck on a second
 draw of windows.
 
