@@ -401,9 +401,10 @@ What the views leave out
 - The macros have no layout. Their cells in the GDS are empty, and DRC and LVS
   see them as black boxes with their LEF pins.
 - The kit's DRC deck ran on a sample of windows: on each level the default
-  draw and a second one (``make drc-seed-LEVEL``, run on the same GDS files
-  in the working tree), 2 x 340 of the top's 1,696 windows and 2 x 65 of the
-  slice's 325, all clean. The other windows were not checked.
+  draw and a second one (``make drc-seed-LEVEL``: the top's in the clone of
+  run f on its GDS, the slice's in the working tree on the same slice GDS),
+  2 x 340 of the top's 1,696 windows and 2 x 65 of the slice's 325, all
+  clean. The other windows were not checked.
 - The IR drop rests on estimated macro power, and sign-off's own figure for
   the top models each slice as one node (see `Supplies`_).
 - Sign-off of the top reads each slice through its Liberty view. Flat timing

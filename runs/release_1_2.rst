@@ -63,6 +63,11 @@ the base's GDS sha256 and the mask table among them, and passed::
 CI from a fresh clone of ef67061 with an empty HOME ended ``ci: 14 passed,
 0 failed`` in 14 minutes.
 
+The drc deck's second draw of windows (``make drc-seed-tss_top``, seed 2)
+passed on the ECO'd top's GDS in the same clone (340 of 1,696 windows, 21
+minutes). The slice's second draw passed at the first release 1.2 on the
+same slice GDS, 9add63c0b7cf, and was not run again.
+
 What changed since 1.1
 ----------------------
 
