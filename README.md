@@ -99,7 +99,9 @@ release 1.1:
   scan chains and the clock tree (the specification's section Spare cells).
   The base layouts are slice 9add63c0b7cf and top fb5a4d340ba3 (GDS
   sha256). The slice's was signed off whole; the top's second base passed
-  every sign-off check that its first reset value leaves open to it.
+  the 26 sign-off checks that it was given, all but `rtl` and `gatesim`
+  (its first reset value), `frozen` (its own start) and the bench's
+  coverage and mutants (judged on the same sources in the ECO'd top's run).
 - The top's flow repairs each port path against both clock references that
   the port budgets can count from: the mean over the top's registers, which
   the level's sign-off takes, and the mean over every register with the
