@@ -124,6 +124,14 @@ hold from the earlier one. A slice's registers count at its clock pin's
 arrival plus the mean of its timing view's clock file, 8,515 registers each.
 The constraint files are unchanged; sign-off reads them as written.
 
+A first run of the change, in the working tree, read the reference
+register's arrival at each port delay. Once ``test_mode``, which selects the
+clock, had its own input delay from that register, the arrival took in the
+data path through the clock mux, and the scan outputs' budgets moved by
+about 4.5 ns: the global routes missed setup by 3,338 ps and the run was
+stopped there. The arrivals are now taken once, ahead of the first port
+delay, and a clock arrival over the shortest period stops the flow.
+
 On the rebuilt top, as the route stage read its constraints on the
 placement's wire estimate, the two means stood 17.1 ps apart at SS (492.2 ps
 over the top's 7,747 registers, 509.3 ps over all 41,807) and 32.5 ps at FF
