@@ -1,11 +1,18 @@
 LEVELS := tss_slice tss_top
-BUILD := build
+# speed grades: the 937.5 MHz grade builds in build/; another grade, as in
+# make GRADE=g1000 ..., builds in a folder of its own, from its constraints in
+# constraints/GRADE/ and its settings in flow/config/GRADE.mk
+GRADE ?=
+BUILD := build$(if $(GRADE),/$(GRADE))
 PYTHON ?= python3
 STAGE := $(PYTHON) flow/stage.py
 
 include tools/tools.mk
 include flow/platform.mk
 include $(LEVELS:%=flow/config/%.mk)
+ifneq ($(GRADE),)
+include flow/config/$(GRADE).mk
+endif
 -include model/model.mk
 -include tb/tb.mk
 
@@ -27,10 +34,20 @@ export SPARE_VT_RADIUS_UM := 10
 
 level_dir = $(BUILD)/$(1)
 
-# the released top is the base layout with its metal-only ECO
+# a grade's constraint file where it has one, else the level's own; every
+# constraint file that a stage may source is among its inputs
+grade_sdc = $(if $(GRADE),$(firstword $(wildcard constraints/$(GRADE)/$(1)) constraints/$(1)),constraints/$(1))
+sdc_inputs = $(wildcard constraints/*.sdc) $(if $(GRADE),$(wildcard constraints/$(GRADE)/*.sdc))
+signoff_config = signoff/$(1)$(if $(GRADE),_$(GRADE)).toml
+signoff_out = $(if $(GRADE),--out $(BUILD)/signoff/$(1))
+
+# the released top of the 937.5 MHz grade is the base layout with its
+# metal-only ECO; another grade's top is built from the RTL as it stands
 ECO_DIR := $(BUILD)/tss_top_eco
-released_dir = $(if $(filter tss_top,$(1)),$(ECO_DIR),$(call level_dir,$(1)))
-released_stage = $(if $(filter tss_top,$(1)),$(ECO_DIR)/stamps/7_eco,$(call level_dir,$(1))/stamps/6_final)
+ECO_LEVELS := $(if $(GRADE),,tss_top)
+released_dir = $(if $(filter $(ECO_LEVELS),$(1)),$(ECO_DIR),$(call level_dir,$(1)))
+released_stage = $(if $(filter $(ECO_LEVELS),$(1)),$(ECO_DIR)/stamps/7_eco,$(call level_dir,$(1))/stamps/6_final)
+released_target = $(if $(filter $(ECO_LEVELS),$(1)),eco-$(1),final-$(1))
 flow_inputs = flow/common.tcl flow/checks.tcl flow/scan.tcl flow/spares.tcl $(wildcard $(FLOW_HOOKS_DIR)/*.tcl)
 
 level_env = DESIGN=$(1) RESULTS_DIR=$(call level_dir,$(1)) \
@@ -54,7 +71,7 @@ synth_env = $(call level_env,$(1)) SYNTH_LIBS='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' 
 synth-%:
 	@mkdir -p $(call level_dir,$*)/logs $(call level_dir,$*)/stamps
 	@$(STAGE) $(call level_dir,$*)/stamps/1_synth \
-	  --inputs $($*_RTL) $($*_FLOW_SDC) tools/synth.tcl $(filter $(BUILD)/%,$($*_MACRO_LIBS)) \
+	  --inputs $($*_RTL) $($*_FLOW_SDC) $(sdc_inputs) tools/synth.tcl $(filter $(BUILD)/%,$($*_MACRO_LIBS)) \
 	  --outputs $(call level_dir,$*)/1_synth.v $(call level_dir,$*)/1_synth.sdc \
 	  --settings "$(call synth_env,$*) $(call stage_settings,$*)" -- \
 	  "cp $($*_FLOW_SDC) $(call level_dir,$*)/1_synth.sdc && $(call synth_env,$*) \
@@ -87,11 +104,11 @@ place-%: floorplan-%
 # for each corner written in a session of its own
 VIEW_CORNERS := SS TT FF
 view_env = DESIGN=tss_slice RESULTS_DIR=$(call level_dir,tss_slice) ABSTRACT_STAGE=6_final \
-  MACRO_LEFS='$(tss_slice_MACRO_LEFS)' VIEW_SDC=constraints/tss_slice.views.sdc
+  MACRO_LEFS='$(tss_slice_MACRO_LEFS)' VIEW_SDC=$(call grade_sdc,tss_slice.views.sdc)
 abstract-tss_slice: final-tss_slice
 	@$(STAGE) $(call level_dir,tss_slice)/stamps/6_views \
-	  --inputs $(call level_dir,tss_slice)/6_final.odb flow/abstract.tcl constraints/tss_slice.views.sdc \
-	    $(wildcard constraints/tss_slice.*.sdc) \
+	  --inputs $(call level_dir,tss_slice)/6_final.odb flow/abstract.tcl $(call grade_sdc,tss_slice.views.sdc) \
+	    $(sdc_inputs) \
 	  --outputs $(call level_dir,tss_slice)/tss_slice.lef \
 	    $(VIEW_CORNERS:%=$(call level_dir,tss_slice)/tss_slice_%.lib) \
 	    $(VIEW_CORNERS:%=$(call level_dir,tss_slice)/tss_slice_%.clock.txt) -- \
@@ -102,7 +119,7 @@ abstract-tss_slice: final-tss_slice
 	     $(call pnr_command,flow/abstract.tcl) > $(call level_dir,tss_slice)/logs/6_views_$(corner).log 2>&1)"
 
 # reports at the slow corner, one session a mode
-mode_sdc = constraints/$(1).$(2).sdc
+mode_sdc = $(call grade_sdc,$(1).$(2).sdc)
 reports-%: place-%
 	@$(STAGE) $(call level_dir,$*)/stamps/3_reports \
 	  --inputs $(call level_dir,$*)/3_place.odb flow/report.tcl flow/report_area.tcl \
@@ -149,7 +166,7 @@ congestion-%: place-%
 corner_env = LIB_FILES= SLOW_LIB_FILES='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' FAST_LIB_FILES='$(FAST_LIBS) $($(1)_MACRO_LIBS)'
 late_env = $(call level_env,$(1)) $(call corner_env,$(1)) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
   HOLD_MARGIN_PS=$($(1)_HOLD_MARGIN_PS) HOLD_BUFFER_PERCENT=$($(1)_HOLD_BUFFER_PERCENT)
-late_inputs = $(call level_dir,$(1))/1_synth.sdc $(wildcard constraints/$(1).derate.sdc) flow/corners.tcl $(flow_inputs)
+late_inputs = $(call level_dir,$(1))/1_synth.sdc $(sdc_inputs) flow/corners.tcl $(flow_inputs)
 
 # clock tree, with the memories on the register tree, and repair of both corners
 cts_env = $(call late_env,$(1)) CLOCK_NET=clk \
@@ -210,7 +227,7 @@ check-pin-order:
 # floorplan and scan targets held to the placed layout
 check_floorplan = $(PYTHON) flow/check_floorplan.py $(1) $(call level_dir,$(1))/3_place.def \
   --lef $(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS) --order flow/pin_order/$(1).csv \
-  --plan $(call level_dir,$(1))/floorplan_plan.json --limits signoff/$(1).limits.toml \
+  --plan $(call level_dir,$(1))/floorplan_plan.json --limits signoff/$(1)$(if $(GRADE),_$(GRADE)).limits.toml \
   --chains $($(1)_SCAN_CHAINS) --first-chain $($(1)_SCAN_FIRST_CHAIN) $($(1)_CHECK_OPTIONS) \
   --max-layer $($(1)_MAX_ROUTING_LAYER) --flow-log $(call level_dir,$(1))/logs/3_place.log
 
@@ -225,10 +242,10 @@ check-floorplan-negative: place-tss_slice
 
 # constraints and taps before routing
 early-tss_slice: place-tss_slice
-	signoff run signoff/tss_slice.toml --early $(call level_dir,tss_slice)/3_place.def
+	signoff run $(call signoff_config,tss_slice) --early $(call level_dir,tss_slice)/3_place.def $(call signoff_out,tss_slice.early)
 
 early-tss_top: synth-tss_top
-	signoff run signoff/tss_top.toml --early $(call level_dir,tss_top)/1_synth.v
+	signoff run $(call signoff_config,tss_top) --early $(call level_dir,tss_top)/1_synth.v $(call signoff_out,tss_top.early)
 
 # every stage up to placement, with reports and pictures
 flow-%: reports-% image-% congestion-% check-floorplan-%
@@ -237,7 +254,7 @@ flow-%: reports-% image-% congestion-% check-floorplan-%
 # sign-off's lock, design and bench checks on the sources, each in a folder
 # of its own because a run empties its folder
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff_ci/$*.bench
+	signoff run $(call signoff_config,$*) --only lock,design,bench --out $(BUILD)/signoff_ci/$*.bench
 
 # mutants and coverage of the benches, over every module of the top
 function-tss_top:
@@ -266,7 +283,7 @@ ci:
 include checks/gatesim.mk checks/metrics.mk checks/timing.mk checks/upf.mk
 OWN_CHECKS := check-scan-shift check-sw-off check-mbist-netlist check-clamps check-metrics \
   check-flat-timing check-clock-tree ir-maps check-ir-cells check-ir-top check-ir-top-agreement check-handoff-sdc \
-  check-eco-gate
+  $(if $(filter tss_top,$(ECO_LEVELS)),check-eco-gate)
 OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbist-netlist-negative \
   check-mbist-decoder-negative check-clamps-negative check-metrics-negative check-flat-timing-negative \
   check-clock-tree-negative check-clock-tree-spare-negative check-ir-cells-negative check-ir-top-negative check-upf-negative handoff-negative \
@@ -274,11 +291,14 @@ OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbi
 
 # whole sign-off runs, the slice first since the top's levels check reads its
 # run, then every own check, each counted
+# a grade's frozen check holds its layouts to the 937.5 MHz grade's
 signoff-tss_slice: final-tss_slice
-	signoff run signoff/tss_slice.toml
+	$(if $(GRADE),@$(MAKE) --no-print-directory GRADE= final-tss_slice)
+	signoff run $(call signoff_config,tss_slice) $(call signoff_out,tss_slice)
 
-signoff-tss_top: eco-tss_top
-	signoff run signoff/tss_top.toml
+signoff-tss_top: $(call released_target,tss_top)
+	$(if $(GRADE),@$(MAKE) --no-print-directory GRADE= final-tss_top)
+	signoff run $(call signoff_config,tss_top) $(call signoff_out,tss_top)
 
 # the top's base layout before its ECO, with every check but those that
 # compare its netlist with the changed RTL (rtl, gatesim), frozen, which
@@ -295,11 +315,13 @@ signoff-tss_top-base: final-tss_top
 # second draw of them
 DRC_SEED ?= 2
 drc-seed-tss_slice: final-tss_slice
-drc-seed-tss_top: eco-tss_top
+drc-seed-tss_top: $(call released_target,tss_top)
 $(LEVELS:%=drc-seed-%): drc-seed-%:
-	signoff run signoff/$*.toml --only drc --seed $(DRC_SEED) --out $(BUILD)/signoff_drc_seed$(DRC_SEED)/$*
+	signoff run $(call signoff_config,$*) --only drc --seed $(DRC_SEED) --out $(BUILD)/signoff_drc_seed$(DRC_SEED)/$*
 
-SIGNOFF_STEPS := signoff-tss_slice signoff-tss_top $(OWN_CHECKS) $(OWN_NEGATIVE_CHECKS)
+# a grade's run takes the own checks on its layouts; their failing cases run
+# in the 937.5 MHz grade's
+SIGNOFF_STEPS := signoff-tss_slice signoff-tss_top $(OWN_CHECKS) $(if $(GRADE),,$(OWN_NEGATIVE_CHECKS))
 signoff:
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -391,5 +413,10 @@ include handoff/handoff.mk
 clean-%:
 	rm -rf $(call level_dir,$*)
 
-PHONY_CHECKS := signoff handoff signoff-tss_slice signoff-tss_top signoff-tss_top-base drc-seed-tss_slice drc-seed-tss_top
+# the 1.0 GHz grade, every level and own check
+GRADES := g1000
+$(GRADES:%=signoff-%): signoff-%:
+	@$(MAKE) --no-print-directory GRADE=$* signoff
+
+PHONY_CHECKS := $(GRADES:%=signoff-%) signoff handoff signoff-tss_slice signoff-tss_top signoff-tss_top-base drc-seed-tss_slice drc-seed-tss_top
 .PHONY: $(PHONY_CHECKS) ci function-tss_top check-open-tools check-pin-order check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice

@@ -1,3 +1,4 @@
+source constraints/speed_grade.sdc
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -5,7 +6,7 @@ set core_reference [at_mean_arrival core_clk]
 
 # fragments from the top ports through the bist mux and the spine
 set fragment_inputs [get_ports {frag_valid frag_data[*] frag_last}]
-set_input_delay {*}$core_reference -max 740 $fragment_inputs
+set_input_delay {*}$core_reference -max $slice_fragment_budget $fragment_inputs
 set_input_delay {*}$core_reference -min 0 $fragment_inputs
 
 # commands, read-out ready and reset from top registers

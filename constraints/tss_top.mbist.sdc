@@ -1,4 +1,5 @@
-create_clock -name core_clk -period 1066.67 [get_ports clk]
+source constraints/speed_grade.sdc
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 32 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

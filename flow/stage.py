@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fcntl
 import hashlib
 import json
 import os
@@ -57,6 +58,12 @@ def main():
     args = parser.parse_args(sys.argv[1:split])
     command = sys.argv[split + 1:]
     name = os.path.basename(args.stamp)
+
+    # two makes that share a build folder (both grades side by side) take a
+    # stage one at a time; the second then finds it up to date
+    os.makedirs(os.path.dirname(args.stamp) or ".", exist_ok=True)
+    lock = open(args.stamp + ".lock", "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
 
     missing = [path for path in args.inputs if not os.path.exists(path)]
     if missing:

@@ -1,0 +1,3 @@
+# the 1.0 GHz grade of constraints/tss_top.func.sdc
+source constraints/g1000/speed_grade.sdc
+source constraints/tss_top.func.sdc
