@@ -63,7 +63,8 @@ stage_settings = $(call level_env,$(1)) $(NUM_CORES) $(DONT_USE_CELLS) $(TAP_CEL
   $(SPARE_CELLS) $(SPARE_TIE) $(SPARE_FLOP) $(SPARE_HALO_UM) $(SPARE_VT_RADIUS_UM)
 
 synth_env = $(call level_env,$(1)) SYNTH_LIBS='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
-  SYNTH_DONT_USE_FLOPS='$(FLOP_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) \
+  SYNTH_DONT_USE_FLOPS='$(FLOP_DONT_USE)' SYNTH_EFFORT=$(or $($(1)_SYNTH_EFFORT),$(SYNTH_EFFORT)) \
+  SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) \
   SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' SYNTH_KEEP_MODULES='$($(1)_KEEP_MODULES)' \
   SYNTH_PARAMETERS='$($(1)_PARAMETERS)' RTL_FILES='$($(1)_RTL)' SDC_FILE=$(call level_dir,$(1))/1_synth.sdc
 
@@ -94,6 +95,7 @@ floorplan-%: synth-%
 place-%: floorplan-%
 	@$(STAGE) $(call level_dir,$*)/stamps/3_place \
 	  --inputs $(call level_dir,$*)/2_floorplan.odb $(call level_dir,$*)/1_synth.sdc flow/place.tcl $(flow_inputs) \
+	    $(call block_views,$*) \
 	  --outputs $(call level_dir,$*)/3_place.odb $(call level_dir,$*)/3_place.def $(call level_dir,$*)/3_place.v \
 	  --settings "$(call stage_settings,$*) $($*_CLAMP_CELLS) $($*_OUTPUT_BUFFER)" -- \
 	  "$(call level_env,$*) CLAMP_CELLS='$($*_CLAMP_CELLS)' OUTPUT_BUFFER='$($*_OUTPUT_BUFFER)' \
@@ -162,11 +164,16 @@ congestion-%: place-%
 	  "$(call level_env,$*) $(call pnr_command,flow/congestion.tcl) > $(call level_dir,$*)/logs/3_congestion.log 2>&1"
 	@grep -A12 -i "overflow" $(call level_dir,$*)/reports/3_place.congestion.txt | tail -14
 
-# stages after placement time the slow and the fast corner together
-corner_env = LIB_FILES= SLOW_LIB_FILES='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' FAST_LIB_FILES='$(FAST_LIBS) $($(1)_MACRO_LIBS)'
+# stages after placement time the slow and the fast corner together; a
+# level's FAST_MACRO_LIBS give its blocks' fast views where it sets them
+corner_env = LIB_FILES= SLOW_LIB_FILES='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
+  FAST_LIB_FILES='$(FAST_LIBS) $(or $($(1)_FAST_MACRO_LIBS),$($(1)_MACRO_LIBS))'
 late_env = $(call level_env,$(1)) $(call corner_env,$(1)) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
   HOLD_MARGIN_PS=$($(1)_HOLD_MARGIN_PS) HOLD_BUFFER_PERCENT=$($(1)_HOLD_BUFFER_PERCENT)
-late_inputs = $(call level_dir,$(1))/1_synth.sdc $(sdc_inputs) flow/corners.tcl $(flow_inputs)
+late_inputs = $(call level_dir,$(1))/1_synth.sdc $(sdc_inputs) flow/corners.tcl $(flow_inputs) $(call block_views,$(1))
+
+# the views of hardened blocks that a level's stages time
+block_views = $(filter $(BUILD)/%,$($(1)_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS))
 
 # clock tree, with the memories on the register tree, and repair of both corners
 cts_env = $(call late_env,$(1)) CLOCK_NET=clk \

@@ -20,7 +20,10 @@ FLAT_NETLIST ?= $(TIMING_TOP_SIGNOFF)/layout/final.v
 FLAT_SPEF ?= $(TIMING_TOP_SIGNOFF)/parasitics/%.spef
 FLAT_SLICE_INSTANCES ?= u_slice0 u_slice1 u_slice2 u_slice3
 endif
-TIMING_SDC ?= constraints/$(TIMING_LEVEL).%.sdc
+# each mode's constraints, the grade's where it has its own; TIMING_SDC, with
+# % for the mode, names others
+TIMING_SDC ?=
+timing_sdc = $(if $(TIMING_SDC),$(subst %,$(1),$(TIMING_SDC)),$(call mode_sdc,$(TIMING_LEVEL),$(1)))
 FLAT_SLICE_NETLIST ?= $(TIMING_SLICE_SIGNOFF)/layout/final.v
 FLAT_SLICE_SPEF ?= $(TIMING_SLICE_SIGNOFF)/parasitics/%.spef
 FLAT_SLICE_VIEW_LIB ?= $(BUILD)/tss_slice/tss_slice_%.lib
@@ -49,7 +52,7 @@ timing_env = TIMING_DESIGN=$(TIMING_LEVEL) MODE=$(1) CORNER=$(2) OUT_DIR=$(3) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS='$(SC_LEFS) $(MEMORY_LEFS)' LIB_FILES='$(call timing_libs,$(2))' \
   TOP_NETLIST=$(FLAT_NETLIST) TOP_SPEF=$(subst %,$(2),$(4)) \
   SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(subst %,$(2),$(5)) SLICE_INSTANCES='$(FLAT_SLICE_INSTANCES)' \
-  MODE_SDC=$(subst %,$(1),$(TIMING_SDC))
+  MODE_SDC=$(call timing_sdc,$(1))
 flat_env = $(call timing_env,$(1),$(2),$(3),$(4),$(5)) \
   EXTRA_SDC='$(if $(FLAT_SLICE_INSTANCES),constraints/tss_slice.derate.sdc)'
 timing_view_env = $(call timing_env,$(1),$(2),$(3)/view,$(4),) EXTRA_SDC= \

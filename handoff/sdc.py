@@ -102,10 +102,12 @@ def main():
     parser.add_argument("--arrivals", required=True, type=Path, help="folder of MODE_CORNER.tsv")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True, help="parasitics, %% for the corner")
+    parser.add_argument("--mode-sdc", nargs="*", default=[], help="MODE=FILE where a mode's file is not the level's own")
     parser.add_argument("--project", default=".")
     parser.add_argument("--out", required=True, type=Path)
     settings = parser.parse_args()
 
+    mode_files = dict(item.split("=", 1) for item in settings.mode_sdc)
     settings.out.mkdir(parents=True, exist_ok=True)
     table = [["mode", "corner", "clock", "pin", "registers", "latency_ps", "mean_ps"]]
     try:
@@ -115,7 +117,7 @@ def main():
             for mode in settings.modes:
                 arrivals = read_arrivals(settings.arrivals / f"{mode}_{corner}.tsv")
                 references = {clock: Reference(clock, corner, latencies) for clock, latencies in arrivals.items()}
-                source = f"constraints/{settings.level}.{mode}.sdc"
+                source = mode_files.get(mode, f"constraints/{settings.level}.{mode}.sdc")
                 writer = Writer(settings.project, references)
                 writer.lines += [f"# written by handoff/sdc.py from {source} and the final layout at {corner},",
                                  f"# {layout}", ""]
