@@ -164,11 +164,12 @@ congestion-%: place-%
 	  "$(call level_env,$*) $(call pnr_command,flow/congestion.tcl) > $(call level_dir,$*)/logs/3_congestion.log 2>&1"
 	@grep -A12 -i "overflow" $(call level_dir,$*)/reports/3_place.congestion.txt | tail -14
 
-# stages after placement time the slow and the fast corner together; a
-# level's FAST_MACRO_LIBS give its blocks' fast views where it sets them
+# stages after placement time the slow and the fast corner together; from
+# routing on, a level's FAST_MACRO_LIBS give its blocks' fast views where it
+# sets them
 corner_env = LIB_FILES= SLOW_LIB_FILES='$(SLOW_LIBS) $($(1)_MACRO_LIBS)' \
-  FAST_LIB_FILES='$(FAST_LIBS) $(or $($(1)_FAST_MACRO_LIBS),$($(1)_MACRO_LIBS))'
-late_env = $(call level_env,$(1)) $(call corner_env,$(1)) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
+  FAST_LIB_FILES='$(FAST_LIBS) $(if $(2),$(or $($(1)_FAST_MACRO_LIBS),$($(1)_MACRO_LIBS)),$($(1)_MACRO_LIBS))'
+late_env = $(call level_env,$(1)) $(call corner_env,$(1),$(2)) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
   HOLD_MARGIN_PS=$($(1)_HOLD_MARGIN_PS) HOLD_BUFFER_PERCENT=$($(1)_HOLD_BUFFER_PERCENT)
 late_inputs = $(call level_dir,$(1))/1_synth.sdc $(sdc_inputs) flow/corners.tcl $(flow_inputs) $(call block_views,$(1))
 
@@ -183,7 +184,8 @@ cts_env = $(call late_env,$(1)) CLOCK_NET=clk \
   CTS_CLUSTER_SIZE=$($(1)_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER_UM=$($(1)_CTS_CLUSTER_DIAMETER_UM) \
   CTS_OPTIONS='$($(1)_CTS_OPTIONS)' CTS_REPAIR_OPTIONS='$($(1)_CTS_REPAIR_OPTIONS)' \
   BLOCK_CLOCK_FILES='$($(1)_BLOCK_CLOCK_FILES)' BLOCK_CLOCK_BUFFER=$(or $($(1)_BLOCK_CLOCK_BUFFER),$(CTS_LEAF_BUFFER)) \
-  BLOCK_CLOCK_MIN_GAP_PS=$(or $($(1)_BLOCK_CLOCK_MIN_GAP_PS),10)
+  BLOCK_CLOCK_MIN_GAP_PS=$(or $($(1)_BLOCK_CLOCK_MIN_GAP_PS),10) \
+  $(if $($(1)_OUTPUT_SETUP_MARGIN_PS),OUTPUT_SETUP_MARGIN_PS=$($(1)_OUTPUT_SETUP_MARGIN_PS))
 cts-%: place-%
 	@$(STAGE) $(call level_dir,$*)/stamps/4_cts \
 	  --inputs $(call level_dir,$*)/3_place.odb flow/cts.tcl flow/port_window.tcl $(call late_inputs,$*) $(filter-out $(firstword $($*_BLOCK_CLOCK_FILES)),$($*_BLOCK_CLOCK_FILES)) \
@@ -193,12 +195,13 @@ cts-%: place-%
 	@cat $(call level_dir,$*)/reports/4_cts.summary.txt
 
 # global and detailed routing on both corners
-route_env = $(call late_env,$(1)) ROUTE_LAYER_ADJUSTMENTS='$($(1)_ROUTE_LAYER_ADJUSTMENTS)' \
+route_env = $(call late_env,$(1),routed) ROUTE_LAYER_ADJUSTMENTS='$($(1)_ROUTE_LAYER_ADJUSTMENTS)' \
   ROUTE_SETUP_FLOOR_PS=$($(1)_ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_MARGIN_PS=$($(1)_ROUTE_HOLD_MARGIN_PS) ANTENNA_CELL=$(ANTENNA_CELL) \
   ANTENNA_MARGIN_PCT=$($(1)_ANTENNA_MARGIN_PCT) DETAILED_BOTTOM_LAYER=$($(1)_DETAILED_BOTTOM_LAYER) \
   ROUTED_REPAIR_ROUNDS=$(or $($(1)_ROUTED_REPAIR_ROUNDS),0) ROUTED_SETUP_MARGIN_PS=$($(1)_ROUTED_SETUP_MARGIN_PS) \
   ROUTED_HOLD_MARGIN_PS=$($(1)_ROUTED_HOLD_MARGIN_PS) \
-  $(if $($(1)_BLOCK_CLOCK_FILES),BLOCK_CLOCK_FILES='$($(1)_BLOCK_CLOCK_FILES)')
+  $(if $($(1)_BLOCK_CLOCK_FILES),BLOCK_CLOCK_FILES='$($(1)_BLOCK_CLOCK_FILES)') \
+  $(if $($(1)_OUTPUT_SETUP_MARGIN_PS),OUTPUT_SETUP_MARGIN_PS=$($(1)_OUTPUT_SETUP_MARGIN_PS))
 route-%: cts-%
 	@$(STAGE) $(call level_dir,$*)/stamps/5_route \
 	  --inputs $(call level_dir,$*)/4_cts.odb flow/route.tcl flow/port_window.tcl $(call late_inputs,$*) \
@@ -271,10 +274,17 @@ check-open-tools:
 	@for tool in openroad signoff verilator; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
+# the 1.0 GHz grade's constraints on its placed slice and its top's netlist
+GRADE_CI_CHECKS := early-tss_slice check-floorplan-tss_slice early-tss_top
+
 # every check runs, and the summary counts them
 CI_CHECKS := check-tools check-open-tools check-pin-order model-test bench-tss_slice bench-tss_top function-tss_top \
   tb-mbist-decoder-negative place-tss_slice equiv-tss_slice \
-  early-tss_slice early-tss_top check-floorplan-tss_slice check-floorplan-negative
+  early-tss_slice early-tss_top check-floorplan-tss_slice check-floorplan-negative \
+  $(GRADE_CI_CHECKS:%=ci-g1000-%)
+$(GRADE_CI_CHECKS:%=ci-g1000-%): ci-g1000-%:
+	@$(MAKE) --no-print-directory GRADE=g1000 $*
+
 ci:
 	@passed=0; failed=0; failures=""; \
 	for check in $(CI_CHECKS); do \

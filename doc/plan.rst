@@ -1028,3 +1028,78 @@ memory BIST                                passes in simulation of the final net
 ``bench_doorbells_per_kcycle``             at least 1000
 ``bench_doorbell_latency_cycles``          at most 9
 =========================================  ==============================================
+
+The 1.0 GHz grade
+-----------------
+
+A second speed grade of the same block, for a product whose core clock runs
+at 1.0 GHz. It is a drop-in for the 937.5 MHz layouts: the same RTL (release
+1.2's, with the queue enables resetting to 0x0), the same outlines, pin order,
+pin places, bump lattice, M8 and M9 grid, the slice's M7 straps, power intent
+and spare cells. Only the implementation below the top supply layers and the
+constraints differ.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+``core_clk`` has a period of 1000 ps, 6.4 times the 156.25 MHz reference,
+from the chip's fractional PLL. Uncertainty stays at 32 ps for setup and 8 ps
+for hold, with 5% OCV; ``scan_clk`` stays at 10 ns. The top has the four modes
+``func``, ``func_sw_off``, ``mbist`` and ``shift``, the slice ``func`` and
+``shift``, with the case analysis of the modes table.
+
+Port budgets
+~~~~~~~~~~~~
+
+The transport engine runs on the core clock in this product and is retimed
+with it, so its ports keep their share of the period: 0.9375 times the
+937.5 MHz grade's figures. The doorbells travel the same wires in the same
+chip floorplan, and the isolation enable, BIST and scan ports come from
+controllers that do not change, so these keep their absolute budgets.
+
+==================================================  ========  ========
+Ports                                               Input     Output
+==================================================  ========  ========
+``fragN_valid``, ``fragN_data``, ``fragN_last``,    450 ps
+``rdoN_ready``
+``fragN_ready``, ``rdoN_valid``, ``rdoN_data``,               502 ps
+``rdoN_last`` and the other ``rdoN`` outputs
+``db_ready``                                        585 ps
+``db_valid``, ``db_data``                                     585 ps
+other inputs (``pwr_iso_en`` among them)            430 ps
+other outputs                                                 535 ps
+all ports in shift mode                             40%       40%
+==================================================  ========  ========
+
+The slice's budgets follow from the same derivation as at 937.5 MHz. Only the
+fragment inputs change: 450 ps at the top port, 183 ps through the top's input
+buffer, the BIST mux and the spine, 5% on that share and 65 ps for the clock
+arrival give 707 ps, rounded to 710 ps. The command, read-out ready, reset,
+scan and output budgets stay as they are (260, 260, 260, 640 and 250 ps).
+
+The constraint files hold the period and the transport budgets as variables
+(``constraints/speed_grade.sdc``), and the grade's own files set them before
+they source a level's file.
+
+Targets
+~~~~~~~
+
+Every target of the targets table holds at the grade unchanged, at each level
+and flat: setup at SS with 5% OCV and hold at SS and FF in every mode; slice
+utilization 54% and channels of at most 10 um (the outlines are the 937.5 MHz
+grade's); SLVT at most 35% of cells at each level and over the block; static
+drop under 3% per rail at 1.25 times the grade's peak power (0.4% slice and
+2.0% top at peak), with the memories' powers as before; no switched-slice
+output unclamped; the four-state run with VDD_SW off; memory BIST on the final
+netlist; scan; and the bench goals per 1000 cycles. The grade's power is
+higher by its clock and by what closure adds, and it eats into the top's drop
+on VSS, which was 1.81% against 2.0% at 937.5 MHz.
+
+The grade's register-to-register paths lose 66.7 ps against the 937.5 MHz
+grade. It is closed by physical means only: floorplan inside the same
+outline, placement, sizing and threshold mix, and the clock trees. Useful skew
+is used only where this specification states it and flat timing proves it;
+it states none. The grade's sign-off configurations are ``tss_slice_g1000``
+and ``tss_top_g1000``; their frozen check holds each level's outline, pins,
+pin order and the supply layers above its signal routing to the 937.5 MHz
+grade's layouts.

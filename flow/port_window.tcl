@@ -1,23 +1,7 @@
-# Port budgets of a level with hardened blocks, held to two references
-#
-# The specification's section on port and boundary budgets counts a port's
-# budget from the mean clock arrival over every register of the block, the
-# hardened blocks' included. Sign-off of this level alone counts from the mean
-# over its own registers, since a block's timing view hides its registers. The
-# two means part by what is left of the balance between the levels, and a flow
-# that repairs against one of them misses the other: on the base of release
-# 1.2 the slices' registers came 8 ps (SS) and 28 ps (FF) after the mean,
-# and the top's outputs missed hold at FF in the flat timing.
-#
-# When the constraints are read after the tree is built, each port delay that
-# counts from a reference pin is moved so that the path meets both means: an
-# output's hold and an input's setup count from the later of the two, an
-# output's setup and an input's hold from the earlier one. The slow corner's
-# late arrivals serve setup, the fast corner's early arrivals hold, as in the
-# balance step of the tree. A block's registers arrive at its clock pin's
-# arrival plus the mean of its timing view's clock file of that corner, and
-# count with the number of registers that the file gives. The constraints'
-# files are not changed; sign-off reads them as written.
+# port budgets of a level with hardened blocks
+# Each port delay with a reference pin is moved so that the path meets both the
+# mean over the level's registers and the mean over every register, the
+# blocks' included (runs/spares_eco.rst, second base).
 
 proc port_window_arrival {pin corner} {
   return [get_property $pin [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
@@ -132,6 +116,11 @@ proc port_window_delay {command args} {
   set output [expr {$command eq "set_output_delay"}]
   set shift [expr {($output == ($side eq "max")) ? $at - $lo : $at - $hi}]
   set shift [expr {$output ? $shift : -$shift}]
+  # the flat analysis times an output from a register that shares less of the
+  # tree with the port's register than the level's reference does
+  if {$output && $side eq "max" && [info exists ::env(OUTPUT_SETUP_MARGIN_PS)]} {
+    set shift [expr {$shift + $::env(OUTPUT_SETUP_MARGIN_PS)}]
+  }
   set index [lindex $positional 0]
   set delay [lindex $args $index]
   lset args $index [expr {$delay + $shift}]

@@ -74,7 +74,7 @@ stage = "layout"
 reason = "scan flops replace the registers and the chains are stitched by the layout flow after synthesis"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 
 # the slice alone under the boundary rules of the top's registers
 [[extra_bench]]

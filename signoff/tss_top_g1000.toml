@@ -84,7 +84,7 @@ stage = "layout"
 reason = "scan flops replace the registers and the chains are stitched by the layout flow after synthesis"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 # bump points on the M9 straps at 50 um pitch per rail, as flow/pdn_top.tcl writes
 # them for this die (power_sources.toml of the floorplan stage)
 sources.VDD = [["M9", 18.100, 34.680], ["M9", 18.100, 84.680], ["M9", 18.100, 134.680], ["M9", 18.100, 184.680], ["M9", 18.100, 234.680], ["M9", 18.100, 284.680], ["M9", 67.700, 34.680], ["M9", 67.700, 84.680], ["M9", 67.700, 134.680], ["M9", 67.700, 184.680], ["M9", 67.700, 234.680], ["M9", 67.700, 284.680], ["M9", 117.300, 34.680], ["M9", 117.300, 84.680], ["M9", 117.300, 134.680], ["M9", 117.300, 184.680], ["M9", 117.300, 234.680], ["M9", 117.300, 284.680], ["M9", 166.900, 34.680], ["M9", 166.900, 84.680], ["M9", 166.900, 134.680], ["M9", 166.900, 184.680], ["M9", 166.900, 234.680], ["M9", 166.900, 284.680], ["M9", 216.500, 34.680], ["M9", 216.500, 84.680], ["M9", 216.500, 134.680], ["M9", 216.500, 184.680], ["M9", 216.500, 234.680], ["M9", 216.500, 284.680], ["M9", 266.100, 34.680], ["M9", 315.700, 34.680], ["M9", 365.300, 34.680], ["M9", 414.900, 34.680], ["M9", 464.500, 34.680], ["M9", 514.100, 34.680]]
