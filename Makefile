@@ -140,9 +140,9 @@ reports-%: place-%
 image-%: place-%
 	@mkdir -p runs
 	@$(STAGE) $(call level_dir,$*)/stamps/3_image \
-	  --inputs $(call level_dir,$*)/3_place.def flow/image.tcl --outputs runs/$*_place.png \
+	  --inputs $(call level_dir,$*)/3_place.def flow/image.tcl --outputs runs/$*$(if $(GRADE),_$(GRADE))_place.png \
 	  --settings "$($*_IMAGE_RESOLUTION)" -- \
-	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/3_place.def IMAGE=$(CURDIR)/runs/$*_place.png \
+	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/3_place.def IMAGE=$(CURDIR)/runs/$*$(if $(GRADE),_$(GRADE))_place.png \
 	   IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' \
 	   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(call level_dir,$*)/logs/3_image.log 2>&1"
 
@@ -150,9 +150,9 @@ image-%: place-%
 image-final-%: final-%
 	@mkdir -p runs
 	@$(STAGE) $(call level_dir,$*)/stamps/6_image \
-	  --inputs $(call level_dir,$*)/final.def flow/image.tcl --outputs runs/$*_final.png \
+	  --inputs $(call level_dir,$*)/final.def flow/image.tcl --outputs runs/$*$(if $(GRADE),_$(GRADE))_final.png \
 	  --settings "$($*_IMAGE_RESOLUTION)" -- \
-	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/final.def IMAGE=$(CURDIR)/runs/$*_final.png \
+	  "DESIGN=$* DEF_FILE=$(call level_dir,$*)/final.def IMAGE=$(CURDIR)/runs/$*$(if $(GRADE),_$(GRADE))_final.png \
 	   IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' \
 	   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(call level_dir,$*)/logs/6_image.log 2>&1"
 

@@ -118,7 +118,7 @@ ir_top = $(PYTHON) checks/metrics/ir_top.py
 $(IR_TOP_BUILD)/%/solved: checks/metrics/ir_top.py checks/metrics/ir_top.tcl $(IR_TOP_RUN)/report.json \
   $(IR_SLICE_RUN)/report.json
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@$(ir_top) prepare $(IR_TOP_RUN) --config signoff/tss_top.toml --block tss_slice=$(IR_SLICE_RUN) \
+	@$(ir_top) prepare $(IR_TOP_RUN) --config $(call signoff_config,tss_top) --block tss_slice=$(IR_SLICE_RUN) \
 	  $(if $(filter spread,$*),--slice-run $(IR_SLICE_RUN)) --data $(@D)/data.tcl
 	@IR_LEFS='$(metrics_lefs)' IR_DEF=$(IR_TOP_RUN)/layout/final.def IR_DATA=$(@D)/data.tcl IR_OUT=$(@D) \
 	  openroad -no_init -no_splash -threads $(IR_TOP_THREADS) -exit checks/metrics/ir_top.tcl > $(@D)/solve.log 2>&1 \
@@ -126,7 +126,7 @@ $(IR_TOP_BUILD)/%/solved: checks/metrics/ir_top.py checks/metrics/ir_top.tcl $(I
 	@grep -E "Net  |Percentage" $(@D)/solve.log
 	@touch $@
 
-ir_top_judge = $(IR_PYTHON) checks/metrics/ir_top.py judge $(IR_TOP_RUN) --config signoff/tss_top.toml \
+ir_top_judge = $(IR_PYTHON) checks/metrics/ir_top.py judge $(IR_TOP_RUN) --config $(call signoff_config,tss_top) \
   --slice-run $(IR_SLICE_RUN) --block tss_slice=$(IR_SLICE_RUN) --voltages $(IR_TOP_BUILD)/spread \
   --target-pct $(IR_TARGET_PCT) \
   --peak-factor $(IR_PEAK_FACTOR) --blocks u_slice0 u_slice1 u_slice2 u_slice3

@@ -171,3 +171,59 @@ names of the model's counterexamples.
      - The port makes up a completion for each listed tile whose completion
        never came, which frees the slot.
      - isolation run, slot protocol model
+
+The plan of the 1.0 GHz grade had one review reading of its own, with five
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The plan let the RTL change after three failed attempts, while
+       ``make signoff`` must still rebuild release 1.2 to the same GDS. Both
+       grades build from one RTL, so any edit moves the slice, the top's base
+       and its ECO.
+     - serious
+     - The grade takes release 1.2's RTL as it stands. A path class that
+       three routed attempts miss stays listed with the RTL change that
+       would close it.
+     - the clean run's sha256 of the three release 1.2 layouts beside the
+       grade's sign-off
+   * - SG-2
+     - Attempts judged before routing read tens of picoseconds off (release
+       1.2's top: -8.3 ps at the tree, +37.9 ps at sign-off), so every
+       attempt at 1000 ps could look failed at placement.
+     - serious
+     - An attempt counts when routed and timed by sign-off's timing; earlier
+       figures guide only with the offset measured per path class.
+     - the correlation table of the grade's closure record, per path class
+       on run 6
+   * - SG-3
+     - The plan scaled every port budget by 0.9375, although the doorbells
+       keep their wires and the isolation, BIST and scan ports come from
+       controllers that do not get faster.
+     - serious
+     - Only ``frag*`` and ``rdo*`` scale (450 ps in, 502 ps out). The
+       doorbells keep 585 ps, other inputs 430 ps and other outputs 535 ps.
+     - sign-off's ``sdc`` and ``slack`` checks of ``tss_top_g1000`` with the
+       locked budgets; the integration notes
+   * - SG-4
+     - The slices' registers land 9 ps (SS) and 34 ps (FF) after the top's,
+       and delay moved in the top's tree shrinks to about 0.6 of itself at
+       FF, so no moved delay brings both corners within 10 ps.
+     - serious
+     - The two levels' trees are made to scale alike, then balanced.
+     - the clock tree check's offset at SS and FF and the hold-buffer count
+       in the grade's closure record
+   * - SG-5
+     - The plan named four modes at both levels; the slice has only
+       ``func`` and ``shift``.
+     - moderate
+     - Four modes at the top, ``func`` and ``shift`` at the slice.
+     - sign-off's ``sdc`` and ``slack`` checks of both grade levels
