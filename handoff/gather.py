@@ -57,7 +57,7 @@ class Gathering:
 class Run:
     """One whole sign-off run, and the content of every file that it read."""
 
-    def __init__(self, level, folder, gathering):
+    def __init__(self, level, folder, gathering, configuration):
         self.level = level
         self.folder = Path(folder)
         self.report = self.folder / "report.json"
@@ -74,7 +74,7 @@ class Run:
         self.inputs = {os.path.normpath(path): digest for path, digest in data.get("inputs", {}).items()}
         self.digest = gathering.hash(self.report)
         self.written = utc(self.report.stat().st_mtime)
-        if data.get("name") != level:
+        if data.get("name") != configuration:
             gathering.fault(f"{level}: the run in {folder} is of {data.get('name')}")
             return
         if self.verdict == "PARTIAL" or data.get("not_run"):
@@ -119,6 +119,7 @@ def main():
                         help="a file of the level's final layout, which its run must have read")
     parser.add_argument("--view", action="append", default=[], metavar="NAME=SOURCE@ORIGIN",
                         help="ORIGIN is stage:STAMP, run:LEVEL, commit or drawn:LEVEL:TARGET")
+    parser.add_argument("--grade", default="", help="a speed grade, whose runs are of LEVEL_GRADE")
     parser.add_argument("--bench", nargs="*", default=[], metavar="FOLDER",
                         help="folders of testbench files, whose change since a run is noted, not refused")
     settings = parser.parse_args()
@@ -130,7 +131,7 @@ def main():
     runs = {}
     for item in settings.run:
         level, folder = item.split("=", 1)
-        runs[level] = Run(level, folder, gathering)
+        runs[level] = Run(level, folder, gathering, f"{level}_{settings.grade}" if settings.grade else level)
     for item in settings.final:
         level, path = item.split("=", 1)
         run = runs.get(level)

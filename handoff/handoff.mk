@@ -36,7 +36,7 @@ handoff_views = $(foreach level,$(LEVELS),$(call handoff_layout,$(level)) $(call
   $(call handoff_ir,tss_top,$(HANDOFF_TOP_IR),VDD VDD_SW VSS,check-ir-top)
 
 # $(1) folder of the hand-off, $(2) folder of the sign-off runs
-handoff_gather = $(PYTHON) handoff/gather.py --out $(1) --bench tb \
+handoff_gather = $(PYTHON) handoff/gather.py --out $(1) --bench tb $(if $(GRADE),--grade $(GRADE)) \
   $(foreach level,$(LEVELS),--run $(level)=$(2)/$(level) \
     --final $(level)=$(call released_dir,$(level))/final.gds --final $(level)=$(call released_dir,$(level))/final.def) \
   $(handoff_views)
