@@ -2,7 +2,7 @@ Integration Notes
 =================
 
 ``tss_top`` is a hard block of 520.56 x 311.04 um in ASAP7 with a core clock
-of 937.5 MHz. It holds four placements of the hardened ``tss_slice``
+of 937.5 MHz, or of 1.0 GHz in its second grade (`Speed grades`_). It holds four placements of the hardened ``tss_slice``
 (123.12 x 248.40 um) in a row above a spine along its south edge, where the
 transport engine abuts. Slices 0 and 1 and the spine are on VDD. Slices 2
 and 3 are on VDD_SW, which the 400G product turns off at the board regulator.
@@ -224,6 +224,42 @@ register of the core clock domain. In ``func_sw_off`` it is held at 1, in
 ``mbist`` ``mbist_en`` is held at 1, and in ``shift`` ``test_mode`` and
 ``scan_en`` are held at 1. ``test_mode`` must change only while both clocks
 are stopped.
+
+Speed grades
+------------
+
+The block comes in two grades with the same RTL, outline, pins, pin order,
+bump lattice, M8 and M9 grid, the slice's M7 straps and power intent, so that
+either drops into the same place in the chip's floorplan. Sign-off's
+``frozen`` check of each 1.0 GHz level holds its outline, pins, pin order and
+supply layers above the signal routing to the 937.5 MHz grade's layouts. The
+layouts below those layers, the netlists and the timing views differ. The
+1.0 GHz figures come from the clean run g at b080667 (run record Clean
+sign-off runs), whose slice GDS is 2d793a3a35c5 and top GDS 16715daa4b02.
+
+==================================  ========================  ========================
+                                    937.5 MHz (release 1.2)   1.0 GHz
+==================================  ========================  ========================
+``core_clk`` period                 1066.67 ps                1000 ps
+``fragN_*`` and ``rdoN_ready`` in   480 ps                    450 ps
+``fragN_ready`` and ``rdoN_*`` out  535 ps                    502 ps
+doorbells                           585 ps                    585 ps
+other inputs and outputs            430 ps and 535 ps         430 ps and 535 ps
+register clock arrival, SS / FF     455.6 / 283.4 ps          502.8 / 316.8 ps
+top power at the workload           318.7 mW                  330.1 mW
+hand-off                            ``make handoff``          ``make GRADE=g1000
+                                                              handoff``
+==================================  ========================  ========================
+
+Only the transport engine's budgets assume a faster neighbour: at 1.0 GHz
+the transport engine runs on the core clock and is retimed with it, so its
+ports keep 0.9375 of the 937.5 MHz figures. The doorbells travel the same
+wires, and the isolation enable, BIST and scan ports come from controllers
+that do not change, so their budgets stay absolute. The 1.0 GHz figures
+therefore hold only beside a transport engine that is retimed to the faster
+clock, and leave it 30 ps less on each fragment input and 33 ps less on each
+read-out output than the 937.5 MHz grade does. The scan budgets are 40% of the 10 ns shift period in both
+grades.
 
 Supplies
 --------

@@ -754,6 +754,9 @@ Release    Level        Change                                      Applied as
 =========  ===========  ==========================================  ====================
 1.2        ``tss_top``  ``QUEUE_ENABLE`` resets to 0x0 instead of   metal-only ECO on
                         0xF                                         spare cells
+1.3        both         a 1.0 GHz grade beside the 937.5 MHz one,   new layouts of the
+                        with no change of function                  grade, built from
+                                                                    the RTL of 1.2
 =========  ===========  ==========================================  ====================
 
 With a reset value of 0xF, a tile that was posted and complete before the

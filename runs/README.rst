@@ -48,6 +48,13 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 35     d8ed451    tss_top    cts       -8.3      -42.6   +9.6      n/a       n/a    n/a         `spares_eco`_
 36     d8ed451    tss_top    route     +37.9     0       +11.9     16 tr.    0      6792        `spares_eco`_
 37     d8ed451    tss_top    eco       +37.9     0       +11.9     n/a       0      6792        `spares_eco`_
+38     d31662b    tss_slice  route     +7.5      0       +10.3     n/a       n/a    5325        `g1000_closure`_
+39     d31662b    tss_top    route     -28.8     -509    +11.9     n/a       n/a    6792        `g1000_closure`_
+40     (tree)     tss_slice  route     +18.9     0       +3.0      n/a       n/a    5386        `g1000_closure`_
+41     (tree)     tss_top    route     +24.3     0       +13.2     n/a       n/a    n/a         `g1000_closure`_
+42     (tree)     tss_top    route     +20.8     0       -43.3     n/a       n/a    n/a         `g1000_closure`_
+43     (tree)     tss_top    route     +22.3     0       +13.2     n/a       n/a    n/a         `g1000_closure`_
+44     0740eb5    tss_top    route     +39.6     0       +13.3     n/a       0      6571        `g1000_closure`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
@@ -106,6 +113,14 @@ first built in the working tree at b339693 to the same GDS, and run 37 is
 its metal-only ECO. Run 35's hold is the tree stage's own, against the
 port budgets of both references.
 
+Runs 38 to 44 are the 1.0 GHz grade, timed by sign-off's ``slack`` check
+against the grade's constraints (period 1000 ps). Runs 38 and 39 are release
+1.2's layouts as they stand, the grade's starting point; the top's TNS is in
+ps. Runs 40 and 41 are the grade's first routed attempt, 42 and 43 its second
+and fifth (the third and fourth were stopped at the clock tree), and run 44
+its sixth, the grade's layout, with run 40's slice. Hold is sign-off's,
+after repair.
+
 Recorded figures
 ----------------
 
@@ -144,3 +159,4 @@ in the run records here, and is not compared between runs.
 .. _release_1_1: release_1_1.rst
 .. _spares_eco: spares_eco.rst
 .. _release_1_2: release_1_2.rst
+.. _g1000_closure: g1000_closure.rst

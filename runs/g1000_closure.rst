@@ -104,14 +104,16 @@ The slices' own tree is unchanged in kind: from its clock pin its registers
 come at 263.8 ps (SS, late) and 171.3 ps (FF, late), a ratio of 0.649, against
 0.645 in release 1.2. What changed is the top's tree. In release 1.2 the top's
 registers came at 448.2 and 256.1 ps (0.571), and in runs 1 and 6 at 501.5
-and 314.3 ps (0.627). The builder put the grade's root buffer at the east
-edge of the die, 256 um from the branch that feeds the west half, and that
-wire's stage scales as 0.70 where a loaded buffer scales as 0.52 to 0.60
-(the kit's BUFx4 to BUFx12 at 20 fF). With that much wire in every top path,
-the top's tree scales like the slices', and the balance step, which delays
-each slice pin by buffers of about 0.6, brings both corners within 4 ps: the
-builder left the slices 44 to 46 ps early at SS and 21 to 23 ps early at FF,
-and two buffers on each slice pin closed both.
+and 314.3 ps (0.627). The grade's tree has long trunk stages: in run 6 the
+root buffer beside the clock mux drives a wire of about 130 um to the buffer
+that feeds the west half, a stage of 90.1 ps (SS, late) and 56.2 ps (FF,
+early) that scales as 0.69 once the derates are taken out, where a loaded
+buffer scales as 0.52 to 0.60 (the kit's BUFx4 to BUFx12 at 20 fF). With
+such stages on every top path, the top's tree scales like the slices', and
+the balance step, which delays each slice pin by buffers of about 0.6,
+brings both corners within 4 ps: the builder left the slices 44 to 46 ps
+early at SS and 21 to 23 ps early at FF, and two buffers on each slice pin
+closed both.
 
 Runs 3 and 4 tested the cause the other way. With a buffer at least every
 60 um in the top's tree (run 3) the long wires went, and the gaps after the

@@ -7,7 +7,9 @@ that arrive for each tile. The top releases every complete tile to one of four
 consumer queues in compute order, with a 64-bit doorbell and a read-out of the
 staged data. It is built in ASAP7 for 937.5 MHz as two levels: `tss_slice`,
 hardened once and placed four times (slices 2 and 3 on the switched supply
-VDD_SW), and `tss_top`, with 34 SRAM macros in all.
+VDD_SW), and `tss_top`, with 34 SRAM macros in all. A 1.0 GHz grade of the
+same RTL drops into the same place: same outlines, pins, bump lattice, upper
+supply grid and power intent, with layouts of its own below them.
 
 <img src="runs/tss_top_final.png" width="560" alt="routed tss_top: four slices above the spine">
 
@@ -19,36 +21,53 @@ of their area. The spare cells and the ECO's few wires do not show at this
 scale. The routed slice is in
 [runs/tss_slice_final.png](runs/tss_slice_final.png).
 
+<img src="runs/tss_top_g1000_final.png" width="560" alt="routed tss_top of the 1.0 GHz grade">
+
+The routed top of the 1.0 GHz grade (release 1.3): the same outline, slices,
+macros and pins, with its own placement and routing of the spine logic. Its
+slice is in [runs/tss_slice_g1000_final.png](runs/tss_slice_g1000_final.png).
+
 ## Targets
 
-Figures come from the clean `make signoff` at d8ed451
-([runs/clean_signoff.rst](runs/clean_signoff.rst), run f): the slice's base
-layout, and the top's second base layout with its metal-only ECO. Timing is at SS
+Both grades' figures come from one clean checkout of b080667 with an
+empty build folder, in which `make signoff` and `make signoff-g1000` ran side
+by side ([runs/clean_signoff.rst](runs/clean_signoff.rst), run g). The
+937.5 MHz grade is release 1.2's layouts, rebuilt to the same GDS (slice
+9add63c0b7cf, top base fb5a4d340ba3, ECO'd top 6430c49ede27); the 1.0 GHz
+grade is release 1.3's (slice 2d793a3a35c5, top 16715daa4b02). Timing is at SS
 0.63 V 100 C and FF with 5% OCV, on extracted wires.
 
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| setup, every mode, SS | met | slice +60.1 ps (func), +4831 ps (shift); top +37.9 ps, worst of its four modes; both sign-off; flat timing of the top with the slices +25.0 ps | met |
-| hold, SS and FF | met | slice +10.3 ps, top +11.9 ps, sign-off; flat timing of the top with the slices +12.6 ps at FF, +35.5 ps at SS, every mode | met |
-| slice utilization | 54% | 54.98% (cells, taps and macros over the core) | met |
-| outline | slice at most 31,000 um2, top at most 164,000 um2 | 30,583 um2 and 161,915 um2 | met |
-| channels between slices | at most 10 um | 8.21 um at most | met |
-| SLVT share | at most 35% of cells | slice 0.43%, top 11.53%, block 3.46% | met |
-| static IR drop | 0.4% slice, 2.0% top at peak, 3% in all at 1.25 times peak | slice 0.203% VDD, 0.187% VSS; top 1.54% VDD, 0.26% VDD_SW, 1.81% VSS (all sign-off); with each slice fed over its straps 1.29%, 0.47%, 1.15%, in all at 1.25 times peak 1.86%, 0.84%, 1.68% (`make check-ir-top`) | met |
-| switched-slice outputs | all clamped | 628 of 628 outputs of slices 2 and 3 reach only their clamps, as the UPF names them | met |
-| four-state run with VDD_SW off | no top control output unknown | none unknown; slices 0 and 1 take 599 and 599 beats in 600 cycles | met |
-| memory BIST on the final netlist | passes, VDD_SW on and off | passes; every word of the 34 macros written and read with VDD_SW on, slices 2 and 3 skipped with it off; a decoder fault fails it | met |
-| scan chains | shift at both levels | all 40 chains of the top's final netlist (967 to 1,064 flops); spare flops are off the chains and tied | met |
-| spare cells | about 1% of each level's cells | slice 312 in 24 groups (1.01%), top 416 in 32 groups (0.90%); farthest cell 26.0 and 26.2 um from a group | met |
-| metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0, 0; 4 spare AND2 used, 23 nets rerouted; M2 to M7 and V1 to V6 changed, M1, M8, M9, V7, V8 and the base layers held (sign-off `frozen`, `make eco-masks`) | met |
-| clock tree over both levels | no bar in the specification | 41,809 registers at 418 to 503 ps (SS), mean 456 ps, skew 85 ps; the slices' registers 9 ps (SS) and 34 ps (FF) after the top's on average, which the top's port paths are repaired against; no clock pin over its slew limit | reported |
-| DRC | no marker | none in the default and a second draw of windows at both levels | met on the windows drawn |
-| slowest slice's ingress | at least 1000 beats per 1000 cycles | 1000, worst of 18 seeds (bench run `workload`) | met |
-| doorbells | at least 1000 per 1000 cycles | 1000 (bench run `burst`) | met |
-| last beat to doorbell | at most 9 cycles | 8 (bench run `latency`) | met |
-| placed instances | about 103,000 (plan estimate) | 171,108 standard cells in the block (46,692 top, 4 x 31,104 slice, spares included) at `SLOTS` 64 | estimate corrected in the specification |
+| Target | Limit | 937.5 MHz | 1.0 GHz | State |
+|---|---|---|---|---|
+| setup, every mode, SS | met | slice +60.1 ps (func), top +37.9 ps (worst of four modes), both sign-off; flat +25.0 ps | slice +18.9 ps, top +39.6 ps, sign-off; flat +14.0 ps | met in both |
+| hold, SS and FF | met | slice +10.3 ps, top +11.9 ps; flat +12.6 ps at FF | slice +3.0 ps, top +13.3 ps; flat +4.4 ps at FF | met in both |
+| slice utilization | 54% | 54.98% | 55.18% | met in both |
+| outline | slice at most 31,000 um2, top at most 164,000 um2 | 30,583 and 161,915 um2 | the same outlines (sign-off `frozen`) | met in both |
+| channels between slices | at most 10 um | 8.21 um | 8.21 um | met in both |
+| SLVT share | at most 35% of cells | slice 0.43%, top 11.53%, block 3.46% | slice 0.98%, top 10.79%, block 3.49% | met in both |
+| static IR drop | 0.4% slice, 2.0% top at peak, 3% in all at 1.25 times peak | slice 0.203% VDD, 0.187% VSS; top 1.54% VDD, 0.26% VDD_SW, 1.81% VSS; own, slices fed over their straps, at 1.25 times peak 1.86%, 0.84%, 1.68% | slice 0.180%, 0.167%; top 1.59%, 0.27%, 1.87%; own, slices fed over their straps, at 1.25 times peak 1.87%, 0.82%, 1.69% | met in both |
+| switched-slice outputs | all clamped | 628 of 628 reach only their clamps | 628 of 628 | met in both |
+| four-state run with VDD_SW off | no top control output unknown | none unknown; slices 0 and 1 take 599 and 599 beats in 600 cycles | the same | met in both |
+| memory BIST on the final netlist | passes, VDD_SW on and off | passes; a decoder fault fails it | passes | met in both |
+| scan chains | shift at both levels | all 40 chains of the top's final netlist | all 40 chains | met in both |
+| spare cells | about 1% of each level's cells | slice 312 in 24 groups, top 416 in 32 groups | the same groups, placed anew | met in both |
+| metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0, 0; 23 nets rerouted (sign-off `frozen`) | none: built from the RTL as it stands | met |
+| clock tree over both levels | within 10 ps between the levels (aim of this release) | mean 455.6 ps (SS), skew 85.1 ps; slices 9.1 ps (SS) and 33.5 ps (FF) after the top | mean 502.8 ps (SS), skew 52.2 ps; slices 1.6 ps and 3.1 ps after the top | met at 1.0 GHz |
+| DRC | no marker | none in two draws of windows a level | none in the default draw | met on the windows drawn |
+| bench goals | 1000 beats and 1000 doorbells per 1000 cycles, at most 9 cycles | 1000, 1000, 8 | 1000, 1000, 8 | met in both |
+| placed instances | about 103,000 (plan estimate) | 171,108 standard cells (46,692 top, 4 x 31,104 slice) | 171,599 (43,895 top, 4 x 31,926 slice) | estimate corrected in the specification |
 
 ## Status
+
+Release 1.3 adds a 1.0 GHz grade of both levels beside release 1.2's
+937.5 MHz layouts, which stay as they were: the same RTL, rebuilt by the same
+`make signoff` to the same three GDS files. The grade has its own constraint
+files (`constraints/g1000/`), settings (`flow/config/g1000.mk`), design
+descriptions and sign-off configurations (`tss_slice_g1000`,
+`tss_top_g1000`), and builds in `build/g1000` with `make GRADE=g1000 ...`.
+Both grades give SIGNOFF PASS at both levels from one clean run, and the
+grade's `frozen` check holds its outlines, pins and upper supply layers to
+the 937.5 MHz layouts.
 
 Release 1.2 adds spare cells to the base layouts of both levels and makes one
 change of function, the reset value of `QUEUE_ENABLE` from 0xF to 0x0, as a
@@ -80,6 +99,61 @@ last whole runs, with constraints that load without the sign-off command
 ([runs/handoff_sdc.rst](runs/handoff_sdc.rst)), the spare lists and the ECO's
 change list, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) describe them.
+
+## Release 1.3
+
+Release 1.3 is both grades from the clean run at b080667: release 1.2's
+937.5 MHz layouts, unchanged, and the 1.0 GHz grade's (slice 2d793a3a35c5, top
+16715daa4b02), with the grade's hand-off from `make GRADE=g1000 handoff`
+([runs/g1000_closure.rst](runs/g1000_closure.rst),
+[runs/release_1_3.rst](runs/release_1_3.rst)). `signoff run --release` gave
+SIGNOFF PASS for `tss_slice_g1000` and `tss_top_g1000`. Changes since release
+1.2:
+
+- The core clock's period and the transport engine's budgets are variables of
+  the constraints (`constraints/speed_grade.sdc`), and the grade's files set
+  them to 1000 ps, 450 ps in and 502 ps out; every other port keeps its
+  absolute budget (the specification's section on the 1.0 GHz grade).
+- The grade closed with release 1.2's RTL and flow, the grade's constraints,
+  and two flow settings of its own. The top's routing stage times the slices
+  by their fast view at the fast corner, where release 1.2's flow used the
+  slow view at both, so that its hold repair now reads within 3.1 ps of
+  sign-off on every register class. The top's outputs are repaired 20 ps
+  inside the port window, which the flat timing needs. Four other attempts
+  are recorded, two of them stopped at the clock tree.
+- The clock trees of the two levels now scale alike from SS to FF, and the
+  slices' registers come 1.6 ps (SS) and 3.1 ps (FF) after the top's, where
+  they came 9.1 and 33.5 ps after. Hold repair of the top inserted 344
+  buffers at the tree and 2,321 on the routes (release 1.2: 3,326 and
+  3,285).
+
+What the grade costs against 937.5 MHz, from the same clean run:
+
+| Figure | 937.5 MHz | 1.0 GHz |
+|---|---|---|
+| SLVT share, slice / top / block | 0.43% / 11.53% / 3.46% | 0.98% / 10.79% / 3.49% |
+| standard cells, slice / top / block | 31,104 / 46,692 / 171,108 | 31,926 / 43,895 / 171,599 |
+| cell area, slice / top | 5,325 / 6,792 um2 | 5,386 / 6,571 um2 |
+| hold buffers of the top, tree + routes | 3,326 + 3,285 | 344 + 2,321 |
+| power at the workload, slice / top with its slices | 72.2 / 318.7 mW | 74.5 / 330.1 mW |
+| sign-off drop at the top, VDD / VDD_SW / VSS | 1.54% / 0.26% / 1.81% | 1.59% / 0.27% / 1.87% |
+
+Still open or weak at release 1.3:
+
+- The clock balance of the grade rests on its top's trunk: the long wire
+  stages that the tree builder left on every top path (about 130 um from the
+  root to the west branch) make the top's tree scale like the slices'. The balance step can only
+  delay a slice; a layout whose builder leaves a slice late at both corners
+  (attempt 2) has no remedy.
+- The flow's own extraction reads setup 6 to 24 ps below sign-off's on the
+  same routed layout, on the safe side, and its outputs, timed from a
+  reference register with the router's timer, 43 to 63 ps below sign-off's
+  (the flat check, in the same timer, agrees with the flow).
+- The grade's 1.0 GHz budgets hold only beside a transport engine retimed to
+  the faster clock (the integration notes).
+- As at release 1.2: the drc deck checks a sample of windows, and the SRAM
+  macros have typical timing only and no layout. `signoff/pending` and
+  `tb/pending` do not exist, since no sign-off or bench item fails.
 
 ## Release 1.2
 
@@ -181,7 +255,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design and bench checks at both levels, mutants and coverage of
 the benches, the reference model's self-test, the slice's flow through
 placement with its stage checks, the equivalence of that netlist with the RTL,
-the early sign-off checks of both levels and the floorplan check.
+the early sign-off checks of both levels and the floorplan check, and for
+the 1.0 GHz grade the early checks of both levels on its placed slice and
+synthesized top, and its floorplan check.
 
 | Command | What it does |
 |---|---|
@@ -191,6 +267,8 @@ the early sign-off checks of both levels and the floorplan check.
 | `make eco-masks` | every GDS layer of the base and the ECO'd top compared, changed or held |
 | `make check-eco-gate` | the testbench's enable run on the ECO'd netlists in the four-state simulator; `make check-eco-gate-base-negative` shows it failing on the base's |
 | `make signoff` | both levels to GDS, the top's metal-only ECO, the whole sign-off run of the slice and of the ECO'd top, and the project's own checks with their failing cases |
+| `make signoff-g1000` | the 1.0 GHz grade: both levels to GDS in `build/g1000`, the whole sign-off run of `tss_slice_g1000` and `tss_top_g1000`, and the project's own checks on its layouts (their failing cases run in `make signoff`) |
+| `make GRADE=g1000 TARGET` | any stage or check above for the 1.0 GHz grade, such as `make GRADE=g1000 final-tss_top` or `make GRADE=g1000 handoff` (in `build/g1000/handoff`) |
 | `make signoff-tss_top-base` | the sign-off run of the top's base layout before its ECO, without the checks that compare it with the changed RTL (`rtl`, `gatesim`), `frozen` and the bench's coverage and mutants |
 | `make drc-seed-LEVEL` | the drc deck on another draw of windows of a level's final layout |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with `manifest.txt` naming the commit, the sign-off run and the sha256 of each; it fails unless the last whole sign-off run of each level read the final layouts |
@@ -202,12 +280,17 @@ the early sign-off checks of both levels and the floorplan check.
 | `make tb-gate TB_GATE_TOP=... TB_GATE_SLICE=... TB_TEST=NAME` | one run of the top-level testbench on the final netlists of both levels, in the four-state simulator |
 | `make tb-enable-base-negative` | the enable run on the RTL with the base layout's `QUEUE_ENABLE` reset of 0xF, which must fail on an early doorbell |
 
-CI from a fresh clone with an empty HOME passed at ef67061 (`ci: 14 passed,
-0 failed`, 14 minutes); the later commits change only documents and run
-records. `build/` holds every result. Stages restart when the content of their inputs
+CI from a fresh clone with an empty HOME passed at b080667 (`ci: 17 passed,
+0 failed`) in 44 minutes, beside the two makes of the clean run; at release
+1.2 it took 14 minutes alone, and the grade's three checks add the grade's
+slice flow and top synthesis. `build/` holds every result. Stages restart when the content of their inputs
 changes. A clean `make signoff` took 103 minutes on 15 cores alone (run e)
 and 126 minutes beside two other sign-off runs (run f), most of it in the
-top's whole sign-off run (about 50 minutes, a third of that its drc). `make
+top's whole sign-off run (about 50 minutes, a third of that its drc); `make
+signoff-g1000` took 115 minutes beside it (run g). The two can run side by
+side on one build folder, since each stage is taken by one make at a time,
+but both top-level sign-off runs and a third heavy check at once ran the
+machine's 47 GB out (run g). `make
 drc-seed-tss_slice` and `make drc-seed-tss_top` run the drc deck on a second
 draw of windows.
 
