@@ -193,3 +193,40 @@ two of them at a time, which made it slower than run e (103 minutes alone).
 .. _release_1_1: release_1_1.rst
 .. _spares_eco: spares_eco.rst
 .. _release_1_2: release_1_2.rst
+
+Run g, b080667
+--------------
+
+One clean checkout of b080667, with an empty build folder, ran ``make
+signoff`` and ``make signoff-g1000`` side by side. The 937.5 MHz grade was
+built to release 1.2's three files (slice 9add63c0b7cf, top base
+fb5a4d340ba3, ECO'd top 6430c49ede27), and the 1.0 GHz grade to the files
+first built in the working tree (slice 2d793a3a35c5, top 16715daa4b02).
+
+.. code-block:: text
+
+   SIGNOFF PASS tss_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tss_top: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: 32 passed, 0 failed
+   SIGNOFF PASS tss_slice_g1000: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tss_top_g1000: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: 14 passed, 0 failed
+
+``make signoff-g1000`` took 115 minutes: both grade levels to GDS, their
+whole sign-off runs and its twelve own checks, every one passing (flat timing
+setup +14.0 ps at SS and hold +4.4 ps at FF; clock offset 1.6 ps at SS and
+3.1 ps at FF; the top's own drop at 1.25 times peak 1.87%, 0.82% and 1.69%).
+The grade's ``frozen`` checks passed against the 937.5 MHz layouts that the
+other make built in the same folder.
+
+The first ``make signoff`` of the run lost its top's sign-off run to the
+machine's memory limit: both grades' top runs and the working tree's check
+of the delivered constraints ran at once, and the kernel stopped the
+937.5 MHz top's run after its ``mutants`` check. That make was stopped and ``make signoff``
+started again in the same clone, with every stage up to date; the verdicts
+above are that second make's. It took 88 minutes, the slice's and the top's
+whole sign-off runs and every own check and failing case, every stage being
+up to date. In the 937.5 MHz grade's hand-off the delivered constraints
+inline ``constraints/speed_grade.sdc`` now, so their text differs from
+release 1.2's while every figure they set is the same; ``make handoff`` of
+that grade was not run again.

@@ -312,7 +312,7 @@ Debian's `rumur` (the Murphi models).
 | `rtl/` | SystemVerilog of both levels and the wrappers |
 | `tb/` | the top-level testbench, the stand-alone slice bench and the macro models |
 | `model/` | the Python reference model and the Murphi models |
-| `constraints/`, `upf/` | SDC by level and mode, and the power intent |
+| `constraints/`, `upf/` | SDC by level and mode, the 1.0 GHz grade's in `constraints/g1000/`, and the power intent |
 | `flow/`, `tools/` | the layout stages and the tool include |
 | `checks/` | the project's own checks on the final layouts: gate-level runs, clamp structure against the UPF, layout metrics, flat timing and the clock tree |
 | `handoff/` | the script that gathers and checks the hand-off views |
