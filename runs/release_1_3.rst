@@ -69,7 +69,9 @@ top drop, VDD / VDD_SW / VSS (sign-off)    1.54 / 0.26 /       1.59 / 0.27 /
                                            1.81%               1.87%
 =========================================  ==================  ==================
 
-The drc deck's second draw of windows was not run on the grade's layouts.
+The drc deck's second draw of windows (``make GRADE=g1000 drc-seed-LEVEL``,
+seed 2) passed on both of the grade's GDS files in the working tree, which
+holds the same files (the slice in 4 minutes, the top in 24).
 
 .. _clean_signoff: clean_signoff.rst
 .. _g1000_closure: g1000_closure.rst

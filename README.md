@@ -53,7 +53,7 @@ grade is release 1.3's (slice 2d793a3a35c5, top 16715daa4b02). Timing is at SS
 | spare cells | about 1% of each level's cells | slice 312 in 24 groups, top 416 in 32 groups | the same groups, placed anew | met in both |
 | metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0, 0; 23 nets rerouted (sign-off `frozen`) | none: built from the RTL as it stands | met |
 | clock tree over both levels | within 10 ps between the levels (aim of this release) | mean 455.6 ps (SS), skew 85.1 ps; slices 9.1 ps (SS) and 33.5 ps (FF) after the top | mean 502.8 ps (SS), skew 52.2 ps; slices 1.6 ps and 3.1 ps after the top | met at 1.0 GHz |
-| DRC | no marker | none in two draws of windows a level | none in the default draw | met on the windows drawn |
+| DRC | no marker | none in two draws of windows a level | none in the default and a second draw of windows a level | met on the windows drawn |
 | bench goals | 1000 beats and 1000 doorbells per 1000 cycles, at most 9 cycles | 1000, 1000, 8 | 1000, 1000, 8 | met in both |
 | placed instances | about 103,000 (plan estimate) | 171,108 standard cells (46,692 top, 4 x 31,104 slice) | 171,599 (43,895 top, 4 x 31,926 slice) | estimate corrected in the specification |
 
@@ -280,10 +280,10 @@ synthesized top, and its floorplan check.
 | `make tb-gate TB_GATE_TOP=... TB_GATE_SLICE=... TB_TEST=NAME` | one run of the top-level testbench on the final netlists of both levels, in the four-state simulator |
 | `make tb-enable-base-negative` | the enable run on the RTL with the base layout's `QUEUE_ENABLE` reset of 0xF, which must fail on an early doorbell |
 
-CI from a fresh clone with an empty HOME passed at b080667 (`ci: 17 passed,
-0 failed`) in 44 minutes, beside the two makes of the clean run; at release
-1.2 it took 14 minutes alone, and the grade's three checks add the grade's
-slice flow and top synthesis. `build/` holds every result. Stages restart when the content of their inputs
+CI from a fresh clone of 93c152a with an empty HOME passed (`ci: 17
+passed, 0 failed`) in 19 minutes, beside one drc run; at b080667, beside the
+two makes of the clean run, it passed in 44 minutes. The later commits change
+only documents. `build/` holds every result. Stages restart when the content of their inputs
 changes. A clean `make signoff` took 103 minutes on 15 cores alone (run e)
 and 126 minutes beside two other sign-off runs (run f), most of it in the
 top's whole sign-off run (about 50 minutes, a third of that its drc); `make
