@@ -41,13 +41,10 @@ sdc_inputs = $(wildcard constraints/*.sdc) $(if $(GRADE),$(wildcard constraints/
 signoff_config = signoff/$(1)$(if $(GRADE),_$(GRADE)).toml
 signoff_out = $(if $(GRADE),--out $(BUILD)/signoff/$(1))
 
-# the released top of the 937.5 MHz grade is the base layout with its
-# metal-only ECO; another grade's top is built from the RTL as it stands
-ECO_DIR := $(BUILD)/tss_top_eco
-ECO_LEVELS := $(if $(GRADE),,tss_top)
-released_dir = $(if $(filter $(ECO_LEVELS),$(1)),$(ECO_DIR),$(call level_dir,$(1)))
-released_stage = $(if $(filter $(ECO_LEVELS),$(1)),$(ECO_DIR)/stamps/7_eco,$(call level_dir,$(1))/stamps/6_final)
-released_target = $(if $(filter $(ECO_LEVELS),$(1)),eco-$(1),final-$(1))
+# every level's released layout is its final stage, built from the RTL as it stands
+released_dir = $(call level_dir,$(1))
+released_stage = $(call level_dir,$(1))/stamps/6_final
+released_target = final-$(1)
 flow_inputs = flow/common.tcl flow/checks.tcl flow/scan.tcl flow/spares.tcl $(wildcard $(FLOW_HOOKS_DIR)/*.tcl)
 
 level_env = DESIGN=$(1) RESULTS_DIR=$(call level_dir,$(1)) \
@@ -299,12 +296,11 @@ ci:
 # the project's own checks on the final layouts
 include checks/gatesim.mk checks/metrics.mk checks/timing.mk checks/upf.mk
 OWN_CHECKS := check-scan-shift check-sw-off check-mbist-netlist check-clamps check-metrics \
-  check-flat-timing check-clock-tree ir-maps check-ir-cells check-ir-top check-ir-top-agreement check-handoff-sdc \
-  $(if $(filter tss_top,$(ECO_LEVELS)),check-eco-gate)
+  check-flat-timing check-clock-tree ir-maps check-ir-cells check-ir-top check-ir-top-agreement check-handoff-sdc
 OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbist-netlist-negative \
   check-mbist-decoder-negative check-clamps-negative check-metrics-negative check-flat-timing-negative \
   check-clock-tree-negative check-clock-tree-spare-negative check-ir-cells-negative check-ir-top-negative check-upf-negative handoff-negative \
-  check-handoff-sdc-negative check-handoff-sdc-spare-negative check-eco-gate-base-negative tb-enable-base-negative
+  check-handoff-sdc-negative check-handoff-sdc-spare-negative tb-enable-base-negative
 
 # whole sign-off runs, the slice first since the top's levels check reads its
 # run, then every own check, each counted
@@ -316,17 +312,6 @@ signoff-tss_slice: final-tss_slice
 signoff-tss_top: $(call released_target,tss_top)
 	$(if $(GRADE),@$(MAKE) --no-print-directory GRADE= final-tss_top)
 	signoff run $(call signoff_config,tss_top) $(call signoff_out,tss_top)
-
-# the top's base layout before its ECO, with every check but those that
-# compare its netlist with the changed RTL (rtl, gatesim), frozen, which
-# judges the ECO'd top against this base, and the bench's coverage and
-# mutants, which the released top's run makes on the same sources; the bench
-# runs for the goals' figures
-BASE_CHECKS := lock,design,bench,size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,\
-  corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
-signoff-tss_top-base: final-tss_top
-	signoff run signoff/tss_top.toml -D layout=tss_top --only $(subst $(comma) ,$(comma),$(BASE_CHECKS)) \
-	  --out $(BUILD)/signoff/tss_top_base
 
 # the drc deck checks a sample of windows, so each final layout also gets a
 # second draw of them
@@ -350,81 +335,6 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# functional change on the routed base: the new RTL's synthesis, a patch onto
-# the base's spare cells, and a metal-only ECO of the top
-ECO_REGISTERS := u_config.queue_enable
-eco_synth_env = $(call synth_env,tss_top) RESULTS_DIR=$(ECO_DIR) SYNTH_PARAMETERS='$(tss_top_ECO_PARAMETERS)' \
-  SDC_FILE=$(ECO_DIR)/1_synth.sdc
-
-synth-eco: abstract-tss_slice
-	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/stamps
-	@$(STAGE) $(ECO_DIR)/stamps/1_synth \
-	  --inputs $(tss_top_RTL) $(tss_top_FLOW_SDC) tools/synth.tcl $(filter $(BUILD)/%,$(tss_top_MACRO_LIBS)) \
-	  --outputs $(ECO_DIR)/1_synth.v $(ECO_DIR)/1_synth.sdc \
-	  --settings "$(eco_synth_env) $(call stage_settings,tss_top)" -- \
-	  "cp $(tss_top_FLOW_SDC) $(ECO_DIR)/1_synth.sdc && $(eco_synth_env) \
-	   $(call synth_command,$(ECO_DIR)) > $(ECO_DIR)/logs/1_synth.log 2>&1"
-
-# the patch: which pins leave their nets and which spares take the new logic
-eco_libs = $(SLOW_LIBS) $(tss_top_MACRO_LIBS) $(tss_slice_MACRO_LIBS)
-eco-patch: synth-eco final-tss_top
-	@$(STAGE) $(ECO_DIR)/stamps/7_patch \
-	  --inputs $(ECO_DIR)/1_synth.v $(call level_dir,tss_top)/final.v $(call level_dir,tss_top)/final.def \
-	    $(call level_dir,tss_top)/spares.csv flow/eco_patch.py \
-	  --outputs $(ECO_DIR)/change_list.json $(ECO_DIR)/change_list.txt $(ECO_DIR)/change_list.tcl \
-	  --settings "$(ECO_REGISTERS) $(eco_libs)" -- \
-	  "$(PYTHON) flow/eco_patch.py --new $(ECO_DIR)/1_synth.v --base $(call level_dir,tss_top)/final.v \
-	     --base-def $(call level_dir,tss_top)/final.def --spares $(call level_dir,tss_top)/spares.csv \
-	     --registers $(ECO_REGISTERS) --liberty $(eco_libs) --json $(ECO_DIR)/change_list.json \
-	     --table $(ECO_DIR)/change_list.txt --tcl $(ECO_DIR)/change_list.tcl > $(ECO_DIR)/logs/7_patch.log 2>&1"
-	@cat $(ECO_DIR)/change_list.txt
-
-# the metal-only ECO of the routed base and its GDS; no cell moves
-eco_env = $(call route_env,tss_top) RESULTS_DIR=$(ECO_DIR) BASE_ODB=$(call level_dir,tss_top)/6_final.odb \
-  BASE_SDC=$(call level_dir,tss_top)/1_synth.sdc CHANGE_LIST=$(ECO_DIR)/change_list.tcl
-eco-tss_top: eco-patch
-	@$(STAGE) $(ECO_DIR)/stamps/7_eco \
-	  --inputs $(call level_dir,tss_top)/6_final.odb $(call level_dir,tss_top)/1_synth.sdc $(ECO_DIR)/change_list.tcl \
-	    flow/eco.tcl flow/merge_gds.py $(call late_inputs,tss_top) $(tss_top_MACRO_GDS) \
-	  --outputs $(ECO_DIR)/6_final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.gds $(ECO_DIR)/spares.csv \
-	    $(ECO_DIR)/base_gds.sha256 \
-	  --settings "$(call stage_settings,tss_top) $(call route_env,tss_top) $(CELL_GDS) $(KLAYOUT_TECH)" -- \
-	  "sha256sum $(call level_dir,tss_top)/final.gds $(call level_dir,tss_slice)/final.gds > $(ECO_DIR)/base_gds.sha256 && \
-	   $(eco_env) $(call pnr_command,flow/eco.tcl) > $(ECO_DIR)/logs/7_eco.log 2>&1 && \
-	   klayout -b -zz -r flow/merge_gds.py -rd tech_file=$(KLAYOUT_TECH) \
-	     -rd lef_files='$(TECH_LEF) $(SC_LEFS) $(tss_top_MACRO_LEFS)' -rd def_file=$(ECO_DIR)/final.def \
-	     -rd gds_files='$(CELL_GDS) $(tss_top_MACRO_GDS)' -rd allow_empty='$(tss_top_GDS_ALLOW_EMPTY)' \
-	     -rd out_file=$(ECO_DIR)/final.gds > $(ECO_DIR)/logs/7_gds.log 2>&1"
-	@cat $(ECO_DIR)/reports/7_eco.summary.txt
-
-# which masks the ECO changed: each GDS layer of the base and the ECO'd top
-# flattened and compared
-MASK_LAYERS := M1=19/0 M2=20/0 M3=30/0 M4=40/0 M5=50/0 M6=60/0 M7=70/0 M8=80/0 M9=90/0 \
-  V0=18/0 V1=21/0 V2=25/0 V3=35/0 V4=45/0 V5=55/0 V6=65/0 V7=75/0 V8=85/0 V9=95/0
-eco-masks: eco-tss_top
-	@$(STAGE) $(ECO_DIR)/stamps/7_masks \
-	  --inputs $(call level_dir,tss_top)/final.gds $(ECO_DIR)/final.gds flow/compare_masks.py \
-	  --outputs $(ECO_DIR)/masks.csv --settings "$(MASK_LAYERS)" -- \
-	  "klayout -b -zz -r flow/compare_masks.py -rd base_gds=$(call level_dir,tss_top)/final.gds \
-	     -rd changed_gds=$(ECO_DIR)/final.gds -rd threads=4 -rd layer_names='$(MASK_LAYERS)' \
-	     -rd out_file=$(ECO_DIR)/masks.csv > $(ECO_DIR)/logs/7_masks.log 2>&1"
-	@grep -v ",held," $(ECO_DIR)/masks.csv
-
-# the bench's enable run on the gate netlists: the ECO'd top must pass it,
-# and the base top, whose queue enables reset to 0xF, must fail it
-check-eco-gate: eco-tss_top
-	@$(MAKE) --no-print-directory tb-gate TB_GATE_TOP=$(ECO_DIR)/final.v TB_TEST=enable TB_GATE_DIR=$(BUILD)/tb_gate_eco
-
-check-eco-gate-base-negative: final-tss_top
-	@if $(MAKE) --no-print-directory tb-gate TB_GATE_TOP=$(call level_dir,tss_top)/final.v TB_TEST=enable \
-	    TB_GATE_DIR=$(BUILD)/tb_gate_base > $(BUILD)/tb_gate_base.txt 2>&1; then \
-	  cat $(BUILD)/tb_gate_base.txt; echo "eco gate negative: FAIL, the base netlist passed the enable run"; exit 1; fi
-	@grep -m1 -E "error: .*$(TB_BASE_FAILS)" $(BUILD)/tb_gate_base/run.enable.log \
-	  || { cat $(BUILD)/tb_gate_base.txt; echo "eco gate negative: FAIL, the base netlist failed for another reason"; exit 1; }
-	@echo "eco gate negative: PASS, the base netlist releases tiles before any queue is enabled"
-
-.PHONY: synth-eco eco-patch eco-tss_top eco-masks check-eco-gate check-eco-gate-base-negative
-
 include handoff/handoff.mk
 
 clean-%:
@@ -435,5 +345,5 @@ GRADES := g1000
 $(GRADES:%=signoff-%): signoff-%:
 	@$(MAKE) --no-print-directory GRADE=$* signoff
 
-PHONY_CHECKS := $(GRADES:%=signoff-%) signoff handoff signoff-tss_slice signoff-tss_top signoff-tss_top-base drc-seed-tss_slice drc-seed-tss_top
+PHONY_CHECKS := $(GRADES:%=signoff-%) signoff handoff signoff-tss_slice signoff-tss_top drc-seed-tss_slice drc-seed-tss_top
 .PHONY: $(PHONY_CHECKS) ci function-tss_top check-open-tools check-pin-order check-floorplan-negative early-tss_slice early-tss_top abstract-tss_slice

@@ -16,13 +16,6 @@ handoff_sdc = $(foreach mode,$($(1)_MODES),$(foreach corner,$(HANDOFF_SDC_CORNER
 handoff_pins = $(call handoff_view,$(1)/$(1)_pin_order.csv,flow/pin_order/$(1).csv,commit)
 handoff_ir = $(foreach rail,$(3),$(call handoff_view,$(1)/ir/$(1)_$(rail).png,$(2)/$(1)_$(rail).png,drawn:$(1):$(4)))
 
-# the metal-only ECO of the 937.5 MHz grade's top
-handoff_eco_views = \
-  $(foreach kind,txt json,$(call handoff_view,tss_top/eco/change_list.$(kind),$(ECO_DIR)/change_list.$(kind),stage:$(ECO_DIR)/stamps/7_patch)) \
-  $(call handoff_view,tss_top/eco/base_spares.csv,$(call level_dir,tss_top)/spares.csv,stage:$(call level_dir,tss_top)/stamps/6_final) \
-  $(call handoff_view,tss_top/eco/base_gds.sha256,$(ECO_DIR)/base_gds.sha256,stage:$(ECO_DIR)/stamps/7_eco) \
-  $(call handoff_view,tss_top/eco/masks.csv,$(ECO_DIR)/masks.csv,stage:$(ECO_DIR)/stamps/7_masks)
-
 slice_views_stage = stage:$(call level_dir,tss_slice)/stamps/6_views
 handoff_views = $(foreach level,$(LEVELS),$(call handoff_layout,$(level)) $(call handoff_spef,$(level),$(HANDOFF_RUNS)) \
     $(call handoff_sdc,$(level)) $(call handoff_pins,$(level))) \
@@ -31,7 +24,6 @@ handoff_views = $(foreach level,$(LEVELS),$(call handoff_layout,$(level)) $(call
     $(call handoff_view,tss_slice/tss_slice_$(corner).lib,$(call level_dir,tss_slice)/tss_slice_$(corner).lib,$(slice_views_stage))) \
   $(call handoff_view,tss_top/tss_top.upf,upf/tss_top.upf,commit) \
   $(foreach level,$(LEVELS),$(call handoff_view,$(level)/$(level)_spares.csv,$(call released_dir,$(level))/spares.csv,stage:$(call released_stage,$(level)))) \
-  $(if $(ECO_LEVELS),$(handoff_eco_views)) \
   $(call handoff_ir,tss_slice,$(METRICS_BUILD)/ir_maps,VDD VSS,ir-maps) \
   $(call handoff_ir,tss_top,$(HANDOFF_TOP_IR),VDD VDD_SW VSS,check-ir-top)
 
@@ -44,7 +36,7 @@ handoff_gather = $(PYTHON) handoff/gather.py --out $(1) --bench tb $(if $(GRADE)
 # The hand-off is gathered from the final layouts and the last whole sign-off
 # run of each level. A view that is missing, or that its run did not read,
 # fails the target and leaves no hand-off folder.
-handoff: $(call released_target,tss_top) $(if $(ECO_LEVELS),eco-masks) abstract-tss_slice check-pin-order check-clamps check-sw-off ir-maps check-ir-top check-handoff-sdc
+handoff: $(call released_target,tss_top) abstract-tss_slice check-pin-order check-clamps check-sw-off ir-maps check-ir-top check-handoff-sdc
 	@$(call handoff_gather,$(HANDOFF),$(HANDOFF_RUNS))
 
 # a copy of the slice's run whose record of the GDS differs from the final

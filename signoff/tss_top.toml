@@ -1,25 +1,10 @@
 include = "signoff/tss_top.limits.toml"
 design = "designs/tss_top.json"
 
-# the released top is the routed base with the metal-only ECO of the
-# queue enables' reset; the netlist is compared with the changed RTL's synthesis.
-# With -D layout=tss_top the run judges the base itself (make
-# signoff-tss_top-base). Its netlist keeps the first reset value, so the checks
-# that compare it with the changed RTL (rtl, gatesim) are left out of that run,
-# and so is frozen, whose start is this base
-[vars]
-layout = "tss_top_eco"
-
 [files]
-synth = "build/$layout/1_synth.v"
-def = "build/$layout/final.def"
-gds = "build/$layout/final.gds"
-
-[frozen]
-start = "build/tss_top/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "metal-only ECO on the base's spare cells: its routes stay on M1 to M7 as the top's signal routing does, so the supply grid on M8 and M9 and its vias stay as drawn"
+synth = "build/tss_top/1_synth.v"
+def = "build/tss_top/final.def"
+gds = "build/tss_top/final.gds"
 
 [[mode]]
 name = "func"

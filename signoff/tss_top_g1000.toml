@@ -3,8 +3,8 @@ design = "designs/tss_top_g1000.json"
 
 # the 1.0 GHz grade of the top, built from the RTL as it stands with make
 # GRADE=g1000, beside the grade's slice and that slice's whole run.
-# -D dir=build -D layout=tss_top_eco times the 937.5 MHz grade's released
-# layouts against this grade's constraints
+# -D dir=build times the 937.5 MHz grade's layouts against this grade's
+# constraints
 [vars]
 dir = "build/g1000"
 layout = "tss_top"

@@ -2,8 +2,6 @@
 # the 937.5 MHz grade, with settings of its own for closure
 tss_slice_FLOW_SDC := constraints/g1000/tss_slice.flow.sdc
 tss_top_FLOW_SDC := constraints/g1000/tss_top.flow.sdc
-# the RTL as it stands, with the queue enables' reset value of release 1.2
-tss_top_PARAMETERS :=
 TB_DESIGN := designs/tss_top_g1000.json
 # routing's repairs time the slices by their fast view at the fast corner;
 # the clock-tree stage keeps the slow view at both, since the tree builder

@@ -5,8 +5,7 @@ tss_top_MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(BUILD)/tss_slice/tss_slice
 tss_top_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/tss_slice/tss_slice_SS.lib
 tss_top_KEEP_MODULES := top_port top_config top_scoreboard top_release top_doorbell top_desc top_reset top_mbist
 tss_top_BLACKBOXES := tss_slice
-# the base layout keeps the queue enables' first reset value
-tss_top_PARAMETERS := QUEUE_ENABLE_RESET=15
+tss_top_PARAMETERS :=
 
 # floorplan
 tss_top_FLOORPLAN_OPTIONS := --utilization 54 --repair-margin 0.06 --halo 2.0 --slice-channel 8 --edge-margin 2 --clamp-strip 2.16 \
