@@ -212,6 +212,93 @@ class ReleaseTest(unittest.TestCase):
         self.assertEqual(model.release().data, 2)
 
 
+class RetiredSlotTest(unittest.TestCase):
+
+    def test_count_far_past_the_length(self):
+        for full_fragments in (3, 4):
+            model = enabled_model()
+            for index in range(full_fragments):
+                model.fragment(0, 6, index * 8192, pattern(index, 8192))
+            model.fragment(0, 6, 0, pattern(9, 64))
+            self.assertEqual(model.slots[6].count, full_fragments * 8192 + 64)
+            model.post(6, queue=0, home=0, base_row=0, length=64, word=0x40)
+            self.assertEqual(model.release().data, 0x40 | ERROR_FLAG, full_fragments)
+            self.assertEqual(model.read_out(0), [])
+
+    def test_count_far_past_the_length_after_post(self):
+        model = enabled_model()
+        model.post(6, queue=0, home=0, base_row=0, length=64, word=0x41)
+        for index in range(4):
+            model.fragment(0, 6, index * 8192, pattern(index, 8192))
+        model.fragment(0, 6, 0, pattern(9, 64))
+        self.assertEqual(model.release().data, 0x41 | ERROR_FLAG)
+        self.assertEqual(model.slots[6].state, SlotState.FREE)
+
+    def test_late_fragment_after_error_doorbell(self):
+        late = pattern(5, 64)
+        for length in (32, 64):
+            model = enabled_model()
+            model.post(3, queue=0, home=1, base_row=4, length=64, word=0x31)
+            model.fragment(0, 3, 4 * ROW_BYTES, late[:32])
+            self.assertEqual(model.release().data, 0x31 | ERROR_FLAG)
+
+            model.fragment(1, 3, 5 * ROW_BYTES, late[32:])
+            self.assertEqual(model.dropped, [("update", 3, "slot freed by an error doorbell")])
+
+            data = pattern(6, length)
+            model.post(3, queue=0, home=1, base_row=4, length=length, word=0x32)
+            self.assertIsNone(model.release(), length)
+            model.fragment(1, 3, 4 * ROW_BYTES, data)
+            self.assertEqual(model.release().data, 0x32, length)
+            model.read_out(1)
+            self.assertEqual(bytes(model.tiles[1][-1].data), data, length)
+            self.assertEqual(len(model.dropped), 1)
+
+    def test_late_update_in_flight_when_next_post_is_taken(self):
+        model = enabled_model()
+        model.post(3, queue=0, home=1, base_row=4, length=64, word=0x31)
+        model.fragment(0, 3, 4 * ROW_BYTES, pattern(5, 32))
+        model.release()
+        model.fragment(1, 3, 5 * ROW_BYTES, pattern(5, 32), settle=False)
+        model.post(3, queue=0, home=1, base_row=4, length=32, word=0x32, settle=False)
+        model.settle()
+        self.assertEqual(model.slots[3].state, SlotState.POSTED)
+        self.assertEqual(model.slots[3].count, 0)
+
+    def test_late_header_at_isolation(self):
+        model = enabled_model()
+        model.post(3, queue=1, home=2, base_row=4, length=64, word=0x31)
+        model.fragment(0, 3, 4 * ROW_BYTES, pattern(5, 32))
+        model.fragment(2, 3, 5 * ROW_BYTES, pattern(5, 32), settle=False)
+        self.assertEqual(model.release().data, 0x31 | ERROR_FLAG)
+        model.isolate()
+        self.assertFalse(model.slots[3].failed)
+
+        data = pattern(7, 32)
+        model.post(3, queue=0, home=0, base_row=8, length=32, word=0x33)
+        model.fragment(0, 3, 8 * ROW_BYTES, data)
+        self.assertEqual(model.release().data, 0x33)
+        model.read_out(0)
+        self.assertEqual(bytes(model.tiles[0][-1].data), data)
+
+    def test_late_update_of_an_isolated_tile(self):
+        model = enabled_model()
+        model.post(3, queue=0, home=2, base_row=4, length=64, word=0x31)
+        model.fragment(0, 3, 4 * ROW_BYTES, pattern(5, 32), settle=False)
+        model.isolate()
+        self.assertEqual(model.release().data, 0x31 | ERROR_FLAG)
+        model.settle()
+        self.assertEqual(model.dropped, [("update", 3, "slot freed by an error doorbell")])
+        model.restore()
+
+        data = pattern(7, 32)
+        model.post(3, queue=0, home=2, base_row=4, length=32, word=0x33)
+        model.fragment(2, 3, 4 * ROW_BYTES, data)
+        self.assertEqual(model.release().data, 0x33)
+        model.read_out(2)
+        self.assertEqual(bytes(model.tiles[2][-1].data), data)
+
+
 class IsolationTest(unittest.TestCase):
 
     def test_switched_slots_retire_and_others_continue(self):

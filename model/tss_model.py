@@ -43,6 +43,7 @@ class Slot:
     length: int = 0
     word: int = 0
     error: bool = False
+    freed_by_error: bool = False
 
 
 @dataclasses.dataclass(frozen=True)
@@ -294,6 +295,7 @@ class TssModel:
             entry.state = SlotState.POSTED
             entry.error = False
         entry.failed = False
+        entry.freed_by_error = False
         entry.sources = set()
         self.queues[queue].append(slot)
 
@@ -303,7 +305,9 @@ class TssModel:
             return
         entry = self.slots[slot]
 
-        if entry.state == SlotState.FREE:
+        if entry.state == SlotState.FREE and entry.freed_by_error:
+            self.dropped.append(("update", slot, "slot freed by an error doorbell"))
+        elif entry.state == SlotState.FREE:
             entry.count += count
             entry.sources.add(slice_index)
         elif entry.state == SlotState.POSTED:
@@ -358,6 +362,7 @@ class TssModel:
         self.doorbell_order.append(doorbell)
         if entry.error:
             self._free(slot)
+            self.slots[slot].freed_by_error = True
         else:
             entry.state = SlotState.RELEASED
             self.commands[entry.home].append(Command(slot, entry.base_row, entry.length))
@@ -427,8 +432,10 @@ class TssModel:
             if port.mode != "idle":
                 port.mode = "discard"
         for slot in doomed:
-            if slot < self.slot_count and self.slots[slot].state == SlotState.FREE:
-                self.slots[slot].failed = True
+            if slot < self.slot_count:
+                entry = self.slots[slot]
+                if entry.state == SlotState.FREE and not entry.freed_by_error:
+                    entry.failed = True
 
         for slot, entry in enumerate(self.slots):
             if entry.state == SlotState.FREE:

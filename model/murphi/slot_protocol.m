@@ -5,6 +5,7 @@ const
   USE_COUNT: 3;
   CMD_CREDITS: 1;
   ISOLATIONS: 1;
+  MISROUTES: 1;
 
   -- slice index 0 stands for an always-on slice, index 1 for slice 2
   SWITCHED: 1;
@@ -63,6 +64,7 @@ type
     posted: boolean;
     sent: array[part_t] of boolean;
     lost: boolean;
+    stopped: boolean;
     rung: boolean;
     ended: boolean;
   end;
@@ -73,7 +75,9 @@ type
     state: slot_state_t;
     count: count_t;
     first: slice_t;
+    mixed: boolean;
     failed: boolean;
+    retired: boolean;
     home: slice_t;
     queue: queue_t;
     word: tag_t;
@@ -98,6 +102,7 @@ type
 
 var
   engine: array[slot_t] of engine_t;
+  after_error: array[slot_t] of boolean;
   next_tag: 1..USE_COUNT+1;
   expected: array[queue_t] of slot_list_t;
   expected_part: array[slice_t] of part_t;
@@ -107,6 +112,7 @@ var
 
   slice: array[slice_t] of slice_state_t;
   isolations: 0..ISOLATIONS;
+  misroutes: 0..MISROUTES;
 
   board: array[slot_t] of board_t;
   queue: array[queue_t] of slot_list_t;
@@ -179,6 +185,7 @@ begin
   board[slot].state := FREE;
   board[slot].count := 0;
   board[slot].failed := false;
+  board[slot].retired := false;
 end;
 
 procedure end_use(slot: slot_t);
@@ -194,6 +201,20 @@ begin
   if board[slot].state = FREE then
     board[slot].failed := true;
   end;
+end;
+
+procedure mark_header(slot: slot_t);
+begin
+  if !board[slot].retired then
+    mark_failed(slot);
+  end;
+end;
+
+function in_flight(slot: slot_t): boolean;
+begin
+  return exists i: slice_t do
+           (slice[i].ingress_valid & slice[i].ingress.slot = slot) | holds(slice[i].updates, slot)
+         end;
 end;
 
 function eligible(q: queue_t): boolean;
@@ -233,6 +254,7 @@ begin
   for s: slot_t do
     undefine engine[s];
     engine[s].active := false;
+    after_error[s] := false;
     free_slot(s);
   end;
   next_tag := 1;
@@ -259,6 +281,7 @@ begin
     undefine expected_part[i];
   end;
   isolations := 0;
+  misroutes := 0;
   last_pick := QUEUE_COUNT - 1;
   doorbell_valid := false;
   undefine doorbell;
@@ -280,6 +303,7 @@ ruleset s: slot_t; q: queue_t; h: slice_t do
       engine[s].sent[p] := false;
     end;
     engine[s].lost := false;
+    engine[s].stopped := false;
     engine[s].rung := false;
     engine[s].ended := false;
     next_tag := next_tag + 1;
@@ -288,7 +312,8 @@ end;
 
 ruleset s: slot_t do
   rule "post descriptor"
-    engine[s].active & !engine[s].posted & !post_valid & slice[engine[s].home].on
+    engine[s].active & !engine[s].posted & !post_valid & slice[engine[s].home].on &
+    !(after_error[s] & in_flight(s))
   ==>
   begin
     post_valid := true;
@@ -301,18 +326,23 @@ ruleset s: slot_t do
   end;
 end;
 
-ruleset s: slot_t; p: part_t do
+-- a misrouted fragment goes to the always-on slice, and the tile's other fragments
+-- keep coming until the engine takes the error doorbell
+ruleset s: slot_t; p: part_t; i: slice_t do
   rule "send fragment"
-    engine[s].active & !engine[s].sent[p] & !engine[s].lost &
-    slice[engine[s].home].on & !slice[engine[s].home].ingress_valid
+    engine[s].active & !engine[s].sent[p] & !engine[s].stopped & !engine[s].rung &
+    !after_error[s] & slice[engine[s].home].on & slice[i].on & !slice[i].ingress_valid &
+    (i = engine[s].home | (i != SWITCHED & misroutes < MISROUTES))
   ==>
-  var h: slice_t;
   begin
-    h := engine[s].home;
-    slice[h].ingress_valid := true;
-    slice[h].ingress.slot := s;
-    slice[h].ingress.part := p;
-    slice[h].ingress.data := engine[s].tag;
+    if i != engine[s].home then
+      misroutes := misroutes + 1;
+      engine[s].lost := true;
+    end;
+    slice[i].ingress_valid := true;
+    slice[i].ingress.slot := s;
+    slice[i].ingress.part := p;
+    slice[i].ingress.data := engine[s].tag;
     engine[s].sent[p] := true;
   end;
 end;
@@ -343,30 +373,38 @@ ruleset i: slice_t do
     pop(slice[i].updates);
     switch board[s].state
     case FREE:
-      if board[s].failed then
-        error "update to a failed slot";
-      end;
-      if board[s].count = PART_COUNT then
-        error "count passes the tile length";
-      end;
-      if board[s].count > 0 then
-        if board[s].first != i then
-          error "updates of one free slot from two slices";
-        end;
+      if board[s].retired then
+        undefine slice[i].staging[s];
       else
-        board[s].first := i;
+        if board[s].count = PART_COUNT then
+          error "free count passes the tile length";
+        end;
+        if board[s].count = 0 then
+          board[s].first := i;
+          board[s].mixed := false;
+        elsif board[s].first != i then
+          board[s].mixed := true;
+        end;
+        board[s].count := board[s].count + 1;
       end;
-      board[s].count := board[s].count + 1;
     case POSTED:
       if board[s].home != i then
-        error "update from a slice other than the home slice";
-      end;
-      board[s].count := board[s].count + 1;
-      if board[s].count = PART_COUNT then
         board[s].state := READY;
+        board[s].error_flag := true;
+        board[s].count := 0;
+      else
+        board[s].count := board[s].count + 1;
+        if board[s].count = PART_COUNT then
+          board[s].state := READY;
+        end;
       end;
-    else
-      error "update to a slot that is ready or released";
+    case READY:
+      if !board[s].error_flag then
+        error "count passes the tile length";
+      end;
+      undefine slice[i].staging[s];
+    case RELEASED:
+      error "update to a released slot";
     end;
   end;
 end;
@@ -384,23 +422,21 @@ begin
   board[s].queue := post.queue;
   board[s].word := post.word;
   board[s].error_flag := false;
-  if board[s].failed | !slice[post.home].on then
+  if board[s].failed | !slice[post.home].on |
+     (board[s].count > 0 & (board[s].mixed | board[s].first != post.home)) then
     board[s].state := READY;
     board[s].error_flag := true;
     board[s].count := 0;
-    board[s].failed := false;
   elsif board[s].count = PART_COUNT then
-    if board[s].first != post.home then
-      error "fragments staged on a slice other than the home slice";
-    end;
     board[s].state := READY;
   else
-    if board[s].count > 0 & board[s].first != post.home then
-      error "fragments staged on a slice other than the home slice";
-    end;
     board[s].state := POSTED;
   end;
+  board[s].failed := false;
+  board[s].retired := false;
   undefine board[s].first;
+  undefine board[s].mixed;
+  after_error[s] := false;
   push(queue[post.queue], s);
   post_valid := false;
   undefine post;
@@ -426,6 +462,10 @@ ruleset q: queue_t do
     last_pick := q;
     if board[s].error_flag then
       free_slot(s);
+      board[s].retired := true;
+      for i: slice_t do
+        undefine slice[i].staging[s];
+      end;
     else
       board[s].state := RELEASED;
       credit[h] := credit[h] - 1;
@@ -552,6 +592,7 @@ begin
       error "error doorbell for a tile that was not lost";
     end;
     engine[s].ended := true;
+    after_error[s] := true;
   end;
   engine[s].rung := true;
   doorbell_valid := false;
@@ -611,11 +652,11 @@ begin
     end;
   end;
   if slice[SWITCHED].ingress_valid then
-    mark_failed(slice[SWITCHED].ingress.slot);
+    mark_header(slice[SWITCHED].ingress.slot);
   end;
   for i := 0 to SLOT_COUNT-1 do
     if i < slice[SWITCHED].updates.count then
-      mark_failed(slice[SWITCHED].updates.entry[i]);
+      mark_header(slice[SWITCHED].updates.entry[i]);
     end;
   end;
 
@@ -623,7 +664,7 @@ begin
     switch board[s].state
     case FREE:
       if board[s].count > 0 then
-        if board[s].first = SWITCHED then
+        if board[s].first = SWITCHED | board[s].mixed then
           board[s].failed := true;
         end;
       end;
@@ -662,6 +703,7 @@ begin
     if engine[s].active then
       if engine[s].home = SWITCHED & (engine[s].posted | exists p: part_t do engine[s].sent[p] end) then
         engine[s].lost := true;
+        engine[s].stopped := true;
       end;
     end;
   end;
@@ -727,3 +769,13 @@ cover "post among the fragments"
 
 cover "last tile in flight"
   next_tag = USE_COUNT + 1 & exists s: slot_t do engine[s].active & engine[s].tag = USE_COUNT & engine[s].rung end;
+
+cover "late fragment meets a retired slot"
+  exists i: slice_t do
+    slice[i].updates.count > 0 & board[slice[i].updates.entry[0]].retired
+  end;
+
+cover "next post waits for a late fragment"
+  exists s: slot_t do
+    engine[s].active & !engine[s].posted & after_error[s] & in_flight(s)
+  end;
