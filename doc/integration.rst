@@ -47,12 +47,6 @@ File                            Level      Contents
 ``ir/LEVEL_RAIL.png``           both       static drop of each supply net
 ``LEVEL_spares.csv``            both       spare cells: instance, cell, place, orientation,
                                            and whether a change has used it
-``eco/change_list.txt``,        top        the ECO of release 1.2: patched registers, the
-``eco/change_list.json``                   pins cut and wired, the spares used
-``eco/base_spares.csv``         top        spare list of the base layout before the ECO
-``eco/base_gds.sha256``         top        sha256 of the base GDS of both levels
-``eco/masks.csv``               top        every GDS layer of the top, changed or held by
-                                           the ECO
 ==============================  =========  ===================================================
 
 ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
@@ -323,7 +317,8 @@ Switching slices 2 and 3
 ------------------------
 
 Slices 2 and 3 are held in reset while ``pwr_iso_en`` is high or ``sw_rst_n``
-is low, and for 16 core clock cycles after both have ended. Their outputs are
+is low, and for 16 core clock cycles after both have ended, counted as the
+Interface document gives it (section Resets). Their outputs are
 clamped low at the top while ``pwr_iso_en`` is high. Slices 0 and 1 keep
 staging and releasing throughout. ``rst_n`` resets the whole block and must
 stay high while slices 2 and 3 are switched.
@@ -334,17 +329,24 @@ Step   Action                                      Rule
 1      transport engine stops posting tiles        from step 2 until step 7 (Interface document,
        homed on slices 2 and 3 and sending them    section Isolation and the switched slices)
        fragments
-2      raise ``pwr_iso_en``                        synchronous to ``clk``
+2      raise ``pwr_iso_en``                        synchronous to ``clk``, for at least 4 cycles,
+                                                   while no header is offered and not yet
+                                                   taken on ``frag2`` and ``frag3``
 3      board regulator turns VDD_SW off            at least 4 cycles after step 2
 4      board regulator turns VDD_SW on             any time later, ``pwr_iso_en`` still high
 5      lower ``pwr_iso_en``                        at least 4 cycles after VDD_SW is stable
-6      slices 2 and 3 leave reset                  16 cycles after step 5, if ``sw_rst_n`` is high
-7      first transfer on ``frag2`` and ``frag3``   in the second cycle after step 6
+6      slices 2 and 3 leave reset                  at edge E+18, where E is the first edge that
+                                                   samples ``pwr_iso_en`` low, if ``sw_rst_n`` is
+                                                   high (Interface document, section Resets)
+7      first transfer on ``frag2`` and ``frag3``   from edge E+21; tiles homed on slices 2 and 3
+                                                   are posted again from edge E+17
 =====  ==========================================  =================================================
 
 ``sw_rst_n`` is not needed for a power cycle. Where it is used, its low time
-is at least 16 cycles, and the slices leave reset 16 cycles after the later of
-its rise and the fall of ``pwr_iso_en``. ``rst_n`` is at least 16 cycles long
+is at least 16 cycles, it falls only while no header is offered and not yet
+taken on ``frag2`` and ``frag3``, and the edges after its rise are those of
+the Interface document's section Resets (posts homed on slices 2 and 3 again
+from E+20, transfers on ``frag2`` and ``frag3`` from E+23 or one cycle later). ``rst_n`` is at least 16 cycles long
 with ``clk`` running. A product that never powers VDD_SW holds ``pwr_iso_en``
 high from power up. Cycles are core clock cycles (1.067 ns). The gate-level
 VDD_SW-off run (``make check-sw-off``) keeps exactly these 4-cycle margins
@@ -385,47 +387,33 @@ Metal-only ECOs
 ---------------
 
 Both levels carry spare cells in groups of 13 on a grid of about 35 um (the
-Specification, section Spare cells). The released top is its base layout
-with one metal-only ECO applied, and the spare list of each level says which
-spares are still free. A further change of function is made on the routed
-top in the same way:
+Specification, section Spare cells), and the spare list of each level says
+which spares are free. Every spare of the current layouts is free, since
+both levels are laid out from the RTL as it stands.
 
-1. Change the RTL, and set ``ECO_REGISTERS`` in the Makefile to the
-   registers whose next state changes.
-2. ``make synth-eco`` synthesizes the changed RTL into ``build/tss_top_eco``.
-3. ``make eco-patch`` takes the next-state logic of those registers from the
-   new netlist and from the routed top, as functions of the registers,
-   ports and macro outputs that they read, and looks for the cheapest patch:
-   an existing net, or one gate of a group combining the old input with one
-   net, with an inverter where needed. It proves each patched input equal to
-   the new logic over every input combination, maps the gates onto the
-   nearest free spares and writes the change list. It fails when no such
-   patch exists or too many inputs feed the logic; a change list written by
-   hand in the same commands serves then.
-4. ``make eco-tss_top`` reads the routed database, cuts the used spares' tie
+Releases 1.2 and 1.3 delivered a top that was a routed base with one
+metal-only ECO (the reset value of ``QUEUE_ENABLE``). Its make rules are kept
+in ``flow/eco.mk`` with the scripts ``flow/eco_patch.py``, ``flow/eco.tcl``
+and ``flow/compare_masks.py``, outside the build. They run at commit
+e84e7e2, whose Makefile holds the same rules:
+
+1. ``make synth-eco`` synthesizes the changed RTL, and ``make eco-patch``
+   takes the next-state logic of the registers in ``ECO_REGISTERS`` from it
+   and from the routed top. It proves each patched input equal to the new
+   logic over every input combination, maps the gates onto the nearest free
+   spares and writes the change list.
+2. ``make eco-tss_top`` reads the routed database, cuts the used spares' tie
    connections, wires them as the list says, routes the touched nets again
-   from nothing and streams the GDS. It fails when a cell was added,
-   removed, moved or resized. ``make eco-masks`` lists the GDS layers that
-   changed.
-5. Sign-off of the top reads the ECO'd layout, with ``files.synth`` the new
-   synthesis and a ``[frozen]`` section whose start is the layout before the
-   change, and ``make check-eco-gate`` runs the bench's enable run on the
-   ECO'd netlists.
+   and streams the GDS. It fails when a cell was added, removed, moved or
+   resized. ``make eco-masks`` lists the GDS layers that changed.
+3. Sign-off of the top reads the ECO'd layout, with ``files.synth`` the new
+   synthesis and a ``[frozen]`` section whose start is the routed base.
 
-For a second ECO, the first ECO'd layout becomes the start: point
-``BASE_ODB`` of the ECO stage and ``[frozen]`` at it. The patch skips the
-spares that the list marks as used. The router also reroutes a few
-neighbouring nets beside the touched ones, on M2 to M7, so any mask from M2
-to M7 and V1 to V6 can change. The ECO of release 1.2 changed all twelve of
-them and held M1, whose new vias stand on the cells' pins (``eco/masks.csv``).
-M8, M9, V7 and V8 hold only the supply grid and stay unchanged.
-
-The base itself is judged by ``make signoff-tss_top-base``, with every
-sign-off check but ``rtl`` and ``gatesim``, which compare its netlist with
-the changed RTL, ``frozen``, whose start it is, and the bench's coverage and
-mutants, which the ECO'd top's run makes on the same sources. A base that is
-built again, as the top's was in release 1.2, is a new start for
-``[frozen]`` and needs its ECO made again on it.
+A later ECO on the current layouts takes the same steps, with the base's
+RTL kept as it was laid out. The router also reroutes a few neighbouring
+nets beside the touched ones, on M2 to M7, so any mask from M2 to M7 and V1
+to V6 can change. M8, M9, V7 and V8 hold only the supply grid and stay
+unchanged.
 
 What the views leave out
 ------------------------

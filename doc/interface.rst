@@ -229,7 +229,7 @@ Beyond that, merges can lower ready, and one-beat fragments that each merge a
 row of one bank are taken at that bank's rate of one merge every three
 cycles. When such fragments are offered back to back after the port has been
 idle for 16 cycles, the last beat of the n-th passes the port at most
-3(n - 1) edges after the header of the first.
+3(n - 1) edges after the header of the first, for n of 2 or more.
 
 Read-out commands
 ^^^^^^^^^^^^^^^^^
@@ -285,7 +285,8 @@ States
 State          Meaning
 =============  ==============================================================
 free           no post since the slot was last freed; the arrived
-               count may be above zero
+               count may be above zero, except after an error
+               doorbell, when updates are dropped until the next post
 posted         descriptor posted, in its queue, count below length
 ready          posted and count equal to length, or retired with an error
 released       doorbell issued, read-out not yet complete
@@ -306,15 +307,39 @@ The slot is retired (ready with the error flag) when:
   held in reset (see `Isolation and the switched slices`_), including a post
   that reaches the scoreboard in that time.
 
+The count has no upper limit. However far it passes the posted length, the
+slot stays retired.
+
 A post to a slot that is not free is dropped. An update naming a released
-slot is dropped. A post or update naming a slot at or above ``SLOTS`` is
+slot is dropped. A duplicate fragment that passes the port once its tile is
+released is a sender error. The read-out of the rows that it writes is then
+undefined, and its update can count for the slot's next tile. A post or update naming a slot at or above ``SLOTS`` is
 dropped. A post whose length is 0 or above 8192 is
 dropped.
 
 A released slot is free again in the cycle after the scoreboard takes its
-completion, or at once if the release was an error doorbell. The transport
-engine may post a slot again, and send its fragments, once it has taken the
-slot's last read-out beat (or its error doorbell) at the top.
+completion, or at once if the release was an error doorbell. After a normal
+doorbell, the transport engine may post the slot again, and send its
+fragments, once it has taken the slot's last read-out beat at the top.
+
+After an error doorbell, fragments of the retired tile can still arrive, and
+the transport engine may go on sending them. Until the slot's next post is
+taken, the slot drops every update that names it, and a data fragment header
+that names it at port 2 or 3 does not mark it failed (the slices still write
+the fragment's bytes). The slot's next tile is therefore sent in this order:
+
+- the post transfers at ``frag0`` once the error doorbell has been taken, and
+  at least 6 edges after the edge that takes the last beat of the retired
+  tile's last fragment (the update can leave the slice 4 edges after that
+  beat and passes two registers of the top);
+- the tile's fragments transfer after the post, so that the header of each
+  transfers at a later edge than the post.
+
+The scoreboard takes a post two edges after it transfers, and an update at
+least three edges after the last beat of its fragment, so a fragment sent
+in this order cannot overtake its post. A fragment of the next tile that
+transfers earlier is not counted, and the tile then never becomes ready.
+Every other tile keeps the free order of post and fragments.
 
 Queues and release
 ^^^^^^^^^^^^^^^^^^
@@ -323,7 +348,7 @@ Each consumer queue is a list of slots in the order of their posts. Only the
 head of a queue can be released. In a cycle the top releases at most one
 head: of the queues whose head is ready, whose bit in ``QUEUE_ENABLE`` is set,
 and whose release can proceed, it picks by round robin, starting after the
-queue picked last. A normal release needs a free entry in the doorbell buffer
+queue picked last (queue 0 first after ``rst_n``). A normal release needs a free entry in the doorbell buffer
 and a command credit of the home slice. An error release needs only the
 doorbell buffer.
 
@@ -366,21 +391,31 @@ Resets
 ``rst_n`` and ``sw_rst_n`` are synchronized in ``top_reset`` and pipelined to
 every register that needs a reset.
 
-============  =========  ======================================================
-Reset         Minimum    Effect
-============  =========  ======================================================
-``rst_n``     16 cycles  whole block: every slot free, counts zero, queues
-                         empty, credits full, BIST idle, ``QUEUE_ENABLE`` 0x0
-``sw_rst_n``  16 cycles  slices 2 and 3 and their ``top_port`` logic, except the
-                         packet and read-out records below
-============  =========  ======================================================
+==============  =========  ======================================================
+Reset           Minimum    Effect
+==============  =========  ======================================================
+``rst_n``       16 cycles  whole block: every slot free, counts zero, queues
+                           empty, credits full, BIST idle, ``QUEUE_ENABLE`` 0x0
+``sw_rst_n``    16 cycles  slices 2 and 3 and their ``top_port`` logic, except the
+                           packet and read-out records below
+``pwr_iso_en``  4 cycles   as ``sw_rst_n``, with the clamps closed (see
+                           `Isolation and the switched slices`_); once raised,
+                           it stays high for at least 4 cycles
+==============  =========  ======================================================
 
 Each length counts core clock cycles, and covers the synchronizer (3
 cycles), the reset pipeline to the slices (2 cycles) and the slices' own
-pipeline.
+pipeline. A shorter pulse of ``pwr_iso_en`` opens the clamps before the
+reset has reached the slices, and their read-out beats can then carry wrong
+data, slot or byte count.
 
 A reset takes effect at the ports at most 6 cycles after the pin falls (3
-synchronizer stages, 2 pipeline stages and the port register). While a reset
+synchronizer stages, 2 pipeline stages and the port register), and it ends
+there at most 6 cycles after the pin rises. After ``rst_n`` the first
+transfer is 7 edges after the first edge that follows the rise. Isolation
+takes effect at ports 2 and 3 four cycles after the first edge that samples
+``pwr_iso_en`` high, and until then ``frag2_ready`` and ``frag3_ready`` can
+be high. While a reset
 is in effect, and for the first cycle after it, the ports of the logic behind
 it transfer nothing: ``fragN_ready`` is low, ``rdoN_valid`` and
 ``db_valid`` are low, and no command or update is taken. The one exception
@@ -392,19 +427,42 @@ the transport engine starts every stream with a header.
 
 Slices 2 and 3, and their ``top_port`` logic apart from the records and the
 read-out buffer below, are held in reset while ``pwr_iso_en`` is high, while
-``sw_rst_n`` is low, and for 16 cycles after both have ended.
+``sw_rst_n`` is low, and for 16 cycles after both have ended. The 16 cycles
+are counted after ``pwr_iso_en``'s input register or ``sw_rst_n``'s
+synchronizer, and the reset then passes two pipeline stages and the port
+register. Let E be the first edge that samples ``pwr_iso_en`` low with
+``sw_rst_n`` high, or the first edge after the rise of ``sw_rst_n`` with
+``pwr_iso_en`` low:
+
+=======================================================  =================  ===============
+Event                                                    ``pwr_iso_en``     ``sw_rst_n``
+                                                         falls              rises
+=======================================================  =================  ===============
+the slices' ``rst_n`` rises                              E+18               E+20
+the reset ends at ports 2 and 3                          E+19               E+21
+first transfer on ``frag2`` and ``frag3``                E+21               E+23
+a post homed on slice 2 or 3 that transfers at           E+16 or earlier    E+18 or earlier
+``frag0`` is retired
+a post homed on slice 2 or 3 is taken normally           from E+17          from E+19
+=======================================================  =================  ===============
+
+Each figure after ``sw_rst_n`` is one cycle later where the synchronizer
+resolves the rise late. The transport engine therefore posts a tile homed on
+slice 2 or 3 again from edge E+17 after isolation and from edge E+20 after
+``sw_rst_n``.
 
 Isolation and the switched slices
 ---------------------------------
 
 A switched slice is held in reset while ``pwr_iso_en`` is high or
-``sw_rst_n`` is low, and for 16 cycles after both have ended. While slice 2
-or 3 is held so:
+``sw_rst_n`` is low, and for 16 cycles after both have ended (see
+`Resets`_ for the edges). While slice 2 or 3 is held so:
 
 - every output of the slice is clamped low at the top while ``pwr_iso_en`` is
   high, and the top drops the slice's updates and completions held in its
   registers on the way to the scoreboard;
-- ``fragN_ready`` is low and the slice's credits are zero;
+- ``fragN_ready`` is low once the isolation or reset has taken effect at the
+  port (see `Resets`_), and the slice's credits are zero;
 - every posted, unreleased slot homed on the slice is retired and released
   with an error doorbell in its queue's order, and so is every post homed on
   the slice that reaches the scoreboard in this time;
@@ -416,7 +474,9 @@ or 3 is held so:
   is freed;
 - every released tile of the slice whose read-out has not ended at the
   top's port gets one last beat on ``rdoN`` with ``rdoN_abort`` high, after
-  the beats already held in the top's read-out buffer, in command order.
+  the beats already held in the top's read-out buffer, in command order. A
+  tile whose last beat is already in the read-out buffer ends with that beat
+  and gets no aborted beat.
 
 A data fragment header counts as transferred at the port even when it is
 taken in the edges before a reset reaches the port, and an illegal data
@@ -425,8 +485,14 @@ reset pin falls, a head homed on the slice can still be released normally,
 and its tile then ends with an aborted read-out.
 
 The transport engine must not post a tile homed on slice 2 or 3, nor send it
-fragments, while that slice is held in reset, and after a loss it reuses a
-slot only after the slot's doorbell and its last or aborted read-out beat.
+fragments, while that slice is held in reset. After a loss it reuses a slot
+only after the slot's doorbell and its last or aborted read-out beat, and
+after an error doorbell in the order given in `Slots`_. ``pwr_iso_en`` is
+raised, and ``sw_rst_n`` lowered, only while no header is offered and not yet
+taken on ``frag2`` and ``frag3``, because valid/ready keeps such a header
+offered across the hold and it would be taken afterwards as a new fragment.
+Payload beats of an open packet may stay offered, and are discarded after the
+hold.
 
 The top keeps, for each of ports 2 and 3, a record of whether a fragment
 packet is open (a beat without ``last`` has transferred) and the list of
@@ -443,16 +509,20 @@ Memory BIST
 -----------
 
 BIST starts in the first cycle after ``rst_n`` ends in which ``mbist_en`` is
-high, and runs once. ``mbist_en`` must stay high until ``mbist_done``. While ``mbist_en`` is high the
-top's ports transfer nothing (``fragN_ready``, ``rdoN_valid`` and
+high, and runs once. ``mbist_en`` rises only while ``rst_n`` is low, or while
+the block is idle (no beat offered and no packet open at any port, and every
+doorbell and read-out beat taken), and must stay high until ``mbist_done``.
+The ports are gated by a register of ``mbist_en``, so a beat offered in the
+first cycle with ``mbist_en`` high can still transfer. From the second cycle
+the top's ports transfer nothing (``fragN_ready``, ``rdoN_valid`` and
 ``db_valid`` low) and the scoreboard ignores updates and completions.
 ``top_mbist`` drives each slice's fragments, commands and read-out ready, and
 checks the read-out data. It tests the descriptor memories through their own
 pins. A slice that is isolated, or held in reset by ``sw_rst_n``, in the cycle
 in which BIST starts is skipped and reports a pass. A slice that transfers
 nothing for 256 cycles while BIST waits on it is failed and is not driven
-again, so an isolation during the run cannot hang the test. ``mbist_done`` rises when all have finished, and ``mbist_fail`` holds
-the result until ``rst_n``. A reset must follow every BIST run before
+again, so an isolation during the run cannot hang the test. ``mbist_done`` rises when all have finished, and ``mbist_done`` and
+``mbist_fail`` hold until ``rst_n``. A reset must follow every BIST run before
 functional traffic.
 
 Each slice is tested in four elements over its 1024 rows, all through its

@@ -151,8 +151,8 @@ pipelines make up the difference. The other 15,550 cells are close to the
 
 The top's excess lies in the scoreboard, which took 30,171 cells at 128
 slots in run 4, about 235 for each slot. A slot then held 45 flops in the
-scoreboard (47 since the two header bits were added) and an 8-bit queue
-link in ``top_release``. Around them stand the inverters that follow the
+scoreboard (48 since the two header bits and the retired bit were added)
+and an 8-bit queue link in ``top_release``. Around them stand the inverters that follow the
 kit's inverting flops, the slot decodes, the 15-bit subtract of the
 remaining count behind a four-way operand select, and a share of three
 one-hot read ports (61 bits in all) for the post, the next-slot refresh and
@@ -257,6 +257,26 @@ subtract after an operand select. They run through 24 to 26 cells, more than
 the 16 levels of the budget, and still meet it because more than half of
 those cells are carry stages of the subtract (30 to 41 ps each in run 4) and
 inverters (11 to 16 ps), which are faster than a NAND2 level.
+
+Slot count
+----------
+
+Each slot holds a 15-bit two's-complement remainder. A free slot holds minus
+its arrived count, and a post adds the tile's length, so a posted slot holds
+the bytes still to come and a negative remainder is a count past the length.
+The heads and next slots in ``u_release`` keep copies of the same remainder.
+Updates carry up to 8192 bytes each, so a count far past the length can turn
+the sign back. The update or post that wraps a remainder therefore sets the
+slot's error bit, and a head or next slot with a negative remainder sets its
+error flag in the next cycle. An over-count then stays retired whatever
+arrives after it.
+
+An error doorbell frees its slot at once, while fragments of the retired
+tile can still be inside the slices and the spine registers. The slot keeps a
+retired bit, set by the error release and cleared by the slot's next post,
+which masks the updates and the port 2 and 3 headers that name the slot. The
+transport engine's part, the order of the next tile's post and fragments, is
+given in the Interface document (section Slots).
 
 Staging banks
 -------------
@@ -520,9 +540,9 @@ power down: raise ``pwr_iso_en``       at least 4 cycles before VDD_SW falls
 power up: VDD_SW stable                ``pwr_iso_en`` still high, slices held in
                                        reset
 power up: lower ``pwr_iso_en``         at least 4 cycles after VDD_SW is stable
-slices 2 and 3 leave reset             16 cycles after ``pwr_iso_en`` falls (and
-                                       ``sw_rst_n`` is high)
-first transfer on ``frag2``,           in the second cycle after that reset ends
+slices 2 and 3 leave reset             at the edges that the Interface document
+                                       gives (section Resets)
+first transfer on ``frag2``,           as the Interface document gives
 ``frag3``
 =====================================  ============================================
 
@@ -553,7 +573,8 @@ either is asserted for slice 2 or 3 the top does the following:
   the clear wins over a set in the same cycle.
 - Each released tile of the slice whose read-out has not ended gets a last
   beat with ``rdoN_abort`` high, after any beat already held in the read-out
-  buffer. For each listed tile whose completion never came, the port makes
+  buffer. A tile whose last beat is already in the buffer ends with that
+  beat and gets no aborted beat. For each listed tile whose completion never came, the port makes
   up a completion, which frees the slot. The buffer and the list of
   outstanding tiles are kept outside the reset for this.
 - The port keeps a packet-open flag (a beat without ``last`` has
@@ -582,8 +603,10 @@ Test for Approximate 3D Stacked ICs" (section V.B). The slice macros are
 reached through the functional buses, with fragments and read-out commands to
 the slice and read-out data back. The top's BIST muxes drive each slice's fragment input,
 commands and read-out ready, and the test depends on no outside handshake.
-While ``mbist_en`` is high, ``fragN_ready``, ``rdoN_valid`` and ``db_valid``
-are forced low and the scoreboard ignores updates and completions.
+From the second cycle with ``mbist_en`` high, ``fragN_ready``, ``rdoN_valid``
+and ``db_valid`` are forced low and the scoreboard ignores updates and
+completions. ``mbist_en`` therefore rises only in reset or with the block
+idle, as the Interface document states (section Memory BIST).
 
 The background of a slice row alternates with the parity of the row, and
 bits 1 to 9 of every 64-bit group carry the row number over it, so every row
