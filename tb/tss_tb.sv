@@ -963,6 +963,70 @@ module tss_tb;
       b.fail("the same-edge completion cases were not reached");
   endtask
 
+  // Short packets of 8192 bytes and a 64-byte fragment reach a free slot ahead of its post of
+  // 64 bytes, so that the count passes the length by more than 2^14 bytes. A tile behind it
+  // in the same queue must follow its error doorbell.
+  task automatic over_count(int home, int headers);
+    Tile t = b.new_tile(home, 1, 64, -1, b.clean_slot(), -1, 254);
+    Tile behind;
+    Packet list [$];
+    t.may_normal = 0;
+    t.may_error = 1;
+    for (int k = 0; k < headers; k++) begin
+      Packet p = b.raw_packet(DATA, fragment_header(t.slot, t.base_row * 32, 8192), 0);
+      p.tile = t;
+      b.send(home, p);
+    end
+    b.send(home, b.data_packet(t, 0, 64));
+    b.send_post(t, 0, t, 20);
+    behind = b.new_tile(home, 1, 32);
+    b.fragments_of(behind, b.plan_whole(32), list);
+    b.send_all(home, list);
+    b.send_post(behind, 0, t, 20);
+    wait_done(t, 2000);
+    wait_done(behind);
+  endtask
+
+  // A tile retired by a fragment from another slice, whose own fragment follows d edges later.
+  // The slot's next tile is sent as soon as the reuse rule allows, with its fragment gap edges
+  // after its post. Its doorbell must come exactly the uncontended latency after its own last
+  // beat, which a count that still holds the late bytes would bring forward.
+  task automatic late_fragment(int d, int gap, ref int exact [$]);
+    int home = 1 + d % 3;
+    int other = home % 3 + 1;
+    int row = b.take_rows(other, 1, -1);
+    Tile t = b.new_tile(home, d % 4, 64);
+    Tile next;
+    Packet foreign;
+    Packet late;
+    Packet list [$];
+    t.may_normal = 0;
+    t.may_error = 1;
+    b.send_post(t);
+    wait_posted(t);
+    foreign = b.raw_packet(DATA, fragment_header(t.slot, row * 32, 32), 1);
+    foreign.tile = t;
+    b.send(other, foreign, t.post_edge + 10);
+    late = b.data_packet(t, 32, 32);
+    b.send(home, late, t.post_edge + 10 + d);
+    wait_done(t);
+    b.give_rows(other, row, 1);
+
+    next = b.new_tile(home, d % 4, 32, -1, t.slot);
+    next.latency_probe = 1;
+    b.send_post(next);
+    wait_posted(next);
+    if (next.post_edge < late.last_edge + REUSE_GAP)
+      b.fail($sformatf("bench: %s posted %0d edges after the late fragment", next.describe(),
+                       next.post_edge - late.last_edge));
+    if (next.post_edge == late.last_edge + REUSE_GAP)
+      exact.push_back(d);
+    b.fragments_of(next, b.plan_whole(32), list);
+    b.send_all(home, list, next.post_edge + gap);
+    wait_done(next);
+    tick(4);
+  endtask
+
   task automatic test_protocol();
     Tile t;
     Tile shadow;
@@ -1047,7 +1111,7 @@ module tss_tb;
     // illegal fragments are discarded through last, with no write and no update
     for (int port = 0; port < 4; port++) begin
       int wraps [8] = '{33, 64, 96, 160, 288, 544, 1056, 2080};
-      Tile guard = b.new_tile(port, port, 64);
+      Tile guard = b.new_tile(port, port, 64, -1, b.clean_slot());
       Tile user;
       int slot = b.take_slot();
       list.delete();
@@ -1161,7 +1225,7 @@ module tss_tb;
       wait_done(t);
 
       t = b.new_tile(port, 3 - port, 40, -1, -1, 3 - port);
-      neighbour = b.new_tile(port, 3 - port, 64, t.base_row + 2);
+      neighbour = b.new_tile(port, 3 - port, 64, t.base_row + 2, b.clean_slot());
       list.delete();
       b.fragments_of(neighbour, b.plan_whole(64), list);
       b.send_all(port, list);
@@ -1276,6 +1340,24 @@ module tss_tb;
     end else begin
       b.fail("bench: the last rows of slice 0 are taken");
     end
+
+    // counts past the length by more than 2^14 bytes, then fragments of a retired tile that
+    // arrive after its error doorbell
+    over_count(1, 4);
+    begin
+      int exact [$];
+      string delays = "";
+      b.latency_exact = 1;
+      for (int d = 0; d <= 12; d++)
+        late_fragment(d, d % 2 == 0 ? 30 : 1, exact);
+      b.latency_exact = 0;
+      foreach (exact[i])
+        delays = {delays, $sformatf(" %0d", exact[i])};
+      b.note($sformatf("next tile posted %0d edges after the late fragment for d =%s", REUSE_GAP, delays));
+      if (exact.size() == 0)
+        b.fail("no next tile was posted at the earliest edge after the late fragment");
+    end
+    over_count(2, 3);
     drain();
   endtask
 
@@ -1427,8 +1509,8 @@ module tss_tb;
     longint down_edge;
     int expected;
     wait_side_settled();
-    taken = b.new_tile(2, 0, 128);
-    pending = b.new_tile(2, 0, 2 * length);
+    taken = b.new_tile(2, 0, 128, -1, b.clean_slot());
+    pending = b.new_tile(2, 0, 2 * length, -1, b.clean_slot());
     behind = b.new_tile(0, 0, 96);
     expect_lost(taken);
     expect_lost(pending);
@@ -1470,8 +1552,8 @@ module tss_tb;
     Packet fragment;
     longint post_edge;
     wait_side_settled();
-    posted = b.new_tile(2, 0, 128);
-    later = b.new_tile(2, 0, 128);
+    posted = b.new_tile(2, 0, 128, -1, b.clean_slot());
+    later = b.new_tile(2, 0, 128, -1, b.clean_slot());
     expect_lost(posted);
     expect_lost(later);
 
@@ -1493,7 +1575,7 @@ module tss_tb;
 
   // A header for a posted tile of slice 2 is offered to the edge that samples sw_rst_n low for
   // the offset-th time, before the reset reaches the port. The tile is retired, and its slot
-  // serves slice 0 as soon as the error doorbell is taken.
+  // serves slice 0 as soon as the reuse rule allows after the error doorbell.
   task automatic header_before_reset(int offset, output bit reached);
     Tile lost;
     Tile reuse;
@@ -1520,8 +1602,8 @@ module tss_tb;
     run_to(fall + offset - 1);
     reached = header.sent != 0;
 
-    // The slot is handed over at the error doorbell, while a cut payload beat may still wait
-    // for the port to come back.
+    // A payload beat that the reset held back passes only once the port is up again, and the
+    // slot waits for it.
     start = b.cycle;
     while (!lost.db_seen) begin
       if (b.cycle == fall + RESET_CYCLES - 2)
@@ -1534,9 +1616,8 @@ module tss_tb;
       end
     end
     if (!lost.done) begin
-      lost.owns_slot = 0;
-      b.slot_tile[lost.slot] = null;
-      b.free_slots.push_back(lost.slot);
+      side_up_from(0, fall + RESET_CYCLES);
+      wait_done(lost);
     end
     reuse = b.new_tile(0, 2, 96, -1, lost.slot);
     b.fragments_of(reuse, b.plan_whole(96), list);
@@ -1631,7 +1712,7 @@ module tss_tb;
 
     for (int round = 0; round < 2; round++) begin
       // a slot whose first bytes come from slice 2 before its post
-      early = b.new_tile(2, 0, 96);
+      early = b.new_tile(2, 0, 96, -1, b.clean_slot());
       early.hold_post = 1;
       list.delete();
       b.fragments_of(early, b.plan_whole(96), list);

@@ -113,6 +113,10 @@ package tss_tb_pkg;
   // and the post's own path to the scoreboard.
   localparam int SIDE_SETTLE = RESET_CYCLES + 12;
 
+  // edges from the last fragment beat of a tile retired with an error doorbell to the post
+  // of the slot's next tile
+  localparam int REUSE_GAP = 6;
+
   function automatic logic [7:0] pattern(int id, int offset);
     logic [31:0] h;
     h = id * 32'h9E3779B1 + offset * 32'h85EBCA6B + 32'h1234567;
@@ -175,6 +179,7 @@ package tss_tb_pkg;
     bit posted;
     longint post_edge;
     bit hold_post;
+    bit post_first;
 
     // fragments
     int frags_open;
@@ -220,6 +225,7 @@ package tss_tb_pkg;
       posted = 0;
       post_edge = 0;
       hold_post = 0;
+      post_first = 0;
       frags_open = 0;
       packets_queued = 0;
       last_edge = 0;
@@ -367,6 +373,9 @@ package tss_tb_pkg;
     int    next_id = 1;
     int    free_slots [$];
     bit    lifo_slots = 0;
+    longint slot_beat_edge [256];
+    longint slot_post_from [256];
+    bit    slot_after_error [256];
     bit    row_busy [4][ROWS];
     int    row_next [4];
     bit    piece_sent [4][8192];
@@ -503,6 +512,18 @@ package tss_tb_pkg;
       return 0;
     endfunction
 
+    // a free slot whose last tile did not end in an error doorbell, taken in the order of
+    // take_slot, for cases that send fragments ahead of the post
+    function int clean_slot();
+      for (int i = 0; i < free_slots.size(); i++) begin
+        int slot = free_slots[lifo_slots ? free_slots.size() - 1 - i : i];
+        if (!slot_after_error[slot])
+          return slot;
+      end
+      fail("bench: every free slot follows an error doorbell");
+      return -1;
+    endfunction
+
     function bit claim_slot(int slot);
       foreach (free_slots[i])
         if (free_slots[i] == slot) begin
@@ -542,6 +563,8 @@ package tss_tb_pkg;
       t.held_rows = rows;
       t.owns_slot = 1;
       t.owns_rows = 1;
+      t.post_first = slot_after_error[slot];
+      slot_after_error[slot] = 0;
       tile_by_id[t.id % 4096] = t;
       slot_tile[slot] = t;
       live[t.id] = t;
@@ -570,6 +593,10 @@ package tss_tb_pkg;
       if (t.owns_slot) begin
         slot_tile[t.slot] = null;
         free_slots.push_back(t.slot);
+        if (t.db_error) begin
+          slot_after_error[t.slot] = 1;
+          slot_post_from[t.slot] = slot_beat_edge[t.slot] + REUSE_GAP;
+        end
       end
       if (t.owns_rows)
         give_rows(t.home, t.base_row, t.held_rows);
@@ -623,14 +650,22 @@ package tss_tb_pkg;
       if (p.kind == DATA && p.tile != null) begin
         p.tile.packets_queued++;
         p.tile.frags_open++;
+        if (p.tile.post_first && p.after_post == null)
+          p.after_post = p.tile;
       end
       txq[port].push_back(p);
     endfunction
 
-    // a post that waits for the tile's fragments waits gap more edges after the last one, so
-    // that the scoreboard can take the updates first
+    // A post that waits for the tile's fragments waits gap more edges after the last one, so
+    // that the scoreboard can take the updates first. After an error doorbell, the slot's next
+    // post keeps its distance from the retired tile's last fragment beat instead, and the new
+    // tile's fragments follow the post.
     function void send_post(Tile t, longint not_before = 0, Tile after = null, int gap = 0);
       Packet p = post_packet(t);
+      if (slot_post_from[t.slot] > not_before)
+        not_before = slot_post_from[t.slot];
+      if (t.post_first && after == t)
+        after = null;
       p.not_before = not_before;
       p.after_tile = after;
       p.after_gap = gap;
@@ -798,6 +833,8 @@ package tss_tb_pkg;
     endfunction
 
     function void drop_tile(Tile t);
+      if (t.post_first)
+        slot_after_error[t.slot] = 1;
       t.done = 1;
       live.delete(t.id);
       tile_by_id[t.id % 4096] = null;
@@ -899,6 +936,10 @@ package tss_tb_pkg;
       free_slots.delete();
       for (int s = 0; s < SLOTS; s++)
         free_slots.push_back(s);
+      for (int s = 0; s < 256; s++) begin
+        slot_after_error[s] = 0;
+        slot_post_from[s] = 0;
+      end
       for (int n = 0; n < 4; n++) begin
         txq[n].delete();
         cur[n] = null;
@@ -940,6 +981,8 @@ package tss_tb_pkg;
         window_beats[port]++;
       if (header && p.kind == DATA && p.tile != null && port >= 2)
         p.tile.header_seen = 1;
+      if (p.kind == DATA)
+        slot_beat_edge[p.beats[0][15:8]] = edge_index;
       if (header && effective) begin
         if (p.kind == POST)
           post_taken(p, port, edge_index);
@@ -1064,7 +1107,7 @@ package tss_tb_pkg;
         if (t.home < 2 && side_down_at(appear))
           side_releases++;
         pair_readout(t, 1);
-        if (t.latency_probe) begin
+        if (t.latency_probe && t.frags_open == 0) begin
           t.latency = int'(appear - t.last_edge);
           latency_count++;
           if (t.latency > latency_max)

@@ -184,11 +184,12 @@ module top_release #(
     assign eligible[q] = head_open & (head_now | (head_credit & head_good & ~head_bad));
 
     assign head_left = head_remaining[q] - {1'b0, head_bytes};
-    assign head_error_new = head_error[q] | head_bad | (head_home[q][1] & slice_down[{1'b1, head_home[q][0]}]);
+    // a negative remainder is kept as an error, since later updates can wrap it back
+    assign head_error_new = head_error[q] | head_remaining[q][14] | head_bad | (head_home[q][1] & slice_down[{1'b1, head_home[q][0]}]);
 
     // next, refreshed in the cycle after it was loaded from the list
     assign next_base_remaining = next_stale[q] ? refresh_remaining : next_remaining;
-    assign next_base_error = next_stale[q] ? refresh_error : next_error;
+    assign next_base_error = next_stale[q] ? refresh_error : next_error | next_remaining[14];
     assign next_base_home = next_stale[q] ? refresh_home : next_home;
     assign next_base_bank = next_stale[q] ? refresh_bank : next_bank;
 

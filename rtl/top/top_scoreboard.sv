@@ -178,6 +178,7 @@ module top_scoreboard #(
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        posted;
     logic        released;
+    logic        retired;
     logic        error;
     logic [1:0]  source;
     logic [14:0] remaining;
@@ -203,6 +204,7 @@ module top_scoreboard #(
     logic        free_now;
     logic [14:0] subtract;
     logic [14:0] sum;
+    logic        wrapped;
     logic        release_hit;
     logic        remaining_enable;
     logic        descriptor_enable;
@@ -220,7 +222,7 @@ module top_scoreboard #(
     always_comb begin
       subtract = {15{take_post}} & post_subtract;
       for (int p = 0; p < 4; p++) begin
-        update_hit[p] = upd_low[p][s%16] & upd_high[p][s/16] & ~released;
+        update_hit[p] = upd_low[p][s%16] & upd_high[p][s/16] & ~released & ~retired;
         done_hit[p] = done_low[p][s%16] & done_high[p][s/16];
         subtract |= {15{update_hit[p] & ~take_post}} & {1'b0, upd_bytes[14*p +: 14]};
       end
@@ -240,6 +242,9 @@ module top_scoreboard #(
     assign marked = ~posted & ~released & |(seen & slice_down);
     assign free_now = release_hit | (released & |done_hit);
     assign sum = remaining - subtract;
+
+    // a count that passes the remainder's range turns its sign back, so the wrap itself sets the error
+    assign wrapped = remaining[14] & ~sum[14] & (~take_post | post_offset[14]);
 
     assign remaining_enable = ~rst_n | free_now | take_post | any_update;
     assign descriptor_enable = take_post;
@@ -293,8 +298,20 @@ module top_scoreboard #(
         end else begin
           posted <= posted | take_post;
           released <= released & ~|done_hit;
-          error <= (error | bad_source | bad_post | down_hit | marked | (take_post & (post_collide_bad | post_down))) & ~free_now;
+          error <= (error | bad_source | bad_post | down_hit | marked | wrapped | (take_post & (post_collide_bad | post_down))) & ~free_now;
         end
+      end
+    end
+
+    // after an error doorbell the retired tile's fragments can still arrive, so the slot
+    // ignores their updates and headers until its next post
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        retired <= 1'b0;
+      end else if (release_hit) begin
+        retired <= release_error;
+      end else if (take_post) begin
+        retired <= 1'b0;
       end
     end
 
@@ -304,7 +321,7 @@ module top_scoreboard #(
       if (!rst_n) begin
         seen <= '0;
       end else begin
-        seen <= (seen | header_hit) & ~{2{free_now}};
+        seen <= (seen | (header_hit & ~{2{retired}})) & ~{2{free_now}};
       end
     end
 
@@ -324,6 +341,7 @@ module top_scoreboard #(
   logic        post_base_error;
   logic [1:0]  post_base_source;
   logic        post_arrived;
+  logic        post_wrapped;
 
   always_comb begin
     post_base = '0;
@@ -351,6 +369,7 @@ module top_scoreboard #(
   // entry state of the posted slot; a count past the posted length shows as a negative remainder
   assign post_arrived = post_base[14];
   assign post_remaining = post_base + post_offset;
-  assign post_error = post_base_error | post_collide_bad | (post_arrived & (post_base_source != post_home)) | post_down;
+  assign post_wrapped = post_arrived & post_offset[14] & ~post_remaining[14];
+  assign post_error = post_base_error | post_collide_bad | post_wrapped | (post_arrived & (post_base_source != post_home)) | post_down;
 
 endmodule
