@@ -309,9 +309,12 @@ signoff-tss_slice: final-tss_slice
 	$(if $(GRADE),@$(MAKE) --no-print-directory GRADE= final-tss_slice)
 	signoff run $(call signoff_config,tss_slice) $(call signoff_out,tss_slice)
 
+# one top-level sign-off run at a time on the machine, whichever make starts
+# it: two of them beside other jobs ran out of memory
+TOP_SIGNOFF_LOCK ?= $(or $(TMPDIR),/tmp)/tss_top_signoff.lock
 signoff-tss_top: $(call released_target,tss_top)
 	$(if $(GRADE),@$(MAKE) --no-print-directory GRADE= final-tss_top)
-	signoff run $(call signoff_config,tss_top) $(call signoff_out,tss_top)
+	flock $(TOP_SIGNOFF_LOCK) signoff run $(call signoff_config,tss_top) $(call signoff_out,tss_top)
 
 # the drc deck checks a sample of windows, so each final layout also gets a
 # second draw of them
