@@ -32,32 +32,32 @@ tss_slice_g1000,wire_length_um,501696
 tss_top,bench_doorbell_latency_cycles,8
 tss_top,bench_doorbells_per_kcycle,1000
 tss_top,bench_slice_ingress_min_per_kcycle,1000
-tss_top,cell_area_um2,6792.17
+tss_top,cell_area_um2,6531.62
 tss_top,core_area_um2,29234.6
 tss_top,die_area_um2,161915
 tss_top,excepted_endpoints,16
 tss_top,exceptions,18
-tss_top,hold_slack_ns,0.011873
+tss_top,hold_slack_ns,0.014256
 tss_top,max_delays_ns,1
 tss_top,period_ns,1.06667
 tss_top,power_mw,318.701
-tss_top,setup_slack_ns,0.037905
-tss_top,synth_cells,34253
-tss_top,timed_endpoints,71721
-tss_top,wire_length_um,533743
+tss_top,setup_slack_ns,0.014935
+tss_top,synth_cells,35105
+tss_top,timed_endpoints,72233
+tss_top,wire_length_um,533205
 tss_top_g1000,bench_doorbell_latency_cycles,8
 tss_top_g1000,bench_doorbells_per_kcycle,1000
 tss_top_g1000,bench_slice_ingress_min_per_kcycle,1000
-tss_top_g1000,cell_area_um2,6571.16
+tss_top_g1000,cell_area_um2,6780.25
 tss_top_g1000,core_area_um2,29234.6
 tss_top_g1000,die_area_um2,161915
 tss_top_g1000,excepted_endpoints,16
 tss_top_g1000,exceptions,18
-tss_top_g1000,hold_slack_ns,0.013252
+tss_top_g1000,hold_slack_ns,0.013321
 tss_top_g1000,max_delays_ns,1
 tss_top_g1000,period_ns,1
-tss_top_g1000,power_mw,330.054
-tss_top_g1000,setup_slack_ns,0.039576
-tss_top_g1000,synth_cells,34134
-tss_top_g1000,timed_endpoints,71721
-tss_top_g1000,wire_length_um,546278
+tss_top_g1000,power_mw,330.500
+tss_top_g1000,setup_slack_ns,0.059363
+tss_top_g1000,synth_cells,35103
+tss_top_g1000,timed_endpoints,72233
+tss_top_g1000,wire_length_um,530459
