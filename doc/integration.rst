@@ -9,11 +9,10 @@ and 3 are on VDD_SW, which the 400G product turns off at the board regulator.
 Ports, packets, resets and isolation are specified in the Interface document,
 and the floorplan, clocks and budgets are derived in the Specification.
 
-Unless a figure names another run, it comes from the clean ``make signoff``
-run at d8ed451 and the whole sign-off runs and project checks in it (the run
-record Clean sign-off runs, run f), on the layouts of release 1.2: the
-slice's base layout and the top's second base layout with its metal-only
-ECO.
+Unless a figure names another run, it comes from ``make signoff`` at
+47465a9 and the whole sign-off runs and project checks in it (the run record
+Slot count), on the slice of release 1.2 and the top laid out again from the
+RTL of 7eb1f5e.
 
 Hand-off views
 --------------
@@ -181,17 +180,15 @@ FF       235.6 to 322.3, mean 283.4      235.6 to 272.9, mean 256.1       86.7
 =======  ==============================  ===============================  ==========
 
 The port budgets count from the core clock edge as it arrives at the block's
-registers, at the mean over every register, the slices' included (456 ps at
-SS and 283 ps at FF after the edge at ``clk``), and not from the edge at the
+registers, at the mean over every register, the slices' included (522 ps at
+SS and 318 ps at FF after the edge at ``clk``), and not from the edge at the
 pin. The top's clock tree stage balances the slices' registers against the
 top's, and the top's own sign-off takes the mean over the top's registers
-alone. In release 1.2 that balance is loose: the slices' means stand from
-6.1 ps before to 27.1 ps after the top's at SS and 20.7 to 48.5 ps after it
-at FF. The top's flow therefore repairs every port path against both means
-(the later one for outputs' hold and inputs' setup, the earlier one for
-outputs' setup and inputs' hold), and the flat timing of the block meets
-every port budget counted from the mean over every register, hold by
-12.6 ps at FF (see `What the views leave out`_).
+alone. The slices' means stand 5.1 to 11.5 ps before the top's at SS and 1.6
+to 8.3 ps after it at FF. The top's flow repairs every port path against both
+means (the later one for outputs' hold and inputs' setup, the earlier one for
+outputs' setup and inputs' hold), and the flat timing of the block passes
+with 4.3 ps of hold at FF (see `What the views leave out`_).
 An input figure is the
 arrival after that edge, and an output figure the external delay before the
 next one. The minimum delay is 0 on every port. Inputs are driven by
@@ -228,19 +225,19 @@ either drops into the same place in the chip's floorplan. Sign-off's
 ``frozen`` check of each 1.0 GHz level holds its outline, pins, pin order and
 supply layers above the signal routing to the 937.5 MHz grade's layouts. The
 layouts below those layers, the netlists and the timing views differ. The
-1.0 GHz figures come from the clean run g at b080667 (run record Clean
-sign-off runs), whose slice GDS is 2d793a3a35c5 and top GDS 16715daa4b02.
+1.0 GHz figures come from ``make signoff-g1000`` at 47465a9 (run record Slot
+count), whose slice GDS is 2d793a3a35c5 and top GDS 2b97acfd02ee.
 
 ==================================  ========================  ========================
-                                    937.5 MHz (release 1.2)   1.0 GHz
+                                    937.5 MHz                 1.0 GHz
 ==================================  ========================  ========================
 ``core_clk`` period                 1066.67 ps                1000 ps
 ``fragN_*`` and ``rdoN_ready`` in   480 ps                    450 ps
 ``fragN_ready`` and ``rdoN_*`` out  535 ps                    502 ps
 doorbells                           585 ps                    585 ps
 other inputs and outputs            430 ps and 535 ps         430 ps and 535 ps
-register clock arrival, SS / FF     455.6 / 283.4 ps          502.8 / 316.8 ps
-top power at the workload           318.7 mW                  330.1 mW
+register clock arrival, SS / FF     521.9 / 317.9 ps          461.8 / 286.3 ps
+top power at the workload           317.8 mW                  330.5 mW
 hand-off                            ``make handoff``          ``make GRADE=g1000
                                                               handoff``
 ==================================  ========================  ========================
@@ -352,7 +349,7 @@ high from power up. Cycles are core clock cycles (1.067 ns). The gate-level
 VDD_SW-off run (``make check-sw-off``) keeps exactly these 4-cycle margins
 and found no unknown top output, with 599 and 599 beats taken at ``frag0``
 and ``frag1`` in the 600 cycles with VDD_SW off (final netlists,
-top sha256 957a47916ef0).
+top sha256 83f8e4fc12f5).
 
 Memory BIST and scan
 --------------------
@@ -372,14 +369,14 @@ Chains     Count   Ports                         Length (flops)
 =========  ======  ============================  =====================================
 slice s    8       ``scan_in[8*s+c]``,           1,063 to 1,064
                    ``scan_out[8*s+c]``
-top        8       ``scan_in[39:32]``,           967 to 968
+top        8       ``scan_in[39:32]``,           975 to 976
                    ``scan_out[39:32]``
 =========  ======  ============================  =====================================
 
 Chain ``8*s+c`` is chain ``c`` of slice ``s``, and the same patterns serve
 all four slices. The longest chain shifts in 10.64 us. Lengths are those that
-the gate-level scan check traced and shifted on the final netlists of
-release 1.2 (``make check-scan-shift``, 41,769 flops on 40 chains). The
+the gate-level scan check traced and shifted on the final netlists
+(``make check-scan-shift``, 41,833 flops on 40 chains). The
 spare flops are on no chain, with every input tied off. The scan outputs of slices 2 and 3
 pass their clamps, so chains 16 to 31 need VDD_SW on and ``pwr_iso_en`` low.
 
@@ -424,15 +421,14 @@ What the views leave out
   are estimates.
 - The macros have no layout. Their cells in the GDS are empty, and DRC and LVS
   see them as black boxes with their LEF pins.
-- The kit's DRC deck ran on a sample of windows: on each level the default
-  draw and a second one (``make drc-seed-LEVEL``: the top's in the clone of
-  run f on its GDS, the slice's in the working tree on the same slice GDS),
-  2 x 340 of the top's 1,696 windows and 2 x 65 of the slice's 325, all
-  clean. The other windows were not checked.
+- The kit's DRC deck ran on a sample of windows, all clean: on the slice the
+  default draw and a second one (``make drc-seed-tss_slice``), 2 x 65 of its
+  325 windows, and on the top the default draw alone, 340 of its 1,696. The
+  other windows were not checked.
 - The IR drop rests on estimated macro power, and sign-off's own figure for
   the top models each slice as one node (see `Supplies`_).
 - Sign-off of the top reads each slice through its Liberty view. Flat timing
   of the top with the slices' netlists and parasitics (``make
   check-flat-timing``) meets setup and hold in every mode, with the port
-  budgets counted from the mean over every register: setup +25.0 ps at SS,
-  hold +12.6 ps at FF, against +37.9 and +11.9 ps at the top's sign-off.
+  budgets counted from the mean over every register: setup +18.2 ps at SS,
+  hold +4.3 ps at FF, against +14.9 and +14.3 ps at the top's sign-off.

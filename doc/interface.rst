@@ -530,16 +530,16 @@ fragment and read-out ports. Row ``r`` lies in bank ``r mod 4`` at macro
 address ``r / 4``, so each element takes the words of every staging macro in
 the same order as the rows.
 
-=======  ==========  ==============  ==================================================
-Element  Row order   Operation       Transfers
-=======  ==========  ==============  ==================================================
-1        ascending   write ``D(r)``  4 fragments of 8192 bytes, from rows 0, 256, 512
-                                     and 768
-2        ascending   read ``D(r)``   4 commands of 8192 bytes, from the same rows
-3        ascending   write ``~D(r)`` as element 1
-4        descending  read ``~D(r)``  1024 commands of 32 bytes, from row 1023 down to
-                                     row 0
-=======  ==========  ==============  ==================================================
+=======  ==========  ===============  ==================================================
+Element  Row order   Operation        Transfers
+=======  ==========  ===============  ==================================================
+1        ascending   write ``D(r)``   4 fragments of 8192 bytes, from rows 0, 256, 512
+                                      and 768
+2        ascending   read ``D(r)``    4 commands of 8192 bytes, from the same rows
+3        ascending   write ``~D(r)``  as element 1
+4        descending  read ``~D(r)``   1024 commands of 32 bytes, from row 1023 down to
+                                      row 0
+=======  ==========  ===============  ==================================================
 
 The word ``D(r)`` holds 0x55 bytes when ``r`` is even and 0xAA bytes when it
 is odd (the background), and in every 64-bit group bits 1 to 9 are inverted

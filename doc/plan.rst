@@ -780,6 +780,10 @@ Release    Level        Change                                      Applied as
 1.3        both         a 1.0 GHz grade beside the 937.5 MHz one,   new layouts of the
                         with no change of function                  grade, built from
                                                                     the RTL of 1.2
+after 1.3  ``tss_top``  over-counts of any size stay retired, and   new layouts of the
+                        a slot freed by an error doorbell drops     top at both grades,
+                        the retired tile's late fragments until     from the RTL
+                        its next post (section Slot count)
 =========  ===========  ==========================================  ====================
 
 With a reset value of 0xF, a tile that was posted and complete before the
@@ -787,9 +791,9 @@ first configuration packet was released at once, to a consumer queue whose
 consumer might not yet be set up. After the change no queue releases until
 the configuration write that sets its bit, and posts and fragments that come
 earlier wait in their queues. The reset value is the parameter
-``QUEUE_ENABLE_RESET`` of ``tss_top``. The base layout of release 1.2 is
-built with 15 (0xF), as release 1.1 was, and the ECO brings its netlist to
-the new value. The Interface
+``QUEUE_ENABLE_RESET`` of ``tss_top``. Releases 1.2 and 1.3 built the top's
+base with 15 (0xF) and brought it to the new value by a metal-only ECO. Since
+then the top is laid out with the new value. The Interface
 document, sections Registers and Resets, gives the behaviour.
 
 Floorplan
@@ -1059,14 +1063,14 @@ The 1.0 GHz grade
 -----------------
 
 A second speed grade of the same block, for a product whose core clock runs
-at 1.0 GHz. It is a drop-in for the 937.5 MHz layouts: the same RTL (release
-1.2's, with the queue enables resetting to 0x0), the same outlines, pin order,
+at 1.0 GHz. It is a drop-in for the 937.5 MHz layouts: the same RTL, the
+same outlines, pin order,
 pin places, bump lattice, M8 and M9 grid, the slice's M7 straps, power intent
 and spare cells. Only the implementation below the top supply layers and the
 constraints differ.
 
 Clocks and modes
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 ``core_clk`` has a period of 1000 ps, 6.4 times the 156.25 MHz reference,
 from the chip's fractional PLL. Uncertainty stays at 32 ps for setup and 8 ps
@@ -1075,7 +1079,7 @@ for hold, with 5% OCV; ``scan_clk`` stays at 10 ns. The top has the four modes
 ``shift``, with the case analysis of the modes table.
 
 Port budgets
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 The transport engine runs on the core clock in this product and is retimed
 with it, so its ports keep their share of the period: 0.9375 times the
@@ -1108,7 +1112,7 @@ The constraint files hold the period and the transport budgets as variables
 they source a level's file.
 
 Targets
-~~~~~~~
+^^^^^^^
 
 Every target of the targets table holds at the grade unchanged, at each level
 and flat: setup at SS with 5% OCV and hold at SS and FF in every mode; slice

@@ -55,6 +55,8 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 42     (tree)     tss_top    route     +20.8     0       -43.3     n/a       n/a    n/a         `g1000_closure`_
 43     (tree)     tss_top    route     +22.3     0       +13.2     n/a       n/a    n/a         `g1000_closure`_
 44     0740eb5    tss_top    route     +39.6     0       +13.3     n/a       0      6571        `g1000_closure`_
+45     47465a9    tss_top    route     +14.9     0       +14.3     n/a       0      6532        `slot_count`_
+46     47465a9    tss_top    route     +59.4     0       +13.3     n/a       0      6780        `slot_count`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
@@ -121,6 +123,12 @@ and fifth (the third and fourth were stopped at the clock tree), and run 44
 its sixth, the grade's layout, with run 40's slice. Hold is sign-off's,
 after repair.
 
+Runs 45 and 46 are the tops of both grades laid out again for the slot count
+mends (run 45 at 937.5 MHz, run 46 at 1.0 GHz), with the slices of runs 34
+and 40 unchanged. Their WNS, hold, DRC and area are sign-off's, from the
+whole runs of ``make signoff`` and ``make signoff-g1000`` at 47465a9, made
+in a checkout whose build folder started empty.
+
 Recorded figures
 ----------------
 
@@ -160,3 +168,4 @@ in the run records here, and is not compared between runs.
 .. _spares_eco: spares_eco.rst
 .. _release_1_2: release_1_2.rst
 .. _g1000_closure: g1000_closure.rst
+.. _slot_count: slot_count.rst

@@ -40,7 +40,7 @@ tss_top,exceptions,18
 tss_top,hold_slack_ns,0.014256
 tss_top,max_delays_ns,1
 tss_top,period_ns,1.06667
-tss_top,power_mw,318.701
+tss_top,power_mw,317.772
 tss_top,setup_slack_ns,0.014935
 tss_top,synth_cells,35105
 tss_top,timed_endpoints,72233
