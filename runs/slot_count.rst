@@ -88,7 +88,9 @@ Sign-off
 
 ``make signoff`` and ``make signoff-g1000`` ran side by side at 47465a9, in
 one checkout whose build folder started empty, on 8 threads a stage. A
-machine-wide lock let one top-level sign-off run go at a time. The slices'
+machine-wide lock let one top-level sign-off run go at a time. ``make
+signoff`` counts two steps fewer than at release 1.3, whose ECO gate and its
+failing case on the base left the list with the ECO. The slices'
 flows gave the same GDS as before (9add63c0b7cf and 2d793a3a35c5); the tops
 are 6237385696e4 (937.5 MHz) and 2b97acfd02ee (1.0 GHz).
 
@@ -98,7 +100,8 @@ are 6237385696e4 (937.5 MHz) and 2b97acfd02ee (1.0 GHz).
    SIGNOFF PASS tss_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS tss_slice_g1000: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS tss_top_g1000: 31 passed; not applicable: antenna, rebuilt, faults
-   signoff: 14 passed, 0 failed
+   signoff: 30 passed, 0 failed        (make signoff)
+   signoff: 14 passed, 0 failed        (make signoff-g1000)
 
 The ``record`` check compares a run's main figures with ``runs/signoff.csv``
 within 2%. The new tops' figures were taken into it from partial sign-off

@@ -13,51 +13,99 @@ supply grid and power intent, with layouts of its own below them.
 
 <img src="runs/tss_top_final.png" width="560" alt="routed tss_top: four slices above the spine">
 
-The routed base top of release 1.2 (its second base): the four slices in a row, the spine along
-the south edge with the scoreboard, release and doorbell logic between the
-two descriptor macros, and each slice's port logic and pins below it. Slices
-2 and 3 (grey) are on VDD_SW. The slices' dense M7 supply straps cover most
-of their area. The spare cells and the ECO's few wires do not show at this
-scale. The routed slice is in
+The routed top at 937.5 MHz, laid out from the RTL of 7eb1f5e: the four
+slices in a row, the spine along the south edge with the scoreboard, release
+and doorbell logic between the two descriptor macros, and each slice's port
+logic and pins below it. Slices 2 and 3 (grey) are on VDD_SW. The slices'
+dense M7 supply straps cover most of their area. The spare cells do not show
+at this scale. The routed slice is in
 [runs/tss_slice_final.png](runs/tss_slice_final.png).
 
 <img src="runs/tss_top_g1000_final.png" width="560" alt="routed tss_top of the 1.0 GHz grade">
 
-The routed top of the 1.0 GHz grade (release 1.3): the same outline, slices,
-macros and pins, with its own placement and routing of the spine logic. Its
+The routed top of the 1.0 GHz grade, from the same RTL: the same outline,
+slices, macros and pins, with its own placement and routing of the spine
+logic. Its
 slice is in [runs/tss_slice_g1000_final.png](runs/tss_slice_g1000_final.png).
 
 ## Targets
 
-Both grades' figures come from one clean checkout of b080667 with an
-empty build folder, in which `make signoff` and `make signoff-g1000` ran side
-by side ([runs/clean_signoff.rst](runs/clean_signoff.rst), run g). The
-937.5 MHz grade is release 1.2's layouts, rebuilt to the same GDS (slice
-9add63c0b7cf, top base fb5a4d340ba3, ECO'd top 6430c49ede27); the 1.0 GHz
-grade is release 1.3's (slice 2d793a3a35c5, top 16715daa4b02). Timing is at SS
-0.63 V 100 C and FF with 5% OCV, on extracted wires.
+Both grades' figures come from `make signoff` and `make signoff-g1000`, run
+side by side at 47465a9 in one checkout whose build folder started empty
+([runs/slot_count.rst](runs/slot_count.rst)). The slices are the same files as
+in releases 1.2 and 1.3 (GDS sha256 slice 9add63c0b7cf, grade slice
+2d793a3a35c5); both tops are new layouts of the RTL of 7eb1f5e (top
+6237385696e4, grade top 2b97acfd02ee). Timing is at SS 0.63 V 100 C and FF with
+5% OCV, on extracted wires.
 
 | Target | Limit | 937.5 MHz | 1.0 GHz | State |
 |---|---|---|---|---|
-| setup, every mode, SS | met | slice +60.1 ps (func), top +37.9 ps (worst of four modes), both sign-off; flat +25.0 ps | slice +18.9 ps, top +39.6 ps, sign-off; flat +14.0 ps | met in both |
-| hold, SS and FF | met | slice +10.3 ps, top +11.9 ps; flat +12.6 ps at FF | slice +3.0 ps, top +13.3 ps; flat +4.4 ps at FF | met in both |
+| setup, every mode, SS | met | slice +60.1 ps (func), top +14.9 ps (worst of four modes), both sign-off; flat +18.2 ps | slice +18.9 ps, top +59.4 ps, sign-off; flat +45.3 ps | met in both |
+| hold, SS and FF | met | slice +10.3 ps, top +14.3 ps; flat +4.3 ps at FF | slice +3.0 ps, top +13.3 ps; flat +4.4 ps at FF | met in both |
 | slice utilization | 54% | 54.98% | 55.18% | met in both |
 | outline | slice at most 31,000 um2, top at most 164,000 um2 | 30,583 and 161,915 um2 | the same outlines (sign-off `frozen`) | met in both |
 | channels between slices | at most 10 um | 8.21 um | 8.21 um | met in both |
-| SLVT share | at most 35% of cells | slice 0.43%, top 11.53%, block 3.46% | slice 0.98%, top 10.79%, block 3.49% | met in both |
-| static IR drop | 0.4% slice, 2.0% top at peak, 3% in all at 1.25 times peak | slice 0.203% VDD, 0.187% VSS; top 1.54% VDD, 0.26% VDD_SW, 1.81% VSS; own, slices fed over their straps, at 1.25 times peak 1.86%, 0.84%, 1.68% | slice 0.180%, 0.167%; top 1.59%, 0.27%, 1.87%; own, slices fed over their straps, at 1.25 times peak 1.87%, 0.82%, 1.69% | met in both |
+| SLVT share | at most 35% of cells | slice 0.43%, top 7.38%, block 2.23% | slice 0.98%, top 12.93%, block 4.14% | met in both |
+| static IR drop | 0.4% slice, 2.0% top at peak, 3% in all at 1.25 times peak | slice 0.203% VDD, 0.187% VSS; top 1.54% VDD, 0.26% VDD_SW, 1.81% VSS; own, slices fed over their straps, at 1.25 times peak 1.86%, 0.84%, 1.67% | slice 0.180%, 0.167%; top 1.59%, 0.27%, 1.87%; own, slices fed over their straps, at 1.25 times peak 1.87%, 0.82%, 1.69% | met in both |
 | switched-slice outputs | all clamped | 628 of 628 reach only their clamps | 628 of 628 | met in both |
 | four-state run with VDD_SW off | no top control output unknown | none unknown; slices 0 and 1 take 599 and 599 beats in 600 cycles | the same | met in both |
 | memory BIST on the final netlist | passes, VDD_SW on and off | passes; a decoder fault fails it | passes | met in both |
 | scan chains | shift at both levels | all 40 chains of the top's final netlist | all 40 chains | met in both |
 | spare cells | about 1% of each level's cells | slice 312 in 24 groups, top 416 in 32 groups | the same groups, placed anew | met in both |
-| metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0, 0; 23 nets rerouted (sign-off `frozen`) | none: built from the RTL as it stands | met |
-| clock tree over both levels | within 10 ps between the levels (aim of this release) | mean 455.6 ps (SS), skew 85.1 ps; slices 9.1 ps (SS) and 33.5 ps (FF) after the top | mean 502.8 ps (SS), skew 52.2 ps; slices 1.6 ps and 3.1 ps after the top | met at 1.0 GHz |
-| DRC | no marker | none in two draws of windows a level | none in the default and a second draw of windows a level | met on the windows drawn |
+| clock tree over both levels | within 10 ps between the levels (aim of release 1.3) | mean 521.9 ps (SS), skew 62.6 ps; slices 9.0 ps before the top (SS) and 4.8 ps after it (FF) | mean 461.8 ps (SS), skew 86.7 ps; slices 13.6 ps (SS) and 33.9 ps (FF) after the top | met at 937.5 MHz only |
+| DRC | no marker | none in the default draw of windows a level | none in the default draw of windows a level | met on the windows drawn |
 | bench goals | 1000 beats and 1000 doorbells per 1000 cycles, at most 9 cycles | 1000, 1000, 8 | 1000, 1000, 8 | met in both |
-| placed instances | about 103,000 (plan estimate) | 171,108 standard cells (46,692 top, 4 x 31,104 slice) | 171,599 (43,895 top, 4 x 31,926 slice) | estimate corrected in the specification |
+| placed instances | about 103,000 (plan estimate) | 167,850 standard cells (43,434 top, 4 x 31,104 slice) | 173,720 (46,016 top, 4 x 31,926 slice) | estimate corrected in the specification |
 
 ## Status
+
+Since release 1.3 the top's slot count has two mends. An over-count of any
+size now stays retired: before, an excess of more than 16,384 bytes turned
+the sign of the scoreboard's 15-bit remainder back, so that a slot could give
+a normal doorbell for bytes that never came or hold its queue. And a slot
+freed by an error doorbell now ignores the retired tile's late fragments
+until its next post, where before they counted for the slot's next tile. The
+Interface (section Slots) gives the order that the transport engine keeps
+after an error doorbell: the next post at least 6 edges after the retired
+tile's last fragment beat, and the next tile's fragments after that post.
+The testbench, the reference model and the slot protocol model cover both
+cases ([runs/slot_count.rst](runs/slot_count.rst)). The Interface and the
+integration notes also give the edges of leaving a hold of slices 2 and 3,
+the rules on `mbist_en`, `pwr_iso_en` pulses and headers offered across a
+hold, and a few outcomes that were open.
+
+Both tops were laid out again from the RTL as it stands; the slices are
+unchanged. The 937.5 MHz top is therefore no longer a routed base with a
+metal-only ECO (`flow/eco.mk`, below). From one checkout with an empty build
+folder at 47465a9, `make signoff` ended `signoff: 30 passed, 0 failed` and
+`make signoff-g1000` ended `signoff: 14 passed, 0 failed`, with SIGNOFF PASS
+for `tss_slice` (29 passed), `tss_top` (30), `tss_slice_g1000` (30) and
+`tss_top_g1000` (31). No release was cut from them: `signoff run --release`
+and `make handoff` were not run on these layouts.
+
+Still open or weak since release 1.3:
+
+- The 1.0 GHz top's new clock tree leaves the slices' registers 13.6 ps (SS)
+  and 33.9 ps (FF) after the top's, where release 1.3's came 1.6 and 3.1 ps
+  after, and its hold repair inserted 3,621 buffers at the tree and 1,625 on
+  the routes (release 1.3: 344 and 2,321). This is the weakness listed at
+  release 1.3: the balance rests on the long trunk stages that the tree
+  builder happens to leave, and the balance step can only delay a slice.
+  Sign-off hold passes at +13.3 ps and flat hold at +4.4 ps.
+- The 937.5 MHz top's setup margin fell from +37.9 to +14.9 ps at sign-off
+  (flat +18.2 ps), with the same flow settings on a new placement.
+- drc ran on the default draw of windows only; the second draws of release
+  1.3 were not repeated on the new tops.
+- A tile with a fragment sent by mistake to slice 2 or 3, whose update is lost
+  to isolation while the tile is posted, waits in its queue with no outcome
+  in the Interface (only a free slot is marked failed by a header). This is
+  as before, and the slot protocol model leaves the case out.
+- As at release 1.3: the flow's extraction reads setup below sign-off's, the
+  grade's budgets hold only beside a faster transport engine, the SRAM macros
+  have typical timing only and no layout, and the same three control mutants
+  of the top survive ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+  `signoff/pending` and `tb/pending` do not exist, since no sign-off or bench
+  item fails.
 
 Release 1.3 adds a 1.0 GHz grade of both levels beside release 1.2's
 937.5 MHz layouts, which stay as they were: the same RTL, rebuilt by the same
@@ -87,17 +135,16 @@ checks passed and none failed, with the function checks that compare its
 netlist with the changed RTL left out.
 
 The RTL was frozen at 63c6bbc and frozen again at a61a724 after two changes,
-the slice's admission and the memory BIST's row marks, and changed once since,
-for the queue enables' reset (the specification's sections on the freeze and
-the change history). Signal routes start at M2 on both levels
+the slice's admission and the memory BIST's row marks, and changed twice
+since, for the queue enables' reset and for the slot count (the
+specification's sections on the freeze and the change history). Signal routes start at M2 on both levels
 ([runs/route_m2.rst](runs/route_m2.rst)), the top's clock tree balances the
 slices' registers against its own
 ([runs/clock_balance.rst](runs/clock_balance.rst)), and the top's M8 and M9
 grid and its bump lattice were reworked for the drop
 ([runs/top_ir.rst](runs/top_ir.rst)). `make handoff` gathers the views of the
 last whole runs, with constraints that load without the sign-off command
-([runs/handoff_sdc.rst](runs/handoff_sdc.rst)), the spare lists and the ECO's
-change list, and the integration notes
+([runs/handoff_sdc.rst](runs/handoff_sdc.rst)) and the spare lists, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) describe them.
 
 ## Release 1.3
@@ -262,14 +309,10 @@ synthesized top, and its floorplan check.
 | Command | What it does |
 |---|---|
 | `make flow-tss_slice`, `make flow-tss_top` | synthesis, floorplan, placement, reports, picture, trial global route and floorplan check of a level |
-| `make final-tss_slice`, `make final-tss_top` | clock tree, routing, repair, fill and GDS of a level, with its spare cells (the top builds the slice and its views first); the top's is the base layout |
-| `make synth-eco`, `make eco-patch`, `make eco-tss_top` | synthesis of the changed RTL, the patch of the changed registers onto the base's spare cells, and the metal-only ECO of the routed top in `build/tss_top_eco` ([doc/integration.rst](doc/integration.rst), section Metal-only ECOs) |
-| `make eco-masks` | every GDS layer of the base and the ECO'd top compared, changed or held |
-| `make check-eco-gate` | the testbench's enable run on the ECO'd netlists in the four-state simulator; `make check-eco-gate-base-negative` shows it failing on the base's |
-| `make signoff` | both levels to GDS, the top's metal-only ECO, the whole sign-off run of the slice and of the ECO'd top, and the project's own checks with their failing cases |
+| `make final-tss_slice`, `make final-tss_top` | clock tree, routing, repair, fill and GDS of a level, with its spare cells (the top builds the slice and its views first) |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks with their failing cases |
 | `make signoff-g1000` | the 1.0 GHz grade: both levels to GDS in `build/g1000`, the whole sign-off run of `tss_slice_g1000` and `tss_top_g1000`, and the project's own checks on its layouts (their failing cases run in `make signoff`) |
 | `make GRADE=g1000 TARGET` | any stage or check above for the 1.0 GHz grade, such as `make GRADE=g1000 final-tss_top` or `make GRADE=g1000 handoff` (in `build/g1000/handoff`) |
-| `make signoff-tss_top-base` | the sign-off run of the top's base layout before its ECO, without the checks that compare it with the changed RTL (`rtl`, `gatesim`), `frozen` and the bench's coverage and mutants |
 | `make drc-seed-LEVEL` | the drc deck on another draw of windows of a level's final layout |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with `manifest.txt` naming the commit, the sign-off run and the sha256 of each; it fails unless the last whole sign-off run of each level read the final layouts |
 | `make check-handoff-sdc` | writes the delivered SDC of every level, mode and corner, with the port budgets' reference register named, and reads each in a timing session without the sign-off command ([runs/handoff_sdc.rst](runs/handoff_sdc.rst)) |
@@ -278,18 +321,24 @@ synthesized top, and its floorplan check.
 | `make model` | the reference model's tests and the two Murphi models (needs Debian's `rumur`; outside CI) |
 | `make tb-run` | every run of the top-level testbench in Verilator |
 | `make tb-gate TB_GATE_TOP=... TB_GATE_SLICE=... TB_TEST=NAME` | one run of the top-level testbench on the final netlists of both levels, in the four-state simulator |
-| `make tb-enable-base-negative` | the enable run on the RTL with the base layout's `QUEUE_ENABLE` reset of 0xF, which must fail on an early doorbell |
+| `make tb-enable-base-negative` | the enable run on the RTL with the `QUEUE_ENABLE` reset of 0xF of releases 1.1 and earlier, which must fail on an early doorbell |
 
-CI from a fresh clone of 93c152a with an empty HOME passed (`ci: 17
-passed, 0 failed`) in 19 minutes, beside one drc run; at b080667, beside the
-two makes of the clean run, it passed in 44 minutes. The later commits change
-only documents. `build/` holds every result. Stages restart when the content of their inputs
+Release 1.2's metal-only ECO of the top (the make rules in `flow/eco.mk`, with
+`flow/eco_patch.py`, `flow/eco.tcl` and `flow/compare_masks.py`) is kept
+outside the build and CI. It runs at commit e84e7e2, whose Makefile holds the
+same rules and builds the base that it patches.
+
+CI from a fresh clone of 9a7c4d7 with an empty HOME passed (`ci: 17
+passed, 0 failed`) in 25 minutes, beside the own checks of both grades'
+sign-off makes; at 93c152a, beside one drc run, it took 19 minutes. The
+later commits change only documents. `build/` holds every result. Stages restart when the content of their inputs
 changes. A clean `make signoff` took 103 minutes on 15 cores alone (run e)
 and 126 minutes beside two other sign-off runs (run f), most of it in the
 top's whole sign-off run (about 50 minutes, a third of that its drc); `make
 signoff-g1000` took 115 minutes beside it (run g). The two can run side by
 side on one build folder, since each stage is taken by one make at a time,
-but both top-level sign-off runs and a third heavy check at once ran the
+and each top-level sign-off run takes a machine-wide lock, so that the two
+never run at once: both together beside a third heavy check ran the
 machine's 47 GB out (run g). `make
 drc-seed-tss_slice` and `make drc-seed-tss_top` run the drc deck on a second
 draw of windows.
