@@ -421,10 +421,10 @@ What the views leave out
   are estimates.
 - The macros have no layout. Their cells in the GDS are empty, and DRC and LVS
   see them as black boxes with their LEF pins.
-- The kit's DRC deck ran on a sample of windows, all clean: on the slice the
-  default draw and a second one (``make drc-seed-tss_slice``), 2 x 65 of its
-  325 windows, and on the top the default draw alone, 340 of its 1,696. The
-  other windows were not checked.
+- The kit's DRC deck ran on a sample of windows, all clean: on each level the
+  default draw and a second one (``make drc-seed-LEVEL``), 2 x 65 of the
+  slice's 325 windows and 2 x 340 of the top's 1,696. The other windows were
+  not checked.
 - The IR drop rests on estimated macro power, and sign-off's own figure for
   the top models each slice as one node (see `Supplies`_).
 - Sign-off of the top reads each slice through its Liberty view. Flat timing
