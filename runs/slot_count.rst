@@ -139,6 +139,6 @@ ps, and flat hold at +4.4 ps. The 937.5 MHz top, built with the same tree
 settings, came out balanced within 10 ps at both corners.
 
 ``make handoff`` and ``make GRADE=g1000 handoff`` passed afterwards at
-384ba41, with 36 views each, from these runs. ``make drc-seed-tss_top`` drew a
-second set of windows on the 937.5 MHz top (340 of 1,696) and found no
-marker. ``signoff run --release`` was not run on these layouts.
+384ba41, with 36 views each, from these runs. ``make drc-seed-tss_top`` and
+``make GRADE=g1000 drc-seed-tss_top`` drew a second set of windows on each
+top (340 of 1,696) and found no marker. ``signoff run --release`` was not run on these layouts.

@@ -53,7 +53,7 @@ in releases 1.2 and 1.3 (GDS sha256 slice 9add63c0b7cf, grade slice
 | scan chains | shift at both levels | all 40 chains of the top's final netlist | all 40 chains | met in both |
 | spare cells | about 1% of each level's cells | slice 312 in 24 groups, top 416 in 32 groups | the same groups, placed anew | met in both |
 | clock tree over both levels | within 10 ps between the levels (aim of release 1.3) | mean 521.9 ps (SS), skew 62.6 ps; slices 9.0 ps before the top (SS) and 4.8 ps after it (FF) | mean 461.8 ps (SS), skew 86.7 ps; slices 13.6 ps (SS) and 33.9 ps (FF) after the top | met at 937.5 MHz only |
-| DRC | no marker | none in two draws of windows a level | none in the default draw of windows a level | met on the windows drawn |
+| DRC | no marker | none in two draws of windows a level | none in two draws of windows a level | met on the windows drawn |
 | bench goals | 1000 beats and 1000 doorbells per 1000 cycles, at most 9 cycles | 1000, 1000, 8 | 1000, 1000, 8 | met in both |
 | placed instances | about 103,000 (plan estimate) | 167,850 standard cells (43,434 top, 4 x 31,104 slice) | 173,720 (46,016 top, 4 x 31,926 slice) | estimate corrected in the specification |
 
@@ -95,8 +95,7 @@ Still open or weak since release 1.3:
   Sign-off hold passes at +13.3 ps and flat hold at +4.4 ps.
 - The 937.5 MHz top's setup margin fell from +37.9 to +14.9 ps at sign-off
   (flat +18.2 ps), with the same flow settings on a new placement.
-- drc checks a sample of windows: two draws on the 937.5 MHz top and the
-  slices, the default draw alone on the 1.0 GHz top.
+- drc checks a sample of windows, two draws a level.
 - A tile with a fragment sent by mistake to slice 2 or 3, whose update is lost
   to isolation while the tile is posted, waits in its queue with no outcome
   in the Interface (only a free slot is marked failed by a header). This is
