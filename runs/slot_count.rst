@@ -129,6 +129,12 @@ By the lines of the stages' logs, hold repair inserted 538 buffers at the
 clock tree and 1,839 at routing in the 937.5 MHz top, and 3,621 and 1,625 in
 the 1.0 GHz top.
 
+A first try of ``make check-flat-timing check-clock-tree`` on both grades,
+started before the whole sign-off runs, failed with 8 faults each
+(``missing netlist of tss_top: 'build/signoff/tss_top/layout/final.v'``): the
+checks read the layout copies and parasitics of the level's last whole run.
+They passed inside the two makes.
+
 The 1.0 GHz top lost the clock balance that release 1.3 had found: its tree
 now leaves the slices' registers 13.6 ps (SS) and 33.9 ps (FF) after the
 top's (skew 86.7 and 93.8 ps). That release's record names the cause, the
