@@ -328,10 +328,12 @@ Release 1.2's metal-only ECO of the top (the make rules in `flow/eco.mk`, with
 outside the build and CI. It runs at commit e84e7e2, whose Makefile holds the
 same rules and builds the base that it patches.
 
-CI from a fresh clone of 9a7c4d7 with an empty HOME passed (`ci: 17
-passed, 0 failed`) in 25 minutes, beside the own checks of both grades'
-sign-off makes; at 93c152a, beside one drc run, it took 19 minutes. The
-later commits change only documents. `build/` holds every result. Stages restart when the content of their inputs
+CI from a fresh clone of 4b45919 with an empty HOME, alone on the machine,
+passed (`ci: 17 passed, 0 failed`) in 25.5 minutes, past its aim of 20 (at
+93c152a it took 19). The bench's runs now take about 21.5 s a pass against
+15.4 s, and the mutants and coverage checks repeat them; running independent
+checks two at a time is not yet done. The later commits change only
+documents. `build/` holds every result. Stages restart when the content of their inputs
 changes. A clean `make signoff` took 103 minutes on 15 cores alone (run e)
 and 126 minutes beside two other sign-off runs (run f), most of it in the
 top's whole sign-off run (about 50 minutes, a third of that its drc); `make
