@@ -332,18 +332,25 @@ Step   Action                                      Rule
 3      board regulator turns VDD_SW off            at least 4 cycles after step 2
 4      board regulator turns VDD_SW on             any time later, ``pwr_iso_en`` still high
 5      lower ``pwr_iso_en``                        at least 4 cycles after VDD_SW is stable
-6      slices 2 and 3 leave reset                  at edge E+18, where E is the first edge that
-                                                   samples ``pwr_iso_en`` low, if ``sw_rst_n`` is
-                                                   high (Interface document, section Resets)
-7      first transfer on ``frag2`` and ``frag3``   from edge E+21; tiles homed on slices 2 and 3
-                                                   are posted again from edge E+17
+6      slices 2 and 3 leave reset                  at the edge that the Interface document gives
+                                                   (section Resets): E+18, where E is the first
+                                                   edge that samples ``pwr_iso_en`` low; where
+                                                   ``sw_rst_n`` also ends the hold, the later of
+                                                   that edge and the one its rise gives
+7      first transfer on ``frag2`` and ``frag3``   from edge E+21, and tiles homed on slices 2 and
+                                                   3 are posted again from edge E+17, each the
+                                                   later of that edge and the one the rise of
+                                                   ``sw_rst_n`` gives where that pin is used too
 =====  ==========================================  =================================================
 
 ``sw_rst_n`` is not needed for a power cycle. Where it is used, its low time
 is at least 16 cycles, it falls only while no header is offered and not yet
 taken on ``frag2`` and ``frag3``, and the edges after its rise are those of
 the Interface document's section Resets (posts homed on slices 2 and 3 again
-from E+20, transfers on ``frag2`` and ``frag3`` from E+23 or one cycle later). ``rst_n`` is at least 16 cycles long
+from E+20, transfers on ``frag2`` and ``frag3`` from E+23 or one cycle later,
+E counted from the first edge after its rise). Where ``pwr_iso_en`` also ends
+the hold, each of these comes at the later of the two pins' edges, as that
+section gives. ``rst_n`` is at least 16 cycles long
 with ``clk`` running. A product that never powers VDD_SW holds ``pwr_iso_en``
 high from power up. Cycles are core clock cycles (1.067 ns). The gate-level
 VDD_SW-off run (``make check-sw-off``) keeps exactly these 4-cycle margins

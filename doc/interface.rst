@@ -430,9 +430,12 @@ read-out buffer below, are held in reset while ``pwr_iso_en`` is high, while
 ``sw_rst_n`` is low, and for 16 cycles after both have ended. The 16 cycles
 are counted after ``pwr_iso_en``'s input register or ``sw_rst_n``'s
 synchronizer, and the reset then passes two pipeline stages and the port
-register. Let E be the first edge that samples ``pwr_iso_en`` low with
-``sw_rst_n`` high, or the first edge after the rise of ``sw_rst_n`` with
-``pwr_iso_en`` low:
+register. Each column of the table below counts from its own pin: E is the
+first edge that samples ``pwr_iso_en`` low in the first column, and the first
+edge after the rise of ``sw_rst_n`` in the second. Where only one pin ends a
+hold, its column gives the edges. Where both end it, the 16 cycles start after
+the later of the input register and the synchronizer, so each event comes at
+the later of the two edges that the columns give:
 
 =======================================================  =================  ===============
 Event                                                    ``pwr_iso_en``     ``sw_rst_n``
@@ -448,8 +451,9 @@ a post homed on slice 2 or 3 is taken normally           from E+17          from
 
 Each figure after ``sw_rst_n`` is one cycle later where the synchronizer
 resolves the rise late. The transport engine therefore posts a tile homed on
-slice 2 or 3 again from edge E+17 after isolation and from edge E+20 after
-``sw_rst_n``.
+slice 2 or 3 again from the later of edge E+17 of the first column and edge
+E+20 of the second: from E+17 after isolation alone, and from E+20 after
+``sw_rst_n`` alone.
 
 Isolation and the switched slices
 ---------------------------------

@@ -59,24 +59,20 @@ in releases 1.2 and 1.3 (GDS sha256 slice 9add63c0b7cf, grade slice
 
 ## Status
 
-Since release 1.3 the top's slot count has two mends. An over-count of any
-size now stays retired: before, an excess of more than 16,384 bytes turned
-the sign of the scoreboard's 15-bit remainder back, so that a slot could give
-a normal doorbell for bytes that never came or hold its queue. And a slot
-freed by an error doorbell now ignores the retired tile's late fragments
-until its next post, where before they counted for the slot's next tile. The
-Interface (section Slots) gives the order that the transport engine keeps
-after an error doorbell: the next post at least 6 edges after the retired
-tile's last fragment beat, and the next tile's fragments after that post.
-The testbench, the reference model and the slot protocol model cover both
-cases ([runs/slot_count.rst](runs/slot_count.rst)). The Interface and the
-integration notes also give the edges of leaving a hold of slices 2 and 3,
-the rules on `mbist_en`, `pwr_iso_en` pulses and headers offered across a
-hold, and a few outcomes that were open.
+A slot whose tile's fragments over-count its size, by any amount, is
+retired with an error doorbell and stays retired until its next post. A slot
+freed by an error doorbell drops the retired tile's late fragments until its
+next post. The Interface (section Slots) gives the order that the transport
+engine keeps after an error doorbell: the next post at least 6 edges after
+the retired tile's last fragment beat, and the next tile's fragments after
+that post. The testbench, the reference model and the slot protocol model
+cover both cases ([runs/slot_count.rst](runs/slot_count.rst)). The Interface
+(section Resets) and the integration notes give the edges at which slices 2
+and 3 leave a hold of either pin or of both, the rules on `mbist_en`,
+`pwr_iso_en` pulses and headers offered across a hold.
 
-Both tops were laid out again from the RTL as it stands; the slices are
-unchanged. The 937.5 MHz top is therefore no longer a routed base with a
-metal-only ECO (`flow/eco.mk`, below). From one checkout with an empty build
+Both tops are laid out from the RTL as it stands, with no ECO (the kept ECO
+rules, `flow/eco.mk`, are described below). From one checkout with an empty build
 folder at 47465a9, `make signoff` ended `signoff: 30 passed, 0 failed` and
 `make signoff-g1000` ended `signoff: 14 passed, 0 failed`, with SIGNOFF PASS
 for `tss_slice` (29 passed), `tss_top` (30), `tss_slice_g1000` (30) and
@@ -98,8 +94,8 @@ Still open or weak since release 1.3:
 - drc checks a sample of windows, two draws a level.
 - A tile with a fragment sent by mistake to slice 2 or 3, whose update is lost
   to isolation while the tile is posted, waits in its queue with no outcome
-  in the Interface (only a free slot is marked failed by a header). This is
-  as before, and the slot protocol model leaves the case out.
+  in the Interface (only a free slot is marked failed by a header). The slot
+  protocol model leaves the case out.
 - As at release 1.3: the flow's extraction reads setup below sign-off's, the
   grade's budgets hold only beside a faster transport engine, the SRAM macros
   have typical timing only and no layout, and the same three control mutants
