@@ -285,9 +285,10 @@ $(GRADE_CI_CHECKS:%=ci-g1000-%): ci-g1000-%:
 ci:
 	@passed=0; failed=0; failures=""; \
 	for check in $(CI_CHECKS); do \
-	  echo "== $$check"; \
+	  echo "== $$check"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	  echo "== $$check: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
