@@ -114,37 +114,69 @@ if {$::env(BLOCK_CLOCK_FILES) ne ""} {
     }
   }
 
-  # top branches that leave those nets, one buffer for each net
-  set late_everywhere 1
-  foreach pin $block_pins {
-    if {[tcl::mathfunc::max {*}[block_gaps $top_pins $pin]] > -$::env(BLOCK_CLOCK_MIN_GAP_PS)} {
-      set late_everywhere 0
+  # top branches that leave those nets: while a block is late at both corners,
+  # each branch gets one more buffer, and a level is kept only where it lowers
+  # the largest of the blocks' larger gaps; a block left early is delayed on
+  # its pin below. One level left slices 23 to 50 ps late at SS and 32 to
+  # 62 ps at FF on the 1.0 GHz top, which sign-off read as 13.6 and 33.9 ps.
+  set branch_loads {}
+  foreach name [dict keys $block_path_nets] {
+    set net [$block findNet $name]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || [lsearch -exact $block_iterms $term] >= 0} {
+        continue
+      }
+      set output [signal_term [$term getInst] 1]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $block_path_nets [[$output getNet] getName]]} {
+        continue
+      }
+      lappend loads [sta::db_to_sta_pin $term]
+    }
+    if {[llength $loads] > 0} {
+      lappend branch_loads $loads
     }
   }
-  if {$late_everywhere} {
-    set branches 0
-    foreach name [dict keys $block_path_nets] {
-      set net [$block findNet $name]
-      set loads {}
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal] || [lsearch -exact $block_iterms $term] >= 0} {
-          continue
-        }
-        set output [signal_term [$term getInst] 1]
-        if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $block_path_nets [[$output getNet] getName]]} {
-          continue
-        }
-        lappend loads [sta::db_to_sta_pin $term]
+  proc worst_block_gap {top_pins block_pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $block_pins {larger_gap [block_gaps $top_pins $pin]}]]
+  }
+  proc late_somewhere {top_pins block_pins} {
+    foreach pin $block_pins {
+      if {[tcl::mathfunc::max {*}[block_gaps $top_pins $pin]] < -$::env(BLOCK_CLOCK_MIN_GAP_PS)} {
+        return 1
       }
-      if {[llength $loads] > 0} {
-        insert_buffer -buffer_cell $::env(BLOCK_CLOCK_BUFFER) -load_pins $loads \
-          -buffer_name top_clock_delay -net_name top_clock_delayed
-        incr branches
+    }
+    return 0
+  }
+  set levels 0
+  while {[llength $branch_loads] > 0 && $levels < $::env(BLOCK_CLOCK_TOP_LEVELS) && [late_somewhere $top_pins $block_pins]} {
+    set worst [worst_block_gap $top_pins $block_pins]
+    set names {}
+    foreach loads $branch_loads {
+      set before [lmap inst [get_cells -quiet top_clock_delay*] {get_full_name $inst}]
+      insert_buffer -buffer_cell $::env(BLOCK_CLOCK_BUFFER) -load_pins $loads \
+        -buffer_name top_clock_delay -net_name top_clock_delayed
+      foreach inst [get_cells -quiet top_clock_delay*] {
+        if {[lsearch -exact $before [get_full_name $inst]] < 0} {
+          lappend names [get_full_name $inst]
+        }
       }
     }
     estimate_parasitics -placement
-    utl::report "top branches delayed: $branches"
+    set next [worst_block_gap $top_pins $block_pins]
+    if {[llength $names] == 0} {
+      error "top branch level [expr {$levels + 1}]: no buffer inserted"
+    }
+    if {$next >= $worst} {
+      remove_buffers {*}$names
+      estimate_parasitics -placement
+      utl::report "top branch level [expr {$levels + 1}] taken back: worst gap [format %.1f $next] ps against [format %.1f $worst]"
+      break
+    }
+    incr levels
+    utl::report "top branch level $levels: [llength $names] buffers, worst gap [format %.1f $worst] -> [format %.1f $next] ps"
   }
+  utl::report "top branch levels kept: $levels"
 
   # block pins delayed one buffer at a time, while the larger gap falls
   foreach pin $block_pins iterm $block_iterms {
