@@ -274,24 +274,39 @@ check-open-tools:
 # the 1.0 GHz grade's constraints on its placed slice and its top's netlist
 GRADE_CI_CHECKS := early-tss_slice check-floorplan-tss_slice early-tss_top
 
-# every check runs, and the summary counts them
-CI_CHECKS := check-tools check-open-tools check-pin-order model-test bench-tss_slice bench-tss_top function-tss_top \
-  tb-mbist-decoder-negative place-tss_slice equiv-tss_slice \
-  early-tss_slice early-tss_top check-floorplan-tss_slice check-floorplan-negative \
-  $(GRADE_CI_CHECKS:%=ci-g1000-%)
+# every check runs, and the summary counts them. The checks run in three lanes
+# side by side, each lane in order, since checks of one lane share a build
+# folder (the 937.5 MHz flow, the 1.0 GHz flow, the testbench build); each
+# check's output is kept and printed in the list's order once all have ended,
+# and a check that left no result counts as failed
+CI_LANE_1 := check-tools check-open-tools check-pin-order model-test bench-tss_slice bench-tss_top function-tss_top
+CI_LANE_2 := tb-mbist-decoder-negative $(GRADE_CI_CHECKS:%=ci-g1000-%)
+CI_LANE_3 := place-tss_slice equiv-tss_slice early-tss_slice early-tss_top check-floorplan-tss_slice check-floorplan-negative
+CI_LANES := 1 2 3
+CI_CHECKS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_LOGS := $(BUILD)/ci
 $(GRADE_CI_CHECKS:%=ci-g1000-%): ci-g1000-%:
 	@$(MAKE) --no-print-directory GRADE=g1000 $*
 
 ci:
-	@passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); started=$$(date +%s); \
+	$(foreach lane,$(CI_LANES),( for check in $(CI_LANE_$(lane)); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$check > $(CI_LOGS)/$$check.log 2>&1 </dev/null; then result=passed; else result=failed; fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$check.result; \
+	    echo "-- lane $(lane): $$check $$result"; \
+	  done ) & ) \
+	wait; \
+	passed=0; failed=0; failures=""; \
 	for check in $(CI_CHECKS); do \
-	  echo "== $$check"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
-	  echo "== $$check: $$(( $$(date +%s) - start )) s"; \
+	  echo "== $$check"; \
+	  cat $(CI_LOGS)/$$check.log 2>/dev/null || echo "no output"; \
+	  if read result seconds < $(CI_LOGS)/$$check.result 2>/dev/null && [ "$$result" = passed ]; then \
+	    passed=$$((passed + 1)); echo "== $$check: passed in $$seconds s"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; echo "== $$check: failed"; fi; \
 	done; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - started )) s"; \
 	[ $$failed -eq 0 ]
 
 # the project's own checks on the final layouts
