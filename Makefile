@@ -185,7 +185,7 @@ cts_env = $(call late_env,$(1)) CLOCK_NET=clk \
   $(if $($(1)_OUTPUT_SETUP_MARGIN_PS),OUTPUT_SETUP_MARGIN_PS=$($(1)_OUTPUT_SETUP_MARGIN_PS))
 cts-%: place-%
 	@$(STAGE) $(call level_dir,$*)/stamps/4_cts \
-	  --inputs $(call level_dir,$*)/3_place.odb flow/cts.tcl flow/port_window.tcl $(call late_inputs,$*) $(filter-out $(firstword $($*_BLOCK_CLOCK_FILES)),$($*_BLOCK_CLOCK_FILES)) \
+	  --inputs $(call level_dir,$*)/3_place.odb flow/cts.tcl flow/port_window.tcl flow/ports.tcl $(call late_inputs,$*) $(filter-out $(firstword $($*_BLOCK_CLOCK_FILES)),$($*_BLOCK_CLOCK_FILES)) \
 	  --outputs $(call level_dir,$*)/4_cts.odb $(call level_dir,$*)/4_cts.sdc \
 	  --settings "$(call stage_settings,$*) $(call cts_env,$*)" -- \
 	  "$(call cts_env,$*) $(call pnr_command,flow/cts.tcl) > $(call level_dir,$*)/logs/4_cts.log 2>&1"
@@ -201,7 +201,7 @@ route_env = $(call late_env,$(1),routed) ROUTE_LAYER_ADJUSTMENTS='$($(1)_ROUTE_L
   $(if $($(1)_OUTPUT_SETUP_MARGIN_PS),OUTPUT_SETUP_MARGIN_PS=$($(1)_OUTPUT_SETUP_MARGIN_PS))
 route-%: cts-%
 	@$(STAGE) $(call level_dir,$*)/stamps/5_route \
-	  --inputs $(call level_dir,$*)/4_cts.odb flow/route.tcl flow/port_window.tcl $(call late_inputs,$*) \
+	  --inputs $(call level_dir,$*)/4_cts.odb flow/route.tcl flow/port_window.tcl flow/ports.tcl $(call late_inputs,$*) \
 	    $(filter-out $(firstword $($*_BLOCK_CLOCK_FILES)),$($*_BLOCK_CLOCK_FILES)) \
 	  --outputs $(call level_dir,$*)/5_route.odb $(call level_dir,$*)/5_route.def \
 	  --settings "$(call stage_settings,$*) $(call route_env,$*)" -- \

@@ -3,6 +3,7 @@ source flow/checks.tcl
 source flow/corners.tcl
 source flow/scan.tcl
 source flow/port_window.tcl
+source flow/ports.tcl
 
 read_db $results/3_place.odb
 note_cells
@@ -227,34 +228,9 @@ report_corners 4_cts_tree
 flow_hook cts_built
 
 # a buffer behind every input that meets a gate or a synchronizer directly
-# placement's repair rebuilt some input cones into the gates at the pins, and
-# sign-off wants a buffer at each switching port; ports into registers and
-# buffers are left alone, since a buffer there costs the tight port paths
-set input_buffers 0
-set started [clock milliseconds]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set gates 0
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match $::env(CTS_BUFFER_PATTERN) [$master getName]]} {
-      continue
-    }
-    # a synchronizer's input has no port budget, so a buffer there costs nothing
-    if {![$master isSequential] || [is_synchronizer_stage [string map {\\ {}} [$inst getName]]]} {
-      incr gates
-    }
-  }
-  if {$gates > 0} {
-    insert_buffer -buffer_cell $::env(INPUT_BUFFER) -net [get_nets -of_objects [get_ports [$bterm getName]]] \
-      -buffer_name input_buffer -net_name input_buffered
-    incr input_buffers
-  }
-}
-utl::report "input buffers added: $input_buffers in [expr {([clock milliseconds] - $started) / 1000}] s"
+# (flow/ports.tcl); placement's repair rebuilt some input cones into the gates
+# at the pins
+buffer_gated_inputs
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)

@@ -2,6 +2,8 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/corners.tcl
 source flow/port_window.tcl
+source flow/scan.tcl
+source flow/ports.tcl
 
 read_db $results/4_cts.odb
 note_cells
@@ -25,6 +27,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# repair removes buffers and rebuilds cones, and can leave an input on a gate
+# (frag0_data[2] of the 1.0 GHz top once): it gets its buffer again, kept from
+# later repair
+foreach name [buffer_gated_inputs] {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 1
+}
 join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_repaired.congestion.rpt
@@ -66,6 +74,11 @@ if {$::env(ROUTED_REPAIR_ROUNDS) > 0} {
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $::env(DETAILED_BOTTOM_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
   check_wiring
+}
+
+set gated [gated_inputs]
+if {[llength $gated] > 0} {
+  error "[llength $gated] inputs meet a gate or a synchronizer with no buffer after routing: [lrange $gated 0 9]"
 }
 
 # the database goes out before extraction, which drops the router's patches
