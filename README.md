@@ -324,12 +324,17 @@ Release 1.2's metal-only ECO of the top (the make rules in `flow/eco.mk`, with
 outside the build and CI. It runs at commit e84e7e2, whose Makefile holds the
 same rules and builds the base that it patches.
 
-CI from a fresh clone of 4b45919 with an empty HOME, alone on the machine,
-passed (`ci: 17 passed, 0 failed`) in 25.5 minutes, past its aim of 20 (at
-93c152a it took 19). The bench's runs now take about 21.5 s a pass against
-15.4 s, and the mutants and coverage checks repeat them; running independent
-checks two at a time is not yet done. The later commits change only
-documents. `build/` holds every result. Stages restart when the content of their inputs
+`make ci` runs its checks in three lanes side by side (the sign-off command's
+bench, mutant and coverage checks with the model's test; the testbench's
+build with the 1.0 GHz grade's flow checks; the 937.5 MHz flow checks), each
+lane in order, and prints each check's output and time in the list's order
+once all have ended; a check that left no result counts as failed. From a
+fresh clone of 044f355 with an empty HOME, beside one `make signoff-g1000`,
+it passed (`ci: 17 passed, 0 failed in 609 s`) in 10.2 minutes, within its
+aim of 20. The same checks one after another took 21.9 minutes at abf0184,
+most of it in the mutants and coverage (317 s), the testbench's build for
+the decoder fault run (296 s) and the two tops' synthesis for their early
+checks (190 and 169 s). `build/` holds every result. Stages restart when the content of their inputs
 changes. A clean `make signoff` took 103 minutes on 15 cores alone (run e)
 and 126 minutes beside two other sign-off runs (run f), most of it in the
 top's whole sign-off run (about 50 minutes, a third of that its drc); `make
