@@ -48,16 +48,16 @@ tss_top,wire_length_um,533205
 tss_top_g1000,bench_doorbell_latency_cycles,8
 tss_top_g1000,bench_doorbells_per_kcycle,1000
 tss_top_g1000,bench_slice_ingress_min_per_kcycle,1000
-tss_top_g1000,cell_area_um2,6780.25
+tss_top_g1000,cell_area_um2,6611.19
 tss_top_g1000,core_area_um2,29234.6
 tss_top_g1000,die_area_um2,161915
 tss_top_g1000,excepted_endpoints,16
 tss_top_g1000,exceptions,18
-tss_top_g1000,hold_slack_ns,0.013321
+tss_top_g1000,hold_slack_ns,0.012082
 tss_top_g1000,max_delays_ns,1
 tss_top_g1000,period_ns,1
-tss_top_g1000,power_mw,330.500
-tss_top_g1000,setup_slack_ns,0.059363
+tss_top_g1000,power_mw,330.06
+tss_top_g1000,setup_slack_ns,0.056711
 tss_top_g1000,synth_cells,35103
 tss_top_g1000,timed_endpoints,72233
-tss_top_g1000,wire_length_um,530459
+tss_top_g1000,wire_length_um,537660
