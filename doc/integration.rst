@@ -9,10 +9,12 @@ and 3 are on VDD_SW, which the 400G product turns off at the board regulator.
 Ports, packets, resets and isolation are specified in the Interface document,
 and the floorplan, clocks and budgets are derived in the Specification.
 
-Unless a figure names another run, it comes from ``make signoff`` at
-47465a9 and the whole sign-off runs and project checks in it (the run record
-Slot count), on the slice of release 1.2 and the top laid out again from the
-RTL of 7eb1f5e.
+Unless a figure names another run, it comes from ``make signoff`` of
+release 1.4, in a clone of a8ee8f6 whose build folder started empty, and the
+whole sign-off runs and project checks in it (the run record Release 1.4),
+on the slice of release 1.2 and the top laid out from the RTL of 7eb1f5e.
+That top is the same GDS as the one of ``make signoff`` at 47465a9 (run
+record Slot count), whose figures are the same.
 
 Hand-off views
 --------------
@@ -173,11 +175,14 @@ over both levels (``make check-clock-tree``, latency midway between the early
 and late arrival).
 
 =======  ==============================  ===============================  ==========
-Corner   All 41,809 registers (ps)       Top registers (ps)               Skew (ps)
+Corner   All 41,873 registers (ps)       Top registers (ps)               Skew (ps)
 =======  ==============================  ===============================  ==========
-SS       417.8 to 502.9, mean 455.6      423.6 to 480.5, mean 448.2       85.1
-FF       235.6 to 322.3, mean 283.4      235.6 to 272.9, mean 256.1       86.7
+SS       493.5 to 556.1, mean 521.9      494.9 to 556.1, mean 529.3       62.6
+FF       290.1 to 339.9, mean 317.9      290.1 to 333.4, mean 314.0       49.9
 =======  ==============================  ===============================  ==========
+
+These are the 937.5 MHz grade's figures (top GDS 6237385696e4); the 1.0 GHz
+grade's are in `Speed grades`_.
 
 The port budgets count from the core clock edge as it arrives at the block's
 registers, at the mean over every register, the slices' included (522 ps at
@@ -225,8 +230,12 @@ either drops into the same place in the chip's floorplan. Sign-off's
 ``frozen`` check of each 1.0 GHz level holds its outline, pins, pin order and
 supply layers above the signal routing to the 937.5 MHz grade's layouts. The
 layouts below those layers, the netlists and the timing views differ. The
-1.0 GHz figures come from ``make signoff-g1000`` at 47465a9 (run record Slot
-count), whose slice GDS is 2d793a3a35c5 and top GDS 2b97acfd02ee.
+1.0 GHz figures come from ``make signoff-g1000`` at 19c4d39 (run record Clock
+balance of the 1.0 GHz top), whose slice GDS is 2d793a3a35c5 and top GDS
+d10c4ec3f33b. Its slices' registers come 22.0 ps before the top's at SS
+(means 459.5 to 478.2 ps against 492.7 ps) and 12.8 ps after them at FF
+(291.0 to 299.0 ps against 282.6 ps), and its flat timing passes with
+4.4 ps of hold at FF.
 
 ==================================  ========================  ========================
                                     937.5 MHz                 1.0 GHz
@@ -236,8 +245,8 @@ count), whose slice GDS is 2d793a3a35c5 and top GDS 2b97acfd02ee.
 ``fragN_ready`` and ``rdoN_*`` out  535 ps                    502 ps
 doorbells                           585 ps                    585 ps
 other inputs and outputs            430 ps and 535 ps         430 ps and 535 ps
-register clock arrival, SS / FF     521.9 / 317.9 ps          461.8 / 286.3 ps
-top power at the workload           317.8 mW                  330.5 mW
+register clock arrival, SS / FF     521.9 / 317.9 ps          474.8 / 293.0 ps
+top power at the workload           317.8 mW                  330.1 mW
 hand-off                            ``make handoff``          ``make GRADE=g1000
                                                               handoff``
 ==================================  ========================  ========================

@@ -780,7 +780,7 @@ Release    Level        Change                                      Applied as
 1.3        both         a 1.0 GHz grade beside the 937.5 MHz one,   new layouts of the
                         with no change of function                  grade, built from
                                                                     the RTL of 1.2
-after 1.3  ``tss_top``  over-counts of any size stay retired, and   new layouts of the
+1.4        ``tss_top``  over-counts of any size stay retired, and   new layouts of the
                         a slot freed by an error doorbell drops     top at both grades,
                         the retired tile's late fragments until     from the RTL
                         its next post (section Slot count)

@@ -57,6 +57,8 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 44     0740eb5    tss_top    route     +39.6     0       +13.3     n/a       0      6571        `g1000_closure`_
 45     47465a9    tss_top    route     +14.9     0       +14.3     n/a       0      6532        `slot_count`_
 46     47465a9    tss_top    route     +59.4     0       +13.3     n/a       0      6780        `slot_count`_
+47     81a5824    tss_top    route     n/a       n/a     n/a       n/a       n/a    n/a         `g1000_balance`_
+48     19c4d39    tss_top    route     +56.7     0       +12.1     n/a       0      6611        `g1000_balance`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
@@ -129,6 +131,12 @@ and 40 unchanged. Their WNS, hold, DRC and area are sign-off's, from the
 whole runs of ``make signoff`` and ``make signoff-g1000`` at 47465a9, made
 in a checkout whose build folder started empty.
 
+Runs 47 and 48 are the 1.0 GHz top laid out again with more buffer levels on
+the top's clock branches. Run 47's whole sign-off run failed ``electrical``
+on one input left on gates (``frag0_data[2]``), and its figures were not
+kept. Run 48 carries the flow's answer to it; its figures are sign-off's,
+from ``make signoff-g1000`` in a clone whose build folder started empty.
+
 Recorded figures
 ----------------
 
@@ -144,7 +152,11 @@ the run is missing from the file. The rows were renewed with ``--record`` at
 runs gave the same values on the same GDS files (run d of the clean runs and the
 release 1.1 runs). The top's rows were renewed again from the base layout of
 release 1.2 at 2e31a21, whose cell area had moved by 3.7%, and once more
-from the ECO'd top of the second base at a912d7d (cell area up by 2.5%). Every other
+from the ECO'd top of the second base at a912d7d (cell area up by 2.5%).
+The 1.0 GHz top's setup, hold, power and wire length were renewed at 19c4d39
+from a partial run of its new layout (slack, power and routing), and its cell
+area (down by 2.5%) from the layout's database, then set to the whole run's
+6611.18 um2. Every other
 figure of a run, such as the slack of each mode and corner, the static drop,
 utilization and the clock tree, is kept only in the run's ``report.json`` and
 in the run records here, and is not compared between runs.
@@ -169,3 +181,4 @@ in the run records here, and is not compared between runs.
 .. _release_1_2: release_1_2.rst
 .. _g1000_closure: g1000_closure.rst
 .. _slot_count: slot_count.rst
+.. _g1000_balance: g1000_balance.rst

@@ -48,7 +48,7 @@ tss_top,wire_length_um,533205
 tss_top_g1000,bench_doorbell_latency_cycles,8
 tss_top_g1000,bench_doorbells_per_kcycle,1000
 tss_top_g1000,bench_slice_ingress_min_per_kcycle,1000
-tss_top_g1000,cell_area_um2,6611.19
+tss_top_g1000,cell_area_um2,6611.18
 tss_top_g1000,core_area_um2,29234.6
 tss_top_g1000,die_area_um2,161915
 tss_top_g1000,excepted_endpoints,16

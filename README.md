@@ -30,32 +30,34 @@ slice is in [runs/tss_slice_g1000_final.png](runs/tss_slice_g1000_final.png).
 
 ## Targets
 
-Both grades' figures come from `make signoff` and `make signoff-g1000`, run
-side by side at 47465a9 in one checkout whose build folder started empty
-([runs/slot_count.rst](runs/slot_count.rst)). The slices are the same files as
-in releases 1.2 and 1.3 (GDS sha256 slice 9add63c0b7cf, grade slice
-2d793a3a35c5); both tops are new layouts of the RTL of 7eb1f5e (top
-6237385696e4, grade top 2b97acfd02ee). Timing is at SS 0.63 V 100 C and FF with
+Both grades' figures are release 1.4's, from `make signoff` and `make
+signoff-g1000`, run side by side in one clone of a8ee8f6 whose build folder
+started empty (the clone took 19c4d39, which changes only the run record's
+figures, while they ran; [runs/g1000_balance.rst](runs/g1000_balance.rst),
+[runs/release_1_4.rst](runs/release_1_4.rst)). The slices are the same files
+as in releases 1.2 and 1.3 (GDS sha256 slice 9add63c0b7cf, grade slice
+2d793a3a35c5); both tops are layouts of the RTL of 7eb1f5e (top
+6237385696e4, grade top d10c4ec3f33b). Timing is at SS 0.63 V 100 C and FF with
 5% OCV, on extracted wires.
 
 | Target | Limit | 937.5 MHz | 1.0 GHz | State |
 |---|---|---|---|---|
-| setup, every mode, SS | met | slice +60.1 ps (func), top +14.9 ps (worst of four modes), both sign-off; flat +18.2 ps | slice +18.9 ps, top +59.4 ps, sign-off; flat +45.3 ps | met in both |
-| hold, SS and FF | met | slice +10.3 ps, top +14.3 ps; flat +4.3 ps at FF | slice +3.0 ps, top +13.3 ps; flat +4.4 ps at FF | met in both |
+| setup, every mode, SS | met | slice +60.1 ps (func), top +14.9 ps (worst of four modes), both sign-off; flat +18.2 ps | slice +18.9 ps, top +56.7 ps, sign-off; flat +47.2 ps | met in both |
+| hold, SS and FF | met | slice +10.3 ps, top +14.3 ps; flat +4.3 ps at FF | slice +3.0 ps, top +12.1 ps; flat +4.4 ps at FF | met in both |
 | slice utilization | 54% | 54.98% | 55.18% | met in both |
 | outline | slice at most 31,000 um2, top at most 164,000 um2 | 30,583 and 161,915 um2 | the same outlines (sign-off `frozen`) | met in both |
 | channels between slices | at most 10 um | 8.21 um | 8.21 um | met in both |
-| SLVT share | at most 35% of cells | slice 0.43%, top 7.38%, block 2.23% | slice 0.98%, top 12.93%, block 4.14% | met in both |
+| SLVT share | at most 35% of cells | slice 0.43%, top 7.38%, block 2.23% | slice 0.98%, top 11.02%, block 3.55% | met in both |
 | static IR drop | 0.4% slice, 2.0% top at peak, 3% in all at 1.25 times peak | slice 0.203% VDD, 0.187% VSS; top 1.54% VDD, 0.26% VDD_SW, 1.81% VSS; own, slices fed over their straps, at 1.25 times peak 1.86%, 0.84%, 1.67% | slice 0.180%, 0.167%; top 1.59%, 0.27%, 1.87%; own, slices fed over their straps, at 1.25 times peak 1.87%, 0.82%, 1.69% | met in both |
 | switched-slice outputs | all clamped | 628 of 628 reach only their clamps | 628 of 628 | met in both |
 | four-state run with VDD_SW off | no top control output unknown | none unknown; slices 0 and 1 take 599 and 599 beats in 600 cycles | the same | met in both |
 | memory BIST on the final netlist | passes, VDD_SW on and off | passes; a decoder fault fails it | passes | met in both |
 | scan chains | shift at both levels | all 40 chains of the top's final netlist | all 40 chains | met in both |
 | spare cells | about 1% of each level's cells | slice 312 in 24 groups, top 416 in 32 groups | the same groups, placed anew | met in both |
-| clock tree over both levels | within 10 ps between the levels (aim of release 1.3) | mean 521.9 ps (SS), skew 62.6 ps; slices 9.0 ps before the top (SS) and 4.8 ps after it (FF) | mean 461.8 ps (SS), skew 86.7 ps; slices 13.6 ps (SS) and 33.9 ps (FF) after the top | met at 937.5 MHz only |
+| clock tree over both levels | within 10 ps between the levels (aim of release 1.3) | mean 521.9 ps (SS), skew 62.6 ps; slices 9.0 ps before the top (SS) and 4.8 ps after it (FF) | mean 474.8 ps (SS), skew 85.2 ps; slices 22.0 ps before the top (SS) and 12.8 ps after it (FF) | met at 937.5 MHz only |
 | DRC | no marker | none in two draws of windows a level | none in two draws of windows a level | met on the windows drawn |
 | bench goals | 1000 beats and 1000 doorbells per 1000 cycles, at most 9 cycles | 1000, 1000, 8 | 1000, 1000, 8 | met in both |
-| placed instances | about 103,000 (plan estimate) | 167,850 standard cells (43,434 top, 4 x 31,104 slice) | 173,720 (46,016 top, 4 x 31,926 slice) | estimate corrected in the specification |
+| placed instances | about 103,000 (plan estimate) | 167,850 standard cells (43,434 top, 4 x 31,104 slice) | 171,770 (44,066 top, 4 x 31,926 slice) | estimate corrected in the specification |
 
 ## Status
 
@@ -71,26 +73,30 @@ cover both cases ([runs/slot_count.rst](runs/slot_count.rst)). The Interface
 and 3 leave a hold of either pin or of both, the rules on `mbist_en`,
 `pwr_iso_en` pulses and headers offered across a hold.
 
-Both tops are laid out from the RTL as it stands, with no ECO (the kept ECO
-rules, `flow/eco.mk`, are described below). From one checkout with an empty build
-folder at 47465a9, `make signoff` ended `signoff: 30 passed, 0 failed` and
-`make signoff-g1000` ended `signoff: 14 passed, 0 failed`, with SIGNOFF PASS
-for `tss_slice` (29 passed), `tss_top` (30), `tss_slice_g1000` (30) and
-`tss_top_g1000` (31). `make handoff` and `make GRADE=g1000 handoff` then
-passed at 384ba41 with 36 views each. No release was cut from them, and
-`signoff run --release` was not run on these layouts.
+Release 1.4 is the current release: both grades with the slot count mends,
+both tops laid out from the RTL as it stands, with no ECO (the kept ECO
+rules, `flow/eco.mk`, are described below). In one clone with an empty build
+folder, `make signoff` ended `signoff: 30 passed, 0 failed` and `make
+signoff-g1000` ended `signoff: 14 passed, 0 failed`, with SIGNOFF PASS for
+`tss_slice` (29 passed), `tss_top` (30), `tss_slice_g1000` (30) and
+`tss_top_g1000` (31). `signoff run --release` gave SIGNOFF PASS for both
+tops, and `make handoff` and `make GRADE=g1000 handoff` passed
+([runs/release_1_4.rst](runs/release_1_4.rst)).
 
-Still open or weak since release 1.3:
+Open or weak at release 1.4:
 
-- The 1.0 GHz top's new clock tree leaves the slices' registers 13.6 ps (SS)
-  and 33.9 ps (FF) after the top's, where release 1.3's came 1.6 and 3.1 ps
-  after, and its hold repair inserted 3,621 buffers at the tree and 1,625 on
-  the routes (release 1.3: 344 and 2,321). This is the weakness listed at
-  release 1.3: the balance rests on the long trunk stages that the tree
-  builder happens to leave, and the balance step can only delay a slice.
-  Sign-off hold passes at +13.3 ps and flat hold at +4.4 ps.
-- The 937.5 MHz top's setup margin fell from +37.9 to +14.9 ps at sign-off
-  (flat +18.2 ps), with the same flow settings on a new placement.
+- The clock offset between the levels misses its aim of 10 ps at 1.0 GHz:
+  the slices' registers come 22.0 ps before the top's at SS and 12.8 ps
+  after them at FF. The tree stage now adds buffer levels on the top's
+  branches while a slice is late at both corners, which took the offset
+  from 13.6 ps after (SS) and 33.9 ps after (FF) to these figures and the
+  hold buffers from 1,588 at the tree (at the repair's limit) to 1,219. A
+  buffer delays SS about twice as much as FF, so cells on the top's side can
+  only share the difference out between the corners; a delay that is the
+  same at both, such as a length of wire, was not tried
+  ([runs/g1000_balance.rst](runs/g1000_balance.rst)). Sign-off hold passes
+  at +12.1 ps and flat hold at +4.4 ps.
+- The 937.5 MHz top's setup margin is +14.9 ps at sign-off (flat +18.2 ps).
 - drc checks a sample of windows, two draws a level.
 - A tile with a fragment sent by mistake to slice 2 or 3, whose update is lost
   to isolation while the tile is posted, waits in its queue with no outcome
@@ -142,6 +148,29 @@ grid and its bump lattice were reworked for the drop
 last whole runs, with constraints that load without the sign-off command
 ([runs/handoff_sdc.rst](runs/handoff_sdc.rst)) and the spare lists, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) describe them.
+
+## Release 1.4
+
+Release 1.4 is both grades from the clean run of a8ee8f6 (19c4d39): the
+slices of releases 1.2 and 1.3, unchanged, and new layouts of both tops
+(937.5 MHz 6237385696e4, 1.0 GHz d10c4ec3f33b), with the hand-off of each
+grade ([runs/release_1_4.rst](runs/release_1_4.rst)). `signoff run
+--release` gave SIGNOFF PASS for `tss_top` and `tss_top_g1000`. Changes
+since release 1.3:
+
+- The top's slot count keeps an over-count of any size retired, and a slot
+  freed by an error doorbell drops the retired tile's late fragments until
+  its next post ([runs/slot_count.rst](runs/slot_count.rst)).
+- The Interface and the integration notes give the edges of leaving a hold
+  of slices 2 and 3 for each pin and for both, and the rules on `mbist_en`,
+  `pwr_iso_en` pulses and headers offered across a hold.
+- Both tops are laid out from that RTL; the 937.5 MHz top is no longer a
+  base with a metal-only ECO.
+- The top's clock tree stage adds buffer levels on its branches while a
+  slice is late at both corners, and the routing stage puts a buffer behind
+  an input that its repair left on a gate
+  ([runs/g1000_balance.rst](runs/g1000_balance.rst)).
+- CI runs its checks in three lanes, in about 10 minutes.
 
 ## Release 1.3
 
