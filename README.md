@@ -358,9 +358,9 @@ bench, mutant and coverage checks with the model's test; the testbench's
 build with the 1.0 GHz grade's flow checks; the 937.5 MHz flow checks), each
 lane in order, and prints each check's output and time in the list's order
 once all have ended; a check that left no result counts as failed. From a
-fresh clone of 044f355 with an empty HOME, beside one `make signoff-g1000`,
-it passed (`ci: 17 passed, 0 failed in 609 s`) in 10.2 minutes, within its
-aim of 20. The same checks one after another took 21.9 minutes at abf0184,
+fresh clone of bfb35fa with an empty HOME, alone on the machine, it passed
+(`ci: 17 passed, 0 failed in 514 s`) in 8.6 minutes, within its aim of 20
+(10.2 minutes at 044f355 beside one `make signoff-g1000`). The same checks one after another took 21.9 minutes at abf0184,
 most of it in the mutants and coverage (317 s), the testbench's build for
 the decoder fault run (296 s) and the two tops' synthesis for their early
 checks (190 and 169 s). `build/` holds every result. Stages restart when the content of their inputs
