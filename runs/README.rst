@@ -136,6 +136,9 @@ the top's clock branches. Run 47's whole sign-off run failed ``electrical``
 on one input left on gates (``frag0_data[2]``), and its figures were not
 kept. Run 48 carries the flow's answer to it; its figures are sign-off's,
 from ``make signoff-g1000`` in a clone whose build folder started empty.
+Two variants of the tree stage before run 47, judged at the tree and one of
+them at routing in a folder of their own, are in that record and not in the
+table: their stage logs were not kept.
 
 Recorded figures
 ----------------

@@ -53,6 +53,24 @@ and 3 by one buffer each, leaving -1.9/-36.1, 12.7/-24.5, 1.7/-17.8 and
 did not reach its limit. The 937.5 MHz top, whose slices come early after the
 builder, takes no level, and its layout came out the same GDS.
 
+Two variants were judged at the tree stage first, on copies of the 1.0 GHz
+build in a folder of their own, from the placement of 47465a9:
+
+=====================================  ==================================  =====================
+Variant                                gaps after the stage, SS/FF (ps)    hold buffers at the
+                                                                           tree (two rounds)
+=====================================  ==================================  =====================
+levels while every slice is late       -25.9/-48.8, -11.2/-37.2,           183 + 1,646
+(stopped after two)                    0.7/-19.4, -1.5/-21.3
+levels while some slice is late        -1.9/-36.1, 12.7/-24.5,             36 + 1,183
+(three kept; 81a5824)                  1.7/-17.8, -0.4/-19.7
+=====================================  ==================================  =====================
+
+The second lowers the largest gap from 48.8 to 36.1 ps and needs a third
+fewer hold buffers, so it was kept. Taken on to routing in the same folder,
+it gave setup +23.8 ps at SS and hold +11.9 ps at FF on the flow's own
+extraction (the 47465a9 layout: +20.3 and +14.3 ps).
+
 An input left on gates
 ----------------------
 
