@@ -97,6 +97,121 @@ dict for {x pieces} $straps {
 }
 utl::report "grid: $joints ground straps joined across the switched domain's edge"
 
+# pdngen leaves M8 strips of 40 to 124 nm along the die's north edge, above
+# the last full strap, and their ends break the kit's spacing at short edges
+# (M8.S.2, M8.S.4, and M9.S.5 at their vias). The strips go, with their vias,
+# their pins and the M9 pieces that only they held, since the full straps
+# below carry the current.
+set strap_dbu [expr {round($strap_width / $to_um)}]
+set overlaps {{a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
+        [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}}
+set touches {{a b} {
+  expr {[lindex $a 0] <= [lindex $b 2] && [lindex $b 0] <= [lindex $a 2] &&
+        [lindex $a 1] <= [lindex $b 3] && [lindex $b 1] <= [lindex $a 3]}
+}}
+set inside {{a b} {
+  expr {[lindex $a 0] >= [lindex $b 0] && [lindex $a 2] <= [lindex $b 2] &&
+        [lindex $a 1] >= [lindex $b 1] && [lindex $a 3] <= [lindex $b 3]}
+}}
+set removed [dict create strips 0 vias 0 pieces 0 pins 0]
+foreach net_name {VDD VDD_SW VSS} {
+  set net [$block findNet $net_name]
+  set cut {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box getDX] > [$box getDY] && [$box getDY] < $strap_dbu} {
+        lappend cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbSBox_destroy $box
+        dict incr removed strips
+      }
+    }
+  }
+  if {$cut eq ""} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      set shape [list [$box xMin] $middle [$box xMax] $middle]
+      if {[$box isVia] && [lsearch -exact [lmap strip $cut {apply $touches $shape $strip}] 1] >= 0} {
+        odb::dbSBox_destroy $box
+        dict incr removed vias
+      }
+    }
+  }
+  # M9 pieces that touch one another form a part, held if a via to M8 lands on it
+  set vias {}
+  set pieces {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        if {[string match via8_* [[$box getBlockVia] getName]]} {
+          lappend vias $shape
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M9"} {
+        lappend pieces [list $box $shape]
+      }
+    }
+  }
+  set part [lrepeat [llength $pieces] -1]
+  set parts 0
+  for {set first 0} {$first < [llength $pieces]} {incr first} {
+    if {[lindex $part $first] >= 0} {
+      continue
+    }
+    lset part $first $parts
+    set queue [list $first]
+    while {$queue ne ""} {
+      set queue [lassign $queue current]
+      for {set other 0} {$other < [llength $pieces]} {incr other} {
+        if {[lindex $part $other] < 0 && [apply $touches [lindex $pieces $current 1] [lindex $pieces $other 1]]} {
+          lset part $other $parts
+          lappend queue $other
+        }
+      }
+    }
+    incr parts
+  }
+  set held [lrepeat $parts 0]
+  foreach piece $pieces index $part {
+    if {[lindex $held $index]} {
+      continue
+    }
+    foreach via $vias {
+      if {[apply $overlaps [lindex $piece 1] $via]} {
+        lset held $index 1
+        break
+      }
+    }
+  }
+  foreach piece $pieces index $part {
+    if {![lindex $held $index]} {
+      lappend cut [lindex $piece 1]
+      odb::dbSBox_destroy [lindex $piece 0]
+      dict incr removed pieces
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[lsearch -exact [lmap strip $cut {apply $inside $shape $strip}] 1] >= 0} {
+          odb::dbBox_destroy $box
+          dict incr removed pins
+        }
+      }
+      if {[llength [$bpin getBoxes]] == 0} {
+        odb::dbBPin_destroy $bpin
+      }
+    }
+  }
+}
+utl::report "grid: removed [dict get $removed strips] strips at the north edge, [dict get $removed vias] vias,\
+ [dict get $removed pieces] M9 pieces and [dict get $removed pins] pin shapes"
+
 # bumps at 50 um for each rail, the grounds half a pitch off the supplies;
 # each feeds the nearest M9 strap of its net, written for the IR analysis.
 # The supply lattice is centred on the switched domain, whose far corners
