@@ -282,7 +282,8 @@ GRADE_CI_CHECKS := early-tss_slice check-floorplan-tss_slice early-tss_top
 # and a check that left no result counts as failed
 CI_LANE_1 := check-tools check-open-tools check-pin-order model-test bench-tss_slice bench-tss_top function-tss_top
 CI_LANE_2 := tb-mbist-decoder-negative $(GRADE_CI_CHECKS:%=ci-g1000-%)
-CI_LANE_3 := place-tss_slice equiv-tss_slice early-tss_slice early-tss_top check-floorplan-tss_slice check-floorplan-negative
+CI_LANE_3 := place-tss_slice equiv-tss_slice early-tss_slice early-tss_top check-floorplan-tss_slice check-floorplan-negative \
+  check-short-edges-negative
 CI_LANES := 1 2 3
 CI_CHECKS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS := $(BUILD)/ci
@@ -313,11 +314,12 @@ ci:
 # the project's own checks on the final layouts
 include checks/gatesim.mk checks/metrics.mk checks/timing.mk checks/upf.mk
 OWN_CHECKS := check-scan-shift check-sw-off check-mbist-netlist check-clamps check-metrics \
-  check-flat-timing check-clock-tree ir-maps check-ir-cells check-ir-top check-ir-top-agreement check-handoff-sdc
+  check-flat-timing check-clock-tree ir-maps check-ir-cells check-ir-top check-ir-top-agreement check-handoff-sdc \
+  check-short-edges
 OWN_NEGATIVE_CHECKS := check-scan-shift-negative check-sw-off-negative check-mbist-netlist-negative \
   check-mbist-decoder-negative check-clamps-negative check-metrics-negative check-flat-timing-negative \
   check-clock-tree-negative check-clock-tree-spare-negative check-ir-cells-negative check-ir-top-negative check-upf-negative handoff-negative \
-  check-handoff-sdc-negative check-handoff-sdc-spare-negative tb-enable-base-negative
+  check-handoff-sdc-negative check-handoff-sdc-spare-negative tb-enable-base-negative check-short-edges-negative
 
 # whole sign-off runs, the slice first since the top's levels check reads its
 # run, then every own check, each counted

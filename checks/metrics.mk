@@ -148,8 +148,26 @@ check-ir-top-agreement: $(IR_TOP_BUILD)/lumped/solved
 	@$(ir_top) compare $(IR_TOP_RUN) --voltages $(IR_TOP_BUILD)/lumped --tolerance-pct $(IR_AGREEMENT_PCT) \
 	  > $(METRICS_BUILD)/ir_top_agreement.txt; status=$$?; cat $(METRICS_BUILD)/ir_top_agreement.txt; exit $$status
 
+# spacing at short M8 and M9 edges over the whole top, since the drc deck
+# reads a sample of windows and misses some gaps at short edges; the slices
+# hold no M8 or M9
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+SHORT_EDGE_GDS ?= $(call released_dir,tss_top)/final.gds
+short_edges = $(LAYOUT_PYTHON) checks/metrics/short_edges.py $(1) --require M8 M9 --result $(2)
+
+check-short-edges:
+	@$(call short_edges,$(SHORT_EDGE_GDS),$(METRICS_BUILD)/short_edges.txt)
+
+# a small layout with the strips that pdngen once left at the north edge
+check-short-edges-negative:
+	@mkdir -p $(METRICS_NEGATIVE)
+	@$(LAYOUT_PYTHON) checks/metrics/short_edge_sample.py $(METRICS_NEGATIVE)/short_edge_sample.gds
+	@$(call metrics_expect_failure,$(call short_edges,$(METRICS_NEGATIVE)/short_edge_sample.gds,$(METRICS_NEGATIVE)/short_edges.txt),\
+	  FAIL M8.S.4 gap of 40 nm,the sample with a 40 nm gap at a 62 nm edge,$(METRICS_NEGATIVE)/short_edges.txt)
+	@echo "short edges negative: PASS, the 40 nm gap at a 62 nm M8 edge fails the check"
+
 .PHONY: check-clamps check-clamps-negative check-metrics check-metrics-negative ir-maps check-ir-cells check-ir-cells-negative \
-  check-ir-top check-ir-top-negative check-ir-top-agreement
+  check-ir-top check-ir-top-negative check-ir-top-agreement check-short-edges check-short-edges-negative
 
 # share of the top's drop held by each layer from M7 up: each in turn taken as
 # ideal, with the slices lumped as sign-off draws them and spread as they draw
