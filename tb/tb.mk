@@ -67,13 +67,17 @@ tb-mbist-decoder-negative: $(TB_DIR)/verilator/bench
 
 # Survivors of the mutants check that a case now catches. Each patch of tests/cases goes to
 # a copy of rtl/, and the named run of a bench built on that copy must fail as given.
-TB_MUTANTS := ingress_valid_inverted ingress_valid_stuck lookup_forward_row8
+TB_MUTANTS := ingress_valid_inverted ingress_valid_stuck lookup_forward_row8 kept1_fire_or kept0_fire_or
 mutant_run_ingress_valid_inverted := collisions
 mutant_fails_ingress_valid_inverted := rdo.*byte .* is .*, expected
 mutant_run_ingress_valid_stuck := collisions
 mutant_fails_ingress_valid_stuck := 14 merges of bank 0 passed in .* edges, more than 39
 mutant_run_lookup_forward_row8 := collisions
 mutant_fails_lookup_forward_row8 := rows 256 rows away passed in .* edges, more than 27
+mutant_run_kept1_fire_or := isolation
+mutant_fails_kept1_fire_or := normal and .* aborted beats of .* after the cut-off, expected 2 and
+mutant_run_kept0_fire_or := isolation
+mutant_fails_kept0_fire_or := normal and .* aborted beats of .* after the cut-off, expected 2 and
 
 TB_MUTANT_DIR := $(BUILD)/mutants
 

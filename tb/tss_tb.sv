@@ -1628,6 +1628,110 @@ module tss_tb;
     wait_done(reuse);
   endtask
 
+  // A 6-beat tile of slice 2 and a 5-beat tile of slice 3 are cut off in their read-out. Each
+  // consumer takes its first beats and then holds ready low until the read-out buffer is
+  // full, so that the buffer holds the next two beats when the slice goes down. Once the hold
+  // is in effect the consumers take beats again, gap idle edges apart.
+  task automatic buffered_abort(bit isolation, int first_beats, int gap);
+    Tile tiles [2];
+    int first [2];
+    int held_from [2];
+    Packet list [$];
+    longint start;
+    longint down_edge;
+    int turn = 0;
+    bit up_requested = 0;
+    wait_side_settled();
+    tiles[0] = b.new_tile(2, 0, 192);
+    tiles[1] = b.new_tile(3, 1, 150);
+    first[0] = first_beats;
+    first[1] = 3 - first_beats;
+
+    // release, and the first beats of each read-out
+    for (int i = 0; i < 2; i++) begin
+      b.ready_mode[tiles[i].home] = first[i] == 0 ? 3 : 0;
+      list.delete();
+      b.fragments_of(tiles[i], b.plan_whole(tiles[i].length), list);
+      b.send_all(tiles[i].home, list);
+      b.send_post(tiles[i]);
+    end
+    start = b.cycle;
+    while (!tiles[0].db_seen || !tiles[1].db_seen ||
+           tiles[0].rdo_beats < first[0] || tiles[1].rdo_beats < first[1]) begin
+      tick();
+      for (int i = 0; i < 2; i++)
+        if (tiles[i].rdo_beats >= first[i])
+          b.ready_mode[tiles[i].home] = 3;
+      if (b.cycle - start > 1000) begin
+        b.fail("bench: the tiles of the cut-off read-out case were not released");
+        b.report_outstanding();
+        finish();
+      end
+    end
+
+    // The slice streams far faster than this, so both entries hold a beat after the wait.
+    tick(32);
+    for (int i = 0; i < 2; i++) begin
+      if (tiles[i].rdo_beats != first[i])
+        b.fail($sformatf("bench: %0d beats of %s taken before the cut-off, the case needs %0d", tiles[i].rdo_beats,
+                         tiles[i].describe(), first[i]));
+      if (!b.seen_rdo_valid[tiles[i].home])
+        b.fail($sformatf("bench: no beat of %s waits at rdo%0d before the cut-off", tiles[i].describe(),
+                         tiles[i].home));
+      held_from[i] = tiles[i].rdo_beats;
+    end
+
+    // down for 24 edges, and the consumers back once the hold has reached the ports
+    down_edge = b.cycle + 4;
+    side_down_from(isolation, down_edge);
+    run_to(down_edge + RESET_EFFECT + 2);
+    start = b.cycle;
+    while (!tiles[0].rdo_done || !tiles[1].rdo_done) begin
+      for (int i = 0; i < 2; i++)
+        b.ready_mode[tiles[i].home] = turn % (gap + 1) == 0 ? 0 : 3;
+      turn++;
+      tick();
+      if (b.cycle - start > 200) begin
+        b.fail("the read-outs cut off behind a full read-out buffer did not end");
+        b.report_outstanding();
+        finish();
+      end
+    end
+
+    // exactly the two buffered beats, then one aborted beat unless the last was buffered
+    for (int i = 0; i < 2; i++) begin
+      int normal = tiles[i].rdo_beats - tiles[i].rdo_aborted - held_from[i];
+      int aborted = tiles[i].rows - first[i] > BUFFER_BEATS ? 1 : 0;
+      if (normal != BUFFER_BEATS || tiles[i].rdo_aborted != aborted)
+        b.fail($sformatf("rdo%0d: %0d normal and %0d aborted beats of %s after the cut-off, expected %0d and %0d",
+                         tiles[i].home, normal, tiles[i].rdo_aborted, tiles[i].describe(), BUFFER_BEATS, aborted));
+      b.ready_mode[tiles[i].home] = 0;
+    end
+
+    // nothing more on either port through the recovery
+    while (!up_requested || b.hist(b.up_run, b.cycle) <= SIDE_SETTLE + 4) begin
+      if (!up_requested && b.cycle >= down_edge + 22) begin
+        side_up_from(isolation, b.cycle + 2);
+        up_requested = 1;
+      end
+      tick();
+      if (b.seen_rdo_valid[3:2] != 0)
+        b.fail($sformatf("rdo valid %b after the read-outs of the cut-off tiles ended", b.seen_rdo_valid[3:2]));
+    end
+
+    // a normal tile on each slot afterwards
+    for (int i = 0; i < 2; i++) begin
+      Tile again = b.new_tile(tiles[i].home, tiles[i].queue, 96, -1, tiles[i].slot);
+      list.delete();
+      b.fragments_of(again, b.plan_whole(96), list);
+      b.send_all(again.home, list);
+      b.send_post(again);
+      tiles[i] = again;
+    end
+    wait_done(tiles[0]);
+    wait_done(tiles[1]);
+  endtask
+
   task automatic test_resets();
     Tile t;
     bit hit;
@@ -1793,6 +1897,12 @@ module tss_tb;
       update_in_flight(1, k);
     for (int k = 1; k <= 4; k++)
       post_in_flight(1, k);
+
+    // read-outs cut off behind a full read-out buffer
+    for (int cause = 0; cause < 2; cause++)
+      for (int gap = 0; gap <= 3; gap += 3)
+        for (int k = 0; k < 4; k++)
+          buffered_abort(cause == 0, k, gap);
     drain();
     b.note($sformatf("%0d read-outs aborted, %0d headers withdrawn at isolation", b.aborted_tiles, b.withdrawn_headers));
     if (b.aborted_tiles == 0)
