@@ -275,16 +275,18 @@ check-open-tools:
 # the 1.0 GHz grade's constraints on its placed slice and its top's netlist
 GRADE_CI_CHECKS := early-tss_slice check-floorplan-tss_slice early-tss_top
 
-# every check runs, and the summary counts them. The checks run in three lanes
+# every check runs, and the summary counts them. The checks run in four lanes
 # side by side, each lane in order, since checks of one lane share a build
-# folder (the 937.5 MHz flow, the 1.0 GHz flow, the testbench build); each
+# folder (the 937.5 MHz flow, the 1.0 GHz flow, the testbench build, a
+# mutant's testbench build); each
 # check's output is kept and printed in the list's order once all have ended,
 # and a check that left no result counts as failed
 CI_LANE_1 := check-tools check-open-tools check-pin-order model-test bench-tss_slice bench-tss_top function-tss_top
 CI_LANE_2 := tb-mbist-decoder-negative $(GRADE_CI_CHECKS:%=ci-g1000-%)
 CI_LANE_3 := place-tss_slice equiv-tss_slice early-tss_slice early-tss_top check-floorplan-tss_slice check-floorplan-negative \
   check-short-edges-negative
-CI_LANES := 1 2 3
+CI_LANE_4 := tb-mutant-kept1_fire_or
+CI_LANES := 1 2 3 4
 CI_CHECKS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS := $(BUILD)/ci
 $(GRADE_CI_CHECKS:%=ci-g1000-%): ci-g1000-%:
