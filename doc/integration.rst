@@ -279,7 +279,9 @@ region is the box over slices 2 and 3, from (263.952, 60.48) to
 straps of 2.0 um, the kit's widest, at a pitch of 6.2 um for each pair over
 the whole die, VDD and VSS outside the region and VDD_SW and VSS inside it.
 The two grounds are joined on M9 across the region's edge. Each slice takes
-its supply from its M7 supply pins through the M8 straps over it.
+its supply from its M7 supply pins through the M8 straps over it. The grid
+draws no M8 above its last full strap, in the 1.38 um below the die's north
+edge, and over the region that band holds only the ground joints on M9.
 
 The bumps stand on a lattice centred on the VDD_SW region. The supplies lie
 in rows at y = 34.68 + 50k um and columns at x = 16.2 + 50k um, and the

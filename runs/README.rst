@@ -59,6 +59,8 @@ Run    Commit     Level      Stage     WNS (ps)  TNS     Hold      Overflow  DRC
 46     47465a9    tss_top    route     +59.4     0       +13.3     n/a       0      6780        `slot_count`_
 47     81a5824    tss_top    route     n/a       n/a     n/a       n/a       n/a    n/a         `g1000_balance`_
 48     19c4d39    tss_top    route     +56.7     0       +12.1     n/a       0      6611        `g1000_balance`_
+49     98dd58c    tss_top    route     +14.9     0       +14.3     n/a       0      6532        `north_edge`_
+50     98dd58c    tss_top    route     +56.7     0       +12.1     n/a       0      6611        `north_edge`_
 =====  =========  =========  ========  ========  ======  ========  ========  =====  ==========  ======================
 
 Runs 1 and 2 were made from working trees between commits, before f807bd4
@@ -140,6 +142,12 @@ Two variants of the tree stage before run 47, judged at the tree and one of
 them at routing in a folder of their own, are in that record and not in the
 table: their stage logs were not kept.
 
+Runs 49 and 50 are the tops of both grades on the grid that no longer draws
+M8 strips at the die's north edge (run 49 at 937.5 MHz, run 50 at 1.0 GHz).
+Run 49's components and signal nets are those of run 45 byte for byte, and
+run 50's sign-off figures are those of run 48. Their figures are sign-off's, from the whole runs of ``make signoff`` and ``make
+signoff-g1000`` at 98dd58c, made in a clone whose build folder started empty.
+
 Recorded figures
 ----------------
 
@@ -185,3 +193,4 @@ in the run records here, and is not compared between runs.
 .. _g1000_closure: g1000_closure.rst
 .. _slot_count: slot_count.rst
 .. _g1000_balance: g1000_balance.rst
+.. _north_edge: north_edge.rst

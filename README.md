@@ -13,7 +13,9 @@ supply grid and power intent, with layouts of its own below them.
 
 <img src="runs/tss_top_final.png" width="560" alt="routed tss_top: four slices above the spine">
 
-The routed top at 937.5 MHz, laid out from the RTL of 7eb1f5e: the four
+The routed top at 937.5 MHz, laid out from the RTL of 7eb1f5e and drawn
+from its mended grid (GDS 9219076ebd7f, the same picture as release 1.4's,
+since the removed strips do not show at this scale): the four
 slices in a row, the spine along the south edge with the scoreboard, release
 and doorbell logic between the two descriptor macros, and each slice's port
 logic and pins below it. Slices 2 and 3 (grey) are on VDD_SW. The slices'
@@ -30,14 +32,12 @@ slice is in [runs/tss_slice_g1000_final.png](runs/tss_slice_g1000_final.png).
 
 ## Targets
 
-Both grades' figures are release 1.4's, from `make signoff` and `make
-signoff-g1000`, run side by side in one clone of a8ee8f6 whose build folder
-started empty (the clone took 19c4d39, which changes only the run record's
-figures, while they ran; [runs/g1000_balance.rst](runs/g1000_balance.rst),
-[runs/release_1_4.rst](runs/release_1_4.rst)). The slices are the same files
-as in releases 1.2 and 1.3 (GDS sha256 slice 9add63c0b7cf, grade slice
-2d793a3a35c5); both tops are layouts of the RTL of 7eb1f5e (top
-6237385696e4, grade top d10c4ec3f33b). Timing is at SS 0.63 V 100 C and FF with
+Both grades' figures are from `make signoff` and `make signoff-g1000`, run
+side by side in one clone of 98dd58c whose build folder started empty
+([runs/north_edge.rst](runs/north_edge.rst)). The slices are the same files
+as in releases 1.2 to 1.4 (GDS sha256 slice 9add63c0b7cf, grade slice
+2d793a3a35c5); both tops are layouts of the RTL of 7eb1f5e on the mended
+supply grid (top 9219076ebd7f, grade top b48e0026cd9f). Timing is at SS 0.63 V 100 C and FF with
 5% OCV, on extracted wires.
 
 | Target | Limit | 937.5 MHz | 1.0 GHz | State |
@@ -55,7 +55,7 @@ as in releases 1.2 and 1.3 (GDS sha256 slice 9add63c0b7cf, grade slice
 | scan chains | shift at both levels | all 40 chains of the top's final netlist | all 40 chains | met in both |
 | spare cells | about 1% of each level's cells | slice 312 in 24 groups, top 416 in 32 groups | the same groups, placed anew | met in both |
 | clock tree over both levels | within 10 ps between the levels (aim of release 1.3) | mean 521.9 ps (SS), skew 62.6 ps; slices 9.0 ps before the top (SS) and 4.8 ps after it (FF) | mean 474.8 ps (SS), skew 85.2 ps; slices 22.0 ps before the top (SS) and 12.8 ps after it (FF) | met at 937.5 MHz only |
-| DRC | no marker | none in two draws of windows a level | none in two draws of windows a level | met on the windows drawn |
+| DRC | no marker | none in two draws of windows a level and a third (seed 17) on the top; no gap at short M8 and M9 edges over the whole top (own check) | none in two draws of windows a level; no gap at short M8 and M9 edges over the whole top (own check) | met on the windows drawn and on the short-edge rules |
 | bench goals | 1000 beats and 1000 doorbells per 1000 cycles, at most 9 cycles | 1000, 1000, 8 | 1000, 1000, 8 | met in both |
 | placed instances | about 103,000 (plan estimate) | 167,850 standard cells (43,434 top, 4 x 31,104 slice) | 171,770 (44,066 top, 4 x 31,926 slice) | estimate corrected in the specification |
 
@@ -75,19 +75,31 @@ and 3 leave a hold of either pin or of both, the rules on `mbist_en`,
 
 Release 1.4 is the current release: both grades with the slot count mends,
 both tops laid out from the RTL as it stands, with no ECO (the kept ECO
-rules, `flow/eco.mk`, are described below). In one clone with an empty build
-folder, `make signoff` ended `signoff: 30 passed, 0 failed` and `make
-signoff-g1000` ended `signoff: 14 passed, 0 failed`, with SIGNOFF PASS for
-`tss_slice` (29 passed), `tss_top` (30), `tss_slice_g1000` (30) and
-`tss_top_g1000` (31). `signoff run --release` gave SIGNOFF PASS for both
-tops, and `make handoff` and `make GRADE=g1000 handoff` passed
-([runs/release_1_4.rst](runs/release_1_4.rst)).
+rules, `flow/eco.mk`, are described below)
+([runs/release_1_4.rst](runs/release_1_4.rst)). Its 937.5 MHz top carries M8
+supply strips along the die's north edge that break the kit's short-edge
+spacing (M8.S.4 at (11.988, 310.836) um and four more pairs), which neither
+of its drc draws covered; its 1.0 GHz top comes from the same grid script
+and was not measured. The grid now removes them
+([runs/north_edge.rst](runs/north_edge.rst)): the tops built from it at
+98dd58c keep release 1.4's layouts below the grid (the 937.5 MHz top's
+components and signal nets are the same bytes, and the 1.0 GHz top gives the
+same sign-off figures). In one clone of 98dd58c with an empty build folder, `make
+signoff` ended `signoff: 32 passed, 0 failed`, with SIGNOFF PASS for
+`tss_slice` (29 passed) and `tss_top` (30). `make signoff-g1000` gave
+SIGNOFF PASS for `tss_slice_g1000` (30) and `tss_top_g1000` (31), and eleven
+of its own checks had passed when this was written; the delivered SDC check
+was running, and the short-edge check, still to come there, passed on the
+same GDS in the working tree.
+`make handoff` then passed in the same clone (36 views).
+`signoff run --release` and the 1.0 GHz grade's hand-off were not run on
+these layouts.
 
-Open or weak at release 1.4:
+Open or weak now:
 
 - The clock offset between the levels misses its aim of 10 ps at 1.0 GHz:
   the slices' registers come 22.0 ps before the top's at SS and 12.8 ps
-  after them at FF. The tree stage now adds buffer levels on the top's
+  after them at FF. The tree stage adds buffer levels on the top's
   branches while a slice is late at both corners, which took the offset
   from 13.6 ps after (SS) and 33.9 ps after (FF) to these figures and the
   hold buffers from 1,588 at the tree (at the repair's limit) to 1,219. A
@@ -97,7 +109,19 @@ Open or weak at release 1.4:
   ([runs/g1000_balance.rst](runs/g1000_balance.rst)). Sign-off hold passes
   at +12.1 ps and flat hold at +4.4 ps.
 - The 937.5 MHz top's setup margin is +14.9 ps at sign-off (flat +18.2 ps).
-- drc checks a sample of windows, two draws a level.
+- tool: sign-off's drc reads a sample of windows (two draws a level), and
+  its deck missed gaps at short M8 and M9 edges: on seed 17's draw, which
+  covers (11.988, 310.836) um, it named M8.S.4 there but not M8.S.2 and
+  M9.S.5 at the same place. `check-short-edges` stands in for the six
+  short-edge rules (S.2, S.4, S.5 on M8 and M9) over the whole top. Every
+  other rule is judged on the windows drawn alone. On the mended top seed
+  17's draw passed.
+- The testbench's cut-off read-out case reads the Slice read-out section's
+  "raises `rdo_ready` only when it can take a beat" as "whenever it can", so
+  that the buffer is full 32 cycles after the consumer stops. The ports do
+  not show which buffer entry holds the head; the sweep over the beats taken
+  first reaches both today, and a change to the case's timing could leave
+  one entry untried.
 - A tile with a fragment sent by mistake to slice 2 or 3, whose update is lost
   to isolation while the tile is posted, waits in its queue with no outcome
   in the Interface (only a free slot is marked failed by a header). The slot
@@ -327,15 +351,16 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design and bench checks at both levels, mutants and coverage of
 the benches, the reference model's self-test, the slice's flow through
 placement with its stage checks, the equivalence of that netlist with the RTL,
-the early sign-off checks of both levels and the floorplan check, and for
-the 1.0 GHz grade the early checks of both levels on its placed slice and
-synthesized top, and its floorplan check.
+the early sign-off checks of both levels and the floorplan check, the
+short-edge check's failing case, the testbench on a mutant of `top_port`
+that it must catch, and for the 1.0 GHz grade the early checks of both
+levels on its placed slice and synthesized top, and its floorplan check.
 
 | Command | What it does |
 |---|---|
 | `make flow-tss_slice`, `make flow-tss_top` | synthesis, floorplan, placement, reports, picture, trial global route and floorplan check of a level |
 | `make final-tss_slice`, `make final-tss_top` | clock tree, routing, repair, fill and GDS of a level, with its spare cells (the top builds the slice and its views first) |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks with their failing cases |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks with their failing cases, among them the spacing at short M8 and M9 edges over the whole top (`check-short-edges`) |
 | `make signoff-g1000` | the 1.0 GHz grade: both levels to GDS in `build/g1000`, the whole sign-off run of `tss_slice_g1000` and `tss_top_g1000`, and the project's own checks on its layouts (their failing cases run in `make signoff`) |
 | `make GRADE=g1000 TARGET` | any stage or check above for the 1.0 GHz grade, such as `make GRADE=g1000 final-tss_top` or `make GRADE=g1000 handoff` (in `build/g1000/handoff`) |
 | `make drc-seed-LEVEL` | the drc deck on another draw of windows of a level's final layout |
@@ -353,14 +378,20 @@ Release 1.2's metal-only ECO of the top (the make rules in `flow/eco.mk`, with
 outside the build and CI. It runs at commit e84e7e2, whose Makefile holds the
 same rules and builds the base that it patches.
 
-`make ci` runs its checks in three lanes side by side (the sign-off command's
+`make ci` runs its checks in four lanes side by side (the sign-off command's
 bench, mutant and coverage checks with the model's test; the testbench's
-build with the 1.0 GHz grade's flow checks; the 937.5 MHz flow checks), each
-lane in order, and prints each check's output and time in the list's order
-once all have ended; a check that left no result counts as failed. From a
-fresh clone of bfb35fa with an empty HOME, alone on the machine, it passed
-(`ci: 17 passed, 0 failed in 514 s`) in 8.6 minutes, within its aim of 20
-(10.2 minutes at 044f355 beside one `make signoff-g1000`). The same checks one after another took 21.9 minutes at abf0184,
+build with the 1.0 GHz grade's flow checks; the 937.5 MHz flow checks and the
+short-edge check's failing case; the testbench on the `kept[1]` mutant of
+`top_port`, which must fail), each lane in order, and prints each check's
+output and time in the list's order once all have ended; a check that left
+no result counts as failed. From a fresh clone of 98dd58c with an empty HOME it passed (`ci: 19
+passed, 0 failed in 1438 s`) in 24 minutes, over its aim of 20, beside both
+whole `make signoff` runs and a drc draw of the top (load about 30 on 15
+cores); its longest lane was the second (876 s for the decoder fault run's
+testbench build), and the mutant lane took 839 s. It was not timed alone.From a fresh clone of bfb35fa, with
+three lanes and 17 checks, alone on the machine, it passed in 8.6 minutes
+(`ci: 17 passed, 0 failed in 514 s`), within its aim of 20 (10.2 minutes at
+044f355 beside one `make signoff-g1000`). The same checks one after another took 21.9 minutes at abf0184,
 most of it in the mutants and coverage (317 s), the testbench's build for
 the decoder fault run (296 s) and the two tops' synthesis for their early
 checks (190 and 169 s). `build/` holds every result. Stages restart when the content of their inputs
@@ -382,8 +413,9 @@ The project needs the installed sign-off command `signoff`, configured in
 place and route, simulation and equivalence run on the tools named in
 [tools/README.rst](tools/README.rst), which also gives their versions and the
 tool of each step. The layout scripts in `flow/` keep to OpenROAD's Tcl
-commands. Open tools used are OpenROAD (pictures), Verilator (the bench), and
-Debian's `rumur` (the Murphi models).
+commands. Open tools used are OpenROAD (pictures), Verilator (the bench),
+KLayout (the GDS merge and the short-edge check) and Debian's `rumur` (the
+Murphi models).
 
 ## Contents
 
