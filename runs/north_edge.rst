@@ -93,10 +93,8 @@ saw. The 1.0 GHz top gives release 1.4's figures too (setup +56.7 ps, hold
    SIGNOFF PASS tss_top_g1000: 31 passed; not applicable: antenna, rebuilt, faults
    signoff: 32 passed, 0 failed        (make signoff)
 
-``make signoff-g1000`` had passed both whole runs and eleven of its own
-checks when this record was written. It was running the delivered SDC check,
-with ``check-short-edges`` still to come; that check passed on the same GDS
-(b48e0026cd9f) in the working tree.
+``make signoff-g1000`` ended ``signoff: 15 passed, 0 failed``, its
+``check-short-edges`` passing on b48e0026cd9f.
 
 ``make handoff`` then gathered the 937.5 MHz grade's views and passed::
 

@@ -86,11 +86,9 @@ and was not measured. The grid now removes them
 components and signal nets are the same bytes, and the 1.0 GHz top gives the
 same sign-off figures). In one clone of 98dd58c with an empty build folder, `make
 signoff` ended `signoff: 32 passed, 0 failed`, with SIGNOFF PASS for
-`tss_slice` (29 passed) and `tss_top` (30). `make signoff-g1000` gave
-SIGNOFF PASS for `tss_slice_g1000` (30) and `tss_top_g1000` (31), and eleven
-of its own checks had passed when this was written; the delivered SDC check
-was running, and the short-edge check, still to come there, passed on the
-same GDS in the working tree.
+`tss_slice` (29 passed) and `tss_top` (30). `make signoff-g1000` ended
+`signoff: 15 passed, 0 failed`, with SIGNOFF PASS for `tss_slice_g1000` (30)
+and `tss_top_g1000` (31).
 `make handoff` then passed in the same clone (36 views).
 `signoff run --release` and the 1.0 GHz grade's hand-off were not run on
 these layouts.
