@@ -382,11 +382,12 @@ build with the 1.0 GHz grade's flow checks; the 937.5 MHz flow checks and the
 short-edge check's failing case; the testbench on the `kept[1]` mutant of
 `top_port`, which must fail), each lane in order, and prints each check's
 output and time in the list's order once all have ended; a check that left
-no result counts as failed. From a fresh clone of 98dd58c with an empty HOME it passed (`ci: 19
-passed, 0 failed in 1438 s`) in 24 minutes, over its aim of 20, beside both
-whole `make signoff` runs and a drc draw of the top (load about 30 on 15
-cores); its longest lane was the second (876 s for the decoder fault run's
-testbench build), and the mutant lane took 839 s. It was not timed alone.From a fresh clone of bfb35fa, with
+no result counts as failed. From a fresh clone of 02728f9 with an empty HOME, alone on the machine, it
+passed in 15.3 minutes (`ci: 19 passed, 0 failed in 917 s`), within its aim
+of 20. Its longest lane was the second (519 s for the decoder fault run's
+testbench build, 398 s for the 1.0 GHz checks), and the mutant lane took
+505 s. Beside both whole `make signoff` runs and a drc draw of the top, a
+clone of 98dd58c took 24 minutes (1438 s).From a fresh clone of bfb35fa, with
 three lanes and 17 checks, alone on the machine, it passed in 8.6 minutes
 (`ci: 17 passed, 0 failed in 514 s`), within its aim of 20 (10.2 minutes at
 044f355 beside one `make signoff-g1000`). The same checks one after another took 21.9 minutes at abf0184,
